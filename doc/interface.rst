@@ -1,0 +1,473 @@
+Winnipeg-WSC interface
+======================
+
+This note defines what is seen at the ports of ``wsc_top`` and in its registers. It is the reference for the testbench and the reference model, so every rule that a test needs is stated here once. The algorithm behind the figures is in the plan (section Function).
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Every data port is registered at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 155 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset
+   * - ``rd_clk``
+     - in
+     - 1
+     -
+     - west
+     - read-channel word clock, up to 132 MHz
+   * - ``rd_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - read-channel reset
+   * - ``rc_valid``
+     - in
+     - 1
+     - rd_clk
+     - west
+     - a word is present
+   * - ``rc_sample``
+     - in
+     - 64
+     - rd_clk
+     - west
+     - eight signed 8-bit samples, sample k in bits 8k+7:8k, k = 0 oldest
+   * - ``rc_bit``
+     - in
+     - 8
+     - rd_clk
+     - west
+     - eight detector decisions, bit k = decision k, k = 0 oldest, 1 = mark
+   * - ``wr_clk``
+     - in
+     - 1
+     -
+     - notch
+     - write clock, up to 132 MHz
+   * - ``wr_rst_n``
+     - in
+     - 1
+     - async
+     - notch
+     - write-clock reset
+   * - ``wpg_addr_valid``
+     - in
+     - 1
+     - wr_clk
+     - notch
+     - table address present
+   * - ``wpg_addr``
+     - in
+     - 8
+     - wr_clk
+     - notch
+     - table address {setting[2:0], class[4:0]}
+   * - ``wpg_entry_valid``
+     - out
+     - 1
+     - wr_clk
+     - notch
+     - ``wpg_entry`` answers an address
+   * - ``wpg_entry``
+     - out
+     - 32
+     - wr_clk
+     - notch
+     - table entry, 0 while ``wpg_entry_valid`` is low
+   * - ``pkt_in_valid``, ``pkt_in_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - south
+     - command stream handshake
+   * - ``pkt_in_data``, ``pkt_in_last``
+     - in
+     - 32, 1
+     - core_clk
+     - south
+     - command word, last word of a packet
+   * - ``pkt_out_valid``, ``pkt_out_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - south
+     - response stream handshake
+   * - ``pkt_out_data``, ``pkt_out_last``
+     - out
+     - 32, 1
+     - core_clk
+     - south
+     - response word (0 while not valid), last word of a packet
+   * - ``pwr_step_valid``
+     - out
+     - 1
+     - core_clk
+     - south
+     - one-cycle strobe at the end of each update pass
+   * - ``pwr_step``
+     - out
+     - 10
+     - core_clk
+     - south
+     - signed laser power step, held until the next pass, 0 after core reset
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - scan shift clock, 50 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - selects scan_clk on every clock root and holds every reset inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan_clk
+     - south
+     - scan chains; ``scan_out`` is tied low until the chains are stitched
+
+A transfer on a valid/ready stream takes place on a ``core_clk`` edge where both valid and ready are high. The read-channel and table-address inputs have no ready and are sampled on every edge of their clock.
+
+Read-channel input
+------------------
+
+Each ``rd_clk`` edge with ``rc_valid`` high delivers one word. Words are numbered in arrival order, and the decision and sample streams are the concatenation of the words (bit index p = 8w + k for bit k of word w). The detector's decisions lag its samples by the latency L set in ``LATENCY``, so decision p belongs with sample p - L. The block accepts one word per ``rd_clk`` cycle at 132 MHz without loss, since the core reads one word per ``core_clk`` cycle. A word is ignored while the read-channel side is held in reset (see Resets).
+
+Decisions must follow RLL(1,7). Runs shorter than 2T are detected and counted, and longer runs are counted in the 5T bin.
+
+Table port
+----------
+
+The write pulse generator reads one entry per address. An address sampled with ``wpg_addr_valid`` high on ``wr_clk`` edge k is answered on the outputs from edge k + 2: ``wpg_entry_valid`` is high and ``wpg_entry`` holds the entry during the cycle from edge k + 2 to edge k + 3, so the generator captures it on edge k + 3. Counted from the edge on which the generator launches the address (k - 1), the entry is captured four cycles later, which is the longest the mark can wait. Addresses may come on every cycle.
+
+``wpg_entry_valid`` answers an address only when a table has been put into service by a swap since both core_clk and wr_clk were last reset together. Before that, addresses get no answer (``wpg_entry_valid`` stays low).
+
+A write is a sequence of addresses in which ``wpg_addr_valid`` is never low for four or more consecutive cycles. The generator must hold ``wpg_addr_valid`` low for at least four ``wr_clk`` cycles before the first address of a write, also after starting ``wr_clk``. The table port exchanges the active and shadow tables only on an edge at which the four previous samples of ``wpg_addr_valid`` were low, so every entry of one write comes from one table. A swap requested while ``wr_clk`` is stopped therefore takes effect before the first address of the next write.
+
+Packet streams
+--------------
+
+Commands arrive on ``pkt_in_*`` as packets of 32-bit words, the last marked by ``pkt_in_last``. Every command packet gets exactly one response packet on ``pkt_out_*``, in order. The block takes one command at a time: ``pkt_in_ready`` is high while it waits for or receives a command and low from the transfer of the command's last word until the last word of the response has been transferred. Back-pressure on ``pkt_out_ready`` may last any number of cycles and only delays the response.
+
+Command header (first word):
+
+=========  ==========
+bits       field
+=========  ==========
+31:24      opcode
+23:16      tag, echoed in the response
+15:0       argument
+=========  ==========
+
+Response header (first word):
+
+=========  ==========
+bits       field
+=========  ==========
+31:24      opcode, echoed
+23:16      tag, echoed
+15:12      status
+11:0       number of data words that follow
+=========  ==========
+
+Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG. A command with a status other than OK has no effect and its response has no data words. The words of a refused packet are still taken up to its last word. Checks are made in this order: opcode, length, argument, busy.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - argument
+     - payload words
+     - response data
+     - effect
+   * - 0x01
+     - REG_WRITE
+     - [7:0] register
+     - 1: value
+     - none
+     - writes the register
+   * - 0x02
+     - REG_READ
+     - [7:0] register
+     - 0
+     - 1: value
+     - reads the register
+   * - 0x10
+     - START
+     - 0
+     - 0
+     - none
+     - starts measurement
+   * - 0x11
+     - STOP
+     - 0
+     - 0
+     - none
+     - stops measurement; the lanes then drain
+   * - 0x12
+     - CLEAR
+     - 0
+     - 0
+     - none
+     - clears every statistics entry of every lane and every counter
+   * - 0x13
+     - UPDATE
+     - 0
+     - 0
+     - none
+     - starts an update pass
+   * - 0x14
+     - SWAP
+     - 0
+     - 0
+     - none
+     - requests that the shadow table becomes active
+   * - 0x20
+     - STATS_READ
+     - [9:8] lane, [7:0] first entry
+     - 1: [8:0] entry count n
+     - 2n: lo then hi word of each entry
+     - reads statistics entries first to first + n - 1, modulo 256
+   * - 0x21
+     - TABLE_READ
+     - [7:0] first entry
+     - 1: [8:0] entry count n
+     - n: entries
+     - reads shadow table entries
+   * - 0x22
+     - TABLE_WRITE
+     - [7:0] first entry
+     - n: entries, 1 to 256
+     - none
+     - writes shadow table entries first to first + n - 1, modulo 256
+
+BAD_LENGTH is given when the number of payload words differs from the table, and for TABLE_WRITE when it has no payload or more than 256 words (only the first 256 are then written, and the status is still BAD_LENGTH). BAD_ARG is given for an unknown register, a write to a read-only register, an entry count n of 0 or above 256, and a lane at or above ``LANES``. Unused argument and payload bits are ignored.
+
+Busy rules
+~~~~~~~~~~
+
+A command is refused with BUSY when it meets work that uses the same memory port or state. The STATUS register shows each condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - BUSY while
+   * - START
+     - draining, clearing or update running
+   * - STOP
+     - never (without effect while not measuring)
+   * - CLEAR, STATS_READ
+     - measuring, draining, clearing or update running
+   * - UPDATE
+     - measuring, draining, clearing, update running or swap pending
+   * - SWAP
+     - update running or swap pending
+   * - TABLE_READ, TABLE_WRITE
+     - update running or swap pending
+   * - REG_WRITE of LATENCY, TAPS, OFFSET or SHIFT
+     - measuring or draining
+   * - REG_WRITE of UPDATE_CFG, POWER_CFG or POWER_LEVEL
+     - update running
+   * - REG_WRITE of SETTING, REG_READ
+     - never
+
+The response to START, STOP, CLEAR, UPDATE and SWAP is sent once the command has been taken, not when its work ends. Firmware polls STATUS for the end.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read 0 and are ignored on writes. Counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by CLEAR and by a core reset. Lane registers of lanes at or above ``LANES`` read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x57534310 + LANES
+     - [31:8] 0x575343, [7:4] version 1, [3:0] LANES
+   * - 0x01
+     - STATUS
+     - RO
+     - see text
+     - [0] measuring, [1] draining, [2] clearing, [3] update running, [4] swap pending, [5] active table, [6] table loaded
+   * - 0x02
+     - LATENCY
+     - RW
+     - 0
+     - [6:0] detector latency L in bits, 0 to 127
+   * - 0x03
+     - TAPS
+     - RW
+     - 0x003C3C1E
+     - [7:0] c0, [15:8] c1, [23:16] c2, each signed
+   * - 0x04
+     - OFFSET
+     - RW
+     - 0x388
+     - [9:0] signed target offset (reset value -120)
+   * - 0x05
+     - SHIFT
+     - RW
+     - 0
+     - [2:0] right shift of the edge shift metric
+   * - 0x06
+     - SETTING
+     - RW
+     - 0
+     - [2:0] trial setting that tags the edges
+   * - 0x07
+     - UPDATE_CFG
+     - RW
+     - 0x00010084
+     - [3:0] gain shift (4), [11:4] step limit (8), [21:12] minimum count (16)
+   * - 0x08
+     - POWER_CFG
+     - RW
+     - 0x00000104
+     - [3:0] power shift (4), [12:4] power limit (16)
+   * - 0x09
+     - POWER_LEVEL
+     - RW
+     - 0
+     - [15:0] signed running laser power
+   * - 0x10
+     - WORDS
+     - RO
+     - 0
+     - words taken from the input FIFO
+   * - 0x11
+     - DISCARDED_WORDS
+     - RO
+     - 0
+     - words dropped while the delay line fills
+   * - 0x12
+     - SHORT_RUN_EDGES
+     - RO
+     - 0
+     - edges skipped because a neighbouring run is shorter than 2T
+   * - 0x13
+     - QUEUE_SKIPS
+     - RO
+     - 0
+     - edges skipped because the edge queue was full (two-lane build)
+   * - 0x14
+     - SPAN_CYCLES
+     - RO
+     - 0
+     - core cycles from the first edge taken by a lane to the last, both counted
+   * - 0x18 + k
+     - LANE_EDGES[k]
+     - RO
+     - 0
+     - edges taken by lane k
+   * - 0x1C + k
+     - LANE_SATURATED[k]
+     - RO
+     - 0
+     - edges of lane k whose shifted metric was saturated
+   * - 0x20 + k
+     - LANE_NEGATIVE[k]
+     - RO
+     - 0
+     - edges of lane k with De or Dl below zero
+
+STATUS after a reset of both core_clk and wr_clk reads 0. Bit 5 is the table that the table port last acknowledged as active, and bit 6 is set by the first SWAP taken after such a reset. Writing LATENCY restarts the fill of the delay line, as a read-channel reset does (see Function in the plan).
+
+Measured throughput is the sum of LANE_EDGES divided by SPAN_CYCLES times the ``core_clk`` period.
+
+Statistics and table entries
+----------------------------
+
+A statistics entry is addressed by {setting[2:0], class[4:0]} and read as two words: lo = {count[9:0], sum[21:0]} and hi = sum_of_squares[31:0], sum signed. Its content after power-up is undefined until a CLEAR.
+
+A table entry is 32 bits. Bits 15:0 are the signed edge timing that the update unit steps. Bits 31:16 belong to the write pulse generator and are copied unchanged by every update pass. TABLE_READ and TABLE_WRITE reach the shadow table, which is the one that is not active.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - consecutive edges of one class in one lane, on consecutive cycles or one cycle apart
+     - each edge is added in order; the bank forwards its own results, so no update is lost
+   * - STATS_READ, CLEAR or UPDATE while measuring or draining
+     - BUSY
+   * - UPDATE while a swap is pending, SWAP while an update pass runs
+     - BUSY, so a swap only ever exposes a completely written table
+   * - TABLE_WRITE or TABLE_READ while an update pass runs or a swap is pending
+     - BUSY
+   * - swap pending while the write pulse generator reads
+     - the swap waits for a gap of four cycles; every entry of one write comes from one table
+   * - table address in the first cycle after a swap
+     - answered from the newly active table
+   * - SETTING written while measuring
+     - edges released from the next word onwards carry the new setting; edges already released keep the old one
+   * - LATENCY, TAPS, OFFSET or SHIFT written with data in flight
+     - refused with BUSY while measuring or draining; while stopped the write takes effect for the next edge
+   * - response back-pressure
+     - the response waits; no command is taken until it has been sent
+   * - STOP with edges in the lanes
+     - edges released before STOP are measured; STATUS bit 1 stays high until the last has been written, at most 32 core cycles
+   * - rc words while the read-channel side is in reset
+     - ignored and not counted
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released after two edges of its own clock. No port accepts a transfer while the logic behind it is in reset. ``test_mode`` holds every reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rd_rst_n`` alone
+     - empties the input FIFO from both sides, restarts the delay line fill and clears the classifier's history; edges resume once the delay line has filled again (the dropped words are counted in DISCARDED_WORDS); measurement state, statistics and counters are kept
+   * - ``core_rst_n`` alone
+     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap and the table-loaded state are kept
+   * - ``wr_rst_n`` alone
+     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap and whether a table was ever put into service are kept
+   * - ``core_rst_n`` and ``wr_rst_n`` together
+     - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, ``wpg_entry_valid`` low until the first swap
+
+The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise.

@@ -1,0 +1,226 @@
+Winnipeg-WSC plan
+=================
+
+Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It measures how far each written edge sits from where the PRML detector expects it, keeps statistics per edge class and trial setting, and steps the write strategy and the laser power to close the error. The samples and decisions come from the read channel on the read clock, the edge timing table is read by the write pulse generator on the write clock, and firmware drives the block through packets on the core clock.
+
+The block is one flat level, ``wsc_top``, in IHP SG13G2 at a 155 MHz core clock. The number of edge lanes is the parameter ``LANES`` (planned 4, accepted 2 to 4, default 4). The RTL takes the default from the macro ``WSC_LANES`` when it is defined, so that the two-lane build needs no parameter override.
+
+Ports, packets and registers are defined in the interface note (Winnipeg-WSC interface). This document covers the function, the pipeline, memories, clocks and resets, the floorplan and the clock plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - input FIFO
+     - ``wsc_sample_fifo``
+     - rd_clk to core_clk
+     - 8 words of 72 bits (64 sample bits, 8 decisions), Gray pointers
+   * - delay line
+     - ``wsc_delay_line``
+     - core_clk
+     - aligns samples with decisions by L bits, fills after a restart
+   * - classifier
+     - ``wsc_classifier``
+     - core_clk
+     - finds and classifies the edges of each word
+   * - dispatcher
+     - ``wsc_dispatch``
+     - core_clk
+     - hands edges to the lanes, queues and skips at two lanes
+   * - edge lane
+     - ``wsc_lane`` (x LANES)
+     - core_clk
+     - path metrics, edge shift metric and its square
+   * - statistics bank
+     - ``wsc_stats_bank`` (x LANES)
+     - core_clk
+     - count, sum and sum of squares per entry, read-modify-write of two SRAMs
+   * - update
+     - ``wsc_update``
+     - core_clk
+     - means, edge timing steps, laser power, shadow table writes, swap request
+   * - table port
+     - ``wsc_table_port``
+     - wr_clk
+     - serves entries, takes swaps in write gaps
+   * - packet interface
+     - ``wsc_packet``
+     - core_clk
+     - commands, registers, counters, readout
+
+Wrappers keep technology cells out of the functional RTL: ``wsc_sram_2p`` (the SRAM macro), ``wsc_clock_gate`` (sg13g2_slgcp_1 with its scan enable), ``wsc_sync`` (two-flop synchronizer), ``wsc_reset_sync`` (asynchronous assertion, synchronous release, bypassed by ``test_mode``) and ``wsc_clock_mux`` (test clock select at each clock root).
+
+Function
+--------
+
+This section is exact. The reference model (``model/``) follows it, and the testbench compares the block with the model.
+
+Alignment
+~~~~~~~~~
+
+Decision p (p = 8w + k for bit k of word w) belongs with sample p - L. The delay line keeps the current word and the 16 words before it. With L = 8W + S (W = L >> 3, S = L & 7), aligned sample k of word j is sample k - S of word j - W when k >= S, else sample 8 + k - S of word j - W - 1.
+
+Words are counted from a restart, which is a read-channel reset, a core reset or a LATENCY write. Words j = 0 to W of a restart are dropped and counted in DISCARDED_WORDS. Word j = W + 1 is aligned word m = 0, and so on. Every word taken from the FIFO counts in WORDS.
+
+Below, b[p] and y[p] are the decision and the aligned sample at bit p of the aligned stream, p = 8m + k, with samples signed 8-bit.
+
+Edges
+~~~~~
+
+There is an edge at p when b[p] differs from b[p - 1] (p >= 1). It is leading when b[p] = 1 (a mark starts) and trailing when b[p] = 0.
+
+- The preceding run is Lp = p - q, where q is the previous edge. The first edge after a restart has no preceding run; it is never dispatched or counted, but it starts the next edge's run.
+- The following run is Lf = q' - p for the next edge q', taken as 5 when b[p] to b[p + 4] are all equal.
+- A run length L falls into bin min(L, 5) - 2: 2T, 3T, 4T, 5T and longer.
+- A leading edge has mark run Lf and space run Lp. A trailing edge has mark run Lp and space run Lf.
+- The class is {side, mark bin[1:0], space bin[1:0]}, side 1 for trailing, so class = 16 side + 4 mark bin + space bin.
+- The entry address is {setting[2:0], class[4:0]}, with the SETTING register as it is when the edge is released.
+
+Edges of aligned word m (8m <= p <= 8m + 7) are released when aligned word m + 1 arrives. Edges of aligned word 0 are never released. A released edge with Lp = 1 or Lf = 1 is skipped and counted in SHORT_RUN_EDGES. The others are dispatched in order of position. Since every dispatched edge is at least two bits after the one before, a word has at most four of them. Edges are released, counted and dispatched only while measuring. The edges of the last word before a restart or before STOP are never released.
+
+The window of an edge at p is the decisions b[p - 5] to b[p + 4] and the samples y[p - 1] to y[p + 4], all within aligned words m - 1 to m + 1.
+
+Dispatch
+~~~~~~~~
+
+With four lanes, the k-th dispatched edge of a word (k = 0 to 3) goes to lane k in the cycle in which it is released, so a word of four edges is taken in one core cycle.
+
+With two or three lanes, dispatched edges enter an eight-entry queue in order. In each cycle the queue first gives its oldest entries, one per lane, lane 0 taking the oldest; then the new edges of the cycle are appended in order while there is room, and any that find the queue full are skipped and counted in QUEUE_SKIPS. The queue empties on STOP without skipping.
+
+An edge is taken by a lane in the cycle it reaches it. LANE_EDGES[k] counts them, and SPAN_CYCLES counts the core cycles from the first edge taken by any lane after a CLEAR or core reset to the last, both counted.
+
+Edge lane
+~~~~~~~~~
+
+Three hypotheses are formed from the window decisions: the detected sequence b, the sequence with the edge one bit earlier (b[p - 1] inverted), and the sequence with the edge one bit later (b[p] inverted). For each hypothesis h and each sample n = p - 1 to p + 4, the target is
+
+    t_h[n] = c0 (b_h[n] + b_h[n - 4]) + c1 (b_h[n - 1] + b_h[n - 3]) + c2 b_h[n - 2] + offset
+
+with decisions as 0 or 1, taps c0, c1, c2 signed 8-bit and offset signed 10-bit. The path metric of h is
+
+    P_h = sum over n = p - 1 to p + 4 of (y[n] - t_h[n])^2
+
+giving P0 (detected), Pe (earlier) and Pl (later). Targets fit 12 bits signed, errors 12 bits signed, squares 21 bits and path metrics 24 bits, so no intermediate value wraps.
+
+- De = Pe - P0 and Dl = Pl - P0. An edge with De < 0 or Dl < 0 is counted in LANE_NEGATIVE[k] and still accumulated.
+- The edge shift metric is x = De - Dl (= Pe - Pl). It is shifted right arithmetically by SHIFT (0 to 7 bits, rounding toward minus infinity), then limited to -2047 to +2047. An edge whose shifted metric lay outside that range is counted in LANE_SATURATED[k].
+- The lane passes x (12 bits signed), x^2 (22 bits) and the entry address to its statistics bank.
+
+A negative x means that the written edge is early.
+
+Statistics bank
+~~~~~~~~~~~~~~~
+
+Each entry holds count (10 bits), sum (22 bits signed) and sum of squares (32 bits), in two macros: lo = {count, sum}, hi = sum of squares. For each edge the bank adds one to the count, x to the sum and x^2 to the sum of squares. When the count before the update is 1023, all three fields are first halved (count and sum of squares shifted right logically, sum arithmetically) and then the edge is added, so the count becomes 512. With x limited to 2047 in size and the count to 1023, no field overflows.
+
+The read-modify-write takes one edge per cycle and never stalls. An edge that enters in cycle c is read on port B at the end of c, its read data is registered at the end of c + 1, and in c + 2 the new value is formed and written on port A at the end of c + 2. The old value is the result of the previous edge in the lane if that edge had the same address, else the result of the edge before it if that one had the same address, else the registered read data. The SRAM has no collision logic, and the read of edge c meets the write of edge c - 2 on one clock edge, so this forwarding is what keeps consecutive edges of one class correct.
+
+CLEAR writes zero to all 256 entries of every bank through port A, one entry per cycle. STATS_READ and the update unit read through port B. All three happen only while measurement is stopped and the lanes have drained.
+
+Update pass
+~~~~~~~~~~~
+
+UPDATE runs one pass over the entries a = 0 to 255 in order. For each entry:
+
+- N is the sum of the lanes' counts and S the sum of their sums.
+- E is entry a of the active table, read on its port A.
+- If N >= 1 and N >= the minimum count, the mean is m = S / N rounded toward zero, the step is delta = (m >> gain shift) taken arithmetically and limited to -step limit to +step limit, and the new timing is E[15:0] - delta limited to the signed 16-bit range. E[31:16] is kept. If the class has the 2T mark bin (class bits 3:2 = 0), m is added to the power error for a trailing edge and subtracted for a leading one.
+- Otherwise the entry is copied unchanged.
+- The result is written to entry a of the shadow table.
+
+After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. One shared sequential divider serves the pass, which therefore takes a few thousand core cycles.
+
+Swap and table handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The swap is a two-phase handshake. The core side toggles a request register on SWAP. The wr_clk side keeps an acknowledgement register that is also the table select (0: table 0 active). A swap is pending while the request, synchronized into wr_clk, differs from the acknowledgement, and the core side sees it pending until the acknowledgement comes back through its own synchronizer. The wr_clk side takes the swap on an edge at which the four previous samples of ``wpg_addr_valid`` were low, by copying the request into the acknowledgement.
+
+The request, the acknowledgement, their synchronizers, the core's table-loaded flag and the wr_clk side's record that a swap was taken are reset only when core_clk and wr_clk are reset together. A reset of either domain alone therefore neither creates nor loses a swap, and a table that was put into service stays in service through a wr_clk reset. ``wpg_entry_valid`` answers an address only after the wr_clk side has taken a swap.
+
+The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs, so a swap always exposes a completely written table.
+
+Pipeline and latencies
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - core cycles
+   * - FIFO write to read, through the pointer synchronizer
+     - 3 to 4
+   * - FIFO read to aligned word
+     - 2
+   * - aligned word to edge release and dispatch
+     - 2
+   * - lane, dispatch to x and x^2
+     - 5
+   * - statistics bank, lane output to port A write
+     - 3
+
+The figures other than the bank's are not visible at any port and may change; the bank's three cycles are fixed by the read-modify-write.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - port A
+     - port B
+     - content
+   * - ``g_lane[k].u_bank.u_lo``, ``g_lane[k].u_bank.u_hi`` (k < LANES)
+     - write, core_clk
+     - read, core_clk
+     - statistics of lane k
+   * - ``g_table[0].u_table``, ``g_table[1].u_table``
+     - read and write, core_clk
+     - read, wr_clk
+     - edge timing tables, active and shadow
+
+All ten are RM_IHPSG13_2P_256x32_c2_bm_bist behind ``wsc_sram_2p``, with the BIST inputs tied off and A_DLY and B_DLY tied to 1. The macro measures 702.83 x 136.97 um. Read access at the slow corner is 5.32 ns.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+     - insertion delay target (slow)
+   * - core_clk
+     - 6.45 ns
+     - everything but the FIFO write side and the table port
+     - 3.0 ns
+   * - rd_clk
+     - 7.57 ns
+     - FIFO write side
+     - 2.7 ns
+   * - wr_clk
+     - 7.57 ns
+     - table port, table read ports
+     - 2.7 ns
+   * - scan_clk
+     - 20 ns
+     - every register, in shift mode
+     -
+
+The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). Each edge lane has a ``wsc_clock_gate`` that runs its pipeline while measuring or draining.
+
+The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream cleanly. The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
+
+The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each is bounded by set_max_delay of one core period.
+
+Review findings
+---------------
+
+The review table with the tests that cover each finding is in the design review note (Winnipeg-WSC design review).
