@@ -1,0 +1,136 @@
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wsc_model as wsc  # noqa: E402
+
+RESET_TAPS = 0x003C3C1E
+RESET_OFFSET = 0x388
+
+
+def header(opcode, argument=0, tag=0x5A):
+    return wsc.command_header(opcode, tag, argument)
+
+
+class LaneArithmetic(unittest.TestCase):
+    # Leading edge of a 3T mark after a long space, worked by hand with taps 30, 60, 60 and offset -120:
+    #   detected  b = 0 0 0 0 0 1 1 1 0 0  targets -120  -90  -30   30   60   30
+    #   earlier   b = 0 0 0 0 1 1 1 1 0 0  targets  -90  -30   30   90   90   30
+    #   later     b = 0 0 0 0 0 0 1 1 0 0  targets -120 -120  -90  -30    0    0
+    bits = [0, 0, 0, 0, 0, 1, 1, 1, 0, 0]
+    samples = [-118, -80, -28, 31, 58, 29]
+
+    def test_targets(self):
+        self.assertEqual(wsc.hypothesis_targets(self.bits, 30, 60, 60, -120), [-120, -90, -30, 30, 60, 30])
+
+    def test_path_metrics(self):
+        metric = wsc.measure_edge(self.bits, self.samples, RESET_TAPS, RESET_OFFSET, 1)
+        self.assertEqual((metric.p0, metric.pe, metric.pl), (114, 11154, 13374))
+        self.assertEqual((metric.de, metric.dl), (11040, 13260))
+        self.assertEqual((metric.x, metric.square), (-1110, 1232100))
+        self.assertFalse(metric.saturated)
+        self.assertFalse(metric.negative)
+
+    def test_saturation_without_shift(self):
+        metric = wsc.measure_edge(self.bits, self.samples, RESET_TAPS, RESET_OFFSET, 0)
+        self.assertEqual(metric.x, -2047)
+        self.assertTrue(metric.saturated)
+
+    def test_shift_rounds_down(self):
+        # -2220 >> 3 is -277.5, taken toward minus infinity
+        metric = wsc.measure_edge(self.bits, self.samples, RESET_TAPS, RESET_OFFSET, 3)
+        self.assertEqual(metric.x, -278)
+
+    def test_negative_path_difference(self):
+        # samples that favour the later hypothesis give Dl < 0
+        samples = [-120, -118, -88, -30, 2, 1]
+        metric = wsc.measure_edge(self.bits, samples, RESET_TAPS, RESET_OFFSET, 4)
+        self.assertLess(metric.dl, 0)
+        self.assertTrue(metric.negative)
+
+
+class StatisticsEntry(unittest.TestCase):
+    def test_halving_at_full_count(self):
+        self.assertEqual(wsc.accumulate((1023, -5, 7), 3, 9), (512, 0, 12))
+
+    def test_no_halving_below_full(self):
+        self.assertEqual(wsc.accumulate((1022, -5, 7), 3, 9), (1023, -2, 16))
+
+    def test_packing(self):
+        self.assertEqual(wsc.entry_words((512, -1, 0xFFFFFFFF)), [0x803FFFFF, 0xFFFFFFFF])
+
+
+class UpdatePass(unittest.TestCase):
+    def test_division_toward_zero(self):
+        self.assertEqual(wsc.divide_toward_zero(-7, 2), -3)
+        self.assertEqual(wsc.divide_toward_zero(7, 2), 3)
+        self.assertEqual(wsc.divide_toward_zero(-1, 3), 0)
+
+    def test_step_and_power(self):
+        empty = [(0, 0, 0)] * 256
+        lane = list(empty)
+        lane[0x01] = (2, -7, 0)      # leading 2T mark, mean -3, step -2
+        lane[0x15] = (3, 200, 0)     # trailing 3T mark, mean 66, step 33 limited to 20
+        lane[0x22] = (1, 50, 0)      # below the minimum count of 2
+        active = [0xAB000000 | index for index in range(256)]
+        active[0x15] = 0xAB008005
+        config = (2 << 12) | (20 << 4) | 1
+        result = wsc.update_pass([lane, empty], active, config, (100 << 4) | 0)
+        self.assertEqual(result.shadow[0x01], 0xAB000003)
+        self.assertEqual(result.shadow[0x15], 0xAB008000)
+        self.assertEqual(result.shadow[0x22], 0xAB000022)
+        self.assertEqual(result.power_error, 3)
+        self.assertEqual(result.power_step, 3)
+
+
+class Alignment(unittest.TestCase):
+    def test_latency_11(self):
+        front = wsc.FrontEnd(11)
+        words = [[16 * word + k for k in range(8)] for word in range(4)]
+        self.assertEqual(front.push(0, words[0]), (True, []))
+        self.assertEqual(front.push(0, words[1]), (True, []))
+        front.push(0, words[2])
+        # aligned sample k of word 2 is sample k - 3 of word 1, or 5 + k of word 0
+        self.assertEqual(front.samples, [5, 6, 7, 16, 17, 18, 19, 20])
+
+
+    def test_every_latency(self):
+        # decision p of the aligned stream meets sample p - L of the words taken, counted from the restart
+        for latency in range(128):
+            front = wsc.FrontEnd(latency)
+            flat = []
+            for word in range(24):
+                samples = [(37 * (8 * word + k)) % 256 - 128 for k in range(8)]
+                flat.extend(samples)
+                front.push(0, samples)
+            skipped = 8 * (latency // 8 + 1)
+            self.assertEqual(front.samples, [flat[skipped + p - latency] for p in range(len(front.samples))])
+
+
+class Packets(unittest.TestCase):
+    def test_order_of_checks(self):
+        model = wsc.WscModel()
+        self.assertEqual(model.command([header(0x55), 1, 2]), [0x555A2000])
+        self.assertEqual(model.command([header(wsc.OP_REG_READ, 0x0A), 0]), [0x025A3000])
+        model.command([header(wsc.OP_START)])
+        self.assertEqual(model.command([header(wsc.OP_REG_WRITE, wsc.REG_ID), 0]), [0x015A4000])
+        self.assertEqual(model.command([header(wsc.OP_REG_WRITE, wsc.REG_SHIFT), 0]), [0x015A1000])
+
+
+class Edges(unittest.TestCase):
+    def test_first_edge_and_word_zero(self):
+        model = wsc.WscModel()
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        model.command([header(wsc.OP_START)])
+        # edges of aligned word 0 are dropped and those of word 1 leave with word 2
+        tone = [0b11000111, 0b01110001, 0b00011100]
+        model.take_words([(tone[index % 3], [0] * 8) for index in range(4)])
+        self.assertEqual(model.counters[wsc.REG_DISCARDED_WORDS], 1)
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [1, 1, 0, 0])
+
+
+if __name__ == "__main__":
+    unittest.main()
