@@ -1,0 +1,44 @@
+# TESTBENCH
+DESIGN_JSON ?= design.json
+TB_TOP := wsc_tb
+TB_FILES := tb/wsc_tb_checks.sv tb/wsc_tb.sv
+TB_BUILD := build/tb
+TB_JOBS := 4
+TB_RUNS2 := +test=lanes2_8x +test=lanes2_16x       # expected values for two lanes only
+
+TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+             $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+TB_DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) files)
+TB_DESIGN_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) inc)
+
+# The kit's models run as they are. FUNCTIONAL selects the SRAM model without timing checks.
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(TB_TOP) -j $(TB_JOBS)
+
+.PHONY: sim sim2
+
+define tb_verilate
+	rm -rf $(1)
+	mkdir -p $(1)
+	verilator $(VERILATOR_FLAGS) $(2) --Mdir $(1)/obj $(addprefix -I,$(TB_DESIGN_INCLUDES)) \
+	    $(TB_DESIGN_FILES) $(TB_FILES) $(TB_MODELS) >$(1)/build.log 2>&1 \
+	    || { grep -m 20 "%Error" $(1)/build.log; exit 1; }
+endef
+
+$(TB_BUILD)/verilator/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+	$(call tb_verilate,$(TB_BUILD)/verilator,)
+
+$(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+	$(call tb_verilate,$(TB_BUILD)/verilator_lanes2,-DWSC_LANES=2)
+
+sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
+	    --logs $(TB_BUILD)/verilator/runs -- $<
+
+sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_RUNS2)) --jobs $(TB_JOBS) \
+	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
