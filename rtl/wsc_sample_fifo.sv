@@ -1,0 +1,101 @@
+// Eight-word asynchronous FIFO that carries the read-channel words into the core clock domain.
+module wsc_sample_fifo (
+    input  logic        wr_clk,
+    input  logic        wr_rst_n,
+    input  logic        wr_valid,
+    input  logic [71:0] wr_word,
+    input  logic        rd_clk,
+    input  logic        rd_rst_n,
+    output logic        rd_valid,
+    output logic [71:0] rd_word
+);
+
+    logic [7:0][71:0] mem;
+    logic [3:0]       wr_gray;
+    logic [3:0]       rd_gray;
+    logic [3:0]       wr_gray_sync;
+    logic [3:0]       rd_gray_sync;
+
+    // WRITE SIDE
+    logic        input_valid;
+    logic [71:0] input_word;
+    logic [3:0]  wr_binary;
+    logic [3:0]  wr_binary_next;
+    logic        full;
+    logic        write;
+
+    // The port is sampled into a register first, so the write decode does not start from the pins.
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            input_valid <= 1'b0;
+            input_word <= '0;
+        end else begin
+            input_valid <= wr_valid;
+            input_word <= wr_word;
+        end
+    end
+
+    assign full = wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]};
+    assign write = input_valid & ~full;
+    assign wr_binary_next = wr_binary + 4'd1;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_binary <= '0;
+            wr_gray <= '0;
+        end else if (write) begin
+            wr_binary <= wr_binary_next;
+            wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+        end
+    end
+
+    // Plain storage: a word is read only after the write pointer that covers it has crossed.
+    always_ff @(posedge wr_clk) begin
+        if (write) begin
+            mem[wr_binary[2:0]] <= input_word;
+        end
+    end
+
+    wsc_sync #(
+        .WIDTH (4)
+    ) u_rd_gray_sync (
+        .clk      (wr_clk),
+        .rst_n    (wr_rst_n),
+        .async_in (rd_gray),
+        .sync_out (rd_gray_sync)
+    );
+
+    // READ SIDE
+    logic [3:0] rd_binary;
+    logic [3:0] rd_binary_next;
+    logic       empty;
+
+    wsc_sync #(
+        .WIDTH (4)
+    ) u_wr_gray_sync (
+        .clk      (rd_clk),
+        .rst_n    (rd_rst_n),
+        .async_in (wr_gray),
+        .sync_out (wr_gray_sync)
+    );
+
+    assign empty = rd_gray == wr_gray_sync;
+    assign rd_binary_next = rd_binary + 4'd1;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_binary <= '0;
+            rd_gray <= '0;
+            rd_valid <= 1'b0;
+            rd_word <= '0;
+        end else begin
+            rd_valid <= ~empty;
+            if (!empty) begin
+                rd_binary <= rd_binary_next;
+                rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+                rd_word <= mem[rd_binary[2:0]];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,118 @@
+// Table read port for the write pulse generator and the write-clock side of the table swap.
+module wsc_table_port (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            both_rst_n,
+    input  logic            swap_req_async,
+    output logic            swap_ack,
+    input  logic            wpg_addr_valid,
+    input  logic [7:0]      wpg_addr,
+    output logic            wpg_entry_valid,
+    output logic [31:0]     wpg_entry,
+    output logic [1:0]      table_enable,
+    output logic [7:0]      table_addr,
+    input  logic [1:0][31:0] table_rdata
+);
+
+    // ADDRESS REGISTERS
+    logic       addr_valid;
+    logic [7:0] addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addr_valid <= 1'b0;
+            addr       <= '0;
+        end else begin
+            addr_valid <= wpg_addr_valid;
+            addr       <= wpg_addr;
+        end
+    end
+
+    // WRITE GAP
+    // Only samples taken out of reset count, so the first swap after a reset of this side waits for
+    // four low samples of its own.
+    logic       sampled;
+    logic [1:0] quiet_count;                  // low samples before the one in addr_valid, up to 3
+    logic       in_gap;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sampled     <= 1'b0;
+            quiet_count <= '0;
+        end else begin
+            sampled <= 1'b1;
+            if (sampled) begin
+                if (addr_valid) begin
+                    quiet_count <= '0;
+                end else if (quiet_count != 2'd3) begin
+                    quiet_count <= quiet_count + 1'b1;
+                end
+            end
+        end
+    end
+
+    assign in_gap = sampled && !addr_valid && (quiet_count == 2'd3);
+
+    // SWAP HANDSHAKE
+    // The acknowledgement is the table select. It and the record of a taken swap see only the reset
+    // of both domains together, so an active table stays in service through a reset of this side.
+    logic request;
+    logic table_select;
+    logic swap_taken;
+
+    wsc_sync u_req_sync (
+        .clk      (clk),
+        .rst_n    (both_rst_n),
+        .async_in (swap_req_async),
+        .sync_out (request)
+    );
+
+    always_ff @(posedge clk or negedge both_rst_n) begin
+        if (!both_rst_n) begin
+            table_select <= 1'b0;
+            swap_taken   <= 1'b0;
+        end else if (in_gap && (request != table_select)) begin
+            table_select <= request;
+            swap_taken   <= 1'b1;
+        end
+    end
+
+    assign swap_ack = table_select;
+
+    // TABLE READ
+    logic read_valid;
+    logic read_table;
+
+    always_comb begin
+        table_enable               = '0;
+        table_enable[table_select] = addr_valid & swap_taken;
+    end
+
+    assign table_addr = addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_table <= 1'b0;
+        end else begin
+            read_valid <= addr_valid & swap_taken;
+            read_table <= table_select;
+        end
+    end
+
+    // ENTRY REGISTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wpg_entry_valid <= 1'b0;
+            wpg_entry       <= '0;
+        end else begin
+            wpg_entry_valid <= read_valid;
+            if (read_valid) begin
+                wpg_entry <= table_rdata[read_table];
+            end else begin
+                wpg_entry <= '0;
+            end
+        end
+    end
+
+endmodule
