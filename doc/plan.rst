@@ -82,7 +82,7 @@ There is an edge at p when b[p] differs from b[p - 1] (p >= 1). It is leading wh
 - The class is {side, mark bin[1:0], space bin[1:0]}, side 1 for trailing, so class = 16 side + 4 mark bin + space bin.
 - The entry address is {setting[2:0], class[4:0]}, with the SETTING register as it is when the edge is released.
 
-Edges of aligned word m (8m <= p <= 8m + 7) are released when aligned word m + 1 arrives. Edges of aligned word 0 are never released. A released edge with Lp = 1 or Lf = 1 is skipped and counted in SHORT_RUN_EDGES. The others are dispatched in order of position. Since every dispatched edge is at least two bits after the one before, a word has at most four of them. Edges are released, counted and dispatched only while measuring. The edges of the last word before a restart or before STOP are never released.
+Edges of aligned word m (8m <= p <= 8m + 7) are released when aligned word m + 1 arrives. Edges of aligned word 0 are never released. A released edge with Lp = 1 or Lf = 1 is skipped and counted in SHORT_RUN_EDGES. The others are dispatched in order of position. Since every dispatched edge is at least two bits after the one before, a word has at most four of them. Edges are released, counted and dispatched only while measuring, which is judged in the cycle in which word m + 1 arrives. So the edges of the last word before STOP are measured if the stream resumes after a new START without a restart, and the edges of the last word before a restart are never released.
 
 The window of an edge at p is the decisions b[p - 5] to b[p + 4] and the samples y[p - 1] to y[p + 4], all within aligned words m - 1 to m + 1.
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import math
 import os
 import random
@@ -145,39 +146,120 @@ class Recording:
             self.words.append(wsc.pack_word(decisions, samples))
 
 
+# TABLE PORT TIMING
+
+class TablePortTimeline:
+    """Table-port lines placed on wr_clk drive points.
+
+    Drive point d follows wr_clk edge d, and an address driven there is sampled on edge d + 1 and captured on
+    edge d + 4. Lines of one segment follow each other exactly. Any line on another clock starts a new segment,
+    after which positions are only lower bounds, so a decision that would rest on them is refused."""
+
+    def __init__(self):
+        self.segment = 0
+        self.moment = 0
+        self.next_address = 0
+        self.addresses = []
+        self.release = None
+
+    def interrupt(self):
+        self.segment += 1
+
+    def _answered(self, sampled):
+        if self.release is None:
+            return True
+        segment, release = self.release
+        if sampled > release + 2:
+            return True
+        if segment != self.segment:
+            raise AssertionError("unknown whether an address after a wr_clk reset is answered")
+        return False
+
+    def address(self, line):
+        drive = max(self.moment, self.next_address)
+        answered = self._answered(drive + 1)
+        self.addresses.append((self.segment, drive + 1, line))
+        self.moment = drive
+        self.next_address = drive + 1
+        return answered
+
+    def burst(self, count, background=False):
+        drive = max(self.moment, self.next_address)
+        if not self._answered(drive + 1):
+            raise AssertionError("a burst would start inside the quiet cycles after a wr_clk reset")
+        self.addresses.append((self.segment, drive + count, None))
+        self.next_address = drive + count
+        if not background:
+            self.moment = drive + count - 1
+        self.interrupt()
+
+    def settled(self):
+        # every address presented so far has been answered
+        for segment, sampled, line in self.addresses:
+            self.moment = max(self.moment, sampled + 3)
+        self.next_address = max(self.next_address, self.moment)
+        self.addresses = []
+        self.interrupt()
+
+    def idle(self, cycles):
+        self.moment += cycles
+        self.next_address = max(self.next_address, self.moment)
+
+    def reset(self, cycles):
+        """Assert on the current drive point and release `cycles` edges later. Returns the lines whose answer
+        the reset cuts: an answer is on the outputs from two edges after its address, so the reset takes the
+        addresses sampled on the two edges before it as well."""
+        lost = []
+        for segment, sampled, line in self.addresses:
+            if sampled < self.moment - 2:
+                continue
+            if segment != self.segment or line is None:
+                raise AssertionError("a wr_clk reset may cut an answer at an unknown point")
+            lost.append(line)
+        self.addresses = []
+        self.release = (self.segment, self.moment + cycles)
+        self.idle(cycles)
+        return lost
+
+
 # CASE SCRIPTS
 
 class Script:
-    def __init__(self, name, lanes, title):
+    def __init__(self, name, lanes, title, arrival_seed=None, exact_lanes=False):
         self.name = name
-        self.model = wsc.WscModel(lanes)
+        self.model = wsc.WscModel(lanes, arrival_seed=arrival_seed)
         self.lanes = lanes
+        self.exact_lanes = exact_lanes
         self.lines = ["# " + GENERATED, "# " + title, ""]
         self.words = []
         self.tag = 0
         self.table_shown = None
         self.stream_traffic = False
+        self.stream_rest = None
         self.port_traffic = False
-        self.write_reset_pending = False
+        self.port = TablePortTimeline()
 
     # output
 
-    def emit(self, text):
+    def emit(self, text, timed=True):
+        # every timed line that is not a table-port line moves wr_clk by an unknown amount
+        if timed:
+            self.port.interrupt()
         self.lines.append(text)
 
     def say(self, text):
-        self.emit("")
-        self.emit("SAY " + text)
+        self.emit("", timed=False)
+        self.emit("SAY " + text, timed=False)
 
     def option(self, name, value):
-        self.emit(f"OPTION {name} {value}")
+        self.emit(f"OPTION {name} {value}", timed=False)
 
     def expect_words(self, words, lane_dependent=False):
         text = []
         for word in words:
             if word is None:
                 raise AssertionError(f"{self.name}: expected value is undefined (line {len(self.lines) + 1})")
-            if word == wsc.ANY or (lane_dependent and self.lanes < 4):
+            if word == wsc.ANY or (lane_dependent and self.lanes < 4 and not self.exact_lanes):
                 text.append("*")
             else:
                 text.append(f"{word:08x}")
@@ -251,6 +333,17 @@ class Script:
             for lane in range(4):
                 self.reg_read(base + lane)
 
+    def reg_sum(self, registers):
+        """One REG_SUM line: the sum of the registers, read in turn, must equal the model's."""
+        total = 0
+        for register in registers:
+            value = self.model.read_register(register)
+            if value == wsc.ANY or value is None:
+                raise AssertionError(f"{self.name}: register {register:02x} has no exact value")
+            total += value
+        self.emit(f"REG_SUM {total:08x} " + " ".join(f"{register:02x}" for register in registers))
+        return total
+
     def read_all_stats(self, first=0, count=256):
         for lane in range(self.lanes):
             self.stats_read(lane, first, count)
@@ -278,7 +371,38 @@ class Script:
         self.model.take_words(self.words[first + skipped:first + count])
         self.stream_traffic = True
 
+    def core_reset_inside_stream(self, first, count, before, cycles, skipped, resume):
+        """A core reset `before` rd_clk cycles into a stream of gap 0. The block must not have edges in flight
+        at the reset, so words first+before-20 .. first+before-1 may dispatch none. Words from first+skipped-6
+        to first+resume-1 must be one filler word without edges, so that the outcome does not depend on how
+        many words the reset takes. The words from first+resume on reach the model at resume_stream(), after
+        the commands that follow the reset."""
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {before}")
+        self.emit(f"RESET core {cycles}")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        self.model.take_words(self.words[first:first + before - 20])
+        dispatched = len(self.model.log)
+        self.model.take_words(self.words[first + before - 20:first + before])
+        if len(self.model.log) != dispatched:
+            raise AssertionError(f"{self.name}: edges dispatched within 20 words of the core reset")
+        filler = set(self.words[first + skipped - 6:first + resume])
+        if len(filler) != 1 or wsc.unpack_word(next(iter(filler)))[0] != 0:
+            raise AssertionError(f"{self.name}: words after the core reset are not one filler word")
+
+        self.model.reset_core(words_lost_unknown=True)
+        self.model.take_words(self.words[first + skipped:first + resume])
+        self.stream_rest = (first + resume, first + count)
+        self.stream_traffic = True
+
+    def resume_stream(self):
+        first, end = self.stream_rest
+        self.model.take_words(self.words[first:end])
+        self.stream_rest = None
+
     def stream_wait(self):
+        if self.stream_rest is not None:
+            raise AssertionError(f"{self.name}: words after a core reset were never given to the model")
         self.emit("STREAM_WAIT")
         self.stream_traffic = False
 
@@ -289,59 +413,75 @@ class Script:
             raise AssertionError("a core reset with measured words in flight has no defined result")
         if domain in ("wr", "corewr") and self.port_traffic:
             raise AssertionError("addresses in a write-clock reset get no answer")
-        self.emit(f"RESET {domain} {cycles}")
+        if domain == "wr":
+            self._cut_answers(self.port.reset(cycles))
+            self.emit(f"RESET {domain} {cycles}", timed=False)
+        else:
+            self.emit(f"RESET {domain} {cycles}")
         if domain == "rd":
             self.model.reset_read()
         elif domain == "core":
             self.model.reset_core()
         elif domain == "wr":
             self.model.reset_write()
-            self.write_reset_pending = True
         elif domain == "corewr":
+            # wr_rst_n rises on the first wr_clk drive point after the core release, and the script goes on
+            # from there
+            self._cut_answers(self.port.reset(0))
             self.model.reset_core_write()
-            self.write_reset_pending = True
         else:
             raise ValueError(domain)
 
+    def _cut_answers(self, lines):
+        for index in lines:
+            address = self.lines[index].split()[1]
+            self.lines[index] = f"WPG {address} 0 00000000"
+
     def idle(self, domain, cycles):
-        self.emit(f"IDLE {domain} {cycles}")
         if domain == "wr":
-            self.write_reset_pending = False
+            self.port.idle(cycles)
+            self.emit(f"IDLE {domain} {cycles}", timed=False)
+        else:
+            self.emit(f"IDLE {domain} {cycles}")
 
     def clock_write(self, running):
         self.emit("CLOCK wr " + ("on" if running else "off"))
+        self.port.settled()
         self.model.write_clock_running(running)
 
     # table port
 
     def wpg(self, address):
-        valid, entry = self.model.table_port(address, after_reset=self.write_reset_pending)
-        self.write_reset_pending = False
+        answered = self.port.address(len(self.lines))
+        valid, entry = self.model.table_port(address, after_reset=not answered)
         if valid and entry is None:
             raise AssertionError(f"{self.name}: table entry {address:02x} is undefined")
-        self.emit(f"WPG {address:02x} {valid} {entry if valid else 0:08x}")
+        self.emit(f"WPG {address:02x} {valid} {entry if valid else 0:08x}", timed=False)
 
     def show_table(self):
         table = self.model.tables[self.model.active]
         if any(entry is None for entry in table):
             raise AssertionError(f"{self.name}: active table is not fully defined")
         if self.table_shown != (self.model.active, list(table)):
-            self.emit(f"TABLE {self.model.active} " + " ".join(f"{entry:08x}" for entry in table))
+            self.emit(f"TABLE {self.model.active} " + " ".join(f"{entry:08x}" for entry in table), timed=False)
             self.table_shown = (self.model.active, list(table))
 
     def wpg_burst(self, first, count):
-        if not self.model.port_serving or self.write_reset_pending:
+        if not self.model.port_serving:
             raise AssertionError("WPG_BURST expects answers")
         self.show_table()
-        self.emit(f"WPG_BURST {first:02x} {count}")
+        self.port.burst(count)
+        self.emit(f"WPG_BURST {first:02x} {count}", timed=False)
 
     def wpg_stream(self, first, count):
         self.show_table()
-        self.emit(f"WPG_STREAM {first:02x} {count}")
+        self.port.burst(count, background=True)
+        self.emit(f"WPG_STREAM {first:02x} {count}", timed=False)
         self.port_traffic = True
 
     def wpg_wait(self):
         self.emit("WPG_WAIT")
+        self.port.settled()
         self.port_traffic = False
 
     def figure_throughput(self):
@@ -350,7 +490,7 @@ class Script:
     def end(self):
         if self.stream_traffic or self.port_traffic:
             raise AssertionError(f"{self.name}: background traffic still running at END")
-        self.emit("")
+        self.emit("", timed=False)
         self.emit("END")
 
     def write(self, directory):
@@ -622,13 +762,27 @@ def case_read_reset(lanes):
 
 def case_core_reset(lanes):
     script = Script("core_reset", lanes,
-                    "Core reset alone in the middle of a write at the table port.")
+                    "Core reset alone: in a write, between a swap and its acknowledgement, and inside a stream.")
     latency = 11
-    recording = Recording(seed=505, latency=latency, amplitude=15,
-                          regions=[Region(400, jitter=0.06, noise=3.0)])
-    script.words = recording.words
+    first = Recording(seed=505, latency=latency, amplitude=15,
+                      regions=[Region(200, jitter=0.06, noise=3.0)])
+
+    # The stream of the last part runs at latency 0, the reset value, so that nothing but the core reset
+    # restarts the delay line. Its 1T words dispatch no edge but leave edges in the FIFO, which a FIFO that
+    # replayed them after the reset would turn into one more dispatched edge at the end of the filler.
+    def written(side, mark, space):
+        return 0.12 if side else -0.08
+
+    second = Recording(seed=507, latency=0, amplitude=15, regions=[
+        Region(140, shift=written, jitter=0.05, noise=3.0),
+        Region(24, runs={1: 1}, noise=3.0),
+        Region(96, quiet=True),
+        Region(160, shift=written, jitter=0.05, noise=3.0),
+    ])
+    script.words = first.words + second.words
     in_service = timing_entries(5051, 0x3000)
     shadow = timing_entries(5052, 0x7000)
+    third = timing_entries(5053, 0x5000)
 
     script.say("table in service and a different shadow")
     load_and_swap(script, in_service)
@@ -667,20 +821,61 @@ def case_core_reset(lanes):
     script.read_all_stats(0xC0, 32)
     script.table_read(0, 256)
 
-    script.say("measuring again after the reset")
-    script.reg_write(wsc.REG_LATENCY, latency)
-    script.reg_write(wsc.REG_SHIFT, 3)
-    script.reg_write(wsc.REG_SETTING, 6)
-    measure(script, [(200, 200, None)])
+    script.say("core reset while a swap waits for the end of a write")
+    script.wpg_stream(0, 600)
+    script.command(wsc.OP_SWAP)
+    script.poll(wsc.SWAP_PENDING, wsc.SWAP_PENDING, TIMEOUT_SWAP)
+    script.reset("core", 10)
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_wait()
+    script.poll(wsc.SWAP_PENDING, 0, TIMEOUT_SWAP)
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    script.idle("core", 100)
+    script.reg_read(wsc.REG_STATUS)
+    script.idle("wr", 8)
+    script.wpg_burst(0, 256)
+
+    script.say("core reset in the cycles after a swap is requested")
+    script.table_write(0, third)
+    script.command(wsc.OP_SWAP)
+    script.reset("core", 4)
+    script.poll(wsc.SWAP_PENDING, 0, TIMEOUT_SWAP)
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+
+    # The reset lands two words into the filler, after the 1T words, and takes about eleven words. The
+    # commands after it must end well before the filler does.
+    script.say("core reset inside a running stream, with the FIFO holding 1T words")
+    script.reg_write(wsc.REG_SHIFT, 2)
+    script.reg_write(wsc.REG_SETTING, 5)
+    script.start()
+    script.core_reset_inside_stream(200, 420, 166, 10, 178, 260)
+    script.reg_read(wsc.REG_STATUS)
+    script.reg_write(wsc.REG_SHIFT, 2)
+    script.reg_write(wsc.REG_SETTING, 2)
+    script.start()
+    script.resume_stream()
+    script.stream_wait()
+    script.stop()
+
+    script.say("counters and statistics of settings 2, 5 and 6")
     script.read_counters()
-    script.read_all_stats(0xC0, 32)
+    script.read_all_stats(0x40, 32)
+    script.read_all_stats(0xA0, 64)
     script.end()
-    return script, {"words": 400, "passes": 0}
+
+    settings = collections.Counter(edge.setting for edge in script.dispatched())
+    assert settings[5] > 100 and settings[2] > 100, settings
+    assert script.model.counters[wsc.REG_DISCARDED_WORDS] == 1
+    return script, {"words": len(script.words), "passes": 0}
 
 
 def case_write_reset(lanes):
     script = Script("write_reset", lanes,
-                    "Write-clock reset alone while measuring, then core and write resets together.")
+                    "Write-clock reset alone in a write, before and after a table is in service.")
     latency = 19
     recording = Recording(seed=606, latency=latency, amplitude=15,
                           regions=[Region(400, jitter=0.06, noise=3.0)])
@@ -693,7 +888,9 @@ def case_write_reset(lanes):
     load_and_swap(script, first_table)
     script.wpg_burst(0, 256)
 
-    script.say("write-clock reset during a measured stream")
+    # The reset asserts one wr_clk cycle after the last address, so the answers to the last three addresses
+    # are cut. Of the addresses after the release the first two get no answer.
+    script.say("write-clock reset in the middle of a write, during a measured stream")
     script.reg_write(wsc.REG_LATENCY, latency)
     script.reg_write(wsc.REG_SHIFT, 2)
     script.reg_write(wsc.REG_SETTING, 3)
@@ -701,10 +898,12 @@ def case_write_reset(lanes):
     script.start()
     script.stream(0, 400, 0)
     script.idle("rd", 100)
+    for address in range(0x30, 0x38):
+        script.wpg(address)
+    script.idle("wr", 1)
     script.reset("wr", 6)
-    script.wpg(0x10)
-    script.wpg(0x11)
-    script.wpg(0x12)
+    for address in range(0x10, 0x14):
+        script.wpg(address)
     script.reg_read(wsc.REG_STATUS)
     script.stream_wait()
     script.stop()
@@ -715,6 +914,7 @@ def case_write_reset(lanes):
 
     script.say("core and write resets together")
     script.table_write(0, second_table)
+    script.idle("wr", 4)
     script.reset("corewr", 8)
     script.wpg(0x20)
     script.reg_read(wsc.REG_STATUS)
@@ -723,12 +923,40 @@ def case_write_reset(lanes):
     script.table_read(0, 256)
     script.table_write(0, third_table)
     script.wpg(0x22)
+
+    script.say("write-clock reset with a table loaded but none in service")
+    script.idle("wr", 8)
+    script.reset("wr", 6)
+    script.wpg(0x23)
+    script.wpg(0x24)
+    script.idle("wr", 8)
+    script.wpg(0x25)
+    script.reg_read(wsc.REG_STATUS)
+    script.idle("wr", 8)
+    script.wpg(0x26)
+
+    script.say("first swap after the resets")
     script.command(wsc.OP_SWAP)
     script.poll(wsc.SWAP_PENDING, 0, TIMEOUT_SWAP)
     script.reg_read(wsc.REG_STATUS)
     script.wpg_burst(0, 256)
     script.table_read(0, 256)
+
+    script.say("write-clock reset with a table in service")
+    script.idle("wr", 8)
+    for address in range(0x40, 0x48):
+        script.wpg(address)
+    script.idle("wr", 1)
+    script.reset("wr", 4)
+    for address in range(0x50, 0x54):
+        script.wpg(address)
+    script.reg_read(wsc.REG_STATUS)
+    script.idle("wr", 8)
+    script.wpg_burst(0, 256)
     script.end()
+
+    cut = [line for line in script.lines if line.startswith("WPG ") and line.split()[2] == "0"]
+    assert len(cut) == 3 + 2 + 7 + 3 + 2, cut
     return script, {"words": 400, "passes": 0}
 
 
@@ -955,8 +1183,97 @@ def case_short_runs(lanes):
     return script, {"words": 500, "passes": 0}
 
 
+def case_lanes2_8x(lanes, arrival_seed=None):
+    script = Script("lanes2_8x", lanes, "Two lanes at 8x: a 2T tone on every other rd_clk cycle, every edge measured.",
+                    arrival_seed=arrival_seed, exact_lanes=True)
+    words = 600
+    recording = Recording(seed=121, latency=29, amplitude=15, tone=True,
+                          regions=[Region(words, jitter=0.04, noise=2.0)])
+    script.words = recording.words
+
+    script.say("configuration and a starting table")
+    script.reg_read(wsc.REG_ID)
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SHIFT, 4)
+    script.reg_write(wsc.REG_SETTING, 3)
+    load_and_swap(script, timing_entries(1211, 0x2400))
+    script.clear()
+
+    script.say("2T tone with a word on every other rd_clk cycle")
+    measure(script, [(0, words, None)], gap=1)
+
+    script.say("counters, statistics and throughput")
+    script.read_counters()
+    script.read_all_stats(0x60, 32)
+    script.figure_throughput()
+
+    script.say("update pass over the sums of both lanes")
+    script.update()
+    script.reg_read(wsc.REG_POWER_LEVEL)
+    script.table_read(0, 256)
+    script.end()
+
+    assert script.model.counters[wsc.REG_QUEUE_SKIPS] == 0
+    assert lane_edges(script) == script.model.dispatched_edges == 4 * (words - 6)
+    return script, {"words": words, "passes": 1}
+
+
+def case_lanes2_16x(lanes, arrival_seed=None):
+    script = Script("lanes2_16x", lanes, "Two lanes at 16x: the workload's 2T tone, part of the edges skipped.",
+                    arrival_seed=arrival_seed, exact_lanes=True)
+    words = 600
+    recording = Recording(seed=101, latency=29, amplitude=15, tone=True,
+                          regions=[Region(words, jitter=0.04, noise=2.0)])
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_read(wsc.REG_ID)
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SHIFT, 4)
+    script.reg_write(wsc.REG_SETTING, 5)
+    script.clear()
+
+    script.say("2T tone with a word on every rd_clk cycle")
+    measure(script, [(0, words, None)])
+
+    script.say("edges taken and skipped add up to the edges released")
+    script.read_counters()
+    script.reg_sum([wsc.REG_LANE_EDGES, wsc.REG_LANE_EDGES + 1, wsc.REG_QUEUE_SKIPS])
+    script.read_all_stats(0xA0, 32)
+    script.figure_throughput()
+    script.end()
+
+    skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+    assert lane_edges(script) + skips == script.model.dispatched_edges == 4 * (words - 6)
+    assert skips > script.model.dispatched_edges // 4, skips
+    return script, {"words": words, "passes": 0}
+
+
+def merge_timing_variants(build, lanes, variants):
+    """Build a case once on the nominal timing and once for each arrival seed. A response word that differs
+    between them depends on arrival timing and is written as *; any other difference is an error."""
+    scripts = [build(lanes)] + [build(lanes, arrival_seed=seed) for seed in range(1, variants + 1)]
+    merged, size = scripts[0]
+    for other, _ in scripts[1:]:
+        if len(other.lines) != len(merged.lines):
+            raise AssertionError(f"{merged.name}: timing variants differ in length")
+        for index, (line, variant) in enumerate(zip(merged.lines, other.lines)):
+            if line == variant:
+                continue
+            fields, variant_fields = line.split(), variant.split()
+            if fields[0] != "RSP" or len(fields) != len(variant_fields):
+                raise AssertionError(f"{merged.name}: timing variants differ at line {index + 1}: {line[:60]}")
+            merged.lines[index] = " ".join(field if field == other_field else "*"
+                                           for field, other_field in zip(fields, variant_fields))
+    return merged, size
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
          case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs)
+
+# cases of the two-lane build, checked against twelve arrival timings
+TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
+TIMING_VARIANTS = 11
 
 
 def remove_stale(directory, keep):
@@ -979,8 +1296,12 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     written = set()
-    for build in CASES:
-        script, size = build(arguments.lanes)
+    runs = [(build, arguments.lanes) for build in CASES] + [(build, 2) for build in TWO_LANE_CASES]
+    for build, lanes in runs:
+        if build in TWO_LANE_CASES:
+            script, size = merge_timing_variants(build, lanes, TIMING_VARIANTS)
+        else:
+            script, size = build(lanes)
         script.write(arguments.out)
         written.add(script.name + ".case")
         if script.words:

@@ -4,6 +4,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases  # noqa: E402
 import wsc_model as wsc  # noqa: E402
 
 RESET_TAPS = 0x003C3C1E
@@ -130,6 +131,84 @@ class Edges(unittest.TestCase):
         model.take_words([(tone[index % 3], [0] * 8) for index in range(4)])
         self.assertEqual(model.counters[wsc.REG_DISCARDED_WORDS], 1)
         self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [1, 1, 0, 0])
+
+    def stopped_tone(self, restart):
+        model = wsc.WscModel()
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        tone = [(0b11001100, [0] * 8)] * 8
+        model.command([header(wsc.OP_START)])
+        model.take_words(tone[:4])
+        model.command([header(wsc.OP_STOP)])
+        model.settle(wsc.DRAINING)
+        if restart:
+            model.command([header(wsc.OP_REG_WRITE, wsc.REG_LATENCY), 0])
+        model.command([header(wsc.OP_START)])
+        model.take_words(tone[4:])
+        return sum(model.lane_counters[wsc.REG_LANE_EDGES])
+
+    def test_word_before_stop_released_after_start(self):
+        # four words give three aligned words, and the edges of aligned word 2 wait for the stream to resume
+        self.assertEqual(self.stopped_tone(restart=False), 4 + 4 * 4)
+
+    def test_word_before_restart_never_released(self):
+        # the LATENCY write drops the waiting edges, and the resumed stream fills the delay line again
+        self.assertEqual(self.stopped_tone(restart=True), 4 + 4)
+
+
+class EdgeQueue(unittest.TestCase):
+    def lane_edges(self, gap, arrival_seed):
+        model = wsc.WscModel(lanes=2, cycles_per_word=(gap + 1) * 7.57 / 6.45, arrival_seed=arrival_seed)
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        model.command([header(wsc.OP_START)])
+        model.take_words([(0b11001100, [0] * 8)] * 200)
+        return model.lane_counters[wsc.REG_LANE_EDGES], model.counters[wsc.REG_QUEUE_SKIPS]
+
+    def test_8x_fits_two_lanes(self):
+        # four edges a word every other rd_clk cycle never fill the queue, whatever the arrival timing
+        for seed in (None, 1, 2, 3):
+            self.assertEqual(self.lane_edges(1, seed), ([394, 394], 0))
+
+    def test_16x_skips_the_excess(self):
+        for seed in (None, 1, 2, 3):
+            lanes, skips = self.lane_edges(0, seed)
+            self.assertEqual(lanes[0], lanes[1])
+            self.assertEqual(sum(lanes) + skips, 788)
+            self.assertGreater(skips, 200)
+
+
+class TablePort(unittest.TestCase):
+    def test_reset_after_idle_cuts_three_answers(self):
+        port = gen_cases.TablePortTimeline()
+        answered = [port.address(line) for line in range(8)]
+        port.idle(1)
+        self.assertEqual(answered, [True] * 8)
+        self.assertEqual(port.reset(6), [5, 6, 7])
+
+    def test_reset_on_the_last_drive_point_cuts_four(self):
+        port = gen_cases.TablePortTimeline()
+        for line in range(8):
+            port.address(line)
+        self.assertEqual(port.reset(6), [4, 5, 6, 7])
+
+    def test_two_quiet_edges_after_release(self):
+        port = gen_cases.TablePortTimeline()
+        port.reset(6)
+        self.assertEqual([port.address(line) for line in range(3)], [False, False, True])
+        port.reset(6)
+        port.idle(1)
+        self.assertFalse(port.address(0))
+        port.reset(6)
+        port.idle(2)
+        self.assertTrue(port.address(0))
+
+    def test_unknown_distance_is_refused(self):
+        port = gen_cases.TablePortTimeline()
+        port.reset(6)
+        port.interrupt()
+        with self.assertRaises(AssertionError):
+            port.address(0)
 
 
 if __name__ == "__main__":

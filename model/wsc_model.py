@@ -1,5 +1,7 @@
 import collections
 import dataclasses
+import math
+import random
 
 # REGISTERS
 REG_ID = 0x00
@@ -288,10 +290,6 @@ class FrontEnd:
             self.newest_edges.append(Edge(position, self.bits[position] == 1, run_before))
         return False, released
 
-    def drop_waiting(self):
-        # the edges of the last word before STOP are never released
-        self.newest_edges = []
-
     def _complete(self, edge):
         p = edge.position
         edge.run_after = 5
@@ -306,11 +304,14 @@ class FrontEnd:
 # WHOLE BLOCK
 
 class WscModel:
-    def __init__(self, lanes=4, cycles_per_word=1.0):
+    def __init__(self, lanes=4, cycles_per_word=1.0, arrival_seed=None):
         if not 2 <= lanes <= 4:
             raise ValueError("LANES must be 2 to 4")
         self.lanes = lanes
         self.cycles_per_word = cycles_per_word
+        # With a seed, words reach the core at a random phase and one cycle late at random, as the FIFO's
+        # pointer synchronizer lets them. Only the edge queue of a build with fewer than four lanes sees this.
+        self.arrival = None if arrival_seed is None else random.Random(arrival_seed)
         self.stats = [[None] * 256 for _ in range(lanes)]
         self.tables = [[None] * 256, [None] * 256]
         self.log = []
@@ -320,6 +321,7 @@ class WscModel:
         self.clearing = False
         self.updating = False
         self.queue = collections.deque()
+        self.dispatched_edges = 0
         self.reset_core_write()
 
     # RESETS AND RESTARTS
@@ -334,7 +336,8 @@ class WscModel:
         self._restart()
         self.words_uncertain |= words_lost_unknown
 
-    def reset_core(self):
+    def reset_core(self, words_lost_unknown=False):
+        """Core reset alone. With words_lost_unknown, words arrived during the reset and WORDS is not known."""
         # work cut short by the reset leaves its memory undefined
         if self.clearing or self.draining:
             self.stats = [[None] * 256 for _ in range(self.lanes)]
@@ -343,7 +346,7 @@ class WscModel:
         self.registers = dict(RESET_VALUES)
         self.counters = {register: 0 for register in COUNTERS}
         self.lane_counters = {register: [0] * self.lanes for register in LANE_COUNTERS}
-        self.words_uncertain = False
+        self.words_uncertain = words_lost_unknown
         self.measuring = False
         self.draining = False
         self.clearing = False
@@ -368,7 +371,8 @@ class WscModel:
 
     def take_words(self, words):
         """Words taken from the FIFO in order, each as (decisions, samples) or a 72-bit integer."""
-        idle = 0.0
+        position = self.arrival.random() if self.arrival else 0.0
+        cycle = 0
         for word in words:
             if isinstance(word, int):
                 word = unpack_word(word)
@@ -380,10 +384,12 @@ class WscModel:
             dispatched = self._release(released) if self.measuring else []
             self._dispatch(dispatched)
 
-            idle += self.cycles_per_word - 1.0
-            while idle >= 1.0 and self.lanes < 4:
+            position += self.cycles_per_word
+            arrival = math.floor(position) + (self.arrival.randrange(2) if self.arrival else 0)
+            while cycle + 1 < arrival and self.lanes < 4:
                 self._queue_cycle([])
-                idle -= 1.0
+                cycle += 1
+            cycle = max(cycle + 1, arrival)
         self._drain_queue()
 
     def _release(self, released):
@@ -400,6 +406,7 @@ class WscModel:
         return dispatched
 
     def _dispatch(self, edges):
+        self.dispatched_edges += len(edges)
         if self.lanes == 4:
             if len(edges) > 4:
                 raise AssertionError("more than four dispatched edges in one word")
@@ -600,10 +607,11 @@ class WscModel:
     def _stop(self, argument, payload):
         if payload:
             return BAD_LENGTH, []
+        # The edges of the last word stay in the front end. The next word releases them, and they are measured
+        # if START has come again by then.
         if self.measuring:
             self.measuring = False
             self.draining = True
-            self.front.drop_waiting()
         return OK, []
 
     def _stopped_and_idle(self):
