@@ -626,6 +626,27 @@ module wsc_tb;
         end
     endtask
 
+    task automatic do_reg_sum();
+        logic [31:0] total = word_token(1);
+        logic [63:0] sum = 64'd0;
+        logic [31:0] data;
+        bit ok;
+        if (tokens.size() < 3) begin
+            mismatch("REG_SUM takes a total and at least one register");
+            return;
+        end
+        if (errors > 0)
+            return;
+        for (int i = 2; i < tokens.size(); i++) begin
+            read_register(byte_token(i), data, ok);
+            if (!ok)
+                return;
+            sum = sum + {32'd0, data};
+        end
+        if (sum != {32'd0, total})
+            mismatch($sformatf("REG_SUM: expected %08h, got %0h", total, sum));
+    endtask
+
     task automatic do_stream();
         int first;
         int count;
@@ -887,6 +908,7 @@ module wsc_tb;
                 else
                     do_poll();
             end
+            "REG_SUM": do_reg_sum();
             "STREAM": do_stream();
             "STREAM_WAIT": begin
                 wait (!stream_busy);
