@@ -1,0 +1,96 @@
+Winnipeg-WSC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With taps 15 x (1,2,2,2,1) the edge shift metric is about 52 d s^2, so a 12-bit metric saturates at an edge shift d of 0.04 T
+     - high
+     - arithmetic right shift of 0 to 7 bits (SHIFT) before the 12-bit limit; saturated edges counted per lane
+     - run ``calibration``: shifted edges at full-scale samples, statistics and LANE_SATURATED compared with the model
+   * - R2
+     - After reset both tables are undefined, and a pass that steps the shadow loses every other step
+     - high
+     - each pass reads all 256 entries of the active table and writes all 256 into the shadow; TABLE_WRITE and TABLE_READ reach the shadow; ``wpg_entry_valid`` low until the first swap
+     - run ``calibration``: two passes with an empty class in between; run ``write_reset``: reads before the first swap
+   * - R3
+     - A core reset alone resets the request while the acknowledgement is 1, which the wr_clk side takes as a swap
+     - high
+     - the handshake registers are reset only when both domains are reset (this replaces the plan's rule that the request follows the acknowledgement in reset, see S2)
+     - run ``core_reset``: core reset alone in mid-write, table source unchanged at the port
+   * - R4
+     - A read-channel reset alone leaves stale samples in the delay line and history in the classifier
+     - high
+     - the front-end reset (read-channel or core) clears the fill count and the history; no edge until the delay line has filled; dropped words counted
+     - run ``read_reset``: read-channel reset in mid-stream, statistics and DISCARDED_WORDS compared with the model
+   * - R5
+     - Lane channels of 150 um could not hold a lane of 18,500 cells at 62%
+     - high
+     - channel heights from each lane's synthesized area; rows over the whole L; shared channels
+     - floorplan derivation (Winnipeg-WSC floorplan), placed density and congestion maps
+   * - R6
+     - Edges left the classifier before their sample window had arrived
+     - medium
+     - the edges of aligned word m are released when word m + 1 arrives
+     - run ``alignment``: edges at every bit position, compared with the model
+   * - R7
+     - A delay in whole words cannot match a detector latency of 37 bits
+     - medium
+     - latency in bits: whole words plus a 0 to 7 sample select across two words
+     - run ``alignment``: latencies of 37, 127 and 3 bits
+   * - R8
+     - A swap requested while wr_clk is stopped lands inside the next write
+     - medium
+     - a swap is taken only after four low samples of ``wpg_addr_valid``; the interface requires four such cycles before every write
+     - run ``swap_gap``: swap requested during a write and with wr_clk stopped, then a write read entry by entry
+   * - R9
+     - A 2T tone fills an entry after 1,023 words, and counting accumulated entries misstates throughput
+     - medium
+     - a full entry is halved and accumulation goes on; throughput counts edges taken by the lanes over SPAN_CYCLES
+     - run ``workload``: crosses the halving point, FIGURE lines
+   * - R10
+     - The first outline rested on a back-solved cell area
+     - medium
+     - outline derived again from the first synthesis with scan flops
+     - utilization against the L from the floorplan check
+   * - R11
+     - A clock offset cannot help a loop from a register to itself
+     - medium
+     - the bank's forwarding loop, the run-length counter and the power accumulator meet 4.5 ns by construction
+     - placed and routed timing of these loops, reported by name
+   * - R12
+     - Leaf buffers only delay, and an offset set at one corner shrinks at the other
+     - medium
+     - targets at the slow corner within 0.15 ns, fast figure recorded, early offsets by tapping earlier tree nets
+     - the offset report after routing, sign-off hold at the fast corner
+   * - S1
+     - A SWAP during an update pass puts a half-written table into service, and the resumed pass then copies unwritten entries over good ones
+     - high
+     - SWAP is refused (BUSY) while a pass runs, and UPDATE, TABLE_WRITE and TABLE_READ are refused while a swap is pending
+     - run ``errors``: SWAP during a pass, UPDATE with a swap pending
+   * - S2
+     - A core reset during a swap copies the old acknowledgement into the request, reverses the swap and can leave an unloaded table active and valid
+     - high
+     - request, acknowledgement, their synchronizers and the table-loaded state are reset only when core_clk and wr_clk are reset together, so a core reset neither creates nor loses a swap
+     - run ``core_reset``: core resets between SWAP and its acknowledgement
+   * - S3
+     - After a wr_clk reset nothing tells the table port whether a table was ever put into service
+     - medium
+     - the wr_clk side's record that a swap was taken is kept through a wr_clk reset alone and cleared only by a reset of both domains
+     - run ``write_reset``: wr_clk reset with a table loaded but none in service, and in mid-write with one in service
+   * - S4
+     - A core reset alone clears the FIFO's read pointer while its write pointer stands, so the FIFO replays eight words
+     - high
+     - the front-end reset (core or read-channel) empties the FIFO from both sides and restarts the delay line fill
+     - run ``core_reset``: core reset in a running stream, statistics compared with the model
+
+Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
