@@ -1,0 +1,309 @@
+Winnipeg-WSC floorplan and placement
+====================================
+
+The block is an L: a rectangle with the northeast notch cut out for the write pulse generator, a third of the width and 40% of the height. The ten SRAM macros lie in horizontal bars. The four statistics banks are stacked in one column, two banks facing each shared lane channel, with the front end along the west edge and a gutter at the east end of the bars. The two table macros sit at the east edge just below the notch, and the update unit and packet interface fill the band east of the bars.
+
+Flow
+----
+
+Each stage is a script in ``flow/`` that reads the database of the stage before and writes its own, with a DEF where a picture or the early sign-off run needs one. Settings are in ``flow/settings.tcl``, by stage. The targets run from the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes (``build/wsc_top/``)
+     - time
+   * - ``floorplan``
+     - floorplan.tcl, scan_replace.tcl, pdn.tcl
+     - 2_1_floorplan, 2_2_scan, 2_3_pdn
+     - 10 s
+   * - ``place``
+     - global_place.tcl, scan_stitch.tcl, place.tcl
+     - 3_1_global_place, 3_2_scan_stitch, 3_3_place, scan_chains.txt
+     - 75 s
+   * - ``place_report``
+     - report.tcl
+     - reports/3_3_place_*
+     - 5 s
+   * - ``place_route_estimate``
+     - report.tcl after a global route
+     - reports/3_3_place_routed_*
+     - 15 s
+   * - ``place_image``
+     - scripts/layout_image.tcl
+     - reports/placed.png
+     - 5 s
+   * - ``check_floorplan``
+     - scripts/check_floorplan.py
+     - (verdict only)
+     - 5 s
+
+Times are wall clock at 8 threads.
+
+Outline
+-------
+
+The outline is sized for 62% utilization of the L, counting the synthesized cells with every flop as its scan version and the macros. The figures below come from the synthesis of the complete RTL (48,331 cells, 7,528 flops). The scan flop is 3.84 um wider than its plain flop, 14.5 um2 for each flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells
+     - 755,754
+   * - scan growth, 7,528 flops
+     - 109,270
+   * - cells with scan
+     - 865,024
+   * - ten macros, 702.83 x 136.97 um
+     - 962,666
+   * - total
+     - 1,827,690
+   * - L at 62%
+     - 2,947,887
+   * - L of the chosen outline (core)
+     - 2,947,976 (62.0%)
+
+The bars set the width and the macro stack sets the height:
+
+- The part of the L beside the notch holds the front end column (354 um), a bar of two macros (1406.1 um) and the gutter (96 um), with 10 um margins and halo. That is 1887 um, two thirds of a width of 2830 um, and the notch is then 943 um wide.
+- Four bank rows (4 x 137.0 um), a 40 um pin-side halo on each side of both channels and two channels of about 250 um make the height. Each channel holds two lanes (210,000 um2 together) at 60% over the 1406 um bar. With 7.56 um margins the height that brings the L to 62% is 1229 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - value (um)
+   * - bounding box
+     - 2830.08 x 1229.34 (3.48 mm2)
+   * - notch
+     - 943.20 x 491.82
+   * - core margins, x and y
+     - 10.08, 7.56
+
+The bounding box stays well under the 7 mm2 of the specification. Values are on the 0.48 um site and 0.42 um track grids. The outline follows the RTL until it is frozen. The floorplan stage reports its utilization, and a change of more than 2 points means the outline has to be derived again.
+
+Regions
+-------
+
+Synthesis names only registers and macros, so the floorplan stage gives every other cell to the register or macro whose input cone holds it (breadth first from all of them). These figures agree with the per-unit areas of the synthesis report within 1.5%. Region sizes come from the actual netlist at each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells (um2)
+     - size
+     - density
+   * - front end column (FIFO, delay line, classifier, dispatcher)
+     - 243,186
+     - 354 um x full height
+     - 56.5%
+   * - lower channel, lanes 0 and 1
+     - 210,608
+     - 253.3 um x 1406 um
+     - 59.1%
+   * - upper channel, lanes 2 and 3
+     - 210,367
+     - 248.0 um x 1406 um
+     - 60.3%
+   * - east band (update, packet interface, table port)
+     - 200,448
+     - 1029 um x 722 um less the tables
+     - about 38%
+
+The channel heights split the space left by the macros in proportion to the lane areas. The stage stops when a region would exceed 66%, which leaves room for repair buffers and the clock tree. The east band is sparse because the tables need their full width there. The front end and the east units are held to their regions during the first global placement only. The placer closes a region to every other cell, repair buffers included, so the regions are removed before the incremental placement and repair.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - row
+     - orientation
+     - pins face
+   * - bank of lane 0
+     - south edge
+     - MX
+     - lower channel
+   * - bank of lane 1
+     - above the lower channel
+     - R0
+     - lower channel
+   * - bank of lane 2
+     - back to back with lane 1
+     - MX
+     - upper channel
+   * - bank of lane 3
+     - north edge
+     - R0
+     - upper channel
+   * - table 0
+     - east edge, below the table port strip under the notch
+     - MX
+     - table port and notch edge
+   * - table 1
+     - east edge, back to back with table 0
+     - R0
+     - update unit
+
+Each bank is its lo and hi macro side by side. The macros block Metal1 to Metal4, so every bus leaves a channel at its west or east end. Both ports of a table have their pins on one edge. We first faced both tables up. The update unit then read table 1 through the gap between the tables and around their west end, and on the first complete netlist the table read path missed by 0.21 ns at placement. With the tables back to back, each port crosses round the west end once, and the path met timing (+0.04 ns on that netlist).
+
+Rows are cut 10 um round every macro, and a 40 um placement blockage covers the pin side of each macro for the pin wiring.
+
+Notch, gutter and pins
+----------------------
+
+The die and core are polygons, so there are no rows in the notch. A placement blockage and routing obstructions on Metal1 to TopMetal2 cover it as well. The obstructions stand 0.6 um back from the notch edges, the wide-metal spacing, so that the pins on those edges keep their clearance and no wire fits between. The power grid stops at the notch.
+
+The gutter between the bar ends and the notch carries the lane 2 and 3 buses south past the inner corner. A partial blockage holds it, and the strip beside the upper bars, to 20% density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer, pitch
+   * - west, centred on the bank stack
+     - ``rc_*``, ``rd_clk``, ``rd_rst_n``
+     - Metal3, 5.04 um
+   * - notch south edge, over table 0
+     - ``wpg_*``, ``wr_clk``, ``wr_rst_n``
+     - Metal2, 10.08 um
+   * - south, east band
+     - ``pkt_*``, ``pwr_*``, ``core_clk``, ``core_rst_n``
+     - Metal2, 6.72 um
+   * - south, front end column
+     - ``scan_in``, ``scan_out`` (in pairs), ``scan_clk``, ``scan_en``, ``test_mode``
+     - Metal2, 6.72 um
+
+Power grid
+----------
+
+Metal1 rails follow the rows and connect straight to vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch), which are the supply pins. Each macro has its own grid of horizontal Metal5 straps (3 um wide, 24 um pitch) across its Metal4 stripes, tied to TopMetal1. In either orientation two VDD straps cross the periphery stripes (VDD!, 47 um at the pin edge) and three cross the array stripes (VDDARRAY!). Nothing is drawn on TopMetal2. Core Metal5 straps were dropped: they run parallel to the rails, so they tie to nothing but TopMetal1, and the grid generator could not repair the channels they left between the macros.
+
+Scan
+----
+
+Every flop is replaced by its mux-D scan version after the floorplan and before the grid. The scan flop has two more pins than the plain one, so each flop is made anew on the same nets and takes over its name and region. The chains are stitched after the first global placement:
+
+- A flop belongs to the clock mux that its clock pin reaches through clock gates and buffers.
+- Chains never leave their clock domain, so no lockup latch is needed. Each domain starts with one chain, and every further chain goes to the domain whose chains are longest.
+- Within a domain, flops are ordered along a Hilbert curve over the die and cut into chains of equal length. A serpentine through horizontal strips, tried first, jumped across the bars and left 1.4 mm links.
+- A chain never ends on a synchronizer's first stage. Such a flop is moved back in its chain.
+- ``scan_in[i]`` and ``scan_out[i]`` each get a buffer at the pin. The tie-low drivers of ``scan_out`` in the RTL are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - chains
+     - length
+   * - core_clk
+     - 6,806
+     - 13
+     - 523 to 524
+   * - rd_clk
+     - 667
+     - 2
+     - 333 to 334
+   * - wr_clk
+     - 55
+     - 1
+     - 55
+
+The map of the chains, written by the stitch stage, is ``build/wsc_top/scan_chains.txt``. The function SDC holds ``scan_en`` at 0, and the repair leaves such a net unbuffered. The case analysis is therefore lifted around ``repair_design``, which builds the buffer tree of ``scan_en`` under the fanout limit of 8.
+
+Placement
+---------
+
+The stages are timing-driven global placement, stitching, incremental timing-driven placement, port buffers, ``repair_design``, ``repair_timing`` and detailed placement. Legalizing moved cells on repaired paths: on the first complete netlist one run ended at -0.51 ns after it. A second repair on the legal placement followed by a second legalization took that run to +0.04 ns. The first stage's wirelength-driven improvement pass was dropped for the same reason.
+
+The plan gives the statistics macros a clock 0.7 ns early and the table macros 0.5 ns early, built after the tree. With ideal clocks we set these as clock latencies on the macro clock pins (``flow/offsets.sdc``). Placement then repairs the macro paths as they will be timed behind the tree. The file is read only while ``clock_tree_built`` is unset.
+
+Results at the slow corner (1.08 V, 125 C), with ideal clocks, the scheduled offsets, 5% derates and the setup uncertainty of the specification. The second column uses wires from a global route of the placed design, which go round the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - WNS placement (ns)
+     - WNS global route (ns)
+     - TNS (ns)
+   * - core_clk, all
+     - +0.746
+     - +0.586
+     - 0
+   * - statistics macro read
+     - +0.819
+     - +0.812
+     - 0
+   * - bank read-modify-write loop
+     - +0.819
+     - +0.757
+     - 0
+   * - classifier (run state across words)
+     - +1.581
+     - +1.413
+     - 0
+   * - power accumulator
+     - +1.398
+     - +1.425
+     - 0
+   * - lane stages
+     - +0.766
+     - +0.586
+     - 0
+   * - table read (core_clk)
+     - +0.834
+     - +0.840
+     - 0
+   * - input ports
+     - +0.746
+     - +0.779
+     - 0
+   * - output ports
+     - +1.743
+     - +1.959
+     - 0
+   * - rd_clk
+     - +2.819
+     - +2.846
+     - 0
+   * - wr_clk
+     - +1.215
+     - +0.840
+     - 0
+
+The placed design has 55,907 instances and 919,284 um2 of cells (63.8% of the L with the macros), of which 4,452 are buffers. No slew, capacitance or fanout limit is broken with either kind of wire. The global route (Metal2 to Metal5, capacity cut by 0.65, 0.5, 0.15 and 0.15) leaves 165 gcell edges over the cut capacity by 393 tracks, all with free tracks. They lie at the inner corner of the L and in the 10 um margin east of the tables, where wires go round the tables' east end.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` (``make check_floorplan``) holds the placed DEF, the floorplan record and the chain map to the settings in ``flow/settings.tcl``:
+
+- the die is the L of the settings, the notch a third of the width and 40% of the height, the bounding box under 7 mm2;
+- the synthesized utilization of the L is within 62 +- 2%, and the placed one at most 68%;
+- no cell, pin or grid shape lies in the notch;
+- every signal port is on its edge and layer, and the supply pins are on TopMetal1;
+- no signal wire is above Metal5, and the grid uses Metal1 to TopMetal1;
+- the ten macros are R0 or MX;
+- there are 16 chains, every scan flop is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]``, stays in one clock domain and does not end on a synchronizer's first stage;
+- ``scan_en`` reaches every SCE pin through a tree within the fanout limit.
+
+The tolerance of 2 points is about 59,000 um2 of cells. The regions take that at their 60% density without reaching the 66% limit of the floorplan stage. A larger change needs a new outline. The placed limit of 68% leaves room for the clock tree and hold buffers.
+
+The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2.
+
+Open items
+----------
+
+- The early sign-off run reads the placed DEF. Its sdc and constrained checks fail on the constraints: ``scan_out`` has no output delay in the function mode once the chains drive it, and the shift mode carries function port delays that no limit entry covers.
+- Hold is not repaired at placement, and static IR drop is not analysed yet.
+- The routes round the tables' ends and the inner corner are the hot spots to watch after the clock tree.

@@ -1,0 +1,118 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+set stage $::env(STAGE)
+read_db $build_dir/$stage.odb
+source flow/constraints.tcl
+
+# Wires come from the placement, or from a global route when one is asked for. The route is not
+# saved: it shows whether the paths hold once wires go round the macros.
+set estimate [expr {[info exists ::env(ROUTE_ESTIMATE)] ? "global_route" : "placement"}]
+if {$estimate eq "global_route"} {
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
+    estimate_parasitics -global_routing
+    set stage ${stage}_routed
+} else {
+    estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc cells_or_ports {pattern} {
+    switch -- $pattern {
+        inputs { return [all_inputs] }
+        outputs { return [all_outputs] }
+        * { return {} }
+        default { return [get_cells $pattern] }
+    }
+}
+
+# Worst slack, failing endpoints and their total for one set of paths
+proc slack_summary {arguments} {
+    set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 1e9]
+    set worst ""
+    set failing 0
+    set total 0.0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            incr failing
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $failing $total [llength $paths]]
+}
+
+set summary [open $report_dir/${stage}_timing.txt w]
+puts $summary [format "%-18s %10s %10s %8s %8s" group wns_ns tns_ns failing ends]
+
+# CLOCKS
+foreach clock {core_clk rd_clk wr_clk} {
+    lassign [slack_summary [list -path_group $clock]] worst failing total count
+    if {$worst eq ""} {
+        puts $summary [format "%-18s %10s" $clock none]
+        continue
+    }
+    puts $summary [format "%-18s %10.3f %10.3f %8d %8d" $clock $worst $total $failing $count]
+}
+
+# GROUPS BY FUNCTION
+foreach {name from to} $report_groups {
+    set arguments {}
+    set from_objects [cells_or_ports $from]
+    set to_objects [cells_or_ports $to]
+    if {$from ne "*"} {
+        if {[llength $from_objects] == 0} { error "report group $name: $from matches nothing" }
+        lappend arguments -from $from_objects
+    }
+    if {$to ne "*"} {
+        if {[llength $to_objects] == 0} { error "report group $name: $to matches nothing" }
+        lappend arguments -to $to_objects
+    }
+    lassign [slack_summary $arguments] worst failing total count
+    if {$worst eq ""} {
+        puts $summary [format "%-18s %10s" $name none]
+    } else {
+        puts $summary [format "%-18s %10.3f %10.3f %8d %8d" $name $worst $total $failing $count]
+    }
+    report_checks {*}$arguments -path_delay max -group_path_count $report_path_count \
+        -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3 > $report_dir/${stage}_paths_$name.txt
+}
+
+# AREA
+set cell_area 0.0
+set macro_area 0.0
+set buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_buf_* [$master getName]]} { incr buffers }
+    }
+}
+set core_area 0.0
+set floorplan [open $report_dir/floorplan.txt r]
+while {[gets $floorplan line] >= 0} {
+    if {[lindex $line 0] eq "l_core_area_um2"} { set core_area [lindex $line 1] }
+}
+close $floorplan
+puts $summary ""
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "instances %d" [llength [$block getInsts]]]
+puts $summary [format "buffers %d" $buffers]
+puts $summary [format "utilization_of_l_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $summary
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+report_checks -path_delay max -group_path_count $report_path_count -fields {fanout capacitance slew} \
+    -digits 3 > $report_dir/${stage}_paths_worst.txt

@@ -1,0 +1,129 @@
+# DESIGN
+set design wsc_top
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_macro_pattern {^g_lane\[([0-9]+)\]\.u_bank(?:\.u_|_)(lo|hi)\.u_macro$}
+set table_macro_pattern {^g_table\[([0-9]+)\]\..*u_macro$}
+set clock_roots {core u_core_clock_mux.u_cell rd u_rd_clock_mux.u_cell wr u_wr_clock_mux.u_cell}
+
+# FILES
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# Layout views are the platform's, which sign-off reads the layout with; timing views are the kit's.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
+set corner_libs [dict create \
+    slow [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $pdk_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Clock gates and lockup latches come from the RTL or the scan step, never from repair.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllrq_1}
+
+# FLOORPLAN
+set die_width 2830.08                ;# bounding box of the L
+set die_height 1229.34
+set notch_width 943.20               ;# a third of the width
+set notch_height 491.82              ;# 40% of the height
+set core_margin_x 10.08
+set core_margin_y 7.56
+set site_width 0.48
+set row_height 3.78
+set row_cut_halo 10.08
+set pin_side_halo 40.0
+set bank_gap 0.48                    ;# between the lo and hi macros of a bank
+set gutter_width 96.0
+set region_max_density 66.0
+set table_port_min_height 80.0
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set notch_spacing 0.6
+set target_utilization 62.0          ;# synthesized cells with scan flops and macros, over the L
+set utilization_tolerance 2.0
+set placed_utilization_max 68.0
+set die_area_max_um2 7.0e6
+
+# Lanes by bank row, from the south edge up: bank rows 0 and 1 face one channel, 2 and 3 the other.
+set bank_rows {0 1 2 3}
+
+# Cells that each region is sized for, by instance name
+set front_end_pattern {^(u_fifo|u_delay|u_classifier|u_dispatch|u_rd_clock_mux|u_front_[a-z_]+_reset_sync)\.}
+set lane_pattern {^g_lane\[([0-9]+)\]\.}
+set table_port_pattern {^(u_table_port|u_wr_clock_mux|u_wr_reset_sync|u_both_wr_reset_sync)\.}
+set east_pattern {^(u_update|u_packet|u_core_clock_mux)\.}
+set region_type INCLUSIVE
+
+# The gutter and the inner corner take little more than the repeaters of the buses through them.
+set gutter_max_density 20
+
+# PINS
+# Bus ranges are written name[first:last]; each list runs from west to east or from south to north.
+set west_pins {rc_sample[0:31] rc_valid rd_clk rd_rst_n rc_bit[0:7] rc_sample[32:63]}
+set notch_pins {wpg_addr_valid wpg_addr[0:7] wr_clk wr_rst_n wpg_entry_valid wpg_entry[0:31]}
+set south_scan_pins {scan_clk scan_en test_mode}
+set south_pins {pkt_in_valid pkt_in_ready pkt_in_last pkt_in_data[0:31] core_clk core_rst_n
+    pkt_out_valid pkt_out_ready pkt_out_last pkt_out_data[0:31] pwr_step_valid pwr_step[0:9]}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set pin_pitch_west 5.04
+set pin_pitch_south 6.72
+set pin_pitch_notch 10.08
+set pin_depth 1.0
+set pin_width 0.2
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# TRACKS AND ROUTING LAYERS
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_min_layer Metal2
+set signal_max_layer Metal5
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_m5_strap_width 3.0
+set macro_m5_strap_pitch 24.0
+set macro_m5_strap_offset 10.0
+
+# SCAN
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chain_count 16
+set scan_enable_port scan_en
+set max_fanout 8                     ;# the library's limit, on the scan enable tree too
+set scan_port_buffer sg13g2_buf_2
+set scan_order_bits 10               ;# Hilbert curve over the die, 1024 steps a side
+set sync_first_stage_pattern {\.stage1(\[[0-9]+\])?(\$.*)?$}
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+
+# REPORTS
+# Path groups: name, cells the paths start at, cells they end at (instance patterns; "inputs" and
+# "outputs" stand for the ports, * for any register or macro)
+set report_groups {
+    statistics_read {g_lane*.u_bank.*u_macro} *
+    bank_loop       {g_lane*.u_bank.*}        {g_lane*.u_bank.*}
+    classifier      {u_classifier.*}          {u_classifier.*}
+    power_loop      {u_update.power_*}        {u_update.power_*}
+    lane_stages     {g_lane*.u_lane.*}        *
+    table_read      {g_table*.u_macro}        *
+    input_ports     inputs                    *
+    output_ports    *                         outputs
+}
+set report_path_count 5
+
+# ROUTING
+# Lower layers keep room for pin access; Metal2 and Metal3 carry most local wiring.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
