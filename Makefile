@@ -28,3 +28,24 @@ include tools/tools.mk
 include tb/bench.mk
 include tools/sim.mk
 -include tools/pnr.mk flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks, the flow at full size as far as it goes, the early constraint check on the
+# placed design, and the floorplan targets. Each step stops the run on a failure.
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/wsc_top.toml
+SIGNOFF_JOBS := 8
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_EARLY_DEF := $(BUILD_DIR)/3_3_place.def
+
+.PHONY: ci ci_function ci_flow ci_early
+
+ci: ci_function ci_flow ci_early
+
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+
+ci_flow: equiv place check_floorplan
+
+ci_early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
