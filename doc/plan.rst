@@ -214,7 +214,7 @@ Clocks, resets and modes
      - every register, in shift mode
      -
 
-The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). Each edge lane has a ``wsc_clock_gate`` that runs its pipeline while measuring or draining.
+The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). Each edge lane has a ``wsc_clock_gate`` that runs its pipeline while measuring or draining, and during a core reset so that the pipeline registers take their reset on a clock edge.
 
 The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream cleanly. The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
 

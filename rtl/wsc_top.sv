@@ -134,7 +134,10 @@ module wsc_top #(
     logic [2:0]  setting;
     logic        lane_clock_enable;
 
-    assign lane_clock_enable = measuring | draining;
+    // The lane clocks also run in core reset. Simulation models take an asynchronous reset only on its
+    // falling edge, which a reset held low from power-on never has, so the pipeline registers behind the
+    // closed gate would otherwise keep their start values until START.
+    assign lane_clock_enable = measuring | draining | ~core_rst_sync_n;
 
     // FRONT END
     logic        fifo_valid;
