@@ -165,6 +165,8 @@ Each ``rd_clk`` edge with ``rc_valid`` high delivers one word. Words are numbere
 
 Decisions must follow RLL(1,7). Runs shorter than 2T are detected and counted, and longer runs are counted in the 5T bin.
 
+The input FIFO holds eight words. If ``core_clk`` stops, or runs slower than the word rate, the FIFO keeps the eight oldest words and drops the later ones until the core has read a word. Dropped words are not counted in WORDS or in any other register.
+
 Table port
 ----------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import copy
 import math
 import os
 import random
@@ -17,6 +18,9 @@ TIMEOUT_DRAIN = 500
 TIMEOUT_CLEAR = 2000
 TIMEOUT_SWAP = 2000
 TIMEOUT_UPDATE = 60000
+
+# longest drain after STOP (core cycles)
+DRAIN_LIMIT = 32
 
 # CLOCK PERIODS (ns), for the two-lane queue estimate
 CORE_PERIOD = 6.45
@@ -49,11 +53,13 @@ def pick(rng, weights):
 
 
 class Region:
-    """A stretch of the recording in words, with the way its runs, edge shifts and noise are drawn."""
+    """A stretch of the recording in words, with the way its runs, edge shifts and noise are drawn. A pattern
+    gives the run length of each level (a tone), instead of drawing runs from the weights."""
 
-    def __init__(self, words, runs=None, shift=None, jitter=0.0, noise=0.0, quiet=False):
+    def __init__(self, words, runs=None, shift=None, jitter=0.0, noise=0.0, quiet=False, pattern=None):
         self.words = words
         self.runs = runs or RLL_WEIGHTS
+        self.pattern = pattern
         self.shift = shift or (lambda side, mark, space: 0.0)
         self.jitter = jitter
         self.noise = noise
@@ -98,7 +104,12 @@ class Recording:
                 bits.extend([0] * (end - len(bits)))
                 level = 1
                 continue
-            run = 2 if self.tone else pick(self.rng, region.runs)
+            if self.tone:
+                run = 2
+            elif region.pattern:
+                run = region.pattern[level]
+            else:
+                run = pick(self.rng, region.runs)
             bits.extend([level] * run)
             level ^= 1
         self.bits = bits[:length]
@@ -304,6 +315,13 @@ class Script:
         self.command(wsc.OP_STOP)
         self.poll(wsc.MEASURING | wsc.DRAINING, 0, TIMEOUT_DRAIN)
 
+    def stop_and_wait_drain(self):
+        """STOP, then STATUS once the longest drain that the interface allows has passed."""
+        self.command(wsc.OP_STOP)
+        self.idle("core", DRAIN_LIMIT)
+        self.model.settle(wsc.DRAINING)
+        self.reg_read(wsc.REG_STATUS)
+
     def clear(self):
         self.command(wsc.OP_CLEAR)
         self.poll(wsc.CLEARING, 0, TIMEOUT_CLEAR)
@@ -399,6 +417,60 @@ class Script:
         first, end = self.stream_rest
         self.model.take_words(self.words[first:end])
         self.stream_rest = None
+
+    def fill_fifo(self, first, count):
+        """Words first .. first+count-1 with core_clk stopped from before the first word until after the last, so
+        the FIFO keeps exactly the first eight and the block takes those once core_clk runs again."""
+        if self.stream_traffic or count <= wsc.FIFO_DEPTH:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty and overflows it")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {count + 8}")
+        self.emit("CLOCK core on")
+        self.emit("IDLE core 64")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        dropped = self.model.dropped_words
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + count])
+        self.model.core_clock_running(True)
+        assert self.model.dropped_words - dropped == count - wsc.FIFO_DEPTH
+
+    def fill_fifo_in_stream(self, first, count, restart, spread=4):
+        """A stream of gap 0 with core_clk stopped until `restart` rd_clk cycles into it. The FIFO keeps the first
+        eight words and takes words again about four rd_clk cycles after the restart, when the first word read
+        has reached the write side. The outcome must not depend on that word within `spread` either way, which
+        holds when the words from first+8 on are one filler word for long enough."""
+        if self.stream_traffic:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {restart}")
+        self.emit("CLOCK core on")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+
+        # Below four lanes the split over the lanes depends on arrival timing anyway and is not compared.
+        def run(model, again):
+            model.core_clock_running(False)
+            model.take_words(self.words[first:again])
+            model.core_clock_running(True)
+            model.take_words(self.words[again:first + count])
+            counters = {key: value for key, value in model.counters.items()
+                        if key not in (wsc.REG_WORDS, wsc.REG_QUEUE_SKIPS)}
+            if self.lanes < 4:
+                return counters, model.dispatched_edges
+            return (counters, model.stats, model.lane_counters,
+                    [(edge.address, edge.lane, edge.metric.x) for edge in model.log])
+
+        nominal = first + restart + 4
+        if nominal - spread <= first + wsc.FIFO_DEPTH:
+            raise AssertionError(f"{self.name}: core_clk restarts before the FIFO is full")
+        outcomes = [run(copy.deepcopy(self.model), again)
+                    for again in range(nominal - spread, nominal + spread + 1)]
+        if any(outcome != outcomes[0] for outcome in outcomes):
+            raise AssertionError(f"{self.name}: the outcome depends on where the stream is taken again")
+        run(self.model, nominal)
+        self.model.words_uncertain = True
+        self.stream_traffic = True
 
     def stream_wait(self):
         if self.stream_rest is not None:
@@ -596,7 +668,18 @@ def case_calibration(lanes):
         Region(450, runs=no_long_runs, shift=lambda side, mark, space: -0.1 if mark == 2 else 0.08,
                jitter=0.03, noise=6.0),
     ])
-    script.words = recording.words
+
+    # third pass: short random segments for small counts, then a late and an early tone that fill their
+    # entries to about 1,000 edges a lane with means near the metric limit
+    segments = (2, 6, 20, 60, 200)
+    varied = Recording(seed=203, latency=21, amplitude=16,
+                       regions=[Region(sum(segments), shift=written, jitter=0.03, noise=6.0)])
+    tone_words = 1620
+    late = Recording(seed=204, latency=21, amplitude=16, regions=[
+        Region(tone_words, pattern={1: 2, 0: 3}, shift=lambda side, mark, space: 0.45, jitter=0.03, noise=1.0)])
+    early = Recording(seed=205, latency=21, amplitude=16, regions=[
+        Region(tone_words, pattern={1: 3, 0: 2}, shift=lambda side, mark, space: -0.45, jitter=0.03, noise=1.0)])
+    script.words = recording.words + varied.words + late.words + early.words
 
     script.say("full-scale target and update settings")
     script.reg_write(wsc.REG_TAPS, FULL_TAPS)
@@ -651,10 +734,37 @@ def case_calibration(lanes):
     script.reg_read(wsc.REG_POWER_LEVEL)
     script.table_read(0, 256)
     second_pass = list(script.model.tables[1 - script.model.active])
+    second_step = script.model.power_step
     script.swap()
     script.wpg_burst(0, 256)
     script.reg_read(wsc.REG_STATUS)
     script.table_read(0, 256)
+
+    # Gain shift 0 shows every mean up to the step limit of 255 exactly, and gain shift 3 shows the upper bits
+    # of the larger ones. Timings in mid-range keep the 16-bit limit out of the way.
+    script.say("third pass: counts from 1 to 2,590 and sums of both signs near the limits")
+    third_table = timing_entries(2023, 0xC300)
+    load_and_swap(script, third_table)
+    script.clear()
+    script.reg_write(wsc.REG_SHIFT, 6)
+    first = len(recording.words)
+    random_segments = []
+    for setting, count in enumerate(segments, start=1):
+        random_segments.append((first, count, setting))
+        first += count
+    measure(script, random_segments, gap=1)
+    script.reg_write(wsc.REG_SHIFT, 0)
+    measure(script, [(first, tone_words, 0), (first + tone_words, 420, 6),
+                     (first + tone_words + 420, tone_words - 420, 7)], gap=1)
+    script.read_counters()
+    script.read_all_stats(0, 32)
+    script.read_all_stats(0xE0, 32)
+    for gain_shift, power_shift in ((0, 4), (3, 4)):
+        script.reg_write(wsc.REG_UPDATE_CFG, update_config(gain_shift, 255, 1))
+        script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, 511))
+        script.update()
+        script.reg_read(wsc.REG_POWER_LEVEL)
+        script.table_read(0, 256)
     script.end()
 
     kept = [address for address in range(256)
@@ -664,8 +774,23 @@ def case_calibration(lanes):
     assert len(stepped) >= 8
     for address in (0x15, 0x08, 0x48):
         assert first_pass[address] & 0xFFFF in (0x8000, 0x7FFF), (address, first_pass[address])
-    assert first_step != 0 and script.model.power_step != 0
-    return script, {"words": 1200, "passes": 2}
+    assert first_step != 0 and second_step != 0
+
+    # the passes are exact on fewer lanes only while no edge is skipped
+    assert script.model.counters[wsc.REG_QUEUE_SKIPS] == 0
+    if lanes < 4:
+        return script, {"words": len(script.words), "passes": 4}
+    entries_in_use = [(sum(lane[address][0] for lane in script.model.stats),
+                       sum(lane[address][1] for lane in script.model.stats)) for address in range(256)]
+    counts = {count for count, total in entries_in_use if count}
+    assert 1 in counts and max(counts) > 2048 and len(counts) > 20, sorted(counts)
+    totals = [total for count, total in entries_in_use]
+    assert min(totals) < -3000000 and max(totals) > 4000000, (min(totals), max(totals))
+    lane_sums = [abs(lane[address][1]) for lane in script.model.stats for address in range(256)]
+    assert max(lane_sums) > 0.85 * (1 << 21), max(lane_sums)
+    third = wsc.update_pass(script.model.stats, third_table, update_config(0, 255, 1), power_config(4, 511))
+    assert abs(third.power_error >> 4) < 511, third.power_error
+    return script, {"words": len(script.words), "passes": 4}
 
 
 def case_alignment(lanes):
@@ -705,7 +830,7 @@ def case_alignment(lanes):
 
 def case_read_reset(lanes):
     script = Script("read_reset", lanes,
-                    "Read-channel reset alone while measuring: after a paused stream, then inside a running one.")
+                    "Read-channel reset alone while measuring, and an input FIFO filled while core_clk is stopped.")
     latency = 13
     filler = 40
 
@@ -719,9 +844,17 @@ def case_read_reset(lanes):
         Region(filler, quiet=True),
         Region(200, shift=written, jitter=0.05, noise=3.0),
     ])
-    script.words = recording.words
+    # Full detection depends on where the read pointer stands. Two exact fills four words apart find bit 1 of
+    # the Gray-coded pointer set in one of them, whatever the pointer's start.
+    fills = Recording(seed=405, latency=latency, amplitude=15, regions=[
+        Region(60 + 20 + 44 + 20 + 30 + 8, shift=written, jitter=0.05, noise=3.0),
+        Region(48, quiet=True),
+        Region(100, shift=written, jitter=0.05, noise=3.0),
+    ])
+    script.words = recording.words + fills.words
     second = 300
     third = second + filler + 200
+    fourth = len(recording.words)
     assert len(set(script.words[second:second + filler])) == 1
     assert len(set(script.words[third:third + filler])) == 1
 
@@ -753,10 +886,38 @@ def case_read_reset(lanes):
     script.say("counters and statistics")
     script.read_counters()
     script.read_all_stats(0x20, 64)
+    discarded = script.model.counters[wsc.REG_DISCARDED_WORDS]
+    settings = {edge.setting for edge in script.dispatched()}
+
+    script.say("FIFO filled while core_clk is stopped: eight words kept, the rest dropped uncounted")
+    script.clear()
+    script.reg_write(wsc.REG_SETTING, 3)
+    script.start()
+    script.stream(fourth, 60, 0)
+    script.stream_wait()
+    script.reg_read(wsc.REG_WORDS)
+    script.fill_fifo(fourth + 60, 20)
+    script.reg_read(wsc.REG_WORDS)
+    script.stream(fourth + 80, 44, 0)
+    script.stream_wait()
+    script.fill_fifo(fourth + 124, 20)
+    script.reg_read(wsc.REG_WORDS)
+    script.stream(fourth + 144, 30, 0)
+    script.stream_wait()
+    dispatched = len(script.dispatched())
+
+    script.say("core_clk restarted inside the stream: words are taken again once the FIFO has room")
+    script.fill_fifo_in_stream(fourth + 174, 156, 24)
+    script.stream_wait()
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(0x60, 32)
     script.end()
 
-    assert script.model.counters[wsc.REG_DISCARDED_WORDS] == 3 * (latency // 8 + 1)
-    assert {edge.setting for edge in script.dispatched()} == {1, 2}
+    assert discarded == 3 * (latency // 8 + 1)
+    assert settings == {1, 2}
+    assert script.model.dropped_words == 2 * (20 - 8) + (24 + 4 - 8)
+    assert len(script.dispatched()) > dispatched + 100
     return script, {"words": len(script.words), "passes": 0}
 
 
@@ -1114,7 +1275,7 @@ def case_errors(lanes):
     script.reg_read(wsc.REG_LATENCY)
     script.reg_read(wsc.REG_STATUS)
     script.stream_wait()
-    script.stop()
+    script.stop_and_wait_drain()
     script.command(wsc.OP_STOP)
     script.reg_read(wsc.REG_STATUS)
 

@@ -178,6 +178,35 @@ class EdgeQueue(unittest.TestCase):
             self.assertGreater(skips, 200)
 
 
+class InputFifo(unittest.TestCase):
+    words = [(0, [index] * 8) for index in range(20)]
+
+    def test_stopped_core_keeps_the_eight_oldest_words(self):
+        model = wsc.WscModel()
+        model.core_clock_running(False)
+        model.take_words(self.words)
+        self.assertEqual((model.counters[wsc.REG_WORDS], model.dropped_words), (0, 12))
+        model.core_clock_running(True)
+        self.assertEqual(model.counters[wsc.REG_WORDS], 8)
+        self.assertEqual([samples[0] for samples in model.front.history], list(range(8)))
+
+    def test_words_after_the_restart_follow_the_kept_ones(self):
+        model = wsc.WscModel()
+        model.core_clock_running(False)
+        model.take_words(self.words[:10])
+        model.core_clock_running(True)
+        model.take_words(self.words[15:])
+        self.assertEqual([samples[0] for samples in model.front.history], list(range(8)) + list(range(15, 20)))
+
+    def test_read_reset_empties_the_fifo(self):
+        model = wsc.WscModel()
+        model.core_clock_running(False)
+        model.take_words(self.words[:5])
+        model.reset_read()
+        model.core_clock_running(True)
+        self.assertEqual(model.counters[wsc.REG_WORDS], 0)
+
+
 class TablePort(unittest.TestCase):
     def test_reset_after_idle_cuts_three_answers(self):
         port = gen_cases.TablePortTimeline()

@@ -77,6 +77,7 @@ ACTIVE_TABLE = 0x20
 TABLE_LOADED = 0x40
 
 QUEUE_DEPTH = 8
+FIFO_DEPTH = 8
 COUNT_FULL = 1023
 METRIC_LIMIT = 2047
 
@@ -322,6 +323,9 @@ class WscModel:
         self.updating = False
         self.queue = collections.deque()
         self.dispatched_edges = 0
+        self.core_clock = True
+        self.held_words = []
+        self.dropped_words = 0
         self.reset_core_write()
 
     # RESETS AND RESTARTS
@@ -333,6 +337,7 @@ class WscModel:
     def reset_read(self, words_lost_unknown=False):
         """Read-channel reset. With words_lost_unknown, words arrived during the reset and WORDS is not known."""
         self._drain_queue()
+        self.held_words = []
         self._restart()
         self.words_uncertain |= words_lost_unknown
 
@@ -353,6 +358,7 @@ class WscModel:
         self.updating = False
         self.pending_update = None
         self.power_step = 0
+        self.held_words = []
         self._restart()
 
     def reset_write(self):
@@ -369,8 +375,28 @@ class WscModel:
 
     # READ CHANNEL
 
+    def core_clock_running(self, running):
+        """Stop or restart core_clk. A restart reads the words that the FIFO kept, one per core cycle."""
+        if running and not self.core_clock:
+            self.core_clock = True
+            held, self.held_words = self.held_words, []
+            pace = self.cycles_per_word
+            self.cycles_per_word = 1.0
+            self.take_words(held)
+            self.cycles_per_word = pace
+        self.core_clock = running
+
     def take_words(self, words):
-        """Words taken from the FIFO in order, each as (decisions, samples) or a 72-bit integer."""
+        """Words in arrival order, each as (decisions, samples) or a 72-bit integer. While core_clk runs the core
+        takes each from the FIFO as it comes."""
+        # with core_clk stopped the FIFO keeps the oldest words and drops the rest uncounted
+        if not self.core_clock:
+            for word in words:
+                if len(self.held_words) < FIFO_DEPTH:
+                    self.held_words.append(word)
+                else:
+                    self.dropped_words += 1
+            return
         position = self.arrival.random() if self.arrival else 0.0
         cycle = 0
         for word in words:

@@ -25,6 +25,7 @@ module wsc_tb;
     logic rd_clk = 1'b0;
     logic wr_clk = 1'b0;
     logic scan_clk = 1'b0;
+    logic core_clock_on = 1'b1;
     logic wr_clock_on = 1'b1;
     logic core_rst_n = 1'b1;
     logic rd_rst_n = 1'b1;
@@ -116,7 +117,8 @@ module wsc_tb;
     );
 
     // The three functional clocks start at unrelated phases. Each generator notes its rising edges
-    // itself, so that a process woken by the edge already sees the new time.
+    // itself, so that a process woken by the edge already sees the new time. A stopped core_clk or
+    // wr_clk rests low and restarts on its own grid.
     initial begin
         if ($value$plusargs("period_ns=%f", core_period_ns)) begin
             if (core_period_ns <= 2.0 * DRIVE_NS) begin
@@ -128,10 +130,12 @@ module wsc_tb;
         #0.4;
         forever begin
             #(core_period_ns / 2.0);
-            core_clk = ~core_clk;
-            if (core_clk) begin
-                core_edge_ns = $realtime;
-                core_cycles = core_cycles + 1;
+            if (core_clk || core_clock_on) begin
+                core_clk = ~core_clk;
+                if (core_clk) begin
+                    core_edge_ns = $realtime;
+                    core_cycles = core_cycles + 1;
+                end
             end
         end
     end
@@ -146,7 +150,6 @@ module wsc_tb;
         end
     end
 
-    // A stopped wr_clk rests low and restarts on its own grid.
     initial begin
         #2.9;
         forever begin
@@ -473,8 +476,10 @@ module wsc_tb;
     int response_lengths[$];
     int response_partial = 0;
 
+    // Outputs are judged only once the core reset has been released, since registers with no falling
+    // reset edge take their reset on the first clock edge.
     always @(posedge core_clk) begin
-        if (pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin
+        if (core_rst_n === 1'b1 && pkt_out_valid === 1'b1 && pkt_out_ready === 1'b1) begin
             response_words.push_back(pkt_out_data);
             response_partial = response_partial + 1;
             if (pkt_out_last === 1'b1) begin
@@ -717,12 +722,25 @@ module wsc_tb;
     endtask
 
     task automatic do_clock();
-        if (tokens.size() != 3 || tokens[1] != "wr" || (tokens[2] != "on" && tokens[2] != "off")) begin
-            mismatch("CLOCK takes wr and on or off");
+        if (tokens.size() != 3 || (tokens[1] != "wr" && tokens[1] != "core") || (tokens[2] != "on" && tokens[2] != "off")) begin
+            mismatch("CLOCK takes wr or core and on or off");
             return;
         end
-        wr_clock_on = (tokens[2] == "on");
+        if (tokens[1] == "core")
+            core_clock_on = (tokens[2] == "on");
+        else
+            wr_clock_on = (tokens[2] == "on");
     endtask
+
+    // Operations that wait for core_clk would hang while it is stopped, so they fail at once.
+    function automatic bit needs_core_clock();
+        case (tokens[0])
+            "CMD", "POLL", "REG_SUM", "FIGURE_THROUGHPUT", "STREAM_WAIT": return 1'b1;
+            "IDLE": return tokens.size() > 1 && tokens[1] == "core";
+            "RESET": return tokens.size() > 1 && (tokens[1] == "core" || tokens[1] == "corewr");
+            default: return 1'b0;
+        endcase
+    endfunction
 
     task automatic do_wpg();
         logic [7:0] address;
@@ -899,6 +917,10 @@ module wsc_tb;
         operation = tokens[0];
         if (operation != "RSP" && command_open)
             mismatch("CMD without its RSP");
+        if (!core_clock_on && needs_core_clock()) begin
+            mismatch($sformatf("%s needs core_clk, which is stopped", operation));
+            return;
+        end
         case (operation)
             "CMD": do_command();
             "RSP": do_response();
