@@ -1,0 +1,111 @@
+# SETTINGS
+CHECK_BUILD := build/checks
+CHECK_THREADS := 3
+NETLIST_SIM_THREADS := $(CHECK_THREADS)
+OPENROAD ?= openroad
+CHECK_PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+include tools/netlist_sim.mk
+
+.PHONY: checks scan_sim xprop_sim clock_check hold_check
+
+# LAYOUT NETLIST
+# The routed database once it exists, the placed one before. No check builds the layout or the
+# synthesized netlist: make signoff runs the checks in a make of their own once the routed database is
+# written, so that this choice sees it. Each check writes its own copy of the netlist.
+CHECK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/3_3_place.odb)
+CHECK_STAGE := $(basename $(notdir $(CHECK_DB)))
+CHECK_DEF ?= $(BUILD_DIR)/final.def
+
+# $(1) check, $(2) netlist to write
+define layout_netlist
+	mkdir -p $(dir $(2))
+	@test -f $(CHECK_DB) || { echo "FAIL $(1): no layout database $(CHECK_DB)"; exit 1; }
+	LAYOUT_DB=$(CHECK_DB) LAYOUT_NETLIST=$(2) $(CHECK_PNR_RUN) scripts/write_netlist.tcl >$(basename $(2)).log 2>&1 \
+	    || { tail -n 5 $(basename $(2)).log; echo "FAIL $(1): no netlist written from $(CHECK_DB)"; exit 1; }
+endef
+
+# SCAN SHIFT
+# Every chain shifts a random pattern of its length plus the margin from scan_in to scan_out.
+SCAN_WORK := $(CHECK_BUILD)/scan_sim
+SCAN_NETLIST ?= $(SCAN_WORK)/$(CHECK_STAGE).v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_MARGIN := 64
+
+scan_sim: scripts/scan_sim.py scripts/scan_shift_tb.sv scripts/write_netlist.tcl
+	$(call layout_netlist,scan_sim,$(SCAN_WORK)/$(CHECK_STAGE).v)
+	printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) scripts/scan_shift_tb.sv $(CHECK_MODELS) >$(SCAN_WORK)/files.f
+	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
+	    --work $(SCAN_WORK) -- $(call netlist_sim,wsc_scan_tb,$(SCAN_WORK)/files.f)
+
+# UNKNOWN CONTROL OUTPUTS
+# The bench's workload case in four states on the synthesized netlist and on the layout's, with a
+# monitor bound into the top. Each entry is label:netlist.
+XPROP_WORK := $(CHECK_BUILD)/xprop_sim
+XPROP_RUNS ?= synthesis:$(SYNTH_NETLIST) $(CHECK_STAGE):$(XPROP_WORK)/$(CHECK_STAGE).v
+XPROP_TEST := workload
+
+xprop_sim: scripts/xprop_sim.py scripts/xprop_monitor.sv scripts/write_netlist.tcl $(TB_FILES)
+	$(call layout_netlist,xprop_sim,$(XPROP_WORK)/$(CHECK_STAGE).v)
+	status=0; \
+	for run in $(XPROP_RUNS); do \
+	    label=$${run%%:*}; netlist=$${run#*:}; work=$(XPROP_WORK)/$$label; mkdir -p $$work; \
+	    printf '%s\n' -DFUNCTIONAL $$netlist $(TB_FILES) scripts/xprop_monitor.sv $(CHECK_MODELS) >$$work/files.f; \
+	    python3 scripts/xprop_sim.py --label $$label --netlist $$netlist --design $(DESIGN_JSON) --test $(XPROP_TEST) \
+	        --log $$work/simulation.log -- $(call netlist_sim,$(TB_TOP),$$work/files.f) || status=1; \
+	done; \
+	exit $$status
+
+# CLOCK FIGURES
+# The routed DEF timed in OpenROAD with the SPEF of each corner and the function mode's SDC behind the
+# tree. CLOCK_SPEF lists corner and file. The platform has one set of extraction rules, so the flow's
+# one SPEF serves both corners. Left empty, the wires are estimated and the check fails.
+CLOCK_DEF ?= $(CHECK_DEF)
+CLOCK_SDC := $(SDC_FUNC)
+CLOCK_SPEF ?= slow $(BUILD_DIR)/views/$(TOP).spef fast $(BUILD_DIR)/views/$(TOP).spef
+CLOCK_WORK := $(CHECK_BUILD)/clock_check
+
+clock_check: scripts/clock_check.tcl scripts/clock_check.py
+	mkdir -p $(CLOCK_WORK)
+	rm -f $(CLOCK_WORK)/arrivals.txt
+	@for file in $(CLOCK_DEF) $(filter-out slow fast,$(CLOCK_SPEF)); do \
+	    test -f $$file || { echo "FAIL clock_check: no $$file"; exit 1; }; \
+	done
+	BUILD_DIR=$(CLOCK_WORK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(CLOCK_SPEF)" \
+	    CLOCK_ARRIVALS=$(CLOCK_WORK)/arrivals.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_check.tcl >$(CLOCK_WORK)/timing.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_WORK)/timing.log; echo "FAIL clock_check: the timer stopped (log $(CLOCK_WORK)/timing.log)"; exit 1; }
+	python3 scripts/clock_check.py --arrivals $(CLOCK_WORK)/arrivals.txt --log $(CLOCK_WORK)/timing.log --layout $(CLOCK_DEF)
+
+# HOLD BUFFERS
+# The router names each buffer that hold repair inserts hold<N>, and later steps keep the name. The
+# flow's timing report of each mode gives the share that each mode and corner needs. Its last reports
+# are of the routed stage, from which the final database is written with the same cells.
+HOLD_DEF ?= $(CHECK_DEF)
+HOLD_STAGE ?= 5_2_detail_route
+HOLD_MODES := func shift
+HOLD_BUFFER_NAMES := ^hold[0-9]+$$
+HOLD_LIMIT_PCT := 2.0
+
+hold_check: scripts/hold_check.py scripts/check_floorplan.py
+	python3 scripts/hold_check.py --def $(HOLD_DEF) --floorplan $(BUILD_DIR)/reports/floorplan.txt \
+	    --hold-pattern '$(HOLD_BUFFER_NAMES)' --limit-pct $(HOLD_LIMIT_PCT) \
+	    $(foreach mode,$(HOLD_MODES),--mode-report $(mode)=$(BUILD_DIR)/reports/$(HOLD_STAGE)_$(mode)_timing.txt)
+
+# ALL CHECKS
+# Every check runs, in a make of its own, and the target fails if any of them does.
+CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check
+
+checks:
+	failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks: $(CHECK_TARGETS)"

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+CONTROL_OUTPUTS = ["pkt_in_ready", "pkt_out_valid", "pkt_out_last", "pwr_step_valid", "wpg_entry_valid"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the bench on a netlist in four states and check that no "
+                                                 "control output is unknown once reset has acted.")
+    parser.add_argument("--label", required=True, help="name of the netlist in the verdict")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--design", default="design.json", help="gives the core period for +period_ns")
+    parser.add_argument("--test", default="workload", help="bench case")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- then the simulator's command line")
+    arguments = parser.parse_args()
+    name = f"xprop_sim ({arguments.label})"
+
+    def fail(message):
+        print(f"FAIL {name}: {message}")
+        return 1
+
+    command = [word for word in arguments.simulator if word != "--"]
+    if not command:
+        return fail("no simulator command after --")
+    if not os.path.exists(arguments.netlist):
+        return fail(f"no netlist at {arguments.netlist}")
+    try:
+        period = json.load(open(arguments.design))["clocks"][0]["period_ns"]
+        float(period)
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        return fail(f"no core period in {arguments.design} ({error})")
+
+    # SIMULATION
+    command += [f"+test={arguments.test}", f"+period_ns={period}"]
+    os.makedirs(os.path.dirname(arguments.log) or ".", exist_ok=True)
+    try:
+        with open(arguments.log, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        return fail(f"the simulation ran past {arguments.timeout} s (log {arguments.log})")
+    except OSError as error:
+        return fail(f"the simulator did not start: {error}")
+    text = open(arguments.log).read()
+
+    # VERDICT
+    problems = []
+    if result.returncode != 0:
+        problems.append(f"simulator exit {result.returncode}")
+    errors = [line.strip() for line in text.splitlines() if line.startswith(("ERROR", "BENCH FAIL"))]
+    if "BENCH PASS" not in text or errors:
+        problems.append("bench: " + (errors[0] if errors else "no BENCH PASS"))
+
+    figures = {}
+    for output, samples, unknown, first in re.findall(
+            r"^XPROP output (\w+) samples (\d+) unknown (\d+) first_unknown_ns (-?[\d.]+)$", text, re.M):
+        figures[output] = (int(samples), int(unknown), float(first))
+    for output in CONTROL_OUTPUTS:
+        if output not in figures:
+            problems.append(f"no monitor figure for {output}")
+            continue
+        samples, unknown, first = figures[output]
+        if samples == 0:
+            problems.append(f"{output} never sampled after reset")
+        elif unknown:
+            problems.append(f"{output} unknown on {unknown} of {samples} edges, first at {first:.3f} ns")
+
+    counts = ", ".join(f"{output} {figures[output][1]}/{figures[output][0]}"
+                       for output in CONTROL_OUTPUTS if output in figures)
+    summary = f"unknown/sampled edges after reset: {counts or 'none'}; netlist {arguments.netlist}"
+    if problems:
+        print(f"FAIL {name}: {'; '.join(problems[:4])}; {summary}")
+        return 1
+    print(f"PASS {name}: bench case {arguments.test} passed, {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
