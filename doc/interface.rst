@@ -449,7 +449,7 @@ Requests that meet
    * - response back-pressure
      - the response waits; no command is taken until it has been sent
    * - STOP with edges in the lanes
-     - edges released before STOP are measured; STATUS bit 1 stays high until the last has been written, at most 32 core cycles
+     - edges released before STOP are measured; STATUS bit 1 (draining) rises on the edge that takes the STOP command and stays high for exactly 32 core cycles, which covers the write of the last edge; the commands that are BUSY while draining are refused during that time
    * - rc words while the read-channel side is in reset
      - ignored and not counted
 

@@ -56,6 +56,27 @@ Units
 
 Wrappers keep technology cells out of the functional RTL: ``wsc_sram_2p`` (the SRAM macro), ``wsc_clock_gate`` (sg13g2_slgcp_1 with its scan enable), ``wsc_sync`` (two-flop synchronizer), ``wsc_reset_sync`` (asynchronous assertion, synchronous release, bypassed by ``test_mode``) and ``wsc_clock_mux`` (test clock select at each clock root).
 
+Size
+----
+
+The first synthesis of the complete RTL (commit daf2197, slow corner) gave these figures at each lane count. We build four lanes, the planned value, since it is the only count that takes every edge of a 16x stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - logic cells
+     - registers
+     - cell area (um2)
+   * - 4
+     - 48,341
+     - 46,418
+     - 7,528
+     - 755,484
+
+The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so we neither pad the design nor reduce the lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
+
 Function
 --------
 
