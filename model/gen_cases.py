@@ -19,8 +19,11 @@ TIMEOUT_CLEAR = 2000
 TIMEOUT_SWAP = 2000
 TIMEOUT_UPDATE = 60000
 
-# longest drain after STOP (core cycles)
-DRAIN_LIMIT = 32
+# drain after STOP (core cycles)
+DRAIN_CYCLES = 32
+
+# The reads that time a drain come several cycles apart, so two more drains start them later.
+DRAIN_READ_DELAYS = (2, 4)
 
 # CLOCK PERIODS (ns), for the two-lane queue estimate
 CORE_PERIOD = 6.45
@@ -315,12 +318,25 @@ class Script:
         self.command(wsc.OP_STOP)
         self.poll(wsc.MEASURING | wsc.DRAINING, 0, TIMEOUT_DRAIN)
 
-    def stop_and_wait_drain(self):
-        """STOP, then STATUS once the longest drain that the interface allows has passed."""
+    def stop_and_time_drain(self, delay=0):
+        """STOP while measuring, then STATUS read back to back, after delay core cycles, until the drain ends."""
+        if not self.model.measuring:
+            raise AssertionError(f"{self.name}: a STOP while not measuring starts no drain")
         self.command(wsc.OP_STOP)
-        self.idle("core", DRAIN_LIMIT)
+        if delay:
+            self.idle("core", delay)
         self.model.settle(wsc.DRAINING)
-        self.reg_read(wsc.REG_STATUS)
+        self.emit(f"FALL {wsc.REG_STATUS:02x} {wsc.DRAINING:02x} {DRAIN_CYCLES} {DRAIN_CYCLES}")
+
+    def stop_twice_and_time_drain(self):
+        """STOP while measuring and a second STOP inside the drain, which must not change its end."""
+        if not self.model.measuring:
+            raise AssertionError(f"{self.name}: a STOP while not measuring starts no drain")
+        self.command(wsc.OP_STOP)
+        self.emit("MARK")
+        self.command(wsc.OP_STOP)
+        self.model.settle(wsc.DRAINING)
+        self.emit(f"FALL_MARK {wsc.REG_STATUS:02x} {wsc.DRAINING:02x} {DRAIN_CYCLES} {DRAIN_CYCLES}")
 
     def clear(self):
         self.command(wsc.OP_CLEAR)
@@ -1275,8 +1291,22 @@ def case_errors(lanes):
     script.reg_read(wsc.REG_LATENCY)
     script.reg_read(wsc.REG_STATUS)
     script.stream_wait()
-    script.stop_and_wait_drain()
+
+    script.say("busy while draining, and the drain time")
+    script.stop_and_time_drain()
     script.command(wsc.OP_STOP)
+    script.reg_read(wsc.REG_STATUS)
+    script.start()
+    script.command(wsc.OP_STOP)
+    script.command(wsc.OP_START, expect=wsc.BUSY)
+    script.reg_write(wsc.REG_LATENCY, latency, expect=wsc.BUSY)
+    script.stats_read(0, 0, 1, expect=wsc.BUSY)
+    script.poll(wsc.DRAINING, 0, TIMEOUT_DRAIN)
+    for delay in DRAIN_READ_DELAYS:
+        script.start()
+        script.stop_and_time_drain(delay)
+    script.start()
+    script.stop_twice_and_time_drain()
     script.reg_read(wsc.REG_STATUS)
 
     script.say("busy during an update pass")

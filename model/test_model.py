@@ -240,5 +240,28 @@ class TablePort(unittest.TestCase):
             port.address(0)
 
 
+class DrainTime(unittest.TestCase):
+    def test_reads_follow_the_stop(self):
+        script = gen_cases.Script("drain", 4, "drain")
+        script.start()
+        script.stop_and_time_drain(2)
+        self.assertEqual([line.split()[0] for line in script.lines[-4:]], ["CMD", "RSP", "IDLE", "FALL"])
+        self.assertEqual(script.lines[-1], "FALL 01 02 32 32")
+        self.assertEqual(script.model.status() & wsc.DRAINING, 0)
+
+    def test_busy_until_the_drain_ends(self):
+        model = wsc.WscModel()
+        model.command([header(wsc.OP_START)])
+        model.command([header(wsc.OP_STOP)])
+        self.assertEqual(model.command([header(wsc.OP_START)])[0] >> 12 & 0xF, wsc.BUSY)
+        model.settle(wsc.DRAINING)
+        self.assertEqual(model.command([header(wsc.OP_START)])[0] >> 12 & 0xF, wsc.OK)
+
+    def test_stop_while_stopped_is_refused(self):
+        script = gen_cases.Script("drain", 4, "drain")
+        with self.assertRaises(AssertionError):
+            script.stop_and_time_drain()
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -474,7 +474,10 @@ module wsc_tb;
     // COMMAND AND RESPONSE STREAMS
     logic [31:0] response_words[$];
     int response_lengths[$];
+    longint response_end_cycles[$];
     int response_partial = 0;
+    longint command_cycle = -1;          // edge that took the last word of the latest command
+    longint response_cycle = -1;         // edge that took the last word of the latest response
 
     // Outputs are judged only once the core reset has been released, since registers with no falling
     // reset edge take their reset on the first clock edge.
@@ -484,6 +487,7 @@ module wsc_tb;
             response_partial = response_partial + 1;
             if (pkt_out_last === 1'b1) begin
                 response_lengths.push_back(response_partial);
+                response_end_cycles.push_back(core_cycles);
                 response_partial = 0;
             end
         end
@@ -513,6 +517,7 @@ module wsc_tb;
             end while (pkt_in_ready !== 1'b1);
             #(DRIVE_NS);
         end
+        command_cycle = core_cycles;
         pkt_in_valid = 1'b0;
         pkt_in_data = '0;
         pkt_in_last = 1'b0;
@@ -532,6 +537,7 @@ module wsc_tb;
         end
         repeat (response_lengths.pop_front())
             packet.push_back(response_words.pop_front());
+        response_cycle = response_end_cycles.pop_front();
         received = 1'b1;
         if (waited > 0)
             #(STEP_NS);
@@ -629,6 +635,50 @@ module wsc_tb;
                 return;
             end
         end
+    endtask
+
+    // A read samples the register somewhere from the cycle before the edge that takes its command to the
+    // cycle before the edge that takes its data word, as the design's pipeline decides. A read that still
+    // sees the bits puts the fall at or after its command edge, and the first read that no longer sees them
+    // puts it before its data edge. The run fails only when these bounds miss the expected window.
+    longint mark_cycle = -1;             // command edge recorded by MARK, for a later FALL
+
+    task automatic do_fall(input bit from_mark);
+        logic [7:0] index = byte_token(1);
+        logic [31:0] mask = word_token(2);
+        int first = decimal_token(3);
+        int last = decimal_token(4);
+        longint start = from_mark ? mark_cycle : command_cycle;
+        longint earliest = 0;
+        longint latest;
+        logic [31:0] data;
+        bit ok;
+        if (tokens.size() != 5) begin
+            mismatch("FALL takes a register, mask, first and last cycle");
+            return;
+        end
+        if (start < 0)
+            mismatch("FALL before any command, or FALL_MARK before MARK");
+        if (errors > 0)
+            return;
+        forever begin
+            read_register(index, data, ok);
+            if (!ok)
+                return;
+            if ((data & mask) == 0)
+                break;
+            earliest = command_cycle - start;
+            if (earliest > last) begin
+                mismatch($sformatf("FALL of register %02h: bits %08h still set on a read taken %0d cycles after the command, expected to fall by cycle %0d",
+                                   index, data & mask, earliest, last));
+                return;
+            end
+        end
+        latest = response_cycle - 1 - start;
+        $display("fall of register %02h mask %08h: %0d to %0d cycles after the command", index, mask, earliest, latest);
+        if (latest < first)
+            mismatch($sformatf("FALL of register %02h: bits %08h fell %0d to %0d cycles after the command, expected %0d to %0d",
+                               index, mask, earliest, latest, first, last));
     endtask
 
     task automatic do_reg_sum();
@@ -735,7 +785,7 @@ module wsc_tb;
     // Operations that wait for core_clk would hang while it is stopped, so they fail at once.
     function automatic bit needs_core_clock();
         case (tokens[0])
-            "CMD", "POLL", "REG_SUM", "FIGURE_THROUGHPUT", "STREAM_WAIT": return 1'b1;
+            "CMD", "POLL", "REG_SUM", "FALL", "FALL_MARK", "FIGURE_THROUGHPUT", "STREAM_WAIT": return 1'b1;
             "IDLE": return tokens.size() > 1 && tokens[1] == "core";
             "RESET": return tokens.size() > 1 && (tokens[1] == "core" || tokens[1] == "corewr");
             default: return 1'b0;
@@ -931,6 +981,9 @@ module wsc_tb;
                     do_poll();
             end
             "REG_SUM": do_reg_sum();
+            "FALL": do_fall(1'b0);
+            "FALL_MARK": do_fall(1'b1);
+            "MARK": mark_cycle = command_cycle;
             "STREAM": do_stream();
             "STREAM_WAIT": begin
                 wait (!stream_busy);
