@@ -1,9 +1,12 @@
 lassign $argv top out_dir sdc threads
 set sources {}
 set includes {}
+set budgets {}
 foreach word [lrange $argv 4 end] {
     if {[string match +incdir+* $word]} {
         lappend includes -include [string range $word 8 end]
+    } elseif {[string match +sdc+* $word]} {
+        lappend budgets [string range $word 5 end]
     } else {
         lappend sources $word
     }
@@ -37,6 +40,10 @@ set_keep_registers
 # DESIGN
 read_rtl -top $top {*}$includes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+# Design budgets that the layout flow keeps too, such as the one-cycle loops
+foreach budget $budgets {
+    read_sdc $budget
+}
 
 # An instantiated clock gate whose enable is tied high would otherwise be replaced by a wire.
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
