@@ -6,6 +6,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+SDC_BUDGETS := flow/loop_budgets.sdc
 
 # SOURCES
 # The RTL file list is kept in design.json alone.
@@ -45,7 +46,7 @@ ci: ci_function ci_flow ci_early
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
-ci_flow: equiv place check_floorplan
+ci_flow: equiv route check_floorplan equiv_final
 
 ci_early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

@@ -197,6 +197,8 @@ Every flop is replaced by its mux-D scan version after the floorplan and before 
 - Within a domain, flops are ordered along a Hilbert curve over the die and cut into chains of equal length. A serpentine through horizontal strips, tried first, jumped across the bars and left 1.4 mm links.
 - A chain never ends on a synchronizer's first stage. Such a flop is moved back in its chain.
 - ``scan_in[i]`` and ``scan_out[i]`` each get a buffer at the pin. The tie-low drivers of ``scan_out`` in the RTL are removed.
+- The end of each chain passes an AND gate with ``test_mode`` before its ``scan_out`` buffer, so ``scan_out`` stays low in the function mode, as in the RTL, and needs no output budget there.
+- The scan port buffers and gates are marked dont-touch. The function mode holds these nets constant, and before they were marked, repair took the buffer of ``scan_in[7]`` out, so that sign-off found its pin driving logic directly.
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +296,15 @@ Floorplan check
 - every signal port is on its edge and layer, and the supply pins are on TopMetal1;
 - no signal wire is above Metal5, and the grid uses Metal1 to TopMetal1;
 - the ten macros are R0 or MX;
-- there are 16 chains, every scan flop is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]``, stays in one clock domain and does not end on a synchronizer's first stage;
+- there are 16 chains, every scan flop is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]`` (at the end also through the AND gate whose other input carries ``test_mode``), stays in one clock domain and does not end on a synchronizer's first stage;
 - ``scan_en`` reaches every SCE pin through a tree within the fanout limit.
 
 The tolerance of 2 points is about 59,000 um2 of cells. The regions take that at their 60% density without reaching the 66% limit of the floorplan stage. A larger change needs a new outline. The placed limit of 68% leaves room for the clock tree and hold buffers.
 
-The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2.
+The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2. On a copy with the second input of ``scan_out_gate_0`` moved from ``test_mode`` to the chain's own net, it failed with ``FAIL each chain runs from scan_in through its flops to scan_out (u_classifier.edge_samples[29]$_DFF_PP0_ to scan_out[0])``.
 
 Open items
 ----------
 
-- The early sign-off run reads the placed DEF. Its sdc and constrained checks fail on the constraints: ``scan_out`` has no output delay in the function mode once the chains drive it, and the shift mode carries function port delays that no limit entry covers.
-- Hold is not repaired at placement, and static IR drop is not analysed yet.
-- The routes round the tables' ends and the inner corner are the hot spots to watch after the clock tree.
+- Hold repair, the clock trees and routing follow in the layout note (Winnipeg-WSC clock trees, routing and hand-off).
+- The routes round the tables' ends and the inner corner are the hot spots to watch.

@@ -1,8 +1,19 @@
-read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Behind the tree the SDC counts port budgets from the registers' mean clock arrival, which needs wires.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    estimate_parasitics -placement
+}
+read_sdc $::env(FUNC_SDC)
+read_sdc flow/loop_budgets.sdc
+
 # The scheduled macro offsets stand in for the tree until it is built.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+if {!$tree_built} {
     source flow/offsets.sdc
+} else {
+    # Behind the tree, scan_en and test_mode are set free. Shift runs on the same trees below the clock
+    # muxes, so the hold repair of the scan paths on the functional clocks covers shift mode too.
+    unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 }

@@ -4,11 +4,33 @@ FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/constraints.tcl flow/offsets.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/constraints.tcl flow/offsets.sdc flow/loop_budgets.sdc \
+              tools/pnr_hooks.tcl
+FLOW_CLOCKS = flow/clock_latency.tcl flow/timing_summary.tcl $(FLOW_SHIFT_SDC)
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC)
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+FLOW_VIEWS = $(FLOW_BUILD)/views
+FLOW_VIEW_FILES = $(addprefix $(FLOW_VIEWS)/$(FLOW_DESIGN), .gds .lef .v .spef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
+FLOW_MODES = func shift
+
+# Sign-off: the installed command on the whole configuration, then the project's own checks, which
+# are make targets named here.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(FLOW_DESIGN).toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PROJECT_CHECKS ?=
 
 .PHONY: floorplan pdn place place_report place_route_estimate place_image check_floorplan
+.PHONY: cts cts_report route route_report final gds views final_image layout signoff
+
+all: layout equiv_final
+
+layout: route final gds views cts_report route_report
 
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
@@ -52,3 +74,104 @@ $(FLOW_REPORTS)/placed.png: scripts/layout_image.tcl $(FLOW_BUILD)/3_3_place.odb
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def \
 	    --chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_REPORTS)/floorplan.txt
+
+# CLOCK TREES
+cts: $(FLOW_BUILD)/4_4_cts_repair.odb
+
+$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_3_place.odb $(FLOW_COMMON)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/4_2_skew.odb: flow/skew_schedule.tcl $(FLOW_BUILD)/4_1_cts.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_2_skew.log flow/skew_schedule.tcl
+
+$(FLOW_BUILD)/4_3_scan_clock.odb: flow/scan_clock.tcl $(FLOW_BUILD)/4_2_skew.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_3_scan_clock.log flow/scan_clock.tcl
+
+$(FLOW_BUILD)/4_4_cts_repair.odb: flow/cts_repair.tcl $(FLOW_BUILD)/4_3_scan_clock.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair.log flow/cts_repair.tcl
+
+# ROUTING
+route: $(FLOW_BUILD)/5_2_detail_route.odb
+
+$(FLOW_BUILD)/5_1_global_route.odb: flow/global_route.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_1_global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/5_2_detail_route.odb: flow/detail_route.tcl $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_COMMON)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route.log flow/detail_route.tcl
+
+# FINAL DATABASE AND GDS
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.odb: flow/final.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+# The kit leaves some cells of the SRAM's GDS empty.
+$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FLOW_BUILD)/final.def -rd top=$(FLOW_DESIGN) -rd out=$@ \
+	    -rd tech=$(FLOW_PLATFORM)/sg13g2.lyt -rd map=$(FLOW_PLATFORM)/sg13g2.map \
+	    -rd "lefs=$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_KIT)/sg13g2_sram/lef/$(FLOW_SRAM).lef" \
+	    -rd "cells=$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(FLOW_KIT)/sg13g2_sram/gds/$(FLOW_SRAM).gds" \
+	    -rd 'allow_empty=RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    > $(FLOW_LOGS)/6_gds.log 2>&1 || { grep -v "No mapping" $(FLOW_LOGS)/6_gds.log | tail -n 20; exit 1; }
+	test -s $@
+
+# HAND-OFF VIEWS
+views: $(FLOW_VIEW_FILES)
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(FLOW_VIEWS)/$(FLOW_DESIGN).spef &: \
+        flow/views.tcl $(FLOW_BUILD)/final.odb flow/settings.tcl
+	$(FLOW_ENV) VIEW=layout VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_layout.log flow/views.tcl
+
+# Liberty views are timed from an SDC without set_driving_cell, one corner a session.
+$(FLOW_VIEWS)/views_func.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/views_func.sdc flow/settings.tcl
+	$(FLOW_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(FLOW_VIEWS)/views_func.sdc \
+	    $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*.log flow/views.tcl
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings.tcl
+	$(FLOW_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*_sdc.log flow/views.tcl
+
+# STAGE REPORTS
+# Each stage with the flow's constraints, then each mode with its own sign-off SDC alone.
+cts_report: $(FLOW_REPORTS)/4_4_cts_repair_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/4_4_cts_repair_$(mode)_timing.txt)
+route_report: $(FLOW_REPORTS)/5_2_detail_route_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/5_2_detail_route_$(mode)_timing.txt)
+
+$(FLOW_REPORTS)/4_4_cts_repair_timing.txt: flow/report.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON)
+	$(FLOW_ENV) STAGE=4_4_cts_repair $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_report.log flow/report.tcl
+
+$(FLOW_REPORTS)/5_2_detail_route_timing.txt: flow/report.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON)
+	$(FLOW_ENV) STAGE=5_2_detail_route $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_report.log flow/report.tcl
+
+$(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: flow/mode_report.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) STAGE=4_4_cts_repair MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_$*_report.log flow/mode_report.tcl
+
+$(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: flow/mode_report.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+	$(FLOW_ENV) STAGE=5_2_detail_route MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_$*_report.log flow/mode_report.tcl
+
+final_image: $(FLOW_REPORTS)/final.png
+
+# 4 um a pixel keeps the picture to a few hundred kB.
+$(FLOW_REPORTS)/final.png: scripts/layout_image.tcl $(FLOW_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=4 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW_LOGS)/final_image.log
+
+# SIGN-OFF
+# A clean build of this level from the committed files, then the whole sign-off run. The project's
+# own checks run even when the command fails, and either failure fails the target.
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) all
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1;) \
+	exit $$status

@@ -2,12 +2,17 @@ source flow/settings.tcl
 source flow/libraries.tcl
 set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
+# Stages from the clock tree on are timed with propagated clocks.
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 source flow/constraints.tcl
 
-# Wires come from the placement, or from a global route when one is asked for. The route is not
-# saved: it shows whether the paths hold once wires go round the macros.
+# Wires come from the placement, from a global route when one is asked for, or from extraction once
+# the design is routed. The global route is not saved: it shows whether the paths hold once wires go
+# round the macros.
 set estimate [expr {[info exists ::env(ROUTE_ESTIMATE)] ? "global_route" : "placement"}]
-if {$estimate eq "global_route"} {
+if {[layout_is_routed]} {
+    extract_for_timing $platform_dir/rcx_patterns.rules
+} elseif {$estimate eq "global_route"} {
     set_routing_layers -signal $signal_min_layer-$signal_max_layer
     foreach {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -33,7 +38,10 @@ proc cells_or_ports {pattern} {
 
 # Worst slack, failing endpoints and their total for one set of paths
 proc slack_summary {arguments} {
-    set paths [find_timing_paths {*}$arguments -path_delay max -group_path_count 1000000 \
+    if {"-path_delay" ni $arguments} {
+        lappend arguments -path_delay max
+    }
+    set paths [find_timing_paths {*}$arguments -group_path_count 1000000 \
                    -endpoint_path_count 1 -slack_max 1e9]
     set worst ""
     set failing 0
@@ -60,6 +68,12 @@ foreach clock {core_clk rd_clk wr_clk} {
         continue
     }
     puts $summary [format "%-18s %10.3f %10.3f %8d %8d" $clock $worst $total $failing $count]
+}
+
+# HOLD
+foreach corner [dict keys $corner_libs] {
+    lassign [slack_summary [list -path_delay min -scenes $corner]] worst failing total count
+    puts $summary [format "%-18s %10.3f %10.3f %8d %8d" hold_$corner $worst $total $failing $count]
 }
 
 # GROUPS BY FUNCTION
@@ -90,6 +104,7 @@ set cell_area 0.0
 set macro_area 0.0
 set buffers 0
 foreach inst [$block getInsts] {
+    if {[string match $filler_prefix* [$inst getName]]} continue
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {

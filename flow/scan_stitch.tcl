@@ -179,15 +179,19 @@ proc remove_constant_driver {net} {
     }
 }
 
-# Scan ports switch in shift mode, so each gets its own buffer next to its pin.
-proc place_near_pin {inst port} {
+# Scan ports switch in shift mode, so each gets its own buffer next to its pin. The function mode holds
+# them constant, and repair would take such buffers out, so they are kept from it.
+proc place_near_pin {inst port {rows 1}} {
     global block dbu row_height
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    $inst setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round($row_height * $dbu)}]
+    $inst setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round($rows * $row_height * $dbu)}]
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
 }
 
 set buffer_master [$db findMaster $scan_port_buffer]
+set gate_master [$db findMaster $scan_out_gate]
+set test_mode_net [port_net $test_mode_port]
 set map [open $build_dir/scan_chains.txt w]
 puts $map "# Written by flow/scan_stitch.tcl: one line per chain, then its flops from scan input to scan output."
 for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -205,10 +209,18 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         set previous [output_net $flop Q]
     }
 
+    # The chain's end is gated with test_mode, so that scan_out stays low in function mode as the RTL
+    # has it, and needs no output budget there.
     set out_net [port_net $out_port]
     remove_constant_driver $out_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated
+    place_near_pin $gate $out_port 2
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm X] connect $out_net
     place_near_pin $buffer $out_port
 

@@ -7,6 +7,8 @@ set clock_roots {core u_core_clock_mux.u_cell rd u_rd_clock_mux.u_cell wr u_wr_c
 
 # FILES
 set build_dir $::env(BUILD_DIR)
+# Steps that need the router's own options come from the tool layer.
+source $::env(PNR_HOOKS)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,6 +22,13 @@ set corner_libs [dict create \
               $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
     fast [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $pdk_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Hand-off timing views, one session for each corner
+set view_libs [dict create \
+    slow [dict get $corner_libs slow] \
+    typ [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $pdk_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
+    fast [dict get $corner_libs fast]]
 
 # Clock gates and lockup latches come from the RTL or the scan step, never from repair.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllrq_1}
@@ -102,6 +111,8 @@ set scan_chain_count 16
 set scan_enable_port scan_en
 set max_fanout 8                     ;# the library's limit, on the scan enable tree too
 set scan_port_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_1
+set test_mode_port test_mode
 set scan_order_bits 10               ;# Hilbert curve over the die, 1024 steps a side
 set sync_first_stage_pattern {\.stage1(\[[0-9]+\])?(\$.*)?$}
 
@@ -112,18 +123,85 @@ set setup_margin 0.0
 # REPORTS
 # Path groups: name, cells the paths start at, cells they end at (instance patterns; "inputs" and
 # "outputs" stand for the ports, * for any register or macro)
+# The four loop groups are the loops of flow/loop_budgets.sdc, timed against its 4.5 ns budget.
 set report_groups {
-    statistics_read {g_lane*.u_bank.*u_macro} *
-    bank_loop       {g_lane*.u_bank.*}        {g_lane*.u_bank.*}
-    classifier      {u_classifier.*}          {u_classifier.*}
-    power_loop      {u_update.power_*}        {u_update.power_*}
-    lane_stages     {g_lane*.u_lane.*}        *
-    table_read      {g_table*.u_macro}        *
-    input_ports     inputs                    *
-    output_ports    *                         outputs
+    statistics_read   {g_lane*.u_bank.*u_macro} *
+    bank_forwarding   {g_lane*.u_bank.stored_* g_lane*.u_bank.update_* g_lane*.u_bank.previous_* g_lane*.u_bank.older_*}
+                      {g_lane*.u_bank.previous_lo* g_lane*.u_bank.previous_hi* g_lane*.u_bank.previous_full* g_lane*.u_bank.update_hit_*}
+    classifier_state  {u_classifier.current_* u_classifier.tail_* u_classifier.edge_seen*}
+                      {u_classifier.current_* u_classifier.tail_* u_classifier.edge_seen*}
+    power_accumulator {u_update.error_* u_update.power_*}
+                      {u_update.error_sum* u_update.error_carry* u_update.power_level*}
+    divider_loop      {u_update.u_divider.*}
+                      {u_update.u_divider.rem_* u_update.u_divider.quot_* u_update.u_divider.dividend_bits* u_update.u_divider.steps_left* u_update.u_divider.remainder_negative* u_update.u_divider.state*}
+    lane_stages       {g_lane*.u_lane.*}        *
+    table_read        {g_table*.u_macro}        *
+    input_ports       inputs                    *
+    output_ports      *                         outputs
 }
 set report_path_count 5
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+set hold_buffer_prefix hold          ;# name that repair gives its hold buffers
+set filler_prefix FILLER_
+
+# CLOCK TREES
+set macro_clock_pins {A_CLK B_CLK}
+set cts_cluster_size 8               ;# the library's fanout limit binds the tree too
+set cts_max_skew 0.3                 ;# half of the 0.6 ns limit, the rest for routing
+
+# SKEW SCHEDULE
+# Macro clock pins clocked ahead of the registers of their clock: name, macro pattern, pins, clock,
+# offset at the slow corner (ns) and reason
+set skew_schedule {
+    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.7
+    {the read access of 5.32 ns leaves about 0.37 ns to the read-data register at the slow corner, and the early clock covers the macro's input hold of up to 1.03 ns}
+    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.5
+    {input hold at the core_clk port of the table macros}
+    table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.5
+    {input hold at the wr_clk read port of the table macros}
+}
+set skew_tolerance 0.05              ;# aim at the tree
+set skew_offset_tolerance 0.15       ;# the specification's limit after routing
+# Tap chains, input first, in rising order of delay
+set skew_tap_chains {
+    sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_1
+    {sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_4}
+    {sg13g2_buf_1 sg13g2_buf_4} {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+    {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_4} {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_4}
+}
+set skew_tap_near 200.0              ;# beyond this (um) a chain starts at the tapped net's driver
+set skew_tap_distance_weight 0.2e-3  ;# ns of lateness a candidate may trade for each um nearer
+set skew_tap_tries 8
+set skew_tap_rounds 2
+set skew_sample_size 200             ;# registers whose mean latency stands for the clock's in trials
+set skew_tap_delay 0.13              ;# first guess of one tap buffer at the slow corner (ns)
+set skew_tap_wire_delay 0.25e-3      ;# and of its input wire (ns/um)
+set skew_root_buffer sg13g2_buf_4
+set skew_retune_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set skew_root_buffers_max 8
+
+# SCAN CLOCK
+set scan_clock_repeater sg13g2_buf_8
+set scan_clock_repeater_spacing 500.0   ;# um between repeaters on each branch to a clock mux
+set scan_clock_tolerance 0.1            ;# shift latencies of the three trees agree within this (ns)
+set scan_clock_delay_cell sg13g2_dlygate4sd3_1
+set scan_clock_delay_step 0.8           ;# a gap above this takes a delay cell, below it a repeater
+set scan_clock_delay_cells_max 20
+
+# REPAIR BEHIND THE TREE
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, so repair keeps this much
+# of each slew and capacitance limit in hand (percent).
+set repair_slew_margin 15
+set repair_cap_margin 15
+set cts_setup_margin 0.05
+set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
+set hold_buffer_percent_max 5
 
 # ROUTING
 # Lower layers keep room for pin access; Metal2 and Metal3 carry most local wiring.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.0
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_seed 1

@@ -370,7 +370,26 @@ def check_chains(check, settings, chains, components, nets, directions):
             elif direction is not None:
                 loads[net].append((inst, pin))
 
-    # Repair may put buffers or pairs of inverters into a chain, never logic.
+    # Nets that carry test_mode in true polarity, through buffers and pairs of inverters
+    test_mode_nets = set()
+    seen = set()
+    queue = deque([(pin_net.get(("PIN", settings["test_mode_port"])), 0)])
+    while queue:
+        net, inverted = queue.popleft()
+        if net is None or (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        if not inverted:
+            test_mode_nets.add(net)
+        for inst, pin in loads[net]:
+            master = components[inst][0] if inst != "PIN" else ""
+            if re.match(r"sg13g2_buf_\d+$", master) and pin == "A":
+                queue.append((pin_net.get((inst, "X")), inverted))
+            elif re.match(r"sg13g2_inv_\d+$", master) and pin == "A":
+                queue.append((pin_net.get((inst, "Y")), 1 - inverted))
+
+    # Repair may put buffers or pairs of inverters into a chain, never logic. The only gate allowed is
+    # the AND with test_mode in front of each scan output.
     def reaches(net, target):
         seen = set()
         queue = deque([(net, 0)])
@@ -387,6 +406,9 @@ def check_chains(check, settings, chains, components, nets, directions):
                     queue.append((pin_net.get((inst, "X")), inverted))
                 elif re.match(r"sg13g2_inv_\d+$", master) and pin == "A":
                     queue.append((pin_net.get((inst, "Y")), 1 - inverted))
+                elif master == settings["scan_out_gate"] and pin == "A" and target[0] == "PIN" \
+                        and pin_net.get((inst, "B")) in test_mode_nets:
+                    queue.append((pin_net.get((inst, "X")), inverted))
         return False
 
     def domain(flop):

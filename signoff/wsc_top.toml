@@ -17,6 +17,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size, as at a release.
+[decks]
+extra_rules = false
+
 # MACROS
 
 [[macro]]

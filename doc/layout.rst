@@ -1,0 +1,231 @@
+Winnipeg-WSC clock trees, routing and hand-off
+==============================================
+
+The placed block gets three clock trees, the scheduled macro offsets of the clock plan, hold repair in both modes, routing on Metal1 to Metal5, and from the routed database its GDS and hand-off views. Each stage is a script in ``flow/`` that reads the database of the stage before and writes its own. Settings are in ``flow/settings.tcl`` under the stage's heading.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes (``build/wsc_top/``)
+     - time
+   * - ``cts``
+     - cts.tcl, skew_schedule.tcl, scan_clock.tcl, cts_repair.tcl
+     - 4_1_cts, 4_2_skew, 4_3_scan_clock, 4_4_cts_repair
+     - 100 s
+   * - ``route``
+     - global_route.tcl, detail_route.tcl
+     - 5_1_global_route, 5_2_detail_route
+     - 60 s
+   * - ``final``
+     - final.tcl
+     - final.odb, final.def, final.v, reports/skew_schedule_routed.txt
+     - 12 s
+   * - ``gds``
+     - gds.py (KLayout)
+     - final.gds
+     - 15 s
+   * - ``views``
+     - views.tcl
+     - views/
+     - 35 s
+   * - ``cts_report``, ``route_report``
+     - report.tcl, mode_report.tcl
+     - reports/4_4_*, reports/5_2_*
+     - 30 s
+   * - ``equiv_final``
+     - the equivalence job in ``tools/``
+     - equiv_final/
+     - 3 min
+   * - ``signoff``
+     - all of the above from a clean build, then the sign-off command
+     - build/signoff/wsc_top
+     - 33 min
+
+Times are wall clock at 8 threads. ``make`` with no target builds everything up to the views and the equivalence proof. ``make signoff`` removes ``build/wsc_top`` first, and runs the project's own sign-off checks after the command; they are the make targets named in ``SIGNOFF_PROJECT_CHECKS``.
+
+Loop budgets
+------------
+
+Clock offsets cannot move the slack of a register that feeds itself, so the one-cycle loops must meet the loop budget of 4.5 ns at the slow corner with the clocks they have. ``flow/loop_budgets.sdc`` holds them as ``set_max_delay 4.5`` between the loop's registers. Synthesis and every layout stage read it beside the function constraints. Sign-off does not, because these are design budgets and not timing exceptions. The stage reports time each loop by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report group
+     - registers
+     - slack after routing (ns)
+   * - ``bank_forwarding``
+     - read data, update stage, forwarding registers of each bank into ``previous_*`` and ``update_hit_*``
+     - +0.172
+   * - ``classifier_state``
+     - word history and ``edge_seen`` of the classifier
+     - +1.116
+   * - ``power_accumulator``
+     - carry-save error sum and ``power_level`` of the update unit
+     - +0.413
+   * - ``divider_loop``
+     - remainder, quotient digits, step count and state of the divider
+     - +0.296
+
+Clock trees
+-----------
+
+The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The four lane clock gates are sinks of the core_clk tree, and their branches are balanced with the rest of it. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
+
+The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, the first buffer stands at that net's driver, so that the tree sees one more input and the chain drives the long wire. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needs four: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - clock
+     - target (slow)
+     - reason
+   * - statistics macros, A_CLK and B_CLK
+     - core_clk
+     - -0.7 ns
+     - read access of 5.32 ns leaves about 0.37 ns to the read-data register; the early clock covers the macro's input hold of up to 1.03 ns
+   * - table macros, A_CLK
+     - core_clk
+     - -0.5 ns
+     - input hold at the core_clk port
+   * - table macros, B_CLK
+     - wr_clk
+     - -0.5 ns
+     - input hold at the wr_clk read port
+
+The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In the first complete run the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the size of its first buffer that brings it nearest. That tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset is within 0.061 ns.
+
+An offset is the pin's latency less the mean latency of its clock's registers, both taken midway between early and late arrival, as sign-off counts port budgets. ``reports/skew_schedule.txt`` has every pin at the tree stage, ``reports/skew_schedule_global_route.txt`` at global route and ``reports/skew_schedule_routed.txt`` after routing, at both corners.
+
+Scan clock
+----------
+
+In shift every register runs on scan_clk through the same three muxes. The functional crossings between the trees then become paths of one clock, and the trees' shift latencies must agree, or those paths need hold buffers. scan_clk enters under the front end and the muxes lie up to 2.9 mm away, so each mux input gets its own branch of repeaters every 500 um. The earlier branches are then delayed until the three shift latencies agree within 0.1 ns (3.18 to 3.20 ns at the slow corner).
+
+Hold repair
+-----------
+
+From the tree on, the flow reads the function SDC with ``scan_en`` and ``test_mode`` set free, so that setup and hold repair also time the scan shift paths on the functional clocks. Hold is repaired at both corners at once with a margin of 0.1 ns, which the SRAM inputs need. Sign-off times the slow corner with 1.12 times the extracted capacitance, so every ``repair_design`` from the tree on keeps 15% of each slew and capacitance limit in hand. Without that margin the first complete run left one table macro input at 0.657 ns of slew (limit 0.595 ns) and four nets at up to 311 fF (limit 300 fF). Then the shift SDC replaces the flow's constraints in the same session, and a second hold repair covers the crossings that only shift times. The same two passes run again at global route.
+
+Each mode's own report reads only that mode's sign-off SDC. A hold buffer counts for a mode and corner where the hold slack through it there is less than its own delay, so that the path would fail without it. Buffers in series are judged one at a time, so these counts are estimates. The total stands for every mode and corner.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, with Metal1 used only for pin access. The global router's capacity is cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Antennas are repaired with ``sg13g2_antennanp`` diodes after global route, at a margin of 30%. Setup and hold are repaired on the global routes, the touched nets are routed again, and the rows are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before detailed routing. Decap cells are left out, since they break the kit's rule M1.b.
+
+The router leaves 44 markers, one at each pin on the notch's edge, where the pin's shape touches the notch, which the router takes as an obstruction. Sign-off's own routing check passes them.
+
+GDS and views
+-------------
+
+``flow/gds.py`` reads the final DEF in KLayout with the platform's layer map, gives the LEF files by their full paths (the technology file counts them from the DEF's folder), clears the cells' LEF drawings and reads the standard cells' and the SRAM's GDS over them. Cells stay instances. It fails on any cell without a layout, except those that the kit's SRAM GDS leaves empty. Before those were allowed, it stopped with ``gds.py: 4 cells have no layout, such as RM_IHPSG13_2P_BITKIT_16x2_CORNER, ...``. KLayout ends a script that calls ``sys.exit`` with status 0, so the script raises an error instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view (``build/wsc_top/views/``)
+     - contents
+   * - ``wsc_top.gds``
+     - final GDS
+   * - ``wsc_top.lef``
+     - abstract, each used layer blocked over the die
+   * - ``wsc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the function mode, one session a corner, from the function SDC without its ``set_driving_cell`` lines
+   * - ``wsc_top.v``
+     - routed netlist without fill cells
+   * - ``wsc_top.spef``
+     - parasitics extracted with the platform's IHP rules
+   * - ``wsc_top_func.sdc``, ``wsc_top_shift.sdc``
+     - each mode's constraints as read on the routed design, with the reference pins of the port budgets
+
+Results
+-------
+
+Slow corner (1.08 V, 125 C) for setup, both corners for hold, 5% derates. The tree and global route columns use estimated wires, the routed one extracted wires, all with the flow's constraints (the loop budgets included); the sign-off column is the first complete sign-off run on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree
+     - global route
+     - routed
+     - sign-off
+   * - setup WNS (ns)
+     - +0.329
+     - +0.009
+     - +0.172
+     - +0.311
+   * - hold WNS func, slow / fast (ns)
+     - +0.229 / +0.100
+     - +0.245 / +0.101
+     - +0.191 / +0.064
+     - +0.266 / +0.058
+   * - hold WNS shift, slow / fast (ns)
+     - +0.166 / +0.100
+     - +0.245 / +0.101
+     - +0.182 / +0.031
+     - +0.266 / +0.058
+   * - hold buffers, area (share of cells)
+     - 327, 3,681 um2 (0.39%)
+     -
+     - 498, 5,262 um2 (0.55%)
+     -
+   * - core_clk insertion delay, skew (ns)
+     - 2.372, 0.149
+     -
+     - 2.277, 0.200
+     -
+   * - rd_clk insertion delay, skew (ns)
+     - 1.047, 0.010
+     -
+     - 0.977, 0.011
+     -
+   * - wr_clk insertion delay, skew (ns)
+     - 1.187, 0.003
+     -
+     - 1.185, 0.003
+     -
+   * - largest offset error at the slow corner (ns)
+     - 0.033
+     - 0.088
+     - 0.061
+     -
+   * - cell area (um2)
+     - 952,495
+     -
+     - 956,846
+     - 956,846
+
+TNS is 0 at every stage. The global route ends with no edge over its full capacity (246 gcell edges over the cut capacity, all with free tracks). Insertion delay is the latest register latency from the clock port, and skew the spread of the register latencies. The setup WNS of the routed design is that of the bank forwarding budget; against the period alone it is +0.322 ns.
+
+Hold buffers that each mode and corner needs, by the estimate above, after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow (um2, share of cells)
+     - fast (um2, share of cells)
+   * - func
+     - 125 (0.01%)
+     - 140 (0.01%)
+   * - shift
+     - 174 (0.02%)
+     - 240 (0.03%)
+
+The scheduled offsets after routing, slow and fast, with the targets and reasons, are in ``reports/skew_schedule_routed.txt``. The statistics macros land at -0.639 to -0.751 ns (-0.272 to -0.351 ns fast), the table macros at -0.469 to -0.527 ns (-0.200 to -0.222 ns fast).
+
+Open items
+----------
+
+- The macros of each bank stand 0.85 um apart, and the kit's well rules want 3.2 um of p-well between their n-buried layers. DRC finds 40 markers along that gap (rules NBL.c, NBL.d and NW.b1). The bank gap of the floorplan settings must grow to about 4 um.
+- The crossings of the design are not yet listed for sign-off (606 crossings).
+- The router leaves the 44 notch-pin markers described above. Sign-off's routing check passes them.
