@@ -26,3 +26,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - not routed
      - 919,284
      - placement_p1.rst
+   * - S1
+     - 66e7281 and the layout flow, uncommitted
+     - detailed route, GDS, views; sign-off stopped after six minutes
+     - slack passed at sign-off; offset of lane 3 lo 0.179 ns off its target
+     - 0
+     - slack passed at sign-off
+     - 0
+     - 44 notch-pin markers of the router; sign-off's checker not reached
+     - 956,833
+     - first_full_pass.rst
+   * - S2
+     - dc6c306 and the layout flow, uncommitted
+     - sign-off of the routed GDS (fail: crossings, drc, record)
+     - +0.311 at sign-off (+0.172 against the loop budgets, +0.009 at global route)
+     - 0
+     - +0.058 (fast corner, both modes)
+     - 0 (246 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 at sign-off (44 notch-pin markers of the router); 40 DRC markers
+     - 956,846
+     - first_full_pass.rst
