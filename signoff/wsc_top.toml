@@ -59,3 +59,27 @@ output_ns = [0.0, 3.5]
 name = "pwr_*"
 modes = ["shift"]
 output_ns = [0.0, 3.2]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "input FIFO pointers, Gray-coded so that one bit changes per word, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update.request", "u_table_port.table_select"]
+reason = "table swap request and acknowledgement, two-phase levels, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.mem"]
+to = ["u_fifo.rd_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until then"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
