@@ -44,7 +44,7 @@ set site_width 0.48
 set row_height 3.78
 set row_cut_halo 10.08
 set pin_side_halo 40.0
-set bank_gap 0.48                    ;# between the lo and hi macros of a bank
+set bank_gap 4.32                    ;# between the lo and hi macros of a bank: the p-well between their n-buried layers needs 3.2 um
 set gutter_width 96.0
 set region_max_density 66.0
 set table_port_min_height 80.0
