@@ -28,7 +28,9 @@ equiv: $(EQUIV_DIR)/equivalent
 include tools/tools.mk
 include tb/bench.mk
 include tools/sim.mk
+SIGNOFF_PROJECT_CHECKS := checks
 -include tools/pnr.mk flow/flow.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks, the flow at full size as far as it goes, the early constraint check on the
@@ -39,14 +41,19 @@ SIGNOFF_JOBS := 8
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EARLY_DEF := $(BUILD_DIR)/3_3_place.def
 
-.PHONY: ci ci_function ci_flow ci_early
+.PHONY: ci ci_function ci_flow ci_early check_flow
+
+# The routed flow's slack and router markers, less what signoff/pending lists.
+check_flow: route
+	python3 scripts/check_flow.py --timing $(BUILD_DIR)/reports/5_2_detail_route_timing.txt \
+	    --drc $(BUILD_DIR)/reports/5_2_detail_route_drc.rpt --pending signoff/pending
 
 ci: ci_function ci_flow ci_early
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
-ci_flow: equiv route check_floorplan equiv_final
+ci_flow: equiv route check_floorplan check_flow equiv_final
 
 ci_early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
