@@ -241,6 +241,27 @@ The front end (FIFO both sides, delay line, classifier) is reset by either core_
 
 The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each is bounded by set_max_delay of one core period.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+
+The outline is fixed with it. It comes from 62% utilization of the L by the synthesized cells with their scan flops and the ten macros (Winnipeg-WSC floorplan, section Outline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 2830.08 x 1229.34 um (3.48 mm2)
+   * - notch, northeast
+     - 943.20 x 491.82 um (a third of the width, 40% of the height)
+   * - core area of the L (10.08 um and 7.56 um margins)
+     - 2.948 mm2
+   * - synthesized cells with scan flops, and macros
+     - 0.865 mm2 and 0.963 mm2, 62.0% of the core
+
 Review findings
 ---------------
 

@@ -27,7 +27,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 919,284
      - placement_p1.rst
    * - S1
-     - 66e7281 and the layout flow, uncommitted
+     - 66e7281 with the layout flow of a62d7e6, run before that commit
      - detailed route, GDS, views; sign-off stopped after six minutes
      - slack passed at sign-off; offset of lane 3 lo 0.179 ns off its target
      - 0
@@ -37,7 +37,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 956,833
      - first_full_pass.rst
    * - S2
-     - dc6c306 and the layout flow, uncommitted
+     - a62d7e6 (the run's work tree, committed after it)
      - sign-off of the routed GDS (fail: crossings, drc, record)
      - +0.311 at sign-off (+0.172 against the loop budgets, +0.009 at global route)
      - 0
