@@ -1,8 +1,10 @@
 # CLOCK TREES
 # -max_skew bounds the skew that the tree builder would otherwise spend on timing, and gate copies are
-# barred, so that each clock keeps its test clock mux as its single root.
+# barred, so that each clock keeps its test clock mux as its single root. Trees of buffers alone keep
+# every tree net in phase, which the skew taps and the scan clock balance rely on; with the bank macros
+# moved apart the builder put an inverter pair into the rd_clk tree and the balance found no register.
 proc build_clock_trees {cluster_size max_skew} {
-    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_gate_clones
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -no_gate_clones -no_inverters
 }
 
 # EXTRACTION
