@@ -13,7 +13,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # SYNTHESIS
-$(SYNTH_NETLIST): tools/synth.tcl tools/cell_report.py $(SDC_FUNC) $(SDC_BUDGETS) $(DESIGN_FILES) $(DESIGN_JSON)
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl tools/cell_report.py $(SDC_FUNC) $(SDC_BUDGETS) $(DESIGN_FILES) $(DESIGN_JSON))
 	test -n "$(DESIGN_FILES)"
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
@@ -30,7 +30,7 @@ EQUIV_CLOCKS := scan_clk
 EQUIV_CONSTANTS :=
 EQUIV_WALL := 3600
 
-$(EQUIV_DIR)/equivalent: $(SYNTH_NETLIST) tools/equiv_job.py
+$(EQUIV_DIR)/equivalent: $(SYNTH_NETLIST) $(call content,tools/equiv_job.py)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
@@ -60,7 +60,7 @@ EQUIV_SCAN_OUTPUTS := scan_out
 
 equiv_final: $(EQUIV_FINAL_DIR)/equivalent
 
-$(EQUIV_FINAL_DIR)/equivalent: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv_job.py tools/remove_ports.py
+$(EQUIV_FINAL_DIR)/equivalent: $(EQUIV_FINAL_NETLIST) $(SYNTH_NETLIST) $(call content,tools/equiv_job.py tools/remove_ports.py)
 	rm -rf $(EQUIV_FINAL_DIR)
 	mkdir -p $(EQUIV_FINAL_DIR)/in
 	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
