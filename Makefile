@@ -15,6 +15,20 @@ design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 DESIGN_FILES := $(call design_list,files)
 DESIGN_INCLUDES := $(call design_list,inc)
 
+# CONTENT STAMPS
+# A source file stands in a rule by a stamp that changes only with the file's content, so that a new
+# checkout, whose files all carry new dates, redoes only the stages whose inputs really changed.
+CONTENT_DIR := build/content
+content = $(patsubst %,$(CONTENT_DIR)/%.sha256,$(1))
+
+$(CONTENT_DIR)/%.sha256: % content_check
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: content_check
+content_check: ;
+
 # TARGETS
 .DEFAULT_GOAL := all
 .PHONY: all synth equiv

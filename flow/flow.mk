@@ -40,34 +40,34 @@ place_route_estimate: $(FLOW_REPORTS)/3_3_place_routed_timing.txt
 place_image: $(FLOW_REPORTS)/placed.png
 
 # FLOORPLAN
-$(FLOW_BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_BUILD)/2_1_floorplan.odb: $(call content,flow/floorplan.tcl) $(call content,$(FLOW_COMMON)) $(FLOW_NETLIST) $(call content,$(FLOW_SDC))
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/2_1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/2_2_scan.odb: flow/scan_replace.tcl $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/2_2_scan.odb: $(call content,flow/scan_replace.tcl) $(FLOW_BUILD)/2_1_floorplan.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/2_2_scan.log flow/scan_replace.tcl
 
-$(FLOW_BUILD)/2_3_pdn.odb: flow/pdn.tcl $(FLOW_BUILD)/2_2_scan.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/2_3_pdn.odb: $(call content,flow/pdn.tcl) $(FLOW_BUILD)/2_2_scan.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/2_3_pdn.log flow/pdn.tcl
 
 # PLACEMENT
-$(FLOW_BUILD)/3_1_global_place.odb: flow/global_place.tcl $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/3_1_global_place.odb: $(call content,flow/global_place.tcl) $(FLOW_BUILD)/2_3_pdn.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
 
-$(FLOW_BUILD)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/3_2_scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(FLOW_BUILD)/3_1_global_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/3_2_scan_stitch.log flow/scan_stitch.tcl
 
-$(FLOW_BUILD)/3_3_place.odb: flow/place.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/3_3_place.odb: $(call content,flow/place.tcl) $(FLOW_BUILD)/3_2_scan_stitch.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place.log flow/place.tcl
 
-$(FLOW_REPORTS)/3_3_place_timing.txt: flow/report.tcl $(FLOW_BUILD)/3_3_place.odb $(FLOW_COMMON)
+$(FLOW_REPORTS)/3_3_place_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=3_3_place $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/3_3_place_routed_timing.txt: flow/report.tcl $(FLOW_BUILD)/3_3_place.odb $(FLOW_COMMON)
+$(FLOW_REPORTS)/3_3_place_routed_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=3_3_place ROUTE_ESTIMATE=1 $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_route_estimate.log flow/report.tcl
 
 # PICTURES AND CHECKS
-$(FLOW_REPORTS)/placed.png: scripts/layout_image.tcl $(FLOW_BUILD)/3_3_place.odb
+$(FLOW_REPORTS)/placed.png: $(call content,scripts/layout_image.tcl) $(FLOW_BUILD)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/3_3_place.def LAYOUT_IMAGE=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW_LOGS)/placed_image.log
 
@@ -78,38 +78,38 @@ check_floorplan: $(FLOW_BUILD)/3_3_place.odb
 # CLOCK TREES
 cts: $(FLOW_BUILD)/4_4_cts_repair.odb
 
-$(FLOW_BUILD)/4_1_cts.odb: flow/cts.tcl $(FLOW_BUILD)/3_3_place.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/4_1_cts.odb: $(call content,flow/cts.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_1_cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/4_2_skew.odb: flow/skew_schedule.tcl $(FLOW_BUILD)/4_1_cts.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_BUILD)/4_2_skew.odb: $(call content,flow/skew_schedule.tcl) $(FLOW_BUILD)/4_1_cts.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_2_skew.log flow/skew_schedule.tcl
 
-$(FLOW_BUILD)/4_3_scan_clock.odb: flow/scan_clock.tcl $(FLOW_BUILD)/4_2_skew.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_BUILD)/4_3_scan_clock.odb: $(call content,flow/scan_clock.tcl) $(FLOW_BUILD)/4_2_skew.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_3_scan_clock.log flow/scan_clock.tcl
 
-$(FLOW_BUILD)/4_4_cts_repair.odb: flow/cts_repair.tcl $(FLOW_BUILD)/4_3_scan_clock.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_BUILD)/4_4_cts_repair.odb: $(call content,flow/cts_repair.tcl) $(FLOW_BUILD)/4_3_scan_clock.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair.log flow/cts_repair.tcl
 
 # ROUTING
 route: $(FLOW_BUILD)/5_2_detail_route.odb
 
-$(FLOW_BUILD)/5_1_global_route.odb: flow/global_route.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_BUILD)/5_1_global_route.odb: $(call content,flow/global_route.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_1_global_route.log flow/global_route.tcl
 
-$(FLOW_BUILD)/5_2_detail_route.odb: flow/detail_route.tcl $(FLOW_BUILD)/5_1_global_route.odb $(FLOW_COMMON)
+$(FLOW_BUILD)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl) $(FLOW_BUILD)/5_1_global_route.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route.log flow/detail_route.tcl
 
 # FINAL DATABASE AND GDS
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: flow/final.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_BUILD)/final.odb: $(call content,flow/final.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
 # The kit leaves some cells of the SRAM's GDS empty.
-$(FLOW_BUILD)/final.gds: flow/gds.py $(FLOW_BUILD)/final.def
+$(FLOW_BUILD)/final.gds: $(call content,flow/gds.py) $(FLOW_BUILD)/final.def
 	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(FLOW_BUILD)/final.def -rd top=$(FLOW_DESIGN) -rd out=$@ \
 	    -rd tech=$(FLOW_PLATFORM)/sg13g2.lyt -rd map=$(FLOW_PLATFORM)/sg13g2.map \
 	    -rd "lefs=$(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_KIT)/sg13g2_sram/lef/$(FLOW_SRAM).lef" \
@@ -126,19 +126,19 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/final.gds
 	cp $< $@
 
 $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(FLOW_VIEWS)/$(FLOW_DESIGN).spef &: \
-        flow/views.tcl $(FLOW_BUILD)/final.odb flow/settings.tcl
+        $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(call content,flow/settings.tcl)
 	$(FLOW_ENV) VIEW=layout VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_layout.log flow/views.tcl
 
 # Liberty views are timed from an SDC without set_driving_cell, one corner a session.
-$(FLOW_VIEWS)/views_func.sdc: $(FLOW_SDC)
+$(FLOW_VIEWS)/views_func.sdc: $(call content,$(FLOW_SDC))
 	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/views_func.sdc flow/settings.tcl
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl)
 	$(FLOW_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(FLOW_VIEWS)/views_func.sdc \
 	    $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*.log flow/views.tcl
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: flow/views.tcl $(FLOW_BUILD)/final.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/settings.tcl
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,flow/settings.tcl)
 	$(FLOW_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*_sdc.log flow/views.tcl
 
 # STAGE REPORTS
@@ -146,22 +146,22 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: flow/views.tcl $(FLOW_BUILD)/final.odb $(FLO
 cts_report: $(FLOW_REPORTS)/4_4_cts_repair_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/4_4_cts_repair_$(mode)_timing.txt)
 route_report: $(FLOW_REPORTS)/5_2_detail_route_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/5_2_detail_route_$(mode)_timing.txt)
 
-$(FLOW_REPORTS)/4_4_cts_repair_timing.txt: flow/report.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON)
+$(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=4_4_cts_repair $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/5_2_detail_route_timing.txt: flow/report.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON)
+$(FLOW_REPORTS)/5_2_detail_route_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_2_detail_route $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: flow/mode_report.tcl $(FLOW_BUILD)/4_4_cts_repair.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=4_4_cts_repair MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_$*_report.log flow/mode_report.tcl
 
-$(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: flow/mode_report.tcl $(FLOW_BUILD)/5_2_detail_route.odb $(FLOW_COMMON) $(FLOW_CLOCKS)
+$(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=5_2_detail_route MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_$*_report.log flow/mode_report.tcl
 
 final_image: $(FLOW_REPORTS)/final.png
 
 # 4 um a pixel keeps the picture to a few hundred kB.
-$(FLOW_REPORTS)/final.png: scripts/layout_image.tcl $(FLOW_BUILD)/final.def
+$(FLOW_REPORTS)/final.png: $(call content,scripts/layout_image.tcl) $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=4 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW_LOGS)/final_image.log
 
