@@ -77,7 +77,7 @@ clock_check: scripts/clock_check.tcl scripts/clock_check.py
 	@for file in $(CLOCK_DEF) $(filter-out slow fast,$(CLOCK_SPEF)); do \
 	    test -f $$file || { echo "FAIL clock_check: no $$file"; exit 1; }; \
 	done
-	BUILD_DIR=$(CLOCK_WORK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(CLOCK_SPEF)" \
+	BUILD_DIR=$(CLOCK_WORK) PNR_HOOKS=tools/pnr_hooks.tcl CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(CLOCK_SPEF)" \
 	    CLOCK_ARRIVALS=$(CLOCK_WORK)/arrivals.txt \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_check.tcl >$(CLOCK_WORK)/timing.log 2>&1 \
 	    || { tail -n 5 $(CLOCK_WORK)/timing.log; echo "FAIL clock_check: the timer stopped (log $(CLOCK_WORK)/timing.log)"; exit 1; }
