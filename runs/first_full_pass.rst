@@ -3,7 +3,7 @@ Run S2: first full pass to GDS and sign-off
 
 Work tree on commit dc6c306 with the layout flow of the layout note (Winnipeg-WSC clock trees, routing and hand-off), LANES = 4. ``make signoff`` removed ``build/wsc_top``, built synthesis, the equivalence proof, the layout through GDS and views, and the proof of the routed netlist, then ran ``signoff run signoff/wsc_top.toml -j 8``. The whole target took 33 minutes: 10 for the build and 23 for sign-off. No project check was hooked into ``SIGNOFF_PROJECT_CHECKS`` yet.
 
-The verdict was ``SIGNOFF FAIL wsc_top (not signed off): 27 passed; failed: crossings, drc, record``. Setup slack is +0.311 ns at the slow corner, hold slack +0.058 ns at the fast corner in both modes, and the workload measured 528.4 edges/us with no edge skipped. The report's lines are in ``first_full_pass_signoff.txt``.
+The verdict was ``SIGNOFF FAIL wsc_top (not signed off): 27 passed; failed: crossings, drc, record``. Setup slack is +0.311 ns at the slow corner, hold slack +0.058 ns at the fast corner in both modes, and the workload measured 528.4 edges/us with no edge skipped. The report's lines are in ``s2_signoff.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 40 DRC markers
      - 956,846
      - first_full_pass.rst
+   * - S3
+     - 3646bfe
+     - sign-off of the routed GDS (fail: electrical, two nets at 313.6 and 309.7 fF against 300)
+     - +0.402 at sign-off
+     - 0
+     - +0.063 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
+     - 954,532
+     - s3_drc_crossings.rst
