@@ -57,10 +57,10 @@ CI_EARLY_DEF := $(BUILD_DIR)/3_3_place.def
 
 .PHONY: ci ci_function ci_flow ci_early check_flow
 
-# The routed flow's slack and router markers, less what signoff/pending lists.
-check_flow: route
-	python3 scripts/check_flow.py --timing $(BUILD_DIR)/reports/5_2_detail_route_timing.txt \
-	    --drc $(BUILD_DIR)/reports/5_2_detail_route_drc.rpt --pending signoff/pending
+# The routed flow's slack and router markers after the ECO, less what signoff/pending lists.
+check_flow: $(BUILD_DIR)/reports/5_3_eco_timing.txt
+	python3 scripts/check_flow.py --timing $(BUILD_DIR)/reports/5_3_eco_timing.txt \
+	    --drc $(BUILD_DIR)/reports/5_3_eco_drc.rpt --pending signoff/pending
 
 ci: ci_function ci_flow ci_early
 

@@ -21,6 +21,10 @@ Stages
      - global_route.tcl, detail_route.tcl
      - 5_1_global_route, 5_2_detail_route
      - 60 s
+   * - ``eco``
+     - eco.tcl
+     - 5_3_eco
+     - 11 s
    * - ``final``
      - final.tcl
      - final.odb, final.def, final.v, reports/skew_schedule_routed.txt
@@ -121,6 +125,11 @@ Routing
 Signals route on Metal2 to Metal5, with Metal1 used only for pin access. The global router's capacity is cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Antennas are repaired with ``sg13g2_antennanp`` diodes after global route, at a margin of 30%. Setup and hold are repaired on the global routes, the touched nets are routed again, and the rows are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before detailed routing. Decap cells are left out, since they break the kit's rule M1.b.
 
 The router leaves 44 markers, one at each pin on the notch's edge, where the pin's shape touches the notch, which the router takes as an obstruction. Sign-off's own routing check passes them.
+
+ECO on the routed database
+--------------------------
+
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. Only the touched nets are routed again, the fill goes back, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. The ECO put a buffer on each of three such nets and resized two drivers (``reports/5_3_eco_nets.txt``), and no net is within the margin afterwards.
 
 GDS and views
 -------------

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/clock_latency.tcl
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 

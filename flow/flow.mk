@@ -26,7 +26,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?=
 
 .PHONY: floorplan pdn place place_report place_route_estimate place_image check_floorplan
-.PHONY: cts cts_report route route_report final gds views final_image layout signoff
+.PHONY: cts cts_report route eco route_report final gds views final_image layout signoff
 
 all: layout equiv_final
 
@@ -99,11 +99,18 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(call content,flow/global_route.tcl) $(FLOW
 $(FLOW_BUILD)/5_2_detail_route.odb: $(call content,flow/detail_route.tcl) $(FLOW_BUILD)/5_1_global_route.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route.log flow/detail_route.tcl
 
+# ECO
+# Nets that detailed routing took near a slew or capacitance limit are repaired and routed again.
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+$(FLOW_BUILD)/5_3_eco.odb: $(call content,flow/eco.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON))
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco.log flow/eco.tcl
+
 # FINAL DATABASE AND GDS
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: $(call content,flow/final.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+$(FLOW_BUILD)/final.odb: $(call content,flow/final.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
@@ -144,7 +151,8 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl) $(FLOW_BUILD)
 # STAGE REPORTS
 # Each stage with the flow's constraints, then each mode with its own sign-off SDC alone.
 cts_report: $(FLOW_REPORTS)/4_4_cts_repair_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/4_4_cts_repair_$(mode)_timing.txt)
-route_report: $(FLOW_REPORTS)/5_2_detail_route_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/5_2_detail_route_$(mode)_timing.txt)
+route_report: $(foreach stage,5_2_detail_route 5_3_eco,$(FLOW_REPORTS)/$(stage)_timing.txt \
+                  $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(stage)_$(mode)_timing.txt))
 
 $(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=4_4_cts_repair $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_report.log flow/report.tcl
@@ -152,11 +160,17 @@ $(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl) $(FLO
 $(FLOW_REPORTS)/5_2_detail_route_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_2_detail_route $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_report.log flow/report.tcl
 
+$(FLOW_REPORTS)/5_3_eco_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
+	$(FLOW_ENV) STAGE=5_3_eco $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_report.log flow/report.tcl
+
 $(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=4_4_cts_repair MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_$*_report.log flow/mode_report.tcl
 
 $(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=5_2_detail_route MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_$*_report.log flow/mode_report.tcl
+
+$(FLOW_REPORTS)/5_3_eco_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+	$(FLOW_ENV) STAGE=5_3_eco MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_$*_report.log flow/mode_report.tcl
 
 final_image: $(FLOW_REPORTS)/final.png
 

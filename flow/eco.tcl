@@ -1,0 +1,167 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $build_dir/5_2_detail_route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+set stage 5_3_eco
+
+# LIMIT TABLES
+# The timer's Tcl interface gives no pin's limit, so its full report of one limit check is read back as
+# {pin value limit} rows. A line that does not parse stops the stage.
+proc limit_rows {check} {
+    sta::redirect_string_begin
+    report_check_types -max_$check -max_count 10000000 -digits 4
+    set table [sta::redirect_string_end]
+    set rows {}
+    foreach line [split $table \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit value]} {
+            lappend rows [list $pin $value $limit]
+        } elseif {[string trim $line] ne "" && ![regexp {^(max (slew|capacitance)|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)$} $line]} {
+            error "max $check table: cannot read the line '$line'"
+        }
+    }
+    if {![llength $rows]} {
+        error "max $check table: the timer reported no pin"
+    }
+    return $rows
+}
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, so a net is taken up once
+# a pin on it comes within the repair margin of its slew or capacitance limit.
+proc nets_near_limits {slew_rows capacitance_rows} {
+    global repair_slew_margin repair_cap_margin
+    set nets [dict create]
+    foreach check {slew capacitance} rows [list $slew_rows $capacitance_rows] \
+        margin [list $repair_slew_margin $repair_cap_margin] {
+        foreach row $rows {
+            lassign $row pin value limit
+            if {$value > (1.0 - $margin / 100.0) * $limit} {
+                set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+                dict lappend nets $net [format "%s %s %.4f of %.4f" $check $pin $value $limit]
+            }
+        }
+    }
+    return $nets
+}
+
+proc placement_of {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+# NETS NEAR THEIR LIMITS
+extract_for_timing $platform_dir/rcx_patterns.rules
+set loads_before [limit_rows capacitance]
+set found [nets_near_limits [limit_rows slew] $loads_before]
+puts "Nets within the repair margin of a limit: [dict size $found]"
+dict for {net rows} $found {
+    foreach row $rows { puts "  $net: $row" }
+}
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [placement_of $inst]
+}
+
+# REPAIR
+# Fill goes first, so that new buffers find free sites beside their nets.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every other cell is locked, so that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# REROUTE TOUCHED NETS
+set changed {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement_of $inst]} continue
+    lappend changed $name
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [get_full_name [get_nets [$net getName]]] $net
+        }
+    }
+}
+puts "Cells added, resized or moved: [llength $changed]"
+puts "Nets routed again: [dict size $touched]"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+    -or_seed $route_seed -output_drc $report_dir/${stage}_drc.rpt
+check_antennas -report_file $report_dir/${stage}_antennas.txt
+
+# FILL
+filler_placement -prefix $filler_prefix $fill_cells
+global_connect
+check_placement
+
+write_db $build_dir/$stage.odb
+write_def $build_dir/$stage.def
+
+# LOADS AFTER THE REPAIR
+# Each touched net by the load on its driver, as the capacitance check counts it.
+extract_for_timing $platform_dir/rcx_patterns.rules
+set loads_after [limit_rows capacitance]
+set left [nets_near_limits [limit_rows slew] $loads_after]
+
+proc load_of {rows pin} {
+    foreach row $rows {
+        if {[lindex $row 0] eq $pin} {
+            return [format %.4f [lindex $row 1]]
+        }
+    }
+    return new
+}
+
+set report [open $report_dir/${stage}_nets.txt w]
+puts $report "Nets within $repair_cap_margin% of a capacitance or $repair_slew_margin% of a slew limit before the repair:"
+dict for {net rows} $found {
+    foreach row $rows { puts $report "  $net: $row" }
+}
+puts $report ""
+puts $report "Cells added, resized or moved: [join [lsort $changed]]"
+puts $report ""
+puts $report [format "%-32s %-40s %10s %10s" net driver before_pf after_pf]
+foreach net [lsort [dict keys $touched]] {
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {![llength $drivers]} {
+        set drivers [get_ports -quiet -of_objects [get_nets $net]]
+    }
+    set driver [get_full_name [lindex $drivers 0]]
+    puts $report [format "%-32s %-40s %10s %10s" $net $driver [load_of $loads_before $driver] \
+                      [load_of $loads_after $driver]]
+}
+puts $report ""
+puts $report "Nets within the margin after the repair: [dict size $left]"
+dict for {net rows} $left {
+    foreach row $rows { puts $report "  $net: $row" }
+}
+close $report
+if {[dict size $left]} {
+    puts "Warning: [dict size $left] nets are still within the repair margin of a limit"
+}
