@@ -56,3 +56,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,532
      - s3_drc_crossings.rst
+   * - S4
+     - d16824c
+     - sign-off of the routed GDS after the ECO stage: SIGNOFF PASS
+     - +0.402 at sign-off
+     - 0
+     - +0.076 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
+     - 954,563
+     - s4_eco.rst
