@@ -7,18 +7,19 @@ The outline was derived from this netlist (Winnipeg-WSC floorplan, section Outli
 
 Slack by group after placement and after the global route estimate (slow corner, ideal clocks):
 
-==========================  ===========  ==============
-group                       placed (ns)  global route (ns)
-==========================  ===========  ==============
-core_clk                    +0.746       +0.586
-statistics macro read       +0.819       +0.812
-bank forwarding loop        +0.819       +0.757
-classifier                  +1.581       +1.413
-power accumulator           +1.398       +1.425
-lane stages                 +0.766       +0.586
-table read                  +0.834       +0.840
-rd_clk, wr_clk              +2.819, +1.215  +2.846, +0.840
-==========================  ===========  ==============
+==========================  ==============  ==================
+group                       placed (ns)     global route (ns)
+==========================  ==============  ==================
+core_clk                    +0.746          +0.586
+statistics macro read       +0.819          +0.812
+bank forwarding loop        +0.819          +0.757
+classifier                  +1.581          +1.413
+power accumulator           +1.398          +1.425
+lane stages                 +0.766          +0.586
+table read                  +0.834          +0.840
+rd_clk                      +2.819          +2.846
+wr_clk                      +1.215          +0.840
+==========================  ==============  ==================
 
 TNS is zero in every group. The placed design fills the L to 63.8% (919,284 um2 of cells in 55,907 instances, 4,452 of them buffers). Global routing left 165 gcell edges over the adjusted capacity, all with free tracks, at the inner corner of the L and in the margin east of the tables.
 
