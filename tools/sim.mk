@@ -7,13 +7,13 @@ POPPY_SEED := 1
 POPPY_FLAGS := --top $(TB_TOP) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
                --timescale 1ns/1ps
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
 $(TB_BUILD)/poppy/files.f: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' -DFUNCTIONAL $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(TB_FILES) \
 	    $(TB_MODELS) >$@
 
-sim-poppy: $(TB_BUILD)/poppy/files.f
+sim-four-state: $(TB_BUILD)/poppy/files.f
 	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/poppy/runs -- $(POPPY_SIM) -f $< $(POPPY_FLAGS)
