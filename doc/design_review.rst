@@ -61,17 +61,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The first outline rested on a back-solved cell area
      - medium
      - outline derived again from the first synthesis with scan flops
-     - utilization against the L from the floorplan check
+     - outline derived from the synthesized area (Winnipeg-WSC floorplan, Outline); 62.2% of the L in the project's hold and floorplan checks, run S4
    * - R11
      - A clock offset cannot help a loop from a register to itself
      - medium
      - the bank's forwarding loop, the run-length counter and the power accumulator meet 4.5 ns by construction
-     - placed and routed timing of these loops, reported by name
+     - loop budgets of 4.5 ns in synthesis and layout, routed slack of each loop by name (Winnipeg-WSC clock trees, routing and hand-off, Loop budgets)
    * - R12
      - Leaf buffers only delay, and an offset set at one corner shrinks at the other
      - medium
      - targets at the slow corner within 0.15 ns, fast figure recorded, early offsets by tapping earlier tree nets
-     - the offset report after routing, sign-off hold at the fast corner
+     - routed skew schedule of run S4 (largest error 0.135 ns, fast figures beside), project clock check, sign-off hold at the fast corner (+0.076 ns)
    * - S1
      - A SWAP during an update pass puts a half-written table into service, and the resumed pass then copies unwritten entries over good ones
      - high
