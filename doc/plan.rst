@@ -155,7 +155,7 @@ UPDATE runs one pass over the entries a = 0 to 255 in order. For each entry:
 - Otherwise the entry is copied unchanged.
 - The result is written to entry a of the shadow table.
 
-After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. One shared sequential divider serves the pass, which therefore takes a few thousand core cycles.
+After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. One shared sequential divider serves the pass, which therefore takes about 9,500 core cycles (61 us).
 
 Swap and table handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,10 +178,12 @@ Pipeline and latencies
      - 3 to 4
    * - FIFO read to aligned word
      - 2
-   * - aligned word to edge release and dispatch
+   * - aligned word to edge release
      - 2
-   * - lane, dispatch to x and x^2
-     - 5
+   * - dispatch to a lane (four lanes; more while an edge waits in the queue at two or three)
+     - 1
+   * - lane, edge in to x and x^2
+     - 6
    * - statistics bank, lane output to port A write
      - 3
 
