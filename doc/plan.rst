@@ -110,7 +110,7 @@ The window of an edge at p is the decisions b[p - 5] to b[p + 4] and the samples
 Dispatch
 ~~~~~~~~
 
-With four lanes, the k-th dispatched edge of a word (k = 0 to 3) goes to lane k in the cycle in which it is released, so a word of four edges is taken in one core cycle.
+With four lanes, the k-th dispatched edge of a word (k = 0 to 3) goes to lane k one cycle after it is released, so a word of four edges is taken in one core cycle.
 
 With two or three lanes, dispatched edges enter an eight-entry queue in order. In each cycle the queue first gives its oldest entries, one per lane, lane 0 taking the oldest; then the new edges of the cycle are appended in order while there is room, and any that find the queue full are skipped and counted in QUEUE_SKIPS. The queue empties on STOP without skipping.
 
