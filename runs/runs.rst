@@ -66,3 +66,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,563
      - s4_eco.rst
+   * - S5
+     - 0e72d39
+     - confirmation run of make signoff without recording: SIGNOFF PASS, record compared
+     - +0.402 at sign-off
+     - 0
+     - +0.076 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
+     - 954,563
+     - s4_eco.rst (section Confirmation)

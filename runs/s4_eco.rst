@@ -39,3 +39,8 @@ Result
      - 0.135 (lane 1 lo, -0.565 against -0.700)
 
 What was not checked: the kit's extra DRC rules and density rules (``[decks] extra_rules = false``, printed on every run), and the inside of the SRAM macros. The router's own checker still reports 44 zero-area touches at the notch-edge pins, listed in ``signoff/pending`` for the CI flow check; sign-off's routing check finds no marker. The largest offset error, 0.135 ns, is within the 0.15 ns allowed but leaves little margin.
+
+Confirmation
+------------
+
+Run S5 rebuilt the same design from a clean build folder with plain ``make signoff`` (commit 0e72d39) and ended ``SIGNOFF PASS wsc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults``. Its ``record`` check compared the run's 17 figures with ``runs/signoff.csv`` from S4 and passed, and the project's checks passed with the same figures as in S4. The report's lines are in ``s5_signoff.txt``.

@@ -4,7 +4,7 @@ Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable B
 
 ![Routed layout of wsc_top, run S4](runs/wsc_top_layout.png)
 
-The design is **signed off**: sign-off run S4 (commit d16824c, `make signoff` from a clean build) ended `SIGNOFF PASS wsc_top: 29 passed`, with frozen, rebuilt, levels, faults and record not applicable, and the project's own checks passed. The RTL is frozen at commit 983c06f. That run wrote `runs/signoff.csv`, so its `record` check compared nothing; the kit's extra and density DRC rules were not run (`[decks] extra_rules = false`).
+The design is **signed off**: sign-off run S4 (commit d16824c, `make signoff` from a clean build) ended `SIGNOFF PASS wsc_top: 29 passed` and recorded `runs/signoff.csv`, and the confirmation run S5 (commit 0e72d39, plain `make signoff`) ended `SIGNOFF PASS wsc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared. The project's own checks passed in both. The RTL is frozen at commit 983c06f. The kit's extra and density DRC rules were not run (`[decks] extra_rules = false`).
 
 ## Targets and results
 
