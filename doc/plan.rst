@@ -77,6 +77,8 @@ The first synthesis of the complete RTL (commit daf2197, slow corner) gave these
 
 The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so we neither pad the design nor reduce the lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
 
+The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
+
 Function
 --------
 

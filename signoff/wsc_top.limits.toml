@@ -1,7 +1,7 @@
 # Winnipeg-WSC, flat block in IHP SG13G2: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000                   # ceiling: twice the planned 105,000 at four lanes
+cells = 100000                   # ceiling: twice the 48,994 cells of the four-lane design
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail
@@ -87,5 +87,5 @@ figure = "bench_skipped_edges"
 max = 0
 
 [[goal]]
-figure = "die_area_um2"          # bounding box of the L-shaped outline
-max = 7000000
+figure = "die_area_um2"          # bounding box of the L fixed at RTL freeze, 2830.08 x 1229.34 um at 62%
+max = 3479131
