@@ -132,21 +132,47 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract is checked against the die polygon of the routed layout, and removed if it fails.
 $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(FLOW_VIEWS)/$(FLOW_DESIGN).spef &: \
-        $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(call content,flow/settings.tcl)
+        $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(call content,flow/settings.tcl) \
+        $(call content,scripts/check_abstract.py)
 	$(FLOW_ENV) VIEW=layout VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_layout.log flow/views.tcl
+	python3 scripts/check_abstract.py --lef $(FLOW_VIEWS)/$(FLOW_DESIGN).lef --def $(FLOW_BUILD)/final.def \
+	    || { rm -f $(FLOW_VIEWS)/$(FLOW_DESIGN).lef; exit 1; }
 
-# Liberty views are timed from an SDC without set_driving_cell, one corner a session.
+# Liberty views are timed from an SDC without set_driving_cell, one corner a session. Each session
+# also reports the clock latency at the registers.
 $(FLOW_VIEWS)/views_func.sdc: $(call content,$(FLOW_SDC))
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl)
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib $(FLOW_REPORTS)/views_latency_%.txt: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb \
+        $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl) $(call content,flow/clock_latency.tcl)
 	$(FLOW_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(FLOW_VIEWS)/views_func.sdc \
 	    $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*.log flow/views.tcl
 
+# A mode's SDC must stand alone: no sourced file, no path into the repository or the tools.
 $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,flow/settings.tcl)
 	$(FLOW_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*_sdc.log flow/views.tcl
+	! grep -v "^#" $@ | grep -n -E "^[[:space:]]*(source|read_sdc)[[:space:]]|/opt/|constraints/|\.(sdc|tcl)\b" \
+	    || { rm -f $@; echo "$@ refers to a file outside the hand-off"; exit 1; }
+
+# HAND-OFF
+# The routed database, every view, the clock latencies and the routed skew schedule, collected afresh
+# on each call with a manifest of sizes, checksums and the commit.
+FLOW_HANDOFF = $(FLOW_BUILD)/handoff
+FLOW_HANDOFF_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_VIEW_FILES) \
+                     $(foreach corner,slow typ fast,$(FLOW_REPORTS)/views_latency_$(corner).txt) \
+                     $(FLOW_REPORTS)/skew_schedule_routed.txt
+
+$(FLOW_REPORTS)/skew_schedule_routed.txt: $(FLOW_BUILD)/final.odb
+
+.PHONY: handoff
+handoff: $(FLOW_HANDOFF_FILES)
+	rm -rf $(FLOW_HANDOFF)
+	mkdir -p $(FLOW_HANDOFF)
+	cp $(FLOW_HANDOFF_FILES) $(FLOW_HANDOFF)/
+	python3 scripts/handoff_manifest.py --folder $(FLOW_HANDOFF) --design $(FLOW_DESIGN) --output $(FLOW_HANDOFF)/manifest.txt
 
 # STAGE REPORTS
 # Each stage with the flow's constraints, then each mode with its own sign-off SDC alone.
@@ -189,3 +215,11 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1;) \
 	exit $$status
+
+# The kit's main and extra DRC rules on the routed layout, run apart from the whole sign-off because the
+# extra rules take over an hour on one core.
+SIGNOFF_FULL_DRC_CONFIG ?= signoff/$(FLOW_DESIGN)_full_drc.toml
+
+.PHONY: signoff_full_drc
+signoff_full_drc: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	$(SIGNOFF) run $(SIGNOFF_FULL_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-full_drc

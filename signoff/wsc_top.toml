@@ -18,7 +18,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # DECKS
-# The kit's extra rules run on one core and take over an hour at this size, as at a release.
+# The kit's extra rules run on one core and take over an hour at this size, so they run apart, on the
+# same layout, from wsc_top_full_drc.toml (make signoff_full_drc).
 [decks]
 extra_rules = false
 
