@@ -81,7 +81,7 @@ Clock trees
 
 The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The four lane clock gates are sinks of the core_clk tree, and their branches are balanced with the rest of it. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
 
-The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, the first buffer stands at that net's driver, so that the tree sees one more input and the chain drives the long wire. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needs four: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
+The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5 and three with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +103,7 @@ The skew schedule then hangs each macro on its own tree. Each macro gets a short
      - -0.5 ns
      - input hold at the wr_clk read port
 
-The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In the first complete run the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the size of its first buffer that brings it nearest. That tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset is within 0.061 ns.
+The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In the first complete run the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the stage sizes that bring it nearest. That tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset was within 0.061 ns. The same retuning later put a ``sg13g2_buf_2`` on the 655 um wire of lane 1 lo, which landed 0.135 ns off its target in run S5, so a resized stage may no longer take its slew past the 0.12 ns limit or past what it had (run record "Skew tap landing after routing").
 
 An offset is the pin's latency less the mean latency of its clock's registers, both taken midway between early and late arrival, as sign-off counts port budgets. ``reports/skew_schedule.txt`` has every pin at the tree stage, ``reports/skew_schedule_global_route.txt`` at global route and ``reports/skew_schedule_routed.txt`` after routing, at both corners.
 

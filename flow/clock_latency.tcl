@@ -59,8 +59,9 @@ proc scheduled_pins {} {
     return $found
 }
 
-# Skew schedule report: register latencies of each clock, then each scheduled pin against its target
-proc write_skew_report {file stage corners} {
+# Skew schedule report: register latencies of each clock, then each scheduled pin against its target.
+# Given a limit, each pin's error is also shown as the margin left to it.
+proc write_skew_report {file stage corners {limit ""}} {
     global skew_schedule
     set report [open $file w]
     puts $report "Skew schedule at $stage, latencies midway between early and late arrival (ns)"
@@ -80,7 +81,11 @@ proc write_skew_report {file stage corners} {
     foreach corner $corners {
         append header [format " %9s" $corner]
     }
-    puts $report "$header  error  schedule"
+    append header "  error"
+    if {$limit ne ""} {
+        append header [format " %8s" margin]
+    }
+    puts $report "$header  schedule"
     set worst 0.0
     foreach entry [scheduled_pins] {
         lassign $entry name pin_name clock offset
@@ -94,10 +99,15 @@ proc write_skew_report {file stage corners} {
             }
         }
         set worst [expr {max($worst, abs($error))}]
-        puts $report [format "%s %+6.3f  %s" $line $error $name]
+        append line [format " %+6.3f" $error]
+        if {$limit ne ""} {
+            append line [format " %8.3f" [expr {$limit - abs($error)}]]
+        }
+        puts $report "$line  $name"
     }
     puts $report ""
-    puts $report [format "largest error at the %s corner %.3f ns" [lindex $corners 0] $worst]
+    puts $report [format "largest error at the %s corner %.3f ns%s" [lindex $corners 0] $worst \
+                      [expr {$limit eq "" ? "" : [format ", against %.2f ns allowed" $limit]}]]
     puts $report ""
     foreach {name pattern pins clock offset reason} $skew_schedule {
         puts $report "$name: $reason"
@@ -106,27 +116,52 @@ proc write_skew_report {file stage corners} {
     return $worst
 }
 
-# First buffer of the tap chain that drives a scheduled macro pin
-proc tap_input_buffer {pin_name} {
+# Buffers of the tap chain that drives a scheduled macro pin, input first
+proc tap_chain {pin_name} {
     set block [ord::get_db_block]
     lassign [split $pin_name /] inst_name pin
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     set net [[$inst findITerm $pin] getNet]
-    set first ""
+    set chain {}
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
         }
         if {$driver eq "" || ![string match skew_tap_* [$driver getName]]} break
-        set first $driver
+        set chain [linsert $chain 0 $driver]
         set net [[$driver findITerm A] getNet]
     }
-    return $first
+    return $chain
 }
 
-# A tap whose offset has drifted past the tolerance gets the size of its first buffer that brings it
-# nearest its target, on the wires as the given command estimates them.
+# TAP SLEW
+# Worst slew at the inputs that a tap stage drives
+proc stage_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+# Whether every stage of a chain keeps its slew within the limit, or within what it had before where
+# that was over the limit already (a long wire driven by the largest size)
+proc slews_kept {chain before} {
+    global skew_tap_slew_max
+    foreach inst $chain slew $before {
+        if {[stage_slew $inst] > max($skew_tap_slew_max, $slew)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A tap whose offset has drifted past the tolerance gets the one stage size that brings it nearest its
+# target, on the wires as the given command estimates them. Sizes that take a stage over the slew limit
+# are passed over.
 proc retune_taps {estimate tolerance sizes} {
     global corner_libs
     set slow [lindex [dict keys $corner_libs] 0]
@@ -135,30 +170,42 @@ proc retune_taps {estimate tolerance sizes} {
     set done {}
     foreach entry [scheduled_pins] {
         lassign $entry name pin_name clock offset
-        set first [tap_input_buffer $pin_name]
-        if {$first eq ""} {
+        set chain [tap_chain $pin_name]
+        if {![llength $chain]} {
             error "$pin_name is driven by no tap chain"
         }
-        if {$first in $done} continue
-        lappend done $first
+        if {[lindex $chain 0] in $done} continue
+        lappend done [lindex $chain 0]
         if {![dict exists $means $clock]} {
             dict set means $clock [lindex [dict get [clock_statistics $clock [list $slow]] $slow] 0]
         }
         set pin [get_pins $pin_name]
         set error [expr {[pin_latency $pin $clock $slow] - [dict get $means $clock] - $offset}]
         if {abs($error) <= $tolerance} continue
-        set best [list $error [[$first getMaster] getName]]
-        foreach size $sizes {
-            $first swapMaster [$db findMaster $size]
-            {*}$estimate
-            set trial [expr {[pin_latency $pin $clock $slow] - [dict get $means $clock] - $offset}]
-            if {abs($trial) < abs([lindex $best 0])} {
-                set best [list $trial $size]
+        set best [list $error "" ""]
+        set before [lmap inst $chain { stage_slew $inst }]
+        foreach stage $chain {
+            set master [[$stage getMaster] getName]
+            foreach size $sizes {
+                if {$size eq $master} continue
+                $stage swapMaster [$db findMaster $size]
+                {*}$estimate
+                set trial [expr {[pin_latency $pin $clock $slow] - [dict get $means $clock] - $offset}]
+                if {abs($trial) < abs([lindex $best 0]) && [slews_kept $chain $before]} {
+                    set best [list $trial $stage $size]
+                }
             }
+            $stage swapMaster [$db findMaster $master]
         }
-        $first swapMaster [$db findMaster [lindex $best 1]]
+        lassign $best trial stage size
+        if {$stage eq ""} {
+            {*}$estimate
+            puts [format "%-42s %+.3f ns off its target, and no stage size brings it nearer" $pin_name $error]
+            continue
+        }
+        $stage swapMaster [$db findMaster $size]
         {*}$estimate
-        puts [format "%-42s retuned from %+.3f to %+.3f ns off its target with %s" $pin_name $error \
-                  [lindex $best 0] [lindex $best 1]]
+        puts [format "%-42s retuned from %+.3f to %+.3f ns off its target with %s as %s" $pin_name $error \
+                  $trial $size [$stage getName]]
     }
 }

@@ -170,6 +170,11 @@ set skew_tap_chains {
     {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_4} {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_4}
 }
 set skew_tap_near 200.0              ;# beyond this (um) a chain starts at the tapped net's driver
+# The estimates price a long clock wire up to 30% off its extracted capacitance, by the direction it
+# runs in, and a weak buffer turns that error into delay. A tap's wire driver and every resized stage
+# keep the slew at the far end within this limit at the slow corner, which holds the landing error of a
+# wire mispriced by 30% to about 0.02 ns.
+set skew_tap_slew_max 0.12
 set skew_tap_distance_weight 0.2e-3  ;# ns of lateness a candidate may trade for each um nearer
 set skew_tap_tries 8
 set skew_tap_rounds 2

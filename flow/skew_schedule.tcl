@@ -176,13 +176,32 @@ proc try_tap {index inst pins masters x y net pin clock offset correction} {
     return [list $error $latency]
 }
 
+# A far net is reached through a wire driver at the net's driver, the smallest size whose slew at the
+# far end of the wire stays within the limit, or the largest. The chains of the list follow it at the
+# macro, so that the buffers which set the delay drive short wires, which the estimate prices well.
+# Returns the size and its slew.
+proc wire_driver {index inst pins x y net} {
+    global skew_retune_sizes skew_tap_chains skew_tap_slew_max
+    foreach size $skew_retune_sizes {
+        set tap [build_tap $index $inst $pins [list $size {*}[lindex $skew_tap_chains 0]] $x $y $net]
+        detailed_placement
+        estimate_parasitics -placement
+        set slew [stage_slew [lindex $tap 0 end]]
+        remove_tap $tap $inst $pins
+        if {$slew <= $skew_tap_slew_max} break
+    }
+    return [list $size $slew]
+}
+
 # The tap of one macro: the chain through which its pins come nearest their target, built and connected.
-# Returns the tap, the macro, its pins and the error left.
+# Returns the tap, the macro, its pins and the error left, and notes the candidates passed over.
 set tap_index 0
 set tap_intercept $skew_tap_delay
+set tap_decisions [dict create]
 proc place_tap {inst_name clock offset pins} {
     global block dbu pin_side_halo row_height max_fanout skew_tap_wire_delay skew_tolerance
     global skew_tap_tries skew_tap_chains tap_index tap_intercept skew_tap_near skew_tap_distance_weight
+    global tap_decisions
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} { error "no macro $inst_name" }
     set root [root_net $clock]
@@ -198,21 +217,38 @@ proc place_tap {inst_name clock offset pins} {
                          : [$macro_box yMax] + $step}]
 
     # Candidates no later than the target by a first guess, the latest and nearest first. A far net
-    # takes chains of two buffers or more.
+    # takes a wire driver ahead of the chain.
     set candidates {}
+    set too_late 0
+    set full 0
     foreach net [tree_nets $root] {
-        if {[loads $net] >= $max_fanout} continue
+        if {[loads $net] >= $max_fanout} {
+            incr full
+            continue
+        }
         lassign [centre [[driver_iterm $net] getBBox]] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $tap_y)) / double($dbu)}]
         set stages [expr {$distance > $skew_tap_near ? 2 : 1}]
         set guess [expr {[net_arrival $net $clock] + $stages * $tap_intercept + $distance * $skew_tap_wire_delay}]
-        if {$guess > $target + 2 * $skew_tolerance} continue
+        if {$guess > $target + 2 * $skew_tolerance} {
+            incr too_late
+            continue
+        }
         lappend candidates [list [expr {$target - $guess + $distance * $skew_tap_distance_weight}] $net $distance $stages]
     }
+    set candidates [lsort -real -index 0 $candidates]
+
     set best [list 1e9 $root [lindex $skew_tap_chains 0]]
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$skew_tap_tries - 1}]] {
+    set tried {}
+    foreach candidate [lrange $candidates 0 [expr {$skew_tap_tries - 1}]] {
         lassign $candidate score net distance stages
-        set chains [lmap masters $skew_tap_chains { expr {[llength $masters] >= $stages ? $masters : [continue]} }]
+        if {$stages > 1} {
+            lassign [wire_driver $tap_index $inst $pins $pin_x $tap_y $net] driver slew
+            set chains [lmap masters $skew_tap_chains { list $driver {*}$masters }]
+        } else {
+            set chains $skew_tap_chains
+        }
+        set nearest 1e9
         foreach masters $chains {
             lassign [try_tap $tap_index $inst $pins $masters $pin_x $tap_y $net $pin $clock $offset $correction] \
                 error latency
@@ -220,11 +256,15 @@ proc place_tap {inst_name clock offset pins} {
                 set tap_intercept [expr {0.8 * $tap_intercept + 0.2 * ($latency - [net_arrival $net $clock] \
                                                                      - $distance * $skew_tap_wire_delay) / $stages}]
             }
+            if {abs($error) < abs($nearest)} {
+                set nearest $error
+            }
             if {abs($error) < abs([lindex $best 0])} {
                 set best [list $error $net $masters]
             }
             if {$error > -$skew_tolerance} break
         }
+        lappend tried [list $net $nearest [expr {$stages > 1 ? [list $driver $slew $distance] : {}}]]
         if {abs([lindex $best 0]) <= $skew_tolerance} break
     }
     lassign $best error net masters
@@ -233,9 +273,32 @@ proc place_tap {inst_name clock offset pins} {
     incr tap_index
     puts [format "%-34s %-8s tap on %-26s through %-30s %+.3f ns from target" \
               $inst_name $clock [plain_name $net] $masters $error]
+
+    # Decisions for the reports
+    set notes {}
+    foreach item $tried {
+        lassign $item tried_net nearest wire
+        set name [plain_name $tried_net]
+        if {[llength $wire]} {
+            lassign $wire driver slew distance
+            lappend notes [format "%s: %.0f um away, wire driver %s with %.3f ns slew at the far end" $name \
+                               $distance $driver $slew]
+        }
+        if {$tried_net ne $net} {
+            lappend notes [format "%s: not taken, nearest chain %+.3f ns from target" $name $nearest]
+        }
+    }
+    set untried [expr {[llength $candidates] - [llength $tried]}]
+    if {$untried} {
+        lappend notes "candidates ranked lower and not tried: $untried"
+    }
+    lappend notes "tree nets passed over: $too_late later than the target by the first guess, $full at the fanout limit"
+    dict set tap_decisions "$inst_name $clock" [list [plain_name $net] $masters $error $notes]
     return [list $tap $inst $pins $error $net]
 }
 
+set root_delays [dict create]
+set drifts [dict create]
 foreach clock [lsort -unique [lmap key [dict keys $taps] { lindex $key 1 }]] {
     set root_buffers 0
     while 1 {
@@ -276,6 +339,7 @@ foreach clock [lsort -unique [lmap key [dict keys $taps] { lindex $key 1 }]] {
                 puts [format "%-34s %-8s drifted to %+.3f ns from target" $inst_name $clock $error]
                 remove_tap {*}[lrange $entry 0 2]
                 set entry [place_tap $inst_name $clock $offset $pins]
+                dict lappend drifts "$inst_name $clock" $error
             }
             lappend again [list $key $entry]
         }
@@ -283,6 +347,7 @@ foreach clock [lsort -unique [lmap key [dict keys $taps] { lindex $key 1 }]] {
     }
     puts [format "%-8s mean register latency %.3f ns at the slow corner, %d root delay buffers" \
               $clock [mean_latency $clock] $root_buffers]
+    dict set root_delays $clock $root_buffers
 }
 
 detailed_placement
@@ -291,5 +356,38 @@ estimate_parasitics -placement
 
 set worst [write_skew_report $report_dir/skew_schedule.txt "the clock tree (placement estimate)" $corners]
 puts [format "Largest offset error at the slow corner %.3f ns" $worst]
+
+# TAP DECISIONS
+# Kept beside the database for the routed report, and added to this stage's report.
+set record [open $build_dir/skew_taps.txt w]
+dict for {clock count} $root_delays {
+    if {$count} {
+        puts $record "$clock: $count root delay buffers ahead of the register tree, since even its root net was"
+        puts $record "    later than a macro's target"
+    }
+}
+dict for {key decision} $tap_decisions {
+    lassign $key inst_name clock
+    lassign $decision net masters error notes
+    puts $record [format "%s %s: tap on %s through %s, %+.3f ns from target at the tree stage" $inst_name $clock \
+                      $net [join $masters] $error]
+    if {[dict exists $drifts $key]} {
+        foreach drift [dict get $drifts $key] {
+            puts $record [format "    placed again after later taps moved it to %+.3f ns from target" $drift]
+        }
+    }
+    foreach note $notes {
+        puts $record "    $note"
+    }
+}
+close $record
+set report [open $report_dir/skew_schedule.txt a]
+puts $report ""
+puts $report "Tap decisions (slew limit [format %.2f $skew_tap_slew_max] ns at the slow corner)"
+puts $report ""
+set record [open $build_dir/skew_taps.txt r]
+puts -nonewline $report [read $record]
+close $record
+close $report
 
 write_db $build_dir/4_2_skew.odb
