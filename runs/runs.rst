@@ -76,3 +76,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,563
      - s4_eco.rst (section Confirmation)
+   * - S6
+     - 6063667
+     - make signoff from a clean checkout with the limits at RTL freeze (ceiling 100,000 cells, outline goal 3,479,131 um2): SIGNOFF PASS, record compared
+     - +0.402 at sign-off
+     - 0
+     - +0.076 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
+     - 954,563
+     - s6_signoff.txt
+   * - T1
+     - 968cf32 with the skew stage of 7aacbf2, from S5's clock tree database
+     - skew schedule to the final database; no sign-off run
+     - +0.339 (flow, core_clk; +0.384 func mode report)
+     - 0
+     - +0.053 (flow's func report, fast corner)
+     - 0
+     - 44 notch-pin markers of the router
+     - not recorded
+     - skew_landing.rst
