@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The first outline rested on a back-solved cell area
      - medium
      - outline derived again from the first synthesis with scan flops
-     - outline derived from the synthesized area (Winnipeg-WSC floorplan, Outline); 62.2% of the L in the project's hold and floorplan checks, run S4
+     - outline derived from the synthesized area (Winnipeg-WSC floorplan, Outline); 62.2% of the L in the project's hold check, run S7
    * - R11
      - A clock offset cannot help a loop from a register to itself
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Leaf buffers only delay, and an offset set at one corner shrinks at the other
      - medium
      - targets at the slow corner within 0.15 ns, fast figure recorded, early offsets by tapping earlier tree nets
-     - routed skew schedule of run S4 (largest error 0.135 ns, fast figures beside), project clock check, sign-off hold at the fast corner (+0.076 ns)
+     - routed skew schedule of run S7 (largest error 0.083 ns, fast figures beside), project clock check, sign-off hold at the fast corner (+0.063 ns)
    * - S1
      - A SWAP during an update pass puts a half-written table into service, and the resumed pass then copies unwritten entries over good ones
      - high

@@ -18,11 +18,11 @@ Each stage is a script in ``flow/`` that reads the database of the stage before 
    * - ``floorplan``
      - floorplan.tcl, scan_replace.tcl, pdn.tcl
      - 2_1_floorplan, 2_2_scan, 2_3_pdn
-     - 10 s
+     - 5 s
    * - ``place``
      - global_place.tcl, scan_stitch.tcl, place.tcl
      - 3_1_global_place, 3_2_scan_stitch, 3_3_place, scan_chains.txt
-     - 75 s
+     - 32 s
    * - ``place_report``
      - report.tcl
      - reports/3_3_place_*
@@ -40,12 +40,12 @@ Each stage is a script in ``flow/`` that reads the database of the stage before 
      - (verdict only)
      - 5 s
 
-Times are wall clock at 8 threads.
+Times are wall clock at 8 threads. Those of ``floorplan`` and ``place`` are from run S7, taken from the times of the stages' outputs. The other targets were not part of that run, and their times are from run P1.
 
 Outline
 -------
 
-The outline is sized for 62% utilization of the L, counting the synthesized cells with every flop as its scan version and the macros. The figures below come from the synthesis of the complete RTL (48,331 cells, 7,528 flops). The scan flop is 3.84 um wider than its plain flop, 14.5 um2 for each flop.
+The outline is sized for 62% utilization of the L, counting the synthesized cells with every flop as its scan version and the macros. The figures below come from the synthesis of the complete RTL in run P1 (48,331 cells, 7,528 flops). The scan flop is 3.84 um wider than its plain flop, 14.5 um2 for each flop.
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +84,12 @@ The bars set the width and the macro stack sets the height:
    * - core margins, x and y
      - 10.08, 7.56
 
-The bounding box stays well under the 7 mm2 of the specification. Values are on the 0.48 um site and 0.42 um track grids. The outline follows the RTL until it is frozen. The floorplan stage reports its utilization, and a change of more than 2 points means the outline has to be derived again.
+The bounding box stays well under the 7 mm2 of the specification. Values are on the 0.48 um site and 0.42 um track grids. The outline follows the RTL until it is frozen. The floorplan stage reports its utilization, and a change of more than 2 points means the outline has to be derived again. In run S7 the synthesized cells with their scan flops take 870,956 um2, and with the macros 62.2% of the L (``reports/floorplan.txt``).
 
 Regions
 -------
 
-Synthesis names only registers and macros, so the floorplan stage gives every other cell to the register or macro whose input cone holds it (breadth first from all of them). These figures agree with the per-unit areas of the synthesis report within 1.5%. Region sizes come from the actual netlist at each run:
+Synthesis names only registers and macros, so the floorplan stage gives every other cell to the register or macro whose input cone holds it (breadth first from all of them). These figures agree with the per-unit areas of the synthesis report within 1.5%. Region sizes come from the actual netlist at each run. These are the figures of run S7 (``reports/floorplan.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -99,21 +99,21 @@ Synthesis names only registers and macros, so the floorplan stage gives every ot
      - size
      - density
    * - front end column (FIFO, delay line, classifier, dispatcher)
-     - 243,186
-     - 354 um x full height
-     - 56.5%
+     - 243,832
+     - 350.4 um x full height
+     - 57.3%
    * - lower channel, lanes 0 and 1
-     - 210,608
-     - 253.3 um x 1406 um
-     - 59.1%
+     - 212,711
+     - 252.9 um x 1406 um
+     - 59.6%
    * - upper channel, lanes 2 and 3
-     - 210,367
+     - 213,145
      - 248.0 um x 1406 um
-     - 60.3%
+     - 61.0%
    * - east band (update, packet interface, table port)
-     - 200,448
+     - 196,554
      - 1029 um x 722 um less the tables
-     - about 38%
+     - about 37%
 
 The channel heights split the space left by the macros in proportion to the lane areas. The stage stops when a region would exceed 66%, which leaves room for repair buffers and the clock tree. The east band is sparse because the tables need their full width there. The front end and the east units are held to their regions during the first global placement only. The placer closes a region to every other cell, repair buffers included, so the regions are removed before the incremental placement and repair.
 
@@ -229,7 +229,7 @@ The stages are timing-driven global placement, stitching, incremental timing-dri
 
 The plan gives the statistics macros a clock 0.7 ns early and the table macros 0.5 ns early, built after the tree. With ideal clocks we set these as clock latencies on the macro clock pins (``flow/offsets.sdc``). Placement then repairs the macro paths as they will be timed behind the tree. The file is read only while ``clock_tree_built`` is unset.
 
-Results at the slow corner (1.08 V, 125 C), with ideal clocks, the scheduled offsets, 5% derates and the setup uncertainty of the specification. The second column uses wires from a global route of the placed design, which go round the macros:
+Results of run P1 at the slow corner (1.08 V, 125 C), with ideal clocks, the scheduled offsets, 5% derates and the setup uncertainty of the specification. The second column uses wires from a global route of the placed design, which go round the macros:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ Results at the slow corner (1.08 V, 125 C), with ideal clocks, the scheduled off
      - +0.840
      - 0
 
-The placed design has 55,907 instances and 919,284 um2 of cells (63.8% of the L with the macros), of which 4,452 are buffers. No slew, capacitance or fanout limit is broken with either kind of wire. The global route (Metal2 to Metal5, capacity cut by 0.65, 0.5, 0.15 and 0.15) leaves 165 gcell edges over the cut capacity by 393 tracks, all with free tracks. They lie at the inner corner of the L and in the 10 um margin east of the tables, where wires go round the tables' east end.
+The placed design of run P1 has 55,907 instances and 919,284 um2 of cells (63.8% of the L with the macros), of which 4,452 are buffers. No slew, capacitance or fanout limit is broken with either kind of wire. The global route (Metal2 to Metal5, capacity cut by 0.65, 0.5, 0.15 and 0.15) leaves 165 gcell edges over the cut capacity by 393 tracks, all with free tracks. They lie at the inner corner of the L and in the 10 um margin east of the tables, where wires go round the tables' east end. In run S7, which made no placement reports, the placement stage ended at a worst slack of +0.52 ns with 923,223 um2 of cells (``logs/3_3_place.log``).
 
 Floorplan check
 ---------------

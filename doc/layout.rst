@@ -16,41 +16,41 @@ Stages
    * - ``cts``
      - cts.tcl, skew_schedule.tcl, scan_clock.tcl, cts_repair.tcl
      - 4_1_cts, 4_2_skew, 4_3_scan_clock, 4_4_cts_repair
-     - 100 s
+     - 68 s
    * - ``route``
      - global_route.tcl, detail_route.tcl
      - 5_1_global_route, 5_2_detail_route
-     - 60 s
+     - 39 s
    * - ``eco``
      - eco.tcl
      - 5_3_eco
-     - 11 s
+     - 13 s
    * - ``final``
      - final.tcl
      - final.odb, final.def, final.v, reports/skew_schedule_routed.txt
-     - 12 s
+     - 15 s
    * - ``gds``
      - gds.py (KLayout)
      - final.gds
-     - 15 s
+     - 11 s
    * - ``views``
      - views.tcl
      - views/
-     - 35 s
+     - 30 s
    * - ``cts_report``, ``route_report``
      - report.tcl, mode_report.tcl
-     - reports/4_4_*, reports/5_2_*
-     - 30 s
+     - reports/4_4_*, reports/5_2_*, reports/5_3_*
+     - 40 s
    * - ``equiv_final``
      - the equivalence job in ``tools/``
      - equiv_final/
-     - 3 min
+     - 5 min
    * - ``signoff``
      - all of the above from a clean build, then the sign-off command
      - build/signoff/wsc_top
-     - 33 min
+     - 37 min
 
-Times are wall clock at 8 threads. ``make`` with no target builds everything up to the views and the equivalence proof. ``make signoff`` removes ``build/wsc_top`` first, and runs the project's own sign-off checks after the command; they are the make targets named in ``SIGNOFF_PROJECT_CHECKS``.
+Times are wall clock at 8 threads in run S7, taken from the times of each stage's outputs. ``make`` with no target builds everything up to the views and the equivalence proof. ``make signoff`` removes ``build/wsc_top`` first, and runs the project's own sign-off checks after the command; they are the make targets named in ``SIGNOFF_PROJECT_CHECKS``.
 
 Loop budgets
 ------------
@@ -62,26 +62,26 @@ Clock offsets cannot move the slack of a register that feeds itself, so the one-
 
    * - report group
      - registers
-     - slack after routing (ns)
+     - slack after routing, run S7 (ns)
    * - ``bank_forwarding``
      - read data, update stage, forwarding registers of each bank into ``previous_*`` and ``update_hit_*``
-     - +0.172
+     - +0.339
    * - ``classifier_state``
      - word history and ``edge_seen`` of the classifier
-     - +1.116
+     - +1.172
    * - ``power_accumulator``
      - carry-save error sum and ``power_level`` of the update unit
-     - +0.413
+     - +0.465
    * - ``divider_loop``
      - remainder, quotient digits, step count and state of the divider
-     - +0.296
+     - +0.646
 
 Clock trees
 -----------
 
 The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The four lane clock gates are sinks of the core_clk tree, and their branches are balanced with the rest of it. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
 
-The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5 and three with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
+The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5 and three in run S7, with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
 
 .. list-table::
    :header-rows: 1
@@ -103,19 +103,19 @@ The skew schedule then hangs each macro on its own tree. Each macro gets a short
      - -0.5 ns
      - input hold at the wr_clk read port
 
-The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In the first complete run the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the stage sizes that bring it nearest. That tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset was within 0.061 ns. The same retuning later put a ``sg13g2_buf_2`` on the 655 um wire of lane 1 lo, which landed 0.135 ns off its target in run S5, so a resized stage may no longer take its slew past the 0.12 ns limit or past what it had (run record "Skew tap landing after routing").
+The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In run S1 the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the stage sizes that bring it nearest. In run S2 that tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset was within 0.061 ns. In run S5 the tree stage had put a ``sg13g2_buf_2`` on the 655 um wire of lane 1 lo, which landed 0.135 ns off its target. Far taps have since started with a wire driver, and a resized stage may no longer take its slew past the 0.12 ns limit or past what it had (run record "Skew tap landing after routing"). A tap that no size within those limits brings nearer is left as it is. In run S7 that was lane 3 hi, 0.092 ns early on the global routes and 0.056 ns early after routing, and every offset landed within 0.083 ns of its target.
 
 An offset is the pin's latency less the mean latency of its clock's registers, both taken midway between early and late arrival, as sign-off counts port budgets. ``reports/skew_schedule.txt`` has every pin at the tree stage, ``reports/skew_schedule_global_route.txt`` at global route and ``reports/skew_schedule_routed.txt`` after routing, at both corners.
 
 Scan clock
 ----------
 
-In shift every register runs on scan_clk through the same three muxes. The functional crossings between the trees then become paths of one clock, and the trees' shift latencies must agree, or those paths need hold buffers. scan_clk enters under the front end and the muxes lie up to 2.9 mm away, so each mux input gets its own branch of repeaters every 500 um. The earlier branches are then delayed until the three shift latencies agree within 0.1 ns (3.18 to 3.20 ns at the slow corner).
+In shift every register runs on scan_clk through the same three muxes. The functional crossings between the trees then become paths of one clock, and the trees' shift latencies must agree, or those paths need hold buffers. scan_clk enters under the front end and the muxes lie up to 2.9 mm away, so each mux input gets its own branch of repeaters every 500 um. The earlier branches are then delayed until the three shift latencies agree within 0.1 ns (3.07 to 3.10 ns at the slow corner in run S7).
 
 Hold repair
 -----------
 
-From the tree on, the flow reads the function SDC with ``scan_en`` and ``test_mode`` set free, so that setup and hold repair also time the scan shift paths on the functional clocks. Hold is repaired at both corners at once with a margin of 0.1 ns, which the SRAM inputs need. Sign-off times the slow corner with 1.12 times the extracted capacitance, so every ``repair_design`` from the tree on keeps 15% of each slew and capacitance limit in hand. Without that margin the first complete run left one table macro input at 0.657 ns of slew (limit 0.595 ns) and four nets at up to 311 fF (limit 300 fF). Then the shift SDC replaces the flow's constraints in the same session, and a second hold repair covers the crossings that only shift times. The same two passes run again at global route.
+From the tree on, the flow reads the function SDC with ``scan_en`` and ``test_mode`` set free, so that setup and hold repair also time the scan shift paths on the functional clocks. Hold is repaired at both corners at once with a margin of 0.1 ns, which the SRAM inputs need. Sign-off times the slow corner with 1.12 times the extracted capacitance, so every ``repair_design`` from the tree on keeps 15% of each slew and capacitance limit in hand. Without that margin run S1 left one table macro input at 0.657 ns of slew (limit 0.595 ns) and four nets at up to 311 fF (limit 300 fF). Then the shift SDC replaces the flow's constraints in the same session, and a second hold repair covers the crossings that only shift times. The same two passes run again at global route.
 
 Each mode's own report reads only that mode's sign-off SDC. A hold buffer counts for a mode and corner where the hold slack through it there is less than its own delay, so that the path would fail without it. Buffers in series are judged one at a time, so these counts are estimates. The total stands for every mode and corner.
 
@@ -129,7 +129,7 @@ The router leaves 44 markers, one at each pin on the notch's edge, where the pin
 ECO on the routed database
 --------------------------
 
-Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. Only the touched nets are routed again, the fill goes back, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. The ECO put a buffer on each of three such nets and resized two drivers (``reports/5_3_eco_nets.txt``), and no net is within the margin afterwards.
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. Only the touched nets are routed again, the fill goes back, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S7 it found three nets within the margin, at 272 to 295 fF by the flow's extraction, and added, resized or moved five cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
 
 GDS and views
 -------------
@@ -157,7 +157,7 @@ GDS and views
 Results
 -------
 
-Slow corner (1.08 V, 125 C) for setup, both corners for hold, 5% derates. The tree and global route columns use estimated wires, the routed one extracted wires, all with the flow's constraints (the loop budgets included); the sign-off column is the first complete sign-off run on the same layout.
+Figures of run S7. Setup is at the slow corner (1.08 V, 125 C), hold at both corners, with 5% derates. The tree column is the tree stage after its repair (``4_4_cts_repair``), the global route column the end of ``5_1_global_route``, and the routed column ``5_3_eco``, from which the final database is written. The first two use estimated wires and the routed one extracted wires. Setup is timed with the flow's constraints (the loop budgets included) and hold with each mode's constraints. The sign-off column is sign-off's own timing of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -168,54 +168,54 @@ Slow corner (1.08 V, 125 C) for setup, both corners for hold, 5% derates. The tr
      - routed
      - sign-off
    * - setup WNS (ns)
-     - +0.329
-     - +0.009
-     - +0.172
-     - +0.311
+     - +0.438
+     - +0.189
+     - +0.339
+     - +0.467
    * - hold WNS func, slow / fast (ns)
-     - +0.229 / +0.100
-     - +0.245 / +0.101
-     - +0.191 / +0.064
-     - +0.266 / +0.058
+     - +0.137 / +0.100
+     - +0.187 / +0.100
+     - +0.118 / +0.053
+     - +0.209 / +0.063
    * - hold WNS shift, slow / fast (ns)
-     - +0.166 / +0.100
-     - +0.245 / +0.101
-     - +0.182 / +0.031
-     - +0.266 / +0.058
+     - +0.137 / +0.100
+     - +0.189 / +0.099
+     - +0.114 / +0.027
+     - +0.209 / +0.063
    * - hold buffers, area (share of cells)
-     - 327, 3,681 um2 (0.39%)
+     - 212, 2,504 um2 (0.26%)
      -
-     - 498, 5,262 um2 (0.55%)
+     - 309, 3,348 um2 (0.35%)
      -
    * - core_clk insertion delay, skew (ns)
-     - 2.372, 0.149
-     -
-     - 2.277, 0.200
+     - 2.108, 0.130
+     - 2.109, 0.150
+     - 2.052, 0.244
      -
    * - rd_clk insertion delay, skew (ns)
-     - 1.047, 0.010
-     -
-     - 0.977, 0.011
+     - 1.229, 0.039
+     - 1.197, 0.040
+     - 1.137, 0.042
      -
    * - wr_clk insertion delay, skew (ns)
-     - 1.187, 0.003
-     -
-     - 1.185, 0.003
+     - 1.114, 0.005
+     - 1.169, 0.020
+     - 1.118, 0.011
      -
    * - largest offset error at the slow corner (ns)
-     - 0.033
-     - 0.088
-     - 0.061
+     - 0.048
+     - 0.092
+     - 0.083
      -
    * - cell area (um2)
-     - 952,495
+     - 949,065
      -
-     - 956,846
-     - 956,846
+     - 951,315
+     - 951,315
 
-TNS is 0 at every stage. The global route ends with no edge over its full capacity (246 gcell edges over the cut capacity, all with free tracks). Insertion delay is the latest register latency from the clock port, and skew the spread of the register latencies. The setup WNS of the routed design is that of the bank forwarding budget; against the period alone it is +0.322 ns.
+TNS is 0 at every stage. The global route ends with no edge over its full capacity (108 gcell edges over the cut capacity by 112 tracks, all with free tracks). Insertion delay is the latest register latency from the clock port, and skew the spread of the register latencies, both at the slow corner as the skew schedule reports give them. The setup WNS of the routed design is that of the bank forwarding budget (lane 2, ``stored_lo`` to ``previous_lo``). Sign-off does not read the budgets and extracts the layout itself.
 
-Hold buffers that each mode and corner needs, by the estimate above, after routing:
+Hold buffers that each mode and corner needs, by the estimate above, after routing in run S7:
 
 .. list-table::
    :header-rows: 1
@@ -224,17 +224,17 @@ Hold buffers that each mode and corner needs, by the estimate above, after routi
      - slow (um2, share of cells)
      - fast (um2, share of cells)
    * - func
-     - 125 (0.01%)
-     - 140 (0.01%)
+     - 159.7 (0.02%)
+     - 159.7 (0.02%)
    * - shift
-     - 174 (0.02%)
-     - 240 (0.03%)
+     - 188.7 (0.02%)
+     - 219.5 (0.02%)
 
-The scheduled offsets after routing, slow and fast, with the targets and reasons, are in ``reports/skew_schedule_routed.txt``. The statistics macros land at -0.639 to -0.751 ns (-0.272 to -0.351 ns fast), the table macros at -0.469 to -0.527 ns (-0.200 to -0.222 ns fast).
+The scheduled offsets after routing, slow and fast, with the targets and reasons, are in ``reports/skew_schedule_routed.txt``. In run S7 the statistics macros land at -0.655 to -0.756 ns (-0.290 to -0.305 ns fast), the table macros at -0.417 to -0.546 ns (-0.186 to -0.231 ns fast).
 
 Open items
 ----------
 
-- The macros of each bank stand 0.85 um apart, and the kit's well rules want 3.2 um of p-well between their n-buried layers. DRC finds 40 markers along that gap (rules NBL.c, NBL.d and NW.b1). The bank gap of the floorplan settings must grow to about 4 um.
-- The crossings of the design are not yet listed for sign-off (606 crossings).
 - The router leaves the 44 notch-pin markers described above. Sign-off's routing check passes them.
+
+Two items of run S2 were closed in run S3. The bank macros now stand 4.32 um apart, which cleared its 40 well-rule markers (NBL.c, NBL.d and NW.b1), and the sign-off configuration lists the design's 606 crossings under four entries.

@@ -77,7 +77,7 @@ The first synthesis of the complete RTL (commit daf2197, slow corner) gave these
 
 The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so we neither pad the design nor reduce the lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
 
-The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
+The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), as sign-off counted them in runs S4 and S7, and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
 
 Function
 --------
@@ -264,7 +264,7 @@ The outline is fixed with it. It comes from 62% utilization of the L by the synt
    * - core area of the L (10.08 um and 7.56 um margins)
      - 2.948 mm2
    * - synthesized cells with scan flops, and macros
-     - 0.865 mm2 and 0.963 mm2, 62.0% of the core
+     - 0.865 mm2 and 0.963 mm2, 62.0% of the core (run P1); 0.871 mm2 and 62.2% in run S7
 
 Review findings
 ---------------

@@ -25,7 +25,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 (165 gcell edges over the adjusted capacity, all with free tracks)
      - not routed
      - 919,284
-     - placement_p1.rst
+     - "Run P1: first placement of the full design"
    * - S1
      - 66e7281 with the layout flow of a62d7e6, run before that commit
      - detailed route, GDS, views; sign-off stopped after six minutes
@@ -35,7 +35,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 44 notch-pin markers of the router; sign-off's checker not reached
      - 956,833
-     - first_full_pass.rst
+     - "Run S2: first full pass to GDS and sign-off"
    * - S2
      - a62d7e6 (the run's work tree, committed after it)
      - sign-off of the routed GDS (fail: crossings, drc, record)
@@ -45,7 +45,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 (246 gcell edges over the adjusted capacity, all with free tracks)
      - 0 at sign-off (44 notch-pin markers of the router); 40 DRC markers
      - 956,846
-     - first_full_pass.rst
+     - "Run S2: first full pass to GDS and sign-off"
    * - S3
      - 3646bfe
      - sign-off of the routed GDS (fail: electrical, two nets at 313.6 and 309.7 fF against 300)
@@ -55,7 +55,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,532
-     - s3_drc_crossings.rst
+     - "Run S3: bank gap, crossing entries and buffer-only trees"
    * - S4
      - d16824c
      - sign-off of the routed GDS after the ECO stage: SIGNOFF PASS
@@ -65,7 +65,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,563
-     - s4_eco.rst
+     - "Run S4: ECO on the routed database, first SIGNOFF PASS"
    * - S5
      - 0e72d39
      - confirmation run of make signoff without recording: SIGNOFF PASS, record compared
@@ -75,7 +75,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,563
-     - s4_eco.rst (section Confirmation)
+     - "Run S4: ECO on the routed database, first SIGNOFF PASS", section Confirmation
    * - S6
      - 6063667
      - make signoff from a clean checkout with the limits at RTL freeze (ceiling 100,000 cells, outline goal 3,479,131 um2): SIGNOFF PASS, record compared
@@ -85,7 +85,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers
      - 954,563
-     - s6_signoff.txt
+     - report excerpt in s6_signoff.txt
    * - T1
      - 968cf32 with the skew stage of 7aacbf2, from S5's clock tree database
      - skew schedule to the final database; no sign-off run
@@ -95,4 +95,14 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - 44 notch-pin markers of the router
      - not recorded
-     - skew_landing.rst
+     - "Skew tap landing after routing"
+   * - S7
+     - 7aacbf2 (release 1.0)
+     - make signoff from a clean checkout: SIGNOFF PASS, record compared; hand-off folder; full DRC on the same layout
+     - +0.467 at sign-off
+     - 0
+     - +0.063 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 951,315
+     - "Run S7: release 1.0"
