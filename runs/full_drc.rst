@@ -19,7 +19,15 @@ The lines are in ``s5_full_drc.txt``. Every rule deck (front end, back end, well
 Release run S7's layout
 -----------------------
 
-The same configuration runs on the layout of release run S7 (commit 7aacbf2) in its own checkout, after ``make signoff`` and ``make handoff``. Its result is added here when it ends.
+``make signoff_full_drc`` ran on the layout of release run S7 (commit 7aacbf2) in its own checkout, after ``make signoff`` and ``make handoff``, on 8 jobs and 118 minutes of wall time. Again all 862 rules ran and no marker was found, and every rule deck wrote an empty marker database:
+
+::
+
+    PASS  drc          3 of 3 items passed, 7058 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The lines are in ``s7_full_drc.txt``. The skew stage of S7 changed only clock buffers and their wires, so the same outcome as on S5's layout was expected, and it was confirmed rather than assumed.
 
 Not checked
 -----------

@@ -98,7 +98,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - "Skew tap landing after routing"
    * - S7
      - 7aacbf2 (release 1.0)
-     - make signoff from a clean checkout: SIGNOFF PASS, record compared; hand-off folder; full DRC on the same layout
+     - make signoff from a clean checkout: SIGNOFF PASS, record compared; --release on the same layout: SIGNOFF PASS; hand-off folder; full DRC on the same layout
      - +0.467 at sign-off
      - 0
      - +0.063 (fast corner, both modes)

@@ -8,7 +8,7 @@ Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable B
 
 Release 1.0 is commit 7aacbf2. Sign-off run S7, `make signoff` from a clean checkout of that commit, ended `SIGNOFF PASS wsc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, against the limits fixed at RTL freeze, and the project's own checks passed. `make handoff` in the same checkout collected the routed database and every view with a manifest that names the commit and a clean work tree. The design is **signed off** at release 1.0.
 
-The same layout was judged again with `signoff run --release`, which holds the release bars (nothing may be open), and that run also ended `SIGNOFF PASS wsc_top: 30 passed`. Both runs leave out the kit's extra DRC rules at this size. `make signoff_full_drc` runs them apart on the same layout: on run S5's layout all 862 rules ran without a marker, and the run on the release layout is recorded in the run record "Full DRC with the kit's extra rules".
+The same layout was judged again with `signoff run --release`, which holds the release bars (nothing may be open), and that run also ended `SIGNOFF PASS wsc_top: 30 passed`. Both runs leave out the kit's extra DRC rules at this size. `make signoff_full_drc` runs them apart on the same layout: on the release layout all 862 rules ran without a marker, as on run S5's layout before (run record "Full DRC with the kit's extra rules"). The density rules were not run.
 
 What stays open is listed under Open items below. The RTL is frozen at commit 983c06f.
 
@@ -26,7 +26,7 @@ Figures are from run S7 unless the last column says otherwise. Timing is at the 
 | scheduled offsets | at most 1.2 ns, within 0.15 ns of target | statistics -0.7 ns and tables -0.5 ns, largest error 0.083 ns | S7, `runs/s7_skew_schedule.txt` |
 | static IR drop | 3% per rail | 0.165% (VSS), 0.132% (VDD) | S7 |
 | electrical limits | slew, capacitance, fanout | met | S7 |
-| DRC, LVS, routing, antennas | clean | clean (main rules); extra rules clean on S5's layout | S7 |
+| DRC, LVS, routing, antennas | clean | clean, main and extra rules (862, no marker) | S7 |
 | throughput at 16x | at least 528 edges/us, 0 skipped | 528.4 edges/us, 0 skipped | S7, bench run `workload` |
 | two-lane build at 8x | every edge measured | 264.3 edges/us, 0 skipped | `make sim2` on commit 264af9f, bench run `lanes2_8x` |
 | outline | L-shaped, under 7 mm2, 62% utilization; fixed at freeze | 2830.08 x 1229.34 um (3,479,131 um2, at the frozen goal), 62.2% | S7 |
