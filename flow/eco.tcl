@@ -110,15 +110,16 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
+# FILL
+# Fill and decap go in ahead of the router, as in the first pass.
+filler_placement -prefix $filler_prefix $fill_cells
+global_connect
+check_placement
+
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
     -or_seed $route_seed -output_drc $report_dir/${stage}_drc.rpt
 check_antennas -report_file $report_dir/${stage}_antennas.txt
-
-# FILL
-filler_placement -prefix $filler_prefix $fill_cells
-global_connect
-check_placement
 
 write_db $build_dir/$stage.odb
 write_def $build_dir/$stage.def

@@ -32,7 +32,7 @@ all: layout equiv_final
 
 layout: route final gds views cts_report route_report
 
-floorplan: $(FLOW_BUILD)/2_3_pdn.odb
+floorplan: $(FLOW_BUILD)/2_4_spares.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_3_place.odb
 place_report: $(FLOW_REPORTS)/3_3_place_timing.txt
@@ -50,8 +50,11 @@ $(FLOW_BUILD)/2_2_scan.odb: $(call content,flow/scan_replace.tcl) $(FLOW_BUILD)/
 $(FLOW_BUILD)/2_3_pdn.odb: $(call content,flow/pdn.tcl) $(FLOW_BUILD)/2_2_scan.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/2_3_pdn.log flow/pdn.tcl
 
+$(FLOW_BUILD)/2_4_spares.odb: $(call content,flow/spares.tcl flow/spare_sites.py) $(FLOW_BUILD)/2_3_pdn.odb $(call content,$(FLOW_COMMON))
+	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/2_4_spares.log flow/spares.tcl
+
 # PLACEMENT
-$(FLOW_BUILD)/3_1_global_place.odb: $(call content,flow/global_place.tcl) $(FLOW_BUILD)/2_3_pdn.odb $(call content,$(FLOW_COMMON))
+$(FLOW_BUILD)/3_1_global_place.odb: $(call content,flow/global_place.tcl) $(FLOW_BUILD)/2_4_spares.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/3_1_global_place.log flow/global_place.tcl
 
 $(FLOW_BUILD)/3_2_scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(FLOW_BUILD)/3_1_global_place.odb $(call content,$(FLOW_COMMON))

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/2_3_pdn.odb
+read_db $build_dir/2_4_spares.odb
 source flow/constraints.tcl
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer

@@ -52,7 +52,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_global_rou
 check_placement
 
 # FILL
-# Plain fill cells only: decap cells break the Metal1 spacing rule M1.b of the kit's deck.
+# Decap cells go in with the fill ahead of detailed routing, so that the router wires around their Metal1.
 filler_placement -prefix $filler_prefix $fill_cells
 global_connect
 check_placement

@@ -67,8 +67,10 @@ proc clock_domain {net} {
 
 set scan_masters [dict values $scan_map]
 set flops [dict create]
+# Spare flops stay off the chains: their clock is tied low until a fix takes one up.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set domain [clock_domain [[$inst findITerm CLK] getNet]]
     if {$domain eq ""} {
         error "no clock root found for [plain_name $inst]"

@@ -116,6 +116,19 @@ set test_mode_port test_mode
 set scan_order_bits 10               ;# Hilbert curve over the die, 1024 steps a side
 set sync_first_stage_pattern {\.stage1(\[[0-9]+\])?(\$.*)?$}
 
+# SPARE CELLS
+# Groups for metal-only fixes, placed with the floorplan: the functions that the routed netlist uses
+# most, the design's scan flop with reset, and tie cells (tie-low cells hold every spare input).
+set spare_prefix spare_
+set spare_group_cells {
+    sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 1 sg13g2_tielo 4
+}
+set spare_groups 90
+set spare_reach_max 150.0            ;# um, Manhattan, from any standard cell to a spare of each function
+set spare_share_pct {1.0 2.0}        ;# of the standard-cell area
+set spare_sample_step 10.0           ;# um along the rows when the sites are chosen
+
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
@@ -208,5 +221,7 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.0
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells [concat $decap_cells $plain_fill_cells]
 set route_seed 1

@@ -122,7 +122,8 @@ if {$::env(VIEW) eq "liberty"} {
     close $file
 
     # NETLIST AND PARASITICS
-    write_verilog -remove_cells [list {*}$fill_cells] $view_dir/$design.v
+    # Decap cells stay in the netlist view, so that LVS of the chip finds their devices.
+    write_verilog -remove_cells [list {*}$plain_fill_cells] $view_dir/$design.v
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $view_dir/$design.spef
 }

@@ -351,9 +351,15 @@ def check_chains(check, settings, chains, components, nets, directions):
 
     check.expect(sorted(chain["index"] for chain in chains) == list(range(count)), f"{count} chains, numbered 0 to {count - 1}")
     listed = [flop for chain in chains for flop in chain["flops"]]
-    scan_flops = {name for name, component in components.items() if component[0] in scan_masters}
+    # Spare flops are the one kind left off the chains.
+    spare_prefix = settings["spare_prefix"]
+    scan_flops = {name for name, component in components.items()
+                  if component[0] in scan_masters and not name.startswith(spare_prefix)}
+    spare_flops = {name for name, component in components.items()
+                   if component[0] in scan_masters and name.startswith(spare_prefix)}
     check.expect(len(listed) == len(set(listed)) and set(listed) == scan_flops,
-                 f"every scan flop in exactly one chain ({len(scan_flops)} flops, {len(listed)} listed)")
+                 f"every scan flop in exactly one chain ({len(scan_flops)} flops, {len(listed)} listed, "
+                 f"{len(spare_flops)} spare flops off the chains)")
 
     pin_net = {}
     loads = defaultdict(list)
