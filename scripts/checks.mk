@@ -13,7 +13,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/netlist_sim.mk
 
-.PHONY: checks scan_sim xprop_sim clock_check hold_check
+.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check
 
 # LAYOUT NETLIST
 # The routed database once it exists, the placed one before. No check builds the layout or the
@@ -98,9 +98,18 @@ hold_check: scripts/hold_check.py scripts/check_floorplan.py
 	    --hold-pattern '$(HOLD_BUFFER_NAMES)' --limit-pct $(HOLD_LIMIT_PCT) \
 	    $(foreach mode,$(HOLD_MODES),--mode-report $(mode)=$(BUILD_DIR)/reports/$(HOLD_STAGE)_$(mode)_timing.txt)
 
+# SPARE CELLS
+# Groups and their make-up, reach from every standard cell to a spare of each function, tied inputs,
+# open outputs and the share of standard-cell area, on the routed layout.
+SPARE_DEF ?= $(CHECK_DEF)
+
+spare_check: scripts/check_spares.py
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl --report $(CHECK_BUILD)/spare_check.txt
+
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check
+CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check
 
 checks:
 	failed=""; \
