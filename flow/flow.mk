@@ -211,7 +211,9 @@ $(FLOW_REPORTS)/final.png: $(call content,scripts/layout_image.tcl) $(FLOW_BUILD
 # SIGN-OFF
 # A clean build of this level from the committed files, then the whole sign-off run. The project's
 # own checks run even when the command fails, and either failure fails the target.
+# The sign-off command's LVS extractor crashes when HOME is unset, twenty minutes into the run.
 signoff:
+	@test -n "$$HOME" || { echo "make signoff needs HOME set: the sign-off command's LVS step crashes without it"; exit 1; }
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) all
 	status=0; \
