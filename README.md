@@ -67,6 +67,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and equivalence, the flow at full size through detailed routing with the floorplan and flow checks, equivalence of the routed netlist with the RTL, and the early constraint check on the placed design.
 
-`make` builds every result from committed files, through the hand-off views. `make signoff` needs `HOME` set: the sign-off command's LVS extractor crashes without it (exit -11, twenty minutes into the run), so the target stops at once with that message when `HOME` is unset or empty. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit. `make signoff` rebuilds from a clean build folder and runs the whole sign-off and the project's own checks, and `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout. `make sim` runs the bench, `make sim2` the two-lane build. Stages redo when their inputs' content changes, not their dates.
+`make` builds every result from committed files, through the hand-off views. `make signoff` needs `HOME` set: the sign-off command's LVS extractor crashes without it (exit -11, twenty minutes into the run), so the target stops at once with that message when `HOME` is unset or empty. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit. `make signoff` rebuilds from a clean build folder and runs the whole sign-off and the project's own checks, and `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout. `make sim` runs the bench, `make sim2` the two-lane build.
+
+A release is rebuilt from its own commit, in a checkout and a build folder of its own, so that its routed database can stand beside the working tree's for comparison:
+
+    scripts/release_build.sh COMMIT FOLDER [BUILD] [TARGET ...]
+
+This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself. Stages redo when their inputs' content changes, not their dates.
 
 Tools needed: the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
