@@ -13,7 +13,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/netlist_sim.mk
 
-.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check
+.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check decap_report
 
 # LAYOUT NETLIST
 # The routed database once it exists, the placed one before. No check builds the layout or the
@@ -107,9 +107,26 @@ spare_check: scripts/check_spares.py
 	mkdir -p $(CHECK_BUILD)
 	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl --report $(CHECK_BUILD)/spare_check.txt
 
+# DECAP
+# Decap count and capacitance at the typical corner, beside the clock-tree buffers and the macros. The
+# capacitance table is generated from the kit's cell netlists by the circuit simulator.
+DECAP_DEF ?= $(CHECK_DEF)
+DECAP_TABLE := flow/decap_capacitance.txt
+DECAP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+              $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+decap_report: scripts/decap_report.py $(DECAP_TABLE)
+	mkdir -p $(CHECK_BUILD)
+	python3 scripts/decap_report.py --def $(DECAP_DEF) --capacitance $(DECAP_TABLE) $(addprefix --lef ,$(DECAP_LEFS)) \
+	    --output $(CHECK_BUILD)/decap_report.txt
+
+.PHONY: decap_capacitance
+decap_capacitance:
+	python3 scripts/decap_capacitance.py --output $(DECAP_TABLE) --work $(CHECK_BUILD)/decap_capacitance
+
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check
+CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report
 
 checks:
 	failed=""; \
