@@ -16,9 +16,9 @@ Each stage is a script in ``flow/`` that reads the database of the stage before 
      - writes (``build/wsc_top/``)
      - time
    * - ``floorplan``
-     - floorplan.tcl, scan_replace.tcl, pdn.tcl
-     - 2_1_floorplan, 2_2_scan, 2_3_pdn
-     - 5 s
+     - floorplan.tcl, scan_replace.tcl, pdn.tcl, spares.tcl
+     - 2_1_floorplan, 2_2_scan, 2_3_pdn, 2_4_spares
+     - 5 s, spares 20 s
    * - ``place``
      - global_place.tcl, scan_stitch.tcl, place.tcl
      - 3_1_global_place, 3_2_scan_stitch, 3_3_place, scan_chains.txt
@@ -285,6 +285,62 @@ Results of run P1 at the slow corner (1.08 V, 125 C), with ideal clocks, the sch
 
 The placed design of run P1 has 55,907 instances and 919,284 um2 of cells (63.8% of the L with the macros), of which 4,452 are buffers. No slew, capacitance or fanout limit is broken with either kind of wire. The global route (Metal2 to Metal5, capacity cut by 0.65, 0.5, 0.15 and 0.15) leaves 165 gcell edges over the cut capacity by 393 tracks, all with free tracks. They lie at the inner corner of the L and in the 10 um margin east of the tables, where wires go round the tables' east end. In run S7, which made no placement reports, the placement stage ended at a worst slack of +0.52 ns with 923,223 um2 of cells (``logs/3_3_place.log``).
 
+Spare cells
+-----------
+
+Before the chip fixes its base layers, the block must allow a functional fix in metal only. The floorplan stage therefore places 90 groups of spare cells ahead of any logic (``flow/spares.tcl``, writing ``2_4_spares``). Each group holds the functions that the routed netlist of run S7 uses most, as cells of the smallest drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - in the routed netlist of run S7
+   * - ``sg13g2_inv_1``
+     - 2
+     - 7,035
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 3,821
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 3,056
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 7,043
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2,940
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3,924
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 2,789 (and 1,713 ``xor2_1``)
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 7
+   * - ``sg13g2_buf_2``
+     - 1
+     - 4,141 ``buf_1``, 677 ``buf_2``
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 7,211
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1,093
+   * - ``sg13g2_tielo``
+     - 4
+     - 2,203
+
+The inverters, NANDs and NORs come twice because a fix usually needs a few simple gates together. An XOR is the XNOR and an inverter of the same group. The mux is rare in the design but a fix often needs a select. The buffer is ``buf_2`` so that it can drive a patched net across the group's reach. The flop is the design's own register, the scan flop with an active-low reset. The tie-low cells hold all 31 spare inputs of the group, at most 8 each (the library's fanout limit), and the tie-high cell is a spare constant one with its output open. A group is 18 cells and 210.5 um2, dealt into three stacked rows of at most 18.72 um, so a group is 18.72 x 11.34 um.
+
+The spare flop has its clock, data, scan and reset inputs all held low. It is held in reset with its output at 0 and is on no clock tree, so it draws no clock power and adds nothing to the trees' balance. The scan stitch leaves it off the chains. A fix that takes one up connects its clock pin to a leaf net of the right tree and its reset to that domain's synchronized reset (Winnipeg-WSC integration notes, section Spare cells).
+
+The sites cover the rows. Every row point clear of the placement blockages is sampled every 10 um. From a farthest-point start, each of the 90 centres moves 60 times to the middle of the Manhattan extent of the samples nearest to it, and then takes the nearest place where three stacked rows hold the group clear of every blockage. The lane channels set the count. A channel between the bars is about 250 um high, so a group in its middle reaches only about 25 um along it within 150 um, and each channel needs two lines of groups. On run S7's rows, 80 groups left row points up to 150.5 um from a group centre, which leaves nothing for the spread of a group's cells. With 90 the largest distance is 139.9 um, which the stage writes into ``build/wsc_top/spare_sites.txt``.
+
+The spares are placed ``LOCKED`` (``FIXED`` in the DEF) and marked dont-touch with their tie nets, so placement, repair, resizing, buffering and fill leave them alone. Their names all start with ``spare_`` (``spare_g<NNN>_<function>_<k>``, tie nets ``spare_g<NNN>_tie_<k>``). The spare check (``make spare_check``, ``scripts/check_spares.py``) holds the routed layout to this. In run D1 it found the 90 groups complete, every spare input on a tie net and every output open, and a largest reach from a design cell to a spare of each function of 144.4 um (the flop, beside the lane 3 hi macro), with a 99th percentile of 120 um. The spares take 18,942 um2, 1.94% of the standard-cell area.
+
 Floorplan check
 ---------------
 
@@ -296,7 +352,7 @@ Floorplan check
 - every signal port is on its edge and layer, and the supply pins are on TopMetal1;
 - no signal wire is above Metal5, and the grid uses Metal1 to TopMetal1;
 - the ten macros are R0 or MX;
-- there are 16 chains, every scan flop is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]`` (at the end also through the AND gate whose other input carries ``test_mode``), stays in one clock domain and does not end on a synchronizer's first stage;
+- there are 16 chains, every scan flop but the spares is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]`` (at the end also through the AND gate whose other input carries ``test_mode``), stays in one clock domain and does not end on a synchronizer's first stage;
 - ``scan_en`` reaches every SCE pin through a tree within the fanout limit.
 
 The tolerance of 2 points is about 59,000 um2 of cells. The regions take that at their 60% density without reaching the 66% limit of the floorplan stage. A larger change needs a new outline. The placed limit of 68% leaves room for the clock tree and hold buffers.

@@ -122,14 +122,14 @@ Each mode's own report reads only that mode's sign-off SDC. A hold buffer counts
 Routing
 -------
 
-Signals route on Metal2 to Metal5, with Metal1 used only for pin access. The global router's capacity is cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Antennas are repaired with ``sg13g2_antennanp`` diodes after global route, at a margin of 30%. Setup and hold are repaired on the global routes, the touched nets are routed again, and the rows are filled with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` before detailed routing. Decap cells are left out, since they break the kit's rule M1.b.
+Signals route on Metal2 to Metal5, with Metal1 used only for pin access. The global router's capacity is cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, which keeps Metal2 free for pin access. Antennas are repaired with ``sg13g2_antennanp`` diodes after global route, at a margin of 30%. Setup and hold are repaired on the global routes, the touched nets are routed again, and the free row space is filled before detailed routing, first with the decap cells ``sg13g2_decap_8`` and ``sg13g2_decap_4`` and then with ``sg13g2_fill_2`` and ``sg13g2_fill_1``. The decap cells are in place before the router runs, so that it sees their Metal1. Run M1 placed them after routing on release 1.0's layout and still found no M1.b marker, against an older comment of the flow (run record "Decap cells and the Metal1 rule M1.b").
 
 The router leaves 44 markers, one at each pin on the notch's edge, where the pin's shape touches the notch, which the router takes as an obstruction. Sign-off's own routing check passes them.
 
 ECO on the routed database
 --------------------------
 
-Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. Only the touched nets are routed again, the fill goes back, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S7 it found three nets within the margin, at 272 to 295 fF by the flow's extraction, and added, resized or moved five cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S7 it found three nets within the margin, at 272 to 295 fF by the flow's extraction, and added, resized or moved five cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
 
 GDS and views
 -------------
@@ -148,7 +148,7 @@ GDS and views
    * - ``wsc_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the function mode, one session a corner, from the function SDC without its ``set_driving_cell`` lines
    * - ``wsc_top.v``
-     - routed netlist without fill cells
+     - routed netlist with the spare and decap cells, without plain fill cells
    * - ``wsc_top.spef``
      - parasitics extracted with the platform's IHP rules
    * - ``wsc_top_func.sdc``, ``wsc_top_shift.sdc``

@@ -106,3 +106,33 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
      - 951,315
      - "Run S7: release 1.0"
+   * - M1
+     - 7aacbf2's routed layout (run S7) with decap fill placed after routing by ``scripts/decap_probe.tcl``
+     - DRC (main rules) and routing check only, own configuration: both passed, M1.b did not fire
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 DRC markers (main rules), 0 routing violations
+     - 951,315 and 50,023 decap cells
+     - "Decap cells and the Metal1 rule M1.b"
+   * - D1
+     - working tree of 3617466 (spare cells and decap fill)
+     - layout and whole sign-off: every check passed but record (cell area 974,184 against 954,563); project checks passed
+     - +0.355 at sign-off
+     - 0
+     - +0.069 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 974,184
+     - "Spare cells and decap against release 1.0"
+   * - D2
+     - working tree of 3617466, run D1's layout
+     - whole sign-off with --record: SIGNOFF PASS, figures written to runs/signoff.csv
+     - +0.355 at sign-off
+     - 0
+     - +0.069 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 974,184
+     - "Spare cells and decap against release 1.0"
