@@ -489,6 +489,71 @@ def check_signoff_report(path, layout_path, design):
         raise InputError(f"the sign-off report {path} did not read this DEF ({layout_path}, SHA-256 {digest.hexdigest()})")
 
 
+# SIGN-OFF TIMING
+# The timer's tables of each mode and corner: a sink row per register clock pin with its arrival, and a
+# slack row per endpoint with its worst path's start.
+TIMING_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+NOTCH_STAGES = [
+    ("input ports to the address registers",
+     lambda end, start: start.startswith("wpg_")),
+    ("address and table-select registers to the table macros' read port",
+     lambda end, start: re.match(r"g_table\[\d+\]\.u_table\.u_macro/B_", end) and not end.endswith("/B_CLK")),
+    ("table read and read-valid register to the entry registers",
+     lambda end, start: end.startswith("u_table_port.wpg_entry") and not end.endswith("/SCD")),
+    ("entry registers to the output ports",
+     lambda end, start: end.startswith("wpg_")),
+]
+
+
+def read_timing(folder, mode, corner):
+    path = Path(folder) / mode / TIMING_CORNERS[corner] / "sta.tsv"
+    sinks = {}
+    slacks = []
+    for number, line in enumerate(read_text(path, "timing table").splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "sink":
+                sinks.setdefault(fields[1], []).append(float(fields[3]))
+            elif fields[0] == "slack":
+                slacks.append((fields[2], float(fields[4]), fields[5], fields[6]))
+        except (IndexError, ValueError):
+            raise InputError(f"{path} line {number}: cannot read '{line}'")
+    if not sinks or not slacks:
+        raise InputError(f"{path} has no sink or no slack rows")
+    return sinks, slacks
+
+
+def clock_table(folder):
+    rows = []
+    for mode in ("func", "shift"):
+        by_corner = {corner: read_timing(folder, mode, corner)[0] for corner in TIMING_CORNERS}
+        for clock in sorted(by_corner["slow"]):
+            slow, fast = by_corner["slow"][clock], by_corner["fast"].get(clock)
+            if not fast or len(fast) != len(slow):
+                raise InputError(f"{clock} in {mode} has other registers at the fast corner")
+            rows.append([clock, mode, f"{len(slow):,}", f"{sum(slow) / len(slow):.3f}", f"{max(slow):.3f}",
+                         f"{sum(fast) / len(fast):.3f}",
+                         f"{max(slow) - min(slow):.3f} and {max(fast) - min(fast):.3f}"])
+    return list_table(["clock", "mode", "registers", "mean arrival, slow (ns)", "latest register, slow (ns)",
+                       "mean arrival, fast (ns)", "skew, slow and fast (ns)"], rows)
+
+
+def notch_table(folder):
+    slacks = {corner: read_timing(folder, "func", corner)[1] for corner in TIMING_CORNERS}
+    rows = []
+    for name, matches in NOTCH_STAGES:
+        row = [name]
+        for check in ("setup", "hold"):
+            for corner in TIMING_CORNERS:
+                kinds = (check, "output " + check)
+                found = [slack for kind, slack, end, start in slacks[corner] if kind in kinds and matches(end, start)]
+                if not found:
+                    raise InputError(f"no {check} path of the stage '{name}' at the {corner} corner")
+                row.append(f"{min(found):+.3f}")
+        rows.append(row)
+    return list_table(["stage", "setup, slow (ns)", "setup, fast (ns)", "hold, slow (ns)", "hold, fast (ns)"], rows)
+
+
 # OUTPUT
 
 def block(name, body, run):
@@ -535,6 +600,7 @@ def main():
     parser.add_argument("--skew", required=True, help="routed skew schedule report")
     parser.add_argument("--chains", required=True, help="scan chain map")
     parser.add_argument("--signoff-report", help="sign-off report.json that must have read the DEF")
+    parser.add_argument("--signoff-timing", required=True, help="sign-off's timing folder of the same run")
     parser.add_argument("--run", required=True, help="run named under each table")
     parser.add_argument("--skew-run", help="run of the skew report, when it is not --run")
     parser.add_argument("--splice", metavar="DOCUMENT", help="replace the generated blocks of DOCUMENT in place")
@@ -559,6 +625,8 @@ def main():
         blocks["skew-schedule"] = block("skew-schedule", skew_table(scheduled, paths, allowed), skew_run)
         blocks["skew-unscheduled"] = block("skew-unscheduled", unscheduled_block(unscheduled), skew_run)
         blocks["scan-chains"] = block("scan-chains", chain_table(args.chains), args.run)
+        blocks["clocks"] = block("clocks", clock_table(args.signoff_timing), args.run)
+        blocks["table-entry"] = block("table-entry", notch_table(args.signoff_timing), args.run)
 
         if args.splice:
             count = splice(args.splice, blocks)
