@@ -26,7 +26,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?=
 
 .PHONY: floorplan pdn place place_report place_route_estimate place_image check_floorplan
-.PHONY: cts cts_report route eco route_report final gds views final_image layout signoff
+.PHONY: cts cts_report route eco route_report final gds views final_image spare_image layout signoff
 
 all: layout equiv_final
 
@@ -207,6 +207,14 @@ final_image: $(FLOW_REPORTS)/final.png
 $(FLOW_REPORTS)/final.png: $(call content,scripts/layout_image.tcl) $(FLOW_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/final.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=4 \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW_LOGS)/final_image.log
+
+spare_image: $(FLOW_REPORTS)/spare_map.png
+
+# The spare groups over the outline and the macros, one square a group.
+$(FLOW_REPORTS)/spare_map.png: $(call content,scripts/spare_map.py) $(FLOW_BUILD)/final.def
+	$(KLAYOUT) -zz -r scripts/spare_map.py -rd def_file=$(FLOW_BUILD)/final.def -rd out=$@ \
+	    -rd "macro_size=$$(awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(FLOW_KIT)/sg13g2_sram/lef/$(FLOW_SRAM).lef)" \
+	    > $(FLOW_LOGS)/spare_image.log
 
 # SIGN-OFF
 # A clean build of this level from the committed files, then the whole sign-off run. The project's
