@@ -18,7 +18,7 @@ Each stage is a script in ``flow/`` that reads the database of the stage before 
    * - ``floorplan``
      - floorplan.tcl, scan_replace.tcl, pdn.tcl, spares.tcl
      - 2_1_floorplan, 2_2_scan, 2_3_pdn, 2_4_spares
-     - 5 s, spares 20 s
+     - 5 s, and 7 s for the spares in run S8
    * - ``place``
      - global_place.tcl, scan_stitch.tcl, place.tcl
      - 3_1_global_place, 3_2_scan_stitch, 3_3_place, scan_chains.txt
@@ -339,7 +339,12 @@ The spare flop has its clock, data, scan and reset inputs all held low. It is he
 
 The sites cover the rows. Every row point clear of the placement blockages is sampled every 10 um. From a farthest-point start, each of the 90 centres moves 60 times to the middle of the Manhattan extent of the samples nearest to it, and then takes the nearest place where three stacked rows hold the group clear of every blockage. The lane channels set the count. A channel between the bars is about 250 um high, so a group in its middle reaches only about 25 um along it within 150 um, and each channel needs two lines of groups. On run S7's rows, 80 groups left row points up to 150.5 um from a group centre, which leaves nothing for the spread of a group's cells. With 90 the largest distance is 139.9 um, which the stage writes into ``build/wsc_top/spare_sites.txt``.
 
-The spares are placed ``LOCKED`` (``FIXED`` in the DEF) and marked dont-touch with their tie nets, so placement, repair, resizing, buffering and fill leave them alone. Their names all start with ``spare_`` (``spare_g<NNN>_<function>_<k>``, tie nets ``spare_g<NNN>_tie_<k>``). The spare check (``make spare_check``, ``scripts/check_spares.py``) holds the routed layout to this. In run D1 it found the 90 groups complete, every spare input on a tie net and every output open, and a largest reach from a design cell to a spare of each function of 144.4 um (the flop, beside the lane 3 hi macro), with a 99th percentile of 120 um. The spares take 18,942 um2, 1.94% of the standard-cell area.
+.. figure:: ../runs/wsc_top_spares.png
+   :width: 100%
+
+   The 90 spare groups (red) over the L and the macro bars (blue) in run S8, from ``make spare_image``.
+
+The spares are placed ``LOCKED`` (``FIXED`` in the DEF) and marked dont-touch with their tie nets, so placement, repair, resizing, buffering and fill leave them alone. Their names all start with ``spare_`` (``spare_g<NNN>_<function>_<k>``, tie nets ``spare_g<NNN>_tie_<k>``). The spare check (``make spare_check``, ``scripts/check_spares.py``) holds the routed layout to this. In run S8 it found the 90 groups complete, every spare input on a tie net and every output open, and a largest reach from a design cell to a spare of each function of 144.4 um (the flop, beside the lane 3 hi macro), with a 99th percentile of 120 um. The spares take 18,942 um2, 1.94% of the standard-cell area.
 
 Floorplan check
 ---------------

@@ -62,26 +62,26 @@ Clock offsets cannot move the slack of a register that feeds itself, so the one-
 
    * - report group
      - registers
-     - slack after routing, run S7 (ns)
+     - slack after routing, run S8 (ns)
    * - ``bank_forwarding``
      - read data, update stage, forwarding registers of each bank into ``previous_*`` and ``update_hit_*``
-     - +0.339
+     - +0.351
    * - ``classifier_state``
      - word history and ``edge_seen`` of the classifier
-     - +1.172
+     - +1.428
    * - ``power_accumulator``
      - carry-save error sum and ``power_level`` of the update unit
-     - +0.465
+     - +0.631
    * - ``divider_loop``
      - remainder, quotient digits, step count and state of the divider
-     - +0.646
+     - +0.492
 
 Clock trees
 -----------
 
 The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The four lane clock gates are sinks of the core_clk tree, and their branches are balanced with the rest of it. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
 
-The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5 and three in run S7, with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
+The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5, three in run S7 and two in run S8, with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
 
 .. list-table::
    :header-rows: 1
@@ -103,14 +103,14 @@ The skew schedule then hangs each macro on its own tree. Each macro gets a short
      - -0.5 ns
      - input hold at the wr_clk read port
 
-The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In run S1 the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the stage sizes that bring it nearest. In run S2 that tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset was within 0.061 ns. In run S5 the tree stage had put a ``sg13g2_buf_2`` on the 655 um wire of lane 1 lo, which landed 0.135 ns off its target. Far taps have since started with a wire driver, and a resized stage may no longer take its slew past the 0.12 ns limit or past what it had (run record "Skew tap landing after routing"). A tap that no size within those limits brings nearer is left as it is. In run S7 that was lane 3 hi, 0.092 ns early on the global routes and 0.056 ns early after routing, and every offset landed within 0.083 ns of its target.
+The tree stage prices wires by placement, and it took a long tap wire to be slower than it routes. In run S1 the lo macro of lane 3, tapped 1 mm away from the core tree's first net, landed at -0.879 ns after routing against -0.7 ns. The global route stage therefore measures every tap again on the global routes, and a tap more than 0.05 ns off its target gets the stage sizes that bring it nearest. In run S2 that tap went from -0.221 ns off its target to -0.052 ns with a ``sg13g2_buf_2``, and after routing every offset was within 0.061 ns. In run S5 the tree stage had put a ``sg13g2_buf_2`` on the 655 um wire of lane 1 lo, which landed 0.135 ns off its target. Far taps have since started with a wire driver, and a resized stage may no longer take its slew past the 0.12 ns limit or past what it had (run record "Skew tap landing after routing"). A tap that no size within those limits brings nearer is left as it is. In run S7 that was lane 3 hi, 0.092 ns early on the global routes and 0.056 ns early after routing, and every offset landed within 0.083 ns of its target. In run S8 every offset was within 0.062 ns of its target on the global routes and landed within 0.060 ns after routing.
 
 An offset is the pin's latency less the mean latency of its clock's registers, both taken midway between early and late arrival, as sign-off counts port budgets. ``reports/skew_schedule.txt`` has every pin at the tree stage, ``reports/skew_schedule_global_route.txt`` at global route and ``reports/skew_schedule_routed.txt`` after routing, at both corners.
 
 Scan clock
 ----------
 
-In shift every register runs on scan_clk through the same three muxes. The functional crossings between the trees then become paths of one clock, and the trees' shift latencies must agree, or those paths need hold buffers. scan_clk enters under the front end and the muxes lie up to 2.9 mm away, so each mux input gets its own branch of repeaters every 500 um. The earlier branches are then delayed until the three shift latencies agree within 0.1 ns (3.07 to 3.10 ns at the slow corner in run S7).
+In shift every register runs on scan_clk through the same three muxes. The functional crossings between the trees then become paths of one clock, and the trees' shift latencies must agree, or those paths need hold buffers. scan_clk enters under the front end and the muxes lie up to 2.9 mm away, so each mux input gets its own branch of repeaters every 500 um. The earlier branches are then delayed until the three shift latencies agree within 0.1 ns (2.84 to 2.91 ns at the slow corner in run S8).
 
 Hold repair
 -----------
@@ -129,7 +129,7 @@ The router leaves 44 markers, one at each pin on the notch's edge, where the pin
 ECO on the routed database
 --------------------------
 
-Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S7 it found three nets within the margin, at 272 to 295 fF by the flow's extraction, and added, resized or moved five cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
 
 GDS and views
 -------------
@@ -157,7 +157,7 @@ GDS and views
 Results
 -------
 
-Figures of run S7. Setup is at the slow corner (1.08 V, 125 C), hold at both corners, with 5% derates. The tree column is the tree stage after its repair (``4_4_cts_repair``), the global route column the end of ``5_1_global_route``, and the routed column ``5_3_eco``, from which the final database is written. The first two use estimated wires and the routed one extracted wires. Setup is timed with the flow's constraints (the loop budgets included) and hold with each mode's constraints. The sign-off column is sign-off's own timing of the final layout.
+Figures of run S8 (release 1.1). Setup is at the slow corner (1.08 V, 125 C), hold at both corners, with 5% derates. The tree column is the tree stage after its repair (``4_4_cts_repair``), the global route column the end of ``5_1_global_route``, and the routed column ``5_3_eco``, from which the final database is written. The first two use estimated wires and the routed one extracted wires. Setup is timed with the flow's constraints (the loop budgets included) and hold with each mode's constraints. The sign-off column is sign-off's own timing of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -168,54 +168,54 @@ Figures of run S7. Setup is at the slow corner (1.08 V, 125 C), hold at both cor
      - routed
      - sign-off
    * - setup WNS (ns)
-     - +0.438
-     - +0.189
-     - +0.339
-     - +0.467
+     - +0.367
+     - +0.269
+     - +0.285
+     - +0.355
    * - hold WNS func, slow / fast (ns)
-     - +0.137 / +0.100
-     - +0.187 / +0.100
-     - +0.118 / +0.053
-     - +0.209 / +0.063
+     - +0.149 / +0.100
+     - +0.157 / +0.100
+     - +0.106 / +0.066
+     - +0.197 / +0.069
    * - hold WNS shift, slow / fast (ns)
-     - +0.137 / +0.100
-     - +0.189 / +0.099
-     - +0.114 / +0.027
-     - +0.209 / +0.063
+     - +0.106 / +0.094
+     - +0.151 / +0.100
+     - +0.106 / +0.066
+     - +0.197 / +0.069
    * - hold buffers, area (share of cells)
-     - 212, 2,504 um2 (0.26%)
+     - 296, 3,188 um2 (0.33%)
      -
-     - 309, 3,348 um2 (0.35%)
+     - 366, 3,723 um2 (0.38%)
      -
    * - core_clk insertion delay, skew (ns)
-     - 2.108, 0.130
-     - 2.109, 0.150
-     - 2.052, 0.244
+     - 2.482, 0.107
+     - 2.481, 0.153
+     - 2.467, 0.174
      -
    * - rd_clk insertion delay, skew (ns)
-     - 1.229, 0.039
-     - 1.197, 0.040
-     - 1.137, 0.042
+     - 1.098, 0.035
+     - 1.066, 0.037
+     - 1.017, 0.039
      -
    * - wr_clk insertion delay, skew (ns)
-     - 1.114, 0.005
-     - 1.169, 0.020
-     - 1.118, 0.011
+     - 1.238, 0.011
+     - 1.292, 0.019
+     - 1.251, 0.019
      -
    * - largest offset error at the slow corner (ns)
-     - 0.048
-     - 0.092
-     - 0.083
+     - 0.082
+     - 0.062
+     - 0.060
      -
    * - cell area (um2)
-     - 949,065
+     - 971,187
      -
-     - 951,315
-     - 951,315
+     - 974,184
+     - 974,184
 
-TNS is 0 at every stage. The global route ends with no edge over its full capacity (108 gcell edges over the cut capacity by 112 tracks, all with free tracks). Insertion delay is the latest register latency from the clock port, and skew the spread of the register latencies, both at the slow corner as the skew schedule reports give them. The setup WNS of the routed design is that of the bank forwarding budget (lane 2, ``stored_lo`` to ``previous_lo``). Sign-off does not read the budgets and extracts the layout itself.
+TNS is 0 at every stage. The global route ends with no edge over its full capacity (159 gcell edges over the cut capacity by 192 tracks, all with free tracks). Insertion delay is the latest register latency from the clock port, and skew the spread of the register latencies, both at the slow corner as the skew schedule reports give them. The setup WNS of the routed design is that of the lane stages (core_clk group). Sign-off does not read the budgets and extracts the layout itself. Its worst setup path is the read of table 0 into the update unit. The cell area includes the 18,942 um2 of spare cells, and neither column counts decap or fill. Run S7 (release 1.0), without spares or decap, had +0.467 ns at sign-off and 309 hold buffers (run record "Spare cells and decap against release 1.0").
 
-Hold buffers that each mode and corner needs, by the estimate above, after routing in run S7:
+Hold buffers that each mode and corner needs, by the estimate above, after routing in run S8:
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +224,13 @@ Hold buffers that each mode and corner needs, by the estimate above, after routi
      - slow (um2, share of cells)
      - fast (um2, share of cells)
    * - func
-     - 159.7 (0.02%)
-     - 159.7 (0.02%)
+     - 90.7 (0.01%)
+     - 76.2 (0.01%)
    * - shift
-     - 188.7 (0.02%)
-     - 219.5 (0.02%)
+     - 90.7 (0.01%)
+     - 123.4 (0.01%)
 
-The scheduled offsets after routing, slow and fast, with the targets and reasons, are in ``reports/skew_schedule_routed.txt``. In run S7 the statistics macros land at -0.655 to -0.756 ns (-0.290 to -0.305 ns fast), the table macros at -0.417 to -0.546 ns (-0.186 to -0.231 ns fast).
+The scheduled offsets after routing, slow and fast, with the targets and reasons, are in ``reports/skew_schedule_routed.txt``. In run S8 the statistics macros land at -0.649 to -0.760 ns (-0.280 to -0.330 ns fast), the table macros at -0.447 to -0.534 ns (-0.206 to -0.233 ns fast).
 
 Open items
 ----------

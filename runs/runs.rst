@@ -136,3 +136,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
      - 974,184
      - "Spare cells and decap against release 1.0"
+   * - S8
+     - 664c979 (release 1.1)
+     - make signoff in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS, record compared; hand-off folder; --record and full DRC on the same layout
+     - +0.355 at sign-off
+     - 0
+     - +0.069 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 974,184
+     - "Run S8: release 1.1"
