@@ -29,6 +29,11 @@ Release run S7's layout
 
 The lines are in ``s7_full_drc.txt``. The skew stage of S7 changed only clock buffers and their wires, so the same outcome as on S5's layout was expected, and it was confirmed rather than assumed.
 
+Release run S8's layout
+-----------------------
+
+On the layout of release run S8 (commit 664c979), with 1,620 spare cells and 48,200 decap cells, ``make signoff_full_drc`` took 57 minutes on 8 jobs, beside a ``--record`` run on the same layout. All 862 rules ran and none found a marker (lines in ``s8_full_drc.txt``).
+
 Not checked
 -----------
 

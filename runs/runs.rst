@@ -143,6 +143,6 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0
      - +0.069 (fast corner, both modes)
      - 0
-     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules; 862 main and extra rules in the full DRC)
      - 974,184
      - "Run S8: release 1.1"

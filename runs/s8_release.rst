@@ -63,6 +63,11 @@ Record
 
 ``signoff run signoff/wsc_top.toml --record`` on the same layout (04:20 to 04:53, beside the full DRC) ended ``SIGNOFF PASS wsc_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` and wrote 15 figures to ``runs/signoff.csv``. The checkout's work tree stayed clean, so the file came out exactly as commit 664c979 holds it from run D2. Run D2 had recorded the same layout, since the routed DEF of run D1 is the one of this run. ``runs/signoff.csv`` therefore holds release 1.1's figures as recorded on the release layout (lines in ``s8_record.txt``), and the next job's ``record`` check compares with them.
 
+Full DRC
+--------
+
+``make signoff_full_drc`` ran the kit's main and extra rules, 862 in all, on this layout in 57 minutes (04:20 to 05:17, beside the ``--record`` run) and found no marker (``PASS drc 3 of 3 items passed``, lines in ``s8_full_drc.txt``). The decap cells and spares are part of that layout.
+
 What was not checked
 --------------------
 

@@ -6,7 +6,7 @@ Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable B
 
 ## Release 1.1
 
-Release 1.1 is commit 664c979. Sign-off run S8, `make signoff` from a clean checkout of that commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS wsc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, against the limits fixed at RTL freeze, and the project's own checks passed, the spare-cell check included. The same layout was then run with `signoff run signoff/wsc_top.toml --record`, so that `runs/signoff.csv` holds release 1.1's figures. `make handoff` in the same checkout collected the routed database and every view with a manifest that names the commit and a clean work tree. The design is **signed off** at release 1.1, and release 1.1 is the baseline for later metal-only changes.
+Release 1.1 is commit 664c979. Sign-off run S8, `make signoff` from a clean checkout of that commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS wsc_top: 30 passed; not applicable: frozen, rebuilt, levels, faults`, against the limits fixed at RTL freeze, and the project's own checks passed, the spare-cell check included. The same layout was then run with `signoff run signoff/wsc_top.toml --record`, so that `runs/signoff.csv` holds release 1.1's figures, and `make signoff_full_drc` ran the kit's 862 main and extra DRC rules on it without a marker. `make handoff` in the same checkout collected the routed database and every view with a manifest that names the commit and a clean work tree. The design is **signed off** at release 1.1, and release 1.1 is the baseline for later metal-only changes.
 
 Release 1.0 was commit 7aacbf2, signed off in run S7. Release 1.1 adds to it, with the RTL frozen at 983c06f and the outline, pins and limits unchanged:
 
@@ -32,7 +32,7 @@ Figures are from run S8 (release 1.1) unless the last column says otherwise. Tim
 | scheduled offsets | at most 1.2 ns, within 0.15 ns of target | statistics -0.7 ns and tables -0.5 ns, largest error 0.060 ns | S8, `runs/s8_skew_schedule.txt` |
 | static IR drop | 3% per rail | 0.191% (VDD), 0.163% (VSS) | S8 |
 | electrical limits | slew, capacitance, fanout | met | S8 |
-| DRC, LVS, routing, antennas | clean | clean, main rules | S8 |
+| DRC, LVS, routing, antennas | clean | clean, main and extra rules (862, no marker) | S8 |
 | throughput at 16x | at least 528 edges/us, 0 skipped | 528.4 edges/us, 0 skipped | S8, bench run `workload` |
 | two-lane build at 8x | every edge measured | 264.3 edges/us, 0 skipped | `make sim2` on commit 264af9f, bench run `lanes2_8x` |
 | outline | L-shaped, under 7 mm2, 62% utilization; fixed at freeze | 2830.08 x 1229.34 um (3,479,131 um2, at the frozen goal), 62.2% synthesized, 65.7% placed with spares (limit 68%) | S8 |
