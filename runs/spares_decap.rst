@@ -22,7 +22,7 @@ What changed in the flow
 Figures
 -------
 
-Sign-off figures are from ``report.json`` of each run (report lines of run D1 in ``d1_signoff.txt``), the others from the project's checks.
+Sign-off figures are from ``report.json`` of each run (report lines of run D1 in ``d1_signoff.txt``), the others from the project's checks. Release run S8 later built the same routed DEF byte for byte from a clean checkout, so the D1 column gives release 1.1's figures (run record "Run S8: release 1.1").
 
 .. list-table::
    :header-rows: 1
