@@ -157,7 +157,7 @@ UPDATE runs one pass over the entries a = 0 to 255 in order. For each entry:
 - Otherwise the entry is copied unchanged.
 - The result is written to entry a of the shadow table.
 
-After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. One shared sequential divider serves the pass, which therefore takes about 9,500 core cycles (61 us).
+After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. STATUS bit 7 tells whether the limit cut that step (release 1.2). One shared sequential divider serves the pass, which therefore takes about 9,500 core cycles (61 us).
 
 Swap and table handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
