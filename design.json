@@ -38,7 +38,8 @@
     "data": ["tests/cases"],
     "seconds": 2,
     "plusargs": ["+test=workload", "+test=calibration", "+test=alignment", "+test=read_reset", "+test=core_reset",
-                 "+test=write_reset", "+test=swap_gap", "+test=readout", "+test=errors", "+test=short_runs"]
+                 "+test=write_reset", "+test=swap_gap", "+test=readout", "+test=errors", "+test=short_runs",
+                 "+test=power_limit"]
   },
   "spec": "doc/plan.rst",
   "model": "model/wsc_model.py",

@@ -252,6 +252,7 @@ class Script:
         self.stream_rest = None
         self.port_traffic = False
         self.port = TablePortTimeline()
+        self.strobes_shown = 0
 
     # output
 
@@ -306,8 +307,10 @@ class Script:
         if mask & ~value & wsc.SWAP_PENDING and self.port_traffic:
             raise AssertionError(f"{self.name}: a swap cannot be taken during a write")
         self.model.settle(mask & ~value)
-        status = self.model.status()
-        if status & mask != value:
+        status = self.model.status(mask)
+        if status is None:
+            raise AssertionError(f"{self.name}: POLL of STATUS on an undefined bit")
+        if status != value:
             raise AssertionError(f"{self.name}: POLL of STATUS would time out ({status:02x})")
         self.emit(f"POLL {wsc.REG_STATUS:02x} {mask:02x} {value:02x} {timeout}")
 
@@ -571,6 +574,15 @@ class Script:
         self.emit("WPG_WAIT")
         self.port.settled()
         self.port_traffic = False
+
+    def power_step(self):
+        """pwr_step on the port, with the strobes seen since the previous PWR_STEP line."""
+        step = self.model.power_step
+        if step is None:
+            raise AssertionError(f"{self.name}: power step is undefined")
+        strobes = self.model.power_strobes - self.strobes_shown
+        self.strobes_shown = self.model.power_strobes
+        self.emit(f"PWR_STEP {step & 0x3FF:03x} {strobes}")
 
     def figure_throughput(self):
         self.emit("FIGURE_THROUGHPUT")
@@ -1374,6 +1386,118 @@ def case_short_runs(lanes):
     return script, {"words": 500, "passes": 0}
 
 
+def case_power_limit(lanes):
+    script = Script("power_limit", lanes,
+                    "STATUS bit 7: power steps cut to the limit or not, a core reset, POWER_CFG refused in a pass.")
+    latency = 9
+    words = 150
+    power_shift = 6
+    update = update_config(4, 8, 1)
+
+    # 2T marks with the trailing edge written late drive the power error up, with the leading edge down.
+    def late_edge(late_side):
+        return lambda side, mark, space: 0.15 if mark == 2 and side == late_side else 0.0
+
+    rising = Recording(seed=1212, latency=latency, amplitude=15,
+                       regions=[Region(words, shift=late_edge(1), jitter=0.05, noise=3.0)])
+    falling = Recording(seed=1213, latency=latency, amplitude=15,
+                        regions=[Region(words, shift=late_edge(0), jitter=0.05, noise=3.0)])
+    script.words = rising.words + falling.words
+    limited = []
+    skips = []
+
+    def configure():
+        script.reg_write(wsc.REG_LATENCY, latency)
+        script.reg_write(wsc.REG_SHIFT, 4)
+        script.reg_write(wsc.REG_UPDATE_CFG, update)
+
+    # Words come on every other rd_clk cycle, so that a build of fewer lanes skips no edge and the passes
+    # stay exact.
+    def measure_words(first):
+        script.clear()
+        measure(script, [(first, words, None)], gap=1)
+        skips.append(script.model.counters[wsc.REG_QUEUE_SKIPS])
+
+    def shifted_error():
+        model = script.model
+        result = wsc.update_pass(model.stats, model.tables[model.active], update, power_config(power_shift, 0))
+        return result.power_error >> power_shift
+
+    def show_step():
+        script.reg_read(wsc.REG_STATUS)
+        script.power_step()
+
+    def finish_pass():
+        script.poll(wsc.UPDATING, 0, TIMEOUT_UPDATE)
+        show_step()
+        script.reg_read(wsc.REG_POWER_LEVEL)
+        limited.append(script.model.power_limited)
+
+    def power_pass(limit):
+        script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, limit))
+        script.command(wsc.OP_UPDATE)
+        finish_pass()
+
+    script.say("reset values, table in service")
+    show_step()
+    load_and_swap(script, timing_entries(1214, 0x1200))
+    configure()
+    script.reg_write(wsc.REG_POWER_LEVEL, 0x0200)
+
+    script.say("measurement with a positive power error")
+    measure_words(0)
+    rise = shifted_error()
+
+    script.say(f"step of {rise} exactly at the limit, then cut to a limit of {rise - 1}")
+    power_pass(rise)
+    power_pass(rise - 1)
+
+    script.say("a POWER_CFG write after the pass leaves the bit set")
+    script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, rise + 1))
+    show_step()
+
+    script.say("core reset clears the bit and pwr_step")
+    script.reset("core", 10)
+    show_step()
+    script.reg_read(wsc.REG_POWER_LEVEL)
+    script.reg_read(wsc.REG_POWER_CFG)
+
+    script.say("measurement with a negative power error")
+    configure()
+    measure_words(words)
+    fall = shifted_error()
+
+    script.say(f"step of {fall} cut to a limit of {-fall - 1}, POWER_CFG refused while the pass runs")
+    script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, -fall - 1))
+    script.command(wsc.OP_UPDATE)
+    script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, -fall + 1), expect=wsc.BUSY)
+    show_step()
+    finish_pass()
+    script.reg_read(wsc.REG_POWER_CFG)
+
+    script.say("a POWER_CFG write after the pass leaves the bit set until the next pass")
+    script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, -fall + 1))
+    show_step()
+
+    script.say(f"step under the limit of {-fall + 1}")
+    script.command(wsc.OP_UPDATE)
+    show_step()
+    finish_pass()
+
+    script.say("a POWER_CFG write that would cut leaves the bit clear")
+    script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, 1))
+    show_step()
+
+    script.say(f"step exactly at the limit of {-fall}")
+    power_pass(-fall)
+    script.end()
+
+    assert 8 <= rise <= 100 and -100 <= fall <= -8, (rise, fall)
+    assert limited == [False, True, True, False, False], limited
+    assert skips == [0, 0], skips
+    return script, {"words": len(script.words), "passes": 5}
+
+
 def case_lanes2_8x(lanes, arrival_seed=None):
     script = Script("lanes2_8x", lanes, "Two lanes at 8x: a 2T tone on every other rd_clk cycle, every edge measured.",
                     arrival_seed=arrival_seed, exact_lanes=True)
@@ -1460,7 +1584,7 @@ def merge_timing_variants(build, lanes, variants):
 
 
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
-         case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs)
+         case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
 
 # cases of the two-lane build, checked against twelve arrival timings
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)

@@ -86,6 +86,76 @@ class UpdatePass(unittest.TestCase):
         self.assertEqual(result.power_step, 3)
 
 
+class PowerLimit(unittest.TestCase):
+    # one trailing 2T entry gives a power error equal to its mean
+    @staticmethod
+    def error_of(mean):
+        lane = [(0, 0, 0)] * 256
+        lane[0x10] = (1, mean, 0)
+        return [lane]
+
+    def limited(self, mean, power_shift, power_limit):
+        result = wsc.update_pass(self.error_of(mean), [0] * 256, 1, (power_limit << 4) | power_shift)
+        return result.power_step, result.limited
+
+    def test_step_at_the_limit_is_not_limited(self):
+        self.assertEqual(self.limited(40, 0, 40), (40, False))
+        self.assertEqual(self.limited(-40, 0, 40), (-40, False))
+
+    def test_step_over_the_limit_is_limited(self):
+        self.assertEqual(self.limited(41, 0, 40), (40, True))
+        self.assertEqual(self.limited(-41, 0, 40), (-40, True))
+        self.assertEqual(self.limited(39, 0, 40), (39, False))
+
+    def test_shift_before_the_limit(self):
+        # -81 >> 1 is -41, which the limit of 40 cuts
+        self.assertEqual(self.limited(-81, 1, 40), (-40, True))
+        self.assertEqual(self.limited(-80, 1, 40), (-40, False))
+
+    def model_after_pass(self, power_limit):
+        model = wsc.WscModel()
+        model.tables[model.active] = [0] * 256
+        model.stats = [self.error_of(50)[0]] + [[(0, 0, 0)] * 256 for _ in range(3)]
+        model.command([header(wsc.OP_REG_WRITE, wsc.REG_UPDATE_CFG), 1])
+        model.command([header(wsc.OP_REG_WRITE, wsc.REG_POWER_CFG), power_limit << 4])
+        model.command([header(wsc.OP_UPDATE)])
+        return model
+
+    def test_bit_set_at_the_end_of_the_pass(self):
+        model = self.model_after_pass(20)
+        self.assertEqual(model.status() & wsc.POWER_LIMITED, 0)
+        model.settle(wsc.UPDATING)
+        self.assertEqual(model.status(), wsc.POWER_LIMITED)
+        self.assertEqual((model.power_step, model.power_strobes), (20, 1))
+
+    def test_refused_write_in_the_pass_and_later_write_keep_the_bit(self):
+        model = self.model_after_pass(20)
+        response = model.command([header(wsc.OP_REG_WRITE, wsc.REG_POWER_CFG), 100 << 4])
+        self.assertEqual(response[0] >> 12 & 0xF, wsc.BUSY)
+        model.settle(wsc.UPDATING)
+        self.assertEqual(model.power_step, 20)
+        model.command([header(wsc.OP_REG_WRITE, wsc.REG_POWER_CFG), 100 << 4])
+        self.assertEqual(model.status(), wsc.POWER_LIMITED)
+        model.command([header(wsc.OP_UPDATE)])
+        self.assertEqual(model.status(), wsc.UPDATING | wsc.POWER_LIMITED)
+        model.settle(wsc.UPDATING)
+        self.assertEqual((model.status(), model.power_step), (0, 50))
+
+    def test_core_reset_clears_the_bit(self):
+        model = self.model_after_pass(20)
+        model.settle(wsc.UPDATING)
+        model.reset_core()
+        self.assertEqual((model.status(), model.power_step), (0, 0))
+
+    def test_step_line_counts_strobes(self):
+        script = gen_cases.Script("power", 4, "power")
+        script.model = self.model_after_pass(20)
+        script.model.settle(wsc.UPDATING)
+        script.power_step()
+        script.power_step()
+        self.assertEqual(script.lines[-2:], ["PWR_STEP 014 1", "PWR_STEP 014 0"])
+
+
 class Alignment(unittest.TestCase):
     def test_latency_11(self):
         front = wsc.FrontEnd(11)

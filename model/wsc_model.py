@@ -75,6 +75,7 @@ UPDATING = 0x08
 SWAP_PENDING = 0x10
 ACTIVE_TABLE = 0x20
 TABLE_LOADED = 0x40
+POWER_LIMITED = 0x80
 
 QUEUE_DEPTH = 8
 FIFO_DEPTH = 8
@@ -179,6 +180,7 @@ class UpdateResult:
     shadow: list
     power_error: int
     power_step: int
+    limited: bool
 
 
 def class_of(address):
@@ -215,9 +217,10 @@ def update_pass(lane_entries, active, update_cfg, power_cfg):
             shadow.append(old)
 
     if any(entry is None for entry in shadow):
-        return UpdateResult(shadow, None, None)
-    step = limit(power_error >> power_shift, -power_limit, power_limit)
-    return UpdateResult(shadow, power_error, step)
+        return UpdateResult(shadow, None, None, None)
+    shifted = power_error >> power_shift
+    step = limit(shifted, -power_limit, power_limit)
+    return UpdateResult(shadow, power_error, step, step != shifted)
 
 
 # ALIGNMENT AND EDGES
@@ -317,6 +320,8 @@ class WscModel:
         self.tables = [[None] * 256, [None] * 256]
         self.log = []
         self.power_step = 0
+        self.power_limited = False
+        self.power_strobes = 0
         self.measuring = False
         self.draining = False
         self.clearing = False
@@ -358,6 +363,7 @@ class WscModel:
         self.updating = False
         self.pending_update = None
         self.power_step = 0
+        self.power_limited = False
         self.held_words = []
         self._restart()
 
@@ -509,6 +515,8 @@ class WscModel:
             return
         result = self.pending_update
         self.tables[1 - self.active] = result.shadow
+        self.power_strobes += 1
+        self.power_limited = result.limited
         if result.power_step is None:
             self.power_step = None
             self.registers[REG_POWER_LEVEL] = None
@@ -530,7 +538,10 @@ class WscModel:
         if mask & SWAP_PENDING:
             self.take_swap()
 
-    def status(self):
+    def status(self, mask=0xFF):
+        """STATUS bits of mask, or None when a bit of mask is unknown."""
+        if mask & POWER_LIMITED and self.power_limited is None:
+            return None
         value = 0
         value |= MEASURING if self.measuring else 0
         value |= DRAINING if self.draining else 0
@@ -539,7 +550,8 @@ class WscModel:
         value |= SWAP_PENDING if self.swap_pending else 0
         value |= ACTIVE_TABLE if self.active else 0
         value |= TABLE_LOADED if self.table_loaded else 0
-        return value
+        value |= POWER_LIMITED if self.power_limited else 0
+        return value & mask
 
     # REGISTERS
 

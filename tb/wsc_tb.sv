@@ -702,6 +702,38 @@ module wsc_tb;
             mismatch($sformatf("REG_SUM: expected %08h, got %0h", total, sum));
     endtask
 
+    // POWER STEP
+    int power_strobes = 0;
+    int power_strobes_checked = 0;
+
+    always @(posedge core_clk)
+        if (core_rst_n === 1'b1 && pwr_step_valid === 1'b1)
+            power_strobes = power_strobes + 1;
+
+    // A strobe in the current cycle is not counted until the next edge, so it is added here.
+    task automatic do_power_step();
+        logic [71:0] step;
+        int strobes;
+        int seen;
+        if (tokens.size() != 3) begin
+            mismatch("PWR_STEP takes a step and a strobe count");
+            return;
+        end
+        step = hex_token(1);
+        strobes = decimal_token(2);
+        if (step > 72'h3FF)
+            mismatch("PWR_STEP takes a 10-bit step");
+        if (errors > 0)
+            return;
+        seen = power_strobes + ((pwr_step_valid === 1'b1) ? 1 : 0);
+        if (pwr_step !== step[9:0])
+            mismatch($sformatf("pwr_step expected %03h, got %03h", step[9:0], pwr_step));
+        if (seen - power_strobes_checked != strobes)
+            mismatch($sformatf("pwr_step_valid expected %0d strobes since the previous PWR_STEP, got %0d", strobes,
+                               seen - power_strobes_checked));
+        power_strobes_checked = seen;
+    endtask
+
     task automatic do_stream();
         int first;
         int count;
@@ -981,6 +1013,7 @@ module wsc_tb;
                     do_poll();
             end
             "REG_SUM": do_reg_sum();
+            "PWR_STEP": do_power_step();
             "FALL": do_fall(1'b0);
             "FALL_MARK": do_fall(1'b1);
             "MARK": mark_cycle = command_cycle;
