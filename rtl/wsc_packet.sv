@@ -38,6 +38,7 @@ module wsc_packet #(
     output logic                   level_write,
     output logic [15:0]            level_wdata,
     input  logic [15:0]            power_level,
+    input  logic                   power_limited,
     input  logic                   update_running,
     input  logic                   swap_pending,
     input  logic                   active_table,
@@ -575,7 +576,7 @@ module wsc_packet #(
     logic [31:0] status_word;
     logic [31:0] read_value;
 
-    assign status_word = {25'b0, table_loaded, active_table, swap_pending, update_running, clearing, draining, measuring};
+    assign status_word = {24'b0, power_limited, table_loaded, active_table, swap_pending, update_running, clearing, draining, measuring};
 
     always_comb begin
         case (register_index)

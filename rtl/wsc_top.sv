@@ -311,6 +311,7 @@ module wsc_top #(
     logic [15:0] level_wdata;
     logic [15:0] power_level;
     logic        update_running;
+    logic        power_limited;
     logic        swap_pending;
     logic        active_table;
     logic        table_loaded;
@@ -341,6 +342,7 @@ module wsc_top #(
         .level_write      (level_write),
         .level_wdata      (level_wdata),
         .power_level      (power_level),
+        .power_limited    (power_limited),
         .running          (update_running),
         .swap_pending     (swap_pending),
         .active_table     (active_table),
@@ -416,6 +418,7 @@ module wsc_top #(
         .level_write       (level_write),
         .level_wdata       (level_wdata),
         .power_level       (power_level),
+        .power_limited     (power_limited),
         .update_running    (update_running),
         .swap_pending      (swap_pending),
         .active_table      (active_table),

@@ -15,6 +15,7 @@ module wsc_update #(
     input  logic                   level_write,
     input  logic [15:0]            level_wdata,
     output logic [15:0]            power_level,
+    output logic                   power_limited,
     output logic                   running,
     output logic                   swap_pending,
     output logic                   active_table,
@@ -313,6 +314,7 @@ module wsc_update #(
     logic signed [ERROR_WIDTH-1:0] power_error;
     logic signed [ERROR_WIDTH-1:0] error_shifted;
     logic signed [ERROR_WIDTH-1:0] power_high;
+    logic                          step_cut;
     logic signed [9:0]             power_step;
     logic signed [9:0]             power_step_q;
     logic signed [16:0]            level_wide;
@@ -352,6 +354,11 @@ module wsc_update #(
         end
     end
 
+    // The step is limited when either comparison above cuts it. POWER_CFG is refused while a pass runs
+    // and power_error is written only in POWER_SUM, so the comparison in POWER_APPLY is the one that
+    // made the step taken in POWER_SHIFT.
+    assign step_cut = (error_shifted > power_high) || (error_shifted < -power_high);
+
     assign level_wide = 17'(signed'(power_level)) + 17'(power_step_q);
 
     always_comb begin
@@ -369,6 +376,7 @@ module wsc_update #(
             power_step_q   <= '0;
             pwr_step       <= '0;
             pwr_step_valid <= 1'b0;
+            power_limited  <= 1'b0;
             power_level    <= '0;
         end else begin
             pwr_step_valid <= 1'b0;
@@ -378,6 +386,7 @@ module wsc_update #(
             if (state == POWER_APPLY) begin
                 pwr_step       <= power_step_q;
                 pwr_step_valid <= 1'b1;
+                power_limited  <= step_cut;
                 power_level    <= level_new;
             end else if (level_write) begin
                 power_level <= level_wdata;
