@@ -44,6 +44,7 @@ include tb/bench.mk
 include tools/sim.mk
 SIGNOFF_PROJECT_CHECKS := checks
 -include tools/pnr.mk flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION

@@ -1,7 +1,8 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/clock_latency.tcl
-read_db $build_dir/5_3_eco.odb
+# The routed stage: the flow's own ECO, or a metal-only change on an earlier release
+read_db $build_dir/$::env(FINAL_STAGE).odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 

@@ -28,9 +28,21 @@ SIGNOFF_PROJECT_CHECKS ?=
 .PHONY: floorplan pdn place place_report place_route_estimate place_image check_floorplan
 .PHONY: cts cts_report route eco route_report final gds views final_image spare_image layout signoff
 
+# LAYOUT SOURCE
+# From release 1.2 the layout is release 1.1's with a metal-only change (eco/eco.mk). LAYOUT_FROM=full
+# runs the whole flow from the RTL, as a later base-layer release would.
+LAYOUT_FROM ?= eco
+ifeq ($(LAYOUT_FROM),eco)
+FINAL_STAGE := 6_1_eco_change
+LAYOUT_REPORTS = eco_report
+else
+FINAL_STAGE := 5_3_eco
+LAYOUT_REPORTS = route cts_report route_report
+endif
+
 all: layout equiv_final
 
-layout: route final gds views cts_report route_report
+layout: final gds views $(LAYOUT_REPORTS)
 
 floorplan: $(FLOW_BUILD)/2_4_spares.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
@@ -113,8 +125,8 @@ $(FLOW_BUILD)/5_3_eco.odb: $(call content,flow/eco.tcl) $(FLOW_BUILD)/5_2_detail
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: $(call content,flow/final.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
-	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
+$(FLOW_BUILD)/final.odb: $(call content,flow/final.tcl) $(FLOW_BUILD)/$(FINAL_STAGE).odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+	$(FLOW_ENV) FINAL_STAGE=$(FINAL_STAGE) $(PNR_RUN) -log $(FLOW_LOGS)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 

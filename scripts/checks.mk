@@ -88,7 +88,7 @@ clock_check: scripts/clock_check.tcl scripts/clock_check.py
 # flow's timing report of each mode gives the share that each mode and corner needs. Its last reports
 # are of the routed stage, from which the final database is written with the same cells.
 HOLD_DEF ?= $(CHECK_DEF)
-HOLD_STAGE ?= 5_3_eco
+HOLD_STAGE ?= $(FINAL_STAGE)
 HOLD_MODES := func shift
 HOLD_BUFFER_NAMES := ^hold[0-9]+$$
 HOLD_LIMIT_PCT := 2.0
