@@ -14,6 +14,7 @@ SPARE_NAME = re.compile(r"^spare_g(\d{3,})_([a-z0-9]+)_(\d+)$")
 TIE_NET_NAME = re.compile(r"^spare_g(\d{3,})_tie_(\d+)$")
 MASTER_FUNCTION = re.compile(r"^sg13g2_([a-z0-9]+?)(?:_\d+)?$")
 TIE_LOW = "tielo"
+USED_HEADER = ("instance", "cell", "output_net", "role")
 SUPPLY_USES = ("POWER", "GROUND")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 SHOWN = 4
@@ -217,7 +218,7 @@ def read_nets(text):
     return nets
 
 
-def read_def(path):
+def read_def(path, with_nets=True):
     try:
         text = open(path).read()
     except OSError as error:
@@ -225,7 +226,35 @@ def read_def(path):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
         raise CheckError(f"{path} has no distance units")
-    return read_components(text, float(units.group(1))), read_nets(text)
+    components = read_components(text, float(units.group(1)))
+    return components, read_nets(text) if with_nets else None
+
+
+# USED SPARES
+# The list that the ECO writes: a header line, then one tab-separated line for each spare it used.
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"cannot read the used-spare list {path}: {getattr(error, 'strerror', None) or error}")
+    entries = []
+    header = False
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if not header:
+            if tuple(fields) != USED_HEADER:
+                raise CheckError(f"{path} line {number}: the header must be {' tab '.join(USED_HEADER)}, not "
+                                 f"'{line[:80]}'")
+            header = True
+            continue
+        if len(fields) != len(USED_HEADER) or not all(fields):
+            raise CheckError(f"{path} line {number}: cannot read '{line[:80]}' (four tab-separated fields, none empty)")
+        entries.append((number, *fields))
+    if not header:
+        raise CheckError(f"{path} has no header line ({' tab '.join(USED_HEADER)})")
+    return entries
 
 
 # REACH
@@ -263,6 +292,9 @@ def check(arguments, lines, failures):
     except ImportError:
         raise CheckError("NumPy is not installed")
     settings = read_settings(arguments.settings)
+    entries = read_used(arguments.used) if arguments.used is not None else None
+    if entries and not arguments.floorplan:
+        raise CheckError("the used spares' sites need --floorplan, the floorplan DEF that placed the spares")
     lef_paths = arguments.lef
     if not lef_paths:
         lef_paths = []
@@ -272,6 +304,7 @@ def check(arguments, lines, failures):
             lef_paths.append(os.path.join(os.environ[variable], relative))
     macros = read_lefs(lef_paths)
     components, nets = read_def(arguments.def_path)
+    floorplan = read_def(arguments.floorplan, with_nets=False)[0] if arguments.floorplan else None
 
     group_cells = settings["group_cells"]
     functions = settings["functions"]
@@ -313,7 +346,10 @@ def check(arguments, lines, failures):
     lines.append(f"components {len(components)}: {len(design)} design cells, {len(spares) + len(misnamed)} spares, "
                  f"{block_count} macros, {physical_count} fill and decap")
     lines.append(f"nets {len(nets)}")
+    if entries is not None:
+        lines.append(f"used-spare list {arguments.used}: {len(entries)} entries")
     lines.append("")
+    used = {entry[1]: entry for entry in entries or [] if entry[1] in spares}
 
     # GROUPS
     expected = Counter(group_cells)
@@ -359,6 +395,20 @@ def check(arguments, lines, failures):
     lines.append("spares by status: " + ", ".join(f"{key} {value}" for key, value in sorted(status.items())))
     if loose:
         lines.append(f"spares placed but not FIXED: {shown(loose, 8)}")
+    if floorplan is not None:
+        moved = []
+        for name in sorted(spares):
+            master, _, x, y, orient = components[name]
+            site = floorplan.get(name)
+            if site is None:
+                moved.append(f"{plain(name)} not in the floorplan")
+            elif site[0] != master or site[2:] != (x, y, orient):
+                moved.append(f"{plain(name)} {master} at ({x}, {y}) {orient}, in the floorplan {site[0]} at "
+                             f"({site[2]}, {site[3]}) {site[4]}")
+        lines.append(f"spares at their floorplan site and master ({arguments.floorplan}): {len(spares) - len(moved)} "
+                     f"of {len(spares)}")
+        if moved:
+            failures.append(f"spares off their floorplan site or master: {len(moved)} ({shown(moved, 3)})")
     lines.append("")
     if unplaced:
         failures.append(f"spares unplaced: {len(unplaced)} ({shown(unplaced)})")
@@ -374,18 +424,29 @@ def check(arguments, lines, failures):
     points = numpy.array([centre(components[name], macros) for name in placed_design])
     limit = settings["reach_max"]
     lines.append("REACH")
-    lines.append(f"Manhattan distance between centres from each of {len(placed_design)} placed design cells to the "
-                 f"nearest spare of each function, in um (limit {limit})")
-    lines.append(f"{'function':<10} {'spares':>6} {'largest':>8} {'99th pct':>8}  farthest cell, nearest spare")
+    if entries is None:
+        lines.append(f"Manhattan distance between centres from each of {len(placed_design)} placed design cells to "
+                     f"the nearest spare of each function, in um (limit {limit})")
+        lines.append(f"{'function':<10} {'spares':>6} {'largest':>8} {'99th pct':>8}  farthest cell, nearest spare")
+    else:
+        lines.append(f"Manhattan distance between centres from each of {len(placed_design)} placed design cells to "
+                     f"the nearest unused spare of each function, in um (limit {limit}), and the largest over every "
+                     f"spare as built")
+        lines.append(f"{'function':<10} {'unused':>6} {'largest':>8} {'99th pct':>8} {'built':>8}  farthest cell, "
+                     f"nearest unused spare")
     worst = (0.0, "none")
+    left_worst = (0.0, "none")
     far = []
+    spent = []
     for master in group_cells:
         function = MASTER_FUNCTION.match(master).group(1)
-        placed_spares = [name for name, (_, spare_master) in spares.items()
-                         if spare_master == master and components[name][1] not in (None, "UNPLACED")]
+        placed_all = [name for name, (_, spare_master) in spares.items()
+                      if spare_master == master and components[name][1] not in (None, "UNPLACED")]
+        placed_spares = [name for name in placed_all if name not in used]
+        taken = sorted(set(placed_all) - set(placed_spares))
         if not placed_spares:
-            lines.append(f"{function:<10} {0:>6} {'-':>8} {'-':>8}  no placed spare")
-            failures.append(f"no placed spare {master}")
+            lines.append(f"{function:<10} {0:>6} {'-':>8} {'-':>8}  no {'unused ' if taken else ''}placed spare")
+            failures.append(f"no {'unused ' if taken else ''}placed spare {master}")
             continue
         targets = numpy.array([centre(components[name], macros) for name in placed_spares])
         distance, which = nearest(numpy, points, targets)
@@ -393,15 +454,33 @@ def check(arguments, lines, failures):
         largest = float(distance[index])
         percentile = float(numpy.percentile(distance, 99))
         cell = placed_design[index]
-        lines.append(f"{function:<10} {len(placed_spares):>6} {largest:>8.1f} {percentile:>8.1f}  {plain(cell)} at "
-                     f"({points[index][0]:.1f}, {points[index][1]:.1f}), {placed_spares[which[index]]}")
-        if largest > worst[0]:
-            worst = (largest, function)
-        if largest > limit:
+        built = largest
+        if taken:
+            targets = numpy.array([centre(components[name], macros) for name in placed_all])
+            built = float(nearest(numpy, points, targets)[0].max())
+        row = f"{function:<10} {len(placed_spares):>6} {largest:>8.1f} {percentile:>8.1f}"
+        if entries is not None:
+            row += f" {built:>8.1f}"
+        lines.append(f"{row}  {plain(cell)} at ({points[index][0]:.1f}, {points[index][1]:.1f}), "
+                     f"{placed_spares[which[index]]}")
+        if built > worst[0]:
+            worst = (built, function)
+        if largest > left_worst[0]:
+            left_worst = (largest, function)
+        if largest > limit and built <= limit:
+            spent.append(f"{function} {largest:.1f} um at {plain(cell)} once {shown(taken, 2)} is used "
+                         f"({built:.1f} um with every spare)")
+        elif built > limit:
             far.append(f"{function} {largest:.1f} um at {plain(cell)}")
     lines.append("")
     if far:
         failures.append(f"reach over {limit} um: {shown(far, 3)}")
+    # The limit is the floorplan's rule for the groups as built, and stays judged on them. A used spare of
+    # a function that a group holds once leaves its neighbourhood farther from the next one: that reach is
+    # reported for the next change, not failed.
+    if spent:
+        lines.append(f"Reach left for the next change beyond the floorplan's {limit} um: " + "; ".join(spent))
+        lines.append("")
 
     # TIES AND OUTPUTS
     # A spare pin must stand on one net at most. Tie nets are those on which a spare tie-low output
@@ -427,14 +506,28 @@ def check(arguments, lines, failures):
 
     tie_nets = defaultdict(list)
     for (inst, pin), net in pin_net.items():
-        if spares[inst][1] == tie_low and pin_kind(inst, pin) == "OUTPUT":
+        if spares[inst][1] == tie_low and pin_kind(inst, pin) == "OUTPUT" and inst not in used:
             tie_nets[net].append(inst)
+
+    # An unlisted spare with an input on a design net is in use without an entry in the list. Its pins
+    # are reported there alone.
+    unlisted = {}
+    if entries is not None:
+        for inst in sorted(set(spares) - set(used)):
+            joined_inputs = [f"{pin} on {plain(pin_net[(inst, pin)])}"
+                             for pin, entry in macros[spares[inst][1]]["pins"].items()
+                             if entry["use"] not in SUPPLY_USES and entry["direction"] == "INPUT"
+                             and pin_net.get((inst, pin)) not in (None, *tie_nets)]
+            if joined_inputs:
+                unlisted[inst] = f"{inst} ({', '.join(joined_inputs)})"
 
     open_inputs = []
     unheld = []
     joined = []
     input_count = output_count = open_outputs = 0
     for inst in sorted(spares):
+        if inst in used or inst in unlisted:
+            continue
         master = spares[inst][1]
         for pin, entry in macros[master]["pins"].items():
             if entry["use"] in SUPPLY_USES:
@@ -485,14 +578,21 @@ def check(arguments, lines, failures):
     named_only = sorted(plain(net) for net in nets if TIE_NET_NAME.match(net) and net not in tie_nets)
 
     held = input_count - len(open_inputs) - len(unheld)
+    kind = "spare" if entries is None else "unused spare"
     lines.append("TIES AND OUTPUTS")
-    lines.append(f"spare inputs {input_count}: {held} held low by {len(tie_nets)} tie nets, {len(open_inputs)} open, "
+    if entries is not None:
+        lines.append(f"{len(used)} used spares and {len(unlisted)} used but not listed are left out of the figures "
+                     f"below")
+    lines.append(f"{kind} inputs {input_count}: {held} held low by {len(tie_nets)} tie nets, {len(open_inputs)} open, "
                  f"{len(unheld)} on other nets")
     lines.append(f"tie net fanout {min(fanouts) if fanouts else 0} to {max(fanouts) if fanouts else 0} "
                  f"(limit {settings['tie_fanout']})")
-    lines.append(f"spare outputs {output_count}: {len(tie_nets)} tie-low outputs holding inputs, {open_outputs} open "
+    lines.append(f"{kind} outputs {output_count}: {len(tie_nets)} tie-low outputs holding inputs, {open_outputs} open "
                  f"or alone on their net, {len(joined)} joined to other pins")
     lines.append("")
+    if unlisted:
+        failures.append(f"spares in use but not in the used-spare list: {len(unlisted)} "
+                        f"({shown(unlisted.values(), 3)})")
     for label, items in (("spare pins on two nets", doubled), ("spare pins not in the LEF", unknown_pins),
                          ("spare inputs open", open_inputs), ("spare inputs not held by a spare tie-low cell", unheld),
                          ("tie nets reaching other than spare inputs", strays),
@@ -503,6 +603,81 @@ def check(arguments, lines, failures):
                          ("spare outputs joined to other pins", joined)):
         if items:
             failures.append(f"{label}: {len(items)} ({shown(items, 3)})")
+
+    # USED SPARES
+    if entries is not None:
+        net_names = {plain(net): net for net in nets}
+        listed = Counter(entry[1] for entry in entries)
+        faults = [f"{name} listed {count} times" for name, count in sorted(listed.items()) if count > 1]
+        lines.append("USED SPARES")
+        lines.append(f"{'function':<10} {'master':<18} {'used':>5} {'unused':>7}")
+        used_counts = Counter(spares[name][1] for name in used)
+        for master in list(group_cells) + sorted(set(counts) - set(group_cells)):
+            function = MASTER_FUNCTION.match(master).group(1) if master in group_cells else "other"
+            unused_count = counts[master] - used_counts[master]
+            lines.append(f"{function:<10} {master:<18} {used_counts[master]:>5} {unused_count:>7}")
+        lines.append("")
+        if entries:
+            lines.append(f"{'line':>4}  {'instance':<24} {'cell':<18} {'output net':<24} faults, role")
+        else:
+            lines.append("no spare listed")
+        for number, name, cell, output_net, role in entries:
+            problems = []
+            component = components.get(name)
+            if not SPARE_NAME.match(name):
+                problems.append("not a spare name")
+            elif component is None:
+                problems.append("not in the DEF")
+            if name in spares:
+                master, placement_status = component[:2]
+                if master != cell:
+                    problems.append(f"is a {master}, listed as {cell}")
+                if placement_status != "FIXED":
+                    problems.append(f"{placement_status or 'no placement'}, not FIXED")
+                signal_pins = {pin: entry["direction"] for pin, entry in macros[master]["pins"].items()
+                               if entry["use"] not in SUPPLY_USES}
+                outputs = [pin for pin, direction in signal_pins.items() if direction == "OUTPUT"]
+                for pin, direction in signal_pins.items():
+                    net = pin_net.get((name, pin))
+                    if direction != "INPUT":
+                        continue
+                    if net is None:
+                        problems.append(f"{pin} open")
+                    elif net in tie_nets or TIE_NET_NAME.match(net):
+                        problems.append(f"{pin} still on the tie net {plain(net)}")
+                net = net_names.get(output_net, output_net if output_net in nets else None)
+                if len(outputs) != 1:
+                    problems.append(f"{len(outputs)} outputs in the LEF")
+                elif net is None:
+                    problems.append(f"no net {output_net} in the DEF")
+                elif pin_net.get((name, outputs[0])) != net:
+                    found = pin_net.get((name, outputs[0]))
+                    problems.append(f"{outputs[0]} on {plain(found) if found else 'no net'}, not on {output_net}")
+                else:
+                    loads = drivers = 0
+                    for inst, pin in nets[net]:
+                        if (inst, pin) == (name, outputs[0]):
+                            continue
+                        if inst == "PIN":
+                            loads += 1
+                            continue
+                        direction = macros[components[inst][0]]["pins"].get(pin, {}).get("direction") \
+                            if inst in components else None
+                        if direction in ("INPUT", "INOUT"):
+                            loads += 1
+                        elif direction == "OUTPUT":
+                            drivers += 1
+                    if not loads:
+                        problems.append(f"no load on {output_net}")
+                    if drivers:
+                        problems.append(f"{drivers} other drivers on {output_net}")
+            if problems:
+                faults.append(f"{name} ({', '.join(problems)})")
+            lines.append(f"{number:>4}  {name:<24} {cell:<18} {output_net:<24} "
+                         f"{'; '.join(problems) + '; ' if problems else ''}{role}")
+        lines.append("")
+        if faults:
+            failures.append(f"used-spare list entries at fault: {len(faults)} ({shown(faults, 3)})")
 
     # AREA
     def area(master):
@@ -521,8 +696,12 @@ def check(arguments, lines, failures):
         failures.append(f"spare share {share:.2f}% of the standard-cell area outside {low} to {high}%")
 
     placement = ", ".join(f"{key} {value}" for key, value in sorted(status.items()))
+    if entries is not None:
+        placement += f"; {len(used)} used ({arguments.used})"
+    left = (f"; largest reach of the unused spares {left_worst[0]:.1f} um ({left_worst[1]})"
+            if entries is not None else "")
     return (f"{len(groups)} groups (spare_groups {settings['groups']}), {len(spares)} spares; largest reach "
-            f"{worst[0]:.1f} um ({worst[1]}, limit {limit}); {held} of {input_count} spare inputs held low by "
+            f"{worst[0]:.1f} um ({worst[1]}, limit {limit}, groups as built){left}; {held} of {input_count} {kind} inputs held low by "
             f"{len(tie_nets)} tie nets; {open_outputs + len(tie_nets)} of {output_count} outputs open or tying; "
             f"share {share:.2f}% ({low} to {high}); placement {placement}; {arguments.def_path}")
 
@@ -535,6 +714,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF with cell sizes and pins; given once or more, it replaces the platform's cell "
                              "LEF and the SRAM's")
+    parser.add_argument("--used", help="the ECO's list of used spares (instance, cell, output_net, role); "
+                                       "reach and ties are then judged on the unused spares")
+    parser.add_argument("--floorplan", help="DEF that placed the spares; every spare must keep its site, master and "
+                                            "orientation. Needed with a list that names a spare")
     parser.add_argument("--report", help="file to write the report to as well")
     arguments = parser.parse_args()
 

@@ -101,11 +101,16 @@ hold_check: scripts/hold_check.py scripts/check_floorplan.py
 # SPARE CELLS
 # Groups and their make-up, reach from every standard cell to a spare of each function, tied inputs,
 # open outputs and the share of standard-cell area, on the routed layout.
+# From release 1.2 the spares that the metal-only change took are judged from its list, against their
+# sites in release 1.1's floorplan; an empty SPARE_USED checks a layout with every spare unused.
 SPARE_DEF ?= $(CHECK_DEF)
+SPARE_USED ?= $(BUILD_DIR)/eco/spares_used.txt
+SPARE_FLOORPLAN ?= $(ECO_BASE)/2_4_spares.def
 
 spare_check: scripts/check_spares.py
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl --report $(CHECK_BUILD)/spare_check.txt
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl \
+	    $(if $(SPARE_USED),--used $(SPARE_USED) --floorplan $(SPARE_FLOORPLAN)) --report $(CHECK_BUILD)/spare_check.txt
 
 # DECAP
 # Decap count and capacitance at the typical corner, beside the clock-tree buffers and the macros. The
