@@ -13,7 +13,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/netlist_sim.mk
 
-.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check decap_report
+.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check decap_report layer_diff
 
 # LAYOUT NETLIST
 # The routed database once it exists, the placed one before. No check builds the layout or the
@@ -129,9 +129,20 @@ decap_report: scripts/decap_report.py $(DECAP_TABLE)
 decap_capacitance:
 	python3 scripts/decap_capacitance.py --output $(DECAP_TABLE) --work $(CHECK_BUILD)/decap_capacitance
 
+# BASE LAYERS
+# A metal-only change must leave every layer below Metal1, and every layer other than Metal1 to TopMetal2
+# and their vias, as the base release's layout has it. Each layer of the flattened top is XORed.
+LAYER_DIFF_BASE ?= $(ECO_BASE)/final.gds
+LAYER_DIFF_NEW ?= $(BUILD_DIR)/final.gds
+
+layer_diff: scripts/gds_layer_diff.py
+	mkdir -p $(CHECK_BUILD)
+	$(KLAYOUT) -zz -r scripts/gds_layer_diff.py -rd base=$(LAYER_DIFF_BASE) -rd new=$(LAYER_DIFF_NEW) \
+	    -rd top=$(TOP) -rd threads=$(CHECK_THREADS) -rd report=$(CHECK_BUILD)/layer_diff.txt
+
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report
+CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report layer_diff
 
 checks:
 	failed=""; \
