@@ -48,27 +48,41 @@ include eco/eco.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks, the flow at full size as far as it goes, the early constraint check on the
-# placed design, and the floorplan targets. Each step stops the run on a failure.
+# The function checks; the metal-only change of release 1.2 on release 1.1's rebuilt layout, with its
+# frozen layers and equivalence judged by sign-off; and the whole flow from the RTL in a build folder of
+# its own, as far as detailed routing, with the early constraint check on its placed design. Each step
+# stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/wsc_top.toml
 SIGNOFF_JOBS := 8
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_EARLY_DEF := $(BUILD_DIR)/3_3_place.def
+CI_ECO_CHECKS := frozen,equiv
+CI_EARLY_DEF = $(FLOW_BUILD)/3_3_place.def
 
-.PHONY: ci ci_function ci_flow ci_early check_flow
+# THE WHOLE FLOW FROM THE RTL
+FULL_BUILD := build/$(TOP)_full
+FULL_MAKE = $(MAKE) LAYOUT_FROM=full FLOW_BUILD=$(FULL_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST)
 
-# The routed flow's slack and router markers after the ECO, less what signoff/pending lists.
-check_flow: $(BUILD_DIR)/reports/5_3_eco_timing.txt
-	python3 scripts/check_flow.py --timing $(BUILD_DIR)/reports/5_3_eco_timing.txt \
-	    --drc $(BUILD_DIR)/reports/5_3_eco_drc.rpt --pending signoff/pending
+.PHONY: ci ci_function ci_eco ci_full ci_early check_flow layout_full
 
-ci: ci_function ci_flow ci_early
+layout_full: synth
+	$(FULL_MAKE) layout
+
+# The routed flow's slack and router markers at its last stage, less what signoff/pending lists.
+check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
+	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
+	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
+
+ci: ci_function ci_eco ci_full
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
-ci_flow: equiv route check_floorplan check_flow equiv_final
+ci_eco: equiv layout check_flow equiv_final layer_diff spare_check scan_sim
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
+
+ci_full: synth
+	$(FULL_MAKE) route check_floorplan check_flow ci_early
 
 ci_early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

@@ -84,3 +84,29 @@ scheme = "reset"
 from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
+
+# METAL-ONLY CHANGE ON RELEASE 1.1
+# Release 1.2 is release 1.1's layout with STATUS bit 7 made from spares in metal and vias. The start is
+# release 1.1's routed layout, rebuilt from its commit, as the DEF written with its final.odb: sign-off's
+# reader does not take the router's database format.
+[frozen]
+start = "build/release-1.1/build/wsc_top/final.def"
+keep = ["base_layers", "pins", "pin_order", "ports", "outline", "clock_tree"]
+except = ["spare_g009_sdfrbpq_0"]
+reason = "the spare flop that holds STATUS bit 7 joins a core_clk leaf of the tree; no tree cell is added, moved or resized"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
