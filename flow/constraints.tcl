@@ -2,9 +2,15 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # Behind the tree the SDC counts port budgets from the registers' mean clock arrival, which needs wires.
+# A report on a routed layout asks for extracted ones (budget_wires), as sign-off counts them: with
+# estimated wires the output ports of a whole-flow layout read 0.076 ns tighter in hold at the fast corner.
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {
-    estimate_parasitics -placement
+    if {[info exists ::budget_wires] && $::budget_wires eq "extracted"} {
+        extract_for_timing $platform_dir/rcx_patterns.rules
+    } else {
+        estimate_parasitics -placement
+    }
 }
 read_sdc $::env(FUNC_SDC)
 read_sdc flow/loop_budgets.sdc

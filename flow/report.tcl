@@ -4,6 +4,7 @@ set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
 # Stages from the clock tree on are timed with propagated clocks.
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+set ::budget_wires [expr {[layout_is_routed] ? "extracted" : "estimated"}]
 source flow/constraints.tcl
 
 # Wires come from the placement, from a global route when one is asked for, or from extraction once

@@ -20,7 +20,7 @@ include tools/netlist_sim.mk
 # synthesized netlist: make signoff runs the checks in a make of their own once the routed database is
 # written, so that this choice sees it. Each check writes its own copy of the netlist.
 CHECK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/3_3_place.odb)
-CHECK_STAGE := $(basename $(notdir $(CHECK_DB)))
+CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
 CHECK_DEF ?= $(BUILD_DIR)/final.def
 
 # $(1) check, $(2) netlist to write
