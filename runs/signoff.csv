@@ -9,8 +9,8 @@ wsc_top,exceptions,20
 wsc_top,hold_slack_ns,0.068878
 wsc_top,max_delays_ns,6.45
 wsc_top,period_ns,6.45
-wsc_top,power_mw,75.5405
-wsc_top,setup_slack_ns,0.35476
-wsc_top,synth_cells,48994
-wsc_top,timed_endpoints,37148
-wsc_top,wire_length_um,3.57067e+06
+wsc_top,power_mw,75.5507
+wsc_top,setup_slack_ns,0.355104
+wsc_top,synth_cells,48747
+wsc_top,timed_endpoints,37153
+wsc_top,wire_length_um,3.57171e+06
