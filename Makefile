@@ -48,10 +48,10 @@ include eco/eco.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks; the metal-only change of release 1.2 on release 1.1's rebuilt layout, with its
-# frozen layers and equivalence judged by sign-off; and the whole flow from the RTL in a build folder of
-# its own, as far as detailed routing, with the early constraint check on its placed design. Each step
-# stops the run on a failure.
+# The function checks and the mutants of chosen RTL lines; the metal-only change of release 1.2 on
+# release 1.1's rebuilt layout, with its frozen layers and equivalence judged by sign-off; and the whole
+# flow from the RTL in a build folder of its own, as far as detailed routing, with the early constraint
+# check on its placed design. Each step stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/wsc_top.toml
 SIGNOFF_JOBS := 8
@@ -73,7 +73,7 @@ check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
 	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
 	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
 
-ci: ci_function ci_eco ci_full
+ci: ci_function line_mutants ci_eco ci_full
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function

@@ -411,7 +411,7 @@ Registers are 32 bits wide. Bits not listed read 0 and are ignored on writes. Co
      - 0
      - edges of lane k with De or Dl below zero
 
-STATUS after a reset of both core_clk and wr_clk reads 0. Bit 7 (power limited, added in release 1.2) is 1 when the power step that ``pwr_step`` carries was limited to plus or minus the power limit of POWER_CFG by the update pass that produced it, and 0 when it was not: a step that equals the limit without being cut reads 0. It takes its value at the same ``core_clk`` edge as ``pwr_step``, together with the ``pwr_step_valid`` strobe, holds until the next pass, and is 0 after a core reset. POWER_CFG is refused with BUSY while a pass runs, so the limit that a later write sets never changes the bit of a step already made. Bit 5 is the table that the table port last acknowledged as active, and bit 6 is set by the first SWAP taken after such a reset. Writing LATENCY restarts the fill of the delay line, as a read-channel reset does (see Function in the plan).
+STATUS after a reset of both core_clk and wr_clk reads 0. Bit 7 (power limited, added in release 1.2) is 1 when the power step that ``pwr_step`` carries was limited to plus or minus the power limit of POWER_CFG by the update pass that produced it, and 0 when it was not: a step that equals the limit without being cut reads 0. It takes its value at the same ``core_clk`` edge as ``pwr_step``, together with the ``pwr_step_valid`` strobe, holds until the next pass, and is 0 after a core reset. Bit 3 (update running) falls on that same edge, so a STATUS word that still shows the pass running shows bit 7 of the step before. POWER_CFG is refused with BUSY while a pass runs, so the limit that a later write sets never changes the bit of a step already made. Bit 5 is the table that the table port last acknowledged as active, and bit 6 is set by the first SWAP taken after such a reset. Writing LATENCY restarts the fill of the delay line, as a read-channel reset does (see Function in the plan).
 
 Measured throughput is the sum of LANE_EDGES divided by SPAN_CYCLES times the ``core_clk`` period.
 

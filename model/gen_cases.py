@@ -303,16 +303,26 @@ class Script:
         data = self.command(wsc.OP_REG_READ, register, expect=expect, lane_dependent=lane_dependent)
         return data[0] if data else None
 
-    def poll(self, mask, value, timeout):
+    def poll(self, mask, value, timeout, pair=0):
+        """POLL of STATUS until (STATUS & mask) == value. With pair, the bits of pair must keep their value
+        from before the work ends in every read until then, and show their new value in the read that
+        matches: they change on the same edge as the polled bits."""
         if mask & ~value & wsc.SWAP_PENDING and self.port_traffic:
             raise AssertionError(f"{self.name}: a swap cannot be taken during a write")
+        before = self.model.status(pair)
         self.model.settle(mask & ~value)
         status = self.model.status(mask)
         if status is None:
             raise AssertionError(f"{self.name}: POLL of STATUS on an undefined bit")
         if status != value:
             raise AssertionError(f"{self.name}: POLL of STATUS would time out ({status:02x})")
-        self.emit(f"POLL {wsc.REG_STATUS:02x} {mask:02x} {value:02x} {timeout}")
+        line = f"POLL {wsc.REG_STATUS:02x} {mask:02x} {value:02x} {timeout}"
+        if pair:
+            after = self.model.status(pair)
+            if before is None or after is None:
+                raise AssertionError(f"{self.name}: paired POLL on an undefined bit")
+            line += f" {pair:02x} {before:02x} {after:02x}"
+        self.emit(line)
 
     def start(self):
         self.command(wsc.OP_START)
@@ -1386,6 +1396,10 @@ def case_short_runs(lanes):
     return script, {"words": 500, "passes": 0}
 
 
+# Passes of the bit-7 edge check in power_limit; more than the core cycles between two reads of a POLL.
+EDGE_PASSES = 16
+
+
 def case_power_limit(lanes):
     script = Script("power_limit", lanes,
                     "STATUS bit 7: power steps cut to the limit or not, a core reset, POWER_CFG refused in a pass.")
@@ -1490,12 +1504,29 @@ def case_power_limit(lanes):
 
     script.say(f"step exactly at the limit of {-fall}")
     power_pass(-fall)
+
+    # STATUS bits 3 and 7 change on one edge, the one that gives pwr_step. The POLL for the end of each
+    # pass checks bit 7 in every read: its old value while bit 3 is set, its new value once bit 3 is clear.
+    # Each pass flips the bit and starts the POLL one core cycle later than the pass before, so that over
+    # EDGE_PASSES passes the reads sample every phase of the pass end; the reads of one POLL follow each
+    # other at a fixed spacing that is shorter than EDGE_PASSES cycles.
+    script.say(f"bit 7 against bit 3 at the end of {EDGE_PASSES} passes, each POLL one cycle later")
+    for offset in range(EDGE_PASSES):
+        limit = -fall - 1 if offset % 2 == 0 else -fall
+        script.reg_write(wsc.REG_POWER_CFG, power_config(power_shift, limit))
+        script.command(wsc.OP_UPDATE)
+        if offset:
+            script.emit(f"IDLE core {offset}")
+        script.poll(wsc.UPDATING, 0, TIMEOUT_UPDATE, pair=wsc.POWER_LIMITED)
+        script.power_step()
+        limited.append(script.model.power_limited)
+    script.reg_read(wsc.REG_POWER_LEVEL)
     script.end()
 
     assert 8 <= rise <= 100 and -100 <= fall <= -8, (rise, fall)
-    assert limited == [False, True, True, False, False], limited
+    assert limited == [False, True, True, False, False] + [offset % 2 == 0 for offset in range(EDGE_PASSES)], limited
     assert skips == [0, 0], skips
-    return script, {"words": len(script.words), "passes": 5}
+    return script, {"words": len(script.words), "passes": 5 + EDGE_PASSES}
 
 
 def case_lanes2_8x(lanes, arrival_seed=None):

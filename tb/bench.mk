@@ -42,3 +42,13 @@ sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_RUNS2)) --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
+
+# MUTANTS OF CHOSEN LINES
+# Sign-off draws its own mutants. tb/line_mutants.json names mutants of given lines (those of STATUS
+# bit 7), each built in a folder of its own; the bench must fail on every one and pass unchanged.
+LINE_MUTANTS := tb/line_mutants.json
+
+.PHONY: line_mutants
+line_mutants: tb/line_mutants.py $(LINE_MUTANTS)
+	python3 tb/line_mutants.py --mutants $(LINE_MUTANTS) --design $(DESIGN_JSON) --work $(TB_BUILD)/line_mutants \
+	    --make "$(MAKE)" --jobs 2 --build-jobs $(TB_JOBS) --report $(TB_BUILD)/line_mutants.txt

@@ -621,14 +621,31 @@ module wsc_tb;
         longint start = core_cycles;
         logic [31:0] data;
         bit ok;
+        // With a second mask, every read before the match must show the bits of that mask at their value
+        // before, and the read that matches at their value after: the two sets of bits change on one edge.
+        bit paired = (tokens.size() == 8);
+        logic [31:0] pair_mask = paired ? word_token(5) : '0;
+        logic [31:0] pair_before = paired ? word_token(6) : '0;
+        logic [31:0] pair_after = paired ? word_token(7) : '0;
+        int reads = 0;
         if (errors > 0)
             return;
         forever begin
             read_register(index, data, ok);
             if (!ok)
                 return;
-            if ((data & mask) == value)
+            reads = reads + 1;
+            if ((data & mask) == value) begin
+                if (paired && (data & pair_mask) != pair_after)
+                    mismatch($sformatf("POLL of register %02h: (data & %08h) expected %08h in the read that matched, got %08h (read %0d)",
+                                       index, pair_mask, pair_after, data & pair_mask, reads));
                 return;
+            end
+            if (paired && (data & pair_mask) != pair_before) begin
+                mismatch($sformatf("POLL of register %02h: (data & %08h) expected %08h before the match, got %08h with (data & %08h) = %08h (read %0d)",
+                                   index, pair_mask, pair_before, data & pair_mask, mask, data & mask, reads));
+                return;
+            end
             if (core_cycles - start > timeout) begin
                 mismatch($sformatf("POLL of register %02h: (data & %08h) expected %08h, last read %08h after %0d cycles",
                                    index, mask, value, data, timeout));
@@ -1007,8 +1024,8 @@ module wsc_tb;
             "CMD": do_command();
             "RSP": do_response();
             "POLL": begin
-                if (tokens.size() != 5)
-                    mismatch("POLL takes a register, mask, value and timeout");
+                if (tokens.size() != 5 && tokens.size() != 8)
+                    mismatch("POLL takes a register, mask, value and timeout, and optionally a second mask with its value before and at the match");
                 else
                     do_poll();
             end
