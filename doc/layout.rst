@@ -131,6 +131,13 @@ ECO on the routed database
 
 Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
 
+Metal-only change on a released layout
+---------------------------------------
+
+From release 1.2 ``make`` builds the layout as release 1.1's with a change in metal and vias only (``LAYOUT_FROM`` is ``eco``). ``eco/eco.mk`` rebuilds release 1.1 from its commit with ``scripts/release_build.sh`` in ``build/release-1.1``, checks that release 1.1's RTL with ``eco/power_limited.patch`` is this tree's RTL, and runs ``eco/derive_nets.py`` on release 1.1's routed netlist to find the nets that the change needs. ``eco/power_limited.tcl`` then reads release 1.1's ``final.odb``, takes the spares, cuts their ties, connects them, and routes the touched nets incrementally with the fill and decap in place. It writes ``6_1_eco_change``, from which ``final.tcl`` writes the final database, and the list of spares used, the chain map and the nets routed again under ``eco/``. The same reports as for the whole flow's last stage follow, and ``eco/paths.tcl`` reports the paths through every new net. In run S9 the stage took under 10 seconds of routing and rerouted 21 nets, and no cell was added, removed, resized or moved.
+
+``make layout_full`` runs the whole flow from the RTL in ``build/wsc_top_full`` (``LAYOUT_FROM=full``), as a later release with new base layers would. CI builds both (the README, section Building and testing).
+
 GDS and views
 -------------
 

@@ -248,7 +248,7 @@ The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the syn
 RTL freeze
 ----------
 
-The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout.
 
 The outline is fixed with it. It comes from 62% utilization of the L by the synthesized cells with their scan flops and the ten macros (Winnipeg-WSC floorplan, section Outline):
 

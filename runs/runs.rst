@@ -146,3 +146,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules; 862 main and extra rules in the full DRC)
      - 974,184
      - "Run S8: release 1.1"
+   * - S9
+     - f2e1034 (release 1.2)
+     - make signoff in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS, frozen judged, record compared with release 1.1; hand-off folder; --record and full DRC on the same layout
+     - +0.355 at sign-off; new paths at least +1.144 (flow's extraction)
+     - 0
+     - +0.069 (fast corner, both modes); new paths at least +0.177
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules; 862 main and extra rules in the full DRC)
+     - 974,184
+     - "Run S9: release 1.2"
+   * - G1
+     - 3e22c22
+     - make layout (release 1.2's routed DEF again, SHA-256 1da46619...) and make synth, then signoff run --only gatesim: the bench with the paired POLL of power_limit on the synthesized and routed netlists, PASS 22 of 22
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 974,184
+     - "Run S9: release 1.2", section What was not checked
