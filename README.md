@@ -94,7 +94,7 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 - Two sign-off mutants survive (the bench notes, section Known weaknesses). One is in the saturation of a 32-bit event counter, which no honest bench run can reach. The other writes the power error on every cycle (`state == POWER_SUM` stuck at 1) and changes no output, since the error is read only after POWER_SUM in the same pass; sign-off proved it equivalent on release 1.1's RTL and lists it as a survivor since the new bit reads the error too. The mutant bars are met.
 - Sign-off's draw of mutants put none on the new lines of release 1.2. `make line_mutants` builds the bench on ten mutants of those lines (`tb/line_mutants.json`), and the run `power_limit` fails on each, the bit loaded one edge before or after `pwr_step` included (the bench notes, section Known weaknesses). That run checks the edge of bit 7 against bit 3 in the same STATUS word, not against the `pwr_step_valid` port. The paired check and the line mutants were added after the release commit and ran on the same RTL; the release run S9 used the bench as it was then.
 - Release 1.2 used the only mux, scan flop and AOI21 of groups 9 and 10 and both NAND2 of group 9. For some cells in the east band the nearest unused spare of those functions is now up to 192.7 um away, beyond the floorplan's 150 um (Winnipeg-WSC integration notes, section Spares left). The spare check judges the 150 um on the groups as built and reports the reach left.
-- The `[frozen]` start is release 1.1's routed DEF, written from its `final.odb` in the same step, because sign-off's reader refuses the router's database (`incompatible database schema revision 0.139 > 0.129`).
+- The `[frozen]` start is release 1.1's routed DEF, written from its `final.odb` in the same step, because sign-off's reader refuses the router's database (`incompatible database schema revision 0.139 > 0.129`). A copy of the configuration with the `.odb` as start, run with `--only frozen` on release run S9's checkout after the release, stopped with the same message under sign-off 1.6d.
 - The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet.
 - The kit's SRAM has fast Liberty at -55 C only, which stands in for the -40 C corner.
 - The design is flat, so there is no hierarchy to time flat.
@@ -132,7 +132,7 @@ It runs, in this order:
 - release 1.2's layout as `make` builds it: release 1.1 rebuilt from its commit and the metal-only change on it, then synthesis and equivalence of the RTL, the flow check of the change's routing, equivalence of the routed netlist with the RTL, the layer-by-layer comparison with release 1.1's GDS, the spare check, the scan shift, and sign-off's `frozen` and `equiv` checks (`make ci_eco`, with its own `--out`);
 - the whole flow from the RTL at full size in `build/wsc_top_full`, through detailed routing, with the floorplan and flow checks and the early constraint check on its placed design (`make ci_full`), as the build of a later base-layer release would run.
 
-Both layouts fit in CI's time: `.ci/run` from a clean clone with an empty `HOME` passed on the release commit f2e1034 in 20 minutes, beside release run S9.
+Both layouts fit in CI's time: `.ci/run` from a clean clone with an empty `HOME` passed on the release commit f2e1034 in 20 minutes, beside release run S9, and on commit defcbfc, with the line mutants, in 19 minutes.
 
 `make` builds every result from committed files, through the hand-off views. From release 1.2 its layout is release 1.1's with the metal-only change (`LAYOUT_FROM=eco`, the default). `make layout_full` runs the whole flow from the RTL to its views in `build/wsc_top_full` instead. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit. `make signoff` rebuilds from a clean build folder and runs the whole sign-off and the project's own checks, and `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout. `make sim` runs the bench, `make sim2` the two-lane build.
 
