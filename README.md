@@ -132,7 +132,7 @@ It runs, in this order:
 - release 1.2's layout as `make` builds it: release 1.1 rebuilt from its commit and the metal-only change on it, then synthesis and equivalence of the RTL, the flow check of the change's routing, equivalence of the routed netlist with the RTL, the layer-by-layer comparison with release 1.1's GDS, the spare check, the scan shift, and sign-off's `frozen` and `equiv` checks (`make ci_eco`, with its own `--out`);
 - the whole flow from the RTL at full size in `build/wsc_top_full`, through detailed routing, with the floorplan and flow checks and the early constraint check on its placed design (`make ci_full`), as the build of a later base-layer release would run.
 
-Both layouts fit in CI's time: `.ci/run` from a clean clone with an empty `HOME` passed on the release commit f2e1034 in 20 minutes, beside release run S9, and on commit defcbfc, with the line mutants, in 19 minutes.
+Both layouts fit in CI's time: `.ci/run` from a clean clone with an empty `HOME` passed on the release commit f2e1034 in 20 minutes, beside release run S9, on commit defcbfc, with the line mutants, in 19 minutes, and on commit d9348ef in 40 minutes. The difference is the equivalence check of the routed netlist, whose search took 4.5 minutes in one run and 25 in another on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist); its budget of one hour bounds CI at about 80 minutes.
 
 `make` builds every result from committed files, through the hand-off views. From release 1.2 its layout is release 1.1's with the metal-only change (`LAYOUT_FROM=eco`, the default). `make layout_full` runs the whole flow from the RTL to its views in `build/wsc_top_full` instead. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit. `make signoff` rebuilds from a clean build folder and runs the whole sign-off and the project's own checks, and `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout. `make sim` runs the bench, `make sim2` the two-lane build.
 
