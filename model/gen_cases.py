@@ -1614,8 +1614,35 @@ def merge_timing_variants(build, lanes, variants):
     return merged, size
 
 
+def case_idle(lanes):
+    script = Script("idle", lanes,
+                    "Configured as for the workload and measuring, with every clock running and no stream.")
+    script.say("configuration")
+    script.reg_read(wsc.REG_ID)
+    script.reg_read(wsc.REG_STATUS)
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SHIFT, 4)
+    script.reg_write(wsc.REG_SETTING, 5)
+    script.clear()
+
+    script.say("measuring with no stream")
+    script.start()
+    script.idle("core", IDLE_CYCLES)
+    script.stop()
+    script.read_counters()
+    script.end()
+
+    assert not script.dispatched()
+    return script, {"words": 0, "passes": 0}
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
          case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
+
+# The idle run gives idle power only (signoff/wsc_top_idle.toml), so sign-off's bench runs leave it out.
+# The IDLE line runs from about 2 us to 28 us (4,000 core cycles), and the power window lies inside it.
+IDLE_CYCLES = 4000
+POWER_CASES = (case_idle,)
 
 # cases of the two-lane build, checked against twelve arrival timings
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
@@ -1642,7 +1669,7 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     written = set()
-    runs = [(build, arguments.lanes) for build in CASES] + [(build, 2) for build in TWO_LANE_CASES]
+    runs = [(build, arguments.lanes) for build in CASES + POWER_CASES] + [(build, 2) for build in TWO_LANE_CASES]
     for build, lanes in runs:
         if build in TWO_LANE_CASES:
             script, size = merge_timing_variants(build, lanes, TIMING_VARIANTS)
