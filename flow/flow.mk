@@ -248,3 +248,26 @@ SIGNOFF_FULL_DRC_CONFIG ?= signoff/$(FLOW_DESIGN)_full_drc.toml
 .PHONY: signoff_full_drc
 signoff_full_drc: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(SIGNOFF_FULL_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-full_drc
+
+# POWER
+# Idle power comes from the power check alone, on the idle run (signoff/wsc_top_idle.toml). The breakdown
+# groups the power check's instance table of each run by cell kind, SRAM port and unit.
+SIGNOFF_IDLE_CONFIG ?= signoff/$(FLOW_DESIGN)_idle.toml
+POWER_RUNS := build/signoff/$(FLOW_DESIGN) build/signoff/$(FLOW_DESIGN)-idle
+POWER_RUN_NAME ?= $(FLOW_DESIGN)
+
+.PHONY: power_idle power_breakdown
+power_idle: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	$(SIGNOFF) run $(SIGNOFF_IDLE_CONFIG) --only power -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-idle
+
+power_breakdown: $(call content,scripts/power_breakdown.py)
+	mkdir -p $(FLOW_REPORTS)
+	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)/power \
+	    --activity build/signoff/$(FLOW_DESIGN)/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --case tests/cases/workload.case --report build/signoff/$(FLOW_DESIGN)/report.json \
+	    --run "$(POWER_RUN_NAME)" > $(FLOW_REPORTS)/power_workload.txt
+	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)-idle/power \
+	    --activity build/signoff/$(FLOW_DESIGN)-idle/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --report build/signoff/$(FLOW_DESIGN)-idle/report.json \
+	    --run "$(POWER_RUN_NAME), idle" > $(FLOW_REPORTS)/power_idle.txt
+	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt
