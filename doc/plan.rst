@@ -245,6 +245,48 @@ The front end (FIFO both sides, delay line, classifier) is reset by either core_
 
 The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each is bounded by set_max_delay of one core period.
 
+Power
+-----
+
+The run record "Run P0: power at the workload and at idle" gives release 1.2's power at the workload as 75.55 mW at the typical corner: 43.78 mW in register cells, 16.38 mW in the clock network, 11.64 mW in the eight bank macros and 3.71 mW in other logic. Idle power (configured, measuring, every clock running, no stream) is 70.68 mW, so almost all of it is drawn whether or not edges arrive. Nearly every register is clocked on every core cycle. A register costs about 5.8 uW at 155 MHz from its clock pin alone, so the 1,905 register bits whose value changes less than once in 10 us draw 11.95 mW, and the delay line's history of 1,024 bits, which shifts with every word, draws 7.21 mW. The workload has 5,576 edges in 54 us, and each bank macro sees 1.18 writes and 1.73 reads per edge.
+
+Release 1.3 takes these changes, each with its expected saving at the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - P0 line
+     - expected saving (mW)
+   * - The delay line's history becomes a ring of 16 words with a write pointer, and each word gets its own clock gate, opened only for the word being written. The read index is the pointer less the word delay.
+     - delay line, 11.24 mW (``u_delay.history``, 7.21 mW)
+     - 8
+   * - Each FIFO word gets a clock gate on rd_clk, opened only for the word being written.
+     - input FIFO, 6.21 mW (``u_fifo.mem``, 3.06 mW)
+     - 3
+   * - Registers that load rarely get clock gates on their load enable: the configuration registers, counters and readout buffer of the packet unit, the update unit's pass registers and divider, and the lanes' local configuration copies.
+     - registers changing under 0.1 MHz, 1,905 bits, 11.95 mW; update 6.83 mW; packet 9.46 mW
+     - 8
+   * - The lane's clock gate opens only while an edge is in its pipeline or the lane is in reset, not for as long as the lane is measuring.
+     - lanes 0 to 3 at idle, 4.35 to 4.60 mW each
+     - 1 (8 at idle)
+   * - The classifier's and dispatcher's sample and edge registers get clock gates on their loads.
+     - classifier 5.18 mW, dispatch 2.60 mW
+     - 2
+   * - A bank skips its port A write when the edge of the next cycle has the same entry, since that edge writes the entry one cycle later from the forwarded value. It skips its port B read when the forwarding mux will replace the read data. STATS_READ reads only the bank of the lane named.
+     - SRAM macros, 11.64 mW (port A writes 8.17 mW, port B reads 2.69 mW)
+     - 5
+   * - The cause of the later core_clk tree of release 1.1 is found and removed.
+     - clock network, 16.38 mW
+     - 1
+   * - Cells larger than their paths need are left as they are, because the block has 0.355 ns of setup margin at the slow corner and the power of combinational cells is 3.71 mW in all. The lane buses round the notch are left too, because all switching power of signal nets is 3.65 mW.
+     - combinational, 3.71 mW
+     - 0
+
+The changes are expected to bring the workload to about 50 mW, against the target of 68.0 mW.
+
+Every gate is a ``wsc_clock_gate`` with its test enable on ``scan_en``, so that scan shift clocks every register. A gate's enable is the register's own load condition, so no register takes a different value. The bank's read-modify-write stays one cycle: a skipped write is always followed in the next cycle by a write of the same entry whose old value comes from the forwarding mux, and the last edge of a run of equal entries always writes. CLEAR, STATS_READ and the update pass run only after the lanes have drained, so no write is pending when they start. The gates add a level to the clock tree of each gated group and an enable path to the gate's latch, which is timed against the gate's earlier clock.
+
 RTL freeze
 ----------
 
