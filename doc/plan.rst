@@ -248,7 +248,7 @@ The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the syn
 Power
 -----
 
-The run record "Run P0: power at the workload and at idle" gives release 1.2's power at the workload as 75.55 mW at the typical corner: 43.78 mW in register cells, 16.38 mW in the clock network, 11.64 mW in the eight bank macros and 3.71 mW in other logic. Idle power (configured, measuring, every clock running, no stream) is 70.68 mW, so almost all of it is drawn whether or not edges arrive. Nearly every register is clocked on every core cycle. A register costs about 5.8 uW at 155 MHz from its clock pin alone, so the 1,905 register bits whose value changes less than once in 10 us draw 11.95 mW, and the delay line's history of 1,024 bits, which shifts with every word, draws 7.21 mW. The workload has 5,576 edges in 54 us, and each bank macro sees 1.18 writes and 1.73 reads per edge.
+The run record "Run P0: power at the workload and at idle" gives release 1.2's power at the workload as 75.55 mW at the typical corner: 43.78 mW in register cells, 16.38 mW in the clock network, 11.64 mW in the eight bank macros and 3.71 mW in other logic. Idle power (configured, measuring, every clock running, no stream) is 70.68 mW, so almost all of it is drawn whether or not edges arrive. Nearly every register is clocked on every core cycle. A register costs about 5.8 uW at 155 MHz from its clock pin alone, so the 1,815 register bits whose value changes less than once in 10 us draw 11.95 mW, and the delay line's history of 1,024 bits, which shifts with every word, draws 7.21 mW. The workload has 5,576 edges in 54 us, and each bank macro sees 1.18 writes and 1.73 reads per edge.
 
 Release 1.3 takes these changes, each with its expected saving at the workload:
 
@@ -265,7 +265,7 @@ Release 1.3 takes these changes, each with its expected saving at the workload:
      - input FIFO, 6.21 mW (``u_fifo.mem``, 3.06 mW)
      - 3
    * - Registers that load rarely get clock gates on their load enable: the configuration registers, counters and readout buffer of the packet unit, the update unit's pass registers and divider, and the lanes' local configuration copies.
-     - registers changing under 0.1 MHz, 1,905 bits, 11.95 mW; update 6.83 mW; packet 9.46 mW
+     - registers changing under 0.1 MHz, 1,815 bits, 11.95 mW; update 6.83 mW; packet 9.46 mW
      - 8
    * - The lane's clock gate opens only while an edge is in its pipeline or the lane is in reset, not for as long as the lane is measuring.
      - lanes 0 to 3 at idle, 4.35 to 4.60 mW each

@@ -350,9 +350,9 @@ def main():
     # REGISTER WORDS
     words = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for row in rows:
-        if not re.match(r"sg13g2_s?dfr|sg13g2_dll", row["cell"]):
-            continue
         name = row["instance"]
+        if not re.match(r"sg13g2_s?dfr|sg13g2_dll", row["cell"]) or name.startswith("spare_"):
+            continue
         word = re.sub(r"\[\d+\]$", "", re.sub(r"\$_.*", "", name))
         entry = words[word]
         entry[0] += 1
