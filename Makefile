@@ -44,45 +44,31 @@ include tb/bench.mk
 include tools/sim.mk
 SIGNOFF_PROJECT_CHECKS := checks
 -include tools/pnr.mk flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks and the mutants of chosen RTL lines; the metal-only change of release 1.2 on
-# release 1.1's rebuilt layout, with its frozen layers and equivalence judged by sign-off; and the whole
-# flow from the RTL in a build folder of its own, as far as detailed routing, with the early constraint
-# check on its placed design. Each step stops the run on a failure.
+# The function checks and the mutants of chosen RTL lines, then the whole flow from the RTL as far as
+# detailed routing, with the early constraint check on its placed design and the equivalence of its routed
+# netlist. Each step stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/wsc_top.toml
 SIGNOFF_JOBS := 8
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_ECO_CHECKS := frozen,equiv
 CI_EARLY_DEF = $(FLOW_BUILD)/3_3_place.def
 
-# THE WHOLE FLOW FROM THE RTL
-FULL_BUILD := build/$(TOP)_full
-FULL_MAKE = $(MAKE) LAYOUT_FROM=full FLOW_BUILD=$(FULL_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST)
-
-.PHONY: ci ci_function ci_eco ci_full ci_early check_flow layout_full
-
-layout_full: synth
-	$(FULL_MAKE) layout
+.PHONY: ci ci_function ci_layout ci_early check_flow
 
 # The routed flow's slack and router markers at its last stage, less what signoff/pending lists.
 check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
 	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
 	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
 
-ci: ci_function line_mutants ci_eco ci_full
+ci: ci_function line_mutants ci_layout
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
-ci_eco: equiv layout check_flow equiv_final layer_diff spare_check scan_sim
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
-
-ci_full: synth
-	$(FULL_MAKE) route check_floorplan check_flow ci_early
+ci_layout: equiv route check_floorplan check_flow ci_early equiv_final
 
 ci_early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

@@ -26,19 +26,13 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_PROJECT_CHECKS ?=
 
 .PHONY: floorplan pdn place place_report place_route_estimate place_image check_floorplan
-.PHONY: cts cts_report route eco route_report final gds views final_image spare_image layout signoff
+.PHONY: cts cts_report route eco route_report final gds views final_image spare_image layout signoff frozen_base
 
 # LAYOUT SOURCE
-# From release 1.2 the layout is release 1.1's with a metal-only change (eco/eco.mk). LAYOUT_FROM=full
-# runs the whole flow from the RTL, as a later base-layer release would.
-LAYOUT_FROM ?= eco
-ifeq ($(LAYOUT_FROM),eco)
-FINAL_STAGE := 6_1_eco_change
-LAYOUT_REPORTS = eco_report
-else
+# From release 1.3 the layout is again the whole flow from the RTL. Release 1.2, release 1.1's layout with
+# a metal-only change, is built from its own commit (README).
 FINAL_STAGE := 5_3_eco
 LAYOUT_REPORTS = route cts_report route_report
-endif
 
 all: layout equiv_final
 
@@ -182,6 +176,27 @@ FLOW_HANDOFF_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_VIEW
 
 $(FLOW_REPORTS)/skew_schedule_routed.txt: $(FLOW_BUILD)/final.odb
 
+# RELEASE 1.2 AS THE FROZEN START
+# Release 1.3 keeps release 1.2's outline, pins, pin order and ports. Release 1.2 is rebuilt from its own
+# commit in a checkout and build folder of its own; sign-off's frozen table and the view comparison read it.
+FROZEN_COMMIT := f2e1034
+FROZEN_DIR ?= build/release-1.2
+FROZEN_BASE ?= $(FROZEN_DIR)/build/$(FLOW_DESIGN)
+FROZEN_FILES := final.def final.gds $(addprefix views/$(FLOW_DESIGN),.lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
+
+frozen_base: $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES))
+
+$(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES)) &:
+	scripts/release_build.sh $(FROZEN_COMMIT) $(FROZEN_DIR)/src $(FROZEN_DIR)/build layout
+
+# Every difference of the abstract and the views against release 1.2's goes into the hand-off.
+FLOW_VIEWS_REPORT := $(FLOW_REPORTS)/views_against_release_1.2.txt
+
+$(FLOW_VIEWS_REPORT): $(call content,scripts/compare_views.py) $(FLOW_VIEW_FILES) $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES))
+	python3 scripts/compare_views.py --base $(FROZEN_BASE)/views --new $(FLOW_VIEWS) --design $(FLOW_DESIGN) --output $@
+
+FLOW_HANDOFF_FILES += $(FLOW_VIEWS_REPORT)
+
 .PHONY: handoff
 handoff: $(FLOW_HANDOFF_FILES)
 	rm -rf $(FLOW_HANDOFF)
@@ -235,7 +250,7 @@ $(FLOW_REPORTS)/spare_map.png: $(call content,scripts/spare_map.py) $(FLOW_BUILD
 signoff:
 	@test -n "$$HOME" || { echo "make signoff needs HOME set: the sign-off command's LVS step crashes without it"; exit 1; }
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) all
+	$(MAKE) all frozen_base
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1;) \

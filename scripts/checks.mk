@@ -101,11 +101,11 @@ hold_check: scripts/hold_check.py scripts/check_floorplan.py
 # SPARE CELLS
 # Groups and their make-up, reach from every standard cell to a spare of each function, tied inputs,
 # open outputs and the share of standard-cell area, on the routed layout.
-# From release 1.2 the spares that the metal-only change took are judged from its list, against their
-# sites in release 1.1's floorplan; an empty SPARE_USED checks a layout with every spare unused.
+# A metal-only change names the spares that it took in SPARE_USED, judged against their sites in the base
+# release's floorplan (SPARE_FLOORPLAN); empty, as from release 1.3, every spare must be unused.
 SPARE_DEF ?= $(CHECK_DEF)
-SPARE_USED ?= $(BUILD_DIR)/eco/spares_used.txt
-SPARE_FLOORPLAN ?= $(ECO_BASE)/2_4_spares.def
+SPARE_USED ?=
+SPARE_FLOORPLAN ?=
 
 spare_check: scripts/check_spares.py
 	mkdir -p $(CHECK_BUILD)
@@ -131,18 +131,20 @@ decap_capacitance:
 
 # BASE LAYERS
 # A metal-only change must leave every layer below Metal1, and every layer other than Metal1 to TopMetal2
-# and their vias, as the base release's layout has it. Each layer of the flattened top is XORed.
-LAYER_DIFF_BASE ?= $(ECO_BASE)/final.gds
+# and their vias, as the base release's layout has it. Each layer of the flattened top is XORed. Release 1.3
+# redoes the base layers, so the check is not among the checks of make signoff; it needs LAYER_DIFF_BASE.
+LAYER_DIFF_BASE ?=
 LAYER_DIFF_NEW ?= $(BUILD_DIR)/final.gds
 
 layer_diff: scripts/gds_layer_diff.py
+	@test -n "$(LAYER_DIFF_BASE)" || { echo "FAIL layer_diff: no base GDS (LAYER_DIFF_BASE)"; exit 1; }
 	mkdir -p $(CHECK_BUILD)
 	$(KLAYOUT) -zz -r scripts/gds_layer_diff.py -rd base=$(LAYER_DIFF_BASE) -rd new=$(LAYER_DIFF_NEW) \
 	    -rd top=$(TOP) -rd threads=$(CHECK_THREADS) -rd report=$(CHECK_BUILD)/layer_diff.txt
 
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report layer_diff
+CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report
 
 checks:
 	failed=""; \

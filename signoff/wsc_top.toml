@@ -85,28 +85,17 @@ from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
 
-# METAL-ONLY CHANGE ON RELEASE 1.1
-# Release 1.2 is release 1.1's layout with STATUS bit 7 made from spares in metal and vias. The start is
-# release 1.1's routed layout, rebuilt from its commit, as the DEF written with its final.odb: sign-off's
-# reader does not take the router's database format.
+# BASE LAYERS OF RELEASE 1.3
+# Release 1.3 is the whole flow from the RTL again, with release 1.2's outline, pins, pin order and ports.
+# The start is release 1.2's routed layout, rebuilt from its commit (make frozen_base), as the DEF written
+# with its final database: sign-off's reader does not take the router's database format.
 [frozen]
-start = "build/release-1.1/build/wsc_top/final.def"
-keep = ["base_layers", "pins", "pin_order", "ports", "outline", "clock_tree"]
-except = ["spare_g009_sdfrbpq_0"]
-reason = "the spare flop that holds STATUS bit 7 joins a core_clk leaf of the tree; no tree cell is added, moved or resized"
+start = "build/release-1.2/build/wsc_top/final.def"
+keep = ["pins", "pin_order", "ports", "outline"]
+reason = "release 1.3 rebuilds the cells, the clock tree and the wiring for power; the block's boundary is release 1.2's"
 
+# POWER
+# At the workload, typical corner: 10% under release 1.2's 75.55 mW (run S9).
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "power_mw"
+max = 68.0
