@@ -43,7 +43,22 @@ close $record
 # The trees are built from the clock sources, so that the builder carries core_clk through the lane
 # clock gates and balances the gated branches with the rest. Built on the mux and gate outputs as
 # separate nets, the gated branches came out 1.8 ns later than the other core_clk registers.
+# The builder treats locked cells as obstructions and, with the spare groups locked, sized down and
+# pushed away the cells of the core_clk root (0.3 ns later). The spares are placed only while the
+# trees are built, then put back where they stood and locked before the tree cells are legalized.
+set spare_places {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spare_places [list $inst [$inst getLocation] [$inst getPlacementStatus]]
+        $inst setPlacementStatus PLACED
+    }
+}
 build_clock_trees $cts_cluster_size $cts_max_skew
+foreach place $spare_places {
+    lassign $place inst location status
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+}
 
 detailed_placement
 check_placement
