@@ -2,6 +2,7 @@
 module wsc_delay_line (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        restart,
     input  logic [6:0]  latency,
     input  logic        in_valid,
@@ -64,14 +65,20 @@ module wsc_delay_line (
     // Each word is joined with the tail of the word before it as it enters, so the history holds
     // sample-aligned words and only the word delay remains. Sample k of the joined word i is sample
     // k - S of word i when k >= S, else sample 8 + k - S of word i - 1.
+    logic             input_clk;
     logic [7:0][7:0]  previous_samples;     // plain storage, like the history
     logic [15:0][7:0] input_pair;
     logic [7:0][7:0]  joined_samples;
 
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            previous_samples <= in_word[63:0];
-        end
+    wsc_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+        previous_samples <= in_word[63:0];
     end
 
     always_comb begin
@@ -82,35 +89,78 @@ module wsc_delay_line (
     end
 
     // SAMPLE HISTORY
-    // Entry 0 is the newest word. The history is plain storage: the fill count keeps any entry that
-    // was not written since the restart from reaching the output.
-    logic [15:0][63:0] history;
+    // A ring of 16 words, in which each entry has its own clock gate and is clocked only when it takes
+    // a word. The history is plain storage: the fill count keeps any entry that was not written since
+    // the restart from reaching the output.
+    /* verilator lint_off MULTIDRIVEN */
+    logic [15:0][63:0] history;             // each entry is written on its own gated clock
+    /* verilator lint_on MULTIDRIVEN */
+    logic [15:0]       history_clk;
+    logic [3:0]        write_index;         // entry that the next word takes
     logic [7:0]        newest_bits;
-
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            history <= {history[14:0], joined_samples};
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            newest_bits <= '0;
+            write_index <= '0;
         end else if (in_valid) begin
+            write_index <= write_index + 4'd1;
+        end
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_history
+        wsc_clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (in_valid & (write_index == 4'(i))),
+            .test_enable (test_enable),
+            .gated_clk   (history_clk[i])
+        );
+
+        always_ff @(posedge history_clk[i]) begin
+            history[i] <= joined_samples;
+        end
+    end
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_bits <= '0;
+        end else begin
             newest_bits <= in_word[71:64];
         end
     end
 
     // WORD SELECT
+    // The newest word sits at write_index - 1, so the word of delay W sits at write_index - 1 - W,
+    // which is write_index + ~W in four bits.
+    logic [3:0] read_index;
+
+    assign read_index = write_index + ~word_delay;
+
     // A word taken just before a restart is dropped here, so that the classifier, which restarts in
     // the same cycle, never takes it for a word of the new fill.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
-            out_word <= '0;
         end else begin
             out_valid <= aligned_pending & ~restart;
-            out_word <= {newest_bits, history[word_delay]};
+        end
+    end
+
+    // The output word is read only while out_valid is high, so it is clocked only in the cycles that
+    // can raise out_valid.
+    logic output_clk;
+
+    wsc_clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (aligned_pending),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_word <= '0;
+        end else begin
+            out_word <= {newest_bits, history[read_index]};
         end
     end
 

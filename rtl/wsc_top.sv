@@ -161,6 +161,7 @@ module wsc_top #(
     wsc_delay_line u_delay (
         .clk            (clk_core),
         .rst_n          (front_core_rst_n),
+        .test_enable    (scan_en),
         .restart        (latency_restart),
         .latency        (latency),
         .in_valid       (fifo_valid),
