@@ -6,11 +6,14 @@ module wsc_sample_fifo (
     input  logic [71:0] wr_word,
     input  logic        rd_clk,
     input  logic        rd_rst_n,
+    input  logic        test_enable,
     output logic        rd_valid,
     output logic [71:0] rd_word
 );
 
-    logic [7:0][71:0] mem;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [7:0][71:0] mem;                  // each word is written on its own gated clock
+    /* verilator lint_on MULTIDRIVEN */
     logic [3:0]       wr_gray;
     logic [3:0]       rd_gray;
     logic [3:0]       wr_gray_sync;
@@ -49,10 +52,20 @@ module wsc_sample_fifo (
         end
     end
 
-    // Plain storage: a word is read only after the write pointer that covers it has crossed.
-    always_ff @(posedge wr_clk) begin
-        if (write) begin
-            mem[wr_binary[2:0]] <= input_word;
+    // Plain storage: a word is read only after the write pointer that covers it has crossed. Each
+    // word is clocked only in the cycle in which it is written.
+    logic [7:0] word_clk;
+
+    for (genvar i = 0; i < 8; i++) begin : g_word
+        wsc_clock_gate u_word_gate (
+            .clk         (wr_clk),
+            .enable      (write & (wr_binary[2:0] == 3'(i))),
+            .test_enable (test_enable),
+            .gated_clk   (word_clk[i])
+        );
+
+        always_ff @(posedge word_clk[i]) begin
+            mem[i] <= input_word;
         end
     end
 
@@ -87,14 +100,31 @@ module wsc_sample_fifo (
             rd_binary <= '0;
             rd_gray <= '0;
             rd_valid <= 1'b0;
-            rd_word <= '0;
         end else begin
             rd_valid <= ~empty;
             if (!empty) begin
                 rd_binary <= rd_binary_next;
                 rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
-                rd_word <= mem[rd_binary[2:0]];
             end
+        end
+    end
+
+    // The word register is clocked only when a word is read. Its gate enable comes from the
+    // synchronized write pointer, which qualifies the crossing.
+    logic read_clk;
+
+    wsc_clock_gate u_read_gate (
+        .clk         (rd_clk),
+        .enable      (~empty),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_word <= '0;
+        end else begin
+            rd_word <= mem[rd_binary[2:0]];
         end
     end
 

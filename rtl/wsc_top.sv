@@ -148,14 +148,15 @@ module wsc_top #(
     logic        word_discarded;
 
     wsc_sample_fifo u_fifo (
-        .wr_clk   (clk_rd),
-        .wr_rst_n (front_rd_rst_n),
-        .wr_valid (rc_valid),
-        .wr_word  ({rc_bit, rc_sample}),
-        .rd_clk   (clk_core),
-        .rd_rst_n (front_core_rst_n),
-        .rd_valid (fifo_valid),
-        .rd_word  (fifo_word)
+        .wr_clk      (clk_rd),
+        .wr_rst_n    (front_rd_rst_n),
+        .wr_valid    (rc_valid),
+        .wr_word     ({rc_bit, rc_sample}),
+        .rd_clk      (clk_core),
+        .rd_rst_n    (front_core_rst_n),
+        .test_enable (scan_en),
+        .rd_valid    (fifo_valid),
+        .rd_word     (fifo_word)
     );
 
     wsc_delay_line u_delay (
