@@ -2,6 +2,7 @@
 module wsc_classifier (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             restart,
     input  logic             measuring,
     input  logic [2:0]       setting,
@@ -100,11 +101,30 @@ module wsc_classifier (
     end
 
     // WORD UPDATE
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The word registers are clocked only when a word is taken.
+    logic word_clk;
+
+    wsc_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (take_word),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             current_word <= '0;
             tail_bits <= '0;
             tail_sample <= '0;
+        end else begin
+            current_word <= in_word;
+            tail_bits <= current_word[71:67];
+            tail_sample <= current_word[63:56];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             current_present <= 1'b0;
             current_first <= 1'b0;
             edge_seen <= 1'b0;
@@ -113,9 +133,6 @@ module wsc_classifier (
             current_first <= 1'b0;
             edge_seen <= 1'b0;
         end else if (in_valid) begin
-            current_word <= in_word;
-            tail_bits <= current_word[71:67];
-            tail_sample <= current_word[63:56];
             current_present <= 1'b1;
             current_first <= ~current_present;
             edge_seen <= edge_seen | (current_present & (|edge_here));
@@ -123,6 +140,9 @@ module wsc_classifier (
     end
 
     // RELEASE REGISTERS
+    // The held window and classes are read only for an edge of the released word, so they are clocked
+    // only when a word is released.
+    logic             release_clk;
     logic [7:0]       dispatched;
     logic [7:0]       skipped;
     logic [7:0][4:0]  held_class;
@@ -130,17 +150,30 @@ module wsc_classifier (
     logic [16:0]      held_bits;
     logic [12:0][7:0] held_samples;
 
+    wsc_clock_gate u_release_gate (
+        .clk         (clk),
+        .enable      (release_word),
+        .test_enable (test_enable),
+        .gated_clk   (release_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dispatched <= '0;
             skipped <= '0;
+        end else begin
+            dispatched <= edge_dispatched;
+            skipped <= edge_skipped;
+        end
+    end
+
+    always_ff @(posedge release_clk or negedge rst_n) begin
+        if (!rst_n) begin
             held_class <= '0;
             held_setting <= '0;
             held_bits <= '0;
             held_samples <= '0;
         end else begin
-            dispatched <= edge_dispatched;
-            skipped <= edge_skipped;
             held_class <= edge_class;
             held_setting <= setting;
             held_bits <= window_bits;
@@ -205,19 +238,36 @@ module wsc_classifier (
     end
 
     // OUTPUT REGISTERS
+    // An edge slot is read only while its valid bit is high, and any valid slot needs a dispatched
+    // edge, so the slot registers are clocked only when an edge was dispatched.
+    logic slot_clk;
+
+    wsc_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (|dispatched),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_valid <= '0;
-            edge_addr <= '0;
-            edge_bits <= '0;
-            edge_samples <= '0;
             short_run_edges <= '0;
         end else begin
             edge_valid <= slot_valid;
+            short_run_edges <= short_count;
+        end
+    end
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_addr <= '0;
+            edge_bits <= '0;
+            edge_samples <= '0;
+        end else begin
             edge_addr <= slot_addr;
             edge_bits <= slot_bits;
             edge_samples <= slot_samples;
-            short_run_edges <= short_count;
         end
     end
 

@@ -4,14 +4,17 @@ module wsc_dispatch #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
     input  logic [3:0]             edge_valid,
     input  logic [3:0][7:0]        edge_addr,
     input  logic [3:0][9:0]        edge_bits,
     input  logic [3:0][47:0]       edge_samples,
     output logic [LANES-1:0]       lane_valid,
-    output logic [LANES-1:0][7:0]  lane_addr,
+    /* verilator lint_off MULTIDRIVEN */
+    output logic [LANES-1:0][7:0]  lane_addr,      // each lane's edge is written on its own gated clock
     output logic [LANES-1:0][9:0]  lane_bits,
     output logic [LANES-1:0][47:0] lane_samples,
+    /* verilator lint_on MULTIDRIVEN */
     output logic [2:0]             queue_skips,
     output logic                   queue_empty
 );
@@ -19,17 +22,36 @@ module wsc_dispatch #(
     if (LANES == 4) begin : g_direct
 
         // DIRECT LANES
+        // A lane reads its edge only with its valid bit, so each lane's edge registers are clocked
+        // only when the lane takes an edge.
+        logic [3:0] lane_clk;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 lane_valid <= '0;
-                lane_addr <= '0;
-                lane_bits <= '0;
-                lane_samples <= '0;
             end else begin
                 lane_valid <= edge_valid;
-                lane_addr <= edge_addr;
-                lane_bits <= edge_bits;
-                lane_samples <= edge_samples;
+            end
+        end
+
+        for (genvar k = 0; k < 4; k++) begin : g_lane_edge
+            wsc_clock_gate u_lane_gate (
+                .clk         (clk),
+                .enable      (edge_valid[k]),
+                .test_enable (test_enable),
+                .gated_clk   (lane_clk[k])
+            );
+
+            always_ff @(posedge lane_clk[k] or negedge rst_n) begin
+                if (!rst_n) begin
+                    lane_addr[k] <= '0;
+                    lane_bits[k] <= '0;
+                    lane_samples[k] <= '0;
+                end else begin
+                    lane_addr[k] <= edge_addr[k];
+                    lane_bits[k] <= edge_bits[k];
+                    lane_samples[k] <= edge_samples[k];
+                end
             end
         end
 
@@ -91,13 +113,30 @@ module wsc_dispatch #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                entry <= '0;
                 count <= '0;
                 queue_skips <= '0;
             end else begin
-                entry <= entry_next;
                 count <= overflow ? 4'(DEPTH) : offered;
                 queue_skips <= overflow ? 3'(offered - 4'(DEPTH)) : 3'd0;
+            end
+        end
+
+        // An empty queue with no edge arriving keeps no entry that a lane reads, so the entries are
+        // clocked only while the queue holds or takes an edge.
+        logic queue_clk;
+
+        wsc_clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      ((count != 4'd0) | (|edge_valid)),
+            .test_enable (test_enable),
+            .gated_clk   (queue_clk)
+        );
+
+        always_ff @(posedge queue_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry <= '0;
+            end else begin
+                entry <= entry_next;
             end
         end
 

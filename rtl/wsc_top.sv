@@ -182,6 +182,7 @@ module wsc_top #(
     wsc_classifier u_classifier (
         .clk             (clk_core),
         .rst_n           (front_core_rst_n),
+        .test_enable     (scan_en),
         .restart         (latency_restart),
         .measuring       (measuring),
         .setting         (setting),
@@ -209,6 +210,7 @@ module wsc_top #(
     ) u_dispatch (
         .clk          (clk_core),
         .rst_n        (core_rst_sync_n),
+        .test_enable  (scan_en),
         .edge_valid   (edge_valid),
         .edge_addr    (edge_addr),
         .edge_bits    (edge_bits),
