@@ -90,6 +90,10 @@ module wsc_stats_bank (
     logic        older_full;
 
     // The address compares are made one cycle ahead, so that the update loop only sees their registered result.
+    logic        fetch_hit_update;      // edge in the fetch stage has the entry of the one in the update stage
+
+    assign fetch_hit_update = update_valid & (update_addr == fetch_addr);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
@@ -103,7 +107,7 @@ module wsc_stats_bank (
             update_addr <= fetch_addr;
             update_x <= fetch_x;
             update_x2 <= fetch_x2;
-            update_hit_previous <= update_valid & (update_addr == fetch_addr);
+            update_hit_previous <= fetch_hit_update;
             update_hit_older <= previous_valid & (previous_addr == fetch_addr);
         end
     end
@@ -174,12 +178,16 @@ module wsc_stats_bank (
     end
 
     // WRITE PORT
+    // An edge does not write when the edge one stage behind it has the same entry, because that edge
+    // writes the entry on the next cycle from the forwarded result. The last edge of a run always writes.
+    logic        write_deferred;
     logic        write_enable;
     logic [7:0]  write_addr;
     logic [31:0] lo_wdata;
     logic [31:0] hi_wdata;
 
-    assign write_enable = update_valid | host_clear;
+    assign write_deferred = fetch_valid & fetch_hit_update;
+    assign write_enable = (update_valid & ~write_deferred) | host_clear;
     assign write_addr = host_clear ? host_addr : update_addr;
     assign lo_wdata = host_clear ? '0 : {new_count, new_sum};
     assign hi_wdata = host_clear ? '0 : new_squares;
