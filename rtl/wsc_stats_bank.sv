@@ -19,7 +19,6 @@ module wsc_stats_bank (
     logic [31:0] lo_rdata;
     logic [31:0] hi_rdata;
 
-    assign read_enable = edge_valid | host_read;
     assign read_addr = host_read ? host_addr : edge_addr;
 
     // FETCH STAGE
@@ -28,7 +27,11 @@ module wsc_stats_bank (
     logic [7:0]  fetch_addr;
     logic [11:0] fetch_x;
     logic [21:0] fetch_x2;
+    logic        fetch_hit_previous;    // previous edge had the same entry
+    logic        fetch_hit_older;       // edge before it had the same entry
     logic        host_fetch;
+    logic        edge_hit_fetch;
+    logic        edge_hit_update;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -36,12 +39,16 @@ module wsc_stats_bank (
             fetch_addr <= '0;
             fetch_x <= '0;
             fetch_x2 <= '0;
+            fetch_hit_previous <= 1'b0;
+            fetch_hit_older <= 1'b0;
             host_fetch <= 1'b0;
         end else begin
             fetch_valid <= edge_valid;
             fetch_addr <= edge_addr;
             fetch_x <= edge_x;
             fetch_x2 <= edge_x2;
+            fetch_hit_previous <= edge_hit_fetch;
+            fetch_hit_older <= edge_hit_update;
             host_fetch <= host_read;
         end
     end
@@ -80,19 +87,12 @@ module wsc_stats_bank (
     logic        update_hit_older;      // edge before it had the same entry
 
     // Results of the two edges before the one in the update stage
-    logic        previous_valid;
-    logic [7:0]  previous_addr;
     logic [31:0] previous_lo;
     logic [31:0] previous_hi;
     logic        previous_full;
     logic [31:0] older_lo;
     logic [31:0] older_hi;
     logic        older_full;
-
-    // The address compares are made one cycle ahead, so that the update loop only sees their registered result.
-    logic        fetch_hit_update;      // edge in the fetch stage has the entry of the one in the update stage
-
-    assign fetch_hit_update = update_valid & (update_addr == fetch_addr);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -107,10 +107,18 @@ module wsc_stats_bank (
             update_addr <= fetch_addr;
             update_x <= fetch_x;
             update_x2 <= fetch_x2;
-            update_hit_previous <= fetch_hit_update;
-            update_hit_older <= previous_valid & (previous_addr == fetch_addr);
+            update_hit_previous <= fetch_hit_previous;
+            update_hit_older <= fetch_hit_older;
         end
     end
+
+    // ENTRY COMPARES
+    // The incoming edge is compared with the two edges ahead of it, so that the update loop only sees
+    // registered results. An edge whose entry is in the fetch or update stage is not read, because the
+    // forwarding mux will replace its read data.
+    assign edge_hit_fetch = fetch_valid & (fetch_addr == edge_addr);
+    assign edge_hit_update = update_valid & (update_addr == edge_addr);
+    assign read_enable = (edge_valid & ~edge_hit_fetch & ~edge_hit_update) | host_read;
 
     // OLD VALUE
     // Forwarding covers the write of the previous edge, which lands after the read, and that of the edge
@@ -157,8 +165,6 @@ module wsc_stats_bank (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            previous_valid <= 1'b0;
-            previous_addr <= '0;
             previous_lo <= '0;
             previous_hi <= '0;
             previous_full <= 1'b0;
@@ -166,8 +172,6 @@ module wsc_stats_bank (
             older_hi <= '0;
             older_full <= 1'b0;
         end else begin
-            previous_valid <= update_valid;
-            previous_addr <= update_addr;
             previous_lo <= {new_count, new_sum};
             previous_hi <= new_squares;
             previous_full <= new_full;
@@ -186,7 +190,7 @@ module wsc_stats_bank (
     logic [31:0] lo_wdata;
     logic [31:0] hi_wdata;
 
-    assign write_deferred = fetch_valid & fetch_hit_update;
+    assign write_deferred = fetch_valid & fetch_hit_previous;
     assign write_enable = (update_valid & ~write_deferred) | host_clear;
     assign write_addr = host_clear ? host_addr : update_addr;
     assign lo_wdata = host_clear ? '0 : {new_count, new_sum};
