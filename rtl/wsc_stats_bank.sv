@@ -7,6 +7,7 @@ module wsc_stats_bank (
     input  logic [11:0] edge_x,
     input  logic [21:0] edge_x2,
     input  logic        host_read,
+    input  logic        host_select,        // this bank's macros take the host read
     input  logic        host_clear,
     input  logic [7:0]  host_addr,
     output logic [63:0] host_rdata,
@@ -118,7 +119,7 @@ module wsc_stats_bank (
     // forwarding mux will replace its read data.
     assign edge_hit_fetch = fetch_valid & (fetch_addr == edge_addr);
     assign edge_hit_update = update_valid & (update_addr == edge_addr);
-    assign read_enable = (edge_valid & ~edge_hit_fetch & ~edge_hit_update) | host_read;
+    assign read_enable = (edge_valid & ~edge_hit_fetch & ~edge_hit_update) | (host_read & host_select);
 
     // OLD VALUE
     // Forwarding covers the write of the previous edge, which lands after the read, and that of the edge

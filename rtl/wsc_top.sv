@@ -235,6 +235,7 @@ module wsc_top #(
     logic [LANES-1:0]       result_valid;
     logic [LANES-1:0]       result_saturated;
     logic [LANES-1:0]       result_negative;
+    logic [LANES-1:0]       bank_select;        // banks whose macros take the host read
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
         logic [7:0]  result_addr;
@@ -271,6 +272,7 @@ module wsc_top #(
             .edge_x           (result_x),
             .edge_x2          (result_x2),
             .host_read        (bank_read),
+            .host_select      (bank_select[k]),
             .host_clear       (bank_clear),
             .host_addr        (bank_addr),
             .host_rdata       (bank_rdata[k]),
@@ -449,6 +451,33 @@ module wsc_top #(
         .lane_saturated    (result_saturated),
         .lane_negative     (result_negative)
     );
+
+    // BANK READ SELECT
+    // An update pass reads every bank, a STATS_READ only the bank of the lane it names. The packet unit
+    // registers bank_read one cycle after the update unit's request. The lane field is taken from each
+    // command header as it is transferred, and the next header is not taken before the response has
+    // ended, so the field holds for every read of the command.
+    logic       bank_read_update;
+    logic       command_open;           // words of a command are still to come
+    logic [1:0] stats_lane;
+
+    always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            bank_read_update <= 1'b0;
+            command_open <= 1'b0;
+            stats_lane <= '0;
+        end else begin
+            bank_read_update <= update_bank_read;
+            if (pkt_in_valid && pkt_in_ready) begin
+                if (!command_open) begin
+                    stats_lane <= pkt_in_data[9:8];
+                end
+                command_open <= !pkt_in_last;
+            end
+        end
+    end
+
+    assign bank_select = {LANES{bank_read_update}} | (LANES'(1) << stats_lane);
 
     // SCAN
     assign scan_out = '0;
