@@ -2,7 +2,6 @@
 module wsc_lane (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        clock_enable,
     input  logic        test_enable,
     input  logic        in_valid,
     input  logic [7:0]  in_addr,
@@ -22,14 +21,10 @@ module wsc_lane (
 );
 
     // CLOCK GATE
-    logic gated_clk;
-
-    wsc_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (clock_enable),
-        .test_enable (test_enable),
-        .gated_clk   (gated_clk)
-    );
+    // The gate is also open during reset. Simulation models take an asynchronous reset only on its falling
+    // edge, which a reset held low from power-on never has, so the registers behind a closed gate would
+    // otherwise keep their start values.
+    logic gated_clk;                     // pipeline stages, gated at the end of the module
 
     // CONFIGURATION
     // Local copies on the free-running clock keep the long configuration wires out of the pipeline stages.
@@ -313,5 +308,19 @@ module wsc_lane (
             out_negative <= metric_negative;
         end
     end
+
+    // PIPELINE CLOCK GATE
+    // The stages are clocked while an edge enters or is in any of them, so that every valid clears
+    // behind the last edge.
+    logic pipeline_busy;
+
+    assign pipeline_busy = in_valid | window_valid | pair_valid | product_valid | half_valid | metric_valid | out_valid;
+
+    wsc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (pipeline_busy | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
 
 endmodule

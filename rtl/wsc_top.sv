@@ -123,7 +123,10 @@ module wsc_top #(
 
     // CONTROL AND CONFIGURATION
     logic        measuring;
+    // The lanes gate their own clocks from the edges they carry, so the drain window is not needed here.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        draining;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        latency_restart;
     logic [6:0]  latency;
     logic [7:0]  tap0;
@@ -132,12 +135,6 @@ module wsc_top #(
     logic [9:0]  offset;
     logic [2:0]  shift;
     logic [2:0]  setting;
-    logic        lane_clock_enable;
-
-    // The lane clocks also run in core reset. Simulation models take an asynchronous reset only on its
-    // falling edge, which a reset held low from power-on never has, so the pipeline registers behind the
-    // closed gate would otherwise keep their start values until START.
-    assign lane_clock_enable = measuring | draining | ~core_rst_sync_n;
 
     // FRONT END
     logic        fifo_valid;
@@ -245,7 +242,6 @@ module wsc_top #(
         wsc_lane u_lane (
             .clk           (clk_core),
             .rst_n         (core_rst_sync_n),
-            .clock_enable  (lane_clock_enable),
             .test_enable   (scan_en),
             .in_valid      (lane_valid[k]),
             .in_addr       (lane_addr[k]),
