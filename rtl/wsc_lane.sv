@@ -20,24 +20,39 @@ module wsc_lane (
     output logic        out_negative
 );
 
-    // CLOCK GATE
-    // The gate is also open during reset. Simulation models take an asynchronous reset only on its falling
-    // edge, which a reset held low from power-on never has, so the registers behind a closed gate would
-    // otherwise keep their start values.
+    // CLOCK GATES
+    // Both gates are also open during reset. Simulation models take an asynchronous reset only on its
+    // falling edge, which a reset held low from power-on never has, so the registers behind a closed gate
+    // would otherwise keep their start values.
     logic gated_clk;                     // pipeline stages, gated at the end of the module
+    logic config_clk;
 
     // CONFIGURATION
-    // Local copies on the free-running clock keep the long configuration wires out of the pipeline stages.
-    // The configuration only changes while the lanes are stopped and empty, so the copies are current long
-    // before the next edge arrives.
+    // Local copies keep the long configuration wires out of the pipeline stages. The configuration only
+    // changes while the lanes are stopped and empty, so the copies are current long before the next edge
+    // arrives. They are clocked only while a copy differs from its source, and once more after the taps
+    // change, for the tap energy.
     logic signed [7:0]  c0;
     logic signed [7:0]  c1;
     logic signed [7:0]  c2;
     logic signed [9:0]  target_offset;
     logic [2:0]         metric_shift;
     logic signed [17:0] tap_energy;      // E = 2 c0^2 + 2 c1^2 + c2^2
+    logic               tap_energy_stale;
+    logic               taps_differ;
+    logic               copies_differ;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign taps_differ = (c0 != tap0) | (c1 != tap1) | (c2 != tap2);
+    assign copies_differ = taps_differ | (target_offset != offset) | (metric_shift != shift);
+
+    wsc_clock_gate u_config_clock_gate (
+        .clk         (clk),
+        .enable      (copies_differ | tap_energy_stale | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             c0 <= '0;
             c1 <= '0;
@@ -45,6 +60,7 @@ module wsc_lane (
             target_offset <= '0;
             metric_shift <= '0;
             tap_energy <= '0;
+            tap_energy_stale <= 1'b0;
         end else begin
             c0 <= tap0;
             c1 <= tap1;
@@ -52,6 +68,7 @@ module wsc_lane (
             target_offset <= offset;
             metric_shift <= shift;
             tap_energy <= 18'sd2 * c0 * c0 + 18'sd2 * c1 * c1 + c2 * c2;
+            tap_energy_stale <= taps_differ;
         end
     end
 
