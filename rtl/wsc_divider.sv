@@ -2,6 +2,7 @@
 module wsc_divider (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        start,
     input  logic [23:0] dividend,
     input  logic [11:0] divisor,          // nonzero
@@ -32,6 +33,21 @@ module wsc_divider (
     logic [23:0] quot_neg;
     logic [4:0]  steps_left;
     logic        remainder_negative;
+
+    // CLOCK GATE
+    // Open from start to the cycle that clears done, and in reset so that the registers take their
+    // reset on a clock edge. The steps keep their own conditions.
+    logic clock_enable;
+    logic gated_clk;
+
+    assign clock_enable = start | (state != IDLE) | done | ~rst_n;
+
+    wsc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
 
     // NORMALIZATION
     logic [11:0] shift8_divisor;
@@ -132,7 +148,7 @@ module wsc_divider (
     assign remainder = rem_sum + rem_carry;
 
     // STEPS
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= IDLE;
             dividend_q         <= '0;

@@ -334,6 +334,7 @@ module wsc_top #(
         .clk              (clk_core),
         .rst_n            (core_rst_sync_n),
         .both_rst_n       (both_core_rst_n),
+        .test_enable      (scan_en),
         .start            (update_start),
         .swap_request     (swap_request),
         .gain_shift       (gain_shift),

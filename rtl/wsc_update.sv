@@ -5,6 +5,7 @@ module wsc_update #(
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   both_rst_n,
+    input  logic                   test_enable,
     input  logic                   start,
     input  logic                   swap_request,
     input  logic [3:0]             gain_shift,
@@ -63,6 +64,49 @@ module wsc_update #(
     state_t state;
     logic [7:0] entry_addr;
 
+    // CLOCK GATES
+    // The pass registers load while a pass runs, in the cycle after it (pwr_step_valid) that clears
+    // the error sum, and on a host access or a POWER_LEVEL write. Every gate also opens in reset,
+    // because a reset held low from power-on reaches the registers only on a clock edge. The load
+    // conditions stay in the registers, so a gate that opens too often costs only power.
+    logic pass_clock_enable;
+    logic pass_clk;
+    logic read_clock_enable;
+    logic read_clk;
+    logic result_clock_enable;
+    logic result_clk;
+    logic read_returned;
+    logic data_ready;
+
+    assign pass_clock_enable = running | start | pwr_step_valid | level_write | host_read | host_write | ~rst_n;
+
+    wsc_clock_gate u_pass_clock_gate (
+        .clk         (clk),
+        .enable      (pass_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (pass_clk)
+    );
+
+    // The macro outputs change only in the cycle after a read, so the read data registers take them
+    // only then, with no enable in their data path.
+    assign read_clock_enable = read_returned | ~rst_n;
+
+    wsc_clock_gate u_read_clock_gate (
+        .clk         (clk),
+        .enable      (read_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    assign result_clock_enable = data_ready | ~rst_n;
+
+    wsc_clock_gate u_result_clock_gate (
+        .clk         (clk),
+        .enable      (result_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
     // SWAP HANDSHAKE
     // These registers see only the reset of both domains together, so a reset of either side alone
     // neither creates nor loses a swap.
@@ -98,7 +142,7 @@ module wsc_update #(
 
     assign last_entry = (entry_addr == 8'hFF);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
             running    <= 1'b0;
@@ -164,7 +208,7 @@ module wsc_update #(
     logic [LANES-1:0][9:0]  lane_count;
     logic [LANES-1:0][21:0] lane_sum;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_read  <= 1'b0;
             bank_addr  <= '0;
@@ -199,7 +243,7 @@ module wsc_update #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             total_count <= '0;
             total_sum   <= '0;
@@ -221,16 +265,17 @@ module wsc_update #(
     assign divide_start  = (state == CHECK) && qualified;
 
     wsc_divider u_divider (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (divide_start),
-        .dividend (sum_magnitude),
-        .divisor  (total_count),
-        .done     (divide_done),
-        .quotient (quotient)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .start       (divide_start),
+        .dividend    (sum_magnitude),
+        .divisor     (total_count),
+        .done        (divide_done),
+        .quotient    (quotient)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_negative <= 1'b0;
             mean         <= '0;
@@ -270,7 +315,7 @@ module wsc_update #(
     end
 
     // Class bits 3:2 are the mark bin and bit 4 the side, 1 for a trailing edge.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             delta           <= '0;
             power_add       <= 1'b0;
@@ -320,7 +365,7 @@ module wsc_update #(
     logic signed [16:0]            level_wide;
     logic [15:0]                   level_new;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             error_sum   <= '0;
             error_carry <= '0;
@@ -371,35 +416,44 @@ module wsc_update #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
-            power_step_q   <= '0;
-            pwr_step       <= '0;
-            pwr_step_valid <= 1'b0;
-            power_limited  <= 1'b0;
-            power_level    <= '0;
+            power_step_q  <= '0;
+            power_limited <= 1'b0;
+            power_level   <= '0;
         end else begin
-            pwr_step_valid <= 1'b0;
             if (state == POWER_SHIFT) begin
                 power_step_q <= power_step;
             end
             if (state == POWER_APPLY) begin
-                pwr_step       <= power_step_q;
-                pwr_step_valid <= 1'b1;
-                power_limited  <= step_cut;
-                power_level    <= level_new;
+                power_limited <= step_cut;
+                power_level   <= level_new;
             end else if (level_write) begin
                 power_level <= level_wdata;
             end
         end
     end
 
+    // The port registers stay on the free-running clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pwr_step       <= '0;
+            pwr_step_valid <= 1'b0;
+        end else begin
+            pwr_step_valid <= 1'b0;
+            if (state == POWER_APPLY) begin
+                pwr_step       <= power_step_q;
+                pwr_step_valid <= 1'b1;
+            end
+        end
+    end
+
     // TABLE PORT A
     // The pass reads the active table and writes the shadow one; the host port reaches only the
-    // shadow table and is used only while no pass runs.
+    // shadow table and is used only while no pass runs. The macro strobes stay on the free-running
+    // clock, so that they fall in the cycle after a host access.
     logic shadow_table;
     logic read_issued;
-    logic read_returned;
     logic read_table;
     logic read_table_returned;
     logic host_issued;
@@ -411,10 +465,7 @@ module wsc_update #(
         if (!rst_n) begin
             table_enable <= '0;
             table_write  <= '0;
-            table_addr   <= '0;
-            table_wdata  <= '0;
             read_issued  <= 1'b0;
-            read_table   <= 1'b0;
             host_issued  <= 1'b0;
         end else begin
             table_enable <= '0;
@@ -423,35 +474,46 @@ module wsc_update #(
             host_issued  <= 1'b0;
             if (state == READ) begin
                 table_enable[active_table] <= 1'b1;
-                table_addr                 <= entry_addr;
                 read_issued                <= 1'b1;
-                read_table                 <= active_table;
             end else if (state == WRITE) begin
                 table_enable[shadow_table] <= 1'b1;
                 table_write[shadow_table]  <= 1'b1;
-                table_addr                 <= entry_addr;
-                table_wdata                <= {entry[31:16], timing_new};
             end else if (state == IDLE && host_write) begin
                 table_enable[shadow_table] <= 1'b1;
                 table_write[shadow_table]  <= 1'b1;
-                table_addr                 <= host_addr;
-                table_wdata                <= host_wdata;
             end else if (state == IDLE && host_read) begin
                 table_enable[shadow_table] <= 1'b1;
-                table_addr                 <= host_addr;
                 read_issued                <= 1'b1;
-                read_table                 <= shadow_table;
                 host_issued                <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge pass_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_addr  <= '0;
+            table_wdata <= '0;
+            read_table  <= 1'b0;
+        end else if (state == READ) begin
+            table_addr <= entry_addr;
+            read_table <= active_table;
+        end else if (state == WRITE) begin
+            table_addr  <= entry_addr;
+            table_wdata <= {entry[31:16], timing_new};
+        end else if (state == IDLE && host_write) begin
+            table_addr  <= host_addr;
+            table_wdata <= host_wdata;
+        end else if (state == IDLE && host_read) begin
+            table_addr <= host_addr;
+            read_table <= shadow_table;
         end
     end
 
     // READ DATA
     // The macro answers in the cycle after the one in which its enable was high. Both outputs are
     // registered as they come, with no select or enable in front, because the access time leaves
-    // little of the cycle.
+    // little of the cycle; their clock gate opens only in that cycle.
     logic [1:0][31:0] table_data;
-    logic             data_ready;
     logic             data_table;
     logic             data_host;
 
@@ -460,7 +522,6 @@ module wsc_update #(
             read_returned       <= 1'b0;
             read_table_returned <= 1'b0;
             host_returned       <= 1'b0;
-            table_data          <= '0;
             data_ready          <= 1'b0;
             data_table          <= 1'b0;
             data_host           <= 1'b0;
@@ -468,26 +529,36 @@ module wsc_update #(
             read_returned       <= read_issued;
             read_table_returned <= read_table;
             host_returned       <= host_issued;
-            table_data          <= table_rdata;
             data_ready          <= read_returned;
             data_table          <= read_table_returned;
             data_host           <= host_returned;
         end
     end
 
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_data <= '0;
+        end else begin
+            table_data <= table_rdata;
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry      <= '0;
+            host_rdata <= '0;
+        end else if (data_ready && data_host) begin
+            host_rdata <= table_data[data_table];
+        end else if (data_ready) begin
+            entry <= table_data[data_table];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry            <= '0;
-            host_rdata       <= '0;
             host_rdata_valid <= 1'b0;
         end else begin
-            host_rdata_valid <= 1'b0;
-            if (data_ready && data_host) begin
-                host_rdata       <= table_data[data_table];
-                host_rdata_valid <= 1'b1;
-            end else if (data_ready) begin
-                entry <= table_data[data_table];
-            end
+            host_rdata_valid <= data_ready && data_host;
         end
     end
 
