@@ -4,6 +4,7 @@ module wsc_event_counter #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_enable,
     input  logic                  clear,
     input  logic [STEP_WIDTH-1:0] increment,
     output logic [31:0]           count,
@@ -44,7 +45,22 @@ module wsc_event_counter #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // CLOCK GATE
+    // Without an increment or a clear the next count equals the count, so the clock runs only for
+    // those and in reset, and the data path is unchanged.
+    logic clock_enable;
+    logic gated_clk;
+
+    assign clock_enable = clear | (increment != '0) | ~rst_n;
+
+    wsc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             segment <= '0;
             full    <= '0;

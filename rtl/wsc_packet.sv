@@ -4,6 +4,7 @@ module wsc_packet #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
 
     // command and response streams
     input  logic                   pkt_in_valid,
@@ -122,11 +123,53 @@ module wsc_packet #(
     state_t state;
     logic   clearing;
 
+    // CLOCK GATES
+    // The command registers load only as a command word arrives and at the last word of the
+    // response, the response registers only while a command is decided and answered, and the
+    // configuration registers only in the DECIDE cycle of a REG_WRITE. Every gate also opens in
+    // reset, because a reset held low from power-on reaches the registers only on a clock edge. The
+    // load conditions stay in the registers, so a gate that opens too often costs only power.
+    logic       word_valid;
+    logic [7:0] opcode;
+    logic       command_clock_enable;
+    logic       command_clk;
+    logic       response_clock_enable;
+    logic       response_clk;
+    logic       config_clock_enable;
+    logic       config_clk;
+
+    assign command_clock_enable = word_valid | (pkt_out_valid & pkt_out_last) | ~rst_n;
+
+    wsc_clock_gate u_command_clock_gate (
+        .clk         (clk),
+        .enable      (command_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (command_clk)
+    );
+
+    // Table writes take their address here as well, as each command word arrives.
+    assign response_clock_enable = word_valid | (state != RECEIVE) | ~rst_n;
+
+    wsc_clock_gate u_response_clock_gate (
+        .clk         (clk),
+        .enable      (response_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (response_clk)
+    );
+
+    assign config_clock_enable = ((state == DECIDE) && (opcode == OP_REG_WRITE)) | ~rst_n;
+
+    wsc_clock_gate u_config_clock_gate (
+        .clk         (clk),
+        .enable      (config_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (config_clk)
+    );
+
     // COMMAND INPUT
     // pkt_in_ready drops on the edge that takes the last word of a command and rises on the edge
     // that sends the last word of its response.
     logic        started;
-    logic        word_valid;
     logic [31:0] word_data;
     logic        word_last;
     logic        response_end;
@@ -161,7 +204,6 @@ module wsc_packet #(
     // The word count saturates above the longest legal packet, so an overlong TABLE_WRITE is still
     // seen as one. TABLE_WRITE takes its busy check at the header, because its entries are written
     // as they arrive.
-    logic [7:0]  opcode;
     logic [7:0]  tag;
     logic [9:0]  argument;                   // unused argument bits are dropped
     logic [23:0] payload;
@@ -172,7 +214,7 @@ module wsc_packet #(
 
     assign table_busy = update_running || swap_pending;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge command_clk or negedge rst_n) begin
         if (!rst_n) begin
             opcode        <= '0;
             tag           <= '0;
@@ -314,40 +356,44 @@ module wsc_packet #(
     logic [21:0] update_cfg;
     logic [12:0] power_cfg;
 
+    logic register_write;
+
+    assign register_write = accepted && (opcode == OP_REG_WRITE);
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latency     <= '0;
+            taps        <= 24'h3C3C1E;
+            offset      <= 10'h388;
+            shift       <= '0;
+            setting     <= '0;
+            update_cfg  <= 22'h010084;
+            power_cfg   <= 13'h0104;
+            level_wdata <= '0;
+        end else if (register_write) begin
+            case (register_index)
+                REG_LATENCY:    latency    <= payload[6:0];
+                REG_TAPS:       taps       <= payload[23:0];
+                REG_OFFSET:     offset     <= payload[9:0];
+                REG_SHIFT:      shift      <= payload[2:0];
+                REG_SETTING:    setting    <= payload[2:0];
+                REG_UPDATE_CFG: update_cfg <= payload[21:0];
+                REG_POWER_CFG:  power_cfg  <= payload[12:0];
+                // POWER_LEVEL, the one writable register left, is held by the update unit.
+                default:        level_wdata <= payload[15:0];
+            endcase
+        end
+    end
+
+    // The write strobes fall in the next cycle, so they stay on the free-running clock. Only
+    // registers 0x02 to 0x09 are accepted for writing, so POWER_LEVEL is the last case above.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            latency         <= '0;
-            taps            <= 24'h3C3C1E;
-            offset          <= 10'h388;
-            shift           <= '0;
-            setting         <= '0;
-            update_cfg      <= 22'h010084;
-            power_cfg       <= 13'h0104;
             latency_restart <= 1'b0;
             level_write     <= 1'b0;
-            level_wdata     <= '0;
         end else begin
-            latency_restart <= 1'b0;
-            level_write     <= 1'b0;
-            if (accepted && opcode == OP_REG_WRITE) begin
-                case (register_index)
-                    REG_LATENCY: begin
-                        latency         <= payload[6:0];
-                        latency_restart <= 1'b1;
-                    end
-                    REG_TAPS:       taps       <= payload[23:0];
-                    REG_OFFSET:     offset     <= payload[9:0];
-                    REG_SHIFT:      shift      <= payload[2:0];
-                    REG_SETTING:    setting    <= payload[2:0];
-                    REG_UPDATE_CFG: update_cfg <= payload[21:0];
-                    REG_POWER_CFG:  power_cfg  <= payload[12:0];
-                    // POWER_LEVEL, the one writable register left, is held by the update unit.
-                    default: begin
-                        level_write <= 1'b1;
-                        level_wdata <= payload[15:0];
-                    end
-                endcase
-            end
+            latency_restart <= register_write && (register_index == REG_LATENCY);
+            level_write     <= register_write && (register_index == REG_POWER_LEVEL);
         end
     end
 
@@ -467,68 +513,75 @@ module wsc_packet #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     wsc_event_counter #(.STEP_WIDTH(1)) u_words_counter (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (counters_clear),
-        .increment  (word_taken_q),
-        .count      (words_count),
-        .count_next ()
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .clear       (counters_clear),
+        .increment   (word_taken_q),
+        .count       (words_count),
+        .count_next  ()
     );
 
     wsc_event_counter #(.STEP_WIDTH(1)) u_discarded_counter (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (counters_clear),
-        .increment  (word_discarded_q),
-        .count      (discarded_count),
-        .count_next ()
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .clear       (counters_clear),
+        .increment   (word_discarded_q),
+        .count       (discarded_count),
+        .count_next  ()
     );
 
     wsc_event_counter #(.STEP_WIDTH(4)) u_short_run_counter (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (counters_clear),
-        .increment  (short_run_q),
-        .count      (short_run_count),
-        .count_next ()
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .clear       (counters_clear),
+        .increment   (short_run_q),
+        .count       (short_run_count),
+        .count_next  ()
     );
 
     wsc_event_counter #(.STEP_WIDTH(3)) u_queue_skips_counter (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (counters_clear),
-        .increment  (queue_skips_q),
-        .count      (queue_skips_count),
-        .count_next ()
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .clear       (counters_clear),
+        .increment   (queue_skips_q),
+        .count       (queue_skips_count),
+        .count_next  ()
     );
 
     for (genvar k = 0; k < 4; k++) begin : g_lane_counters
         if (k < LANES) begin : g_present
             wsc_event_counter #(.STEP_WIDTH(1)) u_edges_counter (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .clear      (counters_clear),
-                .increment  (lane_taken_q[k]),
-                .count      (lane_edges_count[k]),
-                .count_next ()
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .clear       (counters_clear),
+                .increment   (lane_taken_q[k]),
+                .count       (lane_edges_count[k]),
+                .count_next  ()
             );
 
             wsc_event_counter #(.STEP_WIDTH(1)) u_saturated_counter (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .clear      (counters_clear),
-                .increment  (lane_saturated_q[k]),
-                .count      (lane_saturated_count[k]),
-                .count_next ()
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .clear       (counters_clear),
+                .increment   (lane_saturated_q[k]),
+                .count       (lane_saturated_count[k]),
+                .count_next  ()
             );
 
             wsc_event_counter #(.STEP_WIDTH(1)) u_negative_counter (
-                .clk        (clk),
-                .rst_n      (rst_n),
-                .clear      (counters_clear),
-                .increment  (lane_negative_q[k]),
-                .count      (lane_negative_count[k]),
-                .count_next ()
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .clear       (counters_clear),
+                .increment   (lane_negative_q[k]),
+                .count       (lane_negative_count[k]),
+                .count_next  ()
             );
         end else begin : g_absent
             assign lane_edges_count[k]     = '0;
@@ -548,18 +601,31 @@ module wsc_packet #(
 
     assign any_edge = |lane_taken_q;
 
+    logic span_clock_enable;
+    logic span_clk;
+
+    assign span_clock_enable = counters_clear | any_edge | ~rst_n;
+
+    wsc_clock_gate u_span_clock_gate (
+        .clk         (clk),
+        .enable      (span_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (span_clk)
+    );
+
     /* verilator lint_off PINCONNECTEMPTY */
     wsc_event_counter #(.STEP_WIDTH(1)) u_span_counter (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .clear      (counters_clear),
-        .increment  (span_started || any_edge),
-        .count      (),
-        .count_next (span_elapsed_next)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .clear       (counters_clear),
+        .increment   (span_started || any_edge),
+        .count       (),
+        .count_next  (span_elapsed_next)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge span_clk or negedge rst_n) begin
         if (!rst_n) begin
             span_started <= 1'b0;
             span_cycles  <= '0;
@@ -628,20 +694,13 @@ module wsc_packet #(
     assign out_free    = !pkt_out_valid || pkt_out_ready;
     assign fetch_issue = (state == RESPOND) && (fetch_left != '0) && !fetch_busy && (buffer_words == '0);
 
+    // The state and the port registers stay on the free-running clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= RECEIVE;
             pkt_out_valid <= 1'b0;
             pkt_out_data  <= '0;
             pkt_out_last  <= 1'b0;
-            words_left    <= '0;
-            buffer        <= '0;
-            buffer_words  <= '0;
-            fetch_left    <= '0;
-            fetch_busy    <= 1'b0;
-            fetch_stats   <= 1'b0;
-            fetch_addr    <= '0;
-            fetch_lane    <= '0;
         end else begin
             case (state)
                 RECEIVE: begin
@@ -654,16 +713,6 @@ module wsc_packet #(
                     pkt_out_valid <= 1'b1;
                     pkt_out_data  <= {opcode, tag, status, data_words};
                     pkt_out_last  <= (data_words == '0);
-                    words_left    <= data_words;
-                    buffer        <= {32'b0, read_value};
-                    buffer_words  <= (accepted && opcode == OP_REG_READ) ? 2'd1 : 2'd0;
-                    fetch_left    <= '0;
-                    fetch_stats   <= (opcode == OP_STATS_READ);
-                    fetch_addr    <= argument[7:0];
-                    fetch_lane    <= lane_select;
-                    if (accepted && (opcode == OP_STATS_READ || opcode == OP_TABLE_READ)) begin
-                        fetch_left <= entry_count;
-                    end
                 end
                 default: begin
                     if (out_free) begin
@@ -671,28 +720,11 @@ module wsc_packet #(
                             pkt_out_valid <= 1'b1;
                             pkt_out_data  <= buffer[31:0];
                             pkt_out_last  <= (words_left == 12'd1);
-                            words_left    <= words_left - 1'b1;
-                            buffer        <= {32'b0, buffer[63:32]};
-                            buffer_words  <= buffer_words - 1'b1;
                         end else begin
                             pkt_out_valid <= 1'b0;
                             pkt_out_data  <= '0;
                             pkt_out_last  <= 1'b0;
                         end
-                    end
-
-                    if (fetch_issue) begin
-                        fetch_busy <= 1'b1;
-                        fetch_left <= fetch_left - 1'b1;
-                        fetch_addr <= fetch_addr + 1'b1;
-                    end else if (fetch_busy && fetch_stats && bank_rdata_valid) begin
-                        fetch_busy   <= 1'b0;
-                        buffer       <= bank_rdata[fetch_lane];
-                        buffer_words <= 2'd2;
-                    end else if (fetch_busy && !fetch_stats && table_rdata_valid) begin
-                        fetch_busy   <= 1'b0;
-                        buffer       <= {32'b0, table_rdata};
-                        buffer_words <= 2'd1;
                     end
 
                     if (response_end) begin
@@ -703,24 +735,87 @@ module wsc_packet #(
         end
     end
 
+    always_ff @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            words_left   <= '0;
+            buffer       <= '0;
+            buffer_words <= '0;
+            fetch_left   <= '0;
+            fetch_busy   <= 1'b0;
+            fetch_stats  <= 1'b0;
+            fetch_addr   <= '0;
+            fetch_lane   <= '0;
+        end else if (state == DECIDE) begin
+            words_left   <= data_words;
+            buffer       <= {32'b0, read_value};
+            buffer_words <= (accepted && opcode == OP_REG_READ) ? 2'd1 : 2'd0;
+            fetch_left   <= '0;
+            fetch_stats  <= (opcode == OP_STATS_READ);
+            fetch_addr   <= argument[7:0];
+            fetch_lane   <= lane_select;
+            if (accepted && (opcode == OP_STATS_READ || opcode == OP_TABLE_READ)) begin
+                fetch_left <= entry_count;
+            end
+        end else if (state != RECEIVE) begin
+            if (out_free) begin
+                if (buffer_words != '0 && words_left != '0) begin
+                    words_left   <= words_left - 1'b1;
+                    buffer       <= {32'b0, buffer[63:32]};
+                    buffer_words <= buffer_words - 1'b1;
+                end
+            end
+
+            if (fetch_issue) begin
+                fetch_busy <= 1'b1;
+                fetch_left <= fetch_left - 1'b1;
+                fetch_addr <= fetch_addr + 1'b1;
+            end else if (fetch_busy && fetch_stats && bank_rdata_valid) begin
+                fetch_busy   <= 1'b0;
+                buffer       <= bank_rdata[fetch_lane];
+                buffer_words <= 2'd2;
+            end else if (fetch_busy && !fetch_stats && table_rdata_valid) begin
+                fetch_busy   <= 1'b0;
+                buffer       <= {32'b0, table_rdata};
+                buffer_words <= 2'd1;
+            end
+        end
+    end
+
     // TABLE ACCESS
+    logic table_word;
+
+    assign table_word = state == RECEIVE && word_valid && write_allowed && word_count != '0 && word_count <= 9'd256;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_read  <= 1'b0;
             table_write <= 1'b0;
-            table_addr  <= '0;
-            table_wdata <= '0;
         end else begin
             table_read  <= 1'b0;
             table_write <= 1'b0;
-            if (state == RECEIVE && word_valid && write_allowed && word_count != '0 && word_count <= 9'd256) begin
+            if (table_word) begin
                 table_write <= 1'b1;
-                table_addr  <= write_addr;
-                table_wdata <= word_data;
             end else if (fetch_issue && !fetch_stats) begin
                 table_read <= 1'b1;
-                table_addr <= fetch_addr;
             end
+        end
+    end
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_addr <= '0;
+        end else if (table_word) begin
+            table_addr <= write_addr;
+        end else if (fetch_issue && !fetch_stats) begin
+            table_addr <= fetch_addr;
+        end
+    end
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_wdata <= '0;
+        end else if (table_word) begin
+            table_wdata <= word_data;
         end
     end
 
