@@ -3,6 +3,7 @@ module wsc_table_port (
     input  logic            clk,
     input  logic            rst_n,
     input  logic            both_rst_n,
+    input  logic            test_enable,
     input  logic            swap_req_async,
     output logic            swap_ack,
     input  logic            wpg_addr_valid,
@@ -101,17 +102,35 @@ module wsc_table_port (
     end
 
     // ENTRY REGISTERS
+    // The entry loads an answer or returns to 0 in the cycle after one, so its clock runs only while
+    // an answer is read or shown, and in reset. Its data path is unchanged.
+    logic entry_clock_enable;
+    logic entry_clk;
+
+    assign entry_clock_enable = read_valid | wpg_entry_valid | ~rst_n;
+
+    wsc_clock_gate u_entry_clock_gate (
+        .clk         (clk),
+        .enable      (entry_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wpg_entry_valid <= 1'b0;
-            wpg_entry       <= '0;
         end else begin
             wpg_entry_valid <= read_valid;
-            if (read_valid) begin
-                wpg_entry <= table_rdata[read_table];
-            end else begin
-                wpg_entry <= '0;
-            end
+        end
+    end
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wpg_entry <= '0;
+        end else if (read_valid) begin
+            wpg_entry <= table_rdata[read_table];
+        end else begin
+            wpg_entry <= '0;
         end
     end
 

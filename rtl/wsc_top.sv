@@ -376,6 +376,7 @@ module wsc_top #(
         .clk             (clk_wr),
         .rst_n           (wr_rst_sync_n),
         .both_rst_n      (both_wr_rst_n),
+        .test_enable     (scan_en),
         .swap_req_async  (swap_req),
         .swap_ack        (swap_ack),
         .wpg_addr_valid  (wpg_addr_valid),
