@@ -57,6 +57,7 @@ module wsc_packet #(
     input  logic                   update_bank_read,
     input  logic [7:0]             update_bank_addr,
     output logic                   bank_read,
+    output logic [LANES-1:0]       bank_select,     // banks whose macros take the read
     output logic                   bank_clear,
     output logic [7:0]             bank_addr,
     input  logic [LANES-1:0][63:0] bank_rdata,
@@ -822,12 +823,14 @@ module wsc_packet #(
     // BANK HOST PORTS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_read  <= 1'b0;
-            bank_clear <= 1'b0;
-            bank_addr  <= '0;
+            bank_read   <= 1'b0;
+            bank_select <= '0;
+            bank_clear  <= 1'b0;
+            bank_addr   <= '0;
         end else begin
-            bank_read  <= update_bank_read || (fetch_issue && fetch_stats);
-            bank_clear <= clearing;
+            bank_read   <= update_bank_read || (fetch_issue && fetch_stats);
+            bank_select <= update_bank_read ? '1 : LANES'(1) << fetch_lane;
+            bank_clear  <= clearing;
             if (update_bank_read) begin
                 bank_addr <= update_bank_addr;
             end else if (clearing) begin

@@ -437,6 +437,7 @@ module wsc_top #(
         .update_bank_read  (update_bank_read),
         .update_bank_addr  (update_bank_addr),
         .bank_read         (bank_read),
+        .bank_select       (bank_select),
         .bank_clear        (bank_clear),
         .bank_addr         (bank_addr),
         .bank_rdata        (bank_rdata),
@@ -450,33 +451,6 @@ module wsc_top #(
         .lane_saturated    (result_saturated),
         .lane_negative     (result_negative)
     );
-
-    // BANK READ SELECT
-    // An update pass reads every bank, a STATS_READ only the bank of the lane it names. The packet unit
-    // registers bank_read one cycle after the update unit's request. The lane field is taken from each
-    // command header as it is transferred, and the next header is not taken before the response has
-    // ended, so the field holds for every read of the command.
-    logic       bank_read_update;
-    logic       command_open;           // words of a command are still to come
-    logic [1:0] stats_lane;
-
-    always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
-        if (!core_rst_sync_n) begin
-            bank_read_update <= 1'b0;
-            command_open <= 1'b0;
-            stats_lane <= '0;
-        end else begin
-            bank_read_update <= update_bank_read;
-            if (pkt_in_valid && pkt_in_ready) begin
-                if (!command_open) begin
-                    stats_lane <= pkt_in_data[9:8];
-                end
-                command_open <= !pkt_in_last;
-            end
-        end
-    end
-
-    assign bank_select = {LANES{bank_read_update}} | (LANES'(1) << stats_lane);
 
     // SCAN
     assign scan_out = '0;
