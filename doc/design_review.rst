@@ -1,7 +1,7 @@
 Winnipeg-WSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
 
 .. list-table::
    :header-rows: 1
@@ -92,5 +92,57 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - the front-end reset (core or read-channel) empties the FIFO from both sides and restarts the delay line fill
      - run ``core_reset``: core reset in a running stream, statistics compared with the model
+   * - T1
+     - A ring of 16 words read at the write pointer less the word delay returns the word 16 words earlier at one end of the LATENCY range (W = 0 if read before the write, W = 15 with S > 0 if read after it)
+     - high
+     - the incoming word is joined with the tail of the word before it as it enters, as in release 1.2, so the ring holds words j - 1 to j - 16 and is read at the pointer less one less the word delay, before that cycle's write
+     - runs ``alignment`` (LATENCY 3, 37 and 127), ``errors`` (LATENCY 1) and every run at 29, compared with the model
+   * - T2
+     - A lane gate enabled by the stage valid bits alone never opens again once the lane is empty; a bank under the lane gate would stop with an edge before its write
+     - high
+     - the lane gate opens while an edge enters (the dispatcher's valid for the lane) or is in any lane stage, and in reset; the banks stay on the free-running clock
+     - every run with edges after an idle gap (``workload``, ``calibration``, ``short_runs``); run ``idle`` (the gate opened 10 times in 4,453 cycles in an RTL simulation)
+   * - T3
+     - A gated group with a synchronous reset misses its reset when no load comes, and keeps pre-reset counts after a core reset alone
+     - medium
+     - every gated register keeps its asynchronous reset, and the gates of registers that load in reset are also open in reset
+     - run ``core_reset`` (counters read after a core reset in a stream), the four-state simulation of the routed netlist
+   * - T4
+     - The lane gate's enable now changes every cycle and comes from the dispatcher across the notch, timed against the gate's earlier clock
+     - medium
+     - none in the RTL: the enable is an OR of registered valids; the path is timed with the rest of core_clk
+     - routed setup slack of the release run (Winnipeg-WSC run record of release 1.3)
+   * - T5
+     - With skipped writes a core reset alone that cuts a run of edges on one entry short loses the whole run, where release 1.2 lost only the edges in flight
+     - medium
+     - the interface states it (section Resets); a core reset already loses the edges in flight, and the statistics of an interrupted measurement are not defined edge by edge
+     - not tested: run ``core_reset`` holds no edge within 20 words of the reset, as the model requires, so the corner is not reached
+   * - T6
+     - The bank's saving of 5 mW does not follow from P0's access counts, and idle power is only 4.87 mW under the workload
+     - medium
+     - the plan's bank figure now rests on the access counts of an RTL simulation with the change (0.36 writes and 0.18 reads per edge); idle power is high because the lane gates were open while measuring (run P0)
+     - power of the release run, by group and SRAM port (run record of release 1.3)
+   * - T7
+     - Other expected savings do not follow from the figures stated, and the stated parts of 75.55 mW add up to 75.51 mW
+     - low
+     - estimates restated with what each counts (the clock share of a gated group in its row); the 0.04 mW left is the leakage of spares and decap
+     - power of the release run, by group and unit
+   * - T8
+     - For runs of three or more edges a skipped write is not followed by a write of its own value, and forwarding by "the previous edge" rather than by cycle sums an A, gap, gap, A case wrongly
+     - low
+     - the plan states forwarding by the edges of cycles c - 1 and c - 2, and a skipped write's value passed on by the next edge until the last of the run writes
+     - runs ``workload`` and ``calibration`` (runs of one entry and single edges after gaps), compared with the model
+   * - T9
+     - The read-skip compare sits in front of port B's enable on the bank's one-cycle path
+     - low
+     - the compare of the incoming address with the two stages ahead is formed in the edge's arrival cycle and registered for the mux, so the update loop is unchanged; the enable path is timed with the statistics read
+     - routed slack of the ``statistics_read`` group in the release run
+   * - T10
+     - At two or three lanes a STATS_READ of a lane that is not built reads no bank
+     - low
+     - already specified: the command is refused with BAD_ARG for a lane at or above LANES, so nothing is read
+     - not run: the two-lane runs issue no such command
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
+
+In the third round these cases held: runs of 2, 3 and 8 edges on one entry, one- and two-cycle gaps between edges of one entry, A B A B and A A B A; a run through STOP and its drain followed by STATS_READ or UPDATE; CLEAR after the last edge; rd_rst_n and wr_rst_n alone with the first access after each; scan shift through the new gates; a LATENCY write and a read-channel reset with the fill after them.

@@ -466,7 +466,7 @@ Each domain has its own active-low reset, asserted asynchronously and released a
    * - ``rd_rst_n`` alone
      - empties the input FIFO from both sides, restarts the delay line fill and clears the classifier's history; edges resume once the delay line has filled again (the dropped words are counted in DISCARDED_WORDS); measurement state, statistics and counters are kept
    * - ``core_rst_n`` alone
-     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap and the table-loaded state are kept
+     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap and the table-loaded state are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
    * - ``wr_rst_n`` alone
      - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap and whether a table was ever put into service are kept
    * - ``core_rst_n`` and ``wr_rst_n`` together

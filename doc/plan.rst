@@ -142,9 +142,11 @@ Statistics bank
 
 Each entry holds count (10 bits), sum (22 bits signed) and sum of squares (32 bits), in two macros: lo = {count, sum}, hi = sum of squares. For each edge the bank adds one to the count, x to the sum and x^2 to the sum of squares. When the count before the update is 1023, all three fields are first halved (count and sum of squares shifted right logically, sum arithmetically) and then the edge is added, so the count becomes 512. With x limited to 2047 in size and the count to 1023, no field overflows.
 
-The read-modify-write takes one edge per cycle and never stalls. An edge that enters in cycle c is read on port B at the end of c, its read data is registered at the end of c + 1, and in c + 2 the new value is formed and written on port A at the end of c + 2. The old value is the result of the previous edge in the lane if that edge had the same address, else the result of the edge before it if that one had the same address, else the registered read data. The SRAM has no collision logic, and the read of edge c meets the write of edge c - 2 on one clock edge, so this forwarding is what keeps consecutive edges of one class correct.
+The read-modify-write takes one edge per cycle and never stalls. An edge that enters in cycle c is read on port B at the end of c, its read data is registered at the end of c + 1, and in c + 2 the new value is formed and written on port A at the end of c + 2. The old value is the result of the edge of cycle c - 1 in the lane if that edge had the same address, else the result of the edge of cycle c - 2 if that one had the same address, else the registered read data. The SRAM has no collision logic, and the read of edge c meets the write of edge c - 2 on one clock edge, so this forwarding is what keeps consecutive edges of one class correct.
 
-CLEAR writes zero to all 256 entries of every bank through port A, one entry per cycle. STATS_READ and the update unit read through port B. All three happen only while measurement is stopped and the lanes have drained.
+From release 1.3 the bank skips the accesses whose effect is replaced. The read of edge c is skipped when the edge of cycle c - 1 or c - 2 has the same address, since the forwarding mux replaces its data. The write of edge c is skipped when the edge of cycle c + 1 has the same address, since that edge takes the result of edge c from the forwarding mux and writes it, or passes it on in turn. The last edge of a run of consecutive cycles on one address therefore always writes, and an entry that no forwarding covers holds its latest value in the SRAM.
+
+CLEAR writes zero to all 256 entries of every bank through port A, one entry per cycle. STATS_READ and the update unit read through port B, STATS_READ in the bank of the lane that it names and the update unit in every bank. All three happen only while measurement is stopped and the lanes have drained.
 
 Update pass
 ~~~~~~~~~~~
@@ -239,7 +241,7 @@ Clocks, resets and modes
      - every register, in shift mode
      -
 
-The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). Each edge lane has a ``wsc_clock_gate`` that runs its pipeline while measuring or draining, and during a core reset so that the pipeline registers take their reset on a clock edge.
+The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). From release 1.3 most register groups have a ``wsc_clock_gate`` (Power, below). The edge lane's gate runs its pipeline while an edge enters or is in the lane, and during a core reset so that the pipeline registers take their reset on a clock edge. Every gate's test enable is ``scan_en``, so that scan shift clocks every register.
 
 The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream cleanly. The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
 
@@ -260,22 +262,22 @@ Release 1.3 takes these changes, each with its expected saving at the workload:
      - expected saving (mW)
    * - The delay line's history becomes a ring of 16 words with a write pointer, and each word gets its own clock gate, opened only for the word being written. The read index is the pointer less the word delay.
      - delay line, 11.24 mW (``u_delay.history``, 7.21 mW)
-     - 8
+     - 7
    * - Each FIFO word gets a clock gate on rd_clk, opened only for the word being written.
      - input FIFO, 6.21 mW (``u_fifo.mem``, 3.06 mW)
      - 3
    * - Registers that load rarely get clock gates on their load enable: the configuration registers, counters and readout buffer of the packet unit, the update unit's pass registers and divider, and the lanes' local configuration copies.
      - registers changing under 0.1 MHz, 1,815 bits, 11.95 mW; update 6.83 mW; packet 9.46 mW
      - 8
-   * - The lane's clock gate opens only while an edge is in its pipeline or the lane is in reset, not for as long as the lane is measuring.
+   * - The lane's clock gate opens only while an edge enters or is in its pipeline, or the lane is in reset, not for as long as the lane is measuring. The banks stay on the free-running clock.
      - lanes 0 to 3 at idle, 4.35 to 4.60 mW each
      - 1 (8 at idle)
    * - The classifier's and dispatcher's sample and edge registers get clock gates on their loads.
      - classifier 5.18 mW, dispatch 2.60 mW
-     - 2
+     - 4
    * - A bank skips its port A write when the edge of the next cycle has the same entry, since that edge writes the entry one cycle later from the forwarded value. It skips its port B read when the forwarding mux will replace the read data. STATS_READ reads only the bank of the lane named.
      - SRAM macros, 11.64 mW (port A writes 8.17 mW, port B reads 2.69 mW)
-     - 5
+     - 7
    * - The cause of the later core_clk tree of release 1.1 is found and removed.
      - clock network, 16.38 mW
      - 1
@@ -283,9 +285,39 @@ Release 1.3 takes these changes, each with its expected saving at the workload:
      - combinational, 3.71 mW
      - 0
 
-The changes are expected to bring the workload to about 50 mW, against the target of 68.0 mW.
+The savings were estimated from P0's figures for the registers and clock cells that each change stops, and for the bank from the access counts of an RTL simulation of the workload with the change (0.36 writes and 0.18 reads per edge, against 1.18 and 1.73). The clock share of a gated group is counted in its row. The changes are expected to bring the workload to about 45 mW, against the target of 68.0 mW, which is 10% under release 1.2's 75.55 mW.
 
-Every gate is a ``wsc_clock_gate`` with its test enable on ``scan_en``, so that scan shift clocks every register. A gate's enable is the register's own load condition, so no register takes a different value. The bank's read-modify-write stays one cycle: a skipped write is always followed in the next cycle by a write of the same entry whose old value comes from the forwarding mux, and the last edge of a run of equal entries always writes. CLEAR, STATS_READ and the update pass run only after the lanes have drained, so no write is pending when they start. The gates add a level to the clock tree of each gated group and an enable path to the gate's latch, which is timed against the gate's earlier clock.
+Every gate is a ``wsc_clock_gate`` with its test enable on ``scan_en``, so that scan shift clocks every register. A gate opens in every cycle in which its registers load, and during its domain's reset where a register relies on a clock edge in reset. Registers that loaded a new value on every cycle may now hold in cycles in which nothing reads them, so no register differs from release 1.2 in a cycle in which it is read. The bank's read-modify-write stays one cycle, with the skipped accesses of Function, Statistics bank. CLEAR, STATS_READ and the update pass run only after the lanes have drained, so no write is pending when they start. A core reset loses the edges in flight, as before, and with the skipped writes also the earlier edges of a run on one address that the reset cuts short (Winnipeg-WSC interface, section Resets). The gates add a level to the clock tree of each gated group and an enable path to the gate's latch, which is timed against the gate's earlier clock.
+
+The RTL of release 1.3 has 64 clock gates beside the four lane pipeline gates (at four lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - enables
+   * - input FIFO (rd_clk)
+     - 9
+     - the write of each of the 8 words; the read word while the FIFO is not empty
+   * - delay line
+     - 18
+     - the write of each of the 16 ring words; a word taken; an aligned word
+   * - classifier and dispatch
+     - 7
+     - a word taken; a word released; an edge dispatched; the edge of each lane
+   * - lanes
+     - 4
+     - a configuration copy that differs from its source, and reset
+   * - update and divider
+     - 4
+     - the pass registers, the table read, the results, the divider's steps; each also in reset
+   * - packet unit and counters
+     - 21
+     - the configuration writes, the command, the response, the span, and each of the 17 counters' increment or clear; each also in reset
+   * - table port (wr_clk)
+     - 1
+     - an answered address
 
 RTL freeze
 ----------
