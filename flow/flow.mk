@@ -264,6 +264,14 @@ SIGNOFF_FULL_DRC_CONFIG ?= signoff/$(FLOW_DESIGN)_full_drc.toml
 signoff_full_drc: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(SIGNOFF_FULL_DRC_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-full_drc
 
+# The kit's density rules on the routed layout, from their own configuration, apart from the
+# main sign-off.
+SIGNOFF_DENSITY_CONFIG ?= signoff/$(FLOW_DESIGN)_density.toml
+
+.PHONY: signoff_density
+signoff_density: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+	$(SIGNOFF) run $(SIGNOFF_DENSITY_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-density
+
 # POWER
 # Idle power comes from the power check alone, on the idle run (signoff/wsc_top_idle.toml). The breakdown
 # groups the power check's instance table of each run by cell kind, SRAM port and unit.
