@@ -225,3 +225,10 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells [concat $decap_cells $plain_fill_cells]
 set route_seed 1
+
+# ECO ON THE ROUTED LAYOUT
+# Repair at global route sizes for estimated wires. The routed wires left the bank read paths (macro
+# output to the read-data register) and the hold into the table macros short of sign-off's margins, so
+# the ECO stage repairs setup and hold once more on the extracted layout.
+set eco_setup_margin 0.35
+set eco_hold_margin 0.06
