@@ -32,8 +32,8 @@
     {"port": "wr_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
-    "top": "wsc_tb",
-    "files": ["tb/wsc_tb_checks.sv", "tb/wsc_tb.sv"],
+    "top": "wsc_tb_top",
+    "files": ["tb/wsc_power_checks.sv", "tb/wsc_tb_checks.sv", "tb/wsc_tb.sv", "tb/wsc_tb_top.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 2,

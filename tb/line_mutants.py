@@ -51,7 +51,7 @@ def build_and_run(name, edits, files, runs, args):
     """'pass' or 'fail' of the bench on one copy, or raises MutantError when it cannot be judged."""
     folder = Path(args.work) / name
     copies = make_copy(folder, files, edits)
-    binary = folder / "verilator" / "obj" / "Vwsc_tb"
+    binary = folder / "verilator" / "obj" / f"V{args.bench_top}"
     build = subprocess.run(
         [args.make, "--no-print-directory", f"TB_BUILD={folder}", f"TB_DESIGN_FILES={' '.join(map(str, copies))}",
          f"TB_JOBS={args.build_jobs}", str(binary)],
@@ -87,6 +87,7 @@ def main():
         runs = table["runs"]
         mutants = table["mutants"]
         files = design_files(args.design)
+        args.bench_top = json.loads(Path(args.design).read_text())["bench"]["top"]
         if not runs or not mutants:
             raise MutantError("the list names no run or no mutant")
         names = [mutant["name"] for mutant in mutants]

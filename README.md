@@ -92,7 +92,7 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 
 - `signoff/pending` holds one row of the project's own, `flow_router_markers`. The router's own checker reports 44 markers where the notch-edge pins touch the L's edge, because it models the area outside the die polygon as an obstruction. Sign-off's routing check and DRC find none there, and the pins stay on the edge (run record "Notch pins and the router's markers").
 - Two sign-off mutants survive (the bench notes, section Known weaknesses). One is in the saturation of a 32-bit event counter, which no honest bench run can reach. The other writes the power error on every cycle (`state == POWER_SUM` stuck at 1) and changes no output, since the error is read only after POWER_SUM in the same pass; sign-off proved it equivalent on release 1.1's RTL and lists it as a survivor since the new bit reads the error too. The mutant bars are met.
-- Sign-off's draw of mutants put none on the new lines of release 1.2. `make line_mutants` builds the bench on ten mutants of those lines (`tb/line_mutants.json`), and the run `power_limit` fails on each, the bit loaded one edge before or after `pwr_step` included (the bench notes, section Known weaknesses). That run checks the edge of bit 7 against bit 3 in the same STATUS word, not against the `pwr_step_valid` port. The paired check and the line mutants were added after the release commit and ran on the same RTL; the release run S9 used the bench as it was then.
+- Sign-off's draw of mutants put none on the new lines of release 1.2. `make line_mutants` builds the bench on twelve mutants of those lines (`tb/line_mutants.json`), and the run `power_limit` fails on each, the bit loaded one edge before or after `pwr_step` included (the bench notes, section Known weaknesses). The bench's power check holds bits 3 and 7 of every STATUS read to the `pwr_step_valid` port, but only as closely as the read's sampling cycle is known, so both bits moved together by one edge, or late by two, still pass. The paired check and the line mutants were added after the release commit and ran on the same RTL; the release run S9 used the bench as it was then.
 - Release 1.2 used the only mux, scan flop and AOI21 of groups 9 and 10 and both NAND2 of group 9. For some cells in the east band the nearest unused spare of those functions is now up to 192.7 um away, beyond the floorplan's 150 um (Winnipeg-WSC integration notes, section Spares left). The spare check judges the 150 um on the groups as built and reports the reach left.
 - The `[frozen]` start is release 1.1's routed DEF, written from its `final.odb` in the same step, because sign-off's reader refuses the router's database (`incompatible database schema revision 0.139 > 0.129`). A copy of the configuration with the `.odb` as start, run with `--only frozen` on release run S9's checkout after the release, stopped with the same message under sign-off 1.6d.
 - The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet.
