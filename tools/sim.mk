@@ -17,3 +17,8 @@ $(TB_BUILD)/poppy/files.f: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
 sim-four-state: $(TB_BUILD)/poppy/files.f
 	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/poppy/runs -- $(POPPY_SIM) -f $< $(POPPY_FLAGS)
+
+# FOUR-STATE RUN OF ANY BENCH
+# $(1) is the top, $(2) the file list.
+four_state_sim = $(POPPY_SIM) -f $(2) --top $(1) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) \
+                 --build-threads $(POPPY_THREADS) --timescale 1ns/1ps
