@@ -52,3 +52,34 @@ LINE_MUTANTS := tb/line_mutants.json
 line_mutants: tb/line_mutants.py $(LINE_MUTANTS)
 	python3 tb/line_mutants.py --mutants $(LINE_MUTANTS) --design $(DESIGN_JSON) --work $(TB_BUILD)/line_mutants \
 	    --make "$(MAKE)" --jobs 2 --build-jobs $(TB_JOBS) --report $(TB_BUILD)/line_mutants.txt
+
+# CLOCK GATE CHECKS
+# tb/wsc_gate_checks.sv binds into every wsc_clock_gate. Sign-off takes no bind in a bench, and the
+# wrapper exists in the RTL only, not in the flat netlists on which sign-off repeats the bench. The
+# target runs the bench's runs on the RTL with the checker bound, and then the wrapper alone under
+# random enables, since the bench holds scan_en low.
+GATE_CHECKS := tb/wsc_gate_checks.sv
+GATE_TB_TOP := wsc_clock_gate_tb
+GATE_TB_FILES := tb/wsc_clock_gate_tb.sv
+GATE_TB_RUNS := +seed=1 +seed=2 +seed=3 +seed=4
+GATE_BUILD := $(TB_BUILD)/clock_gates
+GATE_DESIGN_FILES = $(filter %/wsc_clock_gate.sv,$(TB_DESIGN_FILES))
+
+.PHONY: sim-clock-gates
+
+$(GATE_BUILD)/bench.f: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES) $(GATE_CHECKS)
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(GATE_CHECKS) \
+	    $(TB_FILES) $(TB_MODELS) >$@
+
+$(GATE_BUILD)/wrapper.f: $(DESIGN_JSON) $(GATE_DESIGN_FILES) $(GATE_CHECKS) $(GATE_TB_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(GATE_DESIGN_FILES) $(GATE_CHECKS) $(GATE_TB_FILES) $(TB_MODELS) >$@
+
+sim-clock-gates: $(GATE_BUILD)/bench.f $(GATE_BUILD)/wrapper.f
+	status=0; \
+	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
+	    --logs $(GATE_BUILD)/bench_runs -- $(call four_state_sim,$(TB_TOP),$(GATE_BUILD)/bench.f) || status=1; \
+	python3 tb/run_bench.py $(addprefix --run ,$(GATE_TB_RUNS)) --jobs $(TB_JOBS) \
+	    --logs $(GATE_BUILD)/wrapper_runs -- $(call four_state_sim,$(GATE_TB_TOP),$(GATE_BUILD)/wrapper.f) || status=1; \
+	exit $$status
