@@ -193,7 +193,8 @@ $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES)) &:
 FLOW_VIEWS_REPORT := $(FLOW_REPORTS)/views_against_release_1.2.txt
 
 $(FLOW_VIEWS_REPORT): $(call content,scripts/compare_views.py) $(FLOW_VIEW_FILES) $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES))
-	python3 scripts/compare_views.py --base $(FROZEN_BASE)/views --new $(FLOW_VIEWS) --design $(FLOW_DESIGN) --output $@
+	python3 scripts/compare_views.py --base $(FROZEN_BASE)/views --new $(FLOW_VIEWS) --design $(FLOW_DESIGN) \
+	    --abstract listed --output $@
 
 FLOW_HANDOFF_FILES += $(FLOW_VIEWS_REPORT)
 
