@@ -44,14 +44,21 @@ sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
 	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
 
 # MUTANTS OF CHOSEN LINES
-# Sign-off draws its own mutants. tb/line_mutants.json names mutants of given lines (those of STATUS
-# bit 7), each built in a folder of its own; the bench must fail on every one and pass unchanged.
-LINE_MUTANTS := tb/line_mutants.json
+# Sign-off draws its own mutants. Each list names mutants of given lines, each built in a folder of its
+# own: tb/line_mutants.json those of STATUS bit 7, tb/power_mutants.json those of release 1.3's power
+# changes. The bench must pass unchanged and end every mutant as its list expects. Every list runs and
+# writes its own report, even after one has failed, and the target then fails.
+LINE_MUTANTS := tb/line_mutants.json tb/power_mutants.json
 
 .PHONY: line_mutants
 line_mutants: tb/line_mutants.py $(LINE_MUTANTS)
-	python3 tb/line_mutants.py --mutants $(LINE_MUTANTS) --design $(DESIGN_JSON) --work $(TB_BUILD)/line_mutants \
-	    --make "$(MAKE)" --jobs 2 --build-jobs $(TB_JOBS) --report $(TB_BUILD)/line_mutants.txt
+	status=0; \
+	for list in $(LINE_MUTANTS); do \
+	    name=$$(basename $$list .json); \
+	    python3 tb/line_mutants.py --mutants $$list --design $(DESIGN_JSON) --work $(TB_BUILD)/$$name \
+	        --make "$(MAKE)" --jobs 2 --build-jobs $(TB_JOBS) --report $(TB_BUILD)/$$name.txt || status=1; \
+	done; \
+	exit $$status
 
 # CLOCK GATE CHECKS
 # tb/wsc_gate_checks.sv binds into every wsc_clock_gate. Sign-off takes no bind in a bench, and the

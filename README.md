@@ -128,7 +128,7 @@ The test command, which CI runs through `.ci/run`:
 It runs, in this order:
 
 - the sign-off command's function checks (lock, design, bench, coverage, mutants);
-- the bench on the mutants of the lines of STATUS bit 7 (`make line_mutants`);
+- the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes (`make line_mutants`, about 13 minutes);
 - release 1.2's layout as `make` builds it: release 1.1 rebuilt from its commit and the metal-only change on it, then synthesis and equivalence of the RTL, the flow check of the change's routing, equivalence of the routed netlist with the RTL, the layer-by-layer comparison with release 1.1's GDS, the spare check, the scan shift, and sign-off's `frozen` and `equiv` checks (`make ci_eco`, with its own `--out`);
 - the whole flow from the RTL at full size in `build/wsc_top_full`, through detailed routing, with the floorplan and flow checks and the early constraint check on its placed design (`make ci_full`), as the build of a later base-layer release would run.
 
