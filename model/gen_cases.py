@@ -1636,13 +1636,57 @@ def case_idle(lanes):
     return script, {"words": 0, "passes": 0}
 
 
+def case_config_change(lanes):
+    script = Script("config_change", lanes,
+                    "One tap changed alone, then OFFSET written last, each measured with no other write after it.")
+    recording = Recording(seed=606, latency=21, amplitude=16, regions=[
+        Region(150, jitter=0.06, noise=3.0),
+        Region(20, quiet=True),
+        Region(150, jitter=0.06, noise=3.0),
+        Region(20, quiet=True),
+        Region(150, jitter=0.06, noise=3.0),
+    ])
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_write(wsc.REG_TAPS, FULL_TAPS)
+    script.reg_write(wsc.REG_OFFSET, FULL_OFFSET)
+    script.reg_write(wsc.REG_SHIFT, 3)
+    script.reg_write(wsc.REG_LATENCY, 21)
+    script.reg_write(wsc.REG_SETTING, 2)
+    script.clear()
+    measure(script, [(0, 170, None)])
+    script.read_counters()
+    script.read_all_stats(2 * 32, 32)
+
+    script.say("c1 alone")
+    script.reg_write(wsc.REG_TAPS, (FULL_TAPS & ~0xFF00) | 0x3000)
+    script.clear()
+    measure(script, [(170, 170, None)])
+    script.read_counters()
+    script.read_all_stats(2 * 32, 32)
+
+    script.say("OFFSET last")
+    script.reg_write(wsc.REG_OFFSET, FULL_OFFSET + 0x20)
+    script.clear()
+    measure(script, [(340, 150, None)])
+    script.read_counters()
+    script.read_all_stats(2 * 32, 32)
+    script.end()
+
+    assert all(edge.address >> 5 == 2 for edge in script.dispatched())
+    assert sum(script.model.lane_counters[wsc.REG_LANE_NEGATIVE]) > 0
+    return script, {"words": 490, "passes": 0}
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
          case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
 
-# The idle run gives idle power only (signoff/wsc_top_idle.toml), so sign-off's bench runs leave it out.
+# The idle run gives idle power only (signoff/wsc_top_idle.toml), and config_change serves the mutants of
+# the lanes' configuration gate (tb/power_mutants.json), so sign-off's bench runs leave both out.
 # The IDLE line runs from about 2 us to 28 us (4,000 core cycles), and the power window lies inside it.
 IDLE_CYCLES = 4000
-POWER_CASES = (case_idle,)
+POWER_CASES = (case_idle, case_config_change)
 
 # cases of the two-lane build, checked against twelve arrival timings
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
