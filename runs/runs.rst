@@ -166,3 +166,53 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - not run
      - 974,184
      - "Run S9: release 1.2", section What was not checked
+   * - P0
+     - a9210d6 (release 1.2's layout, rebuilt)
+     - sign-off's power check alone, on the workload run and on the idle run: 75.55 and 70.68 mW, broken down by group, SRAM port and unit
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 974,184
+     - "Run P0: power at the workload and at idle"
+   * - C1
+     - 146a64c (releases 1.0 and 1.1 rebuilt)
+     - trace of the core_clk tree of release 1.1 against release 1.0, builder trials on 1.1's placed database, and a trial with the spares placed while the trees are built (cts to final, not signed off)
+     - +0.206 in the trial (flow's extraction)
+     - 0
+     - +0.015 in the trial (flow's extraction)
+     - 0
+     - not run
+     - 979,475 in the trial
+     - "Run C1: the later core_clk tree of release 1.1"
+   * - L1
+     - 8b85b93
+     - the whole flow from the power RTL (64 new clock gates, bank accesses skipped); sign-off's timing and power checks alone: 31.84 mW at the workload, 17.03 at idle
+     - +0.208 at sign-off (bank read paths, a buf_1 behind the macro output)
+     - 0
+     - +0.014 (fast corner, table 0's data input)
+     - 0
+     - 44 notch-pin markers of the router
+     - about 956,000
+     - "Run S10: release 1.3", section Timing
+   * - L2
+     - 0ed1f5d, layout of 11b159f
+     - the flow with the ECO stage's setup and hold repair; the whole sign-off: SIGNOFF FAIL on the record alone (power_mw and synth_cells moved), project checks passed
+     - +0.303 at sign-off
+     - 0
+     - +0.015 (fast corner)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 956,515
+     - "Run S10: release 1.3"
+   * - L3
+     - 0ed1f5d, layout of L2
+     - signoff run --record on L2's layout: SIGNOFF PASS with the record written (runs/signoff.csv, committed as f0b4488)
+     - +0.303 at sign-off
+     - 0
+     - +0.015 (fast corner)
+     - 0
+     - 0 at sign-off; 0 DRC markers (main rules)
+     - 956,515
+     - "Run S10: release 1.3", section Result
