@@ -79,7 +79,7 @@ Clock offsets cannot move the slack of a register that feeds itself, so the one-
 Clock trees
 -----------
 
-The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The four lane clock gates are sinks of the core_clk tree, and their branches are balanced with the rest of it. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
+The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The clock gates are sinks of their clock's tree, and their branches are balanced with the rest of it: from release 1.3 there are 68, 59 on core_clk, 8 on rd_clk (the FIFO words) and 1 on wr_clk (the table port's entry), each with a tree of its own below it. The spare groups stay locked from their placement on, but are set to placed while the trees are built, because the tree builder treats locked cells as obstructions: with them locked it moved the core_clk port buffer off the pin and sized the root chain down, and core_clk arrived 0.31 ns later (run record "Run C1: the later core_clk tree of release 1.1"). They are put back where they stood and locked again before the tree cells are legalized. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
 
 The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5, three in run S7 and two in run S8, with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
 
@@ -129,14 +129,12 @@ The router leaves 44 markers, one at each pin on the notch's edge, where the pin
 ECO on the routed database
 --------------------------
 
-Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards.
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards. From release 1.3 the stage also repairs setup with a margin of 0.35 ns and hold with a margin of 0.06 ns on the extracted layout. On release 1.3's first routed layout (run L1) the bank read paths from the macro outputs had come out at +0.208 ns at sign-off, with a ``buf_1`` from placement repair driving 94 fF behind a macro output; the repair resized 25 cells and added 164 hold buffers, 385 nets were routed again, and sign-off read +0.303 ns (run record "Run S10: release 1.3", section Timing).
 
 Metal-only change on a released layout
 ---------------------------------------
 
-From release 1.2 ``make`` builds the layout as release 1.1's with a change in metal and vias only (``LAYOUT_FROM`` is ``eco``). ``eco/eco.mk`` rebuilds release 1.1 from its commit with ``scripts/release_build.sh`` in ``build/release-1.1``, checks that release 1.1's RTL with ``eco/power_limited.patch`` is this tree's RTL, and runs ``eco/derive_nets.py`` on release 1.1's routed netlist to find the nets that the change needs. ``eco/power_limited.tcl`` then reads release 1.1's ``final.odb``, takes the spares, cuts their ties, connects them, and routes the touched nets incrementally with the fill and decap in place. It writes ``6_1_eco_change``, from which ``final.tcl`` writes the final database, and the list of spares used, the chain map and the nets routed again under ``eco/``. The same reports as for the whole flow's last stage follow, and ``eco/paths.tcl`` reports the paths through every new net. In run S9 the stage took under 10 seconds of routing and rerouted 21 nets, and no cell was added, removed, resized or moved.
-
-``make layout_full`` runs the whole flow from the RTL in ``build/wsc_top_full`` (``LAYOUT_FROM=full``), as a later release with new base layers would. CI builds both (the README, section Building and testing).
+Release 1.2 was release 1.1's layout with a change in metal and vias only, made by the scripts in ``eco/`` of commit f2e1034 on release 1.1's rebuilt ``final.odb``: the nets were found by their logic function, six spares taken up, and 21 nets routed again incrementally with the fill and decap in place (run record "Run S9: release 1.2"). From release 1.3 ``make`` runs the whole flow from the RTL again, and release 1.2 is built from its own commit with ``scripts/release_build.sh f2e1034``. ``make frozen_base`` does so in ``build/release-1.2`` for sign-off's frozen table and the view comparison.
 
 GDS and views
 -------------
