@@ -16,7 +16,7 @@ Release 1.1 was rebuilt byte for byte: its routed DEF has the SHA-256 59bc76bc..
     status_select: register_index == STATUS                      matches: _007990_
     read_bit7: bit 7 of the register read value                  matches: _008297_
 
-For ``apply`` the unbuffered ``_011627_`` was taken (the net with the fewest loads). ``eco/power_limited.tcl`` took two NAND2, the mux and the scan flop of group 9 (77 um from the comparison logic) and the AOI21 and an inverter of group 10 (41 um from the read path), as the integration notes list them (Winnipeg-WSC integration notes, section Release 1.2: STATUS bit 7 in metal). It cut their ties, clocked the flop from ``clknet_leaf_612__000662_``, reset it from ``net16221``, stitched it into chain 11 between ``u_packet.payload[7]`` and ``u_packet.payload[2]``, and routed the 21 touched nets incrementally with fill and decap in place. The router's detailed pass ended with the 44 notch-pin markers that ``signoff/pending`` lists and nothing else, and its antenna check with none.
+For ``apply`` the unbuffered ``_011627_`` was taken (the net with the fewest loads). ``eco/power_limited.tcl`` took two NAND2, the mux and the scan flop of group 9 (77 um from the comparison logic) and the AOI21 and an inverter of group 10 (41 um from the read path), as the integration notes of release 1.2 list them (Winnipeg-WSC integration notes at commit f2e1034, section Release 1.2: STATUS bit 7 in metal). It cut their ties, clocked the flop from ``clknet_leaf_612__000662_``, reset it from ``net16221``, stitched it into chain 11 between ``u_packet.payload[7]`` and ``u_packet.payload[2]``, and routed the 21 touched nets incrementally with fill and decap in place. The router's detailed pass ended with the 44 notch-pin markers that ``signoff/pending`` lists and nothing else, and its antenna check with none.
 
 The routed DEF has the SHA-256 1da46619..., and the GDS against release 1.1's is as the ``layer_diff`` line below gives it.
 
