@@ -77,7 +77,7 @@ The first synthesis of the complete RTL (commit daf2197, slow corner) gave these
 
 The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so we neither pad the design nor reduce the lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
 
-The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), as sign-off counted them in runs S4 and S7, and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
+The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), as sign-off counted them in runs S4 and S7, and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. Release 1.3's RTL, with the clock gates of section Power, synthesizes to 44,932 cells (43,722 logic cells, 7,513 registers) by sign-off's count in run S10, under the same ceiling. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
 
 Function
 --------
@@ -322,7 +322,7 @@ The RTL of release 1.3 has 64 clock gates beside the four lane pipeline gates (a
 RTL freeze
 ----------
 
-The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout.
+The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout. It was opened a second time, for release 1.3, for power changes only: each RTL commit from 94ce0b6 to 8b85b93 names the line of run P0 that calls for it, and function at the ports is unchanged but for what a core reset alone loses (Winnipeg-WSC interface, section Resets).
 
 The outline is fixed with it. It comes from 62% utilization of the L by the synthesized cells with their scan flops and the ten macros (Winnipeg-WSC floorplan, section Outline):
 
