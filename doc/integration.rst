@@ -30,9 +30,9 @@ Views
    * - ``wsc_top_func.sdc``, ``wsc_top_shift.sdc``
      - the constraints of each mode as read on the routed design
 
-Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S10 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.2's in run S9. Sign-off's ``frozen`` check found the pins, pin order, ports and outline unchanged. ``make handoff`` was not part of run S10, so its comparison of each view with release 1.2's is still to be made.
+Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S10 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.2's in run S9. Sign-off's ``frozen`` check found the pins, pin order, ports and outline unchanged. ``make handoff`` in run S10's checkout compared every view with release 1.2's (``views_against_release_1.2.txt`` in the hand-off): the abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs in the antenna figures of 219 pins, each listed there; the Liberty, netlist, SPEF and SDC views are renewed.
 
-``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree.
+``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. From release 1.3 it also holds ``views_against_release_1.2.txt``. In run S10 it held 16 files and named commit 6f6949b with a clean working tree.
 
 Outline and pins
 ----------------
@@ -869,7 +869,7 @@ Every spare is unused in release 1.3. Release 1.2 made STATUS bit 7 in metal fro
 Metal density
 -------------
 
-The block is handed over without metal fill, and the chip adds it. The kit's density rules were run on release 1.2's GDS (``make signoff_density`` with ``signoff/wsc_top_density.toml``, the kit's main and density rules), and the block alone fails them as the table gives. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
+The block is handed over without metal fill, and the chip adds it. The kit's density rules ran once on release 1.3's GDS, in the release checkout of run S10 (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and the block alone fails them as the table gives. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
 
 .. list-table::
    :header-rows: 1
@@ -880,40 +880,40 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - windows failing, of 21
      - lowest window
    * - Activ
-     - 30.56%
+     - 30.59%
      - 35 to 55%
      - 6
-     - 13.20%
+     - 13.19%
    * - GatPoly
-     - 16.44%
+     - 16.61%
      - at least 15%
      - passes; no window rule
      -
    * - Metal1
-     - 30.59%
+     - 30.65%
      - 35 to 60%
      - 6
-     - 12.86%
+     - 12.89%
    * - Metal2
-     - 16.09%
+     - 15.91%
      - 35 to 60%
      - 21
-     - 10.81%
+     - 10.72%
    * - Metal3
-     - 19.05%
+     - 18.86%
      - 35 to 60%
      - 15
-     - 12.11%
+     - 12.02%
    * - Metal4
-     - 16.78%
+     - 16.95%
      - 35 to 60%
      - 16
-     - 11.92%
+     - 11.96%
    * - Metal5
-     - 12.43%
+     - 12.60%
      - 35 to 60%
      - 21
-     - 7.07%
+     - 6.75%
    * - TopMetal1
      - 4.94%
      - 25 to 70%
@@ -925,9 +925,9 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - no window rule
      -
 
-Run D2 on release 1.2's GDS.
+Run S10, density rules on release 1.3's GDS, 16:32 to 16:52 (the density deck on one core, 20 minutes).
 
-The failing rules are AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. No maximum rule and no slit rule fails. Over the L alone, without the notch, the global figures would be 1.15 times as high, which brings Activ and Metal1 to about 35.3%, just over their limit, and leaves the other layers well under theirs. The same run on release 1.3's GDS is still to come and will replace the table.
+The failing rules are AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. No maximum rule and no slit rule fails. Over the L alone, without the notch, the global figures would be 1.15 times as high, which brings Activ and Metal1 to about 35.2%, just over their limit, and leaves the other layers well under theirs. Release 1.2's GDS gave the same failures, within 0.2 points on every layer. The kit's main rules, which ran in the same pass, found no marker.
 
 The kit's filler script draws fill only inside a seal ring (its fill region is the inside of the ``EdgeSeal`` layer), and the block has none, so the fill is left to the chip's assembly, inside the chip's seal ring.
 
@@ -937,9 +937,8 @@ Open items
 ``signoff/pending`` lists what the last sign-off run did not pass, and the README says whether the block is signed off. Known open points:
 
 - The router's own checker reports 44 markers in run S10, as in runs S8 and S9, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. We keep the pins on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
-- Sign-off run S10 ran the kit's main DRC rules only (590 rules, no marker). The extra rules have not been run on release 1.3's layout yet; on release 1.2's they found no marker (run record "Run S9: release 1.2", section Full DRC). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
-- The block fails the kit's density rules, since it has no fill (Metal density). The figures are those of release 1.2's GDS; the run on release 1.3's GDS is still to come.
-- ``make handoff`` was not part of run S10. The views were built in the run, but the hand-off folder, its manifest and the comparison of each view with release 1.2's are still to be collected from the release checkout.
+- Sign-off run S10 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran on the same layout apart from it (``make signoff_full_drc``): all 862 rules, no marker (run record "Run S10: release 1.3", section Full DRC and density). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
+- The block fails the kit's density rules, since it has no fill (Metal density).
 - The kit has no SRAM Liberty at -40 C. The fast corner (1.32 V, -40 C) reads the SRAM's 1.32 V, -55 C model, in the flow, in sign-off and in ``wsc_top_fast.lib``.
 - The IR drop figures of run S10 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The VDD drop rose from 2.30 to 3.44 mV against run S9 at less than half the power, and the cause at that row end was not traced.
 - The power figure of run S10 (31.85 mW at the typical corner) comes from the workload's activity without cell delays, so glitch power is left out. The idle figure (17.03 mW) is from the idle run on the same layout, at the typical corner only.

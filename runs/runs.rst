@@ -216,3 +216,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off; 0 DRC markers (main rules)
      - 956,515
      - "Run S10: release 1.3", section Result
+   * - N1
+     - 9998969 (release 1.2's GDS)
+     - the kit's density rules once, from signoff/wsc_top_density.toml with --only drc: SIGNOFF FAIL on the density rules alone (no fill), the main rules clean
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers of the main rules; 93 density markers
+     - 974,184
+     - "Run S10: release 1.3", section Full DRC and density
+   * - S10
+     - 6f6949b (release 1.3)
+     - make signoff in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS, frozen judged against release 1.2, power goal met (31.85 mW), record compared with L3's; idle power, hand-off folder, full DRC and density rules on the same layout; make sim2
+     - +0.303 at sign-off
+     - 0
+     - +0.015 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules; 862 main and extra rules in the full DRC); density rules fail without fill
+     - 956,515
+     - "Run S10: release 1.3"

@@ -132,6 +132,21 @@ The boundary
 
 The ``frozen`` check found release 1.2's pins, pin order, ports and outline unchanged. ``views_against_release_1.2.txt`` in the hand-off compares every view with release 1.2's: the abstract keeps its size, every pin's shape, direction and use and its obstructions, and differs in the antenna figures of 219 pins, each listed; the Liberty, netlist, SPEF and SDC views are renewed.
 
+Full DRC and density
+--------------------
+
+After the run, in the same checkout and on the same layout, side by side: ``make signoff_full_drc`` (the kit's main and extra rules, ``signoff/wsc_top_full_drc.toml``) ran all 862 rules in 36 minutes (16:32 to 17:08) and found no marker (``runs/s10_full_drc.txt``), and the density rules from ``signoff/wsc_top_density.toml`` (16:32 to 16:52), which fail on every metal layer and on Activ, since the block carries no fill:
+
+::
+
+    FAIL  drc          3 of 17 items passed, 1230 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1415.04, 614.67) in wsc_top
+            fail rule/M2Fil.h: 21 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' ...
+
+The per-layer figures are in the integration notes (Winnipeg-WSC integration notes, section Metal density). The same configuration on release 1.2's GDS (run N1, 14:05 to 14:26) gave the same failures within 0.2 points on every layer. The density rules are not part of the main sign-off configuration, and the fill is the chip's.
+
+``make power_idle`` gave 17.032 mW, ``make handoff`` collected 16 files with a manifest naming commit 6f6949b and a clean work tree, and ``make sim2`` passed both two-lane runs (``lanes2_8x`` 264.3 edges/us with none skipped, ``lanes2_16x`` 310.1 with 976 skipped and counted).
+
 What was not checked
 --------------------
 
