@@ -21,10 +21,11 @@ DESIGN_INCLUDES := $(call design_list,inc)
 CONTENT_DIR := build/content
 content = $(patsubst %,$(CONTENT_DIR)/%.sha256,$(1))
 
+# Each make writes a file of its own beside the stamp, so that makes side by side in one checkout do not
+# take each other's half-written stamps for a change.
 $(CONTENT_DIR)/%.sha256: % content_check
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $< > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: content_check
 content_check: ;
