@@ -155,4 +155,4 @@ What was not checked
 - No bench run resets the core with a run of edges on one entry in flight, the one case in which release 1.3 keeps less than release 1.2 (Winnipeg-WSC interface, section Resets).
 - The rtl check is not a full proof: 643 of 25,698 compare points rest on 20,000 random cycles.
 - The frozen start is release 1.2's DEF, not its database, as in run S9.
-- After the run, three make targets started side by side in the release checkout raced on the content stamps of their inputs, and one of them started synthesis again. They were stopped, ``make layout`` rebuilt the layout in one make, and its DEF came out byte for byte as the release run's (e84fde28...) before the idle run, the hand-off, the pictures and the DRC runs went on from it, one make at a time.
+- After the run, three make targets started side by side in the release checkout raced on the content stamps of their inputs, and one of them started synthesis again. They were stopped, ``make layout`` rebuilt the layout in one make, and its DEF came out byte for byte as the release run's (e84fde28...) before the idle run, the hand-off, the pictures and the DRC runs went on from it, one make at a time. The stamp rule now writes a temporary file of each make's own, so that makes side by side no longer take each other's for a change.
