@@ -295,3 +295,29 @@ power_breakdown: $(call content,scripts/power_breakdown.py)
 	    --report build/signoff/$(FLOW_DESIGN)-idle/report.json \
 	    --run "$(POWER_RUN_NAME), idle" > $(FLOW_REPORTS)/power_idle.txt
 	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt
+
+# SPEED GRADE PROBE (run F0)
+# Release 1.3's RTL and flow, built from its own commit in a folder of its own with core_clk at the speed
+# grade's period, through placement and the clock trees; then its failing paths by class at both stages.
+SPEED_COMMIT := 6f6949b
+SPEED_PERIOD := 5.882
+SPEED_DIR ?= build/f0
+SPEED_SDC := build/func_$(SPEED_PERIOD).sdc
+SPEED_BUILD := $(SPEED_DIR)/build/$(FLOW_DESIGN)
+
+.PHONY: speed_probe
+speed_probe: $(call content,flow/path_classes.tcl flow/settings.tcl)
+	scripts/release_build.sh $(SPEED_COMMIT) $(SPEED_DIR)/src $(SPEED_DIR)/build content_check
+	sed -e 's/^create_clock -name core_clk -period 6.45 /create_clock -name core_clk -period $(SPEED_PERIOD) /' \
+	    -e 's/^set core_period 6.45$$/set core_period $(SPEED_PERIOD)/' \
+	    $(SPEED_DIR)/src/constraints/func.sdc > $(SPEED_DIR)/src/$(SPEED_SDC).new
+	test $$(grep -c -e '-period $(SPEED_PERIOD) ' -e '^set core_period $(SPEED_PERIOD)$$' $(SPEED_DIR)/src/$(SPEED_SDC).new) -eq 2
+	cmp -s $(SPEED_DIR)/src/$(SPEED_SDC).new $(SPEED_DIR)/src/$(SPEED_SDC) || mv $(SPEED_DIR)/src/$(SPEED_SDC).new $(SPEED_DIR)/src/$(SPEED_SDC)
+	rm -f $(SPEED_DIR)/src/$(SPEED_SDC).new
+	scripts/release_build.sh $(SPEED_COMMIT) $(SPEED_DIR)/src $(SPEED_DIR)/build place_report cts_report \
+	    SDC_FUNC=$(SPEED_SDC) FLOW_SDC=$(SPEED_SDC) THREADS=$(THREADS)
+	for stage in 3_3_place 4_4_cts_repair; do \
+	    BUILD_DIR=$(SPEED_BUILD) FUNC_SDC=$(SPEED_DIR)/src/$(SPEED_SDC) STAGE=$$stage \
+	        $(PNR_RUN) -log $(SPEED_BUILD)/logs/$${stage}_path_classes.log flow/path_classes.tcl || exit 1; \
+	done
+	cat $(SPEED_BUILD)/reports/3_3_place_path_classes.txt $(SPEED_BUILD)/reports/4_4_cts_repair_path_classes.txt
