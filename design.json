@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.45, "target_ns": 6.45},
+    {"port": "core_clk", "period_ns": 5.882, "target_ns": 5.882},
     {"port": "rd_clk", "period_ns": 7.57, "target_ns": 7.57},
     {"port": "wr_clk", "period_ns": 7.57, "target_ns": 7.57},
     {"port": "scan_clk", "period_ns": null, "target_ns": 20.0}

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 6.45 [get_ports core_clk]
+# Release 1.4 is the 170 MHz grade of the core clock. The locked setup uncertainty of 0.194 ns stays.
+set core_period 5.882
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rd_clk -period 7.57 [get_ports rd_clk]
 create_clock -name wr_clk -period 7.57 [get_ports wr_clk]
 
@@ -53,8 +55,6 @@ set_output_delay {*}$outside -max 3.2 [get_ports pwr_*]
 set_output_delay {*}$outside -min 0.0 [get_ports pwr_*]
 
 # RESETS
-set core_period 6.45
-
 # A reset is asserted asynchronously and released through synchronizers, alone or combined with another
 # reset for the front end and the table handshake. Its flight to them is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n rd_rst_n wr_rst_n}]

@@ -9,7 +9,7 @@ import sys
 import time
 from pathlib import Path
 
-DEFAULT_PERIOD_NS = 6.45
+DEFAULT_PERIOD_NS = 5.882
 
 
 def bench_runs(design):
