@@ -166,10 +166,10 @@ set cts_max_skew 0.3                 ;# half of the 0.6 ns limit, the rest for r
 # Macro clock pins clocked ahead of the registers of their clock: name, macro pattern, pins, clock,
 # offset at the slow corner (ns) and reason
 set skew_schedule {
-    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.7
-    {the read access of 5.32 ns leaves about 0.37 ns to the read-data register at the slow corner, and the early clock covers the macro's input hold of up to 1.03 ns}
-    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.5
-    {input hold at the core_clk port of the table macros}
+    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.85
+    {the read access of 5.63 ns and the read-data register's setup need about 6.25 ns from the macro's clock to the capture edge at the slow corner, against the period of 5.882 ns, and the early clock covers the macro's input hold of up to 1.03 ns}
+    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.65
+    {the table's read on the core_clk port into the update unit, and input hold at that port}
     table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.5
     {input hold at the wr_clk read port of the table macros}
 }
