@@ -85,17 +85,24 @@ from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
 
-# BASE LAYERS OF RELEASE 1.3
-# Release 1.3 is the whole flow from the RTL again, with release 1.2's outline, pins, pin order and ports.
-# The start is release 1.2's routed layout, rebuilt from its commit (make frozen_base), as the DEF written
-# with its final database: sign-off's reader does not take the router's database format.
+# BASE LAYERS OF RELEASE 1.4
+# Release 1.4, the 170 MHz grade, is the whole flow from the RTL with release 1.3's outline, pins, pin order
+# and ports. The start is release 1.3's routed layout, rebuilt from its commit (make frozen_base), as the
+# DEF written with its final database.
 [frozen]
-start = "build/release-1.2/build/wsc_top/final.def"
+start = "build/release-1.3/build/wsc_top/final.def"
 keep = ["pins", "pin_order", "ports", "outline"]
-reason = "release 1.3 rebuilds the cells, the clock tree and the wiring for power; the block's boundary is release 1.2's"
+reason = "release 1.4 rebuilds the cells, the clock tree and the wiring for a core clock of 170 MHz; the block's boundary is release 1.3's"
+
+# SPEED GRADE
+# The core clock of release 1.4, at most 5.882 ns (170 MHz), met with the locked setup uncertainty.
+[[goal]]
+figure = "period_core_clk_ns"
+max = 5.882
 
 # POWER
-# At the workload, typical corner: 10% under release 1.2's 75.55 mW (run S9).
+# At the workload at 170 MHz, typical corner: release 1.3's 31.85 mW (run S10) scaled to the faster clock
+# is 34.9 mW, and the rest covers the upsizing.
 [[goal]]
 figure = "power_mw"
-max = 68.0
+max = 38.0
