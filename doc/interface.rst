@@ -22,7 +22,7 @@ All ports are active high unless the name ends in ``_n``. Every data port is reg
      - 1
      -
      - south
-     - core clock, 155 MHz
+     - core clock, 170 MHz from release 1.4 (155 MHz up to release 1.3)
    * - ``core_rst_n``
      - in
      - 1

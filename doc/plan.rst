@@ -3,7 +3,7 @@ Winnipeg-WSC plan
 
 Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It measures how far each written edge sits from where the PRML detector expects it, keeps statistics per edge class and trial setting, and steps the write strategy and the laser power to close the error. The samples and decisions come from the read channel on the read clock, the edge timing table is read by the write pulse generator on the write clock, and firmware drives the block through packets on the core clock.
 
-The block is one flat level, ``wsc_top``, in IHP SG13G2 at a 155 MHz core clock. The number of edge lanes is the parameter ``LANES`` (planned 4, accepted 2 to 4, default 4). The RTL takes the default from the macro ``WSC_LANES`` when it is defined, so that the two-lane build needs no parameter override.
+The block is one flat level, ``wsc_top``, in IHP SG13G2 at a 170 MHz core clock (155 MHz up to release 1.3). The number of edge lanes is the parameter ``LANES`` (planned 4, accepted 2 to 4, default 4). The RTL takes the default from the macro ``WSC_LANES`` when it is defined, so that the two-lane build needs no parameter override.
 
 Ports, packets and registers are defined in the interface note (Winnipeg-WSC interface). This document covers the function, the pipeline, memories, clocks and resets, the floorplan and the clock plan.
 
@@ -212,7 +212,7 @@ Memories
      - read, wr_clk
      - edge timing tables, active and shadow
 
-All ten are RM_IHPSG13_2P_256x32_c2_bm_bist behind ``wsc_sram_2p``, with the BIST inputs tied off and A_DLY and B_DLY tied to 1. The macro measures 702.83 x 136.97 um. Read access at the slow corner is 5.32 ns.
+All ten are RM_IHPSG13_2P_256x32_c2_bm_bist behind ``wsc_sram_2p``, with the BIST inputs tied off and A_DLY and B_DLY tied to 1. The macro measures 702.83 x 136.97 um. Read access at the slow corner is 5.3 to 5.6 ns by load and input slew (5.63 ns on the worst read of run F0).
 
 Clocks, resets and modes
 ------------------------
@@ -225,7 +225,7 @@ Clocks, resets and modes
      - domain
      - insertion delay target (slow)
    * - core_clk
-     - 6.45 ns
+     - 5.882 ns (6.45 ns up to release 1.3)
      - everything but the FIFO write side and the table port
      - 3.0 ns
    * - rd_clk
@@ -318,6 +318,90 @@ The RTL of release 1.3 has 64 clock gates beside the four lane pipeline gates (a
    * - table port (wr_clk)
      - 1
      - an answered address
+
+Speed grade
+-----------
+
+Release 1.4 is a 170 MHz grade: core_clk runs at 5.882 ns in func. The read and write clocks stay at 7.57 ns, scan_clk at 20 ns, the port budgets at their values in ns, and the setup uncertainty of core_clk at the specification's 0.194 ns, which is 3.3% of the new period. Every cycle count at the ports (Winnipeg-WSC interface) stays as it is, and so does the testbench. The bench takes the core period from ``+period_ns``, which sign-off adds last to every bench run from the first clock of design.json, so that file carries 5.882 ns and the workload's power and throughput are taken at the new period.
+
+Where release 1.3 stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run F0 (record "Run F0: release 1.3 at a core clock of 5.882 ns") built release 1.3 unchanged, with the period at 5.882 ns, as far as the clock trees. No endpoint failed. The tightest classes after the trees were the statistics macro read (+0.086 ns), the table read on the core_clk port (+0.127 ns), the lane stages (+0.181 ns) and the packet input ports (+0.193 ns). The bank's forwarding loop, the divider and the power accumulator kept more than 0.3 ns.
+
+The statistics read needs 6.245 ns from the macro's clock edge to the capture edge at the slow corner: 5.63 ns of access into 32 fF, 0.20 ns of wire and inverters, 0.32 ns of setup at the read-data register and the 0.194 ns uncertainty, less 0.10 ns of reconvergence credit. The macro must therefore be clocked 0.363 ns ahead of its read-data register at zero slack. The schedule counts an offset from the mean arrival of the core_clk registers, midway between early and late, and the derates on both clock paths and the read-data register's own early branch take about 0.25 ns of it. The read needs an offset of about 0.63 ns at zero slack and 0.73 ns for +0.1 ns, and at 175 MHz it would need about 0.90 ns. The estimate that came with the grade (an offset of 0.95 ns) took run S10's routed slack at 6.45 ns as the least the path could have, which it was not.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - release 1.3
+     - release 1.4
+     - path behind the offset
+   * - statistics macros, ``A_CLK`` and ``B_CLK`` (core_clk)
+     - -0.70 ns
+     - -0.85 ns
+     - the read into ``stored_lo``/``stored_hi``, about +0.2 ns after the trees; the address, enable and write-data paths into the macros had +0.54 ns or more in F0 and give up 0.15 ns; input hold into the macro gains it
+   * - table macros, ``A_CLK`` (core_clk)
+     - -0.50 ns
+     - -0.65 ns
+     - the table read into ``u_update.table_data`` (+0.127 ns in F0), and input hold at ``A_DIN``, the thinnest hold of release 1.3
+   * - table macros, ``B_CLK`` (wr_clk)
+     - -0.50 ns
+     - -0.50 ns
+     - input hold at the read port; every wr_clk path has more than 1.2 ns
+
+Each offset stays within the specification's 1.2 ns and must land within 0.15 ns after routing. The insertion delay targets (3.0 ns core_clk, 2.7 ns rd_clk and wr_clk) and the skew limit within a domain (0.6 ns) are unchanged.
+
+RTL
+~~~
+
+No path of F0 fails, and none came within 0.08 ns, so no unit gets a new stage or a restructured cone. The RTL goes into the grade as release 1.3 has it. If a routed run shows a failing path, the fix is chosen by its class, and the cycle behaviour at the ports decides what is allowed:
+
+- Inside a lane the latency is visible at no port (Pipeline and latencies), so a lane stage may be split.
+- The bank's three cycles and its one-cycle read-modify-write are fixed, so the forwarding loop and the read path can only be sized, placed or given more offset.
+- The packet input ports' cone (``pkt_out_ready`` and ``pkt_in_*`` into the packet unit) may be restructured but not registered, since a register there would move the handshake by a cycle.
+- The update pass and the divider run for a number of cycles that STATUS shows, so their steps keep their count.
+
+Cost
+~~~~
+
+Run F1 is the first whole flow of the grade: the schedule above, release 1.3's RTL, through the ECO stage, and sign-off's timing, clock and power checks on its layout. Against release 1.3 (run S10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, S10
+     - release 1.4, F1
+   * - setup, func, slow (sign-off)
+     - +0.303 ns
+     - +0.262 ns
+   * - hold, fast (sign-off)
+     - +0.015 ns
+     - +0.032 ns
+   * - cell area
+     - 956,515 um2
+     - 967,937 um2 (+1.2%)
+   * - hold buffers
+     - 907, 0.82% of cell area
+     - 1,014, 0.92%
+   * - power at the workload, typical
+     - 31.85 mW
+     - 35.94 mW
+   * - clock network power
+     - 8.66 mW
+     - 9.61 mW
+
+The workload's power scales with the clock to about 34.9 mW, and the upsizing takes the rest. The specification's target for the grade is 38.0 mW.
+
+Hold
+~~~~
+
+In S10 sign-off read +0.015 ns of hold at table 0's ``A_DIN[24]`` at the fast corner, against the ECO stage's margin of 0.06 ns. F1 shows the same kind of gap (+0.032 ns at table 1's ``A_DIN[21]``). The cause and its fix are in the run record of the grade's hold.
 
 RTL freeze
 ----------
