@@ -35,6 +35,13 @@ FULL_OFFSET = 0x380
 
 RLL_WEIGHTS = {2: 30, 3: 25, 4: 18, 5: 12, 6: 8, 7: 5, 8: 2}
 
+# CORE PIPELINE (core_clk edges, from the plan's table of latencies)
+# After core_clk restarts, the first word that the FIFO kept is read on edge 3 or 4, once the write pointer
+# has crossed the synchronizer. An edge is written to its bank on port A 14 edges after the read of the word
+# that releases it: aligned word 2, release 2, dispatch 1, lane 6 and bank 3.
+RESTART_READ_EDGES = (3, 4)
+READ_TO_WRITE_EDGES = 2 + 2 + 1 + 6 + 3
+
 
 # STIMULUS
 
@@ -158,6 +165,29 @@ class Recording:
                 samples.append(max(-128, min(127, math.floor(value + 0.5))))
             decisions = sum(bits[8 * word + k] << k for k in range(8))
             self.words.append(wsc.pack_word(decisions, samples))
+
+
+class GivenRecording(Recording):
+    """A recording of given decisions, with the edge shifts and noise of one region."""
+
+    def __init__(self, seed, latency, amplitude, region, bits):
+        self.given = list(bits)
+        super().__init__(seed, latency, amplitude, [region])
+
+    def _draw_bits(self):
+        length = 8 * self.word_count + self.latency + 16
+        if len(self.given) < length:
+            raise ValueError("fewer decisions than the words and their samples need")
+        self.bits = self.given[:length]
+
+
+def random_runs(rng, count):
+    bits = []
+    level = rng.randrange(2)
+    while len(bits) < count:
+        bits.extend([level] * pick(rng, RLL_WEIGHTS))
+        level ^= 1
+    return bits[:count]
 
 
 # TABLE PORT TIMING
@@ -463,6 +493,49 @@ class Script:
         self.model.take_words(self.words[first:first + count])
         self.model.core_clock_running(True)
         assert self.model.dropped_words - dropped == count - wsc.FIFO_DEPTH
+
+    def core_reset_after_fill(self, first, count, edges, cycles):
+        """An exact FIFO fill as in fill_fifo, then a core reset asserted `edges` core_clk edges after core_clk
+        restarts. The eight words kept are read on consecutive cycles, so the edges that they release reach
+        each lane on consecutive cycles. Returns the model's outcome for each kept word from which on the
+        reset could catch the edges in flight (0 to 8), and the one that the bench timing gives."""
+        if self.stream_traffic or count <= wsc.FIFO_DEPTH:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty and overflows it")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {count + 8}")
+        self.emit("CLOCK core on")
+        self.emit(f"IDLE core {edges}")
+        self.emit(f"RESET core {cycles}")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        logged = len(self.model.log)
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + count])
+        self.model.core_clock_running(True)
+
+        # Kept word i releases its edges in model cycle start + i, and they are written on edge
+        # read + i + READ_TO_WRITE_EDGES. The reset asserts after edge `edges`, so the writes on that edge
+        # and before it are done.
+        taken = [edge for edge in self.model.log[logged:] if edge.lane >= 0]
+        if not taken:
+            raise AssertionError(f"{self.name}: the fill dispatches no edge")
+        start = min(edge.cycle for edge in taken)
+        if {edge.cycle for edge in taken} - set(range(start, start + wsc.FIFO_DEPTH)):
+            raise AssertionError(f"{self.name}: the kept words do not dispatch on consecutive cycles")
+        cuts = {wsc.limit(edges - read - READ_TO_WRITE_EDGES + 1, 0, wsc.FIFO_DEPTH)
+                for read in RESTART_READ_EDGES}
+
+        def outcome(cut):
+            model = copy.deepcopy(self.model)
+            model.reset_core(in_flight_from=start + cut)
+            return model.stats, [(edge.lane, edge.cycle - start) for edge in model.log[logged:] if edge.lost]
+
+        outcomes = [outcome(cut) for cut in range(wsc.FIFO_DEPTH + 1)]
+        if len({repr(outcomes[cut][0]) for cut in cuts}) != 1:
+            raise AssertionError(f"{self.name}: the outcome depends on the FIFO's read latency")
+        cut = min(cuts)
+        self.model.reset_core(in_flight_from=start + cut)
+        return outcomes, cut
 
     def fill_fifo_in_stream(self, first, count, restart, spread=4):
         """A stream of gap 0 with core_clk stopped until `restart` rd_clk cycles into it. The FIFO keeps the first
@@ -1679,6 +1752,84 @@ def case_config_change(lanes):
     return script, {"words": 490, "passes": 0}
 
 
+# Restart edge of the core reset that cuts the run, and of the one that comes after the run is written
+RUN_RESET_EDGES = 20
+LATE_RESET_EDGES = 40
+
+
+def case_core_reset_run(lanes):
+    script = Script("core_reset_run", lanes,
+                    "Core reset alone inside a run of consecutive cycles on one entry in every lane.")
+    latency = 11
+    setting = 6
+    random_words = 120
+    tone_words = 16
+    fill_words = 20
+
+    # Random data, a 2T tone in both phases, one word with a 3T mark and a 3T space, then the tone of the
+    # first phase. The odd word gives each of lanes 0 to 2 one edge on an entry of its own, and the tone
+    # after it gives every lane a run on one entry, which the tone before it has filled already. The first
+    # fill word releases the odd word's edges and the next seven the run's.
+    rng = random.Random(5151)
+    bits = random_runs(rng, 8 * random_words)
+    bits += [0, 0, 1, 1, 0, 0, 1, 1] * tone_words
+    bits += [1, 1, 0, 0, 1, 1, 0, 0] * tone_words
+    bits += [1, 1, 1, 0, 0, 0, 1, 1]
+    bits += [0, 0, 1, 1, 0, 0, 1, 1] * (fill_words + 4)
+    stream_words = random_words + 2 * tone_words + 1
+    recording = GivenRecording(seed=5152, latency=latency, amplitude=15,
+                               region=Region(stream_words + fill_words, jitter=0.06, noise=3.0), bits=bits)
+    script.words = recording.words
+
+    def configure():
+        script.reg_write(wsc.REG_LATENCY, latency)
+        script.reg_write(wsc.REG_TAPS, 0x00383A1C)
+        script.reg_write(wsc.REG_OFFSET, 0x390)
+        script.reg_write(wsc.REG_SHIFT, 3)
+        script.reg_write(wsc.REG_SETTING, setting)
+        script.reg_write(wsc.REG_UPDATE_CFG, update_config(3, 20, 4))
+        script.reg_write(wsc.REG_POWER_CFG, power_config(2, 50))
+        script.reg_write(wsc.REG_POWER_LEVEL, 0x1234)
+
+    def measure_and_reset(edges):
+        script.start()
+        script.stream(0, stream_words, 0)
+        script.stream_wait()
+        before = copy.deepcopy(script.model.stats)
+        outcomes, cut = script.core_reset_after_fill(stream_words, fill_words, edges, 10)
+        script.reg_read(wsc.REG_STATUS)
+        script.read_counters()
+        script.read_all_stats(32 * setting, 32)
+        return before, outcomes, cut
+
+    script.say("configuration as in core_reset and a measurement that ends in the odd word")
+    configure()
+    script.clear()
+    script.say(f"FIFO filled while core_clk is stopped, core reset {RUN_RESET_EDGES} edges after the restart")
+    before, outcomes, cut = measure_and_reset(RUN_RESET_EDGES)
+    kept = outcomes[cut]
+
+    script.say(f"the same again, core reset {LATE_RESET_EDGES} edges after the restart, once the run is written")
+    configure()
+    late_before, late_outcomes, late_cut = measure_and_reset(LATE_RESET_EDGES)
+    script.end()
+
+    # Lanes 0 to 2 take their odd edges in cycle 0 of the fill and every lane its run in cycles 1 to 7. The
+    # reset must come after the odd edges are written and before the runs' last edges are. A reset before
+    # or after that window must give other statistics, and every reset inside it the same.
+    assert 1 <= cut <= wsc.FIFO_DEPTH - 1 and late_cut == wsc.FIFO_DEPTH, (cut, late_cut)
+    stats, lost = kept
+    assert lost and not late_outcomes[late_cut][1], lost
+    assert {lane for lane, cycle in lost if cycle < cut} == set(range(4)), lost
+    assert outcomes[0][0] != stats and outcomes[wsc.FIFO_DEPTH][0] != stats
+    assert all(outcomes[other][0] == stats for other in range(1, wsc.FIFO_DEPTH))
+    run_entries = {(edge.lane, edge.address) for edge in script.model.log if edge.lost}
+    for lane, address in run_entries:
+        assert stats[lane][address] == before[lane][address] and before[lane][address][0] > 0, (lane, address)
+        assert script.model.stats[lane][address][0] == late_before[lane][address][0] + 7, (lane, address)
+    return script, {"words": len(script.words), "passes": 0}
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
          case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
 
@@ -1687,6 +1838,11 @@ CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_
 # The IDLE line runs from about 2 us to 28 us (4,000 core cycles), and the power window lies inside it.
 IDLE_CYCLES = 4000
 POWER_CASES = (case_idle, case_config_change)
+
+# A core reset inside a run on one entry, which the interface gives an outcome from release 1.3 on.
+# It rests on the plan's pipeline latencies, which are not fixed at the ports, so sign-off's bench runs
+# leave it out too. Its runs need the dispatch of four lanes, so it is written for four lanes only.
+EXTRA_CASES = (case_core_reset_run,)
 
 # cases of the two-lane build, checked against twelve arrival timings
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
@@ -1713,7 +1869,8 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     written = set()
-    runs = [(build, arguments.lanes) for build in CASES + POWER_CASES] + [(build, 2) for build in TWO_LANE_CASES]
+    builds = CASES + POWER_CASES + (EXTRA_CASES if arguments.lanes == 4 else ())
+    runs = [(build, arguments.lanes) for build in builds] + [(build, 2) for build in TWO_LANE_CASES]
     for build, lanes in runs:
         if build in TWO_LANE_CASES:
             script, size = merge_timing_variants(build, lanes, TIMING_VARIANTS)

@@ -277,6 +277,41 @@ class InputFifo(unittest.TestCase):
         self.assertEqual(model.counters[wsc.REG_WORDS], 0)
 
 
+class CoreResetInRun(unittest.TestCase):
+    # a 2T tone gives lane 0 one entry on every word, and each call of take_words starts a new run
+    tone = [(0b11001100, [0] * 8)] * 4
+
+    def measured(self):
+        model = wsc.WscModel()
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        model.command([header(wsc.OP_START)])
+        model.take_words(self.tone)
+        model.take_words(self.tone + self.tone[:2])
+        run = [edge for edge in model.log if edge.lane == 0][1:]
+        self.assertEqual([edge.cycle - run[0].cycle for edge in run], list(range(6)))
+        self.assertEqual(len({edge.address for edge in run}), 1)
+        return model, run
+
+    def test_entry_keeps_its_value_from_before_the_run(self):
+        model, run = self.measured()
+        model.reset_core(in_flight_from=run[3].cycle)
+        self.assertEqual(model.stats[0][run[0].address][0], 1)
+        self.assertTrue(all(edge.lost for edge in run))
+
+    def test_edge_before_the_gap_is_kept(self):
+        model, run = self.measured()
+        model.reset_core(in_flight_from=run[0].cycle)
+        self.assertEqual(model.stats[0][run[0].address][0], 1)
+        self.assertFalse(model.log[0].lost)
+
+    def test_reset_after_the_run_keeps_it(self):
+        model, run = self.measured()
+        model.reset_core(in_flight_from=run[-1].cycle + 1)
+        self.assertEqual(model.stats[0][run[0].address][0], 7)
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [0] * 4)
+
+
 class TablePort(unittest.TestCase):
     def test_reset_after_idle_cuts_three_answers(self):
         port = gen_cases.TablePortTimeline()

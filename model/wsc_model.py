@@ -237,6 +237,9 @@ class Edge:
     address: int = 0
     lane: int = -1
     metric: EdgeMetric = None
+    cycle: int = 0
+    before: object = None
+    lost: bool = False
 
     @property
     def bit(self):
@@ -328,6 +331,7 @@ class WscModel:
         self.updating = False
         self.queue = collections.deque()
         self.dispatched_edges = 0
+        self.cycle = 0
         self.core_clock = True
         self.held_words = []
         self.dropped_words = 0
@@ -346,8 +350,13 @@ class WscModel:
         self._restart()
         self.words_uncertain |= words_lost_unknown
 
-    def reset_core(self, words_lost_unknown=False):
-        """Core reset alone. With words_lost_unknown, words arrived during the reset and WORDS is not known."""
+    def reset_core(self, words_lost_unknown=False, in_flight_from=None):
+        """Core reset alone. With words_lost_unknown, words arrived during the reset and WORDS is not known.
+        With in_flight_from, the edges that the lanes took in that cycle of the model's count or later are
+        still in flight at the reset."""
+        if in_flight_from is not None:
+            self._lose_edges(in_flight_from)
+
         # work cut short by the reset leaves its memory undefined
         if self.clearing or self.draining:
             self.stats = [[None] * 256 for _ in range(self.lanes)]
@@ -366,6 +375,21 @@ class WscModel:
         self.power_limited = False
         self.held_words = []
         self._restart()
+
+    def _lose_edges(self, in_flight_from):
+        # Only the last edge of a run of consecutive cycles on one entry writes it, so a reset that catches
+        # the run in flight also loses its earlier edges, and the entry keeps its value from before the run.
+        for lane in range(self.lanes):
+            edges = [edge for edge in self.log if edge.lane == lane and not edge.lost]
+            lost = [edge for edge in edges if edge.cycle >= in_flight_from]
+            if not lost:
+                continue
+            kept = edges[:len(edges) - len(lost)]
+            while kept and kept[-1].address == lost[0].address and kept[-1].cycle == lost[0].cycle - 1:
+                lost.insert(0, kept.pop())
+            for edge in reversed(lost):
+                self.stats[lane][edge.address] = edge.before
+                edge.lost = True
 
     def reset_write(self):
         # the table select, a pending swap and the service state are kept
@@ -403,9 +427,13 @@ class WscModel:
                 else:
                     self.dropped_words += 1
             return
+        # Each call starts two cycles after the last, so that runs of consecutive cycles never join across
+        # calls.
         position = self.arrival.random() if self.arrival else 0.0
         cycle = 0
+        start = self.cycle + 2
         for word in words:
+            self.cycle = start + cycle
             if isinstance(word, int):
                 word = unpack_word(word)
             decisions, samples = word
@@ -419,9 +447,11 @@ class WscModel:
             position += self.cycles_per_word
             arrival = math.floor(position) + (self.arrival.randrange(2) if self.arrival else 0)
             while cycle + 1 < arrival and self.lanes < 4:
+                self.cycle = start + cycle + 1
                 self._queue_cycle([])
                 cycle += 1
             cycle = max(cycle + 1, arrival)
+        self.cycle = start + cycle
         self._drain_queue()
 
     def _release(self, released):
@@ -461,12 +491,15 @@ class WscModel:
     def _drain_queue(self):
         while self.queue:
             self._queue_cycle([])
+            self.cycle += 1
 
     def _lane_take(self, lane, edge):
         metric = measure_edge(edge.bits, edge.samples, self.registers[REG_TAPS],
                               self.registers[REG_OFFSET], self.registers[REG_SHIFT])
         edge.lane = lane
         edge.metric = metric
+        edge.cycle = self.cycle
+        edge.before = self.stats[lane][edge.address]
         self._count_lane(REG_LANE_EDGES, lane)
         if metric.saturated:
             self._count_lane(REG_LANE_SATURATED, lane)
