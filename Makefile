@@ -64,7 +64,7 @@ check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
 	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
 	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
 
-ci: ci_function line_mutants ci_layout
+ci: ci_function line_mutants sim-extra ci_layout
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function

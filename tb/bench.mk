@@ -43,6 +43,18 @@ sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_RUNS2)) --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
 
+# CASES OUTSIDE SIGN-OFF'S RUNS
+# design.json leaves out core_reset_run, whose reset placement rests on the plan's pipeline latencies,
+# and config_change, which serves the mutants of the lanes' configuration gate. Both run on the RTL at
+# the period of design.json's first clock.
+TB_EXTRA_RUNS := +test=core_reset_run +test=config_change
+
+.PHONY: sim-extra
+
+sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_EXTRA_RUNS)) --jobs $(TB_JOBS) \
+	    --logs $(TB_BUILD)/verilator/extra_runs -- $<
+
 # MUTANTS OF CHOSEN LINES
 # Sign-off draws its own mutants. Each list names mutants of given lines, each built in a folder of its
 # own: tb/line_mutants.json those of STATUS bit 7, tb/power_mutants.json those of release 1.3's power
