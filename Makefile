@@ -48,9 +48,9 @@ SIGNOFF_PROJECT_CHECKS := checks
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks and the mutants of chosen RTL lines, then the whole flow from the RTL as far as
-# detailed routing, with the early constraint check on its placed design and the equivalence of its routed
-# netlist. Each step stops the run on a failure.
+# The function checks, the mutants of chosen RTL lines and the cases outside sign-off's bench runs, then
+# the whole flow from the RTL as far as detailed routing, with the early constraint check on its placed
+# design and the equivalence of its routed netlist. Each step stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/wsc_top.toml
 SIGNOFF_JOBS := 8
