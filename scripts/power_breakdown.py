@@ -28,6 +28,8 @@ UNITS = (
 )
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
+ENABLE_PINS = {f"{port}_{pin}" for port in "AB" for pin in ("MEN", "WEN", "REN")}
+ACCESS_STATES = {"write": ("MEN&WEN&!REN", "MEN&WEN&REN"), "read": ("MEN&!WEN&REN",)}  # first gives the energy
 
 
 def read_instances(path):
@@ -55,8 +57,9 @@ def read_activity(path):
 
 
 def read_nets(def_path):
-    """Each net's driver and loads, and whether it is a clock net, from the DEF."""
+    """Each net's driver and loads and whether it is a clock net, and the net of each macro enable, from the DEF."""
     nets = []
+    enable_nets = {}
     in_nets = False
     statement = []
     with open(def_path) as handle:
@@ -84,10 +87,12 @@ def read_nets(def_path):
                     driver = instance
                 else:
                     loads.append(instance)
+                if pin in ENABLE_PINS:
+                    enable_nets[f"{instance}.{pin}"] = len(nets)
             nets.append((driver, loads, len(head) > 1 and "USE CLOCK" in head[1]))
     if not nets:
         sys.exit(f"power_breakdown: no net in {def_path}")
-    return nets
+    return nets, enable_nets
 
 
 def read_sram_energies(path):
@@ -106,13 +111,35 @@ def read_sram_energies(path):
     return energies
 
 
-def state_probability(state, duties):
+def state_probability(state, duties, nets=None):
+    """Probability of a 'when' state: every pin independent, as the timer takes it, or with the pins of one net
+    taken together where nets gives each pin's net."""
+    levels = {}
     probability = 1.0
     for term in state.split("&"):
         inverted = term.startswith("!")
-        duty = duties[term.lstrip("!")[2:]]
-        probability *= (1.0 - duty) if inverted else duty
+        pin = term.lstrip("!")[2:]
+        net = nets.get(pin) if nets else None
+        if net is not None and net in levels:
+            if levels[net] == inverted:
+                return 0.0
+            continue
+        if net is not None:
+            levels[net] = not inverted
+        probability *= (1.0 - duties[pin]) if inverted else duties[pin]
     return probability
+
+
+def read_accesses(path):
+    """Bank macro accesses by cause from scripts/sram_access_count.py --json."""
+    try:
+        with open(path) as handle:
+            counts = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"power_breakdown: no access counts in {path}: {error}")
+    if counts.get("enable_level") != 1 or not counts.get("macros"):
+        sys.exit(f"power_breakdown: {path} holds no count at the kit's enable level")
+    return counts
 
 
 def lane_edges(case_path):
@@ -226,6 +253,7 @@ def main():
     parser.add_argument("--activity", required=True, help="sign-off's activity.tcl of the same run")
     parser.add_argument("--def", dest="def_path", required=True, help="the DEF that sign-off read")
     parser.add_argument("--case", help="the workload's case file, for accesses per edge")
+    parser.add_argument("--accesses", help="bank macro accesses by cause, from scripts/sram_access_count.py --json")
     parser.add_argument("--report", required=True, help="sign-off's report.json of the same run")
     parser.add_argument("--run", required=True, help="run name for the tables' titles")
     parser.add_argument("--top", type=int, default=12, help="register words to list")
@@ -233,7 +261,7 @@ def main():
 
     rows = read_instances(f"{arguments.power}/instances.tsv")
     activity = read_activity(arguments.activity)
-    nets = read_nets(arguments.def_path)
+    nets, enable_nets = read_nets(arguments.def_path)
     clock = {driver for driver, _, is_clock in nets if driver and is_clock}
     attribution = Attribution(nets, clock)
     total = sum(row["total_w"] for row in rows)
@@ -273,44 +301,94 @@ def main():
     core_rate = activity.get("core_clk", (0, 0))[0] / 2
     wr_rate = activity.get("wr_clk", (0, 0))[0] / 2
     edges = lane_edges(arguments.case) if arguments.case else None
+    counted = read_accesses(arguments.accesses) if arguments.accesses else None
     sram_rows = []
+    timer_reads = 0.0
+    joint_reads = 0.0
+    clock_shift = 0.0
     for row in rows:
         if not row["cell"].startswith("RM_IHPSG13"):
             continue
         name = row["instance"]
+        lane = re.match(r"g_lane\[(\d)\]", name)
         port_power = {}
+        joint_power = {}
         accesses = {}
         for port in "AB":
             duties = {}
+            pin_nets = {}
             for pin in ("MEN", "WEN", "REN"):
                 key = f"{name}.{port}_{pin}"
                 if key not in activity:
                     sys.exit(f"power_breakdown: no activity for {key}")
+                if key not in enable_nets:
+                    sys.exit(f"power_breakdown: no net on {key} in {arguments.def_path}")
                 duties[pin] = activity[key][1]
+                pin_nets[pin] = enable_nets[key]
             clock_rate = activity.get(f"{name}.{port}_CLK", (0, 0))[0] / 2
-            for kind, state in (("write", f"{port}_MEN&{port}_WEN&!{port}_REN"),
-                                ("read", f"{port}_MEN&!{port}_WEN&{port}_REN")):
-                energy = energies[(port, state)]
-                probability = state_probability(state, duties)
-                port_power[(port, kind)] = energy * 1e-12 * clock_rate * probability
-            enabled = duties["MEN"] * clock_rate * window_ns * 1e-9
-            accesses[port] = enabled
-        lane = re.match(r"g_lane\[(\d)\]", name)
-        per_edge = ""
+            cycles = clock_rate * window_ns * 1e-9
+            for kind, states in ACCESS_STATES.items():
+                states = [re.sub(r"([A-Z]+)", rf"{port}_\1", state) for state in states]
+                energy = energies[(port, states[0])] * 1e-12
+                port_power[(port, kind)] = energy * clock_rate * state_probability(states[0], duties)
+                joint_power[(port, kind)] = energy * clock_rate * state_probability(states[0], duties, pin_nets)
+                accesses[(port, kind)] = cycles * sum(state_probability(state, duties, pin_nets) for state in states)
+            for (state_port, state), energy in energies.items():
+                if lane and state_port == port:
+                    shift = state_probability(state, duties, pin_nets) - state_probability(state, duties)
+                    clock_shift += energy * 1e-12 * clock_rate * shift
+        bank_macro = name.replace(".u_macro", "")
+        causes = counted["macros"].get(bank_macro) if counted else None
+        writes = accesses[("A", "write")] + accesses[("B", "write")]
+        reads = accesses[("A", "read")] + accesses[("B", "read")]
+        if causes:
+            counted_writes = causes["clear_writes"] + causes["edge_writes"] + causes["other_writes"]
+            counted_reads = sum(causes[field] for field in ("edge_reads", "readout_reads", "update_reads",
+                                                            "other_reads"))
+            if abs(writes - counted_writes) > 0.5 or abs(reads - counted_reads) > 0.5:
+                sys.exit(f"power_breakdown: {bank_macro}: the activity gives {writes:.2f} writes and {reads:.2f} "
+                         f"reads, {arguments.accesses} counts {counted_writes} and {counted_reads}")
+        per_edge = "-"
         if lane and edges:
             count = edges[int(lane.group(1))]
-            per_edge = f"{accesses['A'] / count:.2f} / {accesses['B'] / count:.2f}"
+            if causes:
+                per_edge = f"{causes['edge_writes'] / count:.3f} / {causes['edge_reads'] / count:.4f}"
+            else:
+                per_edge = f"{writes / count:.2f} / {reads / count:.2f}"
+        by_cause = "-"
+        if causes:
+            by_cause = (f"{causes['clear_writes']} + {causes['edge_writes']} / "
+                        f"{causes['readout_reads'] + causes['update_reads']} + {causes['edge_reads']}")
+        if lane:
+            timer_reads += port_power[("B", "read")]
+            joint_reads += joint_power[("B", "read")]
         other = row["total_w"] - sum(port_power.values())
-        sram_rows.append([name.replace(".u_macro", ""), mw(port_power[("A", "write")]), mw(port_power[("A", "read")]),
-                          mw(port_power[("B", "read")]), mw(other), mw(row["total_w"]),
-                          f"{accesses['A']:.0f} / {accesses['B']:.0f}", per_edge or "-"])
+        sram_rows.append([bank_macro, mw(port_power[("A", "write")]), mw(port_power[("A", "read")]),
+                          mw(port_power[("B", "read")]), mw(joint_power[("B", "read")]), mw(other),
+                          mw(row["total_w"]), f"{writes:.0f} / {reads:.0f}", by_cause, per_edge])
+    header = ["macro", "A write", "A read", "B read", "B read, one net", "pins, idle clock, leakage", "total",
+              "writes / reads", "host + edge writes / host + edge reads",
+              "edge writes / reads per edge" if counted else "all writes / reads per edge"]
     out.append(table(f"SRAM macros by port and access kind, run {arguments.run} (mW; accesses in the window)",
-                     ["macro", "A write", "A read", "B read", "pins, idle clock, leakage", "total",
-                      "A / B accesses", "per edge"], sram_rows))
+                     header, sram_rows))
     if edges:
         out.append(f"Edges counted by the lanes in the workload: {', '.join(str(e) for e in edges)}.\n")
+    out.append("An access is a clock cycle in a read or write state of the port's enables. Their number is the "
+               "state's probability times the cycles of the window, with the pins of one net taken together. "
+               "The activity gives it exactly where the enables change only at clock edges, as in the bench "
+               "run without delays, but it cannot tell the causes. "
+               + (f"The causes (host writes are CLEAR's, host reads STATS_READ's and the update unit's) are "
+                  f"counted in a bench run on the RTL by scripts/sram_access_count.py (case {counted['test']}, "
+                  f"seed {counted['seed']}), whose totals match the activity's.\n" if counted else
+                  "scripts/sram_access_count.py counts them in a bench run on the RTL (--accesses).\n"))
     out.append("Port power is the Liberty energy of each clock state times the clock rate and the state's "
-               "probability, with the enables taken as independent, as the timer takes them.\n")
+               "probability. Sign-off takes every pin as independent, as in the columns A write, A read and B "
+               "read and in the total, so the wrapper's B_MEN and B_REN, which are one net, give the read "
+               "state the square of the enable's probability. 'B read, one net' takes them together. "
+               f"For the bank macros' port B reads that is {joint_reads * 1e3:.3f} mW against "
+               f"{timer_reads * 1e3:.3f} mW. Over all clock states of the bank macros' ports, taking the pins of "
+               f"one net together adds {clock_shift * 1e3:.3f} mW to sign-off's total of {total * 1e3:.3f} mW. "
+               "The conditions of the address and data pins' energies are left as sign-off takes them.\n")
 
     # UNITS
     # A clock cell's power is shared among the units of the sinks below it, in proportion to their count.
