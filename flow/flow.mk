@@ -278,12 +278,21 @@ signoff_density: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 # Idle power comes from the power check alone, on the idle run (signoff/wsc_top_idle.toml). The breakdown
 # groups the power check's instance table of each run by cell kind, SRAM port and unit.
 SIGNOFF_IDLE_CONFIG ?= signoff/$(FLOW_DESIGN)_idle.toml
-POWER_RUNS := build/signoff/$(FLOW_DESIGN) build/signoff/$(FLOW_DESIGN)-idle
+POWER_RUNS := build/signoff/$(FLOW_DESIGN) build/signoff/$(FLOW_DESIGN)-idle build/signoff/$(FLOW_DESIGN)-measure
 POWER_RUN_NAME ?= $(FLOW_DESIGN)
 
-.PHONY: power_idle power_breakdown
+.PHONY: power_idle power_measure power_breakdown
 power_idle: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(SIGNOFF_IDLE_CONFIG) --only power -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-idle
+
+# Power while the workload's stream is measured comes from the power and IR checks on the workload run,
+# counted inside the stream (signoff/wsc_top_measure.toml). The window moves with the core period, so it
+# is checked against an RTL run at design.json's period first.
+SIGNOFF_MEASURE_CONFIG ?= signoff/$(FLOW_DESIGN)_measure.toml
+
+power_measure: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(call content,scripts/measure_window.py)
+	python3 scripts/measure_window.py --config $(SIGNOFF_MEASURE_CONFIG) --work build/measure_window
+	$(SIGNOFF) run $(SIGNOFF_MEASURE_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-measure
 
 power_breakdown: $(call content,scripts/power_breakdown.py)
 	mkdir -p $(FLOW_REPORTS)
@@ -295,7 +304,11 @@ power_breakdown: $(call content,scripts/power_breakdown.py)
 	    --activity build/signoff/$(FLOW_DESIGN)-idle/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
 	    --report build/signoff/$(FLOW_DESIGN)-idle/report.json \
 	    --run "$(POWER_RUN_NAME), idle" > $(FLOW_REPORTS)/power_idle.txt
-	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt
+	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)-measure/power \
+	    --activity build/signoff/$(FLOW_DESIGN)-measure/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --report build/signoff/$(FLOW_DESIGN)-measure/report.json \
+	    --run "$(POWER_RUN_NAME), measuring" > $(FLOW_REPORTS)/power_measure.txt
+	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt $(FLOW_REPORTS)/power_measure.txt
 
 # SPEED GRADE PROBE (run F0)
 # Release 1.3's RTL and flow, built from its own commit in a folder of its own with core_clk at the speed
