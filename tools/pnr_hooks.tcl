@@ -15,3 +15,16 @@ proc extract_for_timing {rules} {
 proc layout_is_routed {} {
     design_is_routed
 }
+
+# REPAIR EFFORT
+# The router's repair weighs cell area against slack and, on a routed layout with room to spare, stops
+# before weak drivers of long wires are sized up. A higher price of the period lets it go on.
+proc price_period_against_area {ratio} {
+    set_opt_config -area_per_period $ratio
+}
+
+# PORT BUFFERS
+# Without this setting the repair may take out a port's buffer where it judges that it does not pay.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
