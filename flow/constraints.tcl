@@ -1,4 +1,4 @@
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_dont_use $dont_use_cells
 
 # Behind the tree the SDC counts port budgets from the registers' mean clock arrival, which needs wires.
@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {
     if {[info exists ::budget_wires] && $::budget_wires eq "extracted"} {
-        extract_for_timing $platform_dir/rcx_patterns.rules
+        read_corner_parasitics [dict keys $corner_libs]
     } else {
         estimate_parasitics -placement
     }

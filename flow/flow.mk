@@ -5,7 +5,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/constraints.tcl flow/offsets.sdc flow/loop_budgets.sdc \
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/constraints.tcl flow/offsets.sdc flow/loop_budgets.sdc \
               tools/pnr_hooks.tcl
 FLOW_CLOCKS = flow/clock_latency.tcl flow/timing_summary.tcl $(FLOW_SHIFT_SDC)
 FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC)
@@ -143,7 +143,7 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/final.gds
 
 # The abstract is checked against the die polygon of the routed layout, and removed if it fails.
 $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(FLOW_VIEWS)/$(FLOW_DESIGN).spef &: \
-        $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(call content,flow/settings.tcl) \
+        $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(call content,flow/settings.tcl) \
         $(call content,scripts/check_abstract.py)
 	$(FLOW_ENV) VIEW=layout VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_layout.log flow/views.tcl
 	python3 scripts/check_abstract.py --lef $(FLOW_VIEWS)/$(FLOW_DESIGN).lef --def $(FLOW_BUILD)/final.def \
@@ -156,12 +156,12 @@ $(FLOW_VIEWS)/views_func.sdc: $(call content,$(FLOW_SDC))
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
 $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib $(FLOW_REPORTS)/views_latency_%.txt: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb \
-        $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl) $(call content,flow/clock_latency.tcl)
+        $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl flow/rc.tcl) $(call content,flow/clock_latency.tcl)
 	$(FLOW_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(FLOW_VIEWS)/views_func.sdc \
 	    $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*.log flow/views.tcl
 
 # A mode's SDC must stand alone: no sourced file, no path into the repository or the tools.
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,flow/settings.tcl)
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,flow/settings.tcl)
 	$(FLOW_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*_sdc.log flow/views.tcl
 	! grep -v "^#" $@ | grep -n -E "^[[:space:]]*(source|read_sdc)[[:space:]]|/opt/|constraints/|\.(sdc|tcl)\b" \
 	    || { rm -f $@; echo "$@ refers to a file outside the hand-off"; exit 1; }

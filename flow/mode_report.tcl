@@ -7,9 +7,9 @@ read_db $build_dir/$stage.odb
 
 # The mode's own sign-off constraints, as sign-off reads them, behind the built tree
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 if {[layout_is_routed]} {
-    extract_for_timing $platform_dir/rcx_patterns.rules
+    read_corner_parasitics [dict keys $corner_libs]
 } else {
     estimate_parasitics -placement
 }

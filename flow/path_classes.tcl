@@ -10,7 +10,7 @@ set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 set ::budget_wires [expr {[layout_is_routed] ? "extracted" : "estimated"}]
 source flow/constraints.tcl
 if {[layout_is_routed]} {
-    extract_for_timing $platform_dir/rcx_patterns.rules
+    read_corner_parasitics [dict keys $corner_libs]
 } else {
     estimate_parasitics -placement
 }

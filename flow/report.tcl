@@ -12,7 +12,7 @@ source flow/constraints.tcl
 # round the macros.
 set estimate [expr {[info exists ::env(ROUTE_ESTIMATE)] ? "global_route" : "placement"}]
 if {[layout_is_routed]} {
-    extract_for_timing $platform_dir/rcx_patterns.rules
+    read_corner_parasitics [dict keys $corner_libs]
 } elseif {$estimate eq "global_route"} {
     set_routing_layers -signal $signal_min_layer-$signal_max_layer
     foreach {layer adjustment} $route_layer_adjustments {

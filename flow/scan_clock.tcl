@@ -3,7 +3,7 @@ source flow/libraries.tcl
 source flow/clock_latency.tcl
 read_db $build_dir/4_2_skew.odb
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 read_sdc [dict get $mode_sdc shift]
 

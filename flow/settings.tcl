@@ -13,20 +13,23 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-# Layout views are the platform's, which sign-off reads the layout with; timing views are the kit's.
+# Layout views and the cells' timing views are the platform's, which sign-off reads; the SRAM's are the
+# kit's. The kit's own cell Liberty is a later revision with pin capacitance ranges, which read hold up to
+# 0.03 ns apart from sign-off on the same wires.
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $pdk_ref/sg13g2_sram/lef/$sram_master.lef
+set cell_libs $platform_dir/lib
 set corner_libs [dict create \
-    slow [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    slow [list $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
               $pdk_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
-    fast [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    fast [list $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
               $pdk_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
 # Hand-off timing views, one session for each corner
 set view_libs [dict create \
     slow [dict get $corner_libs slow] \
-    typ [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    typ [list $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
              $pdk_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib] \
     fast [dict get $corner_libs fast]]
 

@@ -10,11 +10,11 @@ foreach lib [dict get $view_libs $corner] {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 if {$::env(VIEW) eq "liberty"} {
     # The SDC comes without its set_driving_cell lines, which would add the port driver to every arc.
-    extract_for_timing $platform_dir/rcx_patterns.rules
+    read_corner_parasitics [list $corner]
     read_sdc $::env(VIEW_SDC)
     write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
         $view_dir/${design}_$corner.lib
@@ -34,7 +34,7 @@ if {$::env(VIEW) eq "liberty"} {
 } elseif {$::env(VIEW) eq "sdc"} {
     # Written from the routed design, so that the port budgets name the layout's reference pins.
     set mode $::env(VIEW_MODE)
-    extract_for_timing $platform_dir/rcx_patterns.rules
+    read_corner_parasitics [list $corner]
     read_sdc [dict get $mode_sdc $mode]
     write_sdc $view_dir/${design}_$mode.sdc
 } else {
