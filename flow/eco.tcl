@@ -4,7 +4,6 @@ read_db $build_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-set block [ord::get_db_block]
 set stage 5_3_eco
 
 # LIMIT TABLES
@@ -50,6 +49,89 @@ proc placement_of {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+proc placements {} {
+    set placed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [placement_of $inst]
+    }
+    return $placed
+}
+
+# Worst hold slack of all path groups at one corner, and its endpoint
+proc worst_hold {corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [lindex $worst 0]} {
+            set worst [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        error "no hold path at the $corner corner"
+    }
+    return $worst
+}
+
+# One round of repair: the repairs, then legalization of new and resized cells, a new route of each net
+# that touches a changed cell, fill and detailed routing. Returns the changed cells and touched nets.
+proc eco_round {round repairs} {
+    global signal_min_layer signal_max_layer route_seed report_dir stage filler_prefix fill_cells
+    set block [ord::get_db_block]
+    set placed_before [placements]
+
+    # Fill goes first, so that new buffers find free sites beside their nets.
+    remove_fillers
+    global_route -start_incremental
+    uplevel #0 $repairs
+
+    # Every other cell is locked, so that no routed neighbour moves.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed {}
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement_of $inst]} continue
+        lappend changed $name
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [get_full_name [get_nets [$net getName]]] $net
+            }
+        }
+    }
+    puts "Round $round: cells added, resized or moved: [llength $changed]"
+    puts "Round $round: nets routed again: [dict size $touched]"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    # Fill and decap go in ahead of the router, as in the first pass.
+    filler_placement -prefix $filler_prefix $fill_cells
+    global_connect
+    check_placement
+
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer
+    detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+        -or_seed $route_seed -output_drc $report_dir/${stage}_drc.rpt
+    list $changed [dict keys $touched]
+}
+
 # NETS NEAR THEIR LIMITS
 extract_for_timing $platform_dir/rcx_patterns.rules
 set loads_before [limit_rows capacitance]
@@ -59,68 +141,53 @@ dict for {net rows} $found {
     foreach row $rows { puts "  $net: $row" }
 }
 
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [placement_of $inst]
+# LIMITS AND SETUP
+price_period_against_area $eco_area_per_period
+lassign [eco_round 1 {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+}] changed_design touched_design
+
+# HOLD ON THE NEW ROUTES
+# The first round routes every net of a changed cell again, and a new route can change a path's delay by
+# far more than the hold margin, so hold is repaired only on the wires that the first round left.
+read_corner_parasitics [dict keys $corner_libs]
+set hold_before [dict create]
+foreach corner [dict keys $corner_libs] {
+    dict set hold_before $corner [worst_hold $corner]
+    puts "Worst hold at the $corner corner before the hold repair: [dict get $hold_before $corner]"
+}
+lassign [eco_round 2 {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
+}] changed_hold touched_hold
+read_corner_parasitics [dict keys $corner_libs]
+set hold_after [dict create]
+foreach corner [dict keys $corner_libs] {
+    dict set hold_after $corner [worst_hold $corner]
+    puts "Worst hold at the $corner corner after the hold repair: [dict get $hold_after $corner]"
 }
 
-# REPAIR
-# Fill goes first, so that new buffers find free sites beside their nets.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
-
-# LEGALIZE NEW AND RESIZED CELLS
-# Every other cell is locked, so that no routed neighbour moves.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# HOLD IN SHIFT MODE
+# Scan inputs and the shift-mode port budgets, which count from scan_clk's mean arrival over every
+# register, have no hold check in func even with scan_en free, so shift mode gets a round of its own. Its
+# constraints replace the functional ones, and the scenes keep their parasitics.
+read_sdc -mode shift [dict get $mode_sdc shift]
+set shift_before [dict create]
+foreach corner [dict keys $corner_libs] {
+    dict set shift_before $corner [worst_hold $corner]
+    puts "Worst shift hold at the $corner corner before its repair: [dict get $shift_before $corner]"
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+lassign [eco_round 3 {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
+}] changed_shift touched_shift
+read_corner_parasitics [dict keys $corner_libs]
+set shift_after [dict create]
+foreach corner [dict keys $corner_libs] {
+    dict set shift_after $corner [worst_hold $corner]
+    puts "Worst shift hold at the $corner corner after its repair: [dict get $shift_after $corner]"
 }
-
-# REROUTE TOUCHED NETS
-set changed {}
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [placement_of $inst]} continue
-    lappend changed $name
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched [get_full_name [get_nets [$net getName]]] $net
-        }
-    }
-}
-puts "Cells added, resized or moved: [llength $changed]"
-puts "Nets routed again: [dict size $touched]"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-
-# FILL
-# Fill and decap go in ahead of the router, as in the first pass.
-filler_placement -prefix $filler_prefix $fill_cells
-global_connect
-check_placement
-
-set_routing_layers -signal $signal_min_layer-$signal_max_layer
-detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
-    -or_seed $route_seed -output_drc $report_dir/${stage}_drc.rpt
+set changed [lsort -unique [concat $changed_design $changed_hold $changed_shift]]
+set touched [lsort -unique [concat $touched_design $touched_hold $touched_shift]]
 check_antennas -report_file $report_dir/${stage}_antennas.txt
 
 write_db $build_dir/$stage.odb
@@ -147,10 +214,10 @@ dict for {net rows} $found {
     foreach row $rows { puts $report "  $net: $row" }
 }
 puts $report ""
-puts $report "Cells added, resized or moved: [join [lsort $changed]]"
+puts $report "Cells added, resized or moved: [join $changed]"
 puts $report ""
 puts $report [format "%-32s %-40s %10s %10s" net driver before_pf after_pf]
-foreach net [lsort [dict keys $touched]] {
+foreach net $touched {
     set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
     if {![llength $drivers]} {
         set drivers [get_ports -quiet -of_objects [get_nets $net]]
@@ -164,7 +231,23 @@ puts $report "Nets within the margin after the repair: [dict size $left]"
 dict for {net rows} $left {
     foreach row $rows { puts $report "  $net: $row" }
 }
+puts $report ""
+puts $report "Worst hold on the scaled extraction (ns), before and after each mode's hold repair:"
+foreach mode {func shift} before [list $hold_before $shift_before] after [list $hold_after $shift_after] {
+    foreach corner [dict keys $corner_libs] {
+        puts $report [format "  %-6s %-6s %8.4f %8.4f  %s" $mode $corner [lindex [dict get $before $corner] 0] \
+                          [lindex [dict get $after $corner] 0] [lindex [dict get $after $corner] 1]]
+    }
+}
+puts $report "The func figures are taken before the shift round; the mode reports time both modes on the result."
 close $report
 if {[dict size $left]} {
     puts "Warning: [dict size $left] nets are still within the repair margin of a limit"
+}
+foreach mode {func shift} after [list $hold_after $shift_after] {
+    foreach corner [dict keys $corner_libs] {
+        if {[lindex [dict get $after $corner] 0] < $eco_hold_margin} {
+            puts "Warning: $mode hold at the $corner corner is below the ECO's margin after the reroute: [dict get $after $corner]"
+        }
+    }
 }
