@@ -45,17 +45,19 @@ close $record
 # separate nets, the gated branches came out 1.8 ns later than the other core_clk registers.
 # The builder treats locked cells as obstructions and, with the spare groups locked, sized down and
 # pushed away the cells of the core_clk root (0.3 ns later). The spares are placed only while the
-# trees are built, then put back where they stood and locked before the tree cells are legalized.
+# trees are built, then put back where and as they stood (the builder may flip one it moves) and locked
+# before the tree cells are legalized.
 set spare_places {}
 foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}* [$inst getName]]} {
-        lappend spare_places [list $inst [$inst getLocation] [$inst getPlacementStatus]]
+        lappend spare_places [list $inst [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
         $inst setPlacementStatus PLACED
     }
 }
 build_clock_trees $cts_cluster_size $cts_max_skew
 foreach place $spare_places {
-    lassign $place inst location status
+    lassign $place inst location orient status
+    $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
 }

@@ -19,10 +19,14 @@ foreach region [$block getRegions] {
 global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
+# In runs F2 and F3 the repair took out the port buffer of wr_rst_n, whose only loads are reset pins,
+# which sign-off's port check fails, so port buffers are kept from here on.
+estimate_parasitics -placement
+keep_port_buffers
+buffer_ports
+
 # scan_en is held at 0 by case analysis in function mode, and repair leaves such a net unbuffered.
 # It is set free for repair_design, which then builds its buffer tree for the fanout limit.
-estimate_parasitics -placement
-buffer_ports
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
