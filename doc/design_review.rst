@@ -1,7 +1,7 @@
 Winnipeg-WSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,54 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - already specified: the command is refused with BAD_ARG for a lane at or above LANES, so nothing is read
      - not run: the two-lane runs issue no such command
+   * - U1
+     - The table's ``A_CLK`` offset moves from 0.50 to 0.65 ns for hold at ``A_DIN``, but at the fast corner the tree is shorter and the gain smaller: run F1 read +0.032 ns at table 1's ``A_DIN[21]``, under the ECO stage's 0.06 ns margin. The plan did not say at which corner an offset and its landing are measured
+     - medium
+     - offsets and their 0.15 ns tolerance are targets at the slow corner, and the routed skew report gives each scheduled pin at both corners. The thin hold was the ECO stage timing hold on wires that it then routed again, with cut resistances and corner capacitance unlike sign-off's; the stage now repairs hold in a second round on the new routes, times the extraction as sign-off scales it, and the flow times the cells with sign-off's Liberty (run record "Run F2: hold in the flow and in sign-off")
+     - routed skew report (``skew_schedule_routed.txt``, both corners); sign-off's hold at the fast corner in runs F2 and the release run
+   * - U2
+     - The plan's cost table gave setup in func at the slow corner only, and one hold figure and one hold-buffer share with no mode or corner, although hold and the 2% hold-buffer bound apply in both modes at both corners, and shift times paths that are asynchronous in func on one clock
+     - medium
+     - the cost table gives setup and hold in func and shift at the slow and fast corners and the hold-buffer share needed in each mode at each corner
+     - sign-off's slack check (every mode and corner) and the flow's mode reports of run F2 and the release run
+   * - U3
+     - The statistics read uses 95.7% of the period, and the plan named neither the macro's minimum period nor its pulse width at 5.882 ns
+     - medium
+     - the macro's slow Liberty gives a minimum high pulse of 0.4 ns at ``A_CLK`` and ``B_CLK`` and no minimum period; the high phase at 5.882 ns is about 2.9 ns. Sign-off's slack check includes pulse width and minimum period, and the access itself is the setup of the read-data path
+     - sign-off's slack check (``min_pulse_width`` and ``min_period`` reports) in every run of the grade
+   * - U4
+     - The offset arithmetic was loose: at 175 MHz the read needs about 0.80 ns at zero slack, not 0.90; the worst read of 5.63 ns lay outside the stated range of 5.3 to 5.6 ns; the plan did not say whether the 5% late derate was in the access figure; and at the worst landing (0.70 ns) the read keeps only about +0.07 ns before routing
+     - low
+     - the derivation is restated: the access and wire figures are the timer's, with the late derate; 0.80 ns at zero slack and 0.90 ns for +0.1 ns at 175 MHz; access 5.3 to 5.7 ns by load and slew; routed slack of the read at its worst-landing macro is given
+     - sign-off's worst ``stored_lo``/``stored_hi`` path in run F2 and the release run (lane 3 ``u_lo``, the latest landing)
+   * - U5
+     - "A lane stage may be split" changes results at the ports: a core reset loses the edges in flight, so a deeper lane loses one more cycle of edges, and the drain before STATS_READ, CLEAR and UPDATE grows by a cycle; ``core_reset_run`` places its reset by the lane's latency
+     - medium
+     - no lane stage is split in the grade; lane paths are sized or placed. A later split would need the reset's loss and the drain stated without the lane's depth, and the model and the case to follow
+     - ``core_reset_run`` (``make sim-extra``, in CI), which fails when the lane or bank latency moves by more than about three cycles
+   * - U6
+     - The power estimate scaled all of release 1.3's power with the core clock, although rd_clk and wr_clk keep their period and the gated groups follow the stream's edges, so 34.9 mW is an upper bound of the scaling; the gap to F1's 35.94 mW was left unexplained, idle power at the grade was missing, and the 38.0 mW bound had no source in the plan
+     - medium
+     - the cost section splits the power by group for S10 and the grade, gives idle and measuring-window power at the grade, and names the 38.0 mW as the grade's power target
+     - ``make power_breakdown`` on the release run (workload, idle, measuring window)
+   * - U7
+     - The classifier's state carried across words (the run-length count) had no figure at the new period and no rule for its fix
+     - low
+     - its routed slack is given (+2.69 ns at its worst endpoint in F1, sign-off), and as a one-cycle loop with no offset it may only be sized, or restructured with look-ahead inside the classifier, whose latency no port sees
+     - sign-off's slack of ``u_classifier.current_*``, ``tail_*`` and ``edge_seen`` in the release run; ``classifier_state`` group in the flow's stage reports
+   * - U8
+     - The plan said that every crossing, the table contents too, is bounded by set_max_delay of one core period, but no timing path runs from a port A write to port B's read data
+     - low
+     - the plan now gives the table contents their own argument: the select changes in a gap on wr_clk and the last read of the old table is captured 7.57 ns later, while the first core write into it comes at least two core periods after the change less the 0.65 ns offset, 11.1 ns at 5.882 ns, which leaves 3.5 ns (4.7 ns at 6.45 ns). The SDC bounds only the pointers, the FIFO words and the swap handshake
+     - runs ``swap_gap`` and ``write_reset`` at 5.882 ns; sign-off's exceptions check (every exception matches a path)
+   * - U9
+     - The update pass was given as 61 us, which holds at 6.45 ns only
+     - low
+     - the pass is given in core cycles (about 9,500) with its time at both periods, 61 and 56 us
+     - run ``calibration`` (its pass runs under the bench's poll of STATUS)
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
 
 In the third round these cases held: runs of 2, 3 and 8 edges on one entry, one- and two-cycle gaps between edges of one entry, A B A B and A A B A; a run through STOP and its drain followed by STATS_READ or UPDATE; CLEAR after the last edge; rd_rst_n and wr_rst_n alone with the first access after each; scan shift through the new gates; a LATENCY write and a read-channel reset with the fill after them.
+
+The fourth round also left questions that are not faults. Release 1.4 is not an ECO: it is the whole flow from the RTL, with release 1.3's boundary held by the frozen table and release 1.3 rebuilt from its own commit. The offsets hold in shift mode, since the clock muxes sit at the three roots and the macros hang below them. The port budgets count from the mean register arrival of their clock in func and of scan_clk in shift, so a packet input leaves 2.382 ns of the 5.882 ns period inside the block. The reset bound of one core period now also applies into the rd_clk and wr_clk synchronizers, which release synchronously. The bench keeps rd_clk and wr_clk at 7.57 ns and takes only the core period from ``+period_ns``.

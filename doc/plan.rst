@@ -159,7 +159,7 @@ UPDATE runs one pass over the entries a = 0 to 255 in order. For each entry:
 - Otherwise the entry is copied unchanged.
 - The result is written to entry a of the shadow table.
 
-After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. STATUS bit 7 tells whether the limit cut that step (release 1.2). One shared sequential divider serves the pass, which therefore takes about 9,500 core cycles (61 us).
+After entry 255 the power step is (power error >> power shift) taken arithmetically and limited to -power limit to +power limit. It appears on ``pwr_step`` with a one-cycle ``pwr_step_valid`` strobe, and POWER_LEVEL adds it, limited to the signed 16-bit range. STATUS bit 7 tells whether the limit cut that step (release 1.2). One shared sequential divider serves the pass, which therefore takes about 9,500 core cycles (61 us at 6.45 ns, 56 us at 5.882 ns).
 
 Swap and table handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +212,7 @@ Memories
      - read, wr_clk
      - edge timing tables, active and shadow
 
-All ten are RM_IHPSG13_2P_256x32_c2_bm_bist behind ``wsc_sram_2p``, with the BIST inputs tied off and A_DLY and B_DLY tied to 1. The macro measures 702.83 x 136.97 um. Read access at the slow corner is 5.3 to 5.6 ns by load and input slew (5.63 ns on the worst read of run F0).
+All ten are RM_IHPSG13_2P_256x32_c2_bm_bist behind ``wsc_sram_2p``, with the BIST inputs tied off and A_DLY and B_DLY tied to 1. The macro measures 702.83 x 136.97 um. Read access at the slow corner is 5.3 to 5.7 ns by load and input slew, with the late derate (5.63 ns on the worst read of run F0).
 
 Clocks, resets and modes
 ------------------------
@@ -245,7 +245,7 @@ The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_
 
 The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream cleanly. The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
 
-The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each is bounded by set_max_delay of one core period.
+The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each of the first three is bounded by set_max_delay of one core period. The table contents have no timing path, since port A writes and port B reads inside the macro, and the handshake keeps them apart in time. The table port changes its select on a wr_clk edge in a gap and reads only the new table from that edge on, so the last read of the old table is captured by the next wr_clk edge, 7.57 ns later. The update unit writes only the table that its synchronized acknowledgement shows as the shadow, which takes the two synchronizer stages and the registered write strobe, so its first write into the old table comes at least two core periods after the select changed, less the table's 0.65 ns offset: 11.1 ns at 5.882 ns, which leaves 3.5 ns (4.7 ns at 6.45 ns).
 
 Power
 -----
@@ -329,7 +329,7 @@ Where release 1.3 stands
 
 Run F0 (record "Run F0: release 1.3 at a core clock of 5.882 ns") built release 1.3 unchanged, with the period at 5.882 ns, as far as the clock trees. No endpoint failed. The tightest classes after the trees were the statistics macro read (+0.086 ns), the table read on the core_clk port (+0.127 ns), the lane stages (+0.181 ns) and the packet input ports (+0.193 ns). The bank's forwarding loop, the divider and the power accumulator kept more than 0.3 ns.
 
-The statistics read needs 6.245 ns from the macro's clock edge to the capture edge at the slow corner: 5.63 ns of access into 32 fF, 0.20 ns of wire and inverters, 0.32 ns of setup at the read-data register and the 0.194 ns uncertainty, less 0.10 ns of reconvergence credit. The macro must therefore be clocked 0.363 ns ahead of its read-data register at zero slack. The schedule counts an offset from the mean arrival of the core_clk registers, midway between early and late, and the derates on both clock paths and the read-data register's own early branch take about 0.25 ns of it. The read needs an offset of about 0.63 ns at zero slack and 0.73 ns for +0.1 ns, and at 175 MHz it would need about 0.90 ns. The estimate that came with the grade (an offset of 0.95 ns) took run S10's routed slack at 6.45 ns as the least the path could have, which it was not.
+The statistics read needs 6.245 ns from the macro's clock edge to the capture edge at the slow corner: 5.63 ns of access into 32 fF, 0.20 ns of wire and inverters, 0.32 ns of setup at the read-data register and the 0.194 ns uncertainty, less 0.10 ns of reconvergence credit. The access and wire figures are the timer's, with the 5% late derate in them. The macro must therefore be clocked 0.363 ns ahead of its read-data register at zero slack. The schedule counts an offset from the mean arrival of the core_clk registers, midway between early and late, and the derates on both clock paths and the read-data register's own early branch take about 0.25 ns of it. The read needs an offset of about 0.63 ns at zero slack and 0.73 ns for +0.1 ns, and at 175 MHz it would need about 0.80 ns at zero slack and 0.90 ns for +0.1 ns. At the latest landing the schedule allows (0.85 - 0.15 = 0.70 ns) the read keeps about +0.07 ns before routing, so the routed slack of the read at its latest-landing macro is reported with each run. The estimate that came with the grade (an offset of 0.95 ns) took run S10's routed slack at 6.45 ns as the least the path could have, which it was not.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -361,47 +361,79 @@ RTL
 
 No path of F0 fails, and none came within 0.08 ns, so no unit gets a new stage or a restructured cone. The RTL goes into the grade as release 1.3 has it. If a routed run shows a failing path, the fix is chosen by its class, and the cycle behaviour at the ports decides what is allowed:
 
-- Inside a lane the latency is visible at no port (Pipeline and latencies), so a lane stage may be split.
+- No lane stage is split. The lane's latency is visible at no port (Pipeline and latencies), but a core reset loses the edges in flight, whose number grows with the lane's depth, and the drain before STATS_READ, CLEAR and UPDATE grows with it. The case ``core_reset_run`` places its reset by these latencies. Lane paths are sized or placed.
 - The bank's three cycles and its one-cycle read-modify-write are fixed, so the forwarding loop and the read path can only be sized, placed or given more offset.
 - The packet input ports' cone (``pkt_out_ready`` and ``pkt_in_*`` into the packet unit) may be restructured but not registered, since a register there would move the handshake by a cycle.
 - The update pass and the divider run for a number of cycles that STATUS shows, so their steps keep their count.
+- The classifier's state carried across words (the run-length count) is a one-cycle loop with no offset to give. It may be sized, or restructured with look-ahead inside the classifier, whose latency no port sees. In run F1 it kept +2.69 ns in sign-off.
 
 Cost
 ~~~~
 
-Run F1 is the first whole flow of the grade: the schedule above, release 1.3's RTL, through the ECO stage, and sign-off's timing, clock and power checks on its layout. Against release 1.3 (run S10):
+Runs F1 to F4 are the first whole flows of the grade (record "Runs F1 to F4: the grade's first whole flows, and hold in the flow against sign-off"): the schedule above and release 1.3's RTL through the ECO stage, with sign-off's timing, clock, electrical and power checks on each layout. F4 has the flow of the release. Against release 1.3 (run S10), at sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3, S10
-     - release 1.4, F1
-   * - setup, func, slow (sign-off)
-     - +0.303 ns
-     - +0.262 ns
-   * - hold, fast (sign-off)
-     - +0.015 ns
-     - +0.032 ns
+     - release 1.4, F4
+   * - setup, func, slow / fast
+     - +0.303 / +1.889 ns
+     - +0.184 / +1.388 ns
+   * - setup, shift, slow / fast
+     - +11.635 / +13.405 ns
+     - +11.132 / +13.266 ns
+   * - hold, func, slow / fast
+     - +0.130 / +0.015 ns
+     - +0.286 / +0.098 ns
+   * - hold, shift, slow / fast
+     - +0.130 / +0.015 ns
+     - +0.287 / +0.098 ns
+   * - hold buffers, share of cell area
+     - 907, 0.82%
+     - 1,458, 1.58%
+   * - hold buffers needed in func and in shift, slow and fast (the flow's mode reports)
+     - 0.03, 0.03, 0.03 and 0.04%
+     - 0.01% each
    * - cell area
      - 956,515 um2
-     - 967,937 um2 (+1.2%)
-   * - hold buffers
-     - 907, 0.82% of cell area
-     - 1,014, 0.92%
-   * - power at the workload, typical
-     - 31.85 mW
-     - 35.94 mW
-   * - clock network power
-     - 8.66 mW
-     - 9.61 mW
+     - 967,084 um2 (+1.1%)
+   * - core_clk mean arrival, slow
+     - 2.035 ns
+     - 2.314 ns
+   * - length of the workload run
+     - 54.03 us
+     - 50.21 us
 
-The workload's power scales with the clock to about 34.9 mW, and the upsizing takes the rest. The specification's target for the grade is 38.0 mW.
+.. list-table:: Power at the workload, typical corner, sign-off (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.3, S10
+     - release 1.4, F4
+   * - registers
+     - 17.14
+     - 18.82 (+9.9%)
+   * - clock network
+     - 8.66
+     - 10.24 (+18%)
+   * - bank macros
+     - 3.26
+     - 4.36 (+34%)
+   * - combinational
+     - 2.76
+     - 3.17 (+15%)
+   * - total
+     - 31.85
+     - 36.63
+
+The registers follow the core clock (+9.7%), since most of their power is the clock pin's. The workload run is only 7% shorter, because the stream arrives on rd_clk at 7.57 ns, so its energy grows from 1,721 to 1,839 nJ. The bank macros take more writes at the faster clock: the words now arrive at 0.78 a core cycle instead of 0.85, more idle cycles break the runs on one entry, and each bank macro writes 657 times instead of 499. The clock network grew by more than the clock's ratio, and the core_clk tree's mean arrival rose from 2.035 to 2.314 ns; neither was traced further. The grade's power target is 38.0 mW. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, which leaves its figure about 1.0 mW low (run record "Statistics SRAM accesses in the workload"); with the reads counted, F4 draws about 37.65 mW. Idle power and the power while a 16x stream is measured are given for the release run in the README.
 
 Hold
 ~~~~
 
-In S10 sign-off read +0.015 ns of hold at table 0's ``A_DIN[24]`` at the fast corner, against the ECO stage's margin of 0.06 ns. F1 shows the same kind of gap (+0.032 ns at table 1's ``A_DIN[21]``). The cause and its fix are in the run record of the grade's hold.
+In S10 sign-off read +0.015 ns of hold at table 0's ``A_DIN[24]`` at the fast corner, against the ECO stage's margin of 0.06 ns. The stage had timed hold on wires that it then routed again, and the flow's timer differed from sign-off's in cut resistance, in the capacitance per corner and in the cell Liberty. The flow now times routed layouts as sign-off does, and the ECO stage repairs hold after its reroute, in func and then in shift. In F4 the flow and sign-off agree within 0.004 ns at the worst hold endpoint of each mode, and sign-off keeps the 0.06 ns margin (the same record).
 
 RTL freeze
 ----------
