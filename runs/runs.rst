@@ -236,3 +236,43 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules; 862 main and extra rules in the full DRC); density rules fail without fill
      - 956,515
      - "Run S10: release 1.3"
+   * - F0
+     - 6f6949b at 5.882 ns, built by make speed_probe of 5b3ff4c
+     - make speed_probe: release 1.3's commit with core_clk at 5.882 ns through placement and the clock trees; no failing path
+     - +0.086 after the trees (statistics read)
+     - 0
+     - +0.100 (fast corner, repair margin)
+     - not routed
+     - not routed
+     - 956,009
+     - "Run F0: release 1.3 at a core clock of 5.882 ns"
+   * - F1
+     - working tree after 14136db
+     - whole flow of the grade with the new skew schedule; sign-off's slack, clocks and power checks only
+     - +0.262 at sign-off
+     - 0
+     - +0.032 (fast corner, table 1's data input)
+     - 0
+     - 44 notch-pin markers of the router
+     - 967,937
+     - "Runs F1 to F4: the grade's first whole flows, and hold in the flow against sign-off"
+   * - F2
+     - working tree before 9860055
+     - F1 with the flow timed as sign-off times and the ECO stage's hold on the new routes; slack, clocks, power and electrical: SIGNOFF FAIL on the electrical check (wr_rst_n without a port buffer)
+     - +0.088 at sign-off
+     - 0
+     - +0.040 (fast corner, shift, scan_in[2])
+     - 0
+     - 44 notch-pin markers of the router
+     - 969,360
+     - "Runs F1 to F4", section Runs
+   * - F4
+     - a2e02d6
+     - F2 with the shift round of the ECO stage, the period priced higher against area, port buffers kept and spares restored with their orientation; slack, clocks, power and electrical passed
+     - +0.184 at sign-off
+     - 0
+     - +0.098 (fast corner, both modes, table 0's read address)
+     - 0
+     - 44 notch-pin markers of the router
+     - 967,084
+     - "Runs F1 to F4", section Runs
