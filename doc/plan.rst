@@ -285,7 +285,7 @@ Release 1.3 takes these changes, each with its expected saving at the workload:
      - combinational, 3.71 mW
      - 0
 
-The savings were estimated from P0's figures for the registers and clock cells that each change stops, and for the bank from the access counts of an RTL simulation of the workload with the change (0.36 writes and 0.18 reads per edge, against 1.18 and 1.73). The clock share of a gated group is counted in its row. The changes are expected to bring the workload to about 45 mW, against the target of 68.0 mW, which is 10% under release 1.2's 75.55 mW.
+The savings were estimated from P0's figures for the registers and clock cells that each change stops, and for the bank from the access counts of an RTL simulation of the workload with the change (0.36 writes and 0.18 reads per edge, against 1.18 and 1.73; these counts include CLEAR's 256 writes and the readout's 256 reads, and the edges alone take 0.174 writes and 0.0007 reads, run record "Statistics SRAM accesses in the workload"). The clock share of a gated group is counted in its row. The changes are expected to bring the workload to about 45 mW, against the target of 68.0 mW, which is 10% under release 1.2's 75.55 mW.
 
 Every gate is a ``wsc_clock_gate`` with its test enable on ``scan_en``, so that scan shift clocks every register. A gate opens in every cycle in which its registers load, and during its domain's reset where a register relies on a clock edge in reset. Registers that loaded a new value on every cycle may now hold in cycles in which nothing reads them, so no register differs from release 1.2 in a cycle in which it is read. The bank's read-modify-write stays one cycle, with the skipped accesses of Function, Statistics bank. CLEAR, STATS_READ and the update pass run only after the lanes have drained, so no write is pending when they start. A core reset loses the edges in flight, as before, and with the skipped writes also the earlier edges of a run on one address that the reset cuts short (Winnipeg-WSC interface, section Resets). The gates add a level to the clock tree of each gated group and an enable path to the gate's latch, which is timed against the gate's earlier clock.
 

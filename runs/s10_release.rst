@@ -94,6 +94,8 @@ Sign-off's power check at the typical corner on the locked ``workload`` run, and
 
 The goal ``power_mw`` at most 68.0 passed with 36.15 mW to spare. Each bank macro now takes 499 writes and 257 reads in the workload (0.36 and 0.18 per edge), against 1,650 and 2,418, and its power fell from 1.45 to 0.41 mW. The largest register words are now the delay line's ring (1,024 bits, 0.63 mW against 7.21), the dispatcher's lane samples (0.47 mW) and the FIFO's input word on rd_clk (0.44 mW, not gated because its only enable is the ``rc_valid`` pin). By unit the four statistics banks lead, at 3.8 mW each at the workload and 3.0 mW at idle: their read-data and forwarding registers stay on the free-running clock, so that nothing but a flop sits behind the macro output, and they are now the largest contributor left.
 
+Correction, from the record "Statistics SRAM accesses in the workload": the counts of 499 writes and 257 reads a bank macro are right, but 256 of each are CLEAR's writes and the readout's reads, so the edges alone take 0.174 writes and 0.0007 reads per edge. The macro power above is sign-off's, which prices port B's reads as if ``B_MEN`` and ``B_REN`` were independent although they are one net; with the reads counted, a bank macro draws about 0.53 mW instead of 0.41 mW, and the block about 0.95 mW more than 31.85 mW.
+
 Against the plan's expected savings (Winnipeg-WSC plan, section Power) the changes saved 43.7 mW in all, against about 31 mW expected. The registers and clock cells behind the new gates stopped more than estimated, because most of the workload is the readout, in which the front end, the lanes and the update unit are idle.
 
 Clock tree
