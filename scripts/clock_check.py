@@ -16,9 +16,9 @@ OFFSET_TOLERANCE = 0.15
 # SKEW SCHEDULE
 # name, macro clock pins, clock, target offset from the mean register latency of that clock
 SCHEDULE = [
-    ("statistics macros, A_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/A_CLK$", "core_clk", -0.7),
-    ("statistics macros, B_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/B_CLK$", "core_clk", -0.7),
-    ("table macros, A_CLK", r"^g_table\[\d+\]\.u_table\.u_macro/A_CLK$", "core_clk", -0.5),
+    ("statistics macros, A_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/A_CLK$", "core_clk", -0.85),
+    ("statistics macros, B_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/B_CLK$", "core_clk", -0.85),
+    ("table macros, A_CLK", r"^g_table\[\d+\]\.u_table\.u_macro/A_CLK$", "core_clk", -0.65),
     ("table macros, B_CLK", r"^g_table\[\d+\]\.u_table\.u_macro/B_CLK$", "wr_clk", -0.5),
 ]
 SCHEDULED_PINS = 20                  # eight statistics macros and two tables, two clock pins each
