@@ -39,7 +39,7 @@
     "seconds": 2,
     "plusargs": ["+test=workload", "+test=calibration", "+test=alignment", "+test=read_reset", "+test=core_reset",
                  "+test=write_reset", "+test=swap_gap", "+test=readout", "+test=errors", "+test=short_runs",
-                 "+test=power_limit"]
+                 "+test=power_limit", "+test=core_reset_run"]
   },
   "spec": "doc/plan.rst",
   "model": "model/wsc_model.py",

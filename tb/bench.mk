@@ -44,10 +44,9 @@ sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
 	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
 
 # CASES OUTSIDE SIGN-OFF'S RUNS
-# design.json leaves out core_reset_run, whose reset placement rests on the plan's pipeline latencies,
-# and config_change, which serves the mutants of the lanes' configuration gate. Both run on the RTL at
-# the period of design.json's first clock.
-TB_EXTRA_RUNS := +test=core_reset_run +test=config_change
+# design.json leaves out config_change, which serves the mutants of the lanes' configuration gate. It runs
+# on the RTL at the period of design.json's first clock.
+TB_EXTRA_RUNS := +test=config_change
 
 .PHONY: sim-extra
 
