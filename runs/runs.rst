@@ -276,3 +276,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers of the router
      - 967,084
      - "Runs F1 to F4", section Runs
+   * - L4
+     - a2e02d6, layout of F4
+     - the whole sign-off with --record on F4's layout in the working checkout: SIGNOFF PASS (30 passed), runs/signoff.csv written; project checks passed once the clock check held the grade's schedule
+     - +0.184 at sign-off
+     - 0
+     - +0.098 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main rules)
+     - 967,084
+     - "Runs F1 to F4", section Runs
+   * - M1
+     - 2207e23 (design files), layout of F4
+     - bench, gatesim, coverage and mutants with core_reset_run among the bench runs: all passed, mutants 29 of 30 (the survivor that never defers a bank write killed)
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not run
+     - 967,084
+     - the bench notes, section Runs
