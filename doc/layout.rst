@@ -92,12 +92,12 @@ The skew schedule then hangs each macro on its own tree. Each macro gets a short
      - reason
    * - statistics macros, A_CLK and B_CLK
      - core_clk
-     - -0.7 ns
-     - read access of 5.32 ns leaves about 0.37 ns to the read-data register; the early clock covers the macro's input hold of up to 1.03 ns
+     - -0.85 ns (-0.7 ns up to release 1.3)
+     - the read access of 5.63 ns and the read-data register's setup need about 6.25 ns from the macro's clock to the capture edge, against the period of 5.882 ns; the early clock covers the macro's input hold of up to 1.03 ns
    * - table macros, A_CLK
      - core_clk
-     - -0.5 ns
-     - input hold at the core_clk port
+     - -0.65 ns (-0.5 ns up to release 1.3)
+     - the table read on the core_clk port into the update unit, and input hold at that port
    * - table macros, B_CLK
      - wr_clk
      - -0.5 ns
@@ -129,12 +129,12 @@ The router leaves 44 markers, one at each pin on the notch's edge, where the pin
 ECO on the routed database
 --------------------------
 
-Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards. From release 1.3 the stage also repairs setup with a margin of 0.35 ns and hold with a margin of 0.06 ns on the extracted layout. On release 1.3's first routed layout (run L1) the bank read paths from the macro outputs had come out at +0.208 ns at sign-off, with a ``buf_1`` from placement repair driving 94 fF behind a macro output; the repair resized 25 cells and added 164 hold buffers, 385 nets were routed again, and sign-off read +0.303 ns (run record "Run S10: release 1.3", section Timing).
+Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards. From release 1.3 the stage also repairs setup with a margin of 0.35 ns and hold with a margin of 0.06 ns on the extracted layout. On release 1.3's first routed layout (run L1) the bank read paths from the macro outputs had come out at +0.208 ns at sign-off, with a ``buf_1`` from placement repair driving 94 fF behind a macro output; the repair resized 25 cells and added 164 hold buffers, 385 nets were routed again, and sign-off read +0.303 ns (run record "Run S10: release 1.3", section Timing). From release 1.4 the stage runs three rounds, each legalized and routed again: limits and setup, with the period priced higher against cell area so that weak drivers of long routed wires are sized up; hold on the routes that the first round left, on the extraction scaled by corner as sign-off scales it; and hold in shift mode, whose constraints replace the functional ones. Its report gives the worst hold per mode and corner before and after each round. In release run S11 the flow's worst hold and sign-off's agree within 0.004 ns in each mode (run record "Runs F1 to F4").
 
 Metal-only change on a released layout
 ---------------------------------------
 
-Release 1.2 was release 1.1's layout with a change in metal and vias only, made by the scripts in ``eco/`` of commit f2e1034 on release 1.1's rebuilt ``final.odb``: the nets were found by their logic function, six spares taken up, and 21 nets routed again incrementally with the fill and decap in place (run record "Run S9: release 1.2"). From release 1.3 ``make`` runs the whole flow from the RTL again, and release 1.2 is built from its own commit with ``scripts/release_build.sh f2e1034``. ``make frozen_base`` does so in ``build/release-1.2`` for sign-off's frozen table and the view comparison.
+Release 1.2 was release 1.1's layout with a change in metal and vias only, made by the scripts in ``eco/`` of commit f2e1034 on release 1.1's rebuilt ``final.odb``: the nets were found by their logic function, six spares taken up, and 21 nets routed again incrementally with the fill and decap in place (run record "Run S9: release 1.2"). From release 1.3 ``make`` runs the whole flow from the RTL again, and release 1.2 is built from its own commit with ``scripts/release_build.sh f2e1034``. From release 1.4 ``make frozen_base`` builds release 1.3 from commit 6f6949b in ``build/release-1.3`` for sign-off's frozen table and the view comparison.
 
 GDS and views
 -------------
