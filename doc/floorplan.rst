@@ -342,7 +342,7 @@ The sites cover the rows. Every row point clear of the placement blockages is sa
 .. figure:: ../runs/wsc_top_spares.png
    :width: 100%
 
-   The 90 spare groups (red) over the L and the macro bars (blue) in run S8, from ``make spare_image``.
+   The 90 spare groups (red) over the L and the macro bars (blue) in release run S11, from ``make spare_image``.
 
 The spares are placed ``LOCKED`` (``FIXED`` in the DEF) and marked dont-touch with their tie nets, so placement, repair, resizing, buffering and fill leave them alone. Their names all start with ``spare_`` (``spare_g<NNN>_<function>_<k>``, tie nets ``spare_g<NNN>_tie_<k>``). The spare check (``make spare_check``, ``scripts/check_spares.py``) holds the routed layout to this. In run S8 it found the 90 groups complete, every spare input on a tie net and every output open, and a largest reach from a design cell to a spare of each function of 144.4 um (the flop, beside the lane 3 hi macro), with a 99th percentile of 120 um. The spares take 18,942 um2, 1.94% of the standard-cell area.
 
