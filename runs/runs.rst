@@ -296,3 +296,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - not run
      - 967,084
      - the bench notes, section Runs
+   * - S11
+     - 365dc9a (release 1.4)
+     - make signoff in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS (31 passed), frozen judged against release 1.3 rebuilt byte for byte, goals met (5.882 ns, 36.63 mW), record compared with L4's, project checks passed; hand-off folder and density rules in the same checkout; full DRC, idle and measuring power and make sim2 on the same layout in the working checkout
+     - +0.184 at sign-off
+     - 0
+     - +0.098 (fast corner, both modes)
+     - 0
+     - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main and extra rules); density rules fail without fill
+     - 967,084
+     - "Run S11: release 1.4"
