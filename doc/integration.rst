@@ -3,7 +3,7 @@ Winnipeg-WSC integration notes
 
 ``wsc_top`` is handed over as one flat hard block. These notes say what the chip needs to place it, feed it, time it and test it. Port functions and timing rules are in the interface note (Winnipeg-WSC interface).
 
-The figures below come from release run S10 of release 1.3 (commit 6f6949b) unless the text names another run. S10 ran ``make signoff`` in a clean checkout of the commit made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`` and passed the project's own checks (run record "Run S10: release 1.3"). Release 1.3 starts from release 1.2 (commit f2e1034, run S9), which is frozen for it: the outline, the pins, the pin order and the ports are release 1.2's, and sign-off's ``frozen`` check compared them with release 1.2's routed layout, rebuilt from its own commit in the same run. The cells, the clock tree and the wiring are new. Release 1.3 synthesizes the RTL with the power changes (Winnipeg-WSC plan, section Power) and runs the whole flow from it, with the clock trees built while the spare groups are placed, not locked. Release 1.2 was release 1.1's layout with STATUS bit 7 added in metal and vias only, and release 1.1 was release 1.0 with spare cells and decap. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
+The figures below come from release run S11 of release 1.4 (commit 365dc9a) unless the text names another run. S11 ran ``make signoff`` in a clean checkout of the commit made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`` and passed the project's own checks (run record "Run S11: release 1.4"). Release 1.4 is the 170 MHz grade: core_clk runs at 5.882 ns, where release 1.3 ran it at 6.45 ns, and rd_clk and wr_clk stay at 7.57 ns and scan_clk at 20 ns (Winnipeg-WSC plan, section Speed grade). It starts from release 1.3 (commit 6f6949b, run S10), which is frozen for it: the outline, the pins, the pin order and the ports are release 1.3's, and sign-off's ``frozen`` check compared them with release 1.3's routed layout, rebuilt from its own commit in the same run. The RTL is release 1.3's. The cells, the clock tree and the wiring are new, built by the whole flow with the grade's skew schedule. Release 1.3 had synthesized the RTL with the power changes (Winnipeg-WSC plan, section Power) and run the whole flow from it. Release 1.2 was release 1.1's layout with STATUS bit 7 added in metal and vias only, and release 1.1 was release 1.0 with spare cells and decap. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
 
 The tables of the outline, the pins, the supply pins, the clocks, the skew schedule, the table-entry stages and the scan chains are generated from the run's files by ``scripts/integration_tables.py``, and the run is named under each of them. Each sits between the comment lines ``.. generated: NAME`` and ``.. end generated: NAME``, which the script's ``--splice`` option fills in place, so a later run's figures are taken by running it again.
 
@@ -30,9 +30,9 @@ Views
    * - ``wsc_top_func.sdc``, ``wsc_top_shift.sdc``
      - the constraints of each mode as read on the routed design
 
-Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S10 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.2's in run S9. Sign-off's ``frozen`` check found the pins, pin order, ports and outline unchanged. ``make handoff`` in run S10's checkout compared every view with release 1.2's (``views_against_release_1.2.txt`` in the hand-off): the abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs in the antenna figures of 219 pins, each listed there; the Liberty, netlist, SPEF and SDC views are renewed.
+Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S11 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.3's in run S10. Sign-off's ``frozen`` check found the pins, pin order, ports and outline of release 1.3 unchanged. ``make handoff`` in run S11's checkout compared every view with release 1.3's (``views_against_release_1.3.txt`` in the hand-off). The abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs only in the antenna figures of 194 pins, each listed there. The GDS, Liberty, netlist, SPEF and SDC views are renewed. The Liberty views differ from release 1.3's in 11,309 table values at the slow corner, 11,166 at the typical and 11,183 at the fast.
 
-``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. From release 1.3 it also holds ``views_against_release_1.2.txt``. In run S10 it held 16 files and named commit 6f6949b with a clean working tree.
+``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.4 ``views_against_release_1.3.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree.
 
 Outline and pins
 ----------------
@@ -73,7 +73,7 @@ The block is an L. Its bounding box is 2830.08 x 1229.34 um (3.479 mm2), and the
      - 2830.08
      - 118
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: outline
 
@@ -114,7 +114,7 @@ West edge, to the read channel (x = 0, pins 1.0 um along x):
      - (0.50, 802.62)
      - 5.04
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: pins-west
 
@@ -151,7 +151,7 @@ Notch, south side, to the write pulse generator (y = 737.52 um, pins from y = 73
      - (2684.64, 737.02)
      - 10.08
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: pins-notch-south
 
@@ -213,7 +213,7 @@ South edge, to the drive fabric and the tester (y = 0, pins 1.0 um along y). ``s
      - (2580.96, 0.50)
      - 6.72
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: pins-south
 
@@ -246,7 +246,7 @@ The supply pins are the block's vertical TopMetal1 straps. VDD and VSS alternate
      - 75.60
      - 23.68 and 2745.28
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: supply
 
@@ -259,92 +259,98 @@ TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's gri
 Decap
 ~~~~~
 
-Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. In run S10 the block holds 39,253 ``sg13g2_decap_8`` and 10,331 ``sg13g2_decap_4``, 1,577 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``). Of the 1,500 cells that drive clock nets (tree buffers, the three clock muxes and the 68 clock gates), all but 16 have decap within 10 um of their edges, with a median of 569 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 1.028 fF per um2 of row area against 0.942 elsewhere (``make decap_report``). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
+Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. In run S11 the block holds 38,564 ``sg13g2_decap_8`` and 10,265 ``sg13g2_decap_4``, 1,552 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``). Of the 1,619 cells that drive clock nets (tree buffers, the three clock muxes and the 68 clock gates), all but 10 have decap within 10 um of their edges, with a median of 568 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 1.162 fF per um2 of row area against 0.925 elsewhere (``make decap_report``). Release 1.3 held 1,577 pF (run S10). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off run S10 (``build/signoff/wsc_top/ir``) at the typical corner (1.2 V) with the workload's 31.85 mW:
+The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off at the typical corner (1.2 V), over the whole workload run (36.63 mW, release run S11, ``build/signoff/wsc_top/ir``) and over its measuring window, while the 16x stream is measured (86.42 mW, ``make power_measure`` on the same layout, ``build/signoff/wsc_top-measure/ir``). The chip's budget should take the measuring window's figure:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop
-     - share of 1.2 V
-     - left to the chip of the 36 mV limit
+     - whole run
+     - measuring window
+     - left to the chip of the 36 mV limit, from the window's figure
    * - VDD
-     - 3.44 mV
-     - 0.287%
-     - 32.6 mV (2.713%)
+     - 1.61 mV (0.134%)
+     - 5.93 mV (0.494%)
+     - 30.1 mV (2.506%)
    * - VSS
-     - 1.42 mV
-     - 0.118%
-     - 34.6 mV (2.882%)
+     - 1.19 mV (0.099%)
+     - 1.48 mV (0.123%)
+     - 34.5 mV (2.877%)
 
-The largest drop is on VDD at the east end of a front-end row beside the lane 1 bank (x = 349 um, y = 578 um), among the dispatcher's lane-sample registers and a ``sg13g2_buf_16`` buffer of the core_clk tree. The row is cut short by the macro, and the nearest VDD strap with vias down to its rail is about 60 to 70 um to the west. On VSS it is at the first buffer of the core_clk tree and the skew taps beside it (x = 1578 um, y = 431 um). The VDD drop is 1.14 mV more than release 1.2's 2.30 mV (run S9), although the block draws less than half the power. The drop is local to that row end, which the new placement filled differently, and we have not traced it further. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within the 2.71% that remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
+Over the whole run the largest drop on VDD is at a core_clk leaf buffer at the west edge (x = 18 um, y = 148 um). In the measuring window it is among the front end's cells beside the lane 1 bank (x = 360 um, y = 691 um), where a row is cut short by the macro and the nearest VDD strap with vias down to its rail is some 60 um away. Release 1.3 read 3.44 mV (0.287%) on VDD over its whole run and 5.20 mV (0.433%) in its window (run S10 and the window's run in release 1.3's checkout). The fall of the whole-run figure from release 1.3 was not traced. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within what remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
 
 Power
 -----
 
-Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (54.0 us). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. Both leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit (run record "Run S10: release 1.3", section Power).
+Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist at the core period of 5.882 ns: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (50.2 us). The readout takes most of the run, so the chip's budget should take the measuring window: the same run counted from 2,038 to 12,227 ns, 200 ns inside the stream's first and last word (``make power_measure``, ``signoff/wsc_top_measure.toml``). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. All three leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit. Figures are of release run S11's layout:
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - workload (mW)
+     - measuring (mW)
      - idle (mW)
    * - register cells (7,513)
-     - 17.14
-     - 9.78
-   * - clock network (1,500 cells: tree buffers, skew taps, clock muxes, 68 clock gates)
-     - 8.66
-     - 6.59
+     - 18.82
+     - 44.27
+     - 10.67
+   * - clock network (1,619 cells: tree buffers, skew taps, clock muxes, 68 clock gates)
+     - 10.24
+     - 17.00
+     - 7.90
    * - SRAM macros (ten)
-     - 3.26
-     - 0.63
+     - 4.36
+     - 11.47
+     - 0.69
    * - other logic, spares and decap
-     - 2.80
+     - 3.20
+     - 13.69
      - 0.04
    * - total
-     - 31.85
-     - 17.03
+     - 36.63
+     - 86.42
+     - 19.29
 
-Release 1.2 drew 75.55 mW at the workload and 70.68 mW at idle (run record "Run P0: power at the workload and at idle"). Release 1.3 puts 64 clock gates on registers that load rarely or one word at a time, beside the lanes' four pipeline gates, and its banks skip the SRAM accesses whose result is replaced (Winnipeg-WSC plan, section Power). Each bank macro now takes 0.36 writes and 0.18 reads per edge of the workload, against 1.18 and 1.73. By unit, the four statistics banks draw about 3.8 mW each at the workload and 3.0 mW at idle, most of it in their read-data and forwarding registers, which stay on the free-running clock so that nothing but a flop sits behind the macro output. Leakage is 0.049 mW in all.
+Release 1.3 drew 31.85 mW at the workload, 77.84 mW while measuring and 17.03 mW at idle, at 6.45 ns (run S10, and the window's run in release 1.3's checkout). Release 1.4 has release 1.3's RTL, so the rise is the faster core clock, the bank's extra writes at it and the sizes that the grade needed (Winnipeg-WSC plan, section Speed grade). Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net: at the workload the reads are priced at 0.03 mW where they draw about 1.07 mW, so the workload figure is about 1.0 mW low, and the measuring window, which has no read, is not affected (run record "Statistics SRAM accesses in the workload"). In the workload each bank macro takes 657 writes and 257 reads, 256 of each for CLEAR and the readout. Leakage is 0.048 mW in all.
 
-The supply current at the workload is therefore about 26.5 mA at 1.20 V, and 14.2 mA at idle. The static IR drop at the workload is given in Static IR drop above.
+The supply current is therefore about 31 mA at the workload with the reads counted, 72 mA while measuring and 16.1 mA at idle, at 1.20 V. The static IR drop is given in Static IR drop above.
 
 Clock network
 ~~~~~~~~~~~~~
 
-The clock trees of release 1.3 are built while the spare groups are placed, not locked, and the spares are put back and locked before legalization. With the spares locked, as in releases 1.1 and 1.2, the tree builder took them as obstructions and built a weaker root chain further from the ``core_clk`` pin, which made the core_clk registers about 0.49 ns later than in release 1.0 (run record "Run C1: the later core_clk tree of release 1.1"). In run S10 the test clock mux at the core_clk root is a ``sg13g2_mux2_2`` again, as in release 1.0, where releases 1.1 and 1.2 had a ``sg13g2_mux2_1``. Each new clock gate has a tree of its own below it.
+The clock trees are built while the spare groups are placed, not locked, and the spares are put back, in their own orientation, and locked before legalization (run record "Run C1: the later core_clk tree of release 1.1"). Each clock gate has a tree of its own below it. Release 1.4 keeps release 1.3's structure; its trees are longer and draw more:
 
 .. list-table::
    :header-rows: 1
 
    * - core_clk, slow corner
-     - S9 (release 1.2)
      - S10 (release 1.3)
+     - S11 (release 1.4)
    * - mean arrival at the registers, sign-off (ns)
-     - 2.544
      - 2.035
+     - 2.314
    * - insertion delay and skew, project clock check (ns)
-     - 2.470, 0.175
      - 2.030, 0.204
+     - 2.429, 0.284
    * - clock network cells, all clocks
-     - 1,245
      - 1,500, 68 of them clock gates
+     - 1,619, 68 of them clock gates
    * - clock network power at the workload (mW)
-     - 16.38
      - 8.66
+     - 10.24
 
-The clock network has 255 more cells than release 1.2's and draws about half its power, since the gates stop most of the trees below them for most of the workload.
+The later arrival and the 119 more cells were not traced further. The core_clk registers stay 0.57 ns inside the 3.0 ns target at the latest register.
 
 Clocks
 ------
 
-Each functional clock enters through a clock mux that selects ``scan_clk`` when ``test_mode`` is 1. ``core_clk`` (6.45 ns) and ``scan_clk`` (20.0 ns, shift only) enter on the south edge, ``rd_clk`` (7.57 ns) on the west edge and ``wr_clk`` (7.57 ns) on the notch. Port budgets count from the mean clock arrival at the registers of the port's clock. Insertion delay below is that mean arrival, and skew is the spread of the register arrivals within the domain, both from sign-off's timing of the run (``build/signoff/wsc_top/timing``):
+Each functional clock enters through a clock mux that selects ``scan_clk`` when ``test_mode`` is 1. ``core_clk`` (5.882 ns from release 1.4, 6.45 ns before) and ``scan_clk`` (20.0 ns, shift only) enter on the south edge, ``rd_clk`` (7.57 ns) on the west edge and ``wr_clk`` (7.57 ns) on the notch. Port budgets count from the mean clock arrival at the registers of the port's clock. Insertion delay below is that mean arrival, and skew is the spread of the register arrivals within the domain, both from sign-off's timing of the run (``build/signoff/wsc_top/timing``):
 
 .. generated: clocks
 
@@ -361,41 +367,41 @@ Each functional clock enters through a clock mux that selects ``scan_clk`` when 
    * - core_clk
      - func
      - 6,791
-     - 2.035
-     - 2.138
-     - 0.878
-     - 0.206 and 0.107
+     - 2.314
+     - 2.532
+     - 1.001
+     - 0.315 and 0.196
    * - rd_clk
      - func
      - 667
-     - 1.365
-     - 1.380
-     - 0.582
-     - 0.043 and 0.022
+     - 1.312
+     - 1.322
+     - 0.545
+     - 0.026 and 0.019
    * - wr_clk
      - func
      - 55
-     - 1.255
-     - 1.260
-     - 0.516
-     - 0.007 and 0.003
+     - 1.279
+     - 1.286
+     - 0.526
+     - 0.015 and 0.007
    * - scan_clk
      - shift
      - 7,513
-     - 3.076
-     - 3.188
-     - 1.279
-     - 0.283 and 0.127
+     - 3.122
+     - 3.344
+     - 1.295
+     - 0.400 and 0.216
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: clocks
 
-The three functional clocks stay inside the specification's insertion delay targets (3.0 ns for core_clk, 2.7 ns for rd_clk and wr_clk). Even the latest register at the slow corner is clocked at 2.138, 1.380 and 1.260 ns. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S10 is 0.283 ns, that of scan_clk at the slow corner. The scan_clk figures cover all 7,513 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S10, which gives 1.918, 1.325 and 1.231 ns of mean register arrival at the slow corner for the three functional clocks.
+The three functional clocks stay inside the specification's insertion delay targets (3.0 ns for core_clk, 2.7 ns for rd_clk and wr_clk). Even the latest register at the slow corner is clocked at 2.532, 1.322 and 1.286 ns. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S11 is 0.400 ns, that of scan_clk at the slow corner. The largest functional spread is core_clk's 0.315 ns. The scan_clk figures cover all 7,513 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S11, which gives 2.247, 1.295 and 1.267 ns of mean register arrival at the slow corner for the three functional clocks.
 
-Against release 1.2 (run S9) the core_clk registers arrive 0.51 ns earlier (2.035 against 2.544 ns), because the trees are now built with the spare groups placed (Power, section Clock network). The rd_clk registers arrive 0.33 ns later (1.365 against 1.037 ns): most of them are the input FIFO's words, which now sit behind their clock gates, a level deeper in the tree. wr_clk moved by 0.03 ns. The chip's clock balancing takes the new figures from the views below.
+Against release 1.3 (run S10) the core_clk registers arrive 0.28 ns later at the slow corner (2.314 against 2.035 ns) and 0.12 ns later at the fast corner (1.001 against 0.878 ns). The tree keeps release 1.3's structure with 119 more cells, and the cause of the later arrival was not traced (Power, section Clock network). The rd_clk registers arrive 0.05 ns earlier (1.312 against 1.365 ns) and the wr_clk registers 0.02 ns later (1.279 against 1.255 ns). The chip's clock balancing takes the new figures from the views below.
 
-The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For run S10 these give the mean register latency below, with the earliest and latest register in parentheses:
+The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For run S11 these give the mean register latency below, with the earliest and latest register in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -405,26 +411,26 @@ The Liberty views include the insertion delay, so the chip must not add it again
      - typical (ns)
      - fast (ns)
    * - core_clk
-     - 1.850 (1.757 to 1.962)
-     - 1.196 (1.135 to 1.259)
-     - 0.814 (0.771 to 0.855)
+     - 2.234 (2.134 to 2.448)
+     - 1.432 (1.361 to 1.610)
+     - 0.972 (0.921 to 1.116)
    * - rd_clk
-     - 1.272 (1.238 to 1.286)
-     - 0.812 (0.790 to 0.820)
-     - 0.552 (0.541 to 0.557)
+     - 1.287 (1.270 to 1.296)
+     - 0.808 (0.798 to 0.817)
+     - 0.536 (0.527 to 0.545)
    * - wr_clk
-     - 1.117 (1.115 to 1.121)
-     - 0.705 (0.702 to 0.706)
-     - 0.474 (0.473 to 0.476)
+     - 1.193 (1.183 to 1.202)
+     - 0.752 (0.747 to 0.755)
+     - 0.500 (0.497 to 0.503)
 
-The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of run S10 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 2.13 ns at the smallest slew and load, about 1.12 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason.
+The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of run S11 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 2.49 ns (rising output, 2.52 ns falling) at the smallest slew and load, about 1.19 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason (-0.63 ns at the smallest slews). Release 1.3's arc was 2.13 ns (run S10). Its tree is 0.08 ns later in release 1.4, and the rest is the path to the pin. In run S11 that path runs through three hold buffers and the output buffer, which is now a ``sg13g2_dlygate4sd3_1``, and 27 of the 33 entry outputs (``wpg_entry`` and ``wpg_entry_valid``) are driven by a hold buffer at the pin, where release 1.3 drove all 33 from their output buffers. Sign-off's output hold slack of these pins is +0.424 ns or more at the fast corner in both modes, and why the hold repair padded them was not traced. The entry still leaves the block with +2.827 ns of setup at the slow corner (Table-entry timing at the notch).
 
 Skew schedule
 -------------
 
 The SRAM clock pins sit on their own taps of the trees, ahead of the registers of their clock. An offset is the pin's latency less the mean register latency of its clock, both midway between early and late arrival. The specification allows offsets of at most 1.2 ns, each landing within 0.15 ns of its target at the slow corner after routing. The offsets are internal and need nothing from the chip.
 
-The table holds the figures of run S10 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S10 found the same offsets on the routed layout, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
+The table holds the figures of run S11 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S11 found the same offsets, within 0.001 ns, on the routed layout with the hand-off SPEF, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
 
 For each pin the report gives the worst setup path at the slow corner, launched from the pin or captured at it, and the worst hold path into the macro inputs that the pin clocks at the fast corner, in both modes. The slack without the offset is that path's slack with the pin's clock arrival moved to the mean register arrival of its clock's tree in the same mode and corner, so a path launched from the pin loses the offset in setup, and a path captured at it gains the offset in setup and loses it in hold. It is a shift of one arrival, not a new timing run. The path that needs the offset most is the one whose slack without the offset is least. The table gives its check, mode and corner, and names its start and end below the hierarchy that they share with the macro.
 
@@ -444,186 +450,186 @@ For each pin the report gives the worst setup path at the slow corner, launched 
      - landing error (ns), 0.15 allowed
    * - ``g_lane[0].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``older_hi[31]`` to ``A_DIN[31]``
-     - +0.311
-     - -0.019
-     - -0.701
-     - -0.330
-     - -0.001
+     - -0.850
+     - hold, shift, fast: ``update_x2[20]`` to ``A_DIN[20]``
+     - +0.339
+     - -0.059
+     - -0.878
+     - -0.399
+     - -0.028
    * - ``g_lane[0].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[6]`` to ``stored_hi[6]``
-     - +0.413
-     - -0.287
-     - -0.701
-     - -0.330
-     - -0.001
+     - -0.850
+     - setup, func, slow: ``B_DOUT[11]`` to ``stored_hi[11]``
+     - +0.316
+     - -0.562
+     - -0.878
+     - -0.399
+     - -0.028
    * - ``g_lane[0].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
-     - -0.700
+     - -0.850
      - hold, func and shift, fast: ``update_x[0]`` to ``A_DIN[0]``
      - +0.435
-     - +0.117
-     - -0.725
-     - -0.319
-     - -0.025
+     - +0.132
+     - -0.784
+     - -0.303
+     - +0.066
    * - ``g_lane[0].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[27]`` to ``stored_lo[27]``
-     - +0.354
-     - -0.370
-     - -0.724
-     - -0.319
-     - -0.024
+     - -0.850
+     - setup, func, slow: ``B_DOUT[15]`` to ``stored_lo[15]``
+     - +0.288
+     - -0.496
+     - -0.784
+     - -0.303
+     - +0.066
    * - ``g_lane[1].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``older_hi[31]`` to ``A_DIN[31]``
-     - +0.251
-     - -0.029
-     - -0.662
-     - -0.280
-     - +0.038
+     - -0.850
+     - hold, func, fast: ``update_addr[3]`` to ``A_ADDR[3]``
+     - +0.304
+     - -0.119
+     - -0.911
+     - -0.423
+     - -0.061
    * - ``g_lane[1].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[5]`` to ``stored_hi[5]``
-     - +0.330
-     - -0.332
-     - -0.662
-     - -0.280
-     - +0.038
+     - -0.850
+     - setup, func, slow: ``B_DOUT[22]`` to ``stored_hi[22]``
+     - +0.405
+     - -0.505
+     - -0.911
+     - -0.422
+     - -0.061
    * - ``g_lane[1].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``update_x[0]`` to ``A_DIN[0]``
-     - +0.431
-     - +0.124
-     - -0.696
-     - -0.307
-     - +0.004
+     - -0.850
+     - hold, func, fast: ``update_addr[3]`` to ``A_ADDR[3]``
+     - +0.433
+     - +0.082
+     - -0.810
+     - -0.351
+     - +0.040
    * - ``g_lane[1].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[21]`` to ``stored_lo[21]``
-     - +0.341
-     - -0.356
-     - -0.696
-     - -0.307
-     - +0.004
+     - -0.850
+     - setup, func, slow: ``B_DOUT[30]`` to ``stored_lo[30]``
+     - +0.242
+     - -0.568
+     - -0.810
+     - -0.350
+     - +0.040
    * - ``g_lane[2].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``update_addr[4]`` to ``A_ADDR[4]``
-     - +0.143
-     - -0.148
-     - -0.670
-     - -0.291
-     - +0.030
+     - -0.850
+     - hold, func and shift, fast: ``update_addr[1]`` to ``A_ADDR[1]``
+     - +0.361
+     - -0.039
+     - -0.845
+     - -0.400
+     - +0.005
    * - ``g_lane[2].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[19]`` to ``stored_hi[19]``
-     - +0.368
-     - -0.302
-     - -0.670
-     - -0.291
-     - +0.030
+     - -0.850
+     - setup, func, slow: ``B_DOUT[31]`` to ``stored_hi[31]``
+     - +0.258
+     - -0.587
+     - -0.845
+     - -0.400
+     - +0.005
    * - ``g_lane[2].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``update_addr[1]`` to ``A_ADDR[1]``
-     - +0.356
-     - +0.079
-     - -0.685
-     - -0.276
-     - +0.015
+     - -0.850
+     - hold, func and shift, fast: ``update_addr[7]`` to ``A_ADDR[7]``
+     - +0.551
+     - +0.143
+     - -0.831
+     - -0.408
+     - +0.019
    * - ``g_lane[2].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[10]`` to ``stored_lo[10]``
-     - +0.362
-     - -0.323
-     - -0.685
-     - -0.276
-     - +0.015
+     - -0.850
+     - setup, func, slow: ``B_DOUT[31]`` to ``stored_lo[31]``
+     - +0.332
+     - -0.499
+     - -0.831
+     - -0.408
+     - +0.019
    * - ``g_lane[3].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``update_addr[4]`` to ``A_ADDR[4]``
-     - +0.146
-     - -0.132
-     - -0.644
-     - -0.278
-     - +0.056
+     - -0.850
+     - hold, func and shift, fast: ``update_addr[3]`` to ``A_ADDR[3]``
+     - +0.364
+     - -0.033
+     - -0.841
+     - -0.397
+     - +0.009
    * - ``g_lane[3].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[2]`` to ``stored_hi[2]``
-     - +0.418
-     - -0.226
-     - -0.644
-     - -0.278
-     - +0.056
+     - -0.850
+     - setup, func, slow: ``B_DOUT[16]`` to ``stored_hi[16]``
+     - +0.522
+     - -0.319
+     - -0.841
+     - -0.397
+     - +0.009
    * - ``g_lane[3].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
-     - -0.700
-     - hold, func and shift, fast: ``update_addr[1]`` to ``A_ADDR[1]``
-     - +0.331
-     - +0.021
-     - -0.763
-     - -0.311
-     - -0.063
+     - -0.850
+     - hold, func and shift, fast: ``update_x[11]`` to ``A_DIN[21]``
+     - +0.479
+     - +0.068
+     - -0.848
+     - -0.412
+     - +0.002
    * - ``g_lane[3].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
-     - -0.700
-     - setup, func, slow: ``B_DOUT[9]`` to ``stored_lo[9]``
-     - +0.363
-     - -0.399
-     - -0.763
-     - -0.310
-     - -0.063
+     - -0.850
+     - setup, func, slow: ``B_DOUT[24]`` to ``stored_lo[24]``
+     - +0.218
+     - -0.629
+     - -0.848
+     - -0.411
+     - +0.002
    * - ``g_table[0].u_table.u_macro/A_CLK``
      - core_clk
-     - -0.500
-     - hold, func and shift, fast: ``u_update.table_wdata[24]`` to ``A_DIN[24]``
-     - +0.014
-     - -0.182
-     - -0.491
-     - -0.195
-     - +0.009
+     - -0.650
+     - setup, func, slow: ``A_DOUT[2]`` to ``u_update.table_data[2]``
+     - +0.410
+     - -0.294
+     - -0.704
+     - -0.304
+     - -0.054
    * - ``g_table[1].u_table.u_macro/A_CLK``
      - core_clk
-     - -0.500
-     - hold, func and shift, fast: ``u_update.table_wdata[24]`` to ``A_DIN[24]``
-     - +0.101
-     - -0.090
-     - -0.462
-     - -0.191
-     - +0.038
+     - -0.650
+     - setup, func, slow: ``A_DOUT[15]`` to ``u_update.table_data[47]``
+     - +0.349
+     - -0.336
+     - -0.685
+     - -0.319
+     - -0.035
    * - ``g_table[0].u_table.u_macro/B_CLK``
      - wr_clk
      - -0.500
-     - hold, func and shift, fast: ``u_table_port.addr[4]`` to ``B_ADDR[4]``
-     - +0.109
-     - -0.101
-     - -0.494
-     - -0.210
-     - +0.006
+     - hold, func and shift, fast: ``u_table_port.addr[7]`` to ``B_ADDR[7]``
+     - +0.110
+     - -0.105
+     - -0.501
+     - -0.215
+     - -0.001
    * - ``g_table[1].u_table.u_macro/B_CLK``
      - wr_clk
      - -0.500
-     - hold, func and shift, fast: ``u_table_port.table_select`` to ``B_REN``
-     - +0.398
-     - +0.192
-     - -0.552
+     - hold, func and shift, fast: ``u_table_port.addr[4]`` to ``B_ADDR[4]``
+     - +0.225
+     - +0.019
+     - -0.560
      - -0.206
-     - -0.052
+     - -0.060
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: skew-schedule
 
@@ -631,15 +637,15 @@ Generated by scripts/integration_tables.py from run S10.
 
 Every macro clock pin is scheduled, so the schedule decided against no offset.
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: skew-unscheduled
 
-In run S10 the largest landing error is 0.063 ns, at both clock pins of ``g_lane[3].u_bank.u_lo.u_macro``, which leaves 0.087 ns of the 0.15 ns allowed. Without their offsets the read paths of the statistics macros would fail setup by 0.23 to 0.40 ns, the hold into three of the four table clock pins' inputs by 0.09 to 0.18 ns, and the hold into the four hi macros of the banks by 0.02 to 0.15 ns. The least hold slack of the block, +0.015 ns at the fast corner in sign-off, is on one of these table paths, ``u_update.table_wdata[24]`` into ``A_DIN[24]`` of table 0, whose register now sits behind the update unit's clock gate. Where even the least slack without the offset stays positive (``A_CLK`` of the four lo macros and ``B_CLK`` of table 1), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
+In run S11 the largest landing error is 0.066 ns, at both clock pins of ``g_lane[0].u_bank.u_lo.u_macro``, which leaves 0.084 ns of the 0.15 ns allowed. That macro landed latest, and its read keeps +0.288 ns of setup. The least read slack of the statistics macros is +0.218 ns, at lane 3's lo macro, on the flow's extraction. Without their offsets the read paths of the statistics macros would fail setup by 0.32 to 0.63 ns, the table reads on the core_clk port into the update unit by 0.29 and 0.34 ns, the hold into three of the four table clock pins' inputs by 0.11 to 0.19 ns, and the hold into the four hi macros of the banks by 0.03 to 0.12 ns. The least hold slack of the block, +0.098 ns at the fast corner in sign-off in both modes, is on one of these table paths, ``u_table_port.addr[7]`` into ``B_ADDR[7]`` of table 0. Where even the least slack without the offset stays positive (``A_CLK`` of the four lo macros and ``B_CLK`` of table 1), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
 
-The offsets shrink with the tree at the fast corner. The targets and their reasons by group are in the layout note (Winnipeg-WSC clock trees, routing and hand-off, section Clock trees): the read access of the statistics macros and their input hold, and input hold at both ports of the table macros.
+The offsets shrink with the tree at the fast corner. The targets and their reasons by group are in the layout note (Winnipeg-WSC clock trees, routing and hand-off, section Clock trees): the read access of the statistics macros and their input hold, the table read on the core_clk port into the update unit and input hold at that port, and input hold at the wr_clk read port of the table macros.
 
-The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 907 hold buffers in run S10, 7,890.8 um2 or 0.82% of the standard-cell area, against 366 (0.38%) in release 1.2. By the stage databases of the run, 307 went in with the clock-tree repair, 436 more by detailed routing and 164 in the ECO stage's repair on the extracted layout.
+The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 1,458 hold buffers in run S11, 15,293.6 um2 or 1.58% of the standard-cell area, against 907 (0.82%) in release 1.3 (run S10). By the stage databases of the run, 242 went in with the clock-tree repair, 1,088 more by detailed routing and 128 in the ECO stage's three rounds on the extracted layout.
 
 Resets and the order of release
 -------------------------------
@@ -662,7 +668,7 @@ Each domain has its own active-low reset, on the edge of its interface: ``rd_rst
 
 After a reset of ``wr_clk`` the first address that can be answered is the one sampled on the third ``wr_clk`` edge after the release, so ``wpg_entry_valid`` rises on the fifth edge at the earliest. The write pulse generator must also hold ``wpg_addr_valid`` low for four ``wr_clk`` cycles before the first address of a write (Winnipeg-WSC interface, section Table port).
 
-The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and is released as soon as either rises. At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period (6.45 ns) and checks no hold at the reset ports, so the chip drives them as asynchronous inputs.
+The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and is released as soon as either rises. At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period, 5.882 ns from release 1.4 (6.45 ns up to release 1.3), and checks no hold at the reset ports, so the chip drives them as asynchronous inputs. In run S11 the tightest of these paths, ``core_rst_n`` into the front end's synchronizers, has +3.078 ns of slack at the slow corner. The other figures of this section are counted in edges of each domain's own clock and do not depend on the core period.
 
 Table-entry timing at the notch
 -------------------------------
@@ -698,36 +704,36 @@ Both sides are budgeted at 2.7 ns on ``wr_clk``, counted from the mean clock arr
      - hold, slow (ns)
      - hold, fast (ns)
    * - input ports to the address registers
-     - +3.747
-     - +4.317
-     - +2.949
-     - +2.759
+     - +3.903
+     - +4.360
+     - +2.915
+     - +2.754
    * - address and table-select registers to the table macros' read port
-     - +4.747
-     - +6.340
-     - +0.322
-     - +0.110
+     - +3.124
+     - +5.888
+     - +0.313
+     - +0.098
    * - table read and read-valid register to the entry registers
-     - +0.948
-     - +4.944
-     - +0.661
-     - +0.231
+     - +1.239
+     - +5.054
+     - +0.591
+     - +0.210
    * - entry registers to the output ports
-     - +3.239
-     - +4.117
-     - +0.799
-     - +0.288
+     - +2.827
+     - +3.890
+     - +1.224
+     - +0.485
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: table-entry
 
-The tightest stage is the SRAM read at the slow corner (``g_table[1]`` ``B_DOUT[28]`` to ``wpg_entry[28]``). The constraints give the inputs one delay of 2.7 ns for both minimum and maximum, so the input hold slack assumes that the generator's outputs do not change before 2.7 ns after the clock. With a minimum input delay of 0 the fast-corner hold slack would be +0.059 ns. The output hold is checked against a minimum output delay of 0.
+Every stage is launched and captured on ``wr_clk``, so these figures hold at its period of 7.57 ns and do not depend on the core period. The tightest stage is the SRAM read at the slow corner (``g_table[1]`` ``B_DOUT[22]`` to the register of ``wpg_entry[22]``). The constraints give the inputs one delay of 2.7 ns for both minimum and maximum, so the input hold slack assumes that the generator's outputs do not change before 2.7 ns after the clock. With a minimum input delay of 0 the fast-corner hold slack would be +0.054 ns. The output hold is checked against a minimum output delay of 0.
 
 Test
 ----
 
-Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of run S10:
+Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of run S11:
 
 .. generated: scan-chains
 
@@ -803,11 +809,11 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
      - wr_clk
      - 55
 
-Generated by scripts/integration_tables.py from run S10.
+Generated by scripts/integration_tables.py from run S11.
 
 .. end generated: scan-chains
 
-In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chains, 2, 5, 7, 10 and 12, load in 523 cycles (10.5 us). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In run S10 shift met setup with +11.635 ns at the slow corner and hold with +0.015 ns at the fast corner, and the project's scan shift simulation passed through all sixteen chains (7,513 flops). The 90 spare flops are on no chain (Spare cells).
+In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chains, 2, 5, 7, 10 and 12, load in 523 cycles (10.5 us). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In run S11 shift met setup with +11.132 ns at the slow corner and hold with +0.098 ns at the fast corner, and the project's scan shift simulation on the routed netlist passed through all sixteen chains (7,513 flops, every bit at its chain's length). The 90 spare flops are on no chain (Spare cells).
 
 Sign-off times two modes, function and shift, as the specification names them. A capture mode was not timed. The SRAMs have no BIST connection, and their BIST inputs are tied off.
 
@@ -850,7 +856,7 @@ The block carries 90 groups of spare cells for a fix in metal only. Every spare'
      - ``sg13g2_tielo``
      - 4
 
-The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. Release 1.3 places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in run S10 the largest distance is 143.8 um (XNOR2) and the 99th percentile 120 um, and the spares take 1.98% of the standard-cell area (``make spare_check``).
+The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. From release 1.3 each release places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in run S11 the largest distance is 144.9 um (the scan flop) and the 99th percentile at most 120 um, and the spares take 1.96% of the standard-cell area (``make spare_check``).
 
 Every spare input is held low by a tie-low cell of its own group, and every output is open. The flop's clock, data, scan and reset inputs are all low, so it sits in reset with its output at 0, on no clock tree and on no scan chain. Sign-off judges the spares with the rest of the netlist, and none of its checks needed an entry for them.
 
@@ -864,12 +870,12 @@ A fix takes a spare up in metal as follows:
 
 The base layers stay as they are, and only wiring and vias change.
 
-Every spare is unused in release 1.3. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest, and the spare check finds all 1,620 spares with their inputs tied and their outputs open.
+Every spare is unused in release 1.4, as in release 1.3. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest. In run S11 the spare check finds all 1,620 spares with their inputs tied and their outputs open.
 
 Metal density
 -------------
 
-The block is handed over without metal fill, and the chip adds it. The kit's density rules ran once on release 1.3's GDS, in the release checkout of run S10 (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and the block alone fails them as the table gives. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
+The block is handed over without metal fill, and the chip adds it. The kit's density rules ran on release 1.4's GDS in the release checkout of run S11, after the run (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and the block alone fails them as the table gives. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
 
 .. list-table::
    :header-rows: 1
@@ -880,12 +886,12 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - windows failing, of 21
      - lowest window
    * - Activ
-     - 30.59%
+     - 30.61%
      - 35 to 55%
      - 6
-     - 13.19%
+     - 13.20%
    * - GatPoly
-     - 16.61%
+     - 16.56%
      - at least 15%
      - passes; no window rule
      -
@@ -895,25 +901,25 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - 6
      - 12.89%
    * - Metal2
-     - 15.91%
+     - 16.00%
      - 35 to 60%
      - 21
-     - 10.72%
+     - 10.79%
    * - Metal3
-     - 18.86%
+     - 18.88%
      - 35 to 60%
      - 15
-     - 12.02%
+     - 11.84%
    * - Metal4
-     - 16.95%
+     - 16.83%
      - 35 to 60%
      - 16
-     - 11.96%
+     - 11.71%
    * - Metal5
-     - 12.60%
+     - 12.73%
      - 35 to 60%
      - 21
-     - 6.75%
+     - 6.56%
    * - TopMetal1
      - 4.94%
      - 25 to 70%
@@ -925,9 +931,9 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - no window rule
      -
 
-Run S10, density rules on release 1.3's GDS, 16:32 to 16:52 (the density deck on one core, 20 minutes).
+Run S11, density rules on release 1.4's GDS, 20:10 to 20:29 (the density deck on one core, 16 minutes).
 
-The failing rules are AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. No maximum rule and no slit rule fails. Over the L alone, without the notch, the global figures would be 1.15 times as high, which brings Activ and Metal1 to about 35.2%, just over their limit, and leaves the other layers well under theirs. Release 1.2's GDS gave the same failures, within 0.2 points on every layer. The kit's main rules, which ran in the same pass, found no marker.
+The failing rules are AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. No maximum rule and no slit rule fails. Over the L alone, without the notch, the global figures would be 1.15 times as high, which brings Activ and Metal1 to about 35.2%, just over their limit, and leaves the other layers well under theirs. Release 1.3's GDS gave the same failures with the same window counts (run S10), within 0.13 points of every global figure and 0.25 points of every lowest window. The kit's main rules, which ran in the same pass, found no marker.
 
 The kit's filler script draws fill only inside a seal ring (its fill region is the inside of the ``EdgeSeal`` layer), and the block has none, so the fill is left to the chip's assembly, inside the chip's seal ring.
 
@@ -936,11 +942,11 @@ Open items
 
 ``signoff/pending`` lists what the last sign-off run did not pass, and the README says whether the block is signed off. Known open points:
 
-- The router's own checker reports 44 markers in run S10, as in runs S8 and S9, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. We keep the pins on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
-- Sign-off run S10 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran on the same layout apart from it (``make signoff_full_drc``): all 862 rules, no marker (run record "Run S10: release 1.3", section Full DRC and density). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
+- The router's own checker reports 44 markers in run S11, as in runs S8 to S10, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. We keep the pins on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
+- Sign-off run S11 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran apart from it on the same layout, built in the working checkout with the same DEF (``make signoff_full_drc``): all 862 rules, no marker, in 30 minutes (run record "Run S11: release 1.4", section Full DRC and density). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
 - The block fails the kit's density rules, since it has no fill (Metal density).
 - The kit has no SRAM Liberty at -40 C. The fast corner (1.32 V, -40 C) reads the SRAM's 1.32 V, -55 C model, in the flow, in sign-off and in ``wsc_top_fast.lib``.
-- The IR drop figures of run S10 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The VDD drop rose from 2.30 to 3.44 mV against run S9 at less than half the power, and the cause at that row end was not traced.
-- The power figure of run S10 (31.85 mW at the typical corner) comes from the workload's activity without cell delays, so glitch power is left out. The idle figure (17.03 mW) is from the idle run on the same layout, at the typical corner only.
-- Four of sign-off's mutants survive in run S10, within the bars: 28 of 30 caught, and 18 of 20 control mutants. The control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter survives because the testbench does not reach the saturation of the 32-bit counters, and the one that writes the power error on every cycle changes no output. The other two are on release 1.3's power lines and only undo a saving: lane 2's bank never defers a write (``fetch_valid`` stuck at 0), and lane 2's configuration gate stays open (``copies_differ`` stuck at 1). The bench's mutants of those lines list both as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
-- Sign-off's ``rtl`` check rests 643 of its 25,698 compare points on 20,000 random cycles in run S10, as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL.
+- The IR drop figures of run S11 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The whole-run VDD drop fell from 3.44 mV in run S10 to 1.61 mV at more power, and the cause was not traced. The measuring window's 5.93 mV comes from a run on the same layout in the working checkout, not from the release run.
+- The power figure of run S11 (36.63 mW at the typical corner, core_clk at 5.882 ns) comes from the workload's activity without cell delays, so glitch power is left out. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, so the workload figure is about 1.0 mW low (Power). The measuring window (86.42 mW) and idle (19.29 mW) figures are from runs on the same layout in the working checkout, at the typical corner only.
+- Three of sign-off's mutants survive in run S11, within the bars: 29 of 30 caught, and 18 of 20 control mutants. Survivor 101, a control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter, survives because the testbench does not reach the saturation of the 32-bit counters. Survivor 10 (``state == POWER_SUM`` stuck at 1 in the logic of ``u_update.power_error``), which writes the power error on every cycle, changes no output. Survivor 105 is on release 1.3's power lines and only undoes a saving: lane 2's configuration gate stays open (``copies_differ`` stuck at 1), which the bench's mutants of those lines list as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). Run S10's fourth survivor, lane 2's bank that never defers a write (``fetch_valid`` stuck at 0), is caught in run S11 by the bench run ``core_reset_run``, which resets the core with edges in flight. The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
+- Sign-off's ``rtl`` check rests 635 of its 25,698 compare points on 20,000 random cycles in run S11 (643 in run S10), as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL, with ``scan_en`` held at 0.

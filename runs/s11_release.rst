@@ -67,7 +67,14 @@ The ``frozen`` check found release 1.3's pins, pin order, ports and outline unch
 Full DRC and density
 --------------------
 
-FULL_DRC_PARAGRAPH
+The kit's main and extra rules (``make signoff_full_drc``, ``signoff/wsc_top_full_drc.toml``) ran all 862 rules on the same layout in the working checkout in 30 minutes (19:44 to 20:14), beside the release run, and found no marker (``runs/s11_full_drc.txt``). The density rules from ``signoff/wsc_top_density.toml`` ran once on release 1.4's GDS in the release checkout after the run (20:10 to 20:29) and fail, as on release 1.3's, on Activ and on every metal layer, since the block has no fill; the kit's main rules in the same pass found no marker:
+
+::
+
+    FAIL  drc          3 of 17 items passed, 1127 s
+    SIGNOFF FAIL wsc_top-density (not signed off): 0 passed; failed: drc; ...
+
+The failing rules and their window counts are release 1.3's, and the per-layer figures move by at most 0.13 points globally and 0.25 points in the lowest window (Winnipeg-WSC integration notes, section Metal density). The density rules are not part of the main sign-off configuration, and the fill is the chip's.
 
 What was not checked
 --------------------

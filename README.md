@@ -1,12 +1,42 @@
 # Winnipeg-WSC
 
-Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It takes the equalized samples and bit decisions of the read channel, finds and classifies every edge, measures each edge against the PR(1,2,2,2,1) target in four edge lanes, keeps statistics per edge class and trial setting in SRAM, and steps the write strategy table and the laser power from the means. The write pulse generator reads the table on its own clock. The block is one flat level, `wsc_top`, in IHP SG13G2 at a 155 MHz core clock, with ten 256x32 two-port SRAM macros, closed with scheduled clock skew on the SRAMs.
+Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It takes the equalized samples and bit decisions of the read channel, finds and classifies every edge, measures each edge against the PR(1,2,2,2,1) target in four edge lanes, keeps statistics per edge class and trial setting in SRAM, and steps the write strategy table and the laser power from the means. The write pulse generator reads the table on its own clock. The block is one flat level, `wsc_top`, in IHP SG13G2 at a 170 MHz core clock (155 MHz up to release 1.3), with ten 256x32 two-port SRAM macros, closed with scheduled clock skew on the SRAMs.
 
-![Routed layout of wsc_top, release run S10](runs/wsc_top_layout.png)
+![Routed layout of wsc_top, release run S11](runs/wsc_top_layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 6f6949b. It rebuilds the base layers from the RTL for power: at the workload the block draws 31.85 mW at the typical corner, against 75.55 mW in release 1.2 (58% less, the target being at most 68.0 mW), and 17.03 mW at idle, against 70.68 mW. Sign-off run S10, `make signoff` from a clean checkout of that commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`, and the project's checks passed. Its `frozen` check compared the layout with release 1.2's, rebuilt from commit f2e1034 in the same checkout, and found the pins, the pin order, the ports and the outline unchanged. Its `record` check compared the figures with `runs/signoff.csv`, which run L3 had renewed from release 1.3's layout (run record "Run S10: release 1.3"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the same checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.2's. The design is **signed off** at release 1.3.
+Release 1.4 is the 170 MHz grade of the block: core_clk runs at 5.882 ns in func, against 6.45 ns up to release 1.3, with every other figure of the specification kept. The read and write clocks stay at 7.57 ns, scan_clk at 20 ns, the port budgets at their values in ns and the core clock's setup uncertainty at the specification's 0.194 ns. The RTL is release 1.3's, unchanged, since no path called for a new stage (run record "Run F0: release 1.3 at a core clock of 5.882 ns"), and so is every cycle count at the ports. The locked bench passes unchanged on the RTL and on both netlists. Sign-off run S11, `make signoff` from a clean checkout of the release commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS`, and the project's checks passed. Its `frozen` check compared the layout with release 1.3's, rebuilt from commit 6f6949b in the same checkout, and found the pins, the pin order, the ports and the outline unchanged, and release 1.3's rebuilt DEF was byte for byte release run S10's. Its `record` check compared the figures with `runs/signoff.csv`, which run L4 had renewed from release 1.4's layout (run record "Run S11: release 1.4"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the release checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.3's: the abstract differs only in the antenna figures of 194 pins. The design is **signed off** at release 1.4.
+
+Sign-off adds `+period_ns` of the first clock in `design.json` to every bench run, and the bench takes the core period from it, so that file carries 5.882 ns. The workload's power and throughput, the idle power and the measuring window's power of release 1.4 are all taken at 5.882 ns, and release 1.3's at 6.45 ns.
+
+Power at the typical corner, from sign-off's power check on the locked `workload` run (the whole run), on its measuring window (while the 16x stream is measured, `make power_measure`) and on the run `idle` (`make power_idle`):
+
+| group | 1.3, workload | 1.4, workload | 1.3, measuring | 1.4, measuring | 1.3, idle | 1.4, idle |
+|---|---|---|---|---|---|---|
+| register cells | 17.14 mW | 18.82 mW | 42.21 mW | 44.27 mW | 9.78 mW | 10.67 mW |
+| clock network | 8.66 mW | 10.24 mW | 15.46 mW | 17.00 mW | 6.59 mW | 7.90 mW |
+| SRAM macros | 3.26 mW | 4.36 mW | 7.40 mW | 11.47 mW | 0.63 mW | 0.69 mW |
+| other logic, spares, decap | 2.80 mW | 3.20 mW | 12.77 mW | 13.69 mW | 0.04 mW | 0.04 mW |
+| total | 31.85 mW | 36.63 mW | 77.84 mW | 86.42 mW | 17.03 mW | 19.29 mW |
+
+The workload run averages 50.2 us (54.0 us at 6.45 ns), in which measurement runs for about 11 us and the readout for most of the rest. The measuring window is 2,038 to 12,227 ns at 5.882 ns and 2,212 to 12,401 ns at 6.45 ns, 200 ns inside the stream's first and last word, found by `scripts/measure_window.py` from an RTL run at each period. The static IR check takes the same window: 0.494% on VDD for release 1.4 and 0.433% for release 1.3, against 0.134% and 0.287% over the whole run. Sign-off prices each bank macro's port B reads as if `B_MEN` and `B_REN` were independent, although they are one net; with the reads counted the workload figure is about 1.0 mW higher (37.65 mW for 1.4, 32.80 mW for 1.3), and the measuring window has no read (run record "Statistics SRAM accesses in the workload").
+
+What changed from release 1.3 (Winnipeg-WSC plan, section Speed grade; run records "Run F0", "Runs F1 to F4" and "Statistics SRAM accesses in the workload"):
+
+- `constraints/func.sdc` at 5.882 ns with the locked uncertainty, and `design.json`'s core clock with it;
+- the skew schedule: the statistics macros 0.85 ns ahead of the core_clk registers' mean (0.70 in 1.3) and the tables' core_clk port 0.65 ns (0.50), for the statistics read and the table read; the tables' wr_clk port keeps 0.50 ns;
+- the flow times routed layouts as sign-off does (the platform's cell Liberty, the technology LEF's cut resistance, the extraction scaled by corner), and the ECO stage repairs hold after its reroute, in func and then in shift, so that its hold margin holds in sign-off; port buffers are kept through repair;
+- `signoff/wsc_top.toml`: a `[frozen]` table against release 1.3 and the goals `period_core_clk_ns` at most 5.882 and `power_mw` at most 38.0;
+- the case `core_reset_run` (a core reset inside runs of consecutive edges on one entry) among sign-off's bench runs, `make sim-extra` for `config_change`, the measuring-window power run, the SRAM access count by cause, and the path classes of a stage (`make speed_probe` for run F0);
+- the design review's fourth round (U1 to U9).
+
+No RTL line changed, so `make line_mutants` holds the same 53 mutants (release 1.3's 41 of the power changes, 27 killed and 14 equivalent, and the 12 of STATUS bit 7, all killed); `bank_write_never_skip`, equivalent in release 1.3, is now killed by `core_reset_run`.
+
+### Release 1.3
+
+
+Release 1.3 is commit 6f6949b. It rebuilds the base layers from the RTL for power: at the workload the block draws 31.85 mW at the typical corner, against 75.55 mW in release 1.2 (58% less, the target being at most 68.0 mW), and 17.03 mW at idle, against 70.68 mW. Sign-off run S10, `make signoff` from a clean checkout of that commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`, and the project's checks passed. Its `frozen` check compared the layout with release 1.2's, rebuilt from commit f2e1034 in the same checkout, and found the pins, the pin order, the ports and the outline unchanged. Its `record` check compared the figures with `runs/signoff.csv`, which run L3 had renewed from release 1.3's layout (run record "Run S10: release 1.3"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the same checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.2's. Release 1.3 was **signed off** (run record "Run S10: release 1.3").
 
 Power at the typical corner, from sign-off's power check on the locked `workload` run and, for idle, on the run `idle` (configured and measuring, every clock running, no stream; `make power_idle`):
 
@@ -92,42 +122,47 @@ What stays open is listed under Open items below.
 
 ## Targets and results
 
-Figures are from run S10 (release 1.3) unless the last column says otherwise. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C).
+Figures are from release run S11 (release 1.4) unless the last column says otherwise. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
 
 | target | specification | result | from |
 |---|---|---|---|
-| power at the workload | at most 68.0 mW, 10% under release 1.2 | 31.85 mW (75.55 in release 1.2) | S10, sign-off goal `power_mw` |
-| power at idle | recorded | 17.03 mW (70.68 in release 1.2) | S10, `make power_idle` |
-| core clock 155 MHz, read and write clocks 132 MHz | setup met in both modes, at least +0.2 ns in func | +0.303 ns worst (+0.355 in S9) | S10 |
-| hold, both modes, both corners | met | +0.015 ns (fast, func and shift; +0.069 in S9) | S10 |
-| hold buffers | under 2% of cell area | 907 buffers, 0.82%; at most 0.04% needed in one mode and corner | S10, project check |
-| insertion delay | core_clk 3.0 ns, rd_clk and wr_clk 2.7 ns | 2.04, 1.36 and 1.26 ns mean arrival (core_clk 2.54 in S9) | S10 |
-| skew within a domain | 0.6 ns | 0.204 ns (core_clk), 0.048 (rd_clk), 0.005 (wr_clk) | S10, project check |
-| scheduled offsets | at most 1.2 ns, within 0.15 ns of target | statistics -0.7 ns and tables -0.5 ns, largest error 0.063 ns | S10, `runs/s10_skew_schedule.txt` |
-| static IR drop | 3% per rail | 0.287% | S10 |
-| electrical limits | slew, capacitance, fanout | met; largest clock slew 57.6 ps (limit 150) | S10 |
-| DRC, LVS, routing, antennas | clean | clean, main and extra rules (862, no marker) | S10 |
-| throughput at 16x | at least 528 edges/us, 0 skipped | 528.4 edges/us, 0 skipped | S10, bench run `workload` |
-| two-lane build at 8x | every edge measured | 264.3 edges/us, 0 skipped (`lanes2_16x`: 310.1 edges/us measured, 976 skipped and counted) | `make sim2` on commit 6f6949b, bench run `lanes2_8x` |
-| outline, pins | L-shaped, under 7 mm2, fixed at freeze; release 1.2's pins and ports | 2830.08 x 1229.34 um (3,479,131 um2, at the frozen goal); pins, pin order, ports and outline equal to release 1.2's; 65.1% placed with spares (limit 68%) | S10, sign-off `frozen` and project check |
-| cells | ceiling 100,000 at four lanes | 44,932 synthesized (43,722 logic cells, 7,513 registers) | S10 |
-| spare cells | groups within about 150 um of every cell, 1 to 2% of cell area | 90 groups of 18 cells placed anew, largest reach 143.8 um, 1.98% | S10, project check |
-| decap | free row space | 49,584 cells, 1,577 pF at the typical corner | S10, `make decap_report` |
+| core clock 170 MHz in func, read and write clocks 132 MHz | `period_core_clk_ns` at most 5.882, setup met in func with the specification's uncertainty; aim +0.1 ns | 5.882 ns, +0.184 ns worst setup (+0.303 at 6.45 ns in S10) | S11, sign-off goal `period_core_clk_ns` |
+| setup in shift | met | +11.132 ns | S11 |
+| hold, both modes, both corners | met | +0.098 ns (fast, func and shift), +0.286 ns (slow) | S11 |
+| hold buffers | under 2% of cell area in both modes at both corners | 1,458 buffers, 1.58%; at most 0.01% needed in one mode and corner | S11, project check |
+| power at the workload | at most 38.0 mW at 170 MHz | 36.63 mW (31.85 at 155 MHz in S10); about 37.65 mW with the bank reads counted | S11, sign-off goal `power_mw` |
+| power while a 16x stream is measured | recorded | 86.42 mW (77.84 for release 1.3) | `make power_measure` on S11's layout; release 1.3 from its own checkout |
+| power at idle | recorded | 19.29 mW (17.03 in S10) | `make power_idle` on S11's layout |
+| insertion delay | core_clk 3.0 ns, rd_clk and wr_clk 2.7 ns | 2.31, 1.31 and 1.28 ns mean arrival | S11 |
+| skew within a domain | 0.6 ns | 0.284 ns (core_clk), 0.026 (rd_clk), 0.016 (wr_clk) | S11, project check |
+| scheduled offsets | at most 1.2 ns, within 0.15 ns of target after routing | statistics -0.85 ns, table core_clk port -0.65 ns, table wr_clk port -0.50 ns, largest error 0.066 ns | S11, `runs/s11_skew_schedule.txt` |
+| static IR drop | 3% per rail | 0.134% over the workload run, 0.494% while measuring | S11; `make power_measure` |
+| electrical limits | slew, capacitance, fanout | met; largest clock slew 56.3 ps (limit 150) | S11 |
+| DRC, LVS, routing, antennas | clean | clean, main and extra rules | S11; `make signoff_full_drc` on the same layout |
+| throughput at 16x | at least 528 edges/us, 0 skipped | 528.4 edges/us, 0 skipped, at 5.882 ns | S11, bench run `workload` |
+| two-lane build at 8x | every edge measured | 264.4 edges/us, 0 skipped at 5.882 ns (`lanes2_16x`: 340.0 edges/us measured, 842 skipped and counted) | `make sim2` on the release commit's design files |
+| outline, pins | L-shaped, under 7 mm2, fixed at freeze; release 1.3's pins and ports | 2830.08 x 1229.34 um (3,479,131 um2, at the frozen goal); pins, pin order, ports and outline equal to release 1.3's; 65.5% placed with spares (limit 68%) | S11, sign-off `frozen` and project check |
+| cells | ceiling 100,000 at four lanes | 44,962 synthesized (44,049 logic cells, 7,513 registers) | S11 |
+| spare cells | groups within about 150 um of every cell, 1 to 2% of cell area | 90 groups of 18 cells placed anew, largest reach 144.9 um, 1.96% | S11, project check |
+| decap | free row space | 48,829 cells, 1,552 pF at the typical corner | S11, `make decap_report` |
+| mutants | the specification's bars | 29 of 30, 18 of 20 in control logic | S11 |
 
 The plan's estimate of about 105,000 cells was not reached with every function of the plan built. The design was neither padded nor cut, and the ceiling at freeze is twice the built figure of release 1.0 (Winnipeg-WSC plan, section Size). The integration notes (Winnipeg-WSC integration notes) give the pins by edge, the grid and its share of the IR-drop limit, the clocks and the skew schedule with the path behind each offset, and the power by group and unit.
 
 ## Open items
 
 - `signoff/pending` holds one row of the project's own, `flow_router_markers`. The router's own checker reports 44 markers where the notch-edge pins touch the L's edge, because it models the area outside the die polygon as an obstruction. Sign-off's routing check and DRC find none there, and the pins stay on the edge (run record "Notch pins and the router's markers").
-- Four sign-off mutants survive in run S10, and the mutant bars are met (28 of 30, 18 of 20 in control logic). Two of them change only power: one stops the bank from skipping a write (`fetch_valid` stuck at 0 in `write_deferred`), the other keeps a lane's configuration gate open (`copies_differ` stuck at 1). No bench run can tell either from the design, since every register still takes the same values at the cycles in which it is read. The other two are release 1.2's: the saturation of a 32-bit event counter, which no honest bench run can reach, and the power error written on every cycle (`state == POWER_SUM` stuck at 1), which changes no output (the bench notes, section Known weaknesses).
+- Sign-off's power figure under-prices the bank macros' port B reads by about 1.0 mW at the workload, since it takes the wrapper's `B_MEN` and `B_REN`, which are one net, as independent pins. `scripts/power_breakdown.py` gives the figure with the reads counted beside sign-off's, and the goal `power_mw` is met by either (36.63 and about 37.65 mW against 38.0). The power check itself passes, so no row of `signoff/pending` can stand for it.
+- Sign-off mutants: 29 of 30 and 18 of 20 in control logic. One survivor changes only power: a lane's configuration gate held open (`copies_differ` stuck at 1), since every register behind it keeps its own load condition. Two are release 1.2's: the saturation of a 32-bit event counter, which no honest bench run can reach, and the power error written on every cycle (`state == POWER_SUM` stuck at 1), which changes no output (the bench notes, section Known weaknesses). The survivor that never defers a bank write is now killed by `core_reset_run`.
 - The bench's power checker holds bits 3 and 7 of every STATUS read to the `pwr_step_valid` port, but only as closely as the read's sampling cycle is known, so both bits moved together by one edge, or late by two, still pass.
-- Sign-off draws its mutants at random and put none on most of release 1.3's new lines. `make line_mutants` builds the bench on 41 mutants of those lines (`tb/power_mutants.json`): 26 are killed, and 15 are marked equivalent, each with its reason, because they change power only (a gate held open in front of registers that keep their own load condition, a bank access that is no longer skipped). Three mutants of the lanes' configuration gate survived all eleven bench runs; the case `config_change`, which the line mutants run and sign-off does not, now kills them (the bench notes, section Mutants of chosen lines).
-- A core reset alone that cuts short a run of consecutive edges on one entry now loses the whole run, since only the run's last edge writes the entry (Winnipeg-WSC interface, section Resets). No bench run reaches it: the model's core-reset cases keep every edge at least 20 words from the reset.
-- Hold at the fast corner is +0.015 ns, at the data inputs of table 0, whose clock the skew schedule sets 0.5 ns early. It was +0.069 ns in release 1.2, and the ECO stage's hold repair did not take this path up.
-- The density rules fail on release 1.3's GDS, as on release 1.2's: the block is handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density).
-- The `[frozen]` start is release 1.2's routed DEF, written from its `final.odb` in the same step, because sign-off refuses the router's database (`incompatible database schema revision 0.139 > 0.129`). A probe with the `.odb` as start on release run S9's checkout stopped with that message under sign-off 1.6d; it was not tried again on release 1.3.
-- The rtl check is not a full proof: 643 of 25,698 compare points rest on 20,000 random cycles.
-- The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet.
+- `core_reset_run` places its reset by the lane's and the bank's latencies, which no port fixes, so it fails if either moves by more than about three cycles.
+- The flow's timer counts shift-mode port budgets from a reference register that it picks with both corners loaded, and reads the ports' hold at the fast corner more pessimistically than sign-off does (run record "Runs F1 to F4").
+- The ECO stage's shift round, which reads the ports' hold at the fast corner more pessimistically than sign-off (above), padded 27 of the 33 outputs on the notch with hold buffers, so the arc from `wr_clk` to `wpg_entry[9]` in the slow Liberty view grew from 2.13 to 2.49 ns. The entries still leave with +2.827 ns of setup against their 2.7 ns budget, and sign-off reads their hold at +0.424 ns or more; the padding was not taken out.
+- The hold buffers grew from 907 (0.82%) in release 1.3 to 1,458 (1.58%), under the 2% bound. By the flow's mode reports almost none is needed at sign-off (0.01% of cell area in each mode and corner); the rest are the hold margins of the tree stage and the ECO stage.
+- The density rules fail on release 1.4's GDS, as on earlier releases: the block is handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density).
+- The `[frozen]` start is release 1.3's routed DEF, written from its `final.odb` in the same step, because sign-off does not read the router's database (the machine's notes say to give it a DEF).
+- The rtl check is not a full proof: 635 of 25,698 compare points rest on 20,000 random cycles (run L4).
+- The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet. IR drop over the whole workload run fell from 0.287% in release 1.3 to 0.134%, which was not traced.
 - The kit's SRAM has fast Liberty at -55 C only, which stands in for the -40 C corner.
 - The power figures come from the workload's activity without cell delays, so glitch power is left out.
 - The design is flat, so there is no hierarchy to time flat.
@@ -159,11 +194,12 @@ It runs, in this order:
 
 - the sign-off command's function checks (lock, design, bench, coverage, mutants);
 - the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes (`make line_mutants`);
+- the case outside sign-off's bench runs, `config_change` (`make sim-extra`);
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`).
 
-`.ci/run` from a clean clone with an empty `HOME` passed on commit 6074875, which has release 1.3's design files and flow, in 17 minutes: the function checks about 3, the line mutants 10 (2.3 for the twelve of STATUS bit 7, 7.4 for the 41 of the power changes), and the synthesis, both equivalence proofs and the layout through detailed routing the rest, the routed netlist's proof in under a minute. That proof's search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
+`.ci/run` from a clean clone with an empty `HOME` passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
-`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with release 1.2's. `make signoff` rebuilds from a clean build folder, rebuilds release 1.2 as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle` and `make power_breakdown` give idle power and the power by group, SRAM port and unit. `make sim` runs the bench, `make sim2` the two-lane build, and `make sim-clock-gates` the clock gate checker.
+`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with release 1.3's. `make signoff` rebuilds from a clean build folder, rebuilds release 1.3 as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane build, and `make sim-clock-gates` the clock gate checker.
 
 `make signoff` needs `HOME` set. The sign-off command's LVS extractor crashes without it (exit -11, twenty minutes into the run), so the target stops at once with that message when `HOME` is unset or empty.
 
@@ -171,6 +207,6 @@ A release is rebuilt from its own commit, in a checkout and a build folder of it
 
     scripts/release_build.sh COMMIT FOLDER [BUILD] [TARGET ...]
 
-This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S10 was for release 1.3.
+This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit: `scripts/release_build.sh 6f6949b FOLDER` for release 1.3, `f2e1034` for 1.2 (the README of that commit).
 
 Tools needed: the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
