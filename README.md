@@ -6,7 +6,7 @@ Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable B
 
 ## Release 1.4
 
-Release 1.4 is the 170 MHz grade of the block: core_clk runs at 5.882 ns in func, against 6.45 ns up to release 1.3, with every other figure of the specification kept. The read and write clocks stay at 7.57 ns, scan_clk at 20 ns, the port budgets at their values in ns and the core clock's setup uncertainty at the specification's 0.194 ns. The RTL is release 1.3's, unchanged, since no path called for a new stage (run record "Run F0: release 1.3 at a core clock of 5.882 ns"), and so is every cycle count at the ports. The locked bench passes unchanged on the RTL and on both netlists. Sign-off run S11, `make signoff` from a clean checkout of the release commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS`, and the project's checks passed. Its `frozen` check compared the layout with release 1.3's, rebuilt from commit 6f6949b in the same checkout, and found the pins, the pin order, the ports and the outline unchanged, and release 1.3's rebuilt DEF was byte for byte release run S10's. Its `record` check compared the figures with `runs/signoff.csv`, which run L4 had renewed from release 1.4's layout (run record "Run S11: release 1.4"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the release checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.3's: the abstract differs only in the antenna figures of 194 pins. The design is **signed off** at release 1.4.
+Release 1.4 is commit 365dc9a, the 170 MHz grade of the block: core_clk runs at 5.882 ns in func, against 6.45 ns up to release 1.3, with every other figure of the specification kept. The read and write clocks stay at 7.57 ns, scan_clk at 20 ns, the port budgets at their values in ns and the core clock's setup uncertainty at the specification's 0.194 ns. The RTL is release 1.3's, unchanged, since no path called for a new stage (run record "Run F0: release 1.3 at a core clock of 5.882 ns"), and so is every cycle count at the ports. The locked bench passes unchanged on the RTL and on both netlists. Sign-off run S11, `make signoff` from a clean checkout of the release commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS`, and the project's checks passed. Its `frozen` check compared the layout with release 1.3's, rebuilt from commit 6f6949b in the same checkout, and found the pins, the pin order, the ports and the outline unchanged, and release 1.3's rebuilt DEF was byte for byte release run S10's. Its `record` check compared the figures with `runs/signoff.csv`, which run L4 had renewed from release 1.4's layout (run record "Run S11: release 1.4"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the release checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.3's: the abstract differs only in the antenna figures of 194 pins. The design is **signed off** at release 1.4.
 
 Sign-off adds `+period_ns` of the first clock in `design.json` to every bench run, and the bench takes the core period from it, so that file carries 5.882 ns. The workload's power and throughput, the idle power and the measuring window's power of release 1.4 are all taken at 5.882 ns, and release 1.3's at 6.45 ns.
 
@@ -111,12 +111,13 @@ Each release rebuilds from its own commit in a checkout and build folder of its 
 
 | release | command | what it builds |
 |---|---|---|
+| 1.4 | `scripts/release_build.sh 365dc9a FOLDER BUILD` | the whole flow from the RTL, and release 1.3 in `build/release-1.3` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
 | 1.3 | `scripts/release_build.sh 6f6949b FOLDER BUILD` | the whole flow from the RTL, and release 1.2 in `build/release-1.2` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
 | 1.2 | `scripts/release_build.sh f2e1034 FOLDER BUILD` | release 1.1 in `build/release-1.1` of that checkout, then the metal-only change, `final.odb`, GDS and views |
 | 1.1 | `scripts/release_build.sh 664c979 FOLDER BUILD` | the whole flow from the RTL, with spares and decap |
 | 1.0 | `scripts/release_build.sh 7aacbf2 FOLDER BUILD` | the whole flow from the RTL |
 
-Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7, S8, S9 and S10 did. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
+Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7, S8, S9, S10 and S11 did. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
 
 What stays open is listed under Open items below.
 
@@ -207,6 +208,6 @@ A release is rebuilt from its own commit, in a checkout and a build folder of it
 
     scripts/release_build.sh COMMIT FOLDER [BUILD] [TARGET ...]
 
-This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit: `scripts/release_build.sh 6f6949b FOLDER` for release 1.3, `f2e1034` for 1.2 (the README of that commit).
+This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit (Release 1.1 and 1.0, the table of commands).
 
 Tools needed: the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
