@@ -208,6 +208,6 @@ A release is rebuilt from its own commit, in a checkout and a build folder of it
 
     scripts/release_build.sh COMMIT FOLDER [BUILD] [TARGET ...]
 
-This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit (Release 1.1 and 1.0, the table of commands).
+This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit, by the commands in the table under Release 1.1 and 1.0.
 
 Tools needed: the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
