@@ -1,16 +1,22 @@
-TOP := wsc_top
+# LEVELS
+# Each level's top, design file, constraints and build folders are in flow/levels/LEVEL.mk, and its layout
+# settings in flow/levels/LEVEL.tcl. make alone builds the four-lane level; make LEVEL=wsc_top_l2 the
+# two-lane one.
+LEVELS := wsc_top wsc_top_l2
+LEVEL ?= wsc_top
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
+include flow/levels/$(LEVEL).mk
 BUILD_DIR := build/$(TOP)
 SYNTH_DIR := $(BUILD_DIR)/synth
 EQUIV_DIR := $(BUILD_DIR)/equiv
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
 SDC_BUDGETS := flow/loop_budgets.sdc
 
 # SOURCES
 # The RTL file list is kept in design.json alone.
-DESIGN_JSON := design.json
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1))
 DESIGN_FILES := $(call design_list,files)
 DESIGN_INCLUDES := $(call design_list,inc)
@@ -52,7 +58,7 @@ include scripts/checks.mk
 # the whole flow from the RTL as far as detailed routing, with the early constraint check on its placed
 # design and the equivalence of its routed netlist. Each step stops the run on a failure.
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/wsc_top.toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_EARLY_DEF = $(FLOW_BUILD)/3_3_place.def

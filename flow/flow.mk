@@ -1,10 +1,10 @@
-FLOW_DESIGN ?= wsc_top
+FLOW_DESIGN ?= $(TOP)
 FLOW_BUILD ?= build/$(FLOW_DESIGN)
 FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= $(SDC_FUNC)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
-FLOW_SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/constraints.tcl flow/offsets.sdc flow/loop_budgets.sdc \
               tools/pnr_hooks.tcl
 FLOW_CLOCKS = flow/clock_latency.tcl flow/timing_summary.tcl $(FLOW_SHIFT_SDC)

@@ -1,8 +1,6 @@
 # TESTBENCH
-DESIGN_JSON ?= design.json
 TB_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 TB_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
-TB_BUILD := build/tb
 TB_JOBS := 4
 TB_RUNS2 := +test=lanes2_8x +test=lanes2_16x       # expected values for two lanes only
 

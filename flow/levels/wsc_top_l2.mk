@@ -1,0 +1,8 @@
+# TWO-LANE LEVEL wsc_top_l2 (the plan, section Two-lane derivative)
+# The same RTL with LANES = 2 under its own top name, at the specification's 155 MHz core clock.
+TOP := wsc_top_l2
+DESIGN_JSON := designs/wsc_top_l2.json
+SDC_FUNC := constraints/wsc_top_l2/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+LEVEL_OFFSETS := flow/levels/wsc_top_l2_offsets.sdc
+TB_BUILD := build/tb_l2

@@ -1,0 +1,86 @@
+include = "signoff/wsc_top_l2.limits.toml"
+design = "designs/wsc_top_l2.json"
+patience = 4
+
+[files]
+synth = "build/wsc_top_l2/synth/wsc_top_l2.v"
+def = "build/wsc_top_l2/final.def"
+gds = "build/wsc_top_l2/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsc_top_l2/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size, so they run apart, on the
+# same layout, from wsc_top_full_drc.toml (make signoff_full_drc).
+[decks]
+extra_rules = false
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops and the sixteen chains are added by the layout flow after the floorplan"
+
+# PORTS IN SHIFT
+# The functional ports keep their budgets in scan shift, counted from scan_clk.
+
+[[timing.port]]
+name = "rc_*"
+modes = ["shift"]
+input_ns = [3.0, 3.0]
+
+[[timing.port]]
+name = "wpg_*"
+modes = ["shift"]
+input_ns = [2.7, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [3.5, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "pwr_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "input FIFO pointers, Gray-coded so that one bit changes per word, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update.request", "u_table_port.table_select"]
+reason = "table swap request and acknowledgement, two-phase levels, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.mem"]
+to = ["u_fifo.rd_word"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until then"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
