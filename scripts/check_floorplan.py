@@ -318,7 +318,8 @@ def check_layers(check, routed_layers, special):
 def check_macros(check, settings, components):
     master = settings.get("sram_master")
     macros = {name: component for name, component in components.items() if component[0] == master}
-    check.expect(len(macros) == 10, f"ten {master} macros ({len(macros)} found)")
+    expected = 2 * len(words(settings, "bank_rows")) + 2
+    check.expect(len(macros) == expected, f"{expected} {master} macros ({len(macros)} found)")
     turned = [f"{name} {component[3]}" for name, component in macros.items() if component[3] not in ("N", "FS")]
     check.expect(not turned, f"macros unrotated (R0) or mirrored (MX) only ({'; '.join(turned) or 'all'})")
 
@@ -485,12 +486,16 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan record written by the floorplan stage")
     parser.add_argument("--chains", required=True, help="scan chain map written by the stitch stage")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files in the order the flow reads them, a later one overriding (default: the "
+                             "shared settings, then the four-lane level's)")
     arguments = parser.parse_args()
 
     check = Checker()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"]:
+            settings.update(read_settings(path))
         sizes, directions = read_lefs()
         outline, components, pins, nets, routed_layers, special = read_def(arguments.def_path)
         notch = check_outline(check, settings, outline)

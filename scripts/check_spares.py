@@ -46,17 +46,23 @@ def plain(name):
 # SETTINGS
 # Each setting must stand once, on a line of its own, in exactly this form. The flow reads the same
 # lines as Tcl, so a form that this check cannot read is an error, not a default.
-def read_settings(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise CheckError(f"cannot read the settings {path}: {error.strerror}")
+def read_settings(paths):
+    texts = {}
+    for path in paths:
+        try:
+            texts[path] = open(path).read()
+        except OSError as error:
+            raise CheckError(f"cannot read the settings {path}: {error.strerror}")
     values = {}
     for name, pattern in SETTINGS.items():
+        where = [(path, text) for path, text in texts.items() if re.search(rf"^[ \t]*set[ \t]+{name}\b", text, re.M)]
+        if not where:
+            raise CheckError(f"{' and '.join(paths)} have no line 'set {name} ...'")
+        if len(where) > 1:
+            raise CheckError(f"{name} is set in {len(where)} of the settings files")
+        path, text = where[0]
         lines = re.findall(rf"^[ \t]*set[ \t]+{name}\b", text, re.M)
         found = re.findall(rf"^[ \t]*set[ \t]+{name}[ \t]+{pattern}[ \t]*(?:;[ \t]*#[^\n]*)?$", text, re.M)
-        if not lines:
-            raise CheckError(f"{path} has no line 'set {name} ...'")
         if len(lines) > 1:
             raise CheckError(f"{path} sets {name} {len(lines)} times")
         if len(found) != 1:
@@ -291,7 +297,7 @@ def check(arguments, lines, failures):
         import numpy
     except ImportError:
         raise CheckError("NumPy is not installed")
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"])
     entries = read_used(arguments.used) if arguments.used is not None else None
     if entries and not arguments.floorplan:
         raise CheckError("the used spares' sites need --floorplan, the floorplan DEF that placed the spares")
@@ -710,7 +716,9 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell groups of a routed DEF: make-up, reach, tie nets, "
                                                  "open outputs, area share and placement.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files as the flow reads them (default: the shared settings and the four-lane "
+                             "level's); each setting must stand in exactly one")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF with cell sizes and pins; given once or more, it replaces the platform's cell "
                              "LEF and the SRAM's")

@@ -41,7 +41,7 @@ SCAN_MARGIN := 64
 scan_sim: scripts/scan_sim.py scripts/scan_shift_tb.sv scripts/write_netlist.tcl
 	$(call layout_netlist,scan_sim,$(SCAN_WORK)/$(CHECK_STAGE).v)
 	printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) scripts/scan_shift_tb.sv $(CHECK_MODELS) >$(SCAN_WORK)/files.f
-	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
+	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
 	    --work $(SCAN_WORK) -- $(call netlist_sim,wsc_scan_tb,$(SCAN_WORK)/files.f)
 
 # UNKNOWN CONTROL OUTPUTS
@@ -94,7 +94,7 @@ HOLD_BUFFER_NAMES := ^hold[0-9]+$$
 HOLD_LIMIT_PCT := 2.0
 
 hold_check: scripts/hold_check.py scripts/check_floorplan.py
-	python3 scripts/hold_check.py --def $(HOLD_DEF) --floorplan $(BUILD_DIR)/reports/floorplan.txt \
+	python3 scripts/hold_check.py --def $(HOLD_DEF) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl --floorplan $(BUILD_DIR)/reports/floorplan.txt \
 	    --hold-pattern '$(HOLD_BUFFER_NAMES)' --limit-pct $(HOLD_LIMIT_PCT) \
 	    $(foreach mode,$(HOLD_MODES),--mode-report $(mode)=$(BUILD_DIR)/reports/$(HOLD_STAGE)_$(mode)_timing.txt)
 
@@ -109,7 +109,7 @@ SPARE_FLOORPLAN ?=
 
 spare_check: scripts/check_spares.py
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl \
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl \
 	    $(if $(SPARE_USED),--used $(SPARE_USED) --floorplan $(SPARE_FLOORPLAN)) --report $(CHECK_BUILD)/spare_check.txt
 
 # DECAP

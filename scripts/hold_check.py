@@ -48,13 +48,17 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=2.0, help="hold-buffer area, percent of the cell area")
     parser.add_argument("--mode-report", action="append", default=[], metavar="MODE=PATH",
                         help="the flow's timing report of a mode on the same layout")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files in the order the flow reads them (default: the shared settings, then "
+                             "the four-lane level's)")
     arguments = parser.parse_args()
 
     check = Checker()
     try:
         hold_name = re.compile(arguments.hold_pattern)
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"]:
+            settings.update(read_settings(path))
         sizes, _ = read_lefs()
         _, components, _, _, _, _ = read_def(arguments.def_path)
         macro_master = settings.get("sram_master")

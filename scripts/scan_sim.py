@@ -8,6 +8,13 @@ import sys
 from check_floorplan import CheckError, number, read_chains, read_settings
 
 
+def read_all_settings(paths):
+    settings = {}
+    for path in paths or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"]:
+        settings.update(read_settings(path))
+    return settings
+
+
 def fail(message):
     print(f"FAIL scan_sim: {message}")
     return 1
@@ -48,7 +55,9 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="bits shifted beyond each chain's length")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files in the order the flow reads them (default: the shared settings, then "
+                             "the four-lane level's)")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- then the simulator's command line")
     arguments = parser.parse_args()
     command = [word for word in arguments.simulator if word != "--"]
@@ -58,7 +67,7 @@ def main():
     try:
         if not os.path.exists(arguments.netlist):
             raise CheckError(f"no netlist at {arguments.netlist}")
-        expected_count = int(number(read_settings(arguments.settings), "scan_chain_count"))
+        expected_count = int(number(read_all_settings(arguments.settings), "scan_chain_count"))
         chains = read_chains(arguments.chains)
     except (CheckError, OSError, ValueError) as error:
         return fail(str(error))
