@@ -1,7 +1,7 @@
 Winnipeg-WSC interface
 ======================
 
-This note defines what is seen at the ports of ``wsc_top`` and in its registers. It is the reference for the testbench and the reference model, so every rule that a test needs is stated here once. The algorithm behind the figures is in the plan (section Function).
+This note defines what is seen at the ports of ``wsc_top`` and in its registers, and, in the section Two-lane level, what differs in the two-lane level ``wsc_top_l2``. It is the reference for the testbench and the reference model, so every rule that a test needs is stated here once. The algorithm behind the figures is in the plan (section Function).
 
 Ports
 -----
@@ -22,7 +22,7 @@ All ports are active high unless the name ends in ``_n``. Every data port is reg
      - 1
      -
      - south
-     - core clock, 170 MHz from release 1.4 (155 MHz up to release 1.3)
+     - core clock, 170 MHz from release 1.4 (155 MHz up to release 1.3, and in ``wsc_top_l2``)
    * - ``core_rst_n``
      - in
      - 1
@@ -389,7 +389,7 @@ Registers are 32 bits wide. Bits not listed read 0 and are ignored on writes. Co
      - QUEUE_SKIPS
      - RO
      - 0
-     - edges skipped because the edge queue was full (two-lane build)
+     - edges skipped because the edge queue was full (two-lane level, 0 at four lanes)
    * - 0x14
      - SPAN_CYCLES
      - RO
@@ -473,3 +473,67 @@ Each domain has its own active-low reset, asserted asynchronously and released a
      - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, ``wpg_entry_valid`` low until the first swap
 
 The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise.
+
+Two-lane level
+--------------
+
+``wsc_top_l2`` is the same design built with two edge lanes (``LANES`` = 2) under a top name of its own, with ``core_clk`` at 155 MHz (6.45 ns). Its ports, commands, status codes, busy rules, registers, table port and resets are those of ``wsc_top`` given above. The lane count changes only what the table below lists and the dispatch of edges to the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``wsc_top`` (four lanes)
+     - ``wsc_top_l2`` (two lanes)
+   * - ID
+     - 0x57534314
+     - 0x57534312, bits 3:0 read 2
+   * - STATS_READ naming lane 0 or 1
+     - OK
+     - OK
+   * - STATS_READ naming lane 2 or 3
+     - OK
+     - BAD_ARG with no data words. The argument is checked after the opcode and the length and before busy, so the status is BAD_ARG also while measuring and BAD_LENGTH when the payload is not one word.
+   * - LANE_EDGES[2], LANE_EDGES[3], LANE_SATURATED[2], LANE_SATURATED[3], LANE_NEGATIVE[2], LANE_NEGATIVE[3] (0x1A, 0x1B, 0x1E, 0x1F, 0x22, 0x23)
+     - count their lane's edges
+     - read 0 with status OK at all times; a REG_WRITE is refused with BAD_ARG, as for every read-only register
+   * - QUEUE_SKIPS
+     - reads 0
+     - counts the edges skipped at a full queue
+   * - CLEAR and the update pass
+     - four banks
+     - two banks; N and S of the pass are the sums of lanes 0 and 1
+   * - STATUS and the configuration registers
+     - no field names a lane
+     - unchanged
+
+Dispatch at two lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+Edges are released, skipped for short runs and tagged exactly as at four lanes. At two lanes the dispatched edges pass through an edge queue of eight entries, and in each core cycle:
+
+1. lane 0 takes the oldest edge in the queue and lane 1 the next one, where there are edges;
+2. the edges released in that cycle (up to four) are appended behind the remaining ones in order of position, while there is room;
+3. released edges that find no room are skipped and counted in QUEUE_SKIPS.
+
+The skipped edges are therefore always the last edges of their word, and at most two are skipped in one cycle. An edge appended at position i of the queue (0 the oldest) is taken by lane i mod 2, i / 2 cycles (rounded down) plus one after its release. An edge that a lane takes is measured and counted as at four lanes.
+
+Edges released in a cycle that begins with at most two edges in the queue find it empty once the lanes have taken those, so the first and third of them go to lane 0 and the second and fourth to lane 1, each within two cycles. The edges of a word are released together, in the cycle in which the next word reaches the core, so words that reach the core at least two core cycles apart never meet a full queue. At 8x a word comes on every other ``rd_clk`` cycle, 15.14 ns apart at 132 MHz, which is more than two core periods: every edge is measured, up to 264.2 million edges/s against 310 million lane slots, and QUEUE_SKIPS stays 0. At four edges a word such a stream carries 264.2 edges/us.
+
+Above 8x, words can reach the core on consecutive cycles, more edges arrive than the lanes take, and the queue fills. The core cycle in which a word is read from the input FIFO follows the phase of ``rd_clk`` against ``core_clk`` through the FIFO's pointer synchronizer, which the ports do not fix. The number of skipped edges and the lane of each edge then depend on that timing, but in every case LANE_EDGES[0] + LANE_EDGES[1] + QUEUE_SKIPS equals the number of dispatched edges. When the timing is known the outcome follows from the three steps. For example, eight words of four edges each that are read on consecutive cycles, as the words that the FIFO kept while ``core_clk`` was stopped are, dispatch 32 edges on consecutive cycles: two are skipped in each of the fourth to eighth cycles, 10 in all, and each lane takes 11.
+
+.. list-table:: Requests that meet at two lanes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - edges released while the queue is full
+     - the lanes take the two oldest edges first; the new edges fill the room that is left, and the rest of the word is skipped and counted
+   * - STOP with edges in the queue
+     - the queued edges were released before STOP and are measured; the queue empties within four cycles, inside the drain of 32 cycles
+   * - ``rd_rst_n`` alone with edges in the queue
+     - the queue is not reset, and its edges are measured
+   * - ``core_rst_n`` with edges in the queue
+     - the queue is emptied; its edges are lost with those in the lanes and banks, and are not counted as skipped
+   * - STATS_READ naming lane 2 or 3 while measuring
+     - BAD_ARG, because the argument check comes before the busy check
