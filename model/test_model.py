@@ -248,6 +248,126 @@ class EdgeQueue(unittest.TestCase):
             self.assertGreater(skips, 200)
 
 
+class TwoLanes(unittest.TestCase):
+    @staticmethod
+    def status_of(response):
+        return response[0] >> 12 & 0xF
+
+    @staticmethod
+    def edges(count, first=0):
+        # edges with an entry of their own each, so that every statistics entry names one edge
+        return [wsc.Edge(first + index, True, 2, bits=[0] * 10, samples=[0] * 6, address=first + index)
+                for index in range(count)]
+
+    @staticmethod
+    def lanes_of(edges):
+        return [edge.lane for edge in edges]
+
+    def test_id_gives_two_lanes(self):
+        model = wsc.WscModel(lanes=2)
+        self.assertEqual(model.command([header(wsc.OP_REG_READ, wsc.REG_ID)])[1], 0x57534312)
+
+    def test_stats_read_of_lanes_two_and_three_is_refused(self):
+        model = wsc.WscModel(lanes=2)
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        for lane in (0, 1):
+            self.assertEqual(self.status_of(model.command([header(wsc.OP_STATS_READ, lane << 8), 1])), wsc.OK)
+        for lane in (2, 3):
+            self.assertEqual(model.command([header(wsc.OP_STATS_READ, lane << 8), 1]), [0x205A4000])
+            self.assertEqual(self.status_of(model.command([header(wsc.OP_STATS_READ, lane << 8)])), wsc.BAD_LENGTH)
+        # the argument is checked before busy
+        model.command([header(wsc.OP_START)])
+        self.assertEqual(self.status_of(model.command([header(wsc.OP_STATS_READ, 2 << 8), 1])), wsc.BAD_ARG)
+        self.assertEqual(self.status_of(model.command([header(wsc.OP_STATS_READ, 1 << 8), 1])), wsc.BUSY)
+
+    def test_lane_registers_of_absent_lanes_read_zero(self):
+        # an 8x tone: 17 released words of four edges, two of each to every lane
+        model = wsc.WscModel(lanes=2, cycles_per_word=2 * 7.57 / 6.45)
+        model.command([header(wsc.OP_START)])
+        model.take_words([(0b11001100, [0] * 8)] * 20)
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [34, 34])
+        for base in wsc.LANE_COUNTERS:
+            for lane in (2, 3):
+                self.assertEqual(model.command([header(wsc.OP_REG_READ, base + lane)]), [0x025A0001, 0])
+                self.assertEqual(self.status_of(model.command([header(wsc.OP_REG_WRITE, base + lane), 0])),
+                                 wsc.BAD_ARG)
+
+    def test_oldest_edges_go_to_lane_zero_first(self):
+        # three edges, then two more in the next cycle: the first of the second word goes to lane 1
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        first, second = self.edges(3), self.edges(2, first=3)
+        model._queue_cycle(first)
+        model._queue_cycle(second)
+        model._drain_queue()
+        self.assertEqual(self.lanes_of(first + second), [0, 1, 0, 1, 0])
+
+    def test_words_two_cycles_apart_start_at_lane_zero(self):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        first, second = self.edges(3), self.edges(2, first=3)
+        model._queue_cycle(first)
+        model._queue_cycle([])
+        model._queue_cycle(second)
+        model._drain_queue()
+        self.assertEqual(self.lanes_of(first + second), [0, 1, 0, 0, 1])
+
+    def test_full_queue_skips_the_last_edges_of_a_word(self):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        words = [self.edges(4, first=4 * cycle) for cycle in range(8)]
+        skips = []
+        for edges in words:
+            before = model.counters[wsc.REG_QUEUE_SKIPS]
+            model._queue_cycle(edges)
+            skips.append(model.counters[wsc.REG_QUEUE_SKIPS] - before)
+        model._drain_queue()
+        self.assertEqual(skips, [0, 0, 0, 2, 2, 2, 2, 2])
+        for edges in words[3:]:
+            self.assertEqual([edge.lane >= 0 for edge in edges], [True, True, False, False])
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [11, 11])
+
+    def test_kept_words_are_read_back_to_back_whatever_the_arrival(self):
+        # eight words of a 2T tone kept by the FIFO give the burst of the example, on every arrival timing
+        for seed in (None, 1, 2):
+            model = wsc.WscModel(lanes=2, cycles_per_word=2 * 7.57 / 6.45, arrival_seed=seed)
+            model.command([header(wsc.OP_START)])
+            tone = [(0b11001100, [0] * 8)] * 20
+            model.take_words(tone)
+            taken = sum(model.lane_counters[wsc.REG_LANE_EDGES])
+            model.core_clock_running(False)
+            model.take_words(tone)
+            model.core_clock_running(True)
+            self.assertEqual(model.counters[wsc.REG_QUEUE_SKIPS], 10)
+            self.assertEqual(sum(model.lane_counters[wsc.REG_LANE_EDGES]) - taken, 22)
+
+    def test_read_reset_measures_the_queued_edges(self):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        model._queue_cycle(self.edges(4))
+        model.reset_read()
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [2, 2])
+
+    def test_core_reset_loses_the_queued_edges(self):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        model._queue_cycle(self.edges(4))
+        model.reset_core()
+        model._drain_queue()
+        self.assertEqual(model.stats, [[(0, 0, 0)] * 256 for _ in range(2)])
+        self.assertEqual(model.counters[wsc.REG_QUEUE_SKIPS], 0)
+
+    def test_stop_drains_the_queue(self):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        model.command([header(wsc.OP_START)])
+        model._queue_cycle(self.edges(4))
+        model.command([header(wsc.OP_STOP)])
+        model.settle(wsc.DRAINING)
+        self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [2, 2])
+
+
 class InputFifo(unittest.TestCase):
     words = [(0, [index] * 8) for index in range(20)]
 

@@ -410,10 +410,12 @@ class WscModel:
         if running and not self.core_clock:
             self.core_clock = True
             held, self.held_words = self.held_words, []
-            pace = self.cycles_per_word
-            self.cycles_per_word = 1.0
+            # The kept words are all visible to the read side already, so they are read on consecutive
+            # cycles whatever the arrival timing.
+            pace, arrival = self.cycles_per_word, self.arrival
+            self.cycles_per_word, self.arrival = 1.0, None
             self.take_words(held)
-            self.cycles_per_word = pace
+            self.cycles_per_word, self.arrival = pace, arrival
         self.core_clock = running
 
     def take_words(self, words):
