@@ -35,6 +35,10 @@ FULL_OFFSET = 0x380
 
 RLL_WEIGHTS = {2: 30, 3: 25, 4: 18, 5: 12, 6: 8, 7: 5, 8: 2}
 
+# Runs of 3 to 8 bits give at most three edges a word and 1.7 on average. Streams without a gap use them at
+# two lanes, which take two edges in each core cycle, so that the queue does not overflow.
+SPARSE_WEIGHTS = {3: 25, 4: 25, 5: 20, 6: 15, 7: 10, 8: 5}
+
 # CORE PIPELINE (core_clk edges, from the plan's table of latencies)
 # After core_clk restarts, the first word that the FIFO kept is read on edge 3 or 4, once the write pointer
 # has crossed the synchronizer. An edge is written to its bank on port A 14 edges after the read of the word
@@ -269,11 +273,13 @@ class TablePortTimeline:
 # CASE SCRIPTS
 
 class Script:
-    def __init__(self, name, lanes, title, arrival_seed=None, exact_lanes=False):
+    def __init__(self, name, lanes, title, arrival_seed=None, exact_lanes=False, pace=0, lane_sums=False):
         self.name = name
         self.model = wsc.WscModel(lanes, arrival_seed=arrival_seed)
         self.lanes = lanes
         self.exact_lanes = exact_lanes
+        self.pace = pace                # fewest idle rd_clk cycles after each word of a stream
+        self.lane_sums = lane_sums      # REG_SUM of each lane counter over the lanes after the counters
         self.lines = ["# " + GENERATED, "# " + title, ""]
         self.words = []
         self.tag = 0
@@ -409,6 +415,14 @@ class Script:
         for base in wsc.LANE_COUNTERS:
             for lane in range(4):
                 self.reg_read(base + lane)
+        # The split over the lanes can depend on arrival timing, and their sums do not, as long as no edge
+        # is skipped. The edges taken and skipped add up to the edges dispatched on every timing.
+        if self.lane_sums:
+            lanes = range(self.lanes)
+            self.reg_sum([wsc.REG_LANE_EDGES + lane for lane in lanes] + [wsc.REG_QUEUE_SKIPS])
+            if not self.model.counters[wsc.REG_QUEUE_SKIPS]:
+                for base in (wsc.REG_LANE_SATURATED, wsc.REG_LANE_NEGATIVE):
+                    self.reg_sum([base + lane for lane in lanes])
 
     def reg_sum(self, registers):
         """One REG_SUM line: the sum of the registers, read in turn, must equal the model's."""
@@ -427,8 +441,11 @@ class Script:
 
     # read channel
 
-    def stream(self, first, count, gap=0, lost=0):
-        """Background words first .. first+count-1; the first `lost` of them are ignored by the block."""
+    def stream(self, first, count, gap=0, lost_cycles=0):
+        """Background words first .. first+count-1; the words of the first `lost_cycles` rd_clk cycles are
+        ignored by the block."""
+        gap = max(gap, self.pace)
+        lost = len(range(0, lost_cycles, gap + 1))
         self.emit(f"STREAM {self.name}.words {first} {count} {gap}")
         self.model.cycles_per_word = (gap + 1) * READ_PERIOD / CORE_PERIOD
         self.model.take_words(self.words[first + lost:first + count])
@@ -726,9 +743,9 @@ def lane_edges(script):
 
 # RUNS
 
-def case_workload(lanes):
+def case_workload(lanes, **timing):
     script = Script("workload", lanes,
-                    "Sustained 16x 2T tone at four edges a word, long enough to halve the entries.")
+                    "Sustained 16x 2T tone at four edges a word, long enough to halve the entries.", **timing)
     words = 1400
     recording = Recording(seed=101, latency=29, amplitude=15, tone=True,
                           regions=[Region(words, jitter=0.04, noise=2.0)])
@@ -757,9 +774,10 @@ def case_workload(lanes):
     return script, {"words": words, "passes": 0}
 
 
-def case_calibration(lanes):
+def case_calibration(lanes, **timing):
     script = Script("calibration", lanes,
-                    "Full-scale shifted edges with saturation, two update passes around an empty class, swaps and power.")
+                    "Full-scale shifted edges with saturation, two update passes around an empty class, swaps and power.",
+                    **timing)
 
     def written(side, mark, space):
         if mark == 5 and side == 1:
@@ -904,9 +922,9 @@ def case_calibration(lanes):
     return script, {"words": len(script.words), "passes": 4}
 
 
-def case_alignment(lanes):
+def case_alignment(lanes, **timing):
     script = Script("alignment", lanes,
-                    "Latencies of 37, 127 and 3 bits, edges at every bit position.")
+                    "Latencies of 37, 127 and 3 bits, edges at every bit position.", **timing)
     segments = []
     words = []
     for index, (latency, setting) in enumerate(((37, 1), (127, 2), (3, 3))):
@@ -939,28 +957,31 @@ def case_alignment(lanes):
     return script, {"words": len(words), "passes": 0}
 
 
-def case_read_reset(lanes):
+def case_read_reset(lanes, **timing):
     script = Script("read_reset", lanes,
-                    "Read-channel reset alone while measuring, and an input FIFO filled while core_clk is stopped.")
+                    "Read-channel reset alone while measuring, and an input FIFO filled while core_clk is stopped.",
+                    **timing)
     latency = 13
     filler = 40
 
     def written(side, mark, space):
         return 0.1 if side else -0.05
 
+    # The reset inside the stream and the last fill need a word on every rd_clk cycle.
+    runs = RLL_WEIGHTS if lanes == 4 else SPARSE_WEIGHTS
     recording = Recording(seed=404, latency=latency, amplitude=15, regions=[
-        Region(300, shift=written, jitter=0.05, noise=3.0),
+        Region(300, runs=runs, shift=written, jitter=0.05, noise=3.0),
         Region(filler, quiet=True),
-        Region(200, shift=written, jitter=0.05, noise=3.0),
+        Region(200, runs=runs, shift=written, jitter=0.05, noise=3.0),
         Region(filler, quiet=True),
-        Region(200, shift=written, jitter=0.05, noise=3.0),
+        Region(200, runs=runs, shift=written, jitter=0.05, noise=3.0),
     ])
     # Full detection depends on where the read pointer stands. Two exact fills four words apart find bit 1 of
     # the Gray-coded pointer set in one of them, whatever the pointer's start.
     fills = Recording(seed=405, latency=latency, amplitude=15, regions=[
-        Region(60 + 20 + 44 + 20 + 30 + 8, shift=written, jitter=0.05, noise=3.0),
+        Region(60 + 20 + 44 + 20 + 30 + 8, runs=runs, shift=written, jitter=0.05, noise=3.0),
         Region(48, quiet=True),
-        Region(100, shift=written, jitter=0.05, noise=3.0),
+        Region(100, runs=runs, shift=written, jitter=0.05, noise=3.0),
     ])
     script.words = recording.words + fills.words
     second = 300
@@ -982,7 +1003,7 @@ def case_read_reset(lanes):
     # how many of them are lost.
     script.say("reset with the FIFO empty, then words from the first rd_clk cycle after release")
     script.reset("rd", 4)
-    script.stream(second, third - second, 0, lost=2)
+    script.stream(second, third - second, 0, lost_cycles=2)
     script.reg_read(wsc.REG_STATUS)
     script.stream_wait()
     script.reg_read(wsc.REG_WORDS)
@@ -1032,9 +1053,10 @@ def case_read_reset(lanes):
     return script, {"words": len(script.words), "passes": 0}
 
 
-def case_core_reset(lanes):
+def case_core_reset(lanes, **timing):
     script = Script("core_reset", lanes,
-                    "Core reset alone: in a write, between a swap and its acknowledgement, and inside a stream.")
+                    "Core reset alone: in a write, between a swap and its acknowledgement, and inside a stream.",
+                    **timing)
     latency = 11
     first = Recording(seed=505, latency=latency, amplitude=15,
                       regions=[Region(200, jitter=0.06, noise=3.0)])
@@ -1145,9 +1167,9 @@ def case_core_reset(lanes):
     return script, {"words": len(script.words), "passes": 0}
 
 
-def case_write_reset(lanes):
+def case_write_reset(lanes, **timing):
     script = Script("write_reset", lanes,
-                    "Write-clock reset alone in a write, before and after a table is in service.")
+                    "Write-clock reset alone in a write, before and after a table is in service.", **timing)
     latency = 19
     recording = Recording(seed=606, latency=latency, amplitude=15,
                           regions=[Region(400, jitter=0.06, noise=3.0)])
@@ -1232,9 +1254,9 @@ def case_write_reset(lanes):
     return script, {"words": 400, "passes": 0}
 
 
-def case_swap_gap(lanes):
+def case_swap_gap(lanes, **timing):
     script = Script("swap_gap", lanes,
-                    "Swaps that wait for a gap in a write or for wr_clk to run again.")
+                    "Swaps that wait for a gap in a write or for wr_clk to run again.", **timing)
     first_table = timing_entries(7071, 0x4400)
     second_table = timing_entries(7072, 0x5500)
     third_table = timing_entries(7073, 0x6600)
@@ -1274,9 +1296,9 @@ def case_swap_gap(lanes):
     return script, {"words": 0, "passes": 0}
 
 
-def case_readout(lanes):
+def case_readout(lanes, **timing):
     script = Script("readout", lanes,
-                    "Statistics and table readout under back-pressure on the response stream.")
+                    "Statistics and table readout under back-pressure on the response stream.", **timing)
     latency = 16
     recording = Recording(seed=808, latency=latency, amplitude=15,
                           regions=[Region(400, jitter=0.08, noise=3.0)])
@@ -1311,8 +1333,9 @@ def case_readout(lanes):
     return script, {"words": 400, "passes": 0}
 
 
-def case_errors(lanes):
-    script = Script("errors", lanes, "Refused commands: bad opcode, length and argument, and every busy rule.")
+def case_errors(lanes, **timing):
+    script = Script("errors", lanes, "Refused commands: bad opcode, length and argument, and every busy rule.",
+    **timing)
     table = timing_entries(9091, 0x0900)
     overlong = timing_entries(9092, 0x0A00) + [0x12345678]
     latency = 14
@@ -1350,6 +1373,12 @@ def case_errors(lanes):
     script.command(wsc.OP_TABLE_READ, 0, [0x1FF], expect=wsc.BAD_ARG)
     if lanes < 4:
         script.command(wsc.OP_STATS_READ, 3 << 8, [1], expect=wsc.BAD_ARG)
+    if lanes == 2:
+        script.command(wsc.OP_STATS_READ, (2 << 8) | 0x40, [0x10], expect=wsc.BAD_ARG)
+        script.command(wsc.OP_STATS_READ, 3 << 8, [], expect=wsc.BAD_LENGTH)
+        script.command(wsc.OP_STATS_READ, 2 << 8, [0], expect=wsc.BAD_ARG)
+        for base in wsc.LANE_COUNTERS:
+            script.reg_write(base + 2, 0, expect=wsc.BAD_ARG)
 
     script.say("unused argument and payload bits are ignored")
     script.reg_write(wsc.REG_LATENCY | 0x5A00, 0xFFFFFF85)
@@ -1382,6 +1411,8 @@ def case_errors(lanes):
         script.reg_write(register, 1, expect=wsc.BUSY)
     script.reg_write(wsc.REG_ID, 1, expect=wsc.BAD_ARG)
     script.command(wsc.OP_STATS_READ, 0, [0], expect=wsc.BAD_ARG)
+    if lanes < 4:
+        script.command(wsc.OP_STATS_READ, lanes << 8, [1], expect=wsc.BAD_ARG)
     script.reg_write(wsc.REG_UPDATE_CFG, update_config(1, 100, 0))
     script.reg_read(wsc.REG_LATENCY)
     script.reg_read(wsc.REG_STATUS)
@@ -1444,8 +1475,8 @@ def case_errors(lanes):
     return script, {"words": 300, "passes": 1}
 
 
-def case_short_runs(lanes):
-    script = Script("short_runs", lanes, "Runs of one bit and runs longer than 7 bits.")
+def case_short_runs(lanes, **timing):
+    script = Script("short_runs", lanes, "Runs of one bit and runs longer than 7 bits.", **timing)
     latency = 10
     runs = {1: 14, 2: 28, 3: 22, 4: 14, 5: 8, 6: 5, 7: 3, 9: 2, 11: 2, 14: 2}
     recording = Recording(seed=1010, latency=latency, amplitude=15, regions=[
@@ -1473,9 +1504,10 @@ def case_short_runs(lanes):
 EDGE_PASSES = 16
 
 
-def case_power_limit(lanes):
+def case_power_limit(lanes, **timing):
     script = Script("power_limit", lanes,
-                    "STATUS bit 7: power steps cut to the limit or not, a core reset, POWER_CFG refused in a pass.")
+                    "STATUS bit 7: power steps cut to the limit or not, a core reset, POWER_CFG refused in a pass.",
+                    **timing)
     latency = 9
     words = 150
     power_shift = 6
@@ -1602,9 +1634,9 @@ def case_power_limit(lanes):
     return script, {"words": len(script.words), "passes": 5 + EDGE_PASSES}
 
 
-def case_lanes2_8x(lanes, arrival_seed=None):
+def case_lanes2_8x(lanes, **timing):
     script = Script("lanes2_8x", lanes, "Two lanes at 8x: a 2T tone on every other rd_clk cycle, every edge measured.",
-                    arrival_seed=arrival_seed, exact_lanes=True)
+                    **timing)
     words = 600
     recording = Recording(seed=121, latency=29, amplitude=15, tone=True,
                           regions=[Region(words, jitter=0.04, noise=2.0)])
@@ -1637,9 +1669,9 @@ def case_lanes2_8x(lanes, arrival_seed=None):
     return script, {"words": words, "passes": 1}
 
 
-def case_lanes2_16x(lanes, arrival_seed=None):
+def case_lanes2_16x(lanes, **timing):
     script = Script("lanes2_16x", lanes, "Two lanes at 16x: the workload's 2T tone, part of the edges skipped.",
-                    arrival_seed=arrival_seed, exact_lanes=True)
+                    **timing)
     words = 600
     recording = Recording(seed=101, latency=29, amplitude=15, tone=True,
                           regions=[Region(words, jitter=0.04, noise=2.0)])
@@ -1668,10 +1700,100 @@ def case_lanes2_16x(lanes, arrival_seed=None):
     return script, {"words": words, "passes": 0}
 
 
-def merge_timing_variants(build, lanes, variants):
+def case_workload_8x(lanes, **timing):
+    script = Script("workload", lanes,
+                    "Sustained 8x 2T tone at four edges a word on two lanes, long enough to halve the entries.",
+                    **timing)
+    words = 700
+    recording = Recording(seed=111, latency=29, amplitude=15, tone=True,
+                          regions=[Region(words, jitter=0.04, noise=2.0)])
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_read(wsc.REG_ID)
+    script.reg_read(wsc.REG_STATUS)
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SHIFT, 4)
+    script.reg_write(wsc.REG_SETTING, 5)
+    script.clear()
+
+    script.say("2T tone with a word on every other rd_clk cycle")
+    measure(script, [(0, words, None)], gap=1)
+
+    script.say("counters, statistics and throughput")
+    script.read_counters()
+    script.read_all_stats()
+    script.figure_throughput()
+    script.end()
+
+    # every edge is measured, and each lane takes the edges of one side into one entry
+    assert script.model.counters[wsc.REG_QUEUE_SKIPS] == 0
+    assert lane_edges(script) == script.model.dispatched_edges == 4 * (words - 6)
+    for lane in range(lanes):
+        taken = [edge for edge in script.dispatched() if edge.lane == lane]
+        assert len({edge.address for edge in taken}) == 1 and len(taken) > wsc.COUNT_FULL + 300, lane
+    return script, {"words": words, "passes": 0}
+
+
+def case_stream_16x(lanes, **timing):
+    script = Script("stream_16x", lanes,
+                    "Two lanes at 16x and in a burst of eight words read back to back: edges skipped and counted.",
+                    **timing)
+    fast_words = 600
+    paced_words = 100
+    fill_words = 20
+    tail_words = 40
+    recording = Recording(seed=131, latency=29, amplitude=15, tone=True,
+                          regions=[Region(fast_words + paced_words + fill_words + tail_words, jitter=0.04,
+                                          noise=2.0)])
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_read(wsc.REG_ID)
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SHIFT, 4)
+    script.reg_write(wsc.REG_SETTING, 5)
+    script.clear()
+
+    # How many edges the queue skips at 16x depends on the cycles in which the words reach the core, so only
+    # the sum of the edges taken and skipped is exact, which the REG_SUM after the counters checks.
+    script.say("2T tone with a word on every rd_clk cycle")
+    measure(script, [(0, fast_words, None)])
+    script.read_counters()
+    released = lane_edges(script) + script.model.counters[wsc.REG_QUEUE_SKIPS]
+    script.read_all_stats(0xA0, 32)
+    script.figure_throughput()
+    fast_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+
+    # The FIFO keeps eight words while core_clk is stopped, and the core reads them on consecutive cycles,
+    # four edges in each, so the skips of the burst are exact.
+    script.say("burst of eight words read back to back, between two 8x streams")
+    script.clear()
+    script.reg_write(wsc.REG_SETTING, 6)
+    script.start()
+    script.stream(fast_words, paced_words, 1)
+    script.stream_wait()
+    script.fill_fifo(fast_words + paced_words, fill_words)
+    script.stream(fast_words + paced_words + fill_words, tail_words, 1)
+    script.stream_wait()
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(0xC0, 32)
+    script.end()
+
+    assert released == 4 * (fast_words - 6), released
+    assert fast_skips > released // 4, fast_skips
+    burst_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+    assert burst_skips == 10, burst_skips
+    assert lane_edges(script) + burst_skips == 4 * (paced_words + wsc.FIFO_DEPTH + tail_words)
+    return script, {"words": len(script.words), "passes": 0}
+
+
+def merge_timing_variants(build, lanes, variants, **options):
     """Build a case once on the nominal timing and once for each arrival seed. A response word that differs
     between them depends on arrival timing and is written as *; any other difference is an error."""
-    scripts = [build(lanes)] + [build(lanes, arrival_seed=seed) for seed in range(1, variants + 1)]
+    scripts = [build(lanes, exact_lanes=True, **options)] + \
+        [build(lanes, arrival_seed=seed, exact_lanes=True, **options) for seed in range(1, variants + 1)]
     merged, size = scripts[0]
     for other, _ in scripts[1:]:
         if len(other.lines) != len(merged.lines):
@@ -1687,9 +1809,9 @@ def merge_timing_variants(build, lanes, variants):
     return merged, size
 
 
-def case_idle(lanes):
+def case_idle(lanes, **timing):
     script = Script("idle", lanes,
-                    "Configured as for the workload and measuring, with every clock running and no stream.")
+                    "Configured as for the workload and measuring, with every clock running and no stream.", **timing)
     script.say("configuration")
     script.reg_read(wsc.REG_ID)
     script.reg_read(wsc.REG_STATUS)
@@ -1709,9 +1831,10 @@ def case_idle(lanes):
     return script, {"words": 0, "passes": 0}
 
 
-def case_config_change(lanes):
+def case_config_change(lanes, **timing):
     script = Script("config_change", lanes,
-                    "One tap changed alone, then OFFSET written last, each measured with no other write after it.")
+                    "One tap changed alone, then OFFSET written last, each measured with no other write after it.",
+                    **timing)
     recording = Recording(seed=606, latency=21, amplitude=16, regions=[
         Region(150, jitter=0.06, noise=3.0),
         Region(20, quiet=True),
@@ -1757,9 +1880,9 @@ RUN_RESET_EDGES = 20
 LATE_RESET_EDGES = 40
 
 
-def case_core_reset_run(lanes):
+def case_core_reset_run(lanes, **timing):
     script = Script("core_reset_run", lanes,
-                    "Core reset alone inside a run of consecutive cycles on one entry in every lane.")
+                    "Core reset alone inside a run of consecutive cycles on one entry in every lane.", **timing)
     latency = 11
     setting = 6
     random_words = 120
@@ -1848,6 +1971,23 @@ EXTRA_CASES = (case_core_reset_run,)
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
 TIMING_VARIANTS = 11
 
+# Cases of the two-lane level, each with the fewest idle rd_clk cycles after a word of its streams. Every
+# case is checked against the twelve arrival timings. Three idle cycles put words at least two core cycles
+# apart on every timing, so that the queue has passed on a word's edges before the next word's arrive. The
+# workload, the 16x run and power_limit keep their own gaps, and the resets inside a running stream, the
+# FIFO fills and the restart of core_clk inside a stream take a word on every rd_clk cycle.
+PACED = 2
+TWO_LANE_LEVEL_CASES = ((case_workload_8x, 0), (case_stream_16x, 0), (case_calibration, PACED),
+                        (case_alignment, PACED), (case_read_reset, PACED), (case_core_reset, PACED),
+                        (case_write_reset, PACED), (case_swap_gap, PACED), (case_readout, PACED),
+                        (case_errors, PACED), (case_short_runs, PACED), (case_power_limit, 0))
+TWO_LANE_LEVEL_EXTRA = ((case_idle, PACED), (case_config_change, PACED))
+
+LEVELS = {
+    "wsc_top": os.path.join("tests", "cases"),
+    "wsc_top_l2": os.path.join("tests", "cases_l2"),
+}
+
 
 def remove_stale(directory, keep):
     for name in sorted(os.listdir(directory)):
@@ -1860,29 +2000,34 @@ def remove_stale(directory, keep):
             os.remove(path)
 
 
+def level_builds(level):
+    """Each case of a level as a function that builds it."""
+    if level == "wsc_top":
+        return [lambda build=build: build(4) for build in CASES + POWER_CASES + EXTRA_CASES] + \
+            [lambda build=build: merge_timing_variants(build, 2, TIMING_VARIANTS) for build in TWO_LANE_CASES]
+    return [lambda build=build, pace=pace: merge_timing_variants(build, 2, TIMING_VARIANTS, pace=pace, lane_sums=True)
+            for build, pace in TWO_LANE_LEVEL_CASES + TWO_LANE_LEVEL_EXTRA]
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--level", default="wsc_top", choices=sorted(LEVELS))
+    parser.add_argument("--out", help="folder for the cases (default: the level's own)")
     arguments = parser.parse_args()
 
-    os.makedirs(arguments.out, exist_ok=True)
+    out = arguments.out or os.path.join(root, LEVELS[arguments.level])
+    os.makedirs(out, exist_ok=True)
     written = set()
-    builds = CASES + POWER_CASES + (EXTRA_CASES if arguments.lanes == 4 else ())
-    runs = [(build, arguments.lanes) for build in builds] + [(build, 2) for build in TWO_LANE_CASES]
-    for build, lanes in runs:
-        if build in TWO_LANE_CASES:
-            script, size = merge_timing_variants(build, lanes, TIMING_VARIANTS)
-        else:
-            script, size = build(lanes)
-        script.write(arguments.out)
+    for build in level_builds(arguments.level):
+        script, size = build()
+        script.write(out)
         written.add(script.name + ".case")
         if script.words:
             written.add(script.name + ".words")
         print(f"{script.name:12s} {size['words']:5d} words {size['passes']} update passes "
               f"{len(script.lines):5d} lines")
-    remove_stale(arguments.out, written)
+    remove_stale(out, written)
 
 
 if __name__ == "__main__":

@@ -368,6 +368,21 @@ class TwoLanes(unittest.TestCase):
         self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [2, 2])
 
 
+class PacedStreams(unittest.TestCase):
+    def stream(self, pace):
+        script = gen_cases.Script("paced", 2, "paced", pace=pace)
+        script.words = [wsc.pack_word(0, [-120] * 8)] * 10
+        script.stream(0, 10, 0, lost_cycles=2)
+        return script.lines[-1], script.model.counters[wsc.REG_WORDS]
+
+    def test_no_pace_keeps_the_gap(self):
+        self.assertEqual(self.stream(0), ("STREAM paced.words 0 10 0", 8))
+
+    def test_pace_widens_the_gap_and_loses_one_word(self):
+        # words on rd_clk cycles 0, 3, 6 and so on: only the first falls in the two ignored cycles
+        self.assertEqual(self.stream(2), ("STREAM paced.words 0 10 2", 9))
+
+
 class InputFifo(unittest.TestCase):
     words = [(0, [index] * 8) for index in range(20)]
 
