@@ -73,7 +73,18 @@
     ],
     "seconds": 2,
     "plusargs": [
-      "+cases=tests/cases_l2 +test=workload"
+      "+cases=tests/cases_l2 +test=workload",
+      "+cases=tests/cases_l2 +test=stream_16x",
+      "+cases=tests/cases_l2 +test=calibration",
+      "+cases=tests/cases_l2 +test=alignment",
+      "+cases=tests/cases_l2 +test=read_reset",
+      "+cases=tests/cases_l2 +test=core_reset",
+      "+cases=tests/cases_l2 +test=write_reset",
+      "+cases=tests/cases_l2 +test=swap_gap",
+      "+cases=tests/cases_l2 +test=readout",
+      "+cases=tests/cases_l2 +test=errors",
+      "+cases=tests/cases_l2 +test=short_runs",
+      "+cases=tests/cases_l2 +test=power_limit"
     ]
   },
   "spec": "doc/plan.rst",

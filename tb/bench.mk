@@ -2,7 +2,6 @@
 TB_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
 TB_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 TB_JOBS := 4
-TB_RUNS2 := +test=lanes2_8x +test=lanes2_16x       # expected values for two lanes only
 
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -17,7 +16,7 @@ TB_DESIGN_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.l
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                    -DFUNCTIONAL --x-initial unique --x-assign unique --top-module $(TB_TOP) -j $(TB_JOBS)
 
-.PHONY: sim sim2
+.PHONY: sim
 
 define tb_verilate
 	rm -rf $(1)
@@ -30,27 +29,43 @@ endef
 $(TB_BUILD)/verilator/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
 	$(call tb_verilate,$(TB_BUILD)/verilator,)
 
-$(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
-	$(call tb_verilate,$(TB_BUILD)/verilator_lanes2,-DWSC_LANES=2)
-
 sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator/runs -- $<
 
-sim2: $(TB_BUILD)/verilator_lanes2/obj/V$(TB_TOP)
-	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_RUNS2)) --jobs $(TB_JOBS) \
-	    --logs $(TB_BUILD)/verilator_lanes2/runs -- $<
-
 # CASES OUTSIDE SIGN-OFF'S RUNS
 # design.json leaves out config_change, which serves the mutants of the lanes' configuration gate. It runs
 # on the RTL at the period of design.json's first clock.
-TB_EXTRA_RUNS := +test=config_change
-
 .PHONY: sim-extra
+
+ifeq ($(TOP),wsc_top_l2)
+
+# The two-lane level's cases are in tests/cases_l2, beside the two lanes2 cases of tests/cases, which the
+# build of wsc_top with two lanes ran before this level existed.
+TB_EXTRA_CASES := config_change idle
+TB_EXTRA_RUNS := +test=lanes2_8x +test=lanes2_16x
+
+sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) \
+	    $(foreach case,$(TB_EXTRA_CASES),--run '+cases=tests/cases_l2 +test=$(case)') \
+	    $(addprefix --run ,$(TB_EXTRA_RUNS)) --jobs $(TB_JOBS) --logs $(TB_BUILD)/verilator/extra_runs -- $<
+
+else
+
+TB_EXTRA_RUNS := +test=config_change
 
 sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_EXTRA_RUNS)) --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator/extra_runs -- $<
+
+endif
+
+# TWO-LANE LEVEL
+# make sim2 runs the two-lane level's bench runs and its extra runs, from any level.
+.PHONY: sim2
+
+sim2:
+	$(MAKE) LEVEL=wsc_top_l2 sim sim-extra
 
 # MUTANTS OF CHOSEN LINES
 # Sign-off draws its own mutants. Each list names mutants of given lines, each built in a folder of its
