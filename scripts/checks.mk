@@ -1,5 +1,7 @@
 # SETTINGS
+# Every check reads the shared settings and then the level's own, as the flow does.
 CHECK_BUILD := build/checks
+CHECK_SETTINGS ?= flow/settings.tcl flow/levels/$(LEVEL).tcl
 CHECK_THREADS := 3
 NETLIST_SIM_THREADS := $(CHECK_THREADS)
 OPENROAD ?= openroad
@@ -41,7 +43,7 @@ SCAN_MARGIN := 64
 scan_sim: scripts/scan_sim.py scripts/scan_shift_tb.sv scripts/write_netlist.tcl
 	$(call layout_netlist,scan_sim,$(SCAN_WORK)/$(CHECK_STAGE).v)
 	printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) scripts/scan_shift_tb.sv $(CHECK_MODELS) >$(SCAN_WORK)/files.f
-	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
+	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) $(addprefix --settings ,$(CHECK_SETTINGS)) --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
 	    --work $(SCAN_WORK) -- $(call netlist_sim,wsc_scan_tb,$(SCAN_WORK)/files.f)
 
 # UNKNOWN CONTROL OUTPUTS
@@ -65,7 +67,8 @@ xprop_sim: scripts/xprop_sim.py scripts/xprop_monitor.sv scripts/write_netlist.t
 # CLOCK FIGURES
 # The routed DEF timed in OpenROAD with the SPEF of each corner and the function mode's SDC behind the
 # tree. CLOCK_SPEF lists corner and file. The platform has one set of extraction rules, so the flow's
-# one SPEF serves both corners. Left empty, the wires are estimated and the check fails.
+# one SPEF serves both corners. Left empty, the wires are estimated and the check fails. The skew
+# schedule is the level's, and the scheduled pins are counted on the macros of the DEF.
 CLOCK_DEF ?= $(CHECK_DEF)
 CLOCK_SDC := $(SDC_FUNC)
 CLOCK_SPEF ?= slow $(BUILD_DIR)/views/$(TOP).spef fast $(BUILD_DIR)/views/$(TOP).spef
@@ -77,11 +80,12 @@ clock_check: scripts/clock_check.tcl scripts/clock_check.py
 	@for file in $(CLOCK_DEF) $(filter-out slow fast,$(CLOCK_SPEF)); do \
 	    test -f $$file || { echo "FAIL clock_check: no $$file"; exit 1; }; \
 	done
-	BUILD_DIR=$(CLOCK_WORK) PNR_HOOKS=tools/pnr_hooks.tcl CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF="$(CLOCK_SPEF)" \
-	    CLOCK_ARRIVALS=$(CLOCK_WORK)/arrivals.txt \
+	FLOW_LEVEL=$(LEVEL) BUILD_DIR=$(CLOCK_WORK) PNR_HOOKS=tools/pnr_hooks.tcl CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) \
+	    CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_ARRIVALS=$(CLOCK_WORK)/arrivals.txt \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_check.tcl >$(CLOCK_WORK)/timing.log 2>&1 \
 	    || { tail -n 5 $(CLOCK_WORK)/timing.log; echo "FAIL clock_check: the timer stopped (log $(CLOCK_WORK)/timing.log)"; exit 1; }
-	python3 scripts/clock_check.py --arrivals $(CLOCK_WORK)/arrivals.txt --log $(CLOCK_WORK)/timing.log --layout $(CLOCK_DEF)
+	python3 scripts/clock_check.py --arrivals $(CLOCK_WORK)/arrivals.txt --log $(CLOCK_WORK)/timing.log --layout $(CLOCK_DEF) \
+	    $(addprefix --settings ,$(CHECK_SETTINGS))
 
 # HOLD BUFFERS
 # The router names each buffer that hold repair inserts hold<N>, and later steps keep the name. The
@@ -94,7 +98,7 @@ HOLD_BUFFER_NAMES := ^hold[0-9]+$$
 HOLD_LIMIT_PCT := 2.0
 
 hold_check: scripts/hold_check.py scripts/check_floorplan.py
-	python3 scripts/hold_check.py --def $(HOLD_DEF) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl --floorplan $(BUILD_DIR)/reports/floorplan.txt \
+	python3 scripts/hold_check.py --def $(HOLD_DEF) $(addprefix --settings ,$(CHECK_SETTINGS)) --floorplan $(BUILD_DIR)/reports/floorplan.txt \
 	    --hold-pattern '$(HOLD_BUFFER_NAMES)' --limit-pct $(HOLD_LIMIT_PCT) \
 	    $(foreach mode,$(HOLD_MODES),--mode-report $(mode)=$(BUILD_DIR)/reports/$(HOLD_STAGE)_$(mode)_timing.txt)
 
@@ -109,7 +113,7 @@ SPARE_FLOORPLAN ?=
 
 spare_check: scripts/check_spares.py
 	mkdir -p $(CHECK_BUILD)
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --settings flow/settings.tcl --settings flow/levels/$(LEVEL).tcl \
+	python3 scripts/check_spares.py --def $(SPARE_DEF) $(addprefix --settings ,$(CHECK_SETTINGS)) \
 	    $(if $(SPARE_USED),--used $(SPARE_USED) --floorplan $(SPARE_FLOORPLAN)) --report $(CHECK_BUILD)/spare_check.txt
 
 # DECAP

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+import check_floorplan
+
 SLOW = "slow"
 FAST = "fast"
 
@@ -13,19 +15,101 @@ INSERTION_LIMITS = {"core_clk": 3.0, "rd_clk": 2.7, "wr_clk": 2.7}
 SKEW_LIMIT = 0.6
 OFFSET_TOLERANCE = 0.15
 
-# SKEW SCHEDULE
-# name, macro clock pins, clock, target offset from the mean register latency of that clock
-SCHEDULE = [
-    ("statistics macros, A_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/A_CLK$", "core_clk", -0.85),
-    ("statistics macros, B_CLK", r"^g_lane\[\d+\]\.u_bank\.u_(lo|hi)\.u_macro/B_CLK$", "core_clk", -0.85),
-    ("table macros, A_CLK", r"^g_table\[\d+\]\.u_table\.u_macro/A_CLK$", "core_clk", -0.65),
-    ("table macros, B_CLK", r"^g_table\[\d+\]\.u_table\.u_macro/B_CLK$", "wr_clk", -0.5),
-]
-SCHEDULED_PINS = 20                  # eight statistics macros and two tables, two clock pins each
-
 
 class CheckError(Exception):
     pass
+
+
+def tcl_words(text):
+    words = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position == len(text):
+            return words
+        if text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+            else:
+                raise CheckError("unbalanced braces in the skew schedule")
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(text) and not text[end].isspace():
+                if text[end] in '{}"\\':
+                    raise CheckError(f"cannot read the skew schedule word at '{text[position:end + 20]}'")
+                end += 1
+            words.append(text[position:end])
+            position = end
+
+
+# SKEW SCHEDULE
+# The flow's own list, read from the same settings files in the same order: name, macro pattern, pins,
+# clock, offset from the mean register latency of that clock, and reason.
+def read_schedule(paths):
+    settings = {}
+    try:
+        for path in paths:
+            settings.update(check_floorplan.read_settings(path))
+    except check_floorplan.CheckError as error:
+        raise CheckError(str(error))
+    for name in ("skew_schedule", "sram_master"):
+        if name not in settings:
+            raise CheckError(f"setting {name} is missing from {' and '.join(paths)}")
+    words = tcl_words(settings["skew_schedule"])
+    if not words or len(words) % 6:
+        raise CheckError(f"the skew schedule holds {len(words)} words, not entries of six")
+    schedule = []
+    for index in range(0, len(words), 6):
+        name, pattern, pins, clock, offset, _ = words[index:index + 6]
+        try:
+            compiled = re.compile(pattern)
+            target = float(offset)
+        except (re.error, ValueError) as error:
+            raise CheckError(f"skew schedule entry {name}: {error}")
+        if clock not in INSERTION_LIMITS or not pins.split():
+            raise CheckError(f"skew schedule entry {name}: clock {clock} or pins '{pins}' not understood")
+        schedule.append((name, compiled, pins.split(), clock, target))
+    return schedule, settings["sram_master"]
+
+
+# Macro instances of the layout, names without DEF escapes
+def read_macros(path, master):
+    declared = None
+    found = 0
+    macros = []
+    with open(path) as layout:
+        for line in layout:
+            fields = line.split()
+            if declared is None:
+                if fields[:1] == ["COMPONENTS"]:
+                    if len(fields) != 3 or not fields[1].isdigit():
+                        raise CheckError(f"cannot read '{line.strip()}' in {path}")
+                    declared = int(fields[1])
+                continue
+            if fields[:2] == ["END", "COMPONENTS"]:
+                break
+            if fields[:1] == ["-"]:
+                if len(fields) < 3:
+                    raise CheckError(f"cannot read the component line '{line.strip()}' in {path}")
+                found += 1
+                if fields[2] == master:
+                    macros.append(fields[1].replace("\\", ""))
+        else:
+            raise CheckError(f"{path} has no complete COMPONENTS section")
+    if found != declared:
+        raise CheckError(f"{path} declares {declared} components and lists {found}")
+    if not macros:
+        raise CheckError(f"{path} holds no {master} macro")
+    return sorted(macros)
 
 
 def read_arrivals(path):
@@ -60,9 +144,13 @@ def main():
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--layout", required=True, help="the DEF that was timed, for the verdict")
     parser.add_argument("--log", required=True, help="the timer's log, for warnings on the SPEF")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files in the order the flow reads them, for the skew schedule")
     arguments = parser.parse_args()
 
     try:
+        schedule, sram_master = read_schedule(arguments.settings)
+        layout_macros = read_macros(arguments.layout, sram_master)
         parasitics, latency = read_arrivals(arguments.arrivals)
         log = open(arguments.log).read().splitlines()
     except (CheckError, OSError, ValueError) as error:
@@ -106,10 +194,26 @@ def main():
     # SCHEDULED OFFSETS
     print()
     print(f"{'pin':<44} {'clock':<9} {'target':>6} {'slow':>7} {'error':>6} {'fast':>7}")
+    # Every macro of the layout must be named by the schedule, and every pin that the schedule names on
+    # those macros must have an arrival on its clock.
     matched = 0
+    expected = 0
     worst = 0.0
-    for name, pattern, clock, target in SCHEDULE:
-        pins = sorted(pin for pin in latency.get((SLOW, clock, "macro"), {}) if re.match(pattern, pin))
+    scheduled = set()
+    entries = []
+    for name, pattern, pin_names, clock, target in schedule:
+        instances = [macro for macro in layout_macros if pattern.search(macro)]
+        if not instances:
+            failures.append(f"skew schedule entry {name} names no macro of the layout")
+        scheduled.update(instances)
+        for pin_name in pin_names:
+            expected += len(instances)
+            entries.append((f"{name} {pin_name}", {f"{macro}/{pin_name}" for macro in instances}, clock, target))
+    unscheduled = [macro for macro in layout_macros if macro not in scheduled]
+    if unscheduled:
+        failures.append(f"{len(unscheduled)} macros outside the skew schedule, first {unscheduled[0]}")
+    for name, wanted, clock, target in entries:
+        pins = sorted(pin for pin in latency.get((SLOW, clock, "macro"), {}) if pin in wanted)
         if not pins:
             failures.append(f"{name}: no clock pin found on {clock}")
             continue
@@ -129,8 +233,9 @@ def main():
             print(f"{pin:<44} {clock:<9} {target:>+6.2f} {offset[SLOW]:>+7.3f} {error:>+6.3f} {offset[FAST]:>+7.3f}")
             if not abs(error) <= OFFSET_TOLERANCE:
                 failures.append(f"{pin} offset {offset[SLOW]:+.3f} ns, {error:+.3f} from its target {target:+.2f}")
-    if matched != SCHEDULED_PINS:
-        failures.append(f"{matched} scheduled macro clock pins found on their clocks, {SCHEDULED_PINS} expected")
+    if matched != expected:
+        failures.append(f"{matched} scheduled macro clock pins found on their clocks, {expected} expected "
+                        f"on the {len(layout_macros)} macros of the layout")
 
     summary = f"slow corner: {', '.join(slow_figures)}; largest offset error {worst:.3f} ns over {matched} pins; {arguments.layout}"
     if failures:
