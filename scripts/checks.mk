@@ -42,7 +42,7 @@ SCAN_MARGIN := 64
 
 scan_sim: scripts/scan_sim.py scripts/scan_shift_tb.sv scripts/write_netlist.tcl
 	$(call layout_netlist,scan_sim,$(SCAN_WORK)/$(CHECK_STAGE).v)
-	printf '%s\n' -DFUNCTIONAL $(SCAN_NETLIST) scripts/scan_shift_tb.sv $(CHECK_MODELS) >$(SCAN_WORK)/files.f
+	printf '%s\n' -DFUNCTIONAL -DWSC_TOP=$(TOP) $(SCAN_NETLIST) scripts/scan_shift_tb.sv $(CHECK_MODELS) >$(SCAN_WORK)/files.f
 	python3 scripts/scan_sim.py --chains $(SCAN_CHAINS) $(addprefix --settings ,$(CHECK_SETTINGS)) --netlist $(SCAN_NETLIST) --margin $(SCAN_MARGIN) \
 	    --work $(SCAN_WORK) -- $(call netlist_sim,wsc_scan_tb,$(SCAN_WORK)/files.f)
 
@@ -58,7 +58,7 @@ xprop_sim: scripts/xprop_sim.py scripts/xprop_monitor.sv scripts/write_netlist.t
 	status=0; \
 	for run in $(XPROP_RUNS); do \
 	    label=$${run%%:*}; netlist=$${run#*:}; work=$(XPROP_WORK)/$$label; mkdir -p $$work; \
-	    printf '%s\n' -DFUNCTIONAL $$netlist $(TB_FILES) scripts/xprop_monitor.sv $(CHECK_MODELS) >$$work/files.f; \
+	    printf '%s\n' -DFUNCTIONAL -DWSC_TOP=$(TOP) $$netlist $(TB_FILES) scripts/xprop_monitor.sv $(CHECK_MODELS) >$$work/files.f; \
 	    python3 scripts/xprop_sim.py --label $$label --netlist $$netlist --design $(DESIGN_JSON) --test $(XPROP_TEST) \
 	        --log $$work/simulation.log -- $(call netlist_sim,$(TB_TOP),$$work/files.f) || status=1; \
 	done; \

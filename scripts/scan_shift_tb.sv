@@ -35,7 +35,8 @@ module wsc_scan_tb;
     logic [15:0] scan_in = '0;
     logic [15:0] scan_out;
 
-    wsc_top dut (.*);
+    // The file list names the level's top (-DWSC_TOP=wsc_top or wsc_top_l2), which has no default.
+    `WSC_TOP dut (.*);
 
     // SHIFT
     // scan_in changes and scan_out is sampled in the low phase, so line k of the dump is the state

@@ -89,4 +89,5 @@ module wsc_xprop_monitor (
 
 endmodule
 
-bind wsc_top wsc_xprop_monitor u_xprop_monitor (.*);
+// The file list names the level's top (-DWSC_TOP=wsc_top or wsc_top_l2), which has no default.
+bind `WSC_TOP wsc_xprop_monitor u_xprop_monitor (.*);

@@ -15,8 +15,9 @@ def main():
     parser.add_argument("--label", required=True, help="name of the netlist in the verdict")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--design", default="design.json", help="gives the core period for +period_ns")
-    parser.add_argument("--test", default="workload", help="bench case")
+    parser.add_argument("--design", default="design.json",
+                        help="gives the core period for +period_ns, and the bench's plusargs and case folders")
+    parser.add_argument("--test", default="workload", help="bench case, run with the design file's plusargs for it")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- then the simulator's command line")
     arguments = parser.parse_args()
@@ -32,13 +33,31 @@ def main():
     if not os.path.exists(arguments.netlist):
         return fail(f"no netlist at {arguments.netlist}")
     try:
-        period = json.load(open(arguments.design))["clocks"][0]["period_ns"]
+        design = json.load(open(arguments.design))
+        period = design["clocks"][0]["period_ns"]
         float(period)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         return fail(f"no core period in {arguments.design} ({error})")
 
+    # BENCH CASE
+    # The case runs with the plusargs that the design file gives its bench run, such as the two-lane
+    # level's +cases=tests/cases_l2. Its case file must be in the folder that +cases names, or else in
+    # one of the bench's data folders.
+    try:
+        runs = [entry.split() for entry in design["bench"]["plusargs"]]
+        folders = design["bench"]["data"]
+    except (KeyError, TypeError, AttributeError) as error:
+        return fail(f"no bench plusargs and data folders in {arguments.design} ({error})")
+    plusargs = [words for words in runs if f"+test={arguments.test}" in words]
+    if len(plusargs) != 1:
+        return fail(f"{arguments.design} gives {len(plusargs)} bench runs of +test={arguments.test}, not one")
+    named = [word.split("=", 1)[1] for word in plusargs[0] if word.startswith("+cases=")]
+    cases = [os.path.join(folder, f"{arguments.test}.case") for folder in named or folders]
+    if not any(os.path.exists(case) for case in cases):
+        return fail(f"no case file {' or '.join(cases)}")
+
     # SIMULATION
-    command += [f"+test={arguments.test}", f"+period_ns={period}"]
+    command += plusargs[0] + [f"+period_ns={period}"]
     os.makedirs(os.path.dirname(arguments.log) or ".", exist_ok=True)
     try:
         with open(arguments.log, "w") as log:
@@ -77,7 +96,8 @@ def main():
     if problems:
         print(f"FAIL {name}: {'; '.join(problems[:4])}; {summary}")
         return 1
-    print(f"PASS {name}: bench case {arguments.test} passed, {summary}")
+    source = f" from {named[0]}" if named else ""
+    print(f"PASS {name}: bench case {arguments.test}{source} passed, {summary}")
     return 0
 
 
