@@ -1,6 +1,7 @@
 # SETTINGS
-# Every check reads the shared settings and then the level's own, as the flow does.
-CHECK_BUILD := build/checks
+# Each level's checks write to a folder of their own: build/checks for wsc_top, build/checks_l2 for
+# wsc_top_l2. Every check reads the shared settings and then the level's own, as the flow does.
+CHECK_BUILD ?= build/checks$(patsubst wsc_top%,%,$(LEVEL))
 CHECK_SETTINGS ?= flow/settings.tcl flow/levels/$(LEVEL).tcl
 CHECK_THREADS := 3
 NETLIST_SIM_THREADS := $(CHECK_THREADS)
