@@ -17,7 +17,7 @@ read_sdc flow/loop_budgets.sdc
 
 # The scheduled macro offsets stand in for the tree until it is built.
 if {!$tree_built} {
-    source flow/offsets.sdc
+    source $offsets_sdc
 } else {
     # Behind the tree, scan_en and test_mode are set free. Shift runs on the same trees below the clock
     # muxes, so the hold repair of the scan paths on the functional clocks covers shift mode too.

@@ -170,24 +170,37 @@ proc lanes_area {lanes} {
 }
 set lower_lanes [lrange $bank_rows 0 1]
 set upper_lanes [lrange $bank_rows 2 3]
-set channel_space [expr {$core_height - 4 * $macro_height - 4 * $pin_side_halo}]
 set lower_area [lanes_area $lower_lanes]
 set upper_area [lanes_area $upper_lanes]
-set lower_share [expr {$lower_area + $upper_area > 0 ? $lower_area / ($lower_area + $upper_area) : 0.5}]
-set lower_channel [expr {$channel_space * $lower_share}]
-set lower_density [expr {$lower_area / ($lower_channel * $bar_width)}]
-
 set row_y [dict create]
 dict set row_y 0 $core_bottom
-dict set row_y 1 [snap [expr {$core_bottom + $macro_height + 2 * $pin_side_halo + $lower_channel}] \
-                      $row_height $core_bottom]
-dict set row_y 2 [snap [expr {[dict get $row_y 1] + $macro_height}] $row_height $core_bottom up]
-dict set row_y 3 [snap [expr {$core_top - $macro_height}] $row_height $core_bottom]
-set upper_channel [expr {[dict get $row_y 3] - [dict get $row_y 2] - $macro_height - 2 * $pin_side_halo}]
-if {$upper_channel <= 0} {
-    error "no room for the upper channel"
+if {[llength $bank_rows] == 4} {
+    set channel_space [expr {$core_height - 4 * $macro_height - 4 * $pin_side_halo}]
+    set lower_share [expr {$lower_area + $upper_area > 0 ? $lower_area / ($lower_area + $upper_area) : 0.5}]
+    set lower_channel [expr {$channel_space * $lower_share}]
+    dict set row_y 1 [snap [expr {$core_bottom + $macro_height + 2 * $pin_side_halo + $lower_channel}] \
+                          $row_height $core_bottom]
+    dict set row_y 2 [snap [expr {[dict get $row_y 1] + $macro_height}] $row_height $core_bottom up]
+    dict set row_y 3 [snap [expr {$core_top - $macro_height}] $row_height $core_bottom]
+    set upper_channel [expr {[dict get $row_y 3] - [dict get $row_y 2] - $macro_height - 2 * $pin_side_halo}]
+    if {$upper_channel <= 0} {
+        error "no room for the upper channel"
+    }
+    set upper_density [expr {$upper_area / ($upper_channel * $bar_width)}]
+    set stack_middle [dict get $row_y 2]
+    set gutter_bottom [dict get $row_y 1]
+} elseif {[llength $bank_rows] == 2} {
+    # Two banks face one channel from the south and north edges.
+    dict set row_y 1 [snap [expr {$core_top - $macro_height}] $row_height $core_bottom]
+    set lower_channel [expr {[dict get $row_y 1] - $core_bottom - $macro_height - 2 * $pin_side_halo}]
+    set upper_channel 0.0
+    set upper_density 0.0
+    set stack_middle [expr {($core_bottom + $macro_height + [dict get $row_y 1]) / 2}]
+    set gutter_bottom [expr {min([dict get $row_y 1], $core_notch_y)}]
+} else {
+    error "bank_rows must name two or four lanes"
 }
-set upper_density [expr {$upper_area / ($upper_channel * $bar_width)}]
+set lower_density [expr {$lower_area / ($lower_channel * $bar_width)}]
 
 # Regions denser than this would not take the repair buffers and the clock tree.
 foreach {region value} [list front_end $front_end_density lower_channel $lower_density \
@@ -201,7 +214,7 @@ foreach {region value} [list front_end $front_end_density lower_channel $lower_d
 # Pins face the channels: MX turns the pin edge to the top.
 set row_orient {0 MX 1 R0 2 MX 3 R0}
 set placed_macros {}
-foreach row {0 1 2 3} {
+for {set row 0} {$row < [llength $bank_rows]} {incr row} {
     set lane [lindex $bank_rows $row]
     set y [dict get $row_y $row]
     set orient [dict get $row_orient $row]
@@ -209,39 +222,56 @@ foreach row {0 1 2 3} {
     foreach half {lo hi} {
         set inst [dict get $banks $lane $half]
         place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIRM
-        lappend placed_macros $inst $orient
+        lappend placed_macros $inst $orient $pin_side_halo
         set bar_right [expr {$x + $macro_width}]
         set x [snap [expr {$x + $macro_width + $bank_gap}] $site_width $core_left up]
     }
 }
 set gutter [expr {$core_notch_x - $bar_right}]
 
-# Tables flush with the east edge below the notch, back to back. The upper one faces the table port
-# under the notch edge and the lower one the update unit, so each port crosses round the west end once.
+# Tables flush with the east edge below the notch. The upper one faces the table port under the notch
+# edge. Back to back, the lower one faces the update unit below them, so each port crosses round the west
+# end once. Where the update unit lies west of them, the lower one stands on the south edge and faces up,
+# into a gap that opens towards that unit.
 set table_port_height [expr {max($table_port_min_height, \
                                  [dict get $region_area table_port] / ($density * $macro_width))}]
 set table_x [snap [expr {$core_right - $macro_width}] $site_width $core_left]
 set table_y [snap [expr {$core_notch_y - $table_port_height - $macro_height}] $row_height $core_bottom]
-foreach table {0 1} orient {MX R0} {
+foreach table {0 1} orient $table_orients {
     set inst [dict get $tables $table]
+    if {$table == 1 && $orient eq "MX"} {
+        set gap [expr {$table_y - $core_bottom}]
+        if {$gap < $pin_side_halo} {
+            error [format "the gap of %.1f um between the tables is under the pin-side halo" $gap]
+        }
+        set table_y $core_bottom
+        set halo $table_gap_pin_halo
+    } else {
+        set halo $pin_side_halo
+    }
     place_inst -name [$inst getName] -location [list $table_x $table_y] -orientation $orient -status FIRM
-    lappend placed_macros $inst $orient
+    lappend placed_macros $inst $orient $halo
     set table_y [snap [expr {$table_y - $macro_height}] $row_height $core_bottom]
 }
 
 cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo
 
-# Pin side of every macro stays free of cells for the pins' wires.
-foreach {inst orient} $placed_macros {
+# Pin side of every macro stays free of cells for the pins' wires. Where the lower table faces up into
+# the gap below the upper one, a narrower halo leaves rows there for the registers that read it. A strip
+# left between a blockage and the core edge that is too thin for a spare group is blocked too, so that
+# no cell is stranded there.
+foreach {inst orient halo} $placed_macros {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] / double($dbu) - $row_cut_halo}]
     set x1 [expr {[$box xMax] / double($dbu) + $row_cut_halo}]
     if {$orient eq "MX"} {
         set y0 [expr {[$box yMax] / double($dbu)}]
-        set y1 [expr {min($y0 + $pin_side_halo, $core_top)}]
+        set y1 [expr {min($y0 + $halo, $core_top)}]
+        if {$core_top - $y1 < $pin_side_strip_min} { set y1 $core_top }
     } else {
         set y1 [expr {[$box yMin] / double($dbu)}]
-        set y0 [expr {max($y1 - $pin_side_halo, $core_bottom)}]
+        set y0 [expr {max($y1 - $halo, $core_bottom)}]
+        if {$y0 - $core_bottom < $pin_side_strip_min} { set y0 $core_bottom }
     }
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
@@ -257,7 +287,6 @@ foreach layer $keepout_layers {
 }
 
 # Gutter and inner corner
-set gutter_bottom [dict get $row_y 1]
 create_blockage -region [list $bar_right $gutter_bottom $core_notch_x $core_top] -max_density $gutter_max_density
 
 # REGIONS
@@ -285,7 +314,7 @@ dict for {inst region} $cell_region {
 }
 make_region front_end [list $core_left $core_bottom [expr {$bar_left - $row_cut_halo}] $core_top] \
     [dict get $members front_end]
-make_region east [list [expr {$bar_right + $row_cut_halo}] $core_bottom $core_right $core_notch_y] \
+make_region east [list [expr {$bar_right + $row_cut_halo - $east_region_reach}] $core_bottom $core_right $core_notch_y] \
     [dict get $members east]
 
 # PINS
@@ -335,7 +364,6 @@ proc place_pin_row {names edge edge_coordinate centre pitch} {
     }
 }
 
-set stack_middle [dict get $row_y 2]
 place_pin_row $west_pins west 0.0 $stack_middle $pin_pitch_west
 
 set scan_pins {}
@@ -347,8 +375,15 @@ set scan_pitch [snap [expr {min($pin_pitch_south, ($bar_left - $core_left - $pin
                     $track_pitch_x]
 place_pin_row $scan_pins south 0.0 [expr {($core_left + $bar_left - $row_cut_halo) / 2}] $scan_pitch
 
+# The packet and power pins sit under the east units: across the whole band, or beside the tables where
+# the tables reach down to the south edge.
 set east_left [expr {$bar_right + $row_cut_halo}]
-place_pin_row $south_pins south 0.0 [expr {($east_left + $core_right) / 2}] $pin_pitch_south
+if {$south_pins_beside_tables} {
+    set south_centre [expr {($east_left + $table_x - $row_cut_halo) / 2}]
+} else {
+    set south_centre [expr {($east_left + $core_right) / 2}]
+}
+place_pin_row $south_pins south 0.0 $south_centre $pin_pitch_south
 place_pin_row $notch_pins notch $notch_y [expr {$table_x + $macro_width / 2}] $pin_pitch_notch
 
 # TIE CELLS

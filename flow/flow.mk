@@ -5,10 +5,11 @@ FLOW_SDC ?= $(SDC_FUNC)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/rc.tcl flow/constraints.tcl flow/offsets.sdc flow/loop_budgets.sdc \
+FLOW_LEVEL_SETTINGS = flow/settings.tcl flow/levels/$(LEVEL).tcl
+FLOW_COMMON = $(FLOW_LEVEL_SETTINGS) flow/libraries.tcl flow/rc.tcl flow/constraints.tcl $(LEVEL_OFFSETS) flow/loop_budgets.sdc \
               tools/pnr_hooks.tcl
 FLOW_CLOCKS = flow/clock_latency.tcl flow/timing_summary.tcl $(FLOW_SHIFT_SDC)
-FLOW_ENV = BUILD_DIR=$(FLOW_BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC)
+FLOW_ENV = FLOW_LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -81,7 +82,7 @@ $(FLOW_REPORTS)/placed.png: $(call content,scripts/layout_image.tcl) $(FLOW_BUIL
 	    $(OPENROAD) -no_init -no_splash -exit scripts/layout_image.tcl > $(FLOW_LOGS)/placed_image.log
 
 check_floorplan: $(FLOW_BUILD)/3_3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def \
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
 	    --chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_REPORTS)/floorplan.txt
 
 # CLOCK TREES
@@ -134,6 +135,18 @@ $(FLOW_BUILD)/final.gds: $(call content,flow/gds.py) $(FLOW_BUILD)/final.def
 	    > $(FLOW_LOGS)/6_gds.log 2>&1 || { grep -v "No mapping" $(FLOW_LOGS)/6_gds.log | tail -n 20; exit 1; }
 	test -s $@
 
+# RELEASED LAYOUT
+# A level with a released layout must rebuild it byte for byte while another level changes the flow.
+.PHONY: def_check
+def_check: $(FLOW_BUILD)/final.def
+	@test -n "$(RELEASED_DEF_SHA256)" || { echo "FAIL def_check: $(LEVEL) names no released DEF digest"; exit 1; }
+	@digest=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$digest" = "$(RELEASED_DEF_SHA256)" ]; then \
+	    echo "PASS def_check: $< is the released layout ($$digest)"; \
+	else \
+	    echo "FAIL def_check: $< has SHA-256 $$digest, the released layout $(RELEASED_DEF_SHA256)"; exit 1; \
+	fi
+
 # HAND-OFF VIEWS
 views: $(FLOW_VIEW_FILES)
 
@@ -143,10 +156,10 @@ $(FLOW_VIEWS)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/final.gds
 
 # The abstract is checked against the die polygon of the routed layout, and removed if it fails.
 $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(FLOW_VIEWS)/$(FLOW_DESIGN).v $(FLOW_VIEWS)/$(FLOW_DESIGN).spef &: \
-        $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(call content,flow/settings.tcl) \
+        $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(call content,$(FLOW_LEVEL_SETTINGS)) \
         $(call content,scripts/check_abstract.py)
 	$(FLOW_ENV) VIEW=layout VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_layout.log flow/views.tcl
-	python3 scripts/check_abstract.py --lef $(FLOW_VIEWS)/$(FLOW_DESIGN).lef --def $(FLOW_BUILD)/final.def \
+	python3 scripts/check_abstract.py --lef $(FLOW_VIEWS)/$(FLOW_DESIGN).lef --def $(FLOW_BUILD)/final.def --macro $(FLOW_DESIGN) \
 	    || { rm -f $(FLOW_VIEWS)/$(FLOW_DESIGN).lef; exit 1; }
 
 # Liberty views are timed from an SDC without set_driving_cell, one corner a session. Each session
@@ -156,12 +169,12 @@ $(FLOW_VIEWS)/views_func.sdc: $(call content,$(FLOW_SDC))
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
 $(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib $(FLOW_REPORTS)/views_latency_%.txt: $(call content,flow/views.tcl) $(FLOW_BUILD)/final.odb \
-        $(FLOW_VIEWS)/views_func.sdc $(call content,flow/settings.tcl flow/rc.tcl) $(call content,flow/clock_latency.tcl)
+        $(FLOW_VIEWS)/views_func.sdc $(call content,$(FLOW_LEVEL_SETTINGS) flow/rc.tcl) $(call content,flow/clock_latency.tcl)
 	$(FLOW_ENV) VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(FLOW_VIEWS)/views_func.sdc \
 	    $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*.log flow/views.tcl
 
 # A mode's SDC must stand alone: no sourced file, no path into the repository or the tools.
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,flow/settings.tcl)
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(call content,flow/views.tcl flow/rc.tcl) $(FLOW_BUILD)/final.odb $(call content,$(FLOW_SDC)) $(call content,$(FLOW_SHIFT_SDC)) $(call content,$(FLOW_LEVEL_SETTINGS))
 	$(FLOW_ENV) VIEW=sdc VIEW_MODE=$* VIEW_CORNER=slow $(PNR_RUN) -log $(FLOW_LOGS)/7_views_$*_sdc.log flow/views.tcl
 	! grep -v "^#" $@ | grep -n -E "^[[:space:]]*(source|read_sdc)[[:space:]]|/opt/|constraints/|\.(sdc|tcl)\b" \
 	    || { rm -f $@; echo "$@ refers to a file outside the hand-off"; exit 1; }
@@ -310,6 +323,20 @@ power_breakdown: $(call content,scripts/power_breakdown.py)
 	    --run "$(POWER_RUN_NAME), measuring" > $(FLOW_REPORTS)/power_measure.txt
 	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt $(FLOW_REPORTS)/power_measure.txt
 
+# OFFSET PROBE
+# The level placed in a folder of its own with no offsets at the macro clock pins, then its paths by
+# class: the macro reads give the least offset each schedule entry needs, and the paths into the macros
+# and their hold the most and the least that they allow.
+OFFSET_PROBE_BUILD := $(FLOW_BUILD)_offset_probe
+
+.PHONY: offset_probe
+offset_probe: $(FLOW_NETLIST) $(call content,flow/no_offsets.sdc flow/path_classes.tcl $(FLOW_COMMON))
+	$(MAKE) --no-print-directory place FLOW_BUILD=$(OFFSET_PROBE_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) \
+	    FLOW_ENV="$(FLOW_ENV) OFFSETS_SDC=flow/no_offsets.sdc BUILD_DIR=$(OFFSET_PROBE_BUILD)"
+	$(FLOW_ENV) BUILD_DIR=$(OFFSET_PROBE_BUILD) OFFSETS_SDC=flow/no_offsets.sdc STAGE=3_3_place \
+	    $(PNR_RUN) -log $(OFFSET_PROBE_BUILD)/logs/3_3_place_path_classes.log flow/path_classes.tcl
+	cat $(OFFSET_PROBE_BUILD)/reports/3_3_place_path_classes.txt
+
 # SPEED GRADE PROBE (run F0)
 # Release 1.3's RTL and flow, built from its own commit in a folder of its own with core_clk at the speed
 # grade's period, through placement and the clock trees; then its failing paths by class at both stages.
@@ -320,7 +347,7 @@ SPEED_SDC := build/func_$(SPEED_PERIOD).sdc
 SPEED_BUILD := $(SPEED_DIR)/build/$(FLOW_DESIGN)
 
 .PHONY: speed_probe
-speed_probe: $(call content,flow/path_classes.tcl flow/settings.tcl)
+speed_probe: $(call content,flow/path_classes.tcl $(FLOW_LEVEL_SETTINGS))
 	scripts/release_build.sh $(SPEED_COMMIT) $(SPEED_DIR)/src $(SPEED_DIR)/build content_check
 	sed -e 's/^create_clock -name core_clk -period 6.45 /create_clock -name core_clk -period $(SPEED_PERIOD) /' \
 	    -e 's/^set core_period 6.45$$/set core_period $(SPEED_PERIOD)/' \

@@ -1,5 +1,6 @@
-# DESIGN
-set design wsc_top
+# LEVEL
+# Each level's own settings (outline, banks, skew schedule, margins) are in flow/levels/LEVEL.tcl, read last.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "wsc_top"}]
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_macro_pattern {^g_lane\[([0-9]+)\]\.u_bank(?:\.u_|_)(lo|hi)\.u_macro$}
 set table_macro_pattern {^g_table\[([0-9]+)\]\..*u_macro$}
@@ -35,31 +36,6 @@ set view_libs [dict create \
 
 # Clock gates and lockup latches come from the RTL or the scan step, never from repair.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dllrq_1}
-
-# FLOORPLAN
-set die_width 2830.08                ;# bounding box of the L
-set die_height 1229.34
-set notch_width 943.20               ;# a third of the width
-set notch_height 491.82              ;# 40% of the height
-set core_margin_x 10.08
-set core_margin_y 7.56
-set site_width 0.48
-set row_height 3.78
-set row_cut_halo 10.08
-set pin_side_halo 40.0
-set bank_gap 4.32                    ;# between the lo and hi macros of a bank: the p-well between their n-buried layers needs 3.2 um
-set gutter_width 96.0
-set region_max_density 66.0
-set table_port_min_height 80.0
-set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set notch_spacing 0.6
-set target_utilization 62.0          ;# synthesized cells with scan flops and macros, over the L
-set utilization_tolerance 2.0
-set placed_utilization_max 68.0
-set die_area_max_um2 7.0e6
-
-# Lanes by bank row, from the south edge up: bank rows 0 and 1 face one channel, 2 and 3 the other.
-set bank_rows {0 1 2 3}
 
 # Cells that each region is sized for, by instance name
 set front_end_pattern {^(u_fifo|u_delay|u_classifier|u_dispatch|u_rd_clock_mux|u_front_[a-z_]+_reset_sync)\.}
@@ -127,7 +103,6 @@ set spare_group_cells {
     sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
     sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 1 sg13g2_tielo 4
 }
-set spare_groups 90
 set spare_reach_max 150.0            ;# um, Manhattan, from any standard cell to a spare of each function
 set spare_share_pct {1.0 2.0}        ;# of the standard-cell area
 set spare_sample_step 10.0           ;# um along the rows when the sites are chosen
@@ -156,7 +131,6 @@ set report_groups {
     output_ports      *                         outputs
 }
 set report_path_count 5
-set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 set hold_buffer_prefix hold          ;# name that repair gives its hold buffers
 set filler_prefix FILLER_
 
@@ -166,16 +140,6 @@ set cts_cluster_size 8               ;# the library's fanout limit binds the tre
 set cts_max_skew 0.3                 ;# half of the 0.6 ns limit, the rest for routing
 
 # SKEW SCHEDULE
-# Macro clock pins clocked ahead of the registers of their clock: name, macro pattern, pins, clock,
-# offset at the slow corner (ns) and reason
-set skew_schedule {
-    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.85
-    {the read access of 5.63 ns and the read-data register's setup need about 6.25 ns from the macro's clock to the capture edge at the slow corner, against the period of 5.882 ns, and the early clock covers the macro's input hold of up to 1.03 ns}
-    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.65
-    {the table's read on the core_clk port into the update unit, and input hold at that port}
-    table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.5
-    {input hold at the wr_clk read port of the table macros}
-}
 set skew_tolerance 0.05              ;# aim at the tree
 set skew_offset_tolerance 0.15       ;# the specification's limit after routing
 # Tap chains, input first, in rising order of delay
@@ -214,8 +178,6 @@ set scan_clock_delay_cells_max 20
 # of each slew and capacitance limit in hand (percent).
 set repair_slew_margin 15
 set repair_cap_margin 15
-set cts_setup_margin 0.05
-set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
 set hold_buffer_percent_max 5
 
 # ROUTING
@@ -229,12 +191,10 @@ set plain_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set fill_cells [concat $decap_cells $plain_fill_cells]
 set route_seed 1
 
-# ECO ON THE ROUTED LAYOUT
-# Repair at global route sizes for estimated wires. The routed wires left the bank read paths (macro
-# output to the read-data register) and the hold into the table macros short of sign-off's margins, so
-# the ECO stage repairs setup and hold once more on the extracted layout.
-set eco_setup_margin 0.35
-set eco_hold_margin 0.06
-# In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
-# nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
-set eco_area_per_period 20
+# LEVEL SETTINGS
+source flow/levels/$level.tcl
+
+# A probe of the macro paths without the schedule reads its ideal-clock offsets from elsewhere.
+if {[info exists ::env(OFFSETS_SDC)]} {
+    set offsets_sdc $::env(OFFSETS_SDC)
+}
