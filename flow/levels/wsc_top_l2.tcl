@@ -1,0 +1,67 @@
+# DESIGN
+set design wsc_top_l2
+
+# FLOORPLAN
+set die_width 3338.40                ;# bounding box of the L
+set die_height 695.52
+set notch_width 1112.64              ;# a third of the width
+set notch_height 278.04              ;# 40% of the height
+set core_margin_x 10.08
+set core_margin_y 7.56
+set site_width 0.48
+set row_height 3.78
+set row_cut_halo 10.08
+set pin_side_halo 40.0
+set pin_side_strip_min 20.0          ;# a thinner strip beyond the halo is blocked to the core edge
+set bank_gap 4.32                    ;# between the lo and hi macros of a bank: the p-well between their n-buried layers needs 3.2 um
+set gutter_width 96.0
+set south_pins_beside_tables 1   ;# the tables reach the south edge, so those pins sit west of them
+set pin_pitch_south 4.80             ;# 91 pins between the bars' end and the tables
+set east_region_reach 300.0          ;# the update unit and packet interface may take the channel's east end
+set region_max_density 66.0
+set table_port_min_height 80.0
+set table_gap_pin_halo 15.0            ;# pin-side halo of the lower table, facing up: rows in the gap for its readers
+set table_orients {MX MX}          ;# both facing up, the lower one on the south edge
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set notch_spacing 0.6
+set target_utilization 62.0          ;# synthesized cells with scan flops and macros, over the L
+set utilization_tolerance 2.0
+set placed_utilization_max 68.0
+set die_area_max_um2 7.0e6
+
+# Lanes by bank row, from the south edge up: lane 0's bank on the south edge and lane 1's on the north edge
+# face the one channel.
+set bank_rows {0 1}
+
+# SIGN-OFF CONSTRAINTS BY MODE
+set mode_sdc {func constraints/wsc_top_l2/func.sdc shift constraints/shift.sdc}
+
+# SPARE CELLS
+set spare_groups 62
+
+# SKEW SCHEDULE
+# Macro clock pins clocked ahead of the registers of their clock: name, macro pattern, pins, clock,
+# offset at the slow corner (ns) and reason
+set skew_schedule {
+    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.7
+    {trial: release 1.3's offset at the same period}
+    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.65
+    {trial: release 1.3's offset at the same period}
+    table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.5
+    {trial: release 1.3's offset at the same period}
+}
+set offsets_sdc flow/levels/wsc_top_l2_offsets.sdc     ;# the same offsets as ideal clock latencies, before the tree
+
+# REPAIR BEHIND THE TREE
+set cts_setup_margin 0.05
+set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
+
+# ECO ON THE ROUTED LAYOUT
+# Repair at global route sizes for estimated wires. The routed wires left the bank read paths (macro
+# output to the read-data register) and the hold into the table macros short of sign-off's margins, so
+# the ECO stage repairs setup and hold once more on the extracted layout.
+set eco_setup_margin 0.35
+set eco_hold_margin 0.06
+# In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
+# nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
+set eco_area_per_period 20
