@@ -297,7 +297,7 @@ def check(arguments, lines, failures):
         import numpy
     except ImportError:
         raise CheckError("NumPy is not installed")
-    settings = read_settings(arguments.settings or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"])
+    settings = read_settings(arguments.settings)
     entries = read_used(arguments.used) if arguments.used is not None else None
     if entries and not arguments.floorplan:
         raise CheckError("the used spares' sites need --floorplan, the floorplan DEF that placed the spares")
@@ -716,9 +716,9 @@ def main():
     parser = argparse.ArgumentParser(description="Spare-cell groups of a routed DEF: make-up, reach, tie nets, "
                                                  "open outputs, area share and placement.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", action="append",
-                        help="settings files as the flow reads them (default: the shared settings and the four-lane "
-                             "level's); each setting must stand in exactly one")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files as the flow reads them, the shared settings and the level's; each "
+                             "setting must stand in exactly one")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF with cell sizes and pins; given once or more, it replaces the platform's cell "
                              "LEF and the SRAM's")

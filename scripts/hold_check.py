@@ -48,16 +48,15 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=2.0, help="hold-buffer area, percent of the cell area")
     parser.add_argument("--mode-report", action="append", default=[], metavar="MODE=PATH",
                         help="the flow's timing report of a mode on the same layout")
-    parser.add_argument("--settings", action="append",
-                        help="settings files in the order the flow reads them (default: the shared settings, then "
-                             "the four-lane level's)")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files in the order the flow reads them: the shared settings, then the level's")
     arguments = parser.parse_args()
 
     check = Checker()
     try:
         hold_name = re.compile(arguments.hold_pattern)
         settings = {}
-        for path in arguments.settings or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"]:
+        for path in arguments.settings:
             settings.update(read_settings(path))
         sizes, _ = read_lefs()
         _, components, _, _, _, _ = read_def(arguments.def_path)

@@ -10,7 +10,7 @@ from check_floorplan import CheckError, number, read_chains, read_settings
 
 def read_all_settings(paths):
     settings = {}
-    for path in paths or ["flow/settings.tcl", "flow/levels/wsc_top.tcl"]:
+    for path in paths:
         settings.update(read_settings(path))
     return settings
 
@@ -55,9 +55,8 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="bits shifted beyond each chain's length")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
-    parser.add_argument("--settings", action="append",
-                        help="settings files in the order the flow reads them (default: the shared settings, then "
-                             "the four-lane level's)")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings files in the order the flow reads them: the shared settings, then the level's")
     parser.add_argument("simulator", nargs=argparse.REMAINDER, help="-- then the simulator's command line")
     arguments = parser.parse_args()
     command = [word for word in arguments.simulator if word != "--"]
