@@ -1743,9 +1743,10 @@ def case_stream_16x(lanes, **timing):
     paced_words = 100
     fill_words = 20
     tail_words = 40
+    idle_words = 60
+    total = fast_words + paced_words + fill_words + tail_words + idle_words + fill_words
     recording = Recording(seed=131, latency=29, amplitude=15, tone=True,
-                          regions=[Region(fast_words + paced_words + fill_words + tail_words, jitter=0.04,
-                                          noise=2.0)])
+                          regions=[Region(total, jitter=0.04, noise=2.0)])
     script.words = recording.words
 
     script.say("configuration")
@@ -1779,13 +1780,31 @@ def case_stream_16x(lanes, **timing):
     script.stop()
     script.read_counters()
     script.read_all_stats(0xC0, 32)
+    burst_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+    paced_edges = lane_edges(script)
+
+    # With the burst alone after a CLEAR, the lanes take edges in eleven consecutive cycles, which
+    # SPAN_CYCLES must count exactly. The stream before it is not measured and only fills the delay line.
+    script.say("the same burst alone after a CLEAR, so that SPAN_CYCLES is exact")
+    first = fast_words + paced_words + fill_words + tail_words
+    script.reg_write(wsc.REG_SETTING, 7)
+    script.stream(first, idle_words, 1)
+    script.stream_wait()
+    script.clear()
+    script.start()
+    script.fill_fifo(first + idle_words, fill_words)
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(0xE0, 32)
     script.end()
 
     assert released == 4 * (fast_words - 6), released
     assert fast_skips > released // 4, fast_skips
-    burst_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
     assert burst_skips == 10, burst_skips
-    assert lane_edges(script) + burst_skips == 4 * (paced_words + wsc.FIFO_DEPTH + tail_words)
+    assert paced_edges + burst_skips == 4 * (paced_words + wsc.FIFO_DEPTH + tail_words)
+    model = script.model
+    assert model.counters[wsc.REG_QUEUE_SKIPS] == 10 and model.lane_counters[wsc.REG_LANE_EDGES] == [11, 11]
+    assert model.read_register(wsc.REG_SPAN_CYCLES) == 11
     return script, {"words": len(script.words), "passes": 0}
 
 

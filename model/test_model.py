@@ -342,6 +342,20 @@ class TwoLanes(unittest.TestCase):
             self.assertEqual(model.counters[wsc.REG_QUEUE_SKIPS], 10)
             self.assertEqual(sum(model.lane_counters[wsc.REG_LANE_EDGES]) - taken, 22)
 
+    def test_span_of_a_burst_alone_is_exact(self):
+        model = wsc.WscModel(lanes=2, cycles_per_word=2 * 7.57 / 6.45, arrival_seed=1)
+        tone = [(0b11001100, [0] * 8)] * 20
+        model.take_words(tone)
+        model.command([header(wsc.OP_CLEAR)])
+        model.settle(wsc.CLEARING)
+        model.command([header(wsc.OP_START)])
+        model.core_clock_running(False)
+        model.take_words(tone)
+        model.core_clock_running(True)
+        self.assertEqual(model.read_register(wsc.REG_SPAN_CYCLES), 11)
+        model.take_words(tone)
+        self.assertEqual(model.read_register(wsc.REG_SPAN_CYCLES), wsc.ANY)
+
     def test_read_reset_measures_the_queued_edges(self):
         model = wsc.WscModel(lanes=2)
         model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]

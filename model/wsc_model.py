@@ -322,6 +322,8 @@ class WscModel:
         self.stats = [[None] * 256 for _ in range(lanes)]
         self.tables = [[None] * 256, [None] * 256]
         self.log = []
+        self.burst = None
+        self.bursts = 0
         self.power_step = 0
         self.power_limited = False
         self.power_strobes = 0
@@ -364,6 +366,7 @@ class WscModel:
             self.tables[1 - self.active] = [None] * 256
         self.registers = dict(RESET_VALUES)
         self.counters = {register: 0 for register in COUNTERS}
+        self.span_takes = []
         self.lane_counters = {register: [0] * self.lanes for register in LANE_COUNTERS}
         self.words_uncertain = words_lost_unknown
         self.measuring = False
@@ -414,7 +417,10 @@ class WscModel:
             # cycles whatever the arrival timing.
             pace, arrival = self.cycles_per_word, self.arrival
             self.cycles_per_word, self.arrival = 1.0, None
+            self.bursts += 1
+            self.burst = self.bursts
             self.take_words(held)
+            self.burst = None
             self.cycles_per_word, self.arrival = pace, arrival
         self.core_clock = running
 
@@ -502,6 +508,7 @@ class WscModel:
         edge.metric = metric
         edge.cycle = self.cycle
         edge.before = self.stats[lane][edge.address]
+        self.span_takes.append((self.cycle, self.burst))
         self._count_lane(REG_LANE_EDGES, lane)
         if metric.saturated:
             self._count_lane(REG_LANE_SATURATED, lane)
@@ -601,7 +608,9 @@ class WscModel:
             return self.status()
         if register in self.registers:
             return self.registers[register]
-        if register == REG_SPAN_CYCLES or (register == REG_WORDS and self.words_uncertain):
+        if register == REG_SPAN_CYCLES:
+            return self.span_cycles()
+        if register == REG_WORDS and self.words_uncertain:
             return ANY
         if register in self.counters:
             return self.counters[register]
@@ -610,6 +619,15 @@ class WscModel:
                 lane = register - base
                 return self.lane_counters[base][lane] if lane < self.lanes else 0
         raise KeyError(register)
+
+    def span_cycles(self):
+        """SPAN_CYCLES where the cycles of the edges taken are known: when every edge since the counters were
+        cleared came from one read of the words that the FIFO kept, whose cycles follow each other."""
+        bursts = {burst for cycle, burst in self.span_takes}
+        if len(bursts) != 1 or None in bursts:
+            return ANY
+        cycles = [cycle for cycle, burst in self.span_takes]
+        return max(cycles) - min(cycles) + 1
 
     def _write_busy(self, register):
         if register in (REG_LATENCY, REG_TAPS, REG_OFFSET, REG_SHIFT):
@@ -697,6 +715,7 @@ class WscModel:
             return BUSY, []
         self.stats = [[(0, 0, 0)] * 256 for _ in range(self.lanes)]
         self.counters = {register: 0 for register in COUNTERS}
+        self.span_takes = []
         self.lane_counters = {register: [0] * self.lanes for register in LANE_COUNTERS}
         self.words_uncertain = False
         self.clearing = True
