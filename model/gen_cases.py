@@ -1468,6 +1468,13 @@ def case_errors(lanes, **timing):
     script.say("an overlong table write still writes 256 entries")
     script.table_write(0x10, overlong, expect=wsc.BAD_LENGTH)
     script.table_read(0, 256)
+
+    # A packet of more than 511 words holds the word count at its top value. The four-lane case, written
+    # before it, leaves it out.
+    if lanes < 4:
+        script.say("a table write of 600 words, past the top of the word count")
+        script.table_write(0x20, [0x0B000000 | index for index in range(600)], expect=wsc.BAD_LENGTH)
+        script.table_read(0, 256)
     script.end()
 
     stepped = [address for address in range(256) if script.model.tables[0][address] != table[address]]
@@ -1626,12 +1633,28 @@ def case_power_limit(lanes, **timing):
         script.power_step()
         limited.append(script.model.power_limited)
     script.reg_read(wsc.REG_POWER_LEVEL)
+
+    # Two more passes hold POWER_LEVEL at the ends of its range. The four-lane case, written before them,
+    # leaves them out.
+    levels = []
+    if lanes < 4:
+        script.say("POWER_LEVEL limited at both ends of the signed 16-bit range")
+        script.reg_write(wsc.REG_POWER_LEVEL, 0x8010)
+        power_pass(-fall)
+        levels.append(script.model.registers[wsc.REG_POWER_LEVEL])
+        configure()
+        measure_words(0)
+        script.reg_write(wsc.REG_POWER_LEVEL, 0x7FF0)
+        power_pass(rise)
+        levels.append(script.model.registers[wsc.REG_POWER_LEVEL])
     script.end()
 
     assert 8 <= rise <= 100 and -100 <= fall <= -8, (rise, fall)
-    assert limited == [False, True, True, False, False] + [offset % 2 == 0 for offset in range(EDGE_PASSES)], limited
-    assert skips == [0, 0], skips
-    return script, {"words": len(script.words), "passes": 5 + EDGE_PASSES}
+    assert limited[:5 + EDGE_PASSES] == \
+        [False, True, True, False, False] + [offset % 2 == 0 for offset in range(EDGE_PASSES)], limited
+    assert not any(skips), skips
+    assert levels in ([], [0x8000, 0x7FFF]), levels
+    return script, {"words": len(script.words), "passes": 5 + EDGE_PASSES + len(levels)}
 
 
 def case_lanes2_8x(lanes, **timing):
