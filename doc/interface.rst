@@ -520,7 +520,7 @@ The skipped edges are therefore always the last edges of their word, and at most
 
 Edges released in a cycle that begins with at most two edges in the queue find it empty once the lanes have taken those, so the first and third of them go to lane 0 and the second and fourth to lane 1, each within two cycles. The edges of a word are released together, in the cycle in which the next word reaches the core, so words that reach the core at least two core cycles apart never meet a full queue. At 8x a word comes on every other ``rd_clk`` cycle, 15.14 ns apart at 132 MHz, which is more than two core periods: every edge is measured, up to 264.2 million edges/s against 310 million lane slots, and QUEUE_SKIPS stays 0.
 
-Above 8x, words can reach the core on consecutive cycles, more edges arrive than the lanes take, and the queue fills. The core cycle in which a word is read from the input FIFO follows the phase of ``rd_clk`` against ``core_clk`` through the FIFO's pointer synchronizer, which the ports do not fix. The number of skipped edges and the lane of each edge then depend on that timing, but in every case LANE_EDGES[0] + LANE_EDGES[1] + QUEUE_SKIPS equals the number of dispatched edges. When the timing is known the outcome follows from the three steps. For example, eight words of four edges each that are read on consecutive cycles, as the words that the FIFO kept while ``core_clk`` was stopped are, dispatch 32 edges on consecutive cycles: two are skipped in each of the fourth to eighth cycles, 10 in all, and each lane takes one edge in each of the 11 cycles after the first release, which SPAN_CYCLES reads as 11 when no other edge was taken since the counters were cleared.
+Above 8x, words can reach the core on consecutive cycles, more edges arrive than the lanes take, and the queue fills. The core cycle in which a word is read from the input FIFO follows the phase of ``rd_clk`` against ``core_clk`` through the FIFO's pointer synchronizer, which the ports do not fix. The number of skipped edges and the lane of each edge then depend on that timing, but in every case LANE_EDGES[0] + LANE_EDGES[1] + QUEUE_SKIPS equals the number of dispatched edges. When the timing is known the outcome follows from the three steps. For example, the eight words that the FIFO kept while ``core_clk`` was stopped are read on consecutive cycles, and with four edges a word each read releases the four edges of the word before it, 32 edges in eight consecutive cycles. Two are skipped in each of the fourth to eighth cycles, 10 in all, and each lane takes one edge in each of the 11 cycles after the first release, so SPAN_CYCLES reads 11 when no other edge was taken since the counters were cleared.
 
 .. list-table:: Requests that meet at two lanes
    :header-rows: 1
