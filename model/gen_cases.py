@@ -2014,8 +2014,8 @@ TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
 TIMING_VARIANTS = 11
 
 # Cases of the two-lane level, each with the fewest idle rd_clk cycles after a word of its streams. Every
-# case is checked against the twelve arrival timings. Three idle cycles put words at least two core cycles
-# apart on every timing, so that the queue has passed on a word's edges before the next word's arrive. The
+# case is checked against the twelve arrival timings. Two idle cycles put words 22.7 ns apart, at least two
+# core cycles on every timing, so that the queue has passed on a word's edges before the next word's arrive. The
 # workload, the 16x run and power_limit keep their own gaps, and the resets inside a running stream, the
 # FIFO fills and the restart of core_clk inside a stream take a word on every rd_clk cycle.
 PACED = 2
