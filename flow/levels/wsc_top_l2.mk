@@ -6,3 +6,4 @@ SDC_FUNC := constraints/wsc_top_l2/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/levels/wsc_top_l2_offsets.sdc
 TB_BUILD := build/tb_l2
+CHECK_BUILD := build/checks_l2
