@@ -23,3 +23,9 @@ if {!$tree_built} {
     # muxes, so the hold repair of the scan paths on the functional clocks covers shift mode too.
     unset_case_analysis [get_ports [list $scan_enable_port $test_mode_port]]
 }
+
+# Behind the tree, output hold is read as sign-off reads it where the level asks for it.
+source flow/port_hold.tcl
+if {$tree_built} {
+    update_port_hold
+}

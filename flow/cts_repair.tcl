@@ -24,6 +24,7 @@ detailed_placement
 # not see. Their hold is repaired against the shift constraints, which replace the flow's here.
 read_sdc -mode shift [dict get $mode_sdc shift]
 estimate_parasitics -placement
+update_port_hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
 detailed_placement
 check_placement

@@ -152,6 +152,7 @@ lassign [eco_round 1 {
 # The first round routes every net of a changed cell again, and a new route can change a path's delay by
 # far more than the hold margin, so hold is repaired only on the wires that the first round left.
 read_corner_parasitics [dict keys $corner_libs]
+update_port_hold
 set hold_before [dict create]
 foreach corner [dict keys $corner_libs] {
     dict set hold_before $corner [worst_hold $corner]
@@ -172,6 +173,7 @@ foreach corner [dict keys $corner_libs] {
 # register, have no hold check in func even with scan_en free, so shift mode gets a round of its own. Its
 # constraints replace the functional ones, and the scenes keep their parasitics.
 read_sdc -mode shift [dict get $mode_sdc shift]
+update_port_hold
 set shift_before [dict create]
 foreach corner [dict keys $corner_libs] {
     dict set shift_before $corner [worst_hold $corner]

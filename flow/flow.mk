@@ -6,7 +6,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_REPORTS = $(FLOW_BUILD)/reports
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 FLOW_LEVEL_SETTINGS = flow/settings.tcl flow/levels/$(LEVEL).tcl
-FLOW_COMMON = $(FLOW_LEVEL_SETTINGS) flow/libraries.tcl flow/rc.tcl flow/constraints.tcl $(LEVEL_OFFSETS) flow/loop_budgets.sdc \
+FLOW_COMMON = $(FLOW_LEVEL_SETTINGS) flow/libraries.tcl flow/rc.tcl flow/constraints.tcl flow/port_hold.tcl $(LEVEL_OFFSETS) flow/loop_budgets.sdc \
               tools/pnr_hooks.tcl
 FLOW_CLOCKS = flow/clock_latency.tcl flow/timing_summary.tcl $(FLOW_SHIFT_SDC)
 FLOW_ENV = FLOW_LEVEL=$(LEVEL) BUILD_DIR=$(FLOW_BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC)

@@ -13,6 +13,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_report_file $report_dir/5_1_global_route_congestion.rpt
 estimate_parasitics -global_routing
+update_port_hold
 report_worst_slack -max
 report_worst_slack -min
 
@@ -45,6 +46,7 @@ write_timing_summary $report_dir/5_1_global_route_timing.txt "Function mode with
 read_sdc -mode shift [dict get $mode_sdc shift]
 global_route -start_incremental
 estimate_parasitics -global_routing
+update_port_hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement

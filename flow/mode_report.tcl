@@ -14,6 +14,8 @@ if {[layout_is_routed]} {
     estimate_parasitics -placement
 }
 read_sdc [dict get $mode_sdc $mode]
+source flow/port_hold.tcl
+update_port_hold
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -51,6 +51,8 @@ set skew_schedule {
 set offsets_sdc flow/offsets.sdc     ;# the same offsets as ideal clock latencies, before the tree
 
 # REPAIR BEHIND THE TREE
+set port_hold_match 0                ;# release 1.4 keeps the router's own reading of output hold
+set port_hold_corner fast
 set cts_setup_margin 0.05
 set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
 
