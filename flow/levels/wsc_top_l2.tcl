@@ -41,27 +41,31 @@ set spare_groups 62
 
 # SKEW SCHEDULE
 # Macro clock pins clocked ahead of the registers of their clock: name, macro pattern, pins, clock,
-# offset at the slow corner (ns) and reason
+# offset at the slow corner (ns) and reason. Each is the least offset that clears the macro's input hold
+# by the tree's hold margin at both corners in make offset_probe (placement without offsets), the fast
+# corner's offset being about 0.45 of the slow one's.
 set skew_schedule {
-    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.7
-    {trial: release 1.3's offset at the same period}
-    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.65
-    {trial: release 1.3's offset at the same period}
-    table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.5
-    {trial: release 1.3's offset at the same period}
+    statistics {^g_lane\[[0-9]+\]\.u_bank\.u_(lo|hi)\.u_macro$} {A_CLK B_CLK} core_clk -0.35
+    {input hold at port A, -0.095 ns at the slow corner and -0.052 ns at the fast one without an offset, clears the tree's 0.1 ns margin at both; the read into the read-data registers (+0.354 ns without an offset) and the input setup (+1.149 ns) come out about even}
+    table_write {^g_table\[[0-9]+\]\..*u_macro$} {A_CLK} core_clk -0.70
+    {input hold at port A, -0.541 ns at the slow corner and -0.216 ns at the fast one without an offset, clears the tree's margin at both; the table's read into the update unit had +0.372 ns without it}
+    table_read {^g_table\[[0-9]+\]\..*u_macro$} {B_CLK} wr_clk -0.60
+    {input hold at the wr_clk read port, -0.338 ns at the slow corner and -0.157 ns at the fast one without an offset, clears the tree's margin at both}
 }
 set offsets_sdc flow/levels/wsc_top_l2_offsets.sdc     ;# the same offsets as ideal clock latencies, before the tree
 
 # REPAIR BEHIND THE TREE
+set port_hold_match 1                ;# output hold read as sign-off reads it (flow/port_hold.tcl)
+set port_hold_corner fast
 set cts_setup_margin 0.05
-set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
+set hold_margin 0.1                  ;# the ECO's margin and the 99th percentile of hold lost from the tree to routing (0.053 ns)
 
 # ECO ON THE ROUTED LAYOUT
 # Repair at global route sizes for estimated wires. The routed wires left the bank read paths (macro
 # output to the read-data register) and the hold into the table macros short of sign-off's margins, so
 # the ECO stage repairs setup and hold once more on the extracted layout.
 set eco_setup_margin 0.35
-set eco_hold_margin 0.06
+set eco_hold_margin 0.05              ;# the routed flow read hold up to 0.042 ns above sign-off (run L2-H)
 # In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
 # nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
 set eco_area_per_period 20
