@@ -435,6 +435,141 @@ Hold
 
 In S10 sign-off read +0.015 ns of hold at table 0's ``A_DIN[24]`` at the fast corner, against the ECO stage's margin of 0.06 ns. The stage had timed hold on wires that it then routed again, and the flow's timer differed from sign-off's in cut resistance, in the capacitance per corner and in the cell Liberty. The flow now times routed layouts as sign-off does, and the ECO stage repairs hold after its reroute, in func and then in shift. In F4 the flow and sign-off agree within 0.004 ns at the worst hold endpoint of each mode, and sign-off keeps the 0.06 ns margin (the same record).
 
+Two-lane derivative
+-------------------
+
+``wsc_top_l2`` is a second level for 8x drives: the same RTL with ``LANES`` = 2 under a top name of its own, so that both blocks can sit in one library, at the specification's 155 MHz core clock with six 256x32 macros (two statistics macros for each lane, two tables). Its ports, budgets and pin order are the four-lane block's, and what differs at the ports is in the interface note (Winnipeg-WSC interface, section Two-lane level). The four-lane level stays as released: main rebuilds release 1.4's routed DEF byte for byte, and ``make def_check`` compares its SHA-256.
+
+The level's top, its bench and its functional constraints are generated from the four-lane files by ``scripts/level_copy.py``, which changes the module's name and the lane count's default in the top, the module that the bench builds as ``dut``, and the core period in the constraints. Every other line is the four-lane file's, and ``--check`` fails when a copy has drifted. Its design file is ``designs/wsc_top_l2.json`` and its sign-off configuration ``signoff/wsc_top_l2.toml``, which includes the specification's limits for the level.
+
+Size
+~~~~
+
+The first two-lane synthesis (run D1, ``make LEVEL=wsc_top_l2 synth`` at commit 87094a7, slow corner) gave these figures by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - cell area (um2)
+   * - lanes 0 and 1, each with its bank
+     - 6,863 and 6,876
+     - 724 and 722
+     - 94,504 and 95,160
+   * - dispatcher with its edge queue
+     - 2,976
+     - 535
+     - 48,734
+   * - delay line, classifier, input FIFO
+     - 2,612, 2,136, 1,313
+     - 1,180, 540, 754
+     - 72,274, 41,413, 42,841
+   * - update unit, packet interface, table port
+     - 4,177, 4,434, 146
+     - 691, 845, 51
+     - 66,304, 74,453, 3,310
+   * - top level, resets, clock muxes
+     - 276
+     - 12
+     - 2,862
+   * - total
+     - 31,813 (30,561 logic cells)
+     - 6,054
+     - 542,011
+
+The requirements estimated about 68,000 cells at two lanes. As at four lanes, the lane is far smaller than planned (about 6,870 cells with its bank against 18,500), and the two-lane design is 47% of the estimate. The dispatcher grows from its direct form to an edge queue of eight entries (2,976 cells), which is what lets two lanes measure an 8x stream. We neither pad the design nor cut it. The specification's ceiling of 64,000 cells is twice about 32,000, the four-lane design's 48,994 cells scaled by 68,000 to 105,000, which is the count built.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is an L with the write pulse generator's notch at the northeast corner, a third of the width and 40% of the height, sized for 62% utilization of the L counted as for the four-lane outline. Its derivation is in the floorplan note (Winnipeg-WSC floorplan, section Two-lane outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 3338.40 x 695.52 um (2.322 mm2)
+   * - notch, northeast
+     - 1112.64 x 278.04 um
+   * - core area of the L (10.08 um and 7.56 um margins)
+     - 1.948 mm2
+   * - synthesized cells with scan flops, and macros
+     - 0.630 mm2 and 0.578 mm2, 62.0% of the core (run D1)
+
+The floorplan follows the four-lane data flow. The front end is a column along the west edge, and the two banks are bars of two macros on the south and north edges, facing one channel that holds both lanes. The tables stand on the east edge below the notch, with the table port in the strip between them and the notch's south edge. The update unit and the packet interface take the band west of the tables and the channel's east end, and their pins sit on the south edge west of the tables. The bars are as wide as the four-lane block's, so the outline is long and flat.
+
+The lower table is the one part of the four-lane floorplan that could not be kept. Back to back with the upper one, it faced the south edge with 48 um to spare, and its readers sat round the table's west end. We tried three arrangements through the whole flow (runs D2 to D4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lower table
+     - table read after the ECO (ns)
+   * - D2
+     - back to back, facing the south edge
+     - -0.447
+   * - D3
+     - on the south edge, facing up into a 48 um gap with the 40 um pin-side halo
+     - -1.064
+   * - D4
+     - as D3, with a 15 um halo that leaves rows in the gap
+     - +0.965
+
+In D2 and D3 the registers that capture table 1's read data (``u_update.table_data``) were placed in the strip above the upper table, beside the multiplexer that selects the table, and each bit crossed the table round its end through up to 13 repeaters. With rows in the gap the placer put those registers at their table's pins.
+
+Skew schedule at 6.45 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule was derived again from placed paths. ``make offset_probe`` places the level with no offset at the macro clock pins (run O1). Without offsets no setup path fails or comes within 0.1 ns, and the macros' input hold is what calls for an early clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - read setup
+     - input setup
+     - input hold, slow / fast
+     - offset
+   * - statistics macros, ``A_CLK`` and ``B_CLK`` (core_clk)
+     - +0.354
+     - +1.149
+     - -0.095 / -0.052
+     - -0.35
+   * - table macros, ``A_CLK`` (core_clk)
+     - +0.372
+     - +4.141
+     - -0.541 / -0.216
+     - -0.70
+   * - table macros, ``B_CLK`` (wr_clk)
+     - +0.885
+     - +5.040
+     - -0.338 / -0.157
+     - -0.60
+
+All figures are in ns at the slow corner unless marked. Each offset is the least that clears the input hold by the tree's hold margin of 0.1 ns at both corners. The tree gives the fast corner about 0.45 of the slow corner's offset (0.30 to 0.32 ns for 0.70 in the routed skew report of run D6), so the fast corner sets every offset. An early macro clock gains the read what the inputs lose in setup, and the statistics read and input setup come out within 0.1 ns of each other at -0.35 ns. Every offset stays within the specification's 1.2 ns and must land within 0.15 ns after routing.
+
+Hold
+~~~~
+
+In release 1.4 the ECO stage padded 27 of the 33 notch outputs with hold buffers that sign-off does not need. Comparing the router's timer with sign-off's on one layout of the level, port by port and at each corner in a session of one corner (run H1), showed the cause. A port budget counts from the clock's arrival at a reference register. In a hold check at an output, the router's timer takes that arrival late, less its reconvergence credit, where sign-off takes it early, as it does the data. Every output then reads 0.05 ns low at the fast corner in func and 0.11 ns low in shift, and 0.12 ns (func) to 0.29 ns (shift) low at the slow corner. Inputs read alike within 0.02 ns. The flow now raises each output's minimum delay by that difference, taken from its worst path at the fast corner, after every change of parasitics or mode (``flow/port_hold.tcl``). After that, outputs read within 0.016 ns of sign-off at the fast corner (run H2), and still low at the slow corner, where the credit taken at the fast corner is the smaller.
+
+The margins come from the same comparison on the routed layout (run H2), endpoint by endpoint:
+
+- The routed flow reads hold at most 0.042 ns better than sign-off (registers in shift at the slow corner), 0.018 ns at the fast corner. The ECO's hold margin is 0.05 ns.
+- From the tree stage to the routed layout, hold at the fast corner loses 0.005 ns at the median, 0.053 ns at the 99th percentile and 0.14 ns at most. The tree and global-route stages keep 0.1 ns, the ECO's margin and that percentile, so that few endpoints are left to the ECO.
+
+Release 1.4's reading of ports stays as it is in the four-lane level, since changing it would move that layout.
+
+What the levels share
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flow script, the constraints' structure, the power grid, scan, spare cells, decap and the ECO stage are shared. Each level's settings file (``flow/levels/LEVEL.tcl``) holds its outline, bank rows, table arrangement, pin spacing on the south edge, skew schedule, mode constraints, spare groups and margins, and its make file (``flow/levels/LEVEL.mk``) its top, design file, constraints and build folders. ``make LEVEL=wsc_top_l2`` builds the two-lane level, ``make`` the four-lane one.
+
 RTL freeze
 ----------
 
