@@ -364,6 +364,48 @@ The tolerance of 2 points is about 59,000 um2 of cells. The regions take that at
 
 The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2. On a copy with the second input of ``scan_out_gate_0`` moved from ``test_mode`` to the chain's own net, it failed with ``FAIL each chain runs from scan_in through its flops to scan_out (u_classifier.edge_samples[29]$_DFF_PP0_ to scan_out[0])``.
 
+Two-lane outline
+----------------
+
+The two-lane level ``wsc_top_l2`` is sized the same way as the four-lane outline above: 62% utilization of the L by the synthesized cells with every flop as its scan version, plus the six macros. The figures are from the level's first synthesis and floorplan (run D1), as the floorplan stage counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells with scan flops, 6,054 flops
+     - 630,059
+   * - six macros, 702.83 x 136.97 um
+     - 577,600
+   * - total
+     - 1,207,659
+   * - L at 62%
+     - 1,947,837
+   * - L of the chosen outline (core)
+     - 1,948,372 (62.0%)
+
+The bank bars set the width, as at four lanes, and the 62% sets the height:
+
+- Beside the notch, the L holds the front end column, a bar of two macros (1406.1 um) and the gutter (96 um), with 10 um margins and halo. With the core L fixed at 1.948 mm2, a taller outline narrows the front end column and a flatter one widens it. At 695.52 um the column is 689 um wide and the front end fills 53.2% of it.
+- Two bank rows (2 x 137.0 um), a 40 um pin-side halo on each side of the channel and the channel itself make the height. The channel is 324 um high, and both lanes fill 46.7% of it over the bar.
+- Below the notch, 402 um of core height holds the table port strip (80 um) and the two tables. The lower table stands on the south edge and faces up into the 48 um gap below the upper one, with a 15 um pin-side halo that leaves rows in the gap for its readers (Winnipeg-WSC plan, section Two-lane derivative, for the three arrangements tried).
+- The update unit and the packet interface (167,500 um2 with the table port) do not fit the band between the bars and the tables, so their region reaches 300 um into the channel's east end, where the lanes leave room. Their 91 pins sit on the south edge west of the tables at 4.80 um, since the lower table leaves no way past it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - value (um)
+   * - bounding box
+     - 3338.40 x 695.52 (2.322 mm2)
+   * - notch
+     - 1112.64 x 278.04
+   * - core margins, x and y
+     - 10.08, 7.56
+
+The notch is 0.3333 of the width and 0.3998 of the height, on the 0.48 um and 0.42 um grids. The bounding box becomes the level's goal ``die_area_um2`` of at most 2,321,924 um2 in its sign-off configuration. The spare groups (62, from the four-lane block's 90 by the area of the L) reach every cell within 147.7 um (run K1). Pins keep the four-lane order along each edge: ``rc_*`` on the west edge, ``wpg_*`` on the notch's south edge over the upper table, ``pkt_*`` and ``pwr_*`` on the south edge, and the scan pins under the front end.
+
 Open items
 ----------
 

@@ -84,3 +84,10 @@ scheme = "reset"
 from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
+
+# OUTLINE
+# The L fixed from the level's first synthesis at 62% utilization (Winnipeg-WSC floorplan, section
+# Two-lane outline): a bounding box of 3338.40 x 695.52 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2321924
