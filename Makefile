@@ -54,9 +54,10 @@ SIGNOFF_PROJECT_CHECKS := checks
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks, the mutants of chosen RTL lines and the cases outside sign-off's bench runs, then
-# the whole flow from the RTL as far as detailed routing, with the early constraint check on its placed
-# design and the equivalence of its routed netlist. Each step stops the run on a failure.
+# For each level: the function checks, the level's extra bench checks (the four-lane level's line
+# mutants, the cases outside sign-off's bench runs), then the whole flow from the RTL as far as detailed
+# routing, with the early constraint check on its placed design and the equivalence of its routed
+# netlist. Each step stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8
@@ -70,12 +71,20 @@ check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
 	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
 	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
 
-ci: ci_function line_mutants sim-extra ci_layout
+.PHONY: ci_level level_copies
+ci: level_copies
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level ci_level || exit 1; done
+
+# The two-lane level's top, bench and constraints are generated from the four-lane files.
+level_copies:
+	python3 scripts/level_copy.py --check
+
+ci_level: ci_function $(CI_BENCH_EXTRA) ci_layout
 
 ci_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)-ci_function
 
 ci_layout: equiv route check_floorplan check_flow ci_early equiv_final
 
 ci_early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)-ci_early

@@ -259,13 +259,20 @@ $(FLOW_REPORTS)/spare_map.png: $(call content,scripts/spare_map.py) $(FLOW_BUILD
 	    > $(FLOW_LOGS)/spare_image.log
 
 # SIGN-OFF
-# A clean build of this level from the committed files, then the whole sign-off run. The project's
+# For each level, a clean build from the committed files, then the whole sign-off run. The project's
 # own checks run even when the command fails, and either failure fails the target.
 # The sign-off command's LVS extractor crashes when HOME is unset, twenty minutes into the run.
+.PHONY: signoff_level
 signoff:
 	@test -n "$$HOME" || { echo "make signoff needs HOME set: the sign-off command's LVS step crashes without it"; exit 1; }
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff_level || status=1; done; \
+	exit $$status
+
+signoff_level:
+	@test -n "$$HOME" || { echo "make signoff needs HOME set: the sign-off command's LVS step crashes without it"; exit 1; }
 	rm -rf $(FLOW_BUILD)
-	$(MAKE) all frozen_base
+	$(MAKE) all $(SIGNOFF_INPUTS)
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(if $(SIGNOFF_PROJECT_CHECKS),$(MAKE) -k $(SIGNOFF_PROJECT_CHECKS) || status=1;) \

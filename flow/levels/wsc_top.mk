@@ -9,3 +9,5 @@ TB_BUILD := build/tb
 # Routed DEF of release 1.4 (run S11), which main keeps building byte for byte
 RELEASED_DEF_SHA256 := 647d3c9509d5305e854e292f34d2ff37c04dd260237cf6900475a693e7ec4e3d
 CHECK_BUILD := build/checks
+CI_BENCH_EXTRA := line_mutants sim-extra
+SIGNOFF_INPUTS := frozen_base

@@ -7,3 +7,5 @@ SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/levels/wsc_top_l2_offsets.sdc
 TB_BUILD := build/tb_l2
 CHECK_BUILD := build/checks_l2
+CI_BENCH_EXTRA := sim-extra
+SIGNOFF_INPUTS := 
