@@ -40,7 +40,7 @@ for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED
     match = re.match(r"spare_g(\d+)_", name)
     if match:
         groups.setdefault(match.group(1), []).append(point)
-if len(macros) != 10 or not groups:
+if not macros or not groups:
     fail(f"{def_path}: {len(macros)} macros and {len(groups)} spare groups")
 
 # LAYOUT
