@@ -210,7 +210,8 @@ $(FLOW_VIEWS_REPORT): $(call content,scripts/compare_views.py) $(FLOW_VIEW_FILES
 	python3 scripts/compare_views.py --base $(FROZEN_BASE)/views --new $(FLOW_VIEWS) --design $(FLOW_DESIGN) \
 	    --abstract listed --output $@
 
-FLOW_HANDOFF_FILES += $(FLOW_VIEWS_REPORT)
+# A level without a frozen release (the two-lane level) hands off its views without the comparison.
+FLOW_HANDOFF_FILES += $(if $(HANDOFF_AGAINST_FROZEN),$(FLOW_VIEWS_REPORT))
 
 .PHONY: handoff
 handoff: $(FLOW_HANDOFF_FILES)
