@@ -15,24 +15,32 @@ KIT_MODELS = ("sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
               "sg13g2_stdcell/verilog/sg13g2_udp.v",
               "sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 
-# The monitor is bound into wsc_top and reads its ports and the nets of measuring, lane_valid and
-# result_valid, so it sees the RTL exactly as the bench drives it. A stream segment ends on the first
-# rd_clk edge without rc_valid.
+# The monitor is bound into the level's top and reads its ports and the nets of measuring, lane_valid and
+# result_valid, so it sees the RTL exactly as the bench drives it. Its lane count is the top's own LANES.
+# A stream ends only after more than MAX_GAP rd_clk edges without rc_valid, so that a paced stream (a
+# word on every other cycle at 8x on two lanes) stays one stream. The shortest and longest step between
+# its words show whether the pacing is even.
 MONITOR = """`timescale 1ns/1ps
 
-module measure_window_monitor (
-    input logic       rd_clk,
-    input logic       core_clk,
-    input logic       rc_valid,
-    input logic       measuring,
-    input logic [3:0] lane_valid,
-    input logic [3:0] result_valid
+module measure_window_monitor #(
+    parameter int LANES = 4,
+    parameter int MAX_GAP = 0
+) (
+    input logic             rd_clk,
+    input logic             core_clk,
+    input logic             rc_valid,
+    input logic             measuring,
+    input logic [LANES-1:0] lane_valid,
+    input logic [LANES-1:0] result_valid
 );
 
     bit     in_segment = 1'b0;
     longint segment_words = 0;
+    int     segment_idle = 0;
     real    segment_first_ns;
     real    segment_last_ns;
+    real    segment_min_step_ns;
+    real    segment_max_step_ns;
     longint lane_edges = 0;
     real    lane_first_ns = -1;
     real    lane_last_ns = -1;
@@ -40,18 +48,34 @@ module measure_window_monitor (
     real    bank_first_ns = -1;
     real    bank_last_ns = -1;
 
+    function automatic void show_segment();
+        $display("MEASURE stream %0.3f %0.3f %0d %0.3f %0.3f", segment_first_ns, segment_last_ns, segment_words,
+                 segment_min_step_ns, segment_max_step_ns);
+    endfunction
+
     always @(posedge rd_clk) begin
         if (rc_valid === 1'b1) begin
             if (!in_segment) begin
                 in_segment = 1'b1;
                 segment_words = 0;
                 segment_first_ns = $realtime;
+                segment_min_step_ns = 0;
+                segment_max_step_ns = 0;
+            end else begin
+                if (segment_words == 1 || $realtime - segment_last_ns < segment_min_step_ns)
+                    segment_min_step_ns = $realtime - segment_last_ns;
+                if ($realtime - segment_last_ns > segment_max_step_ns)
+                    segment_max_step_ns = $realtime - segment_last_ns;
             end
             segment_words++;
             segment_last_ns = $realtime;
+            segment_idle = 0;
         end else if (in_segment) begin
-            in_segment = 1'b0;
-            $display("MEASURE stream %0.3f %0.3f %0d", segment_first_ns, segment_last_ns, segment_words);
+            segment_idle++;
+            if (segment_idle > MAX_GAP) begin
+                in_segment = 1'b0;
+                show_segment();
+            end
         end
     end
 
@@ -73,15 +97,15 @@ module measure_window_monitor (
 
     final begin
         if (in_segment)
-            $display("MEASURE stream %0.3f %0.3f %0d", segment_first_ns, segment_last_ns, segment_words);
-        $display("MEASURE lanes %0.3f %0.3f %0d", lane_first_ns, lane_last_ns, lane_edges);
+            show_segment();
+        $display("MEASURE lanes %0.3f %0.3f %0d %0d", lane_first_ns, lane_last_ns, lane_edges, LANES);
         $display("MEASURE banks %0.3f %0.3f %0d", bank_first_ns, bank_last_ns, bank_edges);
         $display("MEASURE end %0.3f", $realtime);
     end
 
 endmodule
 
-bind wsc_top measure_window_monitor u_measure_window_monitor (.*);
+bind TOP measure_window_monitor #(.LANES(LANES), .MAX_GAP(GAP)) u_measure_window_monitor (.*);
 """
 
 
@@ -98,7 +122,8 @@ def build(arguments, design):
     os.makedirs(arguments.work, exist_ok=True)
     monitor = os.path.join(arguments.work, "measure_window_monitor.sv")
     with open(monitor, "w") as handle:
-        handle.write(MONITOR)
+        handle.write(MONITOR.replace("bind TOP ", f"bind {design['top']} ")
+                     .replace(".MAX_GAP(GAP)", f".MAX_GAP({arguments.stream_gap})"))
     sources = [os.path.join(arguments.root, path) for path in design["files"] + design["bench"]["files"]]
     sources += [monitor] + models
     objects = os.path.join(arguments.work, "obj")
@@ -118,8 +143,19 @@ def build(arguments, design):
     return binary
 
 
-def simulate(arguments, binary, period):
-    command = [binary, f"+test={arguments.test}", f"+period_ns={period:g}"]
+def bench_plusargs(design, test):
+    """The design's bench run of the test, else its first run with the test put in, as sign-off would run it."""
+    runs = [entry.split() for entry in design["bench"]["plusargs"]]
+    for words in runs:
+        if f"+test={test}" in words:
+            return words
+    if not runs:
+        return [f"+test={test}"]
+    return [word for word in runs[0] if not word.startswith("+test=")] + [f"+test={test}"]
+
+
+def simulate(arguments, binary, period, plusargs):
+    command = [binary] + plusargs + [f"+period_ns={period:g}"]
     log = os.path.join(arguments.work, f"{arguments.test}_{period:g}.log")
     with open(log, "w") as handle:
         try:
@@ -143,10 +179,14 @@ def parse_run(text):
         try:
             if words[0] in ("rise", "fall") and len(words) == 2:
                 run[words[0]].append(float(words[1]))
-            elif words[0] == "stream" and len(words) == 4:
-                run["stream"].append((float(words[1]), float(words[2]), int(words[3])))
-            elif words[0] in ("lanes", "banks") and len(words) == 4:
-                run[words[0]] = (float(words[1]), float(words[2]), int(words[3]))
+            elif words[0] == "stream" and len(words) == 6:
+                run["stream"].append((float(words[1]), float(words[2]), int(words[3]), float(words[4]),
+                                      float(words[5])))
+            elif words[0] == "lanes" and len(words) == 5:
+                run["lanes"] = (float(words[1]), float(words[2]), int(words[3]))
+                run["lane_count"] = int(words[4])
+            elif words[0] == "banks" and len(words) == 4:
+                run["banks"] = (float(words[1]), float(words[2]), int(words[3]))
             elif words[0] == "end" and len(words) == 2:
                 run["end"] = float(words[1])
             else:
@@ -173,12 +213,16 @@ def window(run, guard, period, rd_period):
     measured = [segment for segment in run["stream"] if segment[1] > rise and segment[0] < fall]
     if len(measured) != 1:
         raise Failure(f"{len(measured)} streams while measuring ({rise:.3f} to {fall:.3f} ns), not one")
-    first, last, words = measured[0]
+    first, last, words, shortest, longest = measured[0]
     if first < rise or last > fall:
         raise Failure(f"the stream ({first:.3f} to {last:.3f} ns) is not inside the measurement "
                       f"({rise:.3f} to {fall:.3f} ns)")
-    if abs((last - first) / max(words - 1, 1) - rd_period) > 1e-3:
-        raise Failure(f"{words} words from {first:.3f} to {last:.3f} ns are not one a rd_clk cycle")
+    if words < 2:
+        raise Failure(f"the stream at {first:.3f} ns is one word")
+    cycles = round(longest / rd_period)
+    if longest - shortest > 1e-3 or cycles < 1 or abs(longest - cycles * rd_period) > 1e-3:
+        raise Failure(f"{words} words from {first:.3f} to {last:.3f} ns are not evenly paced in rd_clk cycles "
+                      f"(steps of {shortest:.3f} to {longest:.3f} ns)")
     bank_first, bank_last, bank_edges = run["banks"]
     if bank_edges == 0:
         raise Failure("no edge reached a bank")
@@ -189,11 +233,12 @@ def window(run, guard, period, rd_period):
     stop = math.floor(last - guard)
     if stop - start < 100 * period:
         raise Failure(f"the window {start} to {stop} ns is under 100 core cycles")
-    return rise, fall, measured[0], start, stop
+    return rise, fall, (first, last, words, cycles), start, stop
 
 
 def configured_window(path):
-    """The test and the numeric window of a sign-off configuration's [power] table."""
+    """The test, the plusargs if it gives them, and the numeric window of a sign-off configuration's [power]
+    table."""
     with open(path, "rb") as handle:
         power = tomllib.load(handle).get("power", {})
     window = []
@@ -202,10 +247,12 @@ def configured_window(path):
         if isinstance(value, bool) or not isinstance(value, (int, float)):
             raise Failure(f"{path}: [power] {key} is {value!r}, not a time in ns")
         window.append(float(value))
-    match = re.search(r"(?:^|\s|\+)test=(\S+)", power.get("workload", ""))
+    workload = power.get("workload", "")
+    match = re.search(r"(?:^|\s|\+|,)test=([^\s,]+)", workload)
     if not match:
         raise Failure(f"{path}: [power] workload names no test")
-    return match.group(1), window
+    plusargs = [word for word in workload.split() if word.startswith("+")]
+    return match.group(1), plusargs, window
 
 
 def check_configured(run, window, period):
@@ -213,7 +260,7 @@ def check_configured(run, window, period):
     start, stop = window
     rise = run["rise"][0]
     fall = run["fall"][0] if run["fall"] else run["end"]
-    _, last, _ = [segment for segment in run["stream"] if segment[1] > rise and segment[0] < fall][0]
+    last = [segment for segment in run["stream"] if segment[1] > rise and segment[0] < fall][0][1]
     bank_first = run["banks"][0]
     if start >= stop:
         raise Failure(f"the configured window {start:g} to {stop:g} ns is empty")
@@ -230,9 +277,11 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of its own")
     parser.add_argument("--test", help="bench case; default: the configuration's, else workload")
     parser.add_argument("--period", type=float, action="append", help="core period in ns; default: the first "
-                                                                       "clock's in design.json")
+                                                                       "clock's in the design file")
     parser.add_argument("--config", help="sign-off configuration whose [power] window is checked against the run")
     parser.add_argument("--guard-ns", type=float, default=200.0, help="margin inside each end of the stream")
+    parser.add_argument("--stream-gap", type=int, default=4, help="rd_clk cycles without a word that a paced "
+                                                                  "stream may leave between its words")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for the build and for each run")
     arguments = parser.parse_args()
@@ -240,24 +289,30 @@ def main():
 
     try:
         configured = None
+        plusargs = []
         if arguments.config:
-            test, configured = configured_window(arguments.config)
+            test, plusargs, configured = configured_window(arguments.config)
+            if arguments.test and arguments.test != test:
+                plusargs = []
             arguments.test = arguments.test or test
         arguments.test = arguments.test or "workload"
         name = f"measure_window ({arguments.test})"
         design = json.load(open(os.path.join(arguments.root, arguments.design)))
+        plusargs = plusargs or bench_plusargs(design, arguments.test)
         rd_period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "rd_clk")
         periods = arguments.period or [float(design["clocks"][0]["period_ns"])]
         binary = build(arguments, design)
         rows = []
         for period in periods:
-            text, log = simulate(arguments, binary, period)
+            text, log = simulate(arguments, binary, period, plusargs)
             run = parse_run(text)
-            rise, fall, (first, last, words), start, stop = window(run, arguments.guard_ns, period, rd_period)
+            rise, fall, (first, last, words, cycles), start, stop = window(run, arguments.guard_ns, period,
+                                                                           rd_period)
             lane_first, lane_last, lane_edges = run["lanes"]
             bank_first, bank_last, bank_edges = run["banks"]
-            rows.append(f"period {period:g} ns: measuring {rise:.3f} to {fall:.3f} ns; stream {words} words, "
-                        f"first {first:.3f} ns, last {last:.3f} ns; lane edges {lane_edges} from "
+            rows.append(f"period {period:g} ns ({' '.join(plusargs)}): measuring {rise:.3f} to {fall:.3f} ns; "
+                        f"stream {words} words, one every {cycles} rd_clk cycles, first {first:.3f} ns, last "
+                        f"{last:.3f} ns; {run['lane_count']} lanes, lane edges {lane_edges} from "
                         f"{lane_first:.3f} to {lane_last:.3f} ns; bank edges {bank_edges} from {bank_first:.3f} "
                         f"to {bank_last:.3f} ns; run ends {run['end']:.3f} ns; window from_ns = {start}, "
                         f"to_ns = {stop} ({stop - start} ns, guard {arguments.guard_ns:g} ns); log {log}")
