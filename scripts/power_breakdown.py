@@ -142,8 +142,9 @@ def read_accesses(path):
     return counts
 
 
-def lane_edges(case_path):
-    """Edges counted by each lane, from the workload's expected readout of the lane edge counters."""
+def lane_edges(case_path, lanes):
+    """Edges counted by each lane of the level, from the workload's expected readout of the lane edge counters.
+    The case reads all four counters, and those of lanes that the level does not build must read zero."""
     reads = {}
     lines = open(case_path).read().split("\n")
     for index, line in enumerate(lines):
@@ -155,7 +156,11 @@ def lane_edges(case_path):
             reads[int(match.group(2), 16) - 0x18] = int(answer[2], 16)
     if len(reads) != 4:
         sys.exit(f"power_breakdown: {case_path}: {len(reads)} lane edge counters read, not 4")
-    return [reads[lane] for lane in range(4)]
+    for lane, count in reads.items():
+        if lane not in lanes and count:
+            sys.exit(f"power_breakdown: {case_path}: lane {lane} has no bank in the layout, but its counter "
+                     f"reads {count}")
+    return {lane: reads[lane] for lane in lanes}
 
 
 def group_of(row, clock):
@@ -300,7 +305,11 @@ def main():
     energies = read_sram_energies(f"{arguments.power}/macro0.lib")
     core_rate = activity.get("core_clk", (0, 0))[0] / 2
     wr_rate = activity.get("wr_clk", (0, 0))[0] / 2
-    edges = lane_edges(arguments.case) if arguments.case else None
+    lanes = sorted({int(match.group(1)) for row in rows if row["cell"].startswith("RM_IHPSG13")
+                    for match in [re.match(r"g_lane\[(\d)\]", row["instance"])] if match})
+    if not lanes:
+        sys.exit(f"power_breakdown: {arguments.power}/instances.tsv holds no bank macro")
+    edges = lane_edges(arguments.case, lanes) if arguments.case else None
     counted = read_accesses(arguments.accesses) if arguments.accesses else None
     sram_rows = []
     timer_reads = 0.0
@@ -372,7 +381,7 @@ def main():
     out.append(table(f"SRAM macros by port and access kind, run {arguments.run} (mW; accesses in the window)",
                      header, sram_rows))
     if edges:
-        out.append(f"Edges counted by the lanes in the workload: {', '.join(str(e) for e in edges)}.\n")
+        out.append(f"Edges counted by the lanes in the workload: {', '.join(str(e) for e in edges.values())}.\n")
     out.append("An access is a clock cycle in a read or write state of the port's enables. Their number is the "
                "state's probability times the cycles of the window, with the pins of one net taken together. "
                "The activity gives it exactly where the enables change only at clock edges, as in the bench "
@@ -416,6 +425,11 @@ def main():
     names = [unit for unit, _ in UNITS] + ["outside the units", "clock trees outside the units", "spares",
                                             "decap, fill and antenna cells"]
     for name in names:
+        # Lanes and banks that the level does not build
+        if name.startswith(("lane ", "stats bank ")) and int(name.split()[-1]) not in lanes:
+            if name in units:
+                sys.exit(f"power_breakdown: {name} has cells, but no bank macro of its lane is in the layout")
+            continue
         count, power, clocks, registers = units.get(name, [0, 0.0, 0.0, 0.0])
         unit_rows.append([name, count, mw(registers), mw(power - registers), mw(clocks), mw(power + clocks),
                           f"{(power + clocks) / total * 100:.1f}"])
