@@ -296,40 +296,58 @@ signoff_density: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(SIGNOFF_DENSITY_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-density
 
 # POWER
-# Idle power comes from the power check alone, on the idle run (signoff/wsc_top_idle.toml). The breakdown
+# Idle power comes from the power check alone, on the idle run (signoff/LEVEL_idle.toml). The breakdown
 # groups the power check's instance table of each run by cell kind, SRAM port and unit.
 SIGNOFF_IDLE_CONFIG ?= signoff/$(FLOW_DESIGN)_idle.toml
-POWER_RUNS := build/signoff/$(FLOW_DESIGN) build/signoff/$(FLOW_DESIGN)-idle build/signoff/$(FLOW_DESIGN)-measure
-POWER_RUN_NAME ?= $(FLOW_DESIGN)
 
 .PHONY: power_idle power_measure power_breakdown
 power_idle: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
 	$(SIGNOFF) run $(SIGNOFF_IDLE_CONFIG) --only power -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-idle
 
 # Power while the workload's stream is measured comes from the power and IR checks on the workload run,
-# counted inside the stream (signoff/wsc_top_measure.toml). The window moves with the core period, so it
-# is checked against an RTL run at design.json's period first.
+# counted inside the stream (signoff/LEVEL_measure.toml). The window moves with the core period, so it is
+# checked against an RTL run at the period of the level's design file first.
 SIGNOFF_MEASURE_CONFIG ?= signoff/$(FLOW_DESIGN)_measure.toml
 
 power_measure: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def $(call content,scripts/measure_window.py)
-	python3 scripts/measure_window.py --config $(SIGNOFF_MEASURE_CONFIG) --work build/measure_window
+	python3 scripts/measure_window.py --design $(DESIGN_JSON) --config $(SIGNOFF_MEASURE_CONFIG) \
+	    --work build/measure_window/$(FLOW_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_MEASURE_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/$(FLOW_DESIGN)-measure
 
+# Each run's sign-off folder and title, and the folder of the tables, can be given on the command line,
+# for a workload taken from a whole sign-off run under another name. The workload's case is taken from the
+# case folder of the design file's workload run, and its readout of the lane counters gives each lane's
+# edges.
+POWER_RUN_NAME ?= $(FLOW_DESIGN)
+POWER_WORKLOAD_RUN ?= build/signoff/$(FLOW_DESIGN)
+POWER_IDLE_RUN ?= build/signoff/$(FLOW_DESIGN)-idle
+POWER_MEASURE_RUN ?= build/signoff/$(FLOW_DESIGN)-measure
+POWER_WORKLOAD_NAME ?= $(POWER_RUN_NAME)
+POWER_IDLE_NAME ?= $(POWER_RUN_NAME), idle
+POWER_MEASURE_NAME ?= $(POWER_RUN_NAME), measuring
+POWER_REPORTS ?= $(FLOW_REPORTS)
+POWER_CASE ?= $(shell python3 -c 'import json, sys; \
+    runs = [run.split() for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
+    words = next((run for run in runs if "+test=workload" in run), None); \
+    folders = [word[len("+cases="):] for word in words or [] if word.startswith("+cases=")]; \
+    print((folders + ["tests/cases"])[0] + "/workload.case" if words else "")' $(DESIGN_JSON))
+
 power_breakdown: $(call content,scripts/power_breakdown.py)
-	mkdir -p $(FLOW_REPORTS)
-	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)/power \
-	    --activity build/signoff/$(FLOW_DESIGN)/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
-	    --case tests/cases/workload.case --report build/signoff/$(FLOW_DESIGN)/report.json \
-	    --run "$(POWER_RUN_NAME)" > $(FLOW_REPORTS)/power_workload.txt
-	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)-idle/power \
-	    --activity build/signoff/$(FLOW_DESIGN)-idle/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
-	    --report build/signoff/$(FLOW_DESIGN)-idle/report.json \
-	    --run "$(POWER_RUN_NAME), idle" > $(FLOW_REPORTS)/power_idle.txt
-	python3 scripts/power_breakdown.py --power build/signoff/$(FLOW_DESIGN)-measure/power \
-	    --activity build/signoff/$(FLOW_DESIGN)-measure/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
-	    --report build/signoff/$(FLOW_DESIGN)-measure/report.json \
-	    --run "$(POWER_RUN_NAME), measuring" > $(FLOW_REPORTS)/power_measure.txt
-	cat $(FLOW_REPORTS)/power_workload.txt $(FLOW_REPORTS)/power_idle.txt $(FLOW_REPORTS)/power_measure.txt
+	@test -n "$(POWER_CASE)" || { echo "power_breakdown: $(DESIGN_JSON) has no bench run +test=workload"; exit 1; }
+	mkdir -p $(POWER_REPORTS)
+	python3 scripts/power_breakdown.py --power $(POWER_WORKLOAD_RUN)/power \
+	    --activity $(POWER_WORKLOAD_RUN)/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --case $(POWER_CASE) --report $(POWER_WORKLOAD_RUN)/report.json \
+	    --run "$(POWER_WORKLOAD_NAME)" > $(POWER_REPORTS)/power_workload.txt
+	python3 scripts/power_breakdown.py --power $(POWER_IDLE_RUN)/power \
+	    --activity $(POWER_IDLE_RUN)/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --report $(POWER_IDLE_RUN)/report.json \
+	    --run "$(POWER_IDLE_NAME)" > $(POWER_REPORTS)/power_idle.txt
+	python3 scripts/power_breakdown.py --power $(POWER_MEASURE_RUN)/power \
+	    --activity $(POWER_MEASURE_RUN)/activity/activity.tcl --def $(FLOW_BUILD)/final.def \
+	    --report $(POWER_MEASURE_RUN)/report.json \
+	    --run "$(POWER_MEASURE_NAME)" > $(POWER_REPORTS)/power_measure.txt
+	cat $(POWER_REPORTS)/power_workload.txt $(POWER_REPORTS)/power_idle.txt $(POWER_REPORTS)/power_measure.txt
 
 # OFFSET PROBE
 # The level placed in a folder of its own with no offsets at the macro clock pins, then its paths by
