@@ -1,7 +1,7 @@
 Winnipeg-WSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). For the two-lane level ``wsc_top_l2``, a fifth round read the requirements and the plan with its section Two-lane derivative, and worked an 8x stream at the slot limit, a 16x stream that skips, each reset alone and a swap at two lanes, scan shift, the skew schedule at both corners and both ends of its landing, the hold margins and the outline through it at 6.45 ns (V1 to V9). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +187,58 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - the pass is given in core cycles (about 9,500) with its time at both periods, 61 and 56 us
      - run ``calibration`` (its pass runs under the bench's poll of STATUS)
+   * - V1
+     - A core reset alone during an update pass, after shadow entries 0 to 99 are written, ends the pass and with it the only rule that refuses SWAP. No swap is pending, and the table-loaded flag, which a core reset alone keeps, is not said to track whether the shadow was completely written, so the plan accepts a SWAP after the reset. It puts into service entries 100 to 255 that the pass never wrote, which hold the table that the last swap retired or, if nothing was written there since a reset of both domains, undefined contents
+     - high
+     - a flag that the shadow is complete, cleared when a pass starts, set when the pass writes entry 255 (and by TABLE_WRITE as the interface defines), cleared by a swap and reset only with the handshake registers. SWAP is refused while it is clear, and the interface states what a core reset during a pass leaves in the shadow
+     - open
+   * - V2
+     - The plan names no two-lane workload at the slot limit, and the throughput figure (edges taken by the lanes over SPAN_CYCLES) gives the stream's edge rate, not the level's. An 8x stream at its worst is a word every 15.14 ns with four dispatched edges, 264 edges/us or 1.70 edges per core cycle at 6.45 ns. The bench keeps rd_clk at 7.57 ns, where a word in every cycle is a 16x stream that skips, and the four-lane workload (5,576 edges in 54 us, about 103 edges/us) reaches 39% of the limit. Neither shows that every edge of an 8x stream is measured
+     - medium
+     - the plan states the two-lane workload, a word every 15.14 ns with four dispatched edges in every word (2T runs) and then random data, long enough to pass the halving point. The run must give 264 edges/us with QUEUE_SKIPS at 0, and the queue then peaks at 6 of its 8 entries. A 16x run reports its figure beside QUEUE_SKIPS and LANE_EDGES
+     - open
+   * - V3
+     - Each offset clears its macro's input hold by the tree's 0.1 ns margin only when it lands exactly on target. At the early end of the 0.15 ns landing, table ``A_CLK`` at 0.55 ns leaves +0.009 ns at the slow corner. At the fast corner, with 0.45 of the slow offset, the statistics macros at 0.20 ns leave +0.038 ns, table ``A_CLK`` at 0.55 ns +0.032 ns and table ``B_CLK`` at 0.45 ns +0.046 ns, all under the ECO's 0.05 ns. With run D6's 0.30 ns for 0.70 ns, table ``A_CLK`` leaves +0.084 ns at the fast corner even on target
+     - medium
+     - each offset is derived at the early end of its landing and at the smallest fast-to-slow ratio seen (0.43), which gives about -0.50 ns (statistics), -0.90 ns (table ``A_CLK``) and -0.75 ns (table ``B_CLK``). At the late end (0.65, 1.05 and 0.90 ns) each stays within 1.2 ns, the statistics input setup keeps about +0.50 ns placed and the table contents' crossing keeps 4.3 ns. Hold at the read-data registers is checked at these offsets. If the offsets stay, the plan counts the hold buffers at the macro inputs in the budget
+     - open
+   * - V4
+     - The offsets rest on placed figures (run O1) that the four-lane derivation does not bear out. By that derivation (6.245 ns from the macro's clock edge to the capture edge, and about 0.25 ns of an offset taken by the derates on the clock paths and the read-data register's own branch), the statistics read at 6.45 ns without offset keeps 6.45 - 6.245 - 0.25 = -0.045 ns, and run F0's +0.086 ns at 0.70 ns and 5.882 ns gives -0.046 ns. O1 reads +0.354 ns. Nothing fails by the four-lane figures (about +0.30 ns at -0.35 ns), but the 0.40 ns is not explained, and the balance of read and input setup at -0.35 ns (+0.704 and +0.799 ns) and the input hold that sets every offset come from the same placed run
+     - low
+     - the plan says what O1 times (ideal or propagated clocks, derates, the macro's load and slew) and takes the schedule's setup and hold figures from the tree stage, with the tree's skew and derates in them. The balance at the chosen offsets is restated from those figures
+     - open
+   * - V5
+     - At 16x the full queue skips the last edges of the densest words, so the skips fall on classes of short runs, and QUEUE_SKIPS, one total, does not say which. A stream repeating 1100110011110000 has edges at bits 0, 2, 4 and 6 of one word and at bits 8 and 12 of the next, six edges for the 4.70 lane slots of two words at 7.57 ns. The two edges of the second word and the first two of the first always find room, so the 1.30 edges skipped per pair of words all come from bits 4 and 6, each kept in about 35% of pairs. Class 0 (leading, 2T mark, 2T space, bit 4) is then counted at 35% of its rate, class 16 at 67%, and classes 2, 8 and 26 at 100%
+     - low
+     - the dispatcher keeps or skips each word's edges together, decided from the entries free before the word (a word is skipped when fewer than four are free), so which words are kept does not depend on their own edges. At 8x no more than two entries are queued at a release, so nothing is skipped there. The plan states which edges are skipped
+     - open
+   * - V6
+     - The outputs' hold reading is corrected at the fast corner only. At the slow corner outputs read 0.12 ns (func) and 0.29 ns (shift) low, and the correction taken at the fast corner removes 0.05 and 0.11 ns of it, so they still read 0.07 and 0.18 ns low there. With the ECO's 0.05 ns margin, hold repair at the slow corner pads any output whose hold in shift is under about 0.23 ns by sign-off's reading, which is the padding that the correction was meant to stop (27 of 33 notch outputs in release 1.4)
+     - low
+     - the difference is taken and applied at each corner in that corner's session, or outputs that sign-off's reading passes are left out of hold repair at the slow corner
+     - open
+   * - V7
+     - A read-channel reset alone asserts the core side of the front end asynchronously, while the dispatcher, its queue and the packet counters follow core_rst_n only and go on sampling the classifier. If the classifier's registers clear inside the setup window of the core edge at which a word's four edges are appended, the queue captures the edge valids and windows partly reset, and can take an edge with a wrong window or address, or a count that disagrees with its entries. The restart is then not the clean one that the plan states
+     - low
+     - the core side of the front end also asserts the read-channel reset through its synchronizer (core_clk runs during a read-channel reset), or the release strobe into the dispatcher and the counters is qualified by a registered copy of that reset, so that no register outside the reset samples an asynchronous reset edge
+     - open
+   * - V8
+     - A swap is pending while the write pulse generator writes (``wpg_addr_valid`` high in every cycle), and wr_rst_n alone is asserted for a few cycles. The handshake survives the reset, but the plan does not say what the four samples of ``wpg_addr_valid`` hold after it. If they reset low, the first wr_clk edge after the release finds four low samples and takes the swap while addresses still arrive, so the rest of the write uses the other table, which the four-cycle gap rule exists to prevent
+     - low
+     - the samples reset to high (a gap count to zero), so that after a wr_clk reset a swap waits for four low samples taken after the release
+     - open
+   * - V9
+     - The rows of the two-lane size table add up to 31,809 cells and 541,855 um2, against totals of 31,813 cells and 542,011 um2 (the registers add up to the stated 6,054)
+     - low
+     - the missing 4 cells and 156 um2 get a row of their own, or the totals are corrected
+     - open
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
 
 In the third round these cases held: runs of 2, 3 and 8 edges on one entry, one- and two-cycle gaps between edges of one entry, A B A B and A A B A; a run through STOP and its drain followed by STATS_READ or UPDATE; CLEAR after the last edge; rd_rst_n and wr_rst_n alone with the first access after each; scan shift through the new gates; a LATENCY write and a read-channel reset with the fill after them.
 
 The fourth round also left questions that are not faults. Release 1.4 is not an ECO: it is the whole flow from the RTL, with release 1.3's boundary held by the frozen table and release 1.3 rebuilt from its own commit. The offsets hold in shift mode, since the clock muxes sit at the three roots and the macros hang below them. The port budgets count from the mean register arrival of their clock in func and of scan_clk in shift, so a packet input leaves 2.382 ns of the 5.882 ns period inside the block. The reset bound of one core period now also applies into the rd_clk and wr_clk synchronizers, which release synchronously. The bench keeps rd_clk and wr_clk at 7.57 ns and takes only the core period from ``+period_ns``.
+
+In the fifth round these cases held: an 8x stream of four dispatched edges in every word (a word every 2.35 core cycles against the two that the lanes need, the queue at most 6 of 8 entries even with two words one cycle apart, no skip while words come at least two core periods apart), the input FIFO, a 2T tone at 16x (about 41% of its edges skipped, at most two a cycle, the lanes' edges and QUEUE_SKIPS adding up to the dispatched edges), rd_rst_n and wr_rst_n alone with edges queued, the update pass over two banks (N at most 2,046), the outline figures and the room in the column, the channel and the band west of the tables, every offset within 1.2 ns at the late end of its landing, and the port budgets at 6.45 ns.
+
+The fifth round also left questions that are not faults. The plan gives the two-lane level no scan figures (chains, their length, lockups between the rd_clk, wr_clk and core_clk trees) and does not say where scan_clk enters and where the three clock muxes sit on an outline 3.3 mm long, which sets the skew between the trees in shift. It does not say whether the edges that a core reset alone loses include the up to eight queued ones. Runs D2 to D4 do not say which skew schedule they ran, nor run D6 whether it had the final one. The level has no power figure and no hold-buffer share of its own. The hold lost from the tree stage to the routed layout is given at the fast corner only, and the tree's 0.1 ns margin is 0.003 ns under the ECO's margin and the 99th percentile together. At the level's table ``A_CLK`` offset the crossing of the table contents keeps 2 x 6.45 - 0.70 - 7.57 = 4.63 ns, where the plan gives 4.7 ns from the four-lane offset.
