@@ -1760,17 +1760,20 @@ def case_workload_8x(lanes, **timing):
 
 def case_stream_16x(lanes, **timing):
     script = Script("stream_16x", lanes,
-                    "Two lanes at 16x and in a burst of eight words read back to back: edges skipped and counted.",
-                    **timing)
+                    "Two lanes at 16x and in bursts of eight words read back to back, edges skipped and counted, "
+                    "and random data at 8x.", **timing)
     fast_words = 600
     paced_words = 100
     fill_words = 20
     tail_words = 40
     idle_words = 60
+    random_words = 600
     total = fast_words + paced_words + fill_words + tail_words + idle_words + fill_words
     recording = Recording(seed=131, latency=29, amplitude=15, tone=True,
                           regions=[Region(total, jitter=0.04, noise=2.0)])
-    script.words = recording.words
+    random_data = Recording(seed=132, latency=29, amplitude=15,
+                            regions=[Region(random_words, jitter=0.06, noise=3.0)])
+    script.words = recording.words + random_data.words
 
     script.say("configuration")
     script.reg_read(wsc.REG_ID)
@@ -1819,15 +1822,26 @@ def case_stream_16x(lanes, **timing):
     script.stop()
     script.read_counters()
     script.read_all_stats(0xE0, 32)
+    burst_span = script.model.read_register(wsc.REG_SPAN_CYCLES)
+
+    # Random data at 8x brings one to four edges a word, so a word can find the queue still holding an edge
+    # of the word before, and the lanes then depend on arrival timing. No edge may be skipped.
+    script.say("random data at 8x: every edge measured")
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SETTING, 4)
+    script.clear()
+    measure(script, [(total, random_words, None)], gap=1)
+    script.read_counters()
+    script.read_all_stats(0x80, 32)
     script.end()
 
     assert released == 4 * (fast_words - 6), released
     assert fast_skips > released // 4, fast_skips
     assert burst_skips == 10, burst_skips
     assert paced_edges + burst_skips == 4 * (paced_words + wsc.FIFO_DEPTH + tail_words)
+    assert burst_span == 11, burst_span
     model = script.model
-    assert model.counters[wsc.REG_QUEUE_SKIPS] == 10 and model.lane_counters[wsc.REG_LANE_EDGES] == [11, 11]
-    assert model.read_register(wsc.REG_SPAN_CYCLES) == 11
+    assert model.counters[wsc.REG_QUEUE_SKIPS] == 0 and lane_edges(script) > 2 * random_words, model.counters
     return script, {"words": len(script.words), "passes": 0}
 
 
