@@ -28,3 +28,10 @@ proc price_period_against_area {ratio} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# HOLD TO THE MARGIN
+# The repair also pads ends that already meet the hold margin, to keep slack in hand. On a routed layout,
+# which the flow reads close to sign-off, only the ends under the margin are repaired.
+proc repair_hold_to_margin {margin buffer_percent} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -hold_missed_only
+}
