@@ -148,6 +148,17 @@ lassign [eco_round 1 {
     repair_timing -setup -setup_margin $eco_setup_margin
 }] changed_design touched_design
 
+# Levels with eco_hold_missed_only repair only the ends under the margin, since the routed flow reads hold
+# close to sign-off; the others also pad ends that meet it.
+proc repair_eco_hold {} {
+    global eco_hold_margin hold_buffer_percent_max eco_hold_missed_only
+    if {$eco_hold_missed_only} {
+        repair_hold_to_margin $eco_hold_margin $hold_buffer_percent_max
+    } else {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
+    }
+}
+
 # HOLD ON THE NEW ROUTES
 # The first round routes every net of a changed cell again, and a new route can change a path's delay by
 # far more than the hold margin, so hold is repaired only on the wires that the first round left.
@@ -159,7 +170,7 @@ foreach corner [dict keys $corner_libs] {
     puts "Worst hold at the $corner corner before the hold repair: [dict get $hold_before $corner]"
 }
 lassign [eco_round 2 {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
+    repair_eco_hold
 }] changed_hold touched_hold
 read_corner_parasitics [dict keys $corner_libs]
 set hold_after [dict create]
@@ -180,7 +191,7 @@ foreach corner [dict keys $corner_libs] {
     puts "Worst shift hold at the $corner corner before its repair: [dict get $shift_before $corner]"
 }
 lassign [eco_round 3 {
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent_max
+    repair_eco_hold
 }] changed_shift touched_shift
 read_corner_parasitics [dict keys $corner_libs]
 set shift_after [dict create]

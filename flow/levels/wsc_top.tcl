@@ -62,6 +62,7 @@ set hold_margin 0.1                  ;# hold into the SRAMs needs this much at t
 # the ECO stage repairs setup and hold once more on the extracted layout.
 set eco_setup_margin 0.35
 set eco_hold_margin 0.06
+set eco_hold_missed_only 0           ;# release 1.4 also pads ends that meet the margin
 # In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
 # nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
 set eco_area_per_period 20
