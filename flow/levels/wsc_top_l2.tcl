@@ -65,7 +65,8 @@ set hold_margin 0.1                  ;# the ECO's margin and the 99th percentile
 # output to the read-data register) and the hold into the table macros short of sign-off's margins, so
 # the ECO stage repairs setup and hold once more on the extracted layout.
 set eco_setup_margin 0.35
-set eco_hold_margin 0.05              ;# the routed flow read hold up to 0.042 ns above sign-off (run L2-H)
+set eco_hold_margin 0.05              ;# the routed flow read hold up to 0.042 ns above sign-off (run H2)
+set eco_hold_missed_only 1           ;# only ends under the margin; the flow reads hold within 0.042 ns of sign-off here
 # In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
 # nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
 set eco_area_per_period 20
