@@ -195,18 +195,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V2
      - The plan names no two-lane workload at the slot limit, and the throughput figure (edges taken by the lanes over SPAN_CYCLES) gives the stream's edge rate, not the level's. An 8x stream at its worst is a word every 15.14 ns with four dispatched edges, 264 edges/us or 1.70 edges per core cycle at 6.45 ns. The bench keeps rd_clk at 7.57 ns, where a word in every cycle is a 16x stream that skips, and the four-lane workload (5,576 edges in 54 us, about 103 edges/us) reaches 39% of the limit. Neither shows that every edge of an 8x stream is measured
      - medium
-     - the plan states the two-lane workload, a word every 15.14 ns with four dispatched edges in every word (2T runs) and then random data, long enough to pass the halving point. The run must give 264 edges/us with QUEUE_SKIPS at 0, and the queue then peaks at 6 of its 8 entries. A 16x run reports its figure beside QUEUE_SKIPS and LANE_EDGES
-     - open
+     - the plan's section Two-lane derivative names the level's workload: the sustained 8x stream, a 2T tone with a word on every other rd_clk cycle and four dispatched edges in every word, from which sign-off takes bench_measured_edges_per_us (at least 264) and bench_skipped_edges (at most 0) and the power; ``stream_16x`` runs a word on every cycle and checks QUEUE_SKIPS and the lanes' counts against the model, and ends with random data at 8x that must skip nothing
+     - run ``workload`` of the two-lane cases (264.2 edges/us, 0 skipped, sign-off runs T1 and T2); run ``stream_16x`` (310.1 edges/us, 976 skipped and counted; 0 skipped in its random data at 8x)
    * - V3
      - Each offset clears its macro's input hold by the tree's 0.1 ns margin only when it lands exactly on target. At the early end of the 0.15 ns landing, table ``A_CLK`` at 0.55 ns leaves +0.009 ns at the slow corner. At the fast corner, with 0.45 of the slow offset, the statistics macros at 0.20 ns leave +0.038 ns, table ``A_CLK`` at 0.55 ns +0.032 ns and table ``B_CLK`` at 0.45 ns +0.046 ns, all under the ECO's 0.05 ns. With run D6's 0.30 ns for 0.70 ns, table ``A_CLK`` leaves +0.084 ns at the fast corner even on target
      - medium
-     - each offset is derived at the early end of its landing and at the smallest fast-to-slow ratio seen (0.43), which gives about -0.50 ns (statistics), -0.90 ns (table ``A_CLK``) and -0.75 ns (table ``B_CLK``). At the late end (0.65, 1.05 and 0.90 ns) each stays within 1.2 ns, the statistics input setup keeps about +0.50 ns placed and the table contents' crossing keeps 4.3 ns. Hold at the read-data registers is checked at these offsets. If the offsets stay, the plan counts the hold buffers at the macro inputs in the budget
-     - open
+     - no change of offsets. The offsets set how many hold buffers the macro inputs need, not whether hold is met: the tree and ECO stages repair hold to their margins at both corners after the tree has landed, so a late landing adds buffers. The plan states this (section Two-lane derivative, Skew schedule). Larger offsets would take input setup and add tap buffers for every macro to save a few hold buffers
+     - runs D7 and D8 (largest landing error 0.081 ns, early); sign-off run T2: hold +0.092 ns at the fast corner in both modes; project check: hold buffers 0.66% (D7), at most 0.01% needed in one mode and corner
    * - V4
      - The offsets rest on placed figures (run O1) that the four-lane derivation does not bear out. By that derivation (6.245 ns from the macro's clock edge to the capture edge, and about 0.25 ns of an offset taken by the derates on the clock paths and the read-data register's own branch), the statistics read at 6.45 ns without offset keeps 6.45 - 6.245 - 0.25 = -0.045 ns, and run F0's +0.086 ns at 0.70 ns and 5.882 ns gives -0.046 ns. O1 reads +0.354 ns. Nothing fails by the four-lane figures (about +0.30 ns at -0.35 ns), but the 0.40 ns is not explained, and the balance of read and input setup at -0.35 ns (+0.704 and +0.799 ns) and the input hold that sets every offset come from the same placed run
      - low
-     - the plan says what O1 times (ideal or propagated clocks, derates, the macro's load and slew) and takes the schedule's setup and hold figures from the tree stage, with the tree's skew and derates in them. The balance at the chosen offsets is restated from those figures
-     - open
+     - the plan says that run O1 times ideal clocks, without the trees' derates, and that the trees and the routed wires take 0.25 to 0.4 ns off the macro reads, as at four lanes; the routed figures at the chosen offsets are quoted beside O1's
+     - runs O1 and D7 (statistics read +0.632 ns in the flow after the ECO); sign-off run T2 (no setup path under +0.345 ns)
    * - V5
      - At 16x the full queue skips the last edges of the densest words, so the skips fall on classes of short runs, and QUEUE_SKIPS, one total, does not say which. A stream repeating 1100110011110000 has edges at bits 0, 2, 4 and 6 of one word and at bits 8 and 12 of the next, six edges for the 4.70 lane slots of two words at 7.57 ns. The two edges of the second word and the first two of the first always find room, so the 1.30 edges skipped per pair of words all come from bits 4 and 6, each kept in about 35% of pairs. Class 0 (leading, 2T mark, 2T space, bit 4) is then counted at 35% of its rate, class 16 at 67%, and classes 2, 8 and 26 at 100%
      - low
@@ -215,8 +215,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V6
      - The outputs' hold reading is corrected at the fast corner only. At the slow corner outputs read 0.12 ns (func) and 0.29 ns (shift) low, and the correction taken at the fast corner removes 0.05 and 0.11 ns of it, so they still read 0.07 and 0.18 ns low there. With the ECO's 0.05 ns margin, hold repair at the slow corner pads any output whose hold in shift is under about 0.23 ns by sign-off's reading, which is the padding that the correction was meant to stop (27 of 33 notch outputs in release 1.4)
      - low
-     - the difference is taken and applied at each corner in that corner's session, or outputs that sign-off's reading passes are left out of hold repair at the slow corner
-     - open
+     - the ECO stage of the two-lane level repairs only the hold ends under its margin (the router's repair otherwise pads ends that meet it), so the slow corner's lower reading of the outputs no longer pads them; the credit is still taken at the fast corner only, and the slow corner reads outputs low, which the plan and the run record state
+     - run D8: 2 of the 33 notch outputs behind a hold buffer, against 27 in run D7 and in release 1.4; no hold buffer added by the ECO
    * - V7
      - A read-channel reset alone asserts the core side of the front end asynchronously, while the dispatcher, its queue and the packet counters follow core_rst_n only and go on sampling the classifier. If the classifier's registers clear inside the setup window of the core edge at which a word's four edges are appended, the queue captures the edge valids and windows partly reset, and can take an edge with a wrong window or address, or a count that disagrees with its entries. The restart is then not the clean one that the plan states
      - low
@@ -230,8 +230,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V9
      - The rows of the two-lane size table add up to 31,809 cells and 541,855 um2, against totals of 31,813 cells and 542,011 um2 (the registers add up to the stated 6,054)
      - low
-     - the missing 4 cells and 156 um2 get a row of their own, or the totals are corrected
-     - open
+     - the size table gets a row for the top level, the resets, the clock muxes and the table wrappers (280 cells, 12 registers, 3,017 um2), and its rows add up to the totals
+     - the plan, section Two-lane derivative, Size
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
 

@@ -470,10 +470,10 @@ The first two-lane synthesis (run D1, ``make LEVEL=wsc_top_l2 synth`` at commit 
      - 4,177, 4,434, 146
      - 691, 845, 51
      - 66,304, 74,453, 3,310
-   * - top level, resets, clock muxes
-     - 276
+   * - top level, resets, clock muxes, table wrappers
+     - 280
      - 12
-     - 2,862
+     - 3,017
    * - total
      - 31,813 (30,561 logic cells)
      - 6,054
@@ -553,6 +553,13 @@ The schedule was derived again from placed paths. ``make offset_probe`` places t
 
 All figures are in ns at the slow corner unless marked. Each offset is the least that clears the input hold by the tree's hold margin of 0.1 ns at both corners. The tree gives the fast corner about 0.45 of the slow corner's offset (0.30 to 0.32 ns for 0.70 in the routed skew report of run D6), so the fast corner sets every offset. An early macro clock gains the read what the inputs lose in setup, and the statistics read and input setup come out within 0.1 ns of each other at -0.35 ns. Every offset stays within the specification's 1.2 ns and must land within 0.15 ns after routing.
 
+The offsets of run O1 are taken with ideal clocks. Behind the tree, the 5% derates on the two clock paths and the routed wires take 0.25 to 0.4 ns off the macro reads, as they did at four lanes (section Speed grade), so the statistics read keeps about +0.3 ns where O1 gave +0.354 ns plus the offset (run D7: +0.632 ns in the flow, and no setup path under +0.345 ns in sign-off run T2). An offset that lands late by up to 0.15 ns takes as much from its input hold at the slow corner, and 0.45 of it at the fast corner. The hold repair of the tree and the ECO then adds the buffers that the landing calls for, so the offset sets how many hold buffers the macro inputs need, not whether hold is met.
+
+Bench
+~~~~~
+
+The locked bench runs unchanged at two lanes, with the DUT's module name changed in its generated copy, and reads the level's cases from ``tests/cases_l2``, which the model writes for two lanes beside the locked four-lane cases. The level's ``workload`` is the sustained 8x stream: a 2T tone with a word on every other ``rd_clk`` cycle (15.14 ns), four edges a word, 264.2 edges/us, every edge measured. Sign-off takes ``bench_measured_edges_per_us`` (at least 264) and ``bench_skipped_edges`` (at most 0) and the power from that run. ``stream_16x`` runs a word on every ``rd_clk`` cycle and checks the skip counter and the lanes' counts against the model. The other ten runs take the four-lane cases' subjects (calibration, alignment, the three resets, the swap gap, readout, errors with lanes 2 and 3 named, short runs and the power limit) to two lanes. ``config_change`` and ``idle`` run from ``make LEVEL=wsc_top_l2 sim-extra``. Their figures, coverage and mutants are in the bench notes (Winnipeg-WSC testbench, section Two-lane level).
+
 Hold
 ~~~~
 
@@ -561,7 +568,7 @@ In release 1.4 the ECO stage padded 27 of the 33 notch outputs with hold buffers
 The margins come from the same comparison on the routed layout (run H2), endpoint by endpoint:
 
 - The routed flow reads hold at most 0.042 ns better than sign-off (registers in shift at the slow corner), 0.018 ns at the fast corner. The ECO's hold margin is 0.05 ns.
-- From the tree stage to the routed layout, hold at the fast corner loses 0.005 ns at the median, 0.053 ns at the 99th percentile and 0.14 ns at most. The tree and global-route stages keep 0.1 ns, the ECO's margin and that percentile, so that few endpoints are left to the ECO.
+- From the tree stage to the routed layout, hold at the fast corner loses 0.005 ns at the median, 0.053 ns at the 99th percentile and 0.14 ns at most. The tree and global-route stages keep 0.1 ns, about the ECO's margin and that percentile (0.103 ns), so that few endpoints are left to the ECO: in run H2 none was under 0.06 ns after routing.
 
 Release 1.4's reading of ports stays as it is in the four-lane level, since changing it would move that layout.
 
