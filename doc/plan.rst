@@ -570,7 +570,14 @@ The margins come from the same comparison on the routed layout (run H2), endpoin
 - The routed flow reads hold at most 0.042 ns better than sign-off (registers in shift at the slow corner), 0.018 ns at the fast corner. The ECO's hold margin is 0.05 ns.
 - From the tree stage to the routed layout, hold at the fast corner loses 0.005 ns at the median, 0.053 ns at the 99th percentile and 0.14 ns at most. The tree and global-route stages keep 0.1 ns, about the ECO's margin and that percentile (0.103 ns), so that few endpoints are left to the ECO: in run H2 none was under 0.06 ns after routing.
 
-Release 1.4's reading of ports stays as it is in the four-lane level, since changing it would move that layout.
+The router's hold repair also pads ends that already meet its margin, to keep slack in hand. On the routed layout of run D7 that put hold buffers on 27 of the 33 notch outputs, as in release 1.4, although sign-off reads their hold far above the margin. The level's ECO stage therefore repairs only the ends under its margin, which the flow reads within 0.042 ns of sign-off (run D8: the ECO added no hold buffer, 2 notch outputs are behind a hold buffer, and the layout has 354 hold buffers, 0.57% of cell area).
+
+Release 1.4's reading of ports and its ECO repair stay as they are in the four-lane level, since changing them would move that layout. Both are listed for a later four-lane release.
+
+Scan and crossings
+~~~~~~~~~~~~~~~~~~
+
+Scan is built as at four lanes: every flop becomes its mux-D scan version, and sixteen chains are stitched by location within each clock domain, so no chain crosses a domain and none needs a lockup latch. At two lanes the core_clk domain has 13 chains of 410 or 411 flops, rd_clk 2 of 333 and 334, and wr_clk one of 55 (6,054 flops, run D8). ``scan_clk`` enters on the south edge under the front end and reaches the three clock muxes at the roots of the trees through repeaters, and the scan clock stage balances the three trees' shift latencies to within 0.1 ns, as at four lanes. The table contents' crossing keeps 2 x 6.45 - 0.70 - 7.57 = 4.63 ns at the level's table offset of 0.70 ns (4.7 ns with the four-lane offset of 0.65 ns at the same period).
 
 What the levels share
 ~~~~~~~~~~~~~~~~~~~~~
