@@ -1,4 +1,4 @@
-Runs D1 to D7, O1, H1 and H2: the two-lane level's first layouts
+Runs D1 to D8, O1, H1 and H2: the two-lane level's first layouts
 =================================================================
 
 These runs took the two-lane level ``wsc_top_l2`` from its first synthesis to a layout that sign-off could judge, in the working checkout on 8 threads, with ``make LEVEL=wsc_top_l2`` and the flow at its commit of the time. A whole flow from the netlist to the GDS took 1 to 2 minutes. Runs H1 and H2 compared the flow's timer with sign-off's on one layout each, and run O1 placed the level without macro offsets.
@@ -144,10 +144,40 @@ Run O1 is ``make LEVEL=wsc_top_l2 offset_probe`` on D6's inputs: the placement w
 
 The least offsets that clear the input hold by 0.1 ns at both corners, with the fast corner's offset at 0.45 of the slow one's, are 0.34 ns for the statistics macros, 0.70 ns for the tables' port A and 0.57 ns for port B. The schedule is -0.35, -0.70 and -0.60 ns (Winnipeg-WSC plan, section Two-lane derivative).
 
-Run D7 is the flow with that schedule. After the ECO the flow reads setup +0.242 ns (func, slow; a lane path, ``window_bits[5]`` to ``late_outer[11]`` in lane 1, launched 0.23 ns later than its capture), hold +0.315 / +0.093 ns, 441 hold buffers (0.66%), 0.00% needed in each mode and corner by the mode reports. The largest landing error of the twelve scheduled pins is 0.081 ns (table 0 ``A_CLK``, -0.781 against -0.70). Setup fell from D6's +0.479 ns on a lane path that the new placement gave more skew, and the smaller statistics offset added hold buffers at the statistics inputs.
+Run D7 is the flow with that schedule. After the ECO the flow reads setup +0.242 ns (func, slow; a lane path, ``window_bits[5]`` to ``late_outer[11]`` in lane 1, launched 0.23 ns later than its capture), hold +0.315 / +0.093 ns, 441 hold buffers (0.66%), 0.00% needed in each mode and corner by the mode reports. The largest landing error of the twelve scheduled pins is 0.081 ns (table 0 ``A_CLK``, -0.781 against -0.70). Setup fell from D6's +0.479 ns on a lane path that the new placement gave more skew, and the smaller statistics offset added hold buffers at the statistics inputs. Runs D2 to D6 had the trial schedule of release 1.3's offsets at the same period (-0.70, -0.65 for the tables' port A from D2 on, and -0.50 ns); D7 has the derived one.
+
+The ECO's hold repair (D8)
+--------------------------
+
+D7's ECO stage still put hold buffers on 27 of the 33 notch outputs (``wpg_entry`` and ``wpg_entry_valid``), as release 1.4's did. Its shift round started with the worst shift hold at +0.207 ns at the slow corner (``wpg_entry[4]``) and +0.064 ns at the fast corner, both above its 0.05 ns margin, and still changed 79 cells: the router's hold repair also pads ends that meet the margin, to keep slack in hand. Run D8 is D7 with the ECO's hold rounds limited to the ends under the margin (the router hook ``repair_hold_to_margin``). Rounds 2 and 3 changed no cell. Built in a folder of its own and again in ``build/wsc_top_l2``, it gave the same routed DEF, SHA-256 9ce1adeb... both times.
+
+.. list-table:: D7 and D8 after the ECO, flow's mode reports
+   :header-rows: 1
+
+   * - figure
+     - D7
+     - D8
+   * - setup, func, slow (ns)
+     - +0.243
+     - +0.243
+   * - hold, func, slow / fast (ns)
+     - +0.315 / +0.093
+     - +0.285 / +0.086
+   * - hold, shift, slow / fast (ns)
+     - +0.315 / +0.093
+     - +0.207 / +0.064
+   * - hold buffers
+     - 441, 0.66%
+     - 354, 0.57%
+   * - hold buffers needed in one mode and corner
+     - 0.00%
+     - 0.01% (shift, fast)
+   * - notch outputs behind a hold buffer
+     - 27 of 33
+     - 2 of 33
 
 Not done
 --------
 
 - The flow's hold reading of outputs is credited at the fast corner only, so the slow corner still reads outputs up to 0.175 ns low. Setup at outputs is left as the flow reads it, 0.06 to 0.15 ns low.
-- The four-lane level keeps the router's own reading of ports, since a change would move release 1.4's layout. It is listed for a later four-lane release.
+- The four-lane level keeps the router's own reading of ports and its ECO's hold repair, since a change would move release 1.4's layout. Both are listed for a later four-lane release.
