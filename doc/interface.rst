@@ -435,7 +435,7 @@ Requests that meet
    * - STATS_READ, CLEAR or UPDATE while measuring or draining
      - BUSY
    * - UPDATE while a swap is pending, SWAP while an update pass runs
-     - BUSY, so a swap only ever exposes a completely written table
+     - BUSY, so a swap exposes only a completely written table, unless a core reset cut the pass short (see Resets)
    * - TABLE_WRITE or TABLE_READ while an update pass runs or a swap is pending
      - BUSY
    * - swap pending while the write pulse generator reads
@@ -473,6 +473,8 @@ Each domain has its own active-low reset, asserted asynchronously and released a
      - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, ``wpg_entry_valid`` low until the first swap
 
 The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise.
+
+A core reset during an update pass ends the pass without a power step. The pass writes the shadow entries in order from entry 0, so the entries that it had written hold their new values and the others keep what the shadow held before the pass (undefined contents, if nothing was written there since power-up). Which entry the pass had reached is not visible at the ports. STATUS then shows neither a running pass nor a pending swap, and nothing records that the shadow is incomplete, so a SWAP after the reset is accepted and puts the entries that the pass never wrote into service. After a core reset that may have met an update pass, firmware must therefore run UPDATE again, or write all 256 entries with TABLE_WRITE, before it requests a SWAP.
 
 Two-lane level
 --------------

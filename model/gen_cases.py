@@ -46,6 +46,15 @@ SPARSE_WEIGHTS = {3: 25, 4: 25, 5: 20, 6: 15, 7: 10, 8: 5}
 RESTART_READ_EDGES = (3, 4)
 READ_TO_WRITE_EDGES = 2 + 2 + 1 + 6 + 3
 
+# UPDATE PASS (core cycles that a shadow entry takes, seen on the RTL)
+# The plan gives the pass only as about 9,500 cycles, so a core reset placed inside it allows every entry
+# from two thirds to one and a half times these figures, and up to PASS_RESPONSE_CYCLES before the response
+# to UPDATE is seen.
+PASS_COPY_CYCLES = 8
+PASS_STEP_CYCLES = 38
+PASS_RESPONSE_CYCLES = 20
+PASS_RESET_CYCLES = 800
+
 
 # STIMULUS
 
@@ -599,7 +608,7 @@ class Script:
 
     # resets and clocks
 
-    def reset(self, domain, cycles):
+    def reset(self, domain, cycles, pass_written=(0, 256)):
         if domain in ("core", "corewr") and (self.model.measuring and self.stream_traffic):
             raise AssertionError("a core reset with measured words in flight has no defined result")
         if domain in ("wr", "corewr") and self.port_traffic:
@@ -612,7 +621,7 @@ class Script:
         if domain == "rd":
             self.model.reset_read()
         elif domain == "core":
-            self.model.reset_core()
+            self.model.reset_core(pass_written=pass_written)
         elif domain == "wr":
             self.model.reset_write()
         elif domain == "corewr":
@@ -739,6 +748,42 @@ def measure(script, segments, gap=0):
 
 def lane_edges(script):
     return sum(script.model.lane_counters[wsc.REG_LANE_EDGES])
+
+
+def pass_reach(model, cycles):
+    """Shadow entries that a pass started by UPDATE has surely written, and the first that it surely has not,
+    when a core reset comes `cycles` core cycles after the response."""
+    minimum = (model.registers[wsc.REG_UPDATE_CFG] >> 12) & 0x3FF
+    costs = []
+    for address in range(256):
+        count = sum(lane[address][0] for lane in model.stats)
+        costs.append(PASS_STEP_CYCLES if count >= max(1, minimum) else PASS_COPY_CYCLES)
+    ends = [sum(costs[:address + 1]) for address in range(256)]
+    written = sum(1 for end in ends if 3 * end <= 2 * cycles)
+    unwritten = next(address for address in range(256)
+                     if 2 * (ends[address] - costs[address]) > 3 * (cycles + PASS_RESPONSE_CYCLES))
+    return written, unwritten
+
+
+def cut_pass(script, filler):
+    """UPDATE and a core reset inside its pass. The shadow is loaded first with the pass's own results on every
+    entry at which the reset may land, and with `filler` elsewhere, so its contents after the reset are exact."""
+    model = script.model
+    results = wsc.update_pass(model.stats, model.tables[model.active], model.registers[wsc.REG_UPDATE_CFG],
+                              model.registers[wsc.REG_POWER_CFG]).shadow
+    written, unwritten = pass_reach(model, PASS_RESET_CYCLES)
+    shadow = [results[address] if written <= address < unwritten else filler[address] for address in range(256)]
+    assert 16 <= written < unwritten <= 240, (written, unwritten)
+    assert all(shadow[address] != results[address] for address in range(256)
+               if not written <= address < unwritten)
+    script.table_write(0, shadow)
+    script.command(wsc.OP_UPDATE)
+    script.idle("core", PASS_RESET_CYCLES)
+    script.reset("core", 10, pass_written=(written, unwritten))
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    script.table_read(0, 256)
+    return written, unwritten
 
 
 # RUNS
@@ -1159,12 +1204,36 @@ def case_core_reset(lanes, **timing):
     script.read_counters()
     script.read_all_stats(0x40, 32)
     script.read_all_stats(0xA0, 64)
+    discarded = script.model.counters[wsc.REG_DISCARDED_WORDS]
+
+    # A core reset ends a pass, and nothing then refuses SWAP. The four-lane case, written before this part,
+    # leaves it out.
+    passes = 0
+    if lanes < 4:
+        script.say("core reset during an update pass, and UPDATE again before the swap")
+        cut_pass(script, timing_entries(5054, 0x6000))
+        script.update()
+        script.table_read(0, 256)
+        script.swap()
+        script.reg_read(wsc.REG_STATUS)
+        script.wpg_burst(0, 256)
+
+        script.say("SWAP directly after a core reset during an update pass puts unwritten entries in service")
+        filler = timing_entries(5055, 0x6800)
+        written, unwritten = cut_pass(script, filler)
+        script.swap()
+        script.reg_read(wsc.REG_STATUS)
+        script.wpg_burst(0, 256)
+        script.table_read(0, 256)
+        passes = 3
+        served = script.model.tables[script.model.active]
+        assert served[unwritten:] == filler[unwritten:] and served[:written] != filler[:written]
     script.end()
 
     settings = collections.Counter(edge.setting for edge in script.dispatched())
     assert settings[5] > 100 and settings[2] > 100, settings
-    assert script.model.counters[wsc.REG_DISCARDED_WORDS] == 1
-    return script, {"words": len(script.words), "passes": 0}
+    assert discarded == 1
+    return script, {"words": len(script.words), "passes": passes}
 
 
 def case_write_reset(lanes, **timing):

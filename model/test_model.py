@@ -86,6 +86,46 @@ class UpdatePass(unittest.TestCase):
         self.assertEqual(result.power_step, 3)
 
 
+class PassCutShort(unittest.TestCase):
+    # with empty statistics the pass copies the active table into the shadow
+    @staticmethod
+    def model_in_pass(shadow):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        model.tables[model.active] = [0x1000 + address for address in range(256)]
+        model.tables[1 - model.active] = list(shadow)
+        model.command([header(wsc.OP_UPDATE)])
+        return model
+
+    def test_written_entries_hold_the_pass_and_the_rest_the_old_shadow(self):
+        old = [0x2000 + address for address in range(256)]
+        model = self.model_in_pass(old)
+        model.reset_core(pass_written=(10, 20))
+        shadow = model.tables[1 - model.active]
+        self.assertEqual(shadow[:10], [0x1000 + address for address in range(10)])
+        self.assertEqual(shadow[10:20], [None] * 10)
+        self.assertEqual(shadow[20:], old[20:])
+
+    def test_entries_that_the_pass_does_not_change_stay_known(self):
+        old = [0x1000 + address if address % 2 else 0x2000 for address in range(256)]
+        model = self.model_in_pass(old)
+        model.reset_core()
+        shadow = model.tables[1 - model.active]
+        self.assertEqual(shadow[1::2], old[1::2])
+        self.assertEqual(shadow[0::2], [None] * 128)
+
+    def test_swap_after_the_reset_is_accepted(self):
+        model = self.model_in_pass([0] * 256)
+        model.reset_core(pass_written=(10, 20))
+        self.assertEqual(model.command([header(wsc.OP_SWAP)])[0] >> 12 & 0xF, wsc.OK)
+        self.assertEqual(model.status() & wsc.SWAP_PENDING, wsc.SWAP_PENDING)
+
+    def test_reach_of_a_pass_of_copies(self):
+        # 8 cycles an entry, allowed from 5.3 to 12: 66 entries surely written after 800 cycles, none from 154
+        model = self.model_in_pass([0] * 256)
+        self.assertEqual(gen_cases.pass_reach(model, 800), (66, 154))
+
+
 class PowerLimit(unittest.TestCase):
     # one trailing 2T entry gives a power error equal to its mean
     @staticmethod

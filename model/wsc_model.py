@@ -352,10 +352,11 @@ class WscModel:
         self._restart()
         self.words_uncertain |= words_lost_unknown
 
-    def reset_core(self, words_lost_unknown=False, in_flight_from=None):
+    def reset_core(self, words_lost_unknown=False, in_flight_from=None, pass_written=(0, 256)):
         """Core reset alone. With words_lost_unknown, words arrived during the reset and WORDS is not known.
         With in_flight_from, the edges that the lanes took in that cycle of the model's count or later are
-        still in flight at the reset."""
+        still in flight at the reset. A pass that the reset cuts short had written the shadow entries below
+        pass_written[0] and none from pass_written[1] on."""
         if in_flight_from is not None:
             self._lose_edges(in_flight_from)
 
@@ -363,7 +364,7 @@ class WscModel:
         if self.clearing or self.draining:
             self.stats = [[None] * 256 for _ in range(self.lanes)]
         if self.updating:
-            self.tables[1 - self.active] = [None] * 256
+            self._cut_pass(*pass_written)
         self.registers = dict(RESET_VALUES)
         self.counters = {register: 0 for register in COUNTERS}
         self.span_takes = []
@@ -393,6 +394,18 @@ class WscModel:
             for edge in reversed(lost):
                 self.stats[lane][edge.address] = edge.before
                 edge.lost = True
+
+    def _cut_pass(self, written, unwritten):
+        # The pass writes the shadow in entry order, so the entries that it reached hold their results and
+        # the others keep what the shadow held before. Between the two bounds an entry is known only where
+        # both agree. Nothing records the cut, so a later SWAP is accepted.
+        shadow = self.tables[1 - self.active]
+        results = self.pending_update.shadow
+        for address in range(256):
+            if address < written:
+                shadow[address] = results[address]
+            elif address < unwritten and shadow[address] != results[address]:
+                shadow[address] = None
 
     def reset_write(self):
         # the table select, a pending swap and the service state are kept
