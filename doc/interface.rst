@@ -468,7 +468,7 @@ Each domain has its own active-low reset, asserted asynchronously and released a
    * - ``core_rst_n`` alone
      - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap and the table-loaded state are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
    * - ``wr_rst_n`` alone
-     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap and whether a table was ever put into service are kept
+     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap and whether a table was ever put into service are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A write that goes on across the reset is answered from the table that it started with.
    * - ``core_rst_n`` and ``wr_rst_n`` together
      - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, ``wpg_entry_valid`` low until the first swap
 

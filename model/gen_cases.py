@@ -652,6 +652,8 @@ class Script:
     # table port
 
     def wpg(self, address):
+        # A WPG line waits for a background write to end and follows its last address, so the write goes on.
+        self.port_traffic = False
         answered = self.port.address(len(self.lines))
         valid, entry = self.model.table_port(address, after_reset=not answered)
         if valid and entry is None:
@@ -1316,10 +1318,38 @@ def case_write_reset(lanes, **timing):
     script.reg_read(wsc.REG_STATUS)
     script.idle("wr", 8)
     script.wpg_burst(0, 256)
+
+    # The swap is requested during a background write, which the WPG lines then carry on across the reset
+    # with an address in every cycle but those of the reset. The four-lane case, written before this part,
+    # leaves it out.
+    quiet = 3 + 2 + 7 + 3 + 2
+    if lanes < 4:
+        script.say("write-clock reset in a write with a swap pending")
+        script.table_write(0, timing_entries(6064, 0x4400))
+        script.wpg_stream(0, 600)
+        script.command(wsc.OP_SWAP)
+        script.poll(wsc.SWAP_PENDING, wsc.SWAP_PENDING, TIMEOUT_SWAP)
+        old_table = list(script.model.tables[script.model.active])
+        for address in range(0x60, 0x68):
+            script.wpg(address)
+        script.idle("wr", 1)
+        script.reset("wr", 6)
+        for address in range(0x70, 0x90):
+            script.wpg(address)
+        script.idle("wr", 8)
+        script.poll(wsc.SWAP_PENDING, 0, TIMEOUT_SWAP)
+        script.reg_read(wsc.REG_STATUS)
+        script.wpg_burst(0, 256)
+        script.table_read(0, 256)
+        quiet += 3 + 2
+        answered = [line.split() for line in script.lines if line.startswith("WPG 7") or line.startswith("WPG 8")]
+        assert len(answered) == 32 and all(int(fields[3], 16) == old_table[int(fields[1], 16)]
+                                           for fields in answered[2:]), answered
+        assert script.model.tables[script.model.active] != old_table
     script.end()
 
     cut = [line for line in script.lines if line.startswith("WPG ") and line.split()[2] == "0"]
-    assert len(cut) == 3 + 2 + 7 + 3 + 2, cut
+    assert len(cut) == quiet, cut
     return script, {"words": 400, "passes": 0}
 
 

@@ -533,6 +533,32 @@ class TablePort(unittest.TestCase):
         with self.assertRaises(AssertionError):
             port.address(0)
 
+    @staticmethod
+    def write_with_a_swap_pending():
+        script = gen_cases.Script("port", 2, "port")
+        gen_cases.load_and_swap(script, [0x100 + address for address in range(256)])
+        script.table_write(0, [0x200 + address for address in range(256)])
+        script.wpg_stream(0, 100)
+        script.command(wsc.OP_SWAP)
+        return script
+
+    def test_write_goes_on_across_a_reset_with_the_old_table(self):
+        script = self.write_with_a_swap_pending()
+        for address in range(4):
+            script.wpg(address)
+        script.idle("wr", 1)
+        script.reset("wr", 6)
+        for address in range(0x10, 0x15):
+            script.wpg(address)
+        self.assertEqual(script.lines[-5:], ["WPG 10 0 00000000", "WPG 11 0 00000000", "WPG 12 1 00000112",
+                                             "WPG 13 1 00000113", "WPG 14 1 00000114"])
+        self.assertEqual(script.model.status() & wsc.SWAP_PENDING, wsc.SWAP_PENDING)
+
+    def test_reset_during_a_background_write_is_refused(self):
+        script = self.write_with_a_swap_pending()
+        with self.assertRaises(AssertionError):
+            script.reset("wr", 6)
+
 
 class DrainTime(unittest.TestCase):
     def test_reads_follow_the_stop(self):

@@ -408,7 +408,8 @@ class WscModel:
                 shadow[address] = None
 
     def reset_write(self):
-        # the table select, a pending swap and the service state are kept
+        # The table select, a pending swap and the service state are kept. The gap count restarts, so a
+        # pending swap waits for four low samples taken after the release.
         pass
 
     def reset_core_write(self):
