@@ -476,6 +476,8 @@ The first access after a reset ends: a command word presented in the first cycle
 
 A core reset during an update pass ends the pass without a power step. The pass writes the shadow entries in order from entry 0, so the entries that it had written hold their new values and the others keep what the shadow held before the pass (undefined contents, if nothing was written there since power-up). Which entry the pass had reached is not visible at the ports. STATUS then shows neither a running pass nor a pending swap, and nothing records that the shadow is incomplete, so a SWAP after the reset is accepted and puts the entries that the pass never wrote into service. After a core reset that may have met an update pass, firmware must therefore run UPDATE again, or write all 256 entries with TABLE_WRITE, before it requests a SWAP.
 
+The read-channel reset reaches the core side of the front end (the FIFO's read side, the delay line and the classifier) through a reset synchronizer on ``core_clk`` that times only the release, so those registers clear as soon as ``rd_rst_n`` falls. The dispatch of edges to the lanes, the edge queue at two lanes, the lanes and the counters follow ``core_rst_n`` alone and sample the front end on every ``core_clk`` edge. A word whose edges the front end hands on in the cycle in which ``rd_rst_n`` falls is lost whole when the fall comes well before the edge that ends the cycle, and measured whole when it comes well after it. If the fall lands within the setup or hold window of that edge, the outcome for that one word is not defined: its edges can be taken with part of their entry address or window cleared, and SHORT_RUN_EDGES, WORDS and DISCARDED_WORDS can count part of it. Where the statistics must stay exact, measurement is stopped before ``rd_rst_n`` is asserted, because no edge is released while stopped. WORDS and DISCARDED_WORDS can still miss or count the one word that was being taken.
+
 Two-lane level
 --------------
 

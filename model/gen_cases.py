@@ -563,6 +563,45 @@ class Script:
         self.model.reset_core(in_flight_from=start + cut)
         return outcomes, cut
 
+    def read_reset_after_fill(self, first, count, edges, cycles):
+        """An exact FIFO fill as in fill_fifo, then a read-channel reset asserted `edges` core_clk edges after
+        core_clk restarts, while the edge queue still holds edges. On both read latencies every kept word
+        that releases edges must have them in the queue by then, so that the reset clears only words without
+        edges and the queue's edges are measured."""
+        if self.stream_traffic or count <= wsc.FIFO_DEPTH or self.lanes == 4:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty, overflows it and needs the queue")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {count + 8}")
+        self.emit("CLOCK core on")
+        self.emit(f"IDLE core {edges}")
+        self.emit(f"RESET rd {cycles}")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        kept = self.words[first:first + wsc.FIFO_DEPTH]
+
+        # Kept word i is read on edge read + i, counted in WORDS on the next edge, and its release reaches the
+        # queue on edge read + i + 5. A lane takes an edge of model cycle c on edge read + 5 + c - start,
+        # where start is the model cycle of word 0.
+        def released(words):
+            model = copy.deepcopy(self.model)
+            model.core_clock_running(False)
+            model.take_words(words)
+            model.core_clock_running(True)
+            return model.dispatched_edges
+
+        counts = [released(kept[:size]) for size in range(wsc.FIFO_DEPTH + 1)]
+        last = max(size for size in range(1, wsc.FIFO_DEPTH + 1) if counts[size] > counts[size - 1]) - 1
+        start = self.model.cycle + 2
+        logged = len(self.model.log)
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + count])
+        self.model.core_clock_running(True)
+        final = max(edge.cycle for edge in self.model.log[logged:]) - start
+        late = max(RESTART_READ_EDGES) + max(last + 5, wsc.FIFO_DEPTH)
+        if late > edges or min(RESTART_READ_EDGES) + 5 + final <= edges:
+            raise AssertionError(f"{self.name}: the read-channel reset misses the queue ({last}, {final})")
+        self.model.reset_read()
+
     def fill_fifo_in_stream(self, first, count, restart, spread=4):
         """A stream of gap 0 with core_clk stopped until `restart` rd_clk cycles into it. The FIFO keeps the first
         eight words and takes words again about four rd_clk cycles after the restart, when the first word read
@@ -1004,6 +1043,12 @@ def case_alignment(lanes, **timing):
     return script, {"words": len(words), "passes": 0}
 
 
+# Tone words before the fill whose edges are queued at the read-channel reset, and the core_clk edges from
+# the restart to the reset
+QUEUE_LEAD = 40
+QUEUE_RESET_EDGES = 13
+
+
 def case_read_reset(lanes, **timing):
     script = Script("read_reset", lanes,
                     "Read-channel reset alone while measuring, and an input FIFO filled while core_clk is stopped.",
@@ -1031,6 +1076,14 @@ def case_read_reset(lanes, **timing):
         Region(100, runs=runs, shift=written, jitter=0.05, noise=3.0),
     ])
     script.words = recording.words + fills.words
+    fifth = len(script.words)
+    if lanes < 4:
+        queue_fill = Recording(seed=406, latency=latency, amplitude=15, regions=[
+            Region(QUEUE_LEAD + 2, pattern=(2, 2), shift=written, jitter=0.05, noise=3.0),
+            Region(18, quiet=True),
+            Region(100, runs=runs, shift=written, jitter=0.05, noise=3.0),
+        ])
+        script.words += queue_fill.words
     second = 300
     third = second + filler + 200
     fourth = len(recording.words)
@@ -1091,12 +1144,34 @@ def case_read_reset(lanes, **timing):
     script.stop()
     script.read_counters()
     script.read_all_stats(0x60, 32)
+    dropped = script.model.dropped_words
+    restarted = len(script.dispatched())
+
+    # The tone's edges of the last word before the fill and of the first two kept words reach the queue on
+    # consecutive cycles, and the reset comes while the lanes still take them. The four-lane case, written
+    # before this part, leaves it out.
+    if lanes < 4:
+        script.say("read-channel reset with the edges of a fill in the queue")
+        script.clear()
+        script.reg_write(wsc.REG_LATENCY, latency)
+        script.reg_write(wsc.REG_SETTING, 6)
+        script.start()
+        script.stream(fifth, QUEUE_LEAD, 0)
+        script.stream_wait()
+        queued = len(script.dispatched())
+        script.read_reset_after_fill(fifth + QUEUE_LEAD, 20, QUEUE_RESET_EDGES, 4)
+        assert len(script.dispatched()) == queued + 12, len(script.dispatched()) - queued
+        script.stream(fifth + QUEUE_LEAD + 20, len(script.words) - fifth - QUEUE_LEAD - 20, 0, lost_cycles=2)
+        script.stream_wait()
+        script.stop()
+        script.read_counters()
+        script.read_all_stats(0xC0, 32)
     script.end()
 
     assert discarded == 3 * (latency // 8 + 1)
     assert settings == {1, 2}
-    assert script.model.dropped_words == 2 * (20 - 8) + (24 + 4 - 8)
-    assert len(script.dispatched()) > dispatched + 100
+    assert dropped == 2 * (20 - 8) + (24 + 4 - 8)
+    assert restarted > dispatched + 100
     return script, {"words": len(script.words), "passes": 0}
 
 

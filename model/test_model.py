@@ -422,6 +422,34 @@ class TwoLanes(unittest.TestCase):
         self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [2, 2])
 
 
+class ReadResetWithQueuedEdges(unittest.TestCase):
+    # a 2T tone ending in the second word of the fill, then filler, at latency 0
+    tone = wsc.pack_word(0b00110011, [0] * 8)
+    filler = wsc.pack_word(0, [-120] * 8)
+
+    def reset_after(self, edges):
+        script = gen_cases.Script("queue", 2, "queue")
+        script.words = [self.tone] * 42 + [self.filler] * 30
+        script.start()
+        script.stream(0, 40, 1)
+        script.stream_wait()
+        queued = len(script.dispatched())
+        script.read_reset_after_fill(40, 20, edges, 4)
+        return len(script.dispatched()) - queued
+
+    def test_reset_while_the_lanes_take_the_fill(self):
+        self.assertEqual(self.reset_after(12), 12)
+        self.assertEqual(self.reset_after(13), 12)
+
+    def test_reset_before_the_last_word_is_counted_is_refused(self):
+        with self.assertRaises(AssertionError):
+            self.reset_after(11)
+
+    def test_reset_after_the_queue_empties_is_refused(self):
+        with self.assertRaises(AssertionError):
+            self.reset_after(14)
+
+
 class PacedStreams(unittest.TestCase):
     def stream(self, pace):
         script = gen_cases.Script("paced", 2, "paced", pace=pace)

@@ -1,6 +1,6 @@
 # Winnipeg-WSC
 
-Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It takes the equalized samples and bit decisions of the read channel, finds and classifies every edge, measures each edge against the PR(1,2,2,2,1) target in four edge lanes, keeps statistics per edge class and trial setting in SRAM, and steps the write strategy table and the laser power from the means. The write pulse generator reads the table on its own clock. The block is one flat level, `wsc_top`, in IHP SG13G2 at a 170 MHz core clock (155 MHz up to release 1.3), with ten 256x32 two-port SRAM macros, closed with scheduled clock skew on the SRAMs.
+Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It takes the equalized samples and bit decisions of the read channel, finds and classifies every edge, measures each edge against the PR(1,2,2,2,1) target in four edge lanes, keeps statistics per edge class and trial setting in SRAM, and steps the write strategy table and the laser power from the means. The write pulse generator reads the table on its own clock. The block is one flat level, `wsc_top`, in IHP SG13G2 at a 170 MHz core clock (155 MHz up to release 1.3), with ten 256x32 two-port SRAM macros, closed with scheduled clock skew on the SRAMs. A second level, `wsc_top_l2`, is the same RTL with two edge lanes for 8x drives, at 155 MHz with six macros (section Two-lane derivative wsc_top_l2).
 
 ![Routed layout of wsc_top, release run S11](runs/wsc_top_layout.png)
 
@@ -121,6 +121,46 @@ Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as
 
 What stays open is listed under Open items below.
 
+## Two-lane derivative wsc_top_l2
+
+`wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level, which stays as released: main rebuilds release 1.4's routed DEF byte for byte, and `make def_check` compares its SHA-256 (647d3c95...).
+
+Sign-off run T3, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against run T2's rows of `runs/signoff.csv`. Run T4 (`--record`, same layout) renewed those rows. The project's checks passed on the same layout (run K3). The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
+
+![Routed layout of wsc_top_l2, run D8](runs/wsc_top_l2_layout.png)
+
+| target | specification | result | from |
+|---|---|---|---|
+| core clock 155 MHz in func, read and write clocks 132 MHz | setup met with the specification's uncertainty; aim +0.1 ns | +0.345 ns worst setup (a lane path) | T3 |
+| hold, both modes, both corners | met | +0.065 ns (fast, shift; `scan_in[14]`), +0.079 ns (fast, func), +0.271 ns (slow) | T3 |
+| hold buffers | under 2% of cell area in both modes at both corners | 354 buffers, 0.57%; at most 0.01% needed in one mode and corner | D8, project check K3 |
+| throughput at 8x | at least 264 edges/us, none skipped (goals) | 264.2 edges/us, 0 skipped, from the run `workload` (the sustained 8x stream) | T3 |
+| 16x | skips counted | 310.1 edges/us measured, 976 skipped and counted, checked against the model (`stream_16x`) | run B1 |
+| cells | at most 64,000 | 31,807 synthesized (30,561 logic cells, 6,054 registers) | T3 |
+| outline | L with the notch a third of the width and 40% of the height, 62% utilization, goal `die_area_um2` | 3338.40 x 695.52 um (2,321,924 um2, at the goal), 62.0% synthesized, 66.6% placed | T3, D1, K3 |
+| scheduled offsets | at most 1.2 ns, within 0.15 ns of target after routing | statistics -0.35 ns, table core_clk port -0.70 ns, table wr_clk port -0.60 ns; largest error 0.081 ns | K3 |
+| insertion delay, skew | 3.0 / 2.7 / 2.7 ns, 0.6 ns | 2.31, 1.13 and 1.34 ns mean; skew 0.158, 0.048 and 0.005 ns | K3 |
+| static IR drop | 3% per rail | 0.137% over the workload run | T3 |
+| power at the workload | recorded | 24.57 mW (four-lane block at 155 MHz: 31.85 mW, run S10) | T3 |
+| DRC, LVS, routing, antennas, equivalence | clean | clean (main rules; extra rules in `make signoff_full_drc`) | T3 |
+| spare cells, decap | groups within about 150 um, 1 to 2% of cell area; free row space | 62 groups, largest reach 148.1 um, 1.81%; 34,559 decap cells, 1,093.5 pF | K3 |
+| coverage, mutants | the specification's bars | lines 99.75%, branches 99.31%; mutants 29 of 30 and 20 of 20 | T3 |
+
+What it took (run records "Runs D1 to D8, O1, H1 and H2" and "Runs P1 and P2"):
+
+- the level's top, bench and functional constraints generated from the four-lane files by `scripts/level_copy.py` (`make level_copies` checks them), its design file `designs/wsc_top_l2.json` with twelve bench runs on the model's two-lane cases in `tests/cases_l2`, and `signoff/wsc_top_l2.toml` on the locked limits;
+- a flow that takes the level as a parameter (`flow/levels/LEVEL.tcl` and `.mk`), with the outline, two bank rows facing one channel, the tables on the east edge both facing up with rows in the gap for the lower table's readers, and the packet pins west of the tables;
+- the skew schedule derived at 6.45 ns from a placement without offsets (`make offset_probe`);
+- output hold read as sign-off reads it (`flow/port_hold.tcl`), hold margins from the flow's measured difference to sign-off, and an ECO that repairs only the hold ends under its margin, so that the notch outputs are no longer padded (2 of 33 behind a hold buffer, against 27 in release 1.4);
+- the fifth review round (V1 to V9, Winnipeg-WSC design review).
+
+Open at the two-lane level:
+
+- The per-lane values of the 16x stream and of the no-gap streams of `read_reset` and `core_reset` are checked only as sums over the lanes, since the lane of each edge there follows the FIFO's crossing timing, which the ports do not fix.
+- The output hold credit is taken at the fast corner only, so the flow still reads outputs low at the slow corner.
+- `make line_mutants` and `make sim-clock-gates` run at four lanes only, and `core_reset_run` has no two-lane version.
+- As at four lanes: the SRAM port B reads are under-priced by sign-off's power (about 0.7 mW at the workload), glitch power is left out, and the IR figure is fed from every TopMetal1 strap.
+
 ## Targets and results
 
 Figures are from release run S11 (release 1.4) unless the last column says otherwise. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
@@ -141,7 +181,7 @@ Figures are from release run S11 (release 1.4) unless the last column says other
 | electrical limits | slew, capacitance, fanout | met; largest clock slew 56.3 ps (limit 150) | S11 |
 | DRC, LVS, routing, antennas | clean | clean, main and extra rules | S11; `make signoff_full_drc` on the same layout |
 | throughput at 16x | at least 528 edges/us, 0 skipped | 528.4 edges/us, 0 skipped, at 5.882 ns | S11, bench run `workload` |
-| two-lane build at 8x | every edge measured | 264.4 edges/us, 0 skipped at 5.882 ns (`lanes2_16x`: 340.0 edges/us measured, 842 skipped and counted) | `make sim2` on the release commit's design files |
+| two-lane build at 8x | every edge measured | 264.4 edges/us, 0 skipped at 5.882 ns (`lanes2_16x`: 340.0 edges/us measured, 842 skipped and counted); the two-lane level `wsc_top_l2` is signed off on its own (section Two-lane derivative wsc_top_l2) | `make sim2` on the release commit's design files |
 | outline, pins | L-shaped, under 7 mm2, fixed at freeze; release 1.3's pins and ports | 2830.08 x 1229.34 um (3,479,131 um2, at the frozen goal); pins, pin order, ports and outline equal to release 1.3's; 65.5% placed with spares (limit 68%) | S11, sign-off `frozen` and project check |
 | cells | ceiling 100,000 at four lanes | 44,962 synthesized (44,049 logic cells, 7,513 registers) | S11 |
 | spare cells | groups within about 150 um of every cell, 1 to 2% of cell area | 90 groups of 18 cells placed anew, largest reach 144.9 um, 1.96% | S11, project check |
@@ -200,7 +240,7 @@ It runs, in this order:
 
 `.ci/run` from a clean clone with an empty `HOME` passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
-`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with release 1.3's. `make signoff` rebuilds from a clean build folder, rebuilds release 1.3 as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane build, and `make sim-clock-gates` the clock gate checker.
+`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with release 1.3's. `make signoff` rebuilds from a clean build folder, rebuilds release 1.3 as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), and `make sim-clock-gates` the clock gate checker. `make LEVEL=wsc_top_l2 TARGET` runs any of these targets at the two-lane level, and `make signoff` and `make ci` run both levels.
 
 `make signoff` needs `HOME` set. The sign-off command's LVS extractor crashes without it (exit -11, twenty minutes into the run), so the target stops at once with that message when `HOME` is unset or empty.
 
