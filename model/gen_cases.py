@@ -1111,7 +1111,7 @@ def case_read_reset(lanes, **timing):
 
     script.say("reset inside a running stream of filler words")
     script.reg_write(wsc.REG_SETTING, 2)
-    script.reset_inside_stream(third, len(script.words) - third, 12, 4, 24)
+    script.reset_inside_stream(third, fifth - third, 12, 4, 24)
     script.stream_wait()
     script.stop()
 
