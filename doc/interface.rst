@@ -526,6 +526,8 @@ Edges released in a cycle that begins with at most two edges in the queue find i
 
 Above 8x, words can reach the core on consecutive cycles, more edges arrive than the lanes take, and the queue fills. The core cycle in which a word is read from the input FIFO follows the phase of ``rd_clk`` against ``core_clk`` through the FIFO's pointer synchronizer, which the ports do not fix. The number of skipped edges and the lane of each edge then depend on that timing, but in every case LANE_EDGES[0] + LANE_EDGES[1] + QUEUE_SKIPS equals the number of dispatched edges. When the timing is known the outcome follows from the three steps. For example, the eight words that the FIFO kept while ``core_clk`` was stopped are read on consecutive cycles, and with four edges a word each read releases the four edges of the word before it, 32 edges in eight consecutive cycles. Two are skipped in each of the fourth to eighth cycles, 10 in all, and each lane takes one edge in each of the 11 cycles after the first release, so SPAN_CYCLES reads 11 when no other edge was taken since the counters were cleared.
 
+Statistics taken above 8x are therefore biased. The skipped edges are the last ones of words with three or four edges, so the classes that fall late in dense words are counted at a lower rate than the classes that come first in a word or in words with fewer edges. With the words 11001100 and 11110000 repeating (bit 0 first), for example, the first word has edges at bits 0, 2, 4 and 6 and the second at bits 0 and 4. After the lanes have taken two edges the queue always has room for two, so only the edges at bits 4 and 6 of the first word are ever skipped. Classes 0 and 16 lose edges, and classes 2, 8 and 26 keep all of theirs. QUEUE_SKIPS counts the skipped edges in total only, and no register tells which classes lost them. The block does not correct for the skips, so statistics for the update pass are taken at 8x or below, where nothing is skipped.
+
 .. list-table:: Requests that meet at two lanes
    :header-rows: 1
 

@@ -1932,6 +1932,12 @@ def case_workload_8x(lanes, **timing):
     return script, {"words": words, "passes": 0}
 
 
+# words of the six-edge pattern before the first fill and between fills, and its fills
+PATTERN_LEAD = 40
+PATTERN_BETWEEN = 20
+PATTERN_FILLS = 4
+
+
 def case_stream_16x(lanes, **timing):
     script = Script("stream_16x", lanes,
                     "Two lanes at 16x and in bursts of eight words read back to back, edges skipped and counted, "
@@ -1948,6 +1954,15 @@ def case_stream_16x(lanes, **timing):
     random_data = Recording(seed=132, latency=29, amplitude=15,
                             regions=[Region(random_words, jitter=0.06, noise=3.0)])
     script.words = recording.words + random_data.words
+
+    # Two words that repeat: 11001100 with four edges and 11110000 with two (bit 0 first). Each fill drops
+    # twelve of its words, so the pattern runs on across the fills.
+    pattern_first = len(script.words)
+    pattern_words = PATTERN_LEAD + PATTERN_FILLS * (fill_words + PATTERN_BETWEEN)
+    pattern = GivenRecording(seed=133, latency=29, amplitude=15,
+                             region=Region(pattern_words, jitter=0.04, noise=2.0),
+                             bits=[1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 1, 1, 0, 0, 0, 0] * (pattern_words // 2 + 4))
+    script.words += pattern.words
 
     script.say("configuration")
     script.reg_read(wsc.REG_ID)
@@ -2007,15 +2022,42 @@ def case_stream_16x(lanes, **timing):
     measure(script, [(total, random_words, None)], gap=1)
     script.read_counters()
     script.read_all_stats(0x80, 32)
+    random_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+    random_edges = lane_edges(script)
+
+    # In each fill the full queue skips the last two edges of the last dense word, so classes 0 and 16 lose
+    # edges and the classes that come first in a word or in the sparse word lose none.
+    script.say("a pattern of four edges in one word and two in the next, in fills between 8x streams")
+    script.reg_write(wsc.REG_LATENCY, 29)
+    script.reg_write(wsc.REG_SETTING, 3)
+    script.clear()
+    script.start()
+    script.stream(pattern_first, PATTERN_LEAD, 1)
+    script.stream_wait()
+    first = pattern_first + PATTERN_LEAD
+    for fill in range(PATTERN_FILLS):
+        script.fill_fifo(first, fill_words)
+        script.stream(first + fill_words, PATTERN_BETWEEN, 1)
+        script.stream_wait()
+        first += fill_words + PATTERN_BETWEEN
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(0x60, 32)
     script.end()
+
+    taken = collections.Counter(edge.address & 0x1F for edge in script.dispatched() if edge.setting == 3)
+    pattern_skips = script.model.counters[wsc.REG_QUEUE_SKIPS]
+    assert set(taken) == {0, 2, 8, 16, 26}, taken
+    assert pattern_skips == 2 * PATTERN_FILLS, pattern_skips
+    assert taken[2] == taken[8] == taken[26] and taken[0] == taken[2] - PATTERN_FILLS, taken
+    assert taken[16] == 2 * taken[2] - PATTERN_FILLS, taken
 
     assert released == 4 * (fast_words - 6), released
     assert fast_skips > released // 4, fast_skips
     assert burst_skips == 10, burst_skips
     assert paced_edges + burst_skips == 4 * (paced_words + wsc.FIFO_DEPTH + tail_words)
     assert burst_span == 11, burst_span
-    model = script.model
-    assert model.counters[wsc.REG_QUEUE_SKIPS] == 0 and lane_edges(script) > 2 * random_words, model.counters
+    assert random_skips == 0 and random_edges > 2 * random_words, (random_skips, random_edges)
     return script, {"words": len(script.words), "passes": 0}
 
 
