@@ -190,8 +190,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V1
      - A core reset alone during an update pass, after shadow entries 0 to 99 are written, ends the pass and with it the only rule that refuses SWAP. No swap is pending, and the table-loaded flag, which a core reset alone keeps, is not said to track whether the shadow was completely written, so the plan accepts a SWAP after the reset. It puts into service entries 100 to 255 that the pass never wrote, which hold the table that the last swap retired or, if nothing was written there since a reset of both domains, undefined contents
      - high
-     - a flag that the shadow is complete, cleared when a pass starts, set when the pass writes entry 255 (and by TABLE_WRITE as the interface defines), cleared by a swap and reset only with the handshake registers. SWAP is refused while it is clear, and the interface states what a core reset during a pass leaves in the shadow
-     - open
+     - no flag is added, since the RTL is frozen, and the case holds: SWAP after the reset is accepted. The interface (section Resets) now states what a core reset during a pass leaves (the entries that the pass wrote hold their new values, the others their old contents, with no running pass and no pending swap shown) and the firmware rule: after a core reset that may have met a pass, UPDATE is run again, or all 256 entries are written with TABLE_WRITE, before SWAP. The model keeps the shadow in the same way
+     - ``core_reset`` at the two-lane level (sign-off's bench): two passes cut by a core reset 800 cycles in, the shadow read back, UPDATE run again before a swap, and a SWAP accepted directly after a cut that puts unwritten entries into service at the table port. The four-lane cases do not have this part
    * - V2
      - The plan names no two-lane workload at the slot limit, and the throughput figure (edges taken by the lanes over SPAN_CYCLES) gives the stream's edge rate, not the level's. An 8x stream at its worst is a word every 15.14 ns with four dispatched edges, 264 edges/us or 1.70 edges per core cycle at 6.45 ns. The bench keeps rd_clk at 7.57 ns, where a word in every cycle is a 16x stream that skips, and the four-lane workload (5,576 edges in 54 us, about 103 edges/us) reaches 39% of the limit. Neither shows that every edge of an 8x stream is measured
      - medium
@@ -210,8 +210,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V5
      - At 16x the full queue skips the last edges of the densest words, so the skips fall on classes of short runs, and QUEUE_SKIPS, one total, does not say which. A stream repeating 1100110011110000 has edges at bits 0, 2, 4 and 6 of one word and at bits 8 and 12 of the next, six edges for the 4.70 lane slots of two words at 7.57 ns. The two edges of the second word and the first two of the first always find room, so the 1.30 edges skipped per pair of words all come from bits 4 and 6, each kept in about 35% of pairs. Class 0 (leading, 2T mark, 2T space, bit 4) is then counted at 35% of its rate, class 16 at 67%, and classes 2, 8 and 26 at 100%
      - low
-     - the dispatcher keeps or skips each word's edges together, decided from the entries free before the word (a word is skipped when fewer than four are free), so which words are kept does not depend on their own edges. At 8x no more than two entries are queued at a release, so nothing is skipped there. The plan states which edges are skipped
-     - open
+     - no RTL change, since the requirements ask only that skips be counted. The interface (section Dispatch at two lanes) states the bias: statistics above 8x under-count the classes of the last edges of words with three or four edges, which it works for this pattern (only bits 4 and 6 of the dense word are ever skipped, classes 0 and 16), QUEUE_SKIPS gives the total only, and statistics for the update pass are taken at 8x or below
+     - ``stream_16x`` (sign-off's bench): the pattern in four FIFO fills between 8x streams, whose skips are exact. QUEUE_SKIPS reads 8, classes 0 and 16 lose four edges each and classes 2, 8 and 26 none
    * - V6
      - The outputs' hold reading is corrected at the fast corner only. At the slow corner outputs read 0.12 ns (func) and 0.29 ns (shift) low, and the correction taken at the fast corner removes 0.05 and 0.11 ns of it, so they still read 0.07 and 0.18 ns low there. With the ECO's 0.05 ns margin, hold repair at the slow corner pads any output whose hold in shift is under about 0.23 ns by sign-off's reading, which is the padding that the correction was meant to stop (27 of 33 notch outputs in release 1.4)
      - low
@@ -220,13 +220,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V7
      - A read-channel reset alone asserts the core side of the front end asynchronously, while the dispatcher, its queue and the packet counters follow core_rst_n only and go on sampling the classifier. If the classifier's registers clear inside the setup window of the core edge at which a word's four edges are appended, the queue captures the edge valids and windows partly reset, and can take an edge with a wrong window or address, or a count that disagrees with its entries. The restart is then not the clean one that the plan states
      - low
-     - the core side of the front end also asserts the read-channel reset through its synchronizer (core_clk runs during a read-channel reset), or the release strobe into the dispatcher and the counters is qualified by a registered copy of that reset, so that no register outside the reset samples an asynchronous reset edge
-     - open
+     - not fixed, since the RTL is frozen, and the case holds. The read-channel reset reaches the core side of the front end through ``u_front_core_reset_sync``, which asserts at once and releases on the second core_clk edge, so the classifier's output registers clear asynchronously while the dispatch, its queue and the counters, on the core reset alone, sample them. The interface (section Resets) now states the outcome (the word being handed on is lost or measured whole away from the core edge, and undefined inside its setup or hold window) and that measurement is stopped before rd_rst_n where the statistics must stay exact. The fix named here needs an RTL change and is open
+     - ``read_reset`` at the two-lane level (sign-off's bench): a read-channel reset with a fill's edges in the queue, which are measured, with the counters kept. The bench's zero-delay simulation cannot place the reset inside a setup or hold window, so the undefined case is not run
    * - V8
      - A swap is pending while the write pulse generator writes (``wpg_addr_valid`` high in every cycle), and wr_rst_n alone is asserted for a few cycles. The handshake survives the reset, but the plan does not say what the four samples of ``wpg_addr_valid`` hold after it. If they reset low, the first wr_clk edge after the release finds four low samples and takes the swap while addresses still arrive, so the rest of the write uses the other table, which the four-cycle gap rule exists to prevent
      - low
-     - the samples reset to high (a gap count to zero), so that after a wr_clk reset a swap waits for four low samples taken after the release
-     - open
+     - none needed: the table port already counts only samples taken out of reset (a flag for the first sample after the release and a gap count that resets to zero). The interface (section Resets) now states it: a pending swap waits for four low samples from the third wr_clk edge after the release and is taken on the seventh edge at the earliest, and a write that goes on across the reset keeps its table
+     - ``write_reset`` at the two-lane level (sign-off's bench): a swap requested during a write that goes on across a wr_clk reset of 6 cycles. The 30 answered addresses after the release come from the old table, and the swap is taken after the write. A scratch copy of the RTL whose samples reset to a gap failed it
    * - V9
      - The rows of the two-lane size table add up to 31,809 cells and 541,855 um2, against totals of 31,813 cells and 542,011 um2 (the registers add up to the stated 6,054)
      - low
