@@ -168,7 +168,7 @@ The swap is a two-phase handshake. The core side toggles a request register on S
 
 The request, the acknowledgement, their synchronizers, the core's table-loaded flag and the wr_clk side's record that a swap was taken are reset only when core_clk and wr_clk are reset together. A reset of either domain alone therefore neither creates nor loses a swap, and a table that was put into service stays in service through a wr_clk reset. ``wpg_entry_valid`` answers an address only after the wr_clk side has taken a swap.
 
-The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs, so a swap always exposes a completely written table.
+The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs, so a swap exposes a completely written table unless a core reset alone cut a pass short. The core reset ends the pass but keeps the handshake, so the shadow then holds the entries that the pass wrote and, above them, what it held before, and SWAP is accepted. The firmware must run UPDATE again, or write all 256 entries, before it swaps (Winnipeg-WSC interface, section Resets; design review V1).
 
 Pipeline and latencies
 ----------------------
@@ -243,7 +243,7 @@ Clocks, resets and modes
 
 The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). From release 1.3 most register groups have a ``wsc_clock_gate`` (Power, below). The edge lane's gate runs its pipeline while an edge enters or is in the lane, and during a core reset so that the pipeline registers take their reset on a clock edge. Every gate's test enable is ``scan_en``, so that scan shift clocks every register.
 
-The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream cleanly. The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
+The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream. The synchronizers release the reset on the clock but assert it at once, so a read-channel reset alone clears the classifier's outputs on the core side asynchronously while the dispatcher and the packet unit's event counters, which follow core_rst_n, go on sampling them. If rd_rst_n falls inside the setup or hold window of a core_clk edge at which an edge is dispatched, that edge, the queue at two lanes, or a word counter can take a partly cleared value. Measurement must be stopped before rd_rst_n where the statistics must stay exact (design review V7, open: the cure is an RTL change). The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
 
 The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each of the first three is bounded by set_max_delay of one core period. The table contents have no timing path, since port A writes and port B reads inside the macro, and the handshake keeps them apart in time. The table port changes its select on a wr_clk edge in a gap and reads only the new table from that edge on, so the last read of the old table is captured by the next wr_clk edge, 7.57 ns later. The update unit writes only the table that its synchronized acknowledgement shows as the shadow, which takes the two synchronizer stages and the registered write strobe, so its first write into the old table comes at least two core periods after the select changed, less the table's 0.65 ns offset: 11.1 ns at 5.882 ns, which leaves 3.5 ns (4.7 ns at 6.45 ns).
 
