@@ -257,6 +257,11 @@ Each changed script was given a bad input once:
      - a design file without a workload run (``DESIGN_JSON=/dev/null``)
      - ``power_breakdown: /dev/null has no bench run +test=workload``, make stops
 
+On run D8's layout
+------------------
+
+Run D8 changed only the ECO's hold repair, and its layout (``final.def`` SHA-256 9ce1adeb...) has 87 hold buffers fewer than D7's. The same commands on it gave 10.668 mW at idle (run P3, ``make LEVEL=wsc_top_l2 power_idle``) and 48.461 mW in the measuring window (run P4, ``make LEVEL=wsc_top_l2 power_measure``), with the same IR drop in the window (2.01 mV, 0.167% on VDD; 1.44 mV, 0.120% on VSS). Sign-off runs T3 to T5 gave 24.567 mW at the workload and 0.137% IR drop on VDD over it. Every figure is within 0.003 mW of D7's, so the tables above stand for D8's layout too.
+
 What was not checked
 --------------------
 
