@@ -31,7 +31,7 @@ Each run is ``signoff run signoff/wsc_top_l2.toml`` in the working checkout on 8
      -
      - PASS, 30 passed, record compared with T4's rows
 
-Run D8 differs from D7 only in the ECO's hold repair (run record "Runs D1 to D8, O1, H1 and H2"). The bench cases changed between the runs: T3 and T4 had the cases of commit 5c8a1a8, and T5 those of commit 5212b3a, in which ``core_reset``, ``write_reset``, ``read_reset`` and ``stream_16x`` gained the parts that answer review findings V1, V5, V7 and V8 (the testbench notes, run B2). ``workload`` did not change, so the throughput and power figures are the same in all five.
+Run D8 differs from D7 only in the ECO's hold repair (run record "Runs D1 to D8, O1, H1 and H2"). The bench cases changed between the runs: T1 and T2 had those of commit 5c8a1a8 or older, T3 and T4 ran while the cases were being changed, and T5 had those of commit 5212b3a, in which ``core_reset``, ``write_reset``, ``read_reset`` and ``stream_16x`` gained the parts that answer review findings V1, V5, V7 and V8 (the testbench notes, run B2). ``workload`` did not change, so the throughput and power figures are the same in all five.
 
 Result
 ------
