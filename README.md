@@ -231,11 +231,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs, in this order:
+It first checks that the two-lane level's generated top, bench and constraints match their four-lane sources (`make level_copies`). Then it runs, for the four-lane level and then for the two-lane level (`make LEVEL=... ci_level`):
 
 - the sign-off command's function checks (lock, design, bench, coverage, mutants);
-- the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes (`make line_mutants`);
-- the case outside sign-off's bench runs, `config_change` (`make sim-extra`);
+- at four lanes, the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes (`make line_mutants`);
+- the cases outside sign-off's bench runs (`make sim-extra`: `config_change` at four lanes; `config_change`, `idle` and the two `lanes2` cases at two lanes);
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`).
 
 `.ci/run` from a clean clone with an empty `HOME` passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
