@@ -207,6 +207,8 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 - The kit's SRAM has fast Liberty at -55 C only, which stands in for the -40 C corner.
 - The power figures come from the workload's activity without cell delays, so glitch power is left out.
 - The design is flat, so there is no hierarchy to time flat.
+- A read-channel reset alone asserts the core side of the front end at once, while the dispatcher and the packet unit's event counters, on the core reset, go on sampling the classifier's outputs; a reset that falls inside the setup or hold window of a core_clk edge at which an edge is handed on can leave a partly cleared edge or count (design review V7). The cure is an RTL change, which the frozen RTL does not take; the interface tells the firmware to stop measurement before such a reset. The bench cannot place a reset inside a setup window, so the undefined case is not simulated.
+- A core reset alone during an update pass leaves a partly written shadow table that SWAP accepts (design review V1); the interface gives the firmware rule (run UPDATE again, or write all 256 entries, before SWAP), and the two-lane `core_reset` case shows it. The four-lane cases are locked and have no such part.
 
 The project's own checks (scan shift through all sixteen chains, four-state runs of both netlists, clock figures, hold-buffer share, the abstract of the L, the spare cells and the decap report) are described in `scripts/README.rst`.
 
