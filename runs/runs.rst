@@ -306,3 +306,43 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 0 at sign-off (44 notch-pin markers of the router); 0 DRC markers (main and extra rules); density rules fail without fill
      - 967,084
      - "Run S11: release 1.4"
+   * - D2
+     - 0841ec5 (two-lane level)
+     - whole flow of wsc_top_l2, tables back to back with the lower one facing the south edge
+     - -0.447 (table 1's read into the update unit)
+     - not recorded
+     - +0.107 (flow)
+     - not recorded
+     - 44 notch-pin markers
+     - 715,160
+     - "Runs D1 to D8, O1, H1 and H2: the two-lane level's first layouts"
+   * - D4
+     - 6639e0f (two-lane level)
+     - whole flow, the lower table on the south edge facing up with rows in the gap; sign-off slack and electrical checks (run H1): passed
+     - +0.470 in the flow, +0.564 at sign-off
+     - 0
+     - +0.103 at sign-off (fast)
+     - 19 gcells in the placement's estimate along the east edge; 0 after routing
+     - 44 notch-pin markers
+     - 717,214
+     - as D2
+   * - D7
+     - e1ae66c (two-lane level)
+     - whole flow with the skew schedule derived at 6.45 ns; sign-off runs T1 and T2: SIGNOFF PASS after --record (T2)
+     - +0.345 at sign-off
+     - 0
+     - +0.092 at sign-off (fast)
+     - 0
+     - 44 notch-pin markers
+     - 719,945
+     - as D2, and "Runs T1 to T5: sign-off of the two-lane level"
+   * - D8
+     - 94c3b93 (two-lane level)
+     - whole flow with the ECO's hold repair limited to the ends under its margin; sign-off runs T3 to T5: SIGNOFF PASS (30 passed, record compared); project checks K3 passed; hand-off of 15 files
+     - +0.345 at sign-off
+     - 0
+     - +0.065 at sign-off (fast, shift)
+     - 0
+     - 44 notch-pin markers
+     - 719,288
+     - as D7
