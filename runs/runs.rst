@@ -311,7 +311,7 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - whole flow of wsc_top_l2, tables back to back with the lower one facing the south edge
      - -0.447 (table 1's read into the update unit)
      - not recorded
-     - +0.107 (flow)
+     - +0.114 (flow)
      - not recorded
      - 44 notch-pin markers
      - 715,160
