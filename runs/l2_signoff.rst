@@ -76,5 +76,5 @@ The worst setup path is a lane stage in lane 1 (``window_bits[5]`` to ``late_out
 Not run or open
 ---------------
 
-- The kit's extra DRC rules and the density rules run apart, from ``signoff/wsc_top_l2_full_drc.toml`` and ``signoff/wsc_top_l2_density.toml`` (results below when they are in).
+- The kit's extra DRC rules run apart, from ``signoff/wsc_top_l2_full_drc.toml``: on D8's GDS the 862 main and extra rules found no marker (45 minutes on 2 jobs beside other runs, ``runs/l2_d8_full_drc.txt``). The density rules run from ``signoff/wsc_top_l2_density.toml``.
 - No run was made from a clean checkout: the level's release run follows once its outline is in the locked limits.
