@@ -125,26 +125,26 @@ What stays open is listed under Open items below.
 
 `wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level, which stays as released: main rebuilds release 1.4's routed DEF byte for byte, and `make def_check` compares its SHA-256 (647d3c95...).
 
-Sign-off run T3, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against run T2's rows of `runs/signoff.csv`. Run T4 (`--record`, same layout) renewed those rows. The project's checks passed on the same layout (run K3). The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
+Sign-off run T5, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against the level's rows of `runs/signoff.csv`, which run T4 (`--record`) wrote from the same layout (run record "Runs T1 to T5: sign-off of the two-lane level"). The project's checks passed on the same layout (run K3). The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
 
 ![Routed layout of wsc_top_l2, run D8](runs/wsc_top_l2_layout.png)
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock 155 MHz in func, read and write clocks 132 MHz | setup met with the specification's uncertainty; aim +0.1 ns | +0.345 ns worst setup (a lane path) | T3 |
-| hold, both modes, both corners | met | +0.065 ns (fast, shift; `scan_in[14]`), +0.079 ns (fast, func), +0.271 ns (slow) | T3 |
+| core clock 155 MHz in func, read and write clocks 132 MHz | setup met with the specification's uncertainty; aim +0.1 ns | +0.345 ns worst setup (a lane path) | T5 |
+| hold, both modes, both corners | met | +0.065 ns (fast, shift; `scan_in[14]`), +0.079 ns (fast, func), +0.271 ns (slow) | T5 |
 | hold buffers | under 2% of cell area in both modes at both corners | 354 buffers, 0.57%; at most 0.01% needed in one mode and corner | D8, project check K3 |
-| throughput at 8x | at least 264 edges/us, none skipped (goals) | 264.2 edges/us, 0 skipped, from the run `workload` (the sustained 8x stream) | T3 |
+| throughput at 8x | at least 264 edges/us, none skipped (goals) | 264.2 edges/us, 0 skipped, from the run `workload` (the sustained 8x stream) | T5 |
 | 16x | skips counted | 310.1 edges/us measured, 976 skipped and counted, checked against the model (`stream_16x`) | run B1 |
-| cells | at most 64,000 | 31,807 synthesized (30,561 logic cells, 6,054 registers) | T3 |
-| outline | L with the notch a third of the width and 40% of the height, 62% utilization, goal `die_area_um2` | 3338.40 x 695.52 um (2,321,924 um2, at the goal), 62.0% synthesized, 66.6% placed | T3, D1, K3 |
+| cells | at most 64,000 | 31,807 synthesized (30,561 logic cells, 6,054 registers) | T5 |
+| outline | L with the notch a third of the width and 40% of the height, 62% utilization, goal `die_area_um2` | 3338.40 x 695.52 um (2,321,924 um2, at the goal), 62.0% synthesized, 66.6% placed | T5, D1, K3 |
 | scheduled offsets | at most 1.2 ns, within 0.15 ns of target after routing | statistics -0.35 ns, table core_clk port -0.70 ns, table wr_clk port -0.60 ns; largest error 0.081 ns | K3 |
 | insertion delay, skew | 3.0 / 2.7 / 2.7 ns, 0.6 ns | 2.31, 1.13 and 1.34 ns mean; skew 0.158, 0.048 and 0.005 ns | K3 |
-| static IR drop | 3% per rail | 0.137% over the workload run | T3 |
-| power at the workload | recorded | 24.57 mW (four-lane block at 155 MHz: 31.85 mW, run S10) | T3 |
-| DRC, LVS, routing, antennas, equivalence | clean | clean (main rules; extra rules in `make signoff_full_drc`) | T3 |
+| static IR drop | 3% per rail | 0.137% over the workload run, 0.167% while the 8x stream is measured | T5, P4 |
+| power | recorded | 24.57 mW at the workload, 48.46 mW while measuring, 10.67 mW at idle (four-lane block at 155 MHz: 31.85, 77.84 and 17.03 mW, run S10) | T5, P4, P3 |
+| DRC, LVS, routing, antennas, equivalence | clean | clean; the kit's 862 main and extra rules found no marker | T5; `make LEVEL=wsc_top_l2 signoff_full_drc` on the same layout |
 | spare cells, decap | groups within about 150 um, 1 to 2% of cell area; free row space | 62 groups, largest reach 148.1 um, 1.81%; 34,559 decap cells, 1,093.5 pF | K3 |
-| coverage, mutants | the specification's bars | lines 99.75%, branches 99.31%; mutants 29 of 30 and 20 of 20 | T3 |
+| coverage, mutants | the specification's bars | lines 99.75%, branches 99.31%; mutants 29 of 30 and 20 of 20 | T5 |
 
 What it took (run records "Runs D1 to D8, O1, H1 and H2" and "Runs P1 and P2"):
 
