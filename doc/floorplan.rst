@@ -349,20 +349,20 @@ The spares are placed ``LOCKED`` (``FIXED`` in the DEF) and marked dont-touch wi
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` (``make check_floorplan``) holds the placed DEF, the floorplan record and the chain map to the settings in ``flow/settings.tcl``:
+``scripts/check_floorplan.py`` (``make check_floorplan``) holds the placed DEF, the floorplan record and the chain map to the settings in ``flow/settings.tcl`` and the level's ``flow/levels/LEVEL.tcl``:
 
 - the die is the L of the settings, the notch a third of the width and 40% of the height, the bounding box under 7 mm2;
 - the synthesized utilization of the L is within 62 +- 2%, and the placed one at most 68%;
 - no cell, pin or grid shape lies in the notch;
 - every signal port is on its edge and layer, and the supply pins are on TopMetal1;
 - no signal wire is above Metal5, and the grid uses Metal1 to TopMetal1;
-- the ten macros are R0 or MX;
+- the level's macros (ten, or six at two lanes) are all there, each R0 or MX;
 - there are 16 chains, every scan flop but the spares is in exactly one, each runs from ``scan_in[i]`` through buffers or inverter pairs to ``scan_out[i]`` (at the end also through the AND gate whose other input carries ``test_mode``), stays in one clock domain and does not end on a synchronizer's first stage;
 - ``scan_en`` reaches every SCE pin through a tree within the fanout limit.
 
 The tolerance of 2 points is about 59,000 um2 of cells. The regions take that at their 60% density without reaching the 66% limit of the floorplan stage. A larger change needs a new outline. The placed limit of 68% leaves room for the clock tree and hold buffers.
 
-The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2. On a copy with the second input of ``scan_out_gate_0`` moved from ``test_mode`` to the chain's own net, it failed with ``FAIL each chain runs from scan_in through its flops to scan_out (u_classifier.edge_samples[29]$_DFF_PP0_ to scan_out[0])``.
+The check exits with 1 on a failed item and with 2 on an input that it cannot read. On a copy of the placed DEF with one bank macro turned to E, it failed with ``FAIL macros unrotated (R0) or mirrored (MX) only (g_lane[0].u_bank.u_lo.u_macro E)``. On a copy with one cell moved to (2500, 1000) um, it failed with ``FAIL no cell in the notch (_041452_)``. A missing DEF gave ``ERROR no DEF at ...`` and exit 2. On a copy with the second input of ``scan_out_gate_0`` moved from ``test_mode`` to the chain's own net, it failed with ``FAIL each chain runs from scan_in through its flops to scan_out (u_classifier.edge_samples[29]$_DFF_PP0_ to scan_out[0])``. At the two-lane level the notch's edge lies at 417.48 um, which the subtraction of the settings gave as 417.47999999999996, and the first CI run there took the 44 notch pins, whose edge lies on the notch's, as inside it. The check now rounds the notch to the DEF's grid of 1 nm. On a copy of the two-lane placed DEF with ``wpg_addr[0]`` raised by 1 nm it failed with ``FAIL no pin in the notch (wpg_addr[0])``, and the unchanged DEFs of both levels passed.
 
 Two-lane outline
 ----------------

@@ -204,7 +204,9 @@ def placed_box(component, sizes):
 def check_outline(check, settings, outline):
     width, height = number(settings, "die_width"), number(settings, "die_height")
     notch_width, notch_height = number(settings, "notch_width"), number(settings, "notch_height")
-    notch_x, notch_y = width - notch_width, height - notch_height
+    # On the DEF's grid of 1 nm, so that a pin whose edge lies on the notch's edge is not taken as inside it
+    # by a rounding error of the subtraction (417.48 came out as 417.47999999999996).
+    notch_x, notch_y = round(width - notch_width, 3), round(height - notch_height, 3)
     expected = {(0.0, 0.0), (width, 0.0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0.0, height)}
     found = {(round(x, 3), round(y, 3)) for x, y in outline}
     check.expect(found == {(round(x, 3), round(y, 3)) for x, y in expected},
