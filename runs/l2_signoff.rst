@@ -76,5 +76,5 @@ The worst setup path is a lane stage in lane 1 (``window_bits[5]`` to ``late_out
 Not run or open
 ---------------
 
-- The kit's extra DRC rules run apart, from ``signoff/wsc_top_l2_full_drc.toml``: on D8's GDS the 862 main and extra rules found no marker (45 minutes on 2 jobs beside other runs, ``runs/l2_d8_full_drc.txt``). The density rules run from ``signoff/wsc_top_l2_density.toml``.
+- The kit's extra DRC rules run apart, from ``signoff/wsc_top_l2_full_drc.toml``: on D8's GDS the 862 main and extra rules found no marker (45 minutes on 2 jobs beside other runs, ``runs/l2_d8_full_drc.txt``). The density rules ran once, from ``signoff/wsc_top_l2_density.toml``: they fail on the eight minimum global densities (Activ and Metal1 to Metal5 at 35%, TopMetal1 and TopMetal2 at 25%), as on the four-lane block's GDS, since the block is handed over without metal fill, which the chip adds (``runs/l2_d8_density.txt``).
 - No run was made from a clean checkout: the level's release run follows once its outline is in the locked limits.
