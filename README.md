@@ -125,7 +125,7 @@ What stays open is listed under Open items below.
 
 `wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level, which stays as released: main rebuilds release 1.4's routed DEF byte for byte, and `make def_check` compares its SHA-256 (647d3c95...).
 
-Sign-off run T5, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against the level's rows of `runs/signoff.csv`, which run T4 (`--record`) wrote from the same layout (run record "Runs T1 to T5: sign-off of the two-lane level"). The project's checks passed on the same layout (run K3). The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
+Sign-off run T5, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against the level's rows of `runs/signoff.csv`, which run T4 (`--record`) wrote from the same layout (run record "Runs T1 to T5: sign-off of the two-lane level"). The project's checks passed on the same layout (run K3). `make signoff` for both levels from a clean clone of commit 5907684 (run MS1, 33.8 minutes) rebuilt both layouts byte for byte and passed both sign-offs and the project's checks; the clone stood outside the project's folder, so the lock check there had nothing to compare. The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
 
 ![Routed layout of wsc_top_l2, run D8](runs/wsc_top_l2_layout.png)
 
@@ -161,7 +161,6 @@ Open at the two-lane level:
 - `make line_mutants` and `make sim-clock-gates` run at four lanes only, and `core_reset_run` has no two-lane version.
 - As at four lanes: the SRAM port B reads are under-priced by sign-off's power (about 0.7 mW at the workload), glitch power is left out, and the IR figure is fed from every TopMetal1 strap.
 - As at four lanes, the GDS has no metal fill and fails the kit's eight minimum global density rules (run once on D8's GDS); the chip's fill must cover the block.
-- `make signoff` runs both levels; its first run from a clean checkout is described in the run record "Runs T1 to T5".
 
 ## Targets and results
 
