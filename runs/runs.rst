@@ -346,3 +346,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers
      - 719,288
      - as D7
+   * - MS1
+     - 5907684
+     - make signoff for both levels in a clean clone (scripts/release_build.sh): SIGNOFF PASS wsc_top (30 passed) and wsc_top_l2 (29 passed; the lock check not applicable outside the project's folder), project checks passed at both; both routed DEFs byte for byte those of S11 and D8
+     - +0.184 (wsc_top), +0.345 (wsc_top_l2) at sign-off
+     - 0
+     - +0.098 and +0.065 (fast)
+     - 0
+     - 44 notch-pin markers at each level
+     - 967,084 and 719,288
+     - "Runs T1 to T5: sign-off of the two-lane level"
