@@ -158,7 +158,7 @@ Open at the two-lane level:
 
 - The per-lane values of the 16x stream and of the no-gap streams of `read_reset` and `core_reset` are checked only as sums over the lanes, since the lane of each edge there follows the FIFO's crossing timing, which the ports do not fix.
 - The output hold credit is taken at the fast corner only, so the flow still reads outputs low at the slow corner.
-- `make line_mutants` and `make sim-clock-gates` run at four lanes only, and `core_reset_run` has no two-lane version.
+- `make line_mutants` runs at four lanes only: its lists name the four-lane bench runs, so a trial at the two-lane level judged nothing. `core_reset_run` has no two-lane version. `make LEVEL=wsc_top_l2 sim-clock-gates` passed.
 - As at four lanes: the SRAM port B reads are under-priced by sign-off's power (about 0.7 mW at the workload), glitch power is left out, and the IR figure is fed from every TopMetal1 strap.
 - As at four lanes, the GDS has no metal fill and fails the kit's eight minimum global density rules (run once on D8's GDS); the chip's fill must cover the block.
 
