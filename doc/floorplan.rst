@@ -404,7 +404,7 @@ The bank bars set the width, as at four lanes, and the 62% sets the height:
    * - core margins, x and y
      - 10.08, 7.56
 
-The notch is 0.3333 of the width and 0.3998 of the height, on the 0.48 um and 0.42 um grids. The bounding box becomes the level's goal ``die_area_um2`` of at most 2,321,924 um2 in its sign-off configuration. The spare groups (62, from the four-lane block's 90 by the area of the L) reach every cell within 147.7 um (run K1). Pins keep the four-lane order along each edge: ``rc_*`` on the west edge, ``wpg_*`` on the notch's south edge over the upper table, ``pkt_*`` and ``pwr_*`` on the south edge, and the scan pins under the front end.
+The notch is 0.3333 of the width and 0.3998 of the height, on the 0.48 um and 0.42 um grids. The bounding box is the level's goal ``die_area_um2`` of at most 2,321,924 um2, which its locked limits hold. The spare groups (62, from the four-lane block's 90 by the area of the L) reach every cell within 147.7 um (run K1). Pins keep the four-lane order along each edge: ``rc_*`` on the west edge, ``wpg_*`` on the notch's south edge over the upper table, ``pkt_*`` and ``pwr_*`` on the south edge, and the scan pins under the front end.
 
 Open items
 ----------

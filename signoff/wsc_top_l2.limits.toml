@@ -86,3 +86,7 @@ min = 264
 [[goal]]
 figure = "bench_skipped_edges"           # none skipped at 8x
 max = 0
+
+[[goal]]
+figure = "die_area_um2"          # bounding box of the L fixed before closure, 3338.40 x 695.52 um at 62%
+max = 2321924

@@ -86,8 +86,5 @@ modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
 
 # OUTLINE
-# The L fixed from the level's first synthesis at 62% utilization (Winnipeg-WSC floorplan, section
-# Two-lane outline): a bounding box of 3338.40 x 695.52 um.
-[[goal]]
-figure = "die_area_um2"
-max = 2321924
+# The goal die_area_um2 at most 2,321,924 um2, the L fixed from the level's first synthesis at 62%
+# utilization (Winnipeg-WSC floorplan, section Two-lane outline), comes from the level's limits.
