@@ -77,4 +77,4 @@ Not run or open
 ---------------
 
 - The kit's extra DRC rules run apart, from ``signoff/wsc_top_l2_full_drc.toml``: on D8's GDS the 862 main and extra rules found no marker (45 minutes on 2 jobs beside other runs, ``runs/l2_d8_full_drc.txt``). The density rules ran once, from ``signoff/wsc_top_l2_density.toml``: they fail on the eight minimum global densities (Activ and Metal1 to Metal5 at 35%, TopMetal1 and TopMetal2 at 25%), as on the four-lane block's GDS, since the block is handed over without metal fill, which the chip adds (``runs/l2_d8_density.txt``).
-- Run MS1 is ``make signoff`` for both levels in a clean clone of commit 5907684 with an empty build folder (``scripts/release_build.sh 5907684 FOLDER BUILD signoff``, 33.8 minutes, ``runs/ms1_signoff.txt``). It rebuilt both layouts byte for byte (routed DEFs 647d3c95... and 9ce1adeb...) and ended ``SIGNOFF PASS wsc_top: 30 passed`` and ``SIGNOFF PASS wsc_top_l2: 29 passed``, with the project's checks passing at both levels. The clone stood outside the project's folder, where sign-off finds no lock, so its lock check was not applicable there; T5, in the working checkout, passed it. MS1 is not the level's release run, which follows once its outline is in the locked limits.
+- Run MS1 is ``make signoff`` for both levels in a clean clone of commit 5907684 with an empty build folder (``scripts/release_build.sh 5907684 FOLDER BUILD signoff``, 33.8 minutes, ``runs/ms1_signoff.txt``). It rebuilt both layouts byte for byte (routed DEFs 647d3c95... and 9ce1adeb...) and ended ``SIGNOFF PASS wsc_top: 30 passed`` and ``SIGNOFF PASS wsc_top_l2: 29 passed``, with the project's checks passing at both levels. The clone stood outside the project's folder, where sign-off finds no lock, so its lock check was not applicable there; T5, in the working checkout, passed it. The excerpt leaves out the check's two ``N/A   lock`` lines, one a level, since they quote the folder in which sign-off looked for the lock, which lies outside the repository; the verdict lines still list ``lock`` as not applicable. MS1 is not the level's release run, which follows once its outline is in the locked limits.
