@@ -520,11 +520,13 @@ class Script:
         self.model.core_clock_running(True)
         assert self.model.dropped_words - dropped == count - wsc.FIFO_DEPTH
 
-    def core_reset_after_fill(self, first, count, edges, cycles):
+    def core_reset_after_fill(self, first, count, edges, cycles, queued=False):
         """An exact FIFO fill as in fill_fifo, then a core reset asserted `edges` core_clk edges after core_clk
         restarts. The eight words kept are read on consecutive cycles, so the edges that they release reach
-        each lane on consecutive cycles. Returns the model's outcome for each kept word from which on the
-        reset could catch the edges in flight (0 to 8), and the one that the bench timing gives."""
+        each lane on consecutive cycles. Returns the model's outcome for each lane cycle of the fill from
+        which on the reset could catch the edges in flight (0 to one past the last), and the one that the
+        bench timing gives. With queued, the edge queue must still hold edges at the reset on both read
+        latencies."""
         if self.stream_traffic or count <= wsc.FIFO_DEPTH:
             raise AssertionError(f"{self.name}: a fill starts with the FIFO empty and overflows it")
         self.emit("CLOCK core off")
@@ -537,29 +539,38 @@ class Script:
         logged = len(self.model.log)
         self.model.core_clock_running(False)
         self.model.take_words(self.words[first:first + count])
+        release = self.model.cycle + 2
         self.model.core_clock_running(True)
 
         # Kept word i releases its edges in model cycle start + i, and they are written on edge
         # read + i + READ_TO_WRITE_EDGES. The reset asserts after edge `edges`, so the writes on that edge
-        # and before it are done.
+        # and before it are done. Below four lanes the release enters the queue in model cycle release + i,
+        # on edge read + i + 5, and a lane takes an edge of model cycle c on edge read + 5 + c - release.
+        # The model counts that cycle of the queue as the dispatch, so an edge taken in cycle start + k is
+        # written on edge read + k + READ_TO_WRITE_EDGES at any lane count.
         taken = [edge for edge in self.model.log[logged:] if edge.lane >= 0]
-        if not taken:
-            raise AssertionError(f"{self.name}: the fill dispatches no edge")
-        start = min(edge.cycle for edge in taken)
-        if {edge.cycle for edge in taken} - set(range(start, start + wsc.FIFO_DEPTH)):
+        start = release + (0 if self.lanes == 4 else 1)
+        if not taken or min(edge.cycle for edge in taken) != start:
+            raise AssertionError(f"{self.name}: the first kept word releases no edge")
+        span = wsc.FIFO_DEPTH if self.lanes == 4 else max(edge.cycle for edge in taken) - start + 1
+        if {edge.cycle for edge in taken} - set(range(start, start + span)):
             raise AssertionError(f"{self.name}: the kept words do not dispatch on consecutive cycles")
-        cuts = {wsc.limit(edges - read - READ_TO_WRITE_EDGES + 1, 0, wsc.FIFO_DEPTH)
-                for read in RESTART_READ_EDGES}
+        cuts = restart_cuts(edges, span)
+        if queued:
+            for read in RESTART_READ_EDGES:
+                now = release + edges - read - 5
+                if not any(edge.queued <= now < edge.cycle for edge in taken):
+                    raise AssertionError(f"{self.name}: the queue is empty at the core reset (read on edge {read})")
 
         def outcome(cut):
             model = copy.deepcopy(self.model)
             model.reset_core(in_flight_from=start + cut)
             return model.stats, [(edge.lane, edge.cycle - start) for edge in model.log[logged:] if edge.lost]
 
-        outcomes = [outcome(cut) for cut in range(wsc.FIFO_DEPTH + 1)]
+        outcomes = [outcome(cut) for cut in range(span + 1)]
         if len({repr(outcomes[cut][0]) for cut in cuts}) != 1:
             raise AssertionError(f"{self.name}: the outcome depends on the FIFO's read latency")
-        cut = min(cuts)
+        cut = cuts[0]
         self.model.reset_core(in_flight_from=start + cut)
         return outcomes, cut
 
@@ -754,6 +765,12 @@ class Script:
     def dispatched(self):
         return [edge for edge in self.model.log if edge.lane >= 0]
 
+
+
+def restart_cuts(edges, span):
+    """For each read latency after a restart of core_clk, the lane cycle of a fill (0 to span) from which a core
+    reset asserted `edges` edges after the restart finds the edges in flight, earliest first."""
+    return sorted({wsc.limit(edges - read - READ_TO_WRITE_EDGES + 1, 0, span) for read in RESTART_READ_EDGES})
 
 
 # TABLE CONTENTS AND SETTINGS
@@ -2225,6 +2242,93 @@ def case_core_reset_run(lanes, **timing):
     return script, {"words": len(script.words), "passes": 0}
 
 
+# Restart edge of the core reset at two lanes. The odd edge is written on edge 17 or 18, and the queue is empty
+# from edge 19 or 20 on, so only a reset after edge 18 finds both on either read latency.
+QUEUE_RUN_RESET_EDGES = 18
+
+
+def case_core_reset_run_queue(lanes, **timing):
+    script = Script("core_reset_run", lanes,
+                    "Core reset alone inside a run of consecutive cycles on one entry in each lane, with edges queued.",
+                    **timing)
+    latency = 11
+    setting = 6
+    random_words = 120
+    tone_words = 16
+    fill_words = 20
+
+    # Random data, a 2T tone in both phases, one word with a 6T mark and a 2T space, then the tone again in
+    # the phase before it. The odd word releases a trailing edge on an entry of its own, which lane 0 takes, and a
+    # leading edge of the tone's class, which starts lane 1's run in the same cycle. The tone after it gives
+    # lane 0 a run on the trailing entry and lane 1 on the leading one, which the tone before has filled in
+    # both lanes. The burst skips the last two edges of four kept words, so each lane keeps its side.
+    rng = random.Random(5151)
+    bits = random_runs(rng, 8 * random_words)
+    bits += [1, 1, 0, 0, 1, 1, 0, 0] * tone_words
+    bits += [0, 0, 1, 1, 0, 0, 1, 1] * tone_words
+    bits += [1, 1, 1, 1, 0, 0, 1, 1]
+    bits += [0, 0, 1, 1, 0, 0, 1, 1] * (fill_words + 4)
+    stream_words = random_words + 2 * tone_words + 1
+    recording = GivenRecording(seed=5152, latency=latency, amplitude=15,
+                               region=Region(stream_words + fill_words, jitter=0.06, noise=3.0), bits=bits)
+    script.words = recording.words
+
+    def configure():
+        script.reg_write(wsc.REG_LATENCY, latency)
+        script.reg_write(wsc.REG_TAPS, 0x00383A1C)
+        script.reg_write(wsc.REG_OFFSET, 0x390)
+        script.reg_write(wsc.REG_SHIFT, 3)
+        script.reg_write(wsc.REG_SETTING, setting)
+        script.reg_write(wsc.REG_UPDATE_CFG, update_config(3, 20, 4))
+        script.reg_write(wsc.REG_POWER_CFG, power_config(2, 50))
+        script.reg_write(wsc.REG_POWER_LEVEL, 0x1234)
+
+    def measure_and_reset(edges, queued):
+        script.start()
+        script.stream(0, stream_words, 0)
+        script.stream_wait()
+        before = copy.deepcopy(script.model.stats)
+        outcomes, cut = script.core_reset_after_fill(stream_words, fill_words, edges, 10, queued)
+        script.reg_read(wsc.REG_STATUS)
+        script.read_counters()
+        script.read_all_stats(32 * setting, 32)
+        return before, outcomes, cut
+
+    script.say("configuration as in core_reset and a measurement that ends in the odd word")
+    configure()
+    script.clear()
+    script.say(f"FIFO filled while core_clk is stopped, core reset {QUEUE_RUN_RESET_EDGES} edges after the restart "
+               "with edges in the queue")
+    before, outcomes, cut = measure_and_reset(QUEUE_RUN_RESET_EDGES, True)
+    stats = outcomes[cut][0]
+
+    script.say(f"the same again, core reset {LATE_RESET_EDGES} edges after the restart, once the runs are written")
+    configure()
+    late_before, late_outcomes, late_cut = measure_and_reset(LATE_RESET_EDGES, False)
+    script.end()
+
+    # Lane 0 takes the odd edge in cycle 0 of the burst and its run in cycles 1 to 10, lane 1 its run in
+    # cycles 0 to 10. Every reset between the write of the odd edge and that of the runs' last edges must give
+    # the same statistics, and a reset before or after them others. On both read latencies the reset must
+    # find edges of lane 1's run past the bank, which the run rule loses, and the rest in flight.
+    span = len(outcomes) - 1
+    assert span == 11 and cut == 1 and late_cut == span, (span, cut, late_cut)
+    assert outcomes[0][0] != stats and outcomes[span][0] != stats
+    assert all(outcomes[other][0] == stats for other in range(1, span))
+    for other in restart_cuts(QUEUE_RUN_RESET_EDGES, span):
+        assert (1, 0) in outcomes[other][1] and (0, 0) not in outcomes[other][1], outcomes[other][1]
+    assert not late_outcomes[late_cut][1]
+    odd = 32 * setting + 16 + 12    # trailing edge of the 6T mark
+    assert stats[0][odd][0] == before[0][odd][0] + 1 and outcomes[0][0][0][odd] == before[0][odd]
+    run_entries = {(edge.lane, edge.address) for edge in script.model.log if edge.lost}
+    assert run_entries == {(0, 32 * setting + 16), (1, 32 * setting)}, run_entries
+    for lane, address in run_entries:
+        runs = 10 if lane == 0 else 11
+        assert stats[lane][address] == before[lane][address] and before[lane][address][0] > 0, (lane, address)
+        assert script.model.stats[lane][address][0] == late_before[lane][address][0] + runs, (lane, address)
+    return script, {"words": len(script.words), "passes": 0}
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
          case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
 
@@ -2236,7 +2340,8 @@ POWER_CASES = (case_idle, case_config_change)
 
 # A core reset inside a run on one entry, which the interface gives an outcome from release 1.3 on.
 # It rests on the plan's pipeline latencies, which are not fixed at the ports, so sign-off's bench runs
-# leave it out too. Its runs need the dispatch of four lanes, so it is written for four lanes only.
+# leave it out too. Its runs need the dispatch of four lanes, and the two-lane level has a case of its own
+# with the same name, whose runs pass through the edge queue.
 EXTRA_CASES = (case_core_reset_run,)
 
 # cases of the two-lane build, checked against twelve arrival timings
@@ -2253,7 +2358,7 @@ TWO_LANE_LEVEL_CASES = ((case_workload_8x, 0), (case_stream_16x, 0), (case_calib
                         (case_alignment, PACED), (case_read_reset, PACED), (case_core_reset, PACED),
                         (case_write_reset, PACED), (case_swap_gap, PACED), (case_readout, PACED),
                         (case_errors, PACED), (case_short_runs, PACED), (case_power_limit, 0))
-TWO_LANE_LEVEL_EXTRA = ((case_idle, PACED), (case_config_change, PACED))
+TWO_LANE_LEVEL_EXTRA = ((case_idle, PACED), (case_config_change, PACED), (case_core_reset_run_queue, PACED))
 
 LEVELS = {
     "wsc_top": os.path.join("tests", "cases"),

@@ -1,6 +1,8 @@
+import copy
 import os
 import sys
 import unittest
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -527,6 +529,69 @@ class CoreResetInRun(unittest.TestCase):
         model.reset_core(in_flight_from=run[-1].cycle + 1)
         self.assertEqual(model.stats[0][run[0].address][0], 7)
         self.assertEqual(model.lane_counters[wsc.REG_LANE_EDGES], [0] * 4)
+
+
+class CoreResetRunWithQueuedEdges(unittest.TestCase):
+    # A 2T tone at 8x, then a fill of the tone at latency 0. The kept words release 32 edges on consecutive
+    # cycles, and each lane takes a run of 11 on one entry in the 11 cycles after the first release.
+    tone = wsc.pack_word(0b00110011, [0] * 8)
+
+    def reset_after(self, edges, queued=True):
+        script = gen_cases.Script("queue", 2, "queue")
+        script.words = [self.tone] * 70
+        script.clear()
+        script.start()
+        script.stream(0, 40, 1)
+        script.stream_wait()
+        before = copy.deepcopy(script.model.stats)
+        outcomes, cut = script.core_reset_after_fill(40, 20, edges, 10, queued)
+        return script.model.stats, before, outcomes, cut
+
+    @staticmethod
+    def counts(stats):
+        return [sum(entry[0] for entry in lane) for lane in stats]
+
+    def test_reset_with_edges_queued_loses_both_runs(self):
+        stats, before, outcomes, cut = self.reset_after(18)
+        self.assertEqual((len(outcomes), cut), (12, 1))
+        self.assertEqual(stats, before)
+        # the run rule loses the edges that passed the bank before the reset
+        self.assertIn((0, 0), outcomes[cut][1])
+        self.assertIn((1, 0), outcomes[cut][1])
+        self.assertEqual(len(outcomes[cut][1]), 22)
+
+    def test_edges_that_wait_in_the_queue_are_written_later(self):
+        _, before, outcomes, _ = self.reset_after(18)
+        self.assertEqual(outcomes[10][0], before)
+        self.assertEqual(self.counts(outcomes[11][0]), [count + 11 for count in self.counts(before)])
+
+    def test_reset_after_the_queue_empties_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "queue is empty"):
+            self.reset_after(19)
+
+    def test_reset_after_the_runs_are_written_keeps_them(self):
+        stats, before, _, cut = self.reset_after(40, queued=False)
+        self.assertEqual(cut, 11)
+        self.assertEqual(self.counts(stats), [count + 11 for count in self.counts(before)])
+
+
+class TwoLaneCoreResetRunCase(unittest.TestCase):
+    @staticmethod
+    def build(edges):
+        with mock.patch.object(gen_cases, "QUEUE_RUN_RESET_EDGES", edges):
+            return gen_cases.case_core_reset_run_queue(2, pace=gen_cases.PACED, lane_sums=True)
+
+    def test_reset_after_edge_18(self):
+        script, _ = self.build(18)
+        self.assertIn("IDLE core 18", script.lines)
+
+    def test_reset_before_the_odd_edge_is_written_on_one_latency_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "read latency"):
+            self.build(17)
+
+    def test_reset_with_the_queue_empty_on_one_latency_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "queue is empty"):
+            self.build(19)
 
 
 class TablePort(unittest.TestCase):

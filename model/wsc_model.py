@@ -238,6 +238,7 @@ class Edge:
     lane: int = -1
     metric: EdgeMetric = None
     cycle: int = 0
+    queued: int = None      # cycle in which the edge entered the queue, below four lanes
     before: object = None
     lost: bool = False
 
@@ -506,6 +507,7 @@ class WscModel:
             self._lane_take(lane, self.queue.popleft())
         for edge in edges:
             if len(self.queue) < QUEUE_DEPTH:
+                edge.queued = self.cycle
                 self.queue.append(edge)
             else:
                 self._count(REG_QUEUE_SKIPS)
