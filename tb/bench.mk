@@ -41,8 +41,10 @@ sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 ifeq ($(TOP),wsc_top_l2)
 
 # The two-lane level's cases are in tests/cases_l2, beside the two lanes2 cases of tests/cases, which the
-# build of wsc_top with two lanes ran before this level existed.
-TB_EXTRA_CASES := config_change idle
+# build of wsc_top with two lanes ran before this level existed. The level's core_reset_run places its reset
+# by the plan's pipeline latencies, as the four-lane one does, and the design file's twelve runs are
+# sign-off's, so it runs here.
+TB_EXTRA_CASES := config_change idle core_reset_run
 TB_EXTRA_RUNS := +test=lanes2_8x +test=lanes2_16x
 
 sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
