@@ -29,6 +29,14 @@ endef
 $(TB_BUILD)/verilator/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
 	$(call tb_verilate,$(TB_BUILD)/verilator,)
 
+# The elaborated design, which the mutants of chosen lines compare with the unchanged one's
+$(TB_BUILD)/elaborated/V$(TB_TOP).tree.json: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator $(filter-out --binary -j $(TB_JOBS),$(VERILATOR_FLAGS)) --json-only --Mdir $(@D) \
+	    $(addprefix -I,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(TB_FILES) $(TB_MODELS) >$(@D)/build.log 2>&1 \
+	    || { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
+
 sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator/runs -- $<
@@ -73,8 +81,10 @@ sim2:
 # Sign-off draws its own mutants. Each list names mutants of given lines, each built in a folder of its
 # own: tb/line_mutants.json those of STATUS bit 7, tb/power_mutants.json those of release 1.3's power
 # changes. The bench must pass unchanged and end every mutant as its list expects. Every list runs and
-# writes its own report, even after one has failed, and the target then fails.
+# writes its own report, even after one has failed, and the target then fails. A level whose cases are
+# not the bench's default names its folder in LINE_MUTANT_CASES.
 LINE_MUTANTS := tb/line_mutants.json tb/power_mutants.json
+LINE_MUTANT_CASES ?=
 
 .PHONY: line_mutants
 line_mutants: tb/line_mutants.py $(LINE_MUTANTS)
@@ -82,6 +92,7 @@ line_mutants: tb/line_mutants.py $(LINE_MUTANTS)
 	for list in $(LINE_MUTANTS); do \
 	    name=$$(basename $$list .json); \
 	    python3 tb/line_mutants.py --mutants $$list --design $(DESIGN_JSON) --work $(TB_BUILD)/$$name \
+	        --level $(TOP) $(addprefix --cases ,$(LINE_MUTANT_CASES)) \
 	        --make "$(MAKE)" --jobs 2 --build-jobs $(TB_JOBS) --report $(TB_BUILD)/$$name.txt || status=1; \
 	done; \
 	exit $$status

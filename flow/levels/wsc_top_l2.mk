@@ -6,6 +6,7 @@ SDC_FUNC := constraints/wsc_top_l2/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/levels/wsc_top_l2_offsets.sdc
 TB_BUILD := build/tb_l2
+LINE_MUTANT_CASES := tests/cases_l2
 CHECK_BUILD := build/checks_l2
 CI_BENCH_EXTRA := sim-extra
 SIGNOFF_INPUTS := 
