@@ -8,5 +8,5 @@ LEVEL_OFFSETS := flow/levels/wsc_top_l2_offsets.sdc
 TB_BUILD := build/tb_l2
 LINE_MUTANT_CASES := tests/cases_l2
 CHECK_BUILD := build/checks_l2
-CI_BENCH_EXTRA := sim-extra
+CI_BENCH_EXTRA := line_mutants sim-extra
 SIGNOFF_INPUTS := 

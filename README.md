@@ -158,7 +158,7 @@ Open at the two-lane level:
 
 - The per-lane values of the 16x stream and of the no-gap streams of `read_reset` and `core_reset` are checked only as sums over the lanes, since the lane of each edge there follows the FIFO's crossing timing, which the ports do not fix.
 - The output hold credit is taken at the fast corner only, so the flow still reads outputs low at the slow corner.
-- `make line_mutants` runs at four lanes only: its lists name the four-lane bench runs, so a trial at the two-lane level judged nothing. `core_reset_run` has no two-lane version. `make LEVEL=wsc_top_l2 sim-clock-gates` passed.
+- The two-lane `core_reset_run` places its reset on core_clk edge 18 after the restart, at the early end of the window of edges 17 to 26 on which the RTL passes: a lane or bank pipeline two edges longer fails it, and a queue that drains earlier would leave nothing queued at the reset without failing it (Two-lane testbench cases, section Core reset inside runs).
 - As at four lanes: the SRAM port B reads are under-priced by sign-off's power (about 0.7 mW at the workload), glitch power is left out, and the IR figure is fed from every TopMetal1 strap.
 - As at four lanes, the GDS has no metal fill and fails the kit's eight minimum global density rules (run once on D8's GDS); the chip's fill must cover the block.
 
@@ -237,8 +237,8 @@ The test command, which CI runs through `.ci/run`:
 It first checks that the two-lane level's generated top, bench and constraints match their four-lane sources (`make level_copies`). Then it runs, for the four-lane level and then for the two-lane level (`make LEVEL=... ci_level`):
 
 - the sign-off command's function checks (lock, design, bench, coverage, mutants);
-- at four lanes, the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes (`make line_mutants`);
-- the cases outside sign-off's bench runs (`make sim-extra`: `config_change` at four lanes; `config_change`, `idle` and the two `lanes2` cases at two lanes);
+- the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes with the edge queue's gate (`make line_mutants`, at each level on its own cases; a mutant whose lines the level does not build is reported so);
+- the cases outside sign-off's bench runs (`make sim-extra`: `config_change` at four lanes; `config_change`, `idle`, `core_reset_run` and the two `lanes2` cases at two lanes);
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`).
 
 `.ci/run` from a clean clone with an empty `HOME` passed on commit 5892bfd, with both levels, in 17.4 minutes; a first run on 6c4ea31 had stopped at the two-lane level's floorplan check, on a rounding error of the check's own (Winnipeg-WSC floorplan, section Floorplan check). Before the two-lane level, it passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
