@@ -356,3 +356,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers at each level
      - 967,084 and 719,288
      - "Runs T1 to T5: sign-off of the two-lane level"
+   * - S12
+     - 4cdb51e (release 1.5)
+     - make signoff for both levels in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS wsc_top (31 passed) and wsc_top_l2 (30 passed), lock passed at both, record compared at both, project checks passed at both; both routed DEFs byte for byte release 1.4's and D8's; hand-off of both levels in the same checkout; the two-lane full DRC and density rules on its GDS
+     - +0.184 (wsc_top), +0.345 (wsc_top_l2) at sign-off
+     - 0
+     - +0.098 and +0.065 (fast)
+     - 0
+     - 44 notch-pin markers at each level; 0 DRC markers at two lanes (main and extra rules); density rules fail without fill
+     - 967,084 and 719,288
+     - "Run S12: release 1.5"
