@@ -32,7 +32,7 @@ Views
 
 Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S11 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.3's in run S10. Sign-off's ``frozen`` check found the pins, pin order, ports and outline of release 1.3 unchanged. ``make handoff`` in run S11's checkout compared every view with release 1.3's (``views_against_release_1.3.txt`` in the hand-off). The abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs only in the antenna figures of 194 pins, each listed there. The GDS, Liberty, netlist, SPEF and SDC views are renewed. The Liberty views differ from release 1.3's in 11,309 table values at the slow corner, 11,166 at the typical and 11,183 at the fast.
 
-``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.4 ``views_against_release_1.3.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree.
+``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.4 ``views_against_release_1.3.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree. In release run S12 (release 1.5, commit 4cdb51e, which releases this block unchanged beside the two-lane block) it held the same 16 files with a clean working tree, each with release 1.4's digest except the GDS, whose records differ from release 1.4's only in their time stamps (``scripts/gds_compare.py``).
 
 Outline and pins
 ----------------
