@@ -113,7 +113,7 @@ The ``rtl`` check rests 635 of 25,698 compare points on 20,000 random cycles at 
 The hand-off
 ------------
 
-``make handoff`` and ``make LEVEL=wsc_top_l2 handoff`` ran in the release checkout after the run. Both manifests name commit 4cdb51e and a clean work tree.
+``make handoff`` and ``make LEVEL=wsc_top_l2 handoff`` ran in the release checkout after the run. Both manifests name commit 4cdb51e and a clean work tree (``runs/s12_handoff_manifests.txt``).
 
 - ``wsc_top``: 16 files. Fifteen have the digests of release 1.4's hand-off manifest (run S11): the routed database and DEF, the LEF, the netlist, the SPEF, the three Liberty views, both SDCs, the latency and skew reports and the comparison with release 1.3's views. The GDS has release 1.4's size and differs from it only in the time stamps of 249 of its 7,405,391 records (``scripts/gds_compare.py``).
 - ``wsc_top_l2``: 15 files. Fourteen have the digests of the hand-off collected from run D8's layout at commit b591443. The GDS differs from that one only in the time stamps of 247 of 5,148,059 records. The level has no earlier release, so its views are compared with none.
