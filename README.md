@@ -4,7 +4,32 @@ Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable B
 
 ![Routed layout of wsc_top, release run S11](runs/wsc_top_layout.png)
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 is commit 4cdb51e. It holds two blocks: `wsc_top`, the four-lane block as released in 1.4, and `wsc_top_l2`, the two-lane block for 8x drives, released here for the first time (section Two-lane derivative wsc_top_l2). No RTL line and no flow setting that moves either routed DEF changed: the four-lane routed DEF is byte for byte release 1.4's (647d3c95...) and the two-lane one is run D8's (9ce1adeb...). The two-lane limits now hold the outline goal `die_area_um2` at most 2,321,924 um2, so the level's sign-off configuration no longer states it. The two-lane level also gained its own `core_reset_run` (a core reset inside runs on one entry with edges in the edge queue, in `make LEVEL=wsc_top_l2 sim-extra`), and `make line_mutants` runs at both levels, with three mutants of the edge queue's gate (the bench notes).
+
+Release run S12, `make signoff` for both levels from a clean checkout of the release commit made by `scripts/release_build.sh`, placed where sign-off's lock check finds the lock, ended `SIGNOFF PASS wsc_top: 31 passed` and `SIGNOFF PASS wsc_top_l2: 30 passed`, with `lock` passed at both levels, the record compared with `runs/signoff.csv` at both, and the project's checks passed at both (run record "Run S12: release 1.5"). `make handoff` and `make LEVEL=wsc_top_l2 handoff` in the release checkout collected 16 and 15 files with manifests naming the commit and a clean work tree. Every four-lane file has the digest of release 1.4's hand-off but the GDS, which differs only in its records' time stamps. The kit's 862 main and extra DRC rules found no marker on the release run's two-lane GDS, and the density rules fail there without fill, as before. Both blocks are **signed off** at release 1.5.
+
+| figure, run S12 | wsc_top | wsc_top_l2 |
+|---|---|---|
+| core clock | 5.882 ns (170 MHz) | 6.45 ns (155 MHz) |
+| worst setup, func, slow corner | +0.184 ns | +0.345 ns |
+| worst hold, fast corner | +0.098 ns (func and shift) | +0.065 ns (shift), +0.079 ns (func) |
+| throughput at the workload | 528.4 edges/us, none skipped | 264.2 edges/us, none skipped |
+| power at the workload, typical corner | 36.63 mW | 24.57 mW |
+| static IR drop on VDD | 0.134% | 0.137% |
+| die area | 3,479,131 um2 | 2,321,924 um2 |
+| synthesized cells | 44,962 | 31,807 |
+| sign-off mutants | 29 of 30, 18 of 20 control | 29 of 30, 20 of 20 control |
+| DRC | no marker, 862 main and extra rules (S11's layout) | no marker, 862 main and extra rules (S12) |
+
+What stays open at release 1.5 (the whole list is under Open items):
+
+- Review V7: a read-channel reset alone asserts the core side of the front end asynchronously into logic that the dispatcher and the packet counters, on the core reset, go on sampling. The cure is an RTL change, which this release does not make; the interface tells the firmware to stop measurement before such a reset.
+- The four-lane level keeps release 1.4's hold padding: 27 of its 33 notch outputs behind hold buffers, from an ECO hold repair that also pads ends that meet its margin. The two-lane level's ECO repairs only the ends under its margin (2 of 33). Changing the four-lane flow would move its DEF, which this release keeps.
+- Neither GDS carries metal fill, so both fail the kit's minimum global density rules; the chip's fill must cover the blocks.
+
+### Release 1.4
 
 Release 1.4 is commit 365dc9a, the 170 MHz grade of the block: core_clk runs at 5.882 ns in func, against 6.45 ns up to release 1.3, with every other figure of the specification kept. The read and write clocks stay at 7.57 ns, scan_clk at 20 ns, the port budgets at their values in ns and the core clock's setup uncertainty at the specification's 0.194 ns. The RTL is release 1.3's, unchanged, since no path called for a new stage (run record "Run F0: release 1.3 at a core clock of 5.882 ns"), and so is every cycle count at the ports. The locked bench passes unchanged on the RTL and on both netlists. Sign-off run S11, `make signoff` from a clean checkout of the release commit made by `scripts/release_build.sh`, ended `SIGNOFF PASS`, and the project's checks passed. Its `frozen` check compared the layout with release 1.3's, rebuilt from commit 6f6949b in the same checkout, and found the pins, the pin order, the ports and the outline unchanged, and release 1.3's rebuilt DEF was byte for byte release run S10's. Its `record` check compared the figures with `runs/signoff.csv`, which run L4 had renewed from release 1.4's layout (run record "Run S11: release 1.4"). The kit's 862 main and extra DRC rules found no marker on the layout (`make signoff_full_drc`), and the density rules were run once (Open items). `make handoff` in the release checkout collected the routed database and every view with a manifest that names the commit and a clean work tree, and with the comparison of every view against release 1.3's: the abstract differs only in the antenna figures of 194 pins. The design is **signed off** at release 1.4.
 
@@ -111,13 +136,15 @@ Each release rebuilds from its own commit in a checkout and build folder of its 
 
 | release | command | what it builds |
 |---|---|---|
+| 1.5, `wsc_top` | `scripts/release_build.sh 4cdb51e FOLDER BUILD` | release 1.4's layout by the whole flow from the RTL, and release 1.3 in `build/release-1.3` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
+| 1.5, `wsc_top_l2` | `scripts/release_build.sh 4cdb51e FOLDER BUILD LEVEL=wsc_top_l2 layout` | the two-lane level by the whole flow from the RTL |
 | 1.4 | `scripts/release_build.sh 365dc9a FOLDER BUILD` | the whole flow from the RTL, and release 1.3 in `build/release-1.3` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
 | 1.3 | `scripts/release_build.sh 6f6949b FOLDER BUILD` | the whole flow from the RTL, and release 1.2 in `build/release-1.2` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
 | 1.2 | `scripts/release_build.sh f2e1034 FOLDER BUILD` | release 1.1 in `build/release-1.1` of that checkout, then the metal-only change, `final.odb`, GDS and views |
 | 1.1 | `scripts/release_build.sh 664c979 FOLDER BUILD` | the whole flow from the RTL, with spares and decap |
 | 1.0 | `scripts/release_build.sh 7aacbf2 FOLDER BUILD` | the whole flow from the RTL |
 
-Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7, S8, S9, S10 and S11 did. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
+Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7 to S12 did; from release 1.5 on it signs off both levels. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
 
 What stays open is listed under Open items below.
 
@@ -125,26 +152,26 @@ What stays open is listed under Open items below.
 
 `wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level, which stays as released: main rebuilds release 1.4's routed DEF byte for byte, and `make def_check` compares its SHA-256 (647d3c95...).
 
-Sign-off run T5, `signoff run signoff/wsc_top_l2.toml` in the working checkout on the layout of run D8 (routed DEF 9ce1adeb...), ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record compared against the level's rows of `runs/signoff.csv`, which run T4 (`--record`) wrote from the same layout (run record "Runs T1 to T5: sign-off of the two-lane level"). The project's checks passed on the same layout (run K3). `make signoff` for both levels from a clean clone of commit 5907684 (run MS1, 33.8 minutes) rebuilt both layouts byte for byte and passed both sign-offs and the project's checks; the clone stood outside the project's folder, so the lock check there had nothing to compare. The level has had no release run yet, so its hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) has been collected only from the working checkout.
+Release run S12 (release 1.5), `make signoff` for both levels from a clean checkout of commit 4cdb51e, ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults` with `lock` passed, on a routed DEF byte for byte that of run D8 (9ce1adeb...), on which sign-off runs T4 (`--record`) and T5 had run in the working checkout (run records "Run S12: release 1.5" and "Runs T1 to T5: sign-off of the two-lane level"). The record was compared with the level's rows of `runs/signoff.csv`, which T4 wrote, and the project's checks passed. The hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) was collected in the release checkout, and the integration notes for the level (Winnipeg-WSC two-lane integration notes) name the release commit.
 
-![Routed layout of wsc_top_l2, run D8](runs/wsc_top_l2_layout.png)
+![Routed layout of wsc_top_l2, run D8, the layout of release 1.5](runs/wsc_top_l2_layout.png)
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock 155 MHz in func, read and write clocks 132 MHz | setup met with the specification's uncertainty; aim +0.1 ns | +0.345 ns worst setup (a lane path) | T5 |
-| hold, both modes, both corners | met | +0.065 ns (fast, shift; `scan_in[14]`), +0.079 ns (fast, func), +0.271 ns (slow) | T5 |
-| hold buffers | under 2% of cell area in both modes at both corners | 354 buffers, 0.57%; at most 0.01% needed in one mode and corner | D8, project check K3 |
-| throughput at 8x | at least 264 edges/us, none skipped (goals) | 264.2 edges/us, 0 skipped, from the run `workload` (the sustained 8x stream) | T5 |
+| core clock 155 MHz in func, read and write clocks 132 MHz | setup met with the specification's uncertainty; aim +0.1 ns | +0.345 ns worst setup (a lane path) | S12 |
+| hold, both modes, both corners | met | +0.065 ns (fast, shift; `scan_in[14]`), +0.079 ns (fast, func), +0.271 ns (slow) | S12 |
+| hold buffers | under 2% of cell area in both modes at both corners | 354 buffers, 0.57%; at most 0.01% needed in one mode and corner | S12, project check |
+| throughput at 8x | at least 264 edges/us, none skipped (goals) | 264.2 edges/us, 0 skipped, from the run `workload` (the sustained 8x stream) | S12 |
 | 16x | skips counted | 310.1 edges/us measured, 976 skipped and counted, checked against the model (`stream_16x`) | run B1 |
-| cells | at most 64,000 | 31,807 synthesized (30,561 logic cells, 6,054 registers) | T5 |
-| outline | L with the notch a third of the width and 40% of the height, 62% utilization, goal `die_area_um2` | 3338.40 x 695.52 um (2,321,924 um2, at the goal), 62.0% synthesized, 66.6% placed | T5, D1, K3 |
-| scheduled offsets | at most 1.2 ns, within 0.15 ns of target after routing | statistics -0.35 ns, table core_clk port -0.70 ns, table wr_clk port -0.60 ns; largest error 0.081 ns | K3 |
-| insertion delay, skew | 3.0 / 2.7 / 2.7 ns, 0.6 ns | 2.31, 1.13 and 1.34 ns mean; skew 0.158, 0.048 and 0.005 ns | K3 |
-| static IR drop | 3% per rail | 0.137% over the workload run, 0.167% while the 8x stream is measured | T5, P4 |
-| power | recorded | 24.57 mW at the workload, 48.46 mW while measuring, 10.67 mW at idle (four-lane block at 155 MHz: 31.85, 77.84 and 17.03 mW, run S10) | T5, P4, P3 |
-| DRC, LVS, routing, antennas, equivalence | clean | clean; the kit's 862 main and extra rules found no marker | T5; `make LEVEL=wsc_top_l2 signoff_full_drc` on the same layout |
-| spare cells, decap | groups within about 150 um, 1 to 2% of cell area; free row space | 62 groups, largest reach 148.1 um, 1.81%; 34,559 decap cells, 1,093.5 pF | K3 |
-| coverage, mutants | the specification's bars | lines 99.75%, branches 99.31%; mutants 29 of 30 and 20 of 20 | T5 |
+| cells | at most 64,000 | 31,807 synthesized (30,561 logic cells, 6,054 registers) | S12 |
+| outline | L with the notch a third of the width and 40% of the height, 62% utilization, goal `die_area_um2` | 3338.40 x 695.52 um (2,321,924 um2, at the goal), 62.0% synthesized, 66.6% placed | S12, D1, project check |
+| scheduled offsets | at most 1.2 ns, within 0.15 ns of target after routing | statistics -0.35 ns, table core_clk port -0.70 ns, table wr_clk port -0.60 ns; largest error 0.081 ns | S12, project check |
+| insertion delay, skew | 3.0 / 2.7 / 2.7 ns, 0.6 ns | 2.31, 1.13 and 1.34 ns mean; skew 0.158, 0.048 and 0.005 ns | S12, project check |
+| static IR drop | 3% per rail | 0.137% over the workload run, 0.167% while the 8x stream is measured | S12, P4 |
+| power | recorded | 24.57 mW at the workload, 48.46 mW while measuring, 10.67 mW at idle (four-lane block at 155 MHz: 31.85, 77.84 and 17.03 mW, run S10) | S12, P4, P3 |
+| DRC, LVS, routing, antennas, equivalence | clean | clean; the kit's 862 main and extra rules found no marker | S12; `make LEVEL=wsc_top_l2 signoff_full_drc`'s command on S12's GDS |
+| spare cells, decap | groups within about 150 um, 1 to 2% of cell area; free row space | 62 groups, largest reach 148.1 um, 1.81%; 34,559 decap cells, 1,093.5 pF | S12, project check |
+| coverage, mutants | the specification's bars | lines 99.75%, branches 99.31%; mutants 29 of 30 and 20 of 20 | S12 |
 
 What it took (run records "Runs D1 to D8, O1, H1 and H2" and "Runs P1 and P2"):
 
@@ -164,7 +191,7 @@ Open at the two-lane level:
 
 ## Targets and results
 
-Figures are from release run S11 (release 1.4) unless the last column says otherwise. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
+Figures are from release run S11 (release 1.4) unless the last column says otherwise; release run S12 (release 1.5) rebuilt the same layout byte for byte and repeated every sign-off figure. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -201,7 +228,7 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 - The flow's timer counts shift-mode port budgets from a reference register that it picks with both corners loaded, and reads the ports' hold at the fast corner more pessimistically than sign-off does (run record "Runs F1 to F4").
 - The ECO stage's shift round, which reads the ports' hold at the fast corner more pessimistically than sign-off (above), padded 27 of the 33 outputs on the notch with hold buffers, so the arc from `wr_clk` to `wpg_entry[9]` in the slow Liberty view grew from 2.13 to 2.49 ns. The entries still leave with +2.827 ns of setup against their 2.7 ns budget, and sign-off reads their hold at +0.424 ns or more; the padding was not taken out.
 - The hold buffers grew from 907 (0.82%) in release 1.3 to 1,458 (1.58%), under the 2% bound. By the flow's mode reports almost none is needed at sign-off (0.01% of cell area in each mode and corner); the rest are the hold margins of the tree stage and the ECO stage.
-- The density rules fail on release 1.4's GDS, as on earlier releases: the block is handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density).
+- The density rules fail on the GDS of both levels, as on every release: the blocks are handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density). At release 1.5 they ran on the two-lane GDS of run S12; the four-lane GDS differs from release 1.4's, on which run S11 ran them, only in time stamps.
 - The `[frozen]` start is release 1.3's routed DEF, written from its `final.odb` in the same step, because sign-off does not read the router's database (the machine's notes say to give it a DEF).
 - The rtl check is not a full proof: 635 of 25,698 compare points rest on 20,000 random cycles (run L4).
 - The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet. IR drop over the whole workload run fell from 0.287% in release 1.3 to 0.134%, which was not traced.
@@ -251,6 +278,6 @@ A release is rebuilt from its own commit, in a checkout and a build folder of it
 
     scripts/release_build.sh COMMIT FOLDER [BUILD] [TARGET ...]
 
-This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S11 was for release 1.4 and run S10 for release 1.3. Each release stays buildable from its own commit, by the commands in the table under Release 1.1 and 1.0.
+This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself, as run S12 was for release 1.5 and run S11 for release 1.4. Each release stays buildable from its own commit, by the commands in the table under Release 1.1 and 1.0.
 
 Tools needed: the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
