@@ -137,11 +137,26 @@ def elaborated(folder, copies, args):
     return text
 
 
+def remove_builds(folder):
+    """Drops a judged copy's simulator build and elaborated design, about 150 MB a mutant, and keeps its logs."""
+    shutil.rmtree(folder / "verilator" / "obj", ignore_errors=True)
+    for tree in (folder / "elaborated").glob("*.json"):
+        tree.unlink()
+
+
 def build_and_run(name, edits, files, runs, args, unchanged=None):
     """'pass' or 'fail' of the bench on one copy, 'not built' where the elaborated design equals the
     unchanged one, or raises MutantError when it cannot be judged. Returns the verdict, a summary and
     the elaborated design."""
     folder = Path(args.work) / name
+    try:
+        return judge_copy(folder, edits, files, runs, args, unchanged)
+    finally:
+        if not args.keep_builds:
+            remove_builds(folder)
+
+
+def judge_copy(folder, edits, files, runs, args, unchanged):
     copies = make_copy(folder, files, edits)
     tree = elaborated(folder, copies, args)
     if unchanged is not None and tree == unchanged:
@@ -174,6 +189,7 @@ def main():
     parser.add_argument("--build-jobs", type=int, default=4, help="threads of each build")
     parser.add_argument("--level", required=True, help="the level, named by its top module")
     parser.add_argument("--cases", help="the level's case folder, where it is not the bench's default")
+    parser.add_argument("--keep-builds", action="store_true", help="keep each copy's build and elaborated design")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
