@@ -142,5 +142,5 @@ What was not run
 
 - The four-lane full DRC and density rules were not repeated: the four-lane DEF is release 1.4's and its GDS differs from release 1.4's only in time stamps, and run S11 ran both on that layout.
 - The power runs outside sign-off (``power_idle``, ``power_measure``, ``power_breakdown``) were not repeated at either level. Both layouts are those on which they ran (S11 at four lanes, P3 and P4 at two), and the bench cases of the workload and idle runs did not change.
-- ``make line_mutants`` and ``make sim-extra`` are not part of ``make signoff``; they ran in CI on the release commit (the README, section Building and testing).
+- ``make line_mutants`` and ``make sim-extra`` are not part of ``make signoff``. They ran in CI (``.ci/run`` in a clean clone of the release commit with an empty ``HOME``), which passed in 1,491 s (02:28 to 02:53): at four lanes the twelve mutants of STATUS bit 7 killed and the 44 power mutants 27 killed, 14 equivalent and 3 not built; at two lanes 12 killed, and 28 killed, 14 equivalent and 2 not built; ``sim-extra`` passed at both levels, ``core_reset_run`` of the two-lane level among its five runs. A first CI run on the same commit (02:06 to 02:22) stopped with no space left on the machine's disk in the two-lane power list, which kept every mutant's build; the line mutant script now removes each build once it is judged (commit 99051b8).
 - The SRAM's insides (black boxes in DRC and LVS), glitch power and the chip's bumps are left out, as in earlier releases.
