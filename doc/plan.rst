@@ -168,7 +168,7 @@ The swap is a two-phase handshake. The core side toggles a request register on S
 
 The request, the acknowledgement, their synchronizers, the core's table-loaded flag and the wr_clk side's record that a swap was taken are reset only when core_clk and wr_clk are reset together. A reset of either domain alone therefore neither creates nor loses a swap, and a table that was put into service stays in service through a wr_clk reset. ``wpg_entry_valid`` answers an address only after the wr_clk side has taken a swap.
 
-The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs, so a swap exposes a completely written table unless a core reset alone cut a pass short. The core reset ends the pass but keeps the handshake, so the shadow then holds the entries that the pass wrote and, above them, what it held before, and SWAP is accepted. The firmware must run UPDATE again, or write all 256 entries, before it swaps (Winnipeg-WSC interface, section Resets; design review V1).
+The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs. A core reset alone can still cut a pass short, and it keeps the handshake, so up to release 1.5 the shadow then held the entries that the pass wrote and, above them, what it held before, and SWAP was accepted (design review V1). From release 1.6 a shadow-incomplete flag beside the handshake refuses that SWAP (Reset fixes, below).
 
 Pipeline and latencies
 ----------------------
@@ -243,7 +243,7 @@ Clocks, resets and modes
 
 The functional clocks are asynchronous to each other. Each passes a ``wsc_clock_mux`` that selects scan_clk when ``test_mode`` is 1. The modes are ``func`` (test_mode and scan_en 0) and ``shift`` (both 1). From release 1.3 most register groups have a ``wsc_clock_gate`` (Power, below). The edge lane's gate runs its pipeline while an edge enters or is in the lane, and during a core reset so that the pipeline registers take their reset on a clock edge. Every gate's test enable is ``scan_en``, so that scan shift clocks every register.
 
-The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, each side through its own reset synchronizer, so a reset of either domain restarts the stream. The synchronizers release the reset on the clock but assert it at once, so a read-channel reset alone clears the classifier's outputs on the core side asynchronously while the dispatcher and the packet unit's event counters, which follow core_rst_n, go on sampling them. If rd_rst_n falls inside the setup or hold window of a core_clk edge at which an edge is dispatched, that edge, the queue at two lanes, or a word counter can take a partly cleared value. Measurement must be stopped before rd_rst_n where the statistics must stay exact (design review V7, open: the cure is an RTL change). The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
+The front end (FIFO both sides, delay line, classifier) is reset by either core_rst_n or rd_rst_n, so a reset of either domain restarts the stream. Up to release 1.5 each side took both through a reset synchronizer that asserts at once, so a read-channel reset alone cleared the classifier's outputs asynchronously while the dispatcher and the event counters, which follow core_rst_n, went on sampling them (design review V7). From release 1.6 the core side takes rd_rst_n as data on core_clk (Reset fixes, below). The table handshake registers are reset only by core_rst_n and wr_rst_n together, through a synchronizer in each domain. Everything else follows its own domain's reset.
 
 The crossings are the FIFO's Gray pointers, the FIFO words (qualified by the synchronized write pointer), the swap request and acknowledgement, and the table contents inside the macros. Each of the first three is bounded by set_max_delay of one core period. The table contents have no timing path, since port A writes and port B reads inside the macro, and the handshake keeps them apart in time. The table port changes its select on a wr_clk edge in a gap and reads only the new table from that edge on, so the last read of the old table is captured by the next wr_clk edge, 7.57 ns later. The update unit writes only the table that its synchronized acknowledgement shows as the shadow, which takes the two synchronizer stages and the registered write strobe, so its first write into the old table comes at least two core periods after the select changed, less the table's 0.65 ns offset: 11.1 ns at 5.882 ns, which leaves 3.5 ns (4.7 ns at 6.45 ns).
 
@@ -584,10 +584,45 @@ What the levels share
 
 Every flow script, the constraints' structure, the power grid, scan, spare cells, decap and the ECO stage are shared. Each level's settings file (``flow/levels/LEVEL.tcl``) holds its outline, bank rows, table arrangement, pin spacing on the south edge, skew schedule, mode constraints, spare groups and margins, and its make file (``flow/levels/LEVEL.mk``) its top, design file, constraints and build folders. ``make LEVEL=wsc_top_l2`` builds the two-lane level, ``make`` the four-lane one.
 
+Reset fixes (release 1.6)
+-------------------------
+
+Release 1.6 fixes the two reset cases that releases 1.4 and 1.5 left to the firmware (design review V7 and V1), in the RTL of both levels, and rebuilds both blocks from the RTL. Ports, pin order and outline stay as released in 1.5.
+
+Read-channel reset into core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side of the front end (the FIFO's read side, the delay line and the classifier) now takes its read-channel reset from ``u_front_core_reset_sync`` (``wsc_reset_data_sync``), two flops on core_clk whose first stage samples rd_rst_n as data and which only core_rst_n itself clears asynchronously. Its output is low from the second or third core_clk edge after rd_rst_n falls to the second or third edge after it rises. The core side applies it as a synchronous restart, not as a clear (review W1): while it is low the delay line and the classifier are held in the restart that a LATENCY write gives them for one cycle (fill count at zero, no word taken, the classifier's history cleared, no word released), and the FIFO's read side hands no word on. Their asynchronous reset is the core reset alone, so a core reset still clears the whole front end at once, since everything that samples it is then in reset too.
+
+Every path from the synchronizer's second stage is then an ordinary register-to-register path inside core_clk, which sign-off times for setup and hold in func mode at both corners and the flow repairs. The dispatch, the edge queue, the lanes and the event counters sample the front end on the same edges on which it changes. The classifier hands a word's edges to the dispatch as one registered group, so the edges of a word released before the restart begins are taken whole, and no word is released after. WORDS and DISCARDED_WORDS count from the delay line's strobes, and SHORT_RUN_EDGES from the classifier's, which the restart stops on the same edge. A word that the FIFO read in the cycle before the restart is not handed on, as with the clear of release 1.5, so the counters of the existing read-channel cases are unchanged. The bench's checker, which fails if a register that the core-reset logic samples changes between core_clk edges, catches a return of an asynchronous path like release 1.5's; in the zero-delay simulation it cannot see timing, which static timing covers (review W4). In scan shift ``test_mode`` holds the synchronizer's output high, as it does for every reset.
+
+On the rd_clk side, the input register takes rd_rst_n through ``u_front_rd_reset_sync`` as before (asserted at once, released on the second or third rd_clk edge), but as data: it takes no word while the reset is asserted. The FIFO's write pointer, the input register's own reset and the read pointer's synchronizer follow ``u_front_rd_core_reset_sync``, a reset synchronizer on rd_clk for core_rst_n alone. The pointer's increment and the word's clock gate both come only from the input register's valid bit. That bit samples an asynchronous fall and can go metastable, and it then has one rd_clk period (7.57 ns) less the enable path of the word's clock gate to resolve before both take it, so the word is written and the pointer advanced together, or neither, once it has resolved (review W5).
+
+Crossings and constraints. rd_rst_n is now also data into a core_clk synchronizer, and is listed with the synchronizer scheme beside its entry as a reset, so that sign-off's crossing check finds the two-stage structure at ``u_front_core_reset_sync``; its flight to that pin is bounded, like its flight to the synchronizers' clear pins, by the reset ports' set_max_delay of one core period (review W6).
+
+FIFO under a reset of one side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the read side entering the reset two or three core_clk edges after the write side stops taking words, the write pointer must not return to zero, since the read side would take the pointer's return as words to read. The write pointer therefore keeps its value through the read-channel reset, and only a core reset, which clears both sides at once, returns both pointers to zero. While in the reset the read side takes the synchronized write pointer as its own (in Gray and in binary), hands no word on and clears its output register. When it leaves the reset the FIFO is empty, and every word that it reads afterwards was written after it had taken the pointer.
+
+In that jump the read pointer can change in more than one Gray bit, so the write side's synchronizer may take a mixed value, and a mixed value need not lie between the old and the new pointer (review W8). The write side forms only its full flag from the copy, by comparing it with its own pointer. The last jump comes at most one core period (the port's flight to the synchronizer), one rd_clk cycle (a word taken just before the fall, written on the next edge) and three core_clk cycles (the pointer's synchronizer and the take) after rd_rst_n falls, 31.1 ns at four lanes and 33.4 ns at two. The write side takes no word while rd_rst_n is low and first uses its copy on the fourth rd_clk edge after the rise, which reads the copy that its synchronizer sampled on the second edge, at least 7.57 ns after the rise. The interface asks for a width of at least six core_clk cycles (35.3 ns at four lanes, 38.7 ns at two), so the copy has settled on the new pointer by then with more than 11 ns in hand. For a shorter pulse a mixed copy lasts one rd_clk cycle, so at most one write uses it, while the jump has emptied the FIFO.
+
+The words that the read-channel side takes from the third rd_clk edge after the rise are written from the fourth edge, at least 22.7 ns after the rise at 132 MHz, and their pointer reaches the core side two or three core_clk edges later. The core side has left the reset by the third core_clk edge after the rise (17.6 ns at four lanes, 19.4 ns at two), so none of those words is taken as read.
+
+Shadow table after a cut pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update unit keeps a shadow-incomplete flag on core_clk, reset only by the joint core and write-clock reset (``both_core_rst_n``), as the swap handshake is. It is set on the edge on which a pass starts, and on the first entry of a TABLE_WRITE (review W10). It is cleared one edge after the write of the last shadow entry has reached the table macro (review W2): entry 255 of a pass, or the 256th entry of a TABLE_WRITE whose last word it is (the packet unit marks that write, which is answered OK). A TABLE_WRITE that began with the flag clear clears it again one edge after its last word. The clear comes from registered copies of the write strobe, which the core reset clears, so a core reset at any edge either finds the last write complete or leaves the flag set. A core reset that cuts a pass or a TABLE_WRITE short leaves the flag set. The packet unit refuses SWAP with status 5 (INCOMPLETE) while the flag is set, after the busy check, and STATUS bit 8 shows the flag while no pass runs (during a pass bit 3 says as much). A core reset alone or a write-clock reset alone keeps the flag.
+
+Verification and review
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A checker fails a run if the registers that the dispatch and the event counters sample change between core_clk edges, or if the core side enters or leaves the read-channel reset on an edge other than the second or third after rd_rst_n changes. Every bench build of the project's make targets binds it at both levels, and ``make reset_checks`` binds it into the synthesized and the layout netlists; sign-off's own bench runs go without it, since sign-off takes no bench that reaches inside the block. The bench adds cases for the fall of rd_rst_n at points across the core_clk cycle, for the FIFO at several fills and pointer values, and for a core reset at the first, a middle and the last entry of a pass (Winnipeg-WSC testbench). The review rows W1 and on work concrete cases through this section (Winnipeg-WSC design review).
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout. It was opened a second time, for release 1.3, for power changes only: each RTL commit from 94ce0b6 to 8b85b93 names the line of run P0 that calls for it, and function at the ports is unchanged but for what a core reset alone loses (Winnipeg-WSC interface, section Resets).
+The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout. It was opened a second time, for release 1.3, for power changes only: each RTL commit from 94ce0b6 to 8b85b93 names the line of run P0 that calls for it, and function at the ports is unchanged but for what a core reset alone loses (Winnipeg-WSC interface, section Resets). It was opened a third time, for release 1.6, for the two reset fixes of section Reset fixes only; each RTL commit names the review finding (V7, V1, W1, W2 or W10) that calls for it.
 
 The outline is fixed with it. It comes from 62% utilization of the L by the synthesized cells with their scan flops and the ten macros (Winnipeg-WSC floorplan, section Outline):
 
