@@ -1,7 +1,7 @@
 Winnipeg-WSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). For the two-lane level ``wsc_top_l2``, a fifth round read the requirements and the plan with its section Two-lane derivative, and worked an 8x stream at the slot limit, a 16x stream that skips, each reset alone and a swap at two lanes, scan shift, the skew schedule at both corners and both ends of its landing, the hold margins and the outline through it at 6.45 ns (V1 to V9). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). For the two-lane level ``wsc_top_l2``, a fifth round read the requirements and the plan with its section Two-lane derivative, and worked an 8x stream at the slot limit, a 16x stream that skips, each reset alone and a swap at two lanes, scan shift, the skew schedule at both corners and both ends of its landing, the hold margins and the outline through it at 6.45 ns (V1 to V9). For release 1.6 a sixth round read the requirements and the plan with its section Reset fixes, and worked through it at 5.882 ns (four lanes) and 6.45 ns (two lanes) the fall of rd_rst_n across the core_clk cycle, core and read-channel resets in each order, pulses under and at the minimum width with either clock stopped, the FIFO at each fill and across a wrap, a core reset at each point of an update pass, TABLE_WRITE, the joint reset and wr_rst_n alone, scan shift and the new crossing (W1 to W11). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +190,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V1
      - A core reset alone during an update pass, after shadow entries 0 to 99 are written, ends the pass and with it the only rule that refuses SWAP. No swap is pending, and the table-loaded flag, which a core reset alone keeps, is not said to track whether the shadow was completely written, so the plan accepts a SWAP after the reset. It puts into service entries 100 to 255 that the pass never wrote, which hold the table that the last swap retired or, if nothing was written there since a reset of both domains, undefined contents
      - high
-     - no flag is added, since the RTL is frozen, and the case holds: SWAP after the reset is accepted. The interface (section Resets) now states what a core reset during a pass leaves (the entries that the pass wrote hold their new values, the others their old contents, with no running pass and no pending swap shown) and the firmware rule: after a core reset that may have met a pass, UPDATE is run again, or all 256 entries are written with TABLE_WRITE, before SWAP. The model keeps the shadow in the same way
-     - ``core_reset`` at the two-lane level (sign-off's bench): two passes cut by a core reset 800 cycles in, the shadow read back, UPDATE run again before a swap, and a SWAP accepted directly after a cut that puts unwritten entries into service at the table port. The four-lane cases do not have this part
+     - up to release 1.5 no flag was added, since the RTL was frozen, and the interface gave the firmware rule. From release 1.6 a shadow-incomplete flag, set when a pass starts and cleared once entry 255 is written, reset only by the joint core and write-clock reset, refuses SWAP with status 5 INCOMPLETE and shows as STATUS bit 8 (the plan, section Reset fixes; rows W2, W9 and W10 refine it)
+     - ``shadow_incomplete`` and ``pass_end_reset`` at both levels (``make sim-extra``): passes cut by a core reset at entry 0, 128 and 255, SWAP refused with INCOMPLETE and bit 8 set until a TABLE_WRITE of 256 entries, a complete pass or the joint reset; a core or write-clock reset alone keeps the flag; fails on release 1.5's RTL. ``core_reset`` at the two-lane level now expects the SWAP after its second cut pass refused (changed lines in the bench's run record)
    * - V2
      - The plan names no two-lane workload at the slot limit, and the throughput figure (edges taken by the lanes over SPAN_CYCLES) gives the stream's edge rate, not the level's. An 8x stream at its worst is a word every 15.14 ns with four dispatched edges, 264 edges/us or 1.70 edges per core cycle at 6.45 ns. The bench keeps rd_clk at 7.57 ns, where a word in every cycle is a 16x stream that skips, and the four-lane workload (5,576 edges in 54 us, about 103 edges/us) reaches 39% of the limit. Neither shows that every edge of an 8x stream is measured
      - medium
@@ -220,8 +220,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - V7
      - A read-channel reset alone asserts the core side of the front end asynchronously, while the dispatcher, its queue and the packet counters follow core_rst_n only and go on sampling the classifier. If the classifier's registers clear inside the setup window of the core edge at which a word's four edges are appended, the queue captures the edge valids and windows partly reset, and can take an edge with a wrong window or address, or a count that disagrees with its entries. The restart is then not the clean one that the plan states
      - low
-     - not fixed, since the RTL is frozen, and the case holds. The read-channel reset reaches the core side of the front end through ``u_front_core_reset_sync``, which asserts at once and releases on the second core_clk edge, so the classifier's output registers clear asynchronously while the dispatch, its queue and the counters, on the core reset alone, sample them. The interface (section Resets) now states the outcome (the word being handed on is lost or measured whole away from the core edge, and undefined inside its setup or hold window) and that measurement is stopped before rd_rst_n where the statistics must stay exact. The fix named here needs an RTL change and is open
-     - ``read_reset`` at the two-lane level (sign-off's bench): a read-channel reset with a fill's edges in the queue, which are measured, with the counters kept. The bench's zero-delay simulation cannot place the reset inside a setup or hold window, so the undefined case is not run
+     - up to release 1.5 not fixed, since the RTL was frozen, and the interface stated the undefined outcome. From release 1.6 ``u_front_core_reset_sync`` takes rd_rst_n as data on core_clk, and the core side of the front end applies it as a synchronous restart (row W1), so every register that the dispatch and the counters sample changes only on core_clk edges and every path from the synchronizer is timed; the FIFO keeps its write pointer through the read-channel reset and the read side takes the synchronized pointer as its own (the plan, section Reset fixes)
+     - the reset checker, bound into every bench run at both levels, on the RTL and (``make reset_checks``) on the synthesized and layout netlists, which fails on release 1.5's RTL in ``read_reset``; ``read_reset_phase`` (falls in every eighth of the core_clk cycle) and ``read_reset_fifo`` (fills and pointer values, a full FIFO and a wrap) at both levels, which fail on release 1.5's RTL; sign-off's setup and hold on the paths from the synchronizer
    * - V8
      - A swap is pending while the write pulse generator writes (``wpg_addr_valid`` high in every cycle), and wr_rst_n alone is asserted for a few cycles. The handshake survives the reset, but the plan does not say what the four samples of ``wpg_addr_valid`` hold after it. If they reset low, the first wr_clk edge after the release finds four low samples and takes the swap while addresses still arrive, so the rest of the write uses the other table, which the four-cycle gap rule exists to prevent
      - low
@@ -232,6 +232,61 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - the size table gets a row for the top level, the resets, the clock muxes and the table wrappers (280 cells, 12 registers, 3,017 um2), and its rows add up to the totals
      - the plan, section Two-lane derivative, Size
+   * - W1
+     - rd_rst_n falls 1 ns before core_clk edge E1 while the classifier's output group holds the edges of word m. The second stage of ``u_front_core_reset_sync`` falls at E2, and its output crosses the reset net to the clear pins of the front end (more than 1,700 at two lanes, the delay line's 1,180 and the classifier's 540 registers, with the FIFO's read side). The cleared registers then pass the front end's and the dispatch's logic (at two lanes the queue's room and append logic) to the dispatch, its clock gates' enables and the event counters, which must take word m whole at E2 and the cleared values at E3, 5.882 ns later (6.45 ns at two lanes). Sign-off times that net only up to the clear pins, and only its rise. For setup the path keeps the slack of the ordinary path from the group to the dispatch less the delay of the reset net, which the recovery check's margin does not bound. For hold, a register whose clock arrives up to 0.6 ns (the skew allowed within a domain) after the synchronizer's can take at E2 what the shortest branch of the clear has already reached, through a clock-to-output and a clear-to-output arc of about 0.1 ns each at the fast corner. Either way the dispatch, or the group itself from the classifier's cleared state, can take a partly cleared word, which is the failure of V7, and the flow's hold repair never sees the path
+     - medium
+     - done as proposed, with the restart that a LATENCY write already gives: the core side applies the synchronized read-channel reset as a synchronous restart of the delay line and the classifier and a synchronous clear of the FIFO's output, and keeps the asynchronous clear for the core reset alone, so every path from the synchronizer's second stage is an ordinary register-to-register path; the plan no longer leans on the recovery margin (the plan, section Reset fixes)
+     - sign-off's setup and hold in func at both corners on every path from the second stage (release run S13); ``read_reset_phase`` at both levels (falls in every eighth of the core_clk cycle, the counters and statistics against the model) with the reset checker, on the RTL and through ``make reset_checks`` on the netlists
+   * - W2
+     - core_rst_n falls 50 ps before the core_clk edge on which the write of shadow entry 255 reaches the table macro's port A, which is also the edge that clears the shadow-incomplete flag. The core reset clears the write's registers asynchronously, the macro has no reset and the flag follows only the joint reset, so both take a write strobe that changes inside their setup window, each through its own path. The macro can miss the write or store an undefined word while the flag clears (or goes metastable and settles clear). Bit 8 then reads 0 after the reset, and a SWAP puts into service a shadow whose entry 255 no pass wrote. The 256th write of a TABLE_WRITE does the same. The same fall at a bank's port A write leaves a statistics entry undefined, where the interface (section Resets) says that the entry keeps its value from before the run that the reset cuts short
+     - medium
+     - done as proposed: the flag clears on the core_clk edge after the one on which the last write reaches the macro, from registered copies of the write's strobe that the core reset clears, for the last entry of a pass and the 256th of a TABLE_WRITE alike, and the interface (section Resets) states that a core reset inside the setup or hold window of a macro write can leave that entry undefined, which the flag covers in the shadow
+     - ``pass_end_reset`` at both levels (``make sim-extra``): a core reset between the write of entry 255 and the flag's clear (bit 8 set, SWAP refused) and one on the cycle after it (bit 8 clear, SWAP accepted), which fails on the first flag's RTL that cleared with the write; ``cut_commands``: a TABLE_WRITE of 256 entries cut by a core reset right after its last word keeps bit 8 set. The resets one cycle before and at the 256th write of a TABLE_WRITE are not placed
+   * - W3
+     - The interface defines the joint reset as core_rst_n and wr_rst_n low together, with no least overlap. If wr_rst_n falls 0.1 ns before core_rst_n rises, the joint reset is a pulse of about 0.1 ns, shorter than the minimum clear pulse of the synchronizers that bring it into each domain, and each side can take it or miss it. With table 1 active, a core side that takes it (request 0, its copy of the acknowledgement 0, table-loaded state and flag clear) and a wr_clk side that misses it (acknowledgement 1, swap taken) make a swap pending that no SWAP requested. The table port takes it in the next gap and puts table 0, the shadow, into service, which is the case of R3
+     - medium
+     - the interface (section Resets) asks that core_rst_n and wr_rst_n stay low together for at least 10 ns for a joint reset, and the integration notes repeat it
+     - the interface rule. The runs with a joint reset (``core_reset``, ``write_reset``, ``shadow_incomplete``, ``joint_reset_pass``) hold it for cycles; the zero-delay bench cannot show a pulse under the minimum, so that case is not run
+   * - W4
+     - The plan names the bench checker as a cover of the step that static timing does not follow (W1). In the bench's zero-delay simulation the second stage and the registers that it clears change in the time step of the core_clk edge, in the RTL and in the netlists alike, so a clear that reaches the dispatch after the next edge's setup, or before the edge's hold has passed, is not modelled and the checker cannot fail on it. It fails only on a register that changes at a time that is not a core_clk edge, as with release 1.5's direct path
+     - low
+     - done as proposed: the plan (section Reset fixes) states what the checker covers (a register that changes between core_clk edges, and entry and exit on the second or third edge) and that timing is left to static timing; the checker fails release 1.5's RTL
+     - the reset checker on release 1.5's RTL and synthesized netlist (fails ``read_reset`` at both levels) and on release 1.6's (passes every make bench run and ``make reset_checks``), in the bench notes
+   * - W5
+     - On the rd_clk side the input register's load enable takes the output of ``u_front_rd_reset_sync``, which falls as soon as rd_rst_n falls, so one register samples an asynchronous event as data. A fall inside the setup or hold window of rd_clk edge R0, with ``rc_valid`` high, can leave the register's valid bit metastable, and that bit drives the write pointer's increment and the latch of the word's clock gate at R1, 7.57 ns later, less the gate's enable path. The plan's rule that the word is written and the pointer advanced together, or neither, holds only once the bit has resolved, which the plan does not state, and its crossings paragraph names rd_rst_n only as data into the core_clk synchronizer
+     - low
+     - the plan states that the pointer's increment and the word's clock gate come only from the input register's valid bit, with one rd_clk period less the gate's enable path to resolve, and the reset crossing's reason in both sign-off configurations names that register
+     - sign-off's crossing check with the entry; the metastable case cannot be shown in the zero-delay bench and is not run
+   * - W6
+     - The plan gives no timing constraint for the new path from the rd_rst_n port to the data pin of the first stage of ``u_front_core_reset_sync``. Up to release 1.5 the reset ports reached only the clear pins of synchronizers, under the reset bound of one core period, so this data pin is either an unconstrained endpoint, on which CI fails, or is timed by whatever the port's constraint happens to give. The FIFO arithmetic of section Reset fixes also takes the fall to reach this pin and the rd_clk-side synchronizer at the same time
+     - low
+     - none needed in the constraints: the reset ports' set_max_delay of one core period already bounds rd_rst_n to every endpoint, the synchronizer's data pin included. The plan's FIFO arithmetic now takes that bound on the core_clk branch (last jump 31.1 ns after the fall at four lanes, 33.4 ns at two), and the interface's least width of rd_rst_n is six core_clk cycles (35.3 and 38.7 ns)
+     - sign-off's constrained and exceptions checks (release run S13); ``read_reset_fifo`` at both levels
+   * - W7
+     - The plan releases ``u_front_rd_reset_sync`` on the second rd_clk edge after rd_rst_n rises, and the interface (section Resets) makes the word on the third edge the first one taken. If rd_rst_n rises 50 ps before edge R1, inside the recovery window of the synchronizer's first stage, that stage can stay low at R1, the reset then releases at R3, the word on R3 is ignored and the first word taken is the one on R4. The core side's synchronizer is stated as releasing on the second or third edge, the rd_clk side's on the second only
+     - low
+     - done as proposed: the interface (section Resets) gives the first word taken as the one on the third rd_clk edge after the rise, or the fourth when the rise meets the first edge's recovery window
+     - run ``read_reset``: the first word taken on the third edge with the rise away from an edge. The later case cannot be placed in the zero-delay bench and is not run
+   * - W8
+     - The plan argues that a mixed copy of the read pointer cannot read as room that is not there, because the read side only moves toward the write pointer. A mixed sample of a jump of more than one step need not lie between the two values. With 4-bit pointers a jump from 0 (Gray 0000) to 5 (Gray 0111) can be sampled as 0100 or 0101, which decode to 7 and 6, past the write pointer at 5, so the write side's difference reads 14 or 15 modulo 16, and a jump from 14 to 3 across the wrap changes three Gray bits. Whether such values read as full or as room depends on how the full flag is formed, which the plan does not say
+     - low
+     - done as proposed: the plan restates the argument (the write side forms only its full flag from the copy; the copy settles more than 11 ns before its first use at the least width; below it, one write at most uses a mixed copy while the jump has emptied the FIFO), and the crossings entry of the read pointer names the jump
+     - ``read_reset_fifo`` at both levels (fills of 0 to 8 words, a full FIFO and a pointer wrap, no stale word reaching the delay line), which fails on a scratch copy whose write pointer resets on the read-channel reset; sign-off's crossing check
+   * - W9
+     - A reset of both domains during a pass that has written entries 0 to 99 of table 1, with table 0 active, keeps table 0 active with no table loaded and clears the flag, so STATUS reads 0. Table 1 is the shadow and holds the cut pass, and a SWAP after the reset is accepted and puts it into service, the case of V1 through the joint reset. The interface says that bit 8 reads 1 only after a core reset alone has cut a pass short, and says nothing of what the shadow holds after a joint reset
+     - low
+     - done as proposed: the interface (section Resets) states that a joint reset keeps both tables' contents, that bit 8 then reads 0 whatever the shadow holds, and that the first SWAP after it must follow a complete pass or a TABLE_WRITE of 256 entries, as after power-up
+     - ``joint_reset_pass`` at both levels (``make sim-extra``): a joint reset 800 cycles into a pass, STATUS 0, the cut shadow by TABLE_READ, then a TABLE_WRITE of 256 entries and SWAP with the table port answering the written entries; it fails on a scratch copy whose joint reset keeps the flag
+   * - W10
+     - The flag is set only when a pass starts. After a complete pass (flag clear), a TABLE_WRITE of 256 entries from entry 0 that a core reset cuts after its 100th word leaves entries 0 to 99 from the write and the rest from the pass, and bit 8 reads 0, so a SWAP after the reset is accepted and puts the mixed table into service. A shorter TABLE_WRITE cut part way leaves part of its edit in the same way. This is the case of V1 through TABLE_WRITE, over a window of at least 256 core cycles instead of the pass's 9,500, and the firmware can tell it only by the missing response
+     - low
+     - done as proposed: the first entry of every TABLE_WRITE sets the flag, and one that reaches its last word clears it one edge later when it began with the flag clear; a TABLE_WRITE of 256 entries answered OK clears it in any case. The interface (section Resets) states that a TABLE_WRITE cut by a core reset gets no response and refuses the next SWAP
+     - ``cut_commands`` at both levels (``make sim-extra``), with the bench's rule that lets a core reset follow an open command: a TABLE_WRITE of 16 entries cut with the flag clear (bit 8 set, SWAP refused with INCOMPLETE), complete ones with the flag clear and set, and an UPDATE cut right after its start; it kills the line mutants ``first_write_never`` and ``set_at_first_read``. A reset in the middle of a TABLE_WRITE is not placed
+   * - W11
+     - For a read-channel reset under the minimum width, or while core_clk is stopped, the interface says that the core side may stay out of the reset and that the classifier then joins the words before and after the gap. The delay line also goes on pairing each decision with the sample L bits before it in its own history, from which the two or more dropped words are missing, so over the W + 1 words after the gap every edge is measured on samples of the wrong words, not only the edge at the join. With LATENCY 37 (W = 4) that is five words, up to 20 edges, and no counter shows it
+     - low
+     - done as proposed: the interface (section Resets) states that a read-channel reset under the least width, or while core_clk is stopped, may leave the core side out of the reset or bring it in late, and that the edges of the W + 1 words after the gap are then measured on wrong samples, with undefined statistics
+     - ``read_reset_fifo`` runs resets while core_clk is stopped and checks the joined stream against the model; the wrong windows after a short pulse lie outside the interface's rules and are not run
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
 
@@ -242,3 +297,7 @@ The fourth round also left questions that are not faults. Release 1.4 is not an 
 In the fifth round these cases held: an 8x stream of four dispatched edges in every word (a word every 2.35 core cycles against the two that the lanes need, the queue at most 6 of 8 entries even with two words one cycle apart, no skip while words come at least two core periods apart), the input FIFO, a 2T tone at 16x (about 41% of its edges skipped, at most two a cycle, the lanes' edges and QUEUE_SKIPS adding up to the dispatched edges), rd_rst_n and wr_rst_n alone with edges queued, the update pass over two banks (N at most 2,046), the outline figures and the room in the column, the channel and the band west of the tables, every offset within 1.2 ns at the late end of its landing, and the port budgets at 6.45 ns.
 
 The fifth round also left questions that are not faults. The plan gives the two-lane level no scan figures (chains, their length, lockups between the rd_clk, wr_clk and core_clk trees) and does not say where scan_clk enters and where the three clock muxes sit on an outline 3.3 mm long, which sets the skew between the trees in shift. It does not say whether the edges that a core reset alone loses include the up to eight queued ones. Runs D2 to D4 do not say which skew schedule they ran, nor run D6 whether it had the final one. The level has no power figure and no hold-buffer share of its own. The hold lost from the tree stage to the routed layout is given at the fast corner only, and the tree's 0.1 ns margin is 0.003 ns under the ECO's margin and the 99th percentile together. At the level's table ``A_CLK`` offset the crossing of the table contents keeps 2 x 6.45 - 0.70 - 7.57 = 4.63 ns, where the plan gives 4.7 ns from the four-lane offset.
+
+In the sixth round these cases held. The fall of rd_rst_n before, inside and after the setup and hold window of a core_clk edge brings the front end into the reset on the second or third edge, a word's edges are handed on whole on one of those edges or dropped whole, WORDS, DISCARDED_WORDS, SHORT_RUN_EDGES and QUEUE_SKIPS count the same words and edges (with the path of W1 timed), and the edges already in the queue and the lanes are measured. A core reset and a read-channel reset together or overlapping, in the four orders of fall and rise, leave both pointers at zero and the front end in reset until the later rise, since the synchronizer that the core reset clears takes rd_rst_n low again as soon as the core reset ends. In a read-channel reset of exactly four core cycles the last word written after the fall (at most 7.57 ns after it) is in the read pointer by 25.2 ns (26.9 ns at two lanes), before the core side's last edge in the reset at 29.4 ns at the earliest (32.3 ns), and the write side's copy of the read pointer settles one core period before its first use. A pulse under two core cycles while core_clk runs leaves the core side out of the reset or in it for one or two cycles, as the interface allows, and core_clk stopped after the first stage has taken the fall restarts the fill on the first edges after it restarts and keeps the words of the new stream, since the read side takes the write pointer that its synchronizer held from before the stop. With rd_clk stopped, a word taken before the fall and held in the input register is written when rd_clk restarts and is read as word 0 of the restart, which the fill drops and no released edge's window reaches. The FIFO empty, at fills 1 to 7, full (the word at the fall is dropped at the write side) and across a wrap is empty after the jump, and no word that was never written or was already read reaches the delay line. The words taken from the third rd_clk edge after the rise are written from 22.7 ns, after the core side has left the reset by 17.6 ns (19.4 ns). A swap cannot be pending across a pass, since UPDATE is refused while one is pending and SWAP while a pass runs, and a core reset keeps both a pending swap and the flag. A core reset before the first entry is written, at a middle entry and in the power part leaves the flag set over an unchanged or cut shadow, or finds it clear over a complete one. A TABLE_WRITE of 256 entries from any first entry clears the flag, one of fewer keeps it, and wr_rst_n alone keeps the flag and the handshake. In scan shift ``test_mode`` holds the outputs of the new synchronizer and of both rd_clk-side synchronizers high, the synchronizer's stages shift in a core_clk chain like any other register, and what shift leaves in them at most restarts the front end when ``test_mode`` falls. Recovery and removal of the front end's release start at the second stage, as in release 1.5, and are timed at both corners, and the crossings entry of rd_rst_n as data into a core_clk synchronizer names the two-stage structure that the crossing check looks for.
+
+The sixth round also left questions that are not faults. The plan does not say whether the synchronizer's clear is core_rst_n itself or the core domain's synchronized reset. With the latter the front end leaves a core reset up to five core periods after core_rst_n rises (29.4 ns, 32.3 ns at two lanes), and the pointer of the first word written after the core reset (on the fourth rd_clk edge, from 22.7 ns) can reach the read side while it is still in the reset, which then drops that word without counting it. A TABLE_WRITE of more than 256 words writes all 256 entries and is answered BAD_LENGTH, so bit 8 stays set over a complete shadow, which is safe, while the interface also says that a command with a status other than OK has no effect. A core reset on the edge on which a pass starts can leave the flag set over a shadow that the pass never reached, so SWAP is refused until a pass is run again, which is also safe.
