@@ -202,7 +202,7 @@ bits       field
 11:0       number of data words that follow
 =========  ==========
 
-Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG. A command with a status other than OK has no effect and its response has no data words. The words of a refused packet are still taken up to its last word. Checks are made in this order: opcode, length, argument, busy.
+Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG, 5 INCOMPLETE (from release 1.6: a SWAP refused because the shadow table is incomplete, see Resets). A command with a status other than OK has no effect and its response has no data words. The words of a refused packet are still taken up to its last word. Checks are made in this order: opcode, length, argument, busy, incomplete.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -329,7 +329,7 @@ Registers are 32 bits wide. Bits not listed read 0 and are ignored on writes. Co
      - STATUS
      - RO
      - see text
-     - [0] measuring, [1] draining, [2] clearing, [3] update running, [4] swap pending, [5] active table, [6] table loaded, [7] power limited
+     - [0] measuring, [1] draining, [2] clearing, [3] update running, [4] swap pending, [5] active table, [6] table loaded, [7] power limited, [8] shadow incomplete (from release 1.6)
    * - 0x02
      - LATENCY
      - RW
@@ -411,7 +411,7 @@ Registers are 32 bits wide. Bits not listed read 0 and are ignored on writes. Co
      - 0
      - edges of lane k with De or Dl below zero
 
-STATUS after a reset of both core_clk and wr_clk reads 0. Bit 7 (power limited, added in release 1.2) is 1 when the power step that ``pwr_step`` carries was limited to plus or minus the power limit of POWER_CFG by the update pass that produced it, and 0 when it was not: a step that equals the limit without being cut reads 0. It takes its value at the same ``core_clk`` edge as ``pwr_step``, together with the ``pwr_step_valid`` strobe, holds until the next pass, and is 0 after a core reset. Bit 3 (update running) falls on that same edge, so a STATUS word that still shows the pass running shows bit 7 of the step before. POWER_CFG is refused with BUSY while a pass runs, so the limit that a later write sets never changes the bit of a step already made. Bit 5 is the table that the table port last acknowledged as active, and bit 6 is set by the first SWAP taken after such a reset. Writing LATENCY restarts the fill of the delay line, as a read-channel reset does (see Function in the plan).
+STATUS after a reset of both core_clk and wr_clk reads 0. Bit 7 (power limited, added in release 1.2) is 1 when the power step that ``pwr_step`` carries was limited to plus or minus the power limit of POWER_CFG by the update pass that produced it, and 0 when it was not: a step that equals the limit without being cut reads 0. It takes its value at the same ``core_clk`` edge as ``pwr_step``, together with the ``pwr_step_valid`` strobe, holds until the next pass, and is 0 after a core reset. Bit 3 (update running) falls on that same edge, so a STATUS word that still shows the pass running shows bit 7 of the step before. POWER_CFG is refused with BUSY while a pass runs, so the limit that a later write sets never changes the bit of a step already made. Bit 5 is the table that the table port last acknowledged as active, and bit 6 is set by the first SWAP taken after such a reset. Bit 8 (shadow incomplete, added in release 1.6) shows a flag that is set on the ``core_clk`` edge on which an update pass starts, and when a TABLE_WRITE writes its first entry. It is cleared one ``core_clk`` edge after the write of the last shadow entry (entry 255) of a pass has reached the table, or the 256th entry of a TABLE_WRITE that is answered with status OK, and likewise after the last word of any TABLE_WRITE that began with the flag clear. STATUS shows the flag only while no pass runs (bit 3 low), so bit 8 reads 1 only after a core reset has cut a pass or a TABLE_WRITE short, until the shadow has been rewritten; see Resets for what keeps the flag. Writing LATENCY restarts the fill of the delay line, as a read-channel reset does (see Function in the plan).
 
 Measured throughput is the sum of LANE_EDGES divided by SPAN_CYCLES times the ``core_clk`` period.
 
@@ -435,7 +435,7 @@ Requests that meet
    * - STATS_READ, CLEAR or UPDATE while measuring or draining
      - BUSY
    * - UPDATE while a swap is pending, SWAP while an update pass runs
-     - BUSY, so a swap exposes only a completely written table, unless a core reset cut the pass short (see Resets)
+     - BUSY, so a swap exposes only a completely written table; after a core reset that cut a pass short, SWAP is refused with INCOMPLETE until the shadow has been rewritten (see Resets)
    * - TABLE_WRITE or TABLE_READ while an update pass runs or a swap is pending
      - BUSY
    * - swap pending while the write pulse generator reads
@@ -456,7 +456,7 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released after two edges of its own clock. No port accepts a transfer while the logic behind it is in reset. ``test_mode`` holds every reset inactive.
+Each domain has its own active-low reset, asserted asynchronously and released after two edges of its own clock, with one exception from release 1.6: the core side of the front end takes ``rd_rst_n`` as data through a two-stage synchronizer on ``core_clk``, so it enters and leaves the read-channel reset on ``core_clk`` edges (see below). No port accepts a transfer while the logic behind it is in reset. ``test_mode`` holds every reset inactive.
 
 .. list-table::
    :header-rows: 1
@@ -464,19 +464,19 @@ Each domain has its own active-low reset, asserted asynchronously and released a
    * - reset
      - effect
    * - ``rd_rst_n`` alone
-     - empties the input FIFO from both sides, restarts the delay line fill and clears the classifier's history; edges resume once the delay line has filled again (the dropped words are counted in DISCARDED_WORDS); measurement state, statistics and counters are kept
+     - the read-channel side takes no word while ``rd_rst_n`` is low; the core side of the front end (the input FIFO's read side, the delay line and the classifier) enters the reset on the second or third ``core_clk`` edge after ``rd_rst_n`` falls and leaves it on the second or third edge after it rises; while in reset the FIFO's read side takes every word written so far as read and hands none on, so the FIFO is empty when the reset ends; the delay line's fill restarts and the classifier's history is cleared; edges resume once the delay line has filled again (the dropped words are counted in DISCARDED_WORDS); measurement state, statistics and counters are kept
    * - ``core_rst_n`` alone
-     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap and the table-loaded state are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
+     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides (both pointers return to zero) and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap, the table-loaded state and the shadow-incomplete flag (STATUS bit 8) are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
    * - ``wr_rst_n`` alone
-     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap and whether a table was ever put into service are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A write that goes on across the reset is answered from the table that it started with.
+     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap, whether a table was ever put into service and the shadow-incomplete flag are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A write that goes on across the reset is answered from the table that it started with.
    * - ``core_rst_n`` and ``wr_rst_n`` together
-     - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, ``wpg_entry_valid`` low until the first swap
+     - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, shadow-incomplete flag clear, ``wpg_entry_valid`` low until the first swap; both tables keep their contents, so the shadow holds whatever a pass or a TABLE_WRITE that the reset cut left in it (undefined after power-up), bit 8 reads 0 whatever it holds, and the first SWAP must follow a TABLE_WRITE of 256 entries or a complete pass; both resets must be low together for at least 10 ns
 
-The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise.
+The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise (the fourth, when the rise falls within the recovery window of the first of those edges).
 
-A core reset during an update pass ends the pass without a power step. The pass writes the shadow entries in order from entry 0, so the entries that it had written hold their new values and the others keep what the shadow held before the pass (undefined contents, if nothing was written there since power-up). Which entry the pass had reached is not visible at the ports. STATUS then shows neither a running pass nor a pending swap, and nothing records that the shadow is incomplete, so a SWAP after the reset is accepted and puts the entries that the pass never wrote into service. After a core reset that may have met an update pass, firmware must therefore run UPDATE again, or write all 256 entries with TABLE_WRITE, before it requests a SWAP.
+Read-channel reset and the core side (from release 1.6). Every register of the front end's core side changes only on a ``core_clk`` edge, also when it enters or leaves the read-channel reset, and the dispatch, the edge queue at two lanes, the lanes and the counters (which follow ``core_rst_n`` alone) sample it on those same edges. A word whose edges the classifier releases before the front end enters the reset is taken whole: each edge goes to a lane (or, at two lanes, to the queue, or is skipped and counted there) with its entry address and window. Words still in the FIFO, the delay line or the classifier when the front end enters the reset are dropped whole and none of their edges is released. WORDS counts a word when the delay line takes it from the FIFO and DISCARDED_WORDS when it drops it while filling, SHORT_RUN_EDGES counts the edges that the classifier skips as it releases a word, so the counters agree with the words and edges taken, wherever in the ``core_clk`` cycle ``rd_rst_n`` falls. The FIFO's write pointer is kept through the read-channel reset and only a core reset returns it to zero; the read side, while in reset, takes the synchronized write pointer as its own. No word that was never written, or was already read, reaches the delay line. Which words around the fall are the last ones taken depends on the phase of ``rd_clk`` against ``core_clk``, which the ports do not fix; the words that the read-channel side takes from the third ``rd_clk`` edge after the rise are all taken, since the core side has left the reset by then at any ``rd_clk`` up to 132 MHz. The core side enters the reset only while ``core_clk`` runs: ``rd_rst_n`` must stay low for at least six ``core_clk`` cycles while ``core_clk`` runs, so that the core side sees it and the FIFO's write side has settled its copy of the read pointer before it takes a word again. A shorter pulse, or one while ``core_clk`` is stopped, may leave the core side out of reset, or bring it into the reset late, on the first edges after ``core_clk`` restarts, which then restarts the fill as a normal reset does. When the core side stays out of the reset, the read-channel side still drops the words sampled while ``rd_rst_n`` was low, the classifier joins the words before and after the gap, and the delay line pairs the decisions of the W + 1 words after the gap with samples of the wrong words, so the statistics of their edges are not defined.
 
-The read-channel reset reaches the core side of the front end (the FIFO's read side, the delay line and the classifier) through a reset synchronizer on ``core_clk`` that times only the release, so those registers clear as soon as ``rd_rst_n`` falls. The dispatch of edges to the lanes, the edge queue at two lanes, the lanes and the counters follow ``core_rst_n`` alone and sample the front end on every ``core_clk`` edge. A word whose edges the front end hands on in the cycle in which ``rd_rst_n`` falls is lost whole when the fall comes well before the edge that ends the cycle, and measured whole when it comes well after it. If the fall lands within the setup or hold window of that edge, the outcome for that one word is not defined: its edges can be taken with part of their entry address or window cleared, and SHORT_RUN_EDGES, WORDS and DISCARDED_WORDS can count part of it. Where the statistics must stay exact, measurement is stopped before ``rd_rst_n`` is asserted, because no edge is released while stopped. WORDS and DISCARDED_WORDS can still miss or count the one word that was being taken.
+A core reset during an update pass ends the pass without a power step. The pass writes the shadow entries in order from entry 0, so the entries that it had written hold their new values and the others keep what the shadow held before the pass. From release 1.6 the shadow-incomplete flag (STATUS bit 8), set when the pass started, stays set through the core reset, and a SWAP is refused with status INCOMPLETE (after the opcode, length, argument and busy checks) until a complete update pass or a TABLE_WRITE of 256 entries with status OK has rewritten the shadow; then SWAP is accepted as before. A TABLE_WRITE also sets the flag at its first entry, so a core reset that cuts it short refuses the next SWAP in the same way (the command gets no response); one that reaches its last word clears the flag again if the flag was clear when it began, and keeps it otherwise unless it rewrote all 256 entries with status OK. A core reset alone or a write-clock reset alone keeps the flag; the reset of both clears it, with the rest of the table handshake. TABLE_READ leaves it as it is. A core reset in the power part of a pass, after entry 255 has been written, finds the flag already clear. A core reset that falls within the setup or hold window of a table or statistics macro write can leave the entry being written undefined: in the shadow the flag covers it, and in a statistics bank it belongs to the measurement that the reset interrupts.
 
 Two-lane level
 --------------
