@@ -45,6 +45,7 @@ SPARSE_WEIGHTS = {3: 25, 4: 25, 5: 20, 6: 15, 7: 10, 8: 5}
 # that releases it: aligned word 2, release 2, dispatch 1, lane 6 and bank 3.
 RESTART_READ_EDGES = (3, 4)
 READ_TO_WRITE_EDGES = 2 + 2 + 1 + 6 + 3
+LANE_TO_WRITE_EDGES = 6 + 3
 
 # UPDATE PASS (core cycles that a shadow entry takes, seen on the RTL)
 # The plan gives the pass only as about 9,500 cycles, so a core reset placed inside it allows every entry
@@ -54,6 +55,11 @@ PASS_COPY_CYCLES = 8
 PASS_STEP_CYCLES = 38
 PASS_RESPONSE_CYCLES = 20
 PASS_RESET_CYCLES = 800
+
+# READ-CHANNEL SIDE AFTER A CORE RESET WITH RD_CLK STOPPED
+# Its synchronizer releases on the second rd_clk edge after the restart, so the first word may be driven after
+# the fourth.
+READ_RELEASE_EDGES = 4
 
 
 # STIMULUS
@@ -650,6 +656,102 @@ class Script:
         self.model.words_uncertain = True
         self.stream_traffic = True
 
+    def stream_idle(self, cycles):
+        """IDLE rd that outlasts the stream, in place of STREAM_WAIT, so that the script stays on rd_clk edges."""
+        gap = max(int(self.lines[-1].split()[4]), 0)
+        if not self.lines[-1].startswith("STREAM ") or cycles <= (gap + 1) * int(self.lines[-1].split()[3]):
+            raise AssertionError(f"{self.name}: IDLE rd {cycles} ends before the stream")
+        self.emit(f"IDLE rd {cycles}")
+        self.stream_traffic = False
+
+    def read_reset_after_phase_fill(self, first, count, kind, after, indices):
+        """An exact FIFO fill as in fill_fifo, then a read-channel reset `after` rd_clk or wr_clk edges (kind) after
+        core_clk restarts. indices holds every edge index that the first core_clk edge after the fall can have,
+        counting the first edge after the restart as 1. The front end enters the reset on the next edge or the
+        one after it. On both read latencies and every index, the release that the eighth kept word brings must
+        come before that, and the lanes, or the queue below four lanes, must still hold edges at the fall. The
+        eighth word's own edges and the words in the delay line are then dropped whole, and every released
+        edge is measured."""
+        if self.stream_traffic or count <= wsc.FIFO_DEPTH:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty and overflows it")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {PHASE_FILL_WAIT}")
+        self.emit("CLOCK core on")
+        self.idle(kind, after)
+        self.emit(f"RESET rd {READ_RESET_CYCLES}")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        logged = len(self.model.log)
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + count])
+        start = self.model.cycle + 2
+        self.model.core_clock_running(True)
+
+        # Kept word i is read on edge read + i and releases the edges of the word before it on edge read + i + 4.
+        # A lane takes an edge of model cycle c on edge read + 5 + c - start, and writes it to its bank
+        # LANE_TO_WRITE_EDGES later.
+        taken = [edge for edge in self.model.log[logged:] if edge.lane >= 0]
+        for read in RESTART_READ_EDGES:
+            for index in indices:
+                if index < read + wsc.FIFO_DEPTH - 1 + 4:
+                    raise AssertionError(f"{self.name}: a release meets the reset (read on edge {read}, index {index})")
+                if self.lanes == 4:
+                    held = [edge for edge in taken
+                            if read + 5 + edge.cycle - start <= index - 1 < read + 5 + edge.cycle - start + LANE_TO_WRITE_EDGES]
+                else:
+                    held = [edge for edge in taken
+                            if read + 5 + edge.queued - start <= index - 1 < read + 5 + edge.cycle - start]
+                if not held:
+                    raise AssertionError(f"{self.name}: no edge in the lanes or the queue at the fall "
+                                         f"(read on edge {read}, index {index})")
+        if not self.model.front.newest_edges:
+            raise AssertionError(f"{self.name}: the last kept word leaves no edge in the front end")
+        self.model.reset_read()
+
+    def fill_with_read_reset(self, first, before, after):
+        """A fill with core_clk stopped, in which a read-channel reset comes after `before` words and `after`
+        words follow it. The words sampled while rd_rst_n is low and on the two rd_clk edges after its rise are
+        dropped, six with a reset of four cycles. The core side never sees the reset, so the FIFO keeps what
+        it had, takes words after it while it has room, and the front end joins the words before and after."""
+        if self.stream_traffic:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty")
+        lost = READ_RESET_CYCLES + 2
+        self.emit("CLOCK core off")
+        self.emit("IDLE rd 1")
+        self.emit(f"STREAM {self.name}.words {first} {before + lost + after} 0")
+        self.emit(f"IDLE rd {before}")
+        self.emit(f"RESET rd {READ_RESET_CYCLES}")
+        self.emit(f"IDLE rd {after + 8}")
+        self.emit("CLOCK core on")
+        self.model.cycles_per_word = READ_PERIOD / CORE_PERIOD
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + before])
+        self.model.reset_read()
+        self.model.take_words(self.words[first + before + lost:first + before + lost + after])
+        self.model.core_clock_running(True)
+        self.stream_wait()
+
+    def read_reset_after_restart(self, first, count, edges):
+        """A FIFO fill of filler words, then a read-channel reset asserted `edges` core_clk edges after core_clk
+        restarts, while the FIFO still holds most of the kept words. The read side takes the write pointer in
+        the reset, so the rest are dropped. How many were read first is not known, so WORDS is not either, and
+        the filler words keep the rest of the outcome exact."""
+        if self.stream_traffic or count <= wsc.FIFO_DEPTH:
+            raise AssertionError(f"{self.name}: a fill starts with the FIFO empty and overflows it")
+        if len(set(self.words[first - 1:first + count])) != 1 or wsc.unpack_word(self.words[first])[0] != 0:
+            raise AssertionError(f"{self.name}: the fill is not one filler word")
+        self.emit("CLOCK core off")
+        self.emit(f"STREAM {self.name}.words {first} {count} 0")
+        self.emit(f"IDLE rd {count + 8}")
+        self.emit("CLOCK core on")
+        self.emit(f"IDLE core {edges}")
+        self.emit(f"RESET rd {READ_RESET_CYCLES}")
+        self.model.core_clock_running(False)
+        self.model.take_words(self.words[first:first + count])
+        self.model.held_words = []
+        self.model.core_clock_running(True)
+        self.model.reset_read(words_lost_unknown=True)
+
     def stream_wait(self):
         if self.stream_rest is not None:
             raise AssertionError(f"{self.name}: words after a core reset were never given to the model")
@@ -658,7 +760,7 @@ class Script:
 
     # resets and clocks
 
-    def reset(self, domain, cycles, pass_written=(0, 256)):
+    def reset(self, domain, cycles, pass_written=(0, 256), flag_cleared=None):
         if domain in ("core", "corewr") and (self.model.measuring and self.stream_traffic):
             raise AssertionError("a core reset with measured words in flight has no defined result")
         if domain in ("wr", "corewr") and self.port_traffic:
@@ -671,7 +773,7 @@ class Script:
         if domain == "rd":
             self.model.reset_read()
         elif domain == "core":
-            self.model.reset_core(pass_written=pass_written)
+            self.model.reset_core(pass_written=pass_written, flag_cleared=flag_cleared)
         elif domain == "wr":
             self.model.reset_write()
         elif domain == "corewr":
@@ -693,6 +795,17 @@ class Script:
             self.emit(f"IDLE {domain} {cycles}", timed=False)
         else:
             self.emit(f"IDLE {domain} {cycles}")
+
+    def clock_read(self, running):
+        """CLOCK rd. A restart after a core reset taken while rd_clk was stopped idles until the read-channel side
+        has left that reset, two rd_clk edges later, with two more for the recovery window of the first."""
+        if not running and self.stream_traffic:
+            raise AssertionError(f"{self.name}: rd_clk stops only after the stream has been driven")
+        self.emit("CLOCK rd " + ("on" if running else "off"))
+        self.model.read_clock_running(running)
+        if running and not self.model.read_side_released:
+            self.emit(f"IDLE rd {READ_RELEASE_EDGES}")
+            self.model.read_side_settled()
 
     def clock_write(self, running):
         self.emit("CLOCK wr " + ("on" if running else "off"))
@@ -1300,8 +1413,8 @@ def case_core_reset(lanes, **timing):
     script.read_all_stats(0xA0, 64)
     discarded = script.model.counters[wsc.REG_DISCARDED_WORDS]
 
-    # A core reset ends a pass, and nothing then refuses SWAP. The four-lane case, written before this part,
-    # leaves it out.
+    # A core reset ends a pass and leaves the shadow incomplete, so SWAP is refused until the shadow is
+    # rewritten (release 1.6). The four-lane case, written before this part, leaves it out.
     passes = 0
     if lanes < 4:
         script.say("core reset during an update pass, and UPDATE again before the swap")
@@ -1312,16 +1425,19 @@ def case_core_reset(lanes, **timing):
         script.reg_read(wsc.REG_STATUS)
         script.wpg_burst(0, 256)
 
-        script.say("SWAP directly after a core reset during an update pass puts unwritten entries in service")
+        script.say("SWAP directly after a core reset during an update pass is refused")
         filler = timing_entries(5055, 0x6800)
+        served = list(script.model.tables[script.model.active])
         written, unwritten = cut_pass(script, filler)
-        script.swap()
+        script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+        script.poll(wsc.SWAP_PENDING, 0, TIMEOUT_SWAP)
         script.reg_read(wsc.REG_STATUS)
         script.wpg_burst(0, 256)
         script.table_read(0, 256)
         passes = 3
-        served = script.model.tables[script.model.active]
-        assert served[unwritten:] == filler[unwritten:] and served[:written] != filler[:written]
+        shadow = script.model.tables[1 - script.model.active]
+        assert script.model.tables[script.model.active] == served
+        assert shadow[unwritten:] == filler[unwritten:] and shadow[:written] != filler[:written]
     script.end()
 
     settings = collections.Counter(edge.setting for edge in script.dispatched())
@@ -1485,6 +1601,414 @@ def case_swap_gap(lanes, **timing):
     script.table_read(0, 256)
     script.end()
     return script, {"words": 0, "passes": 0}
+
+
+# PASS CUT AT A CHOSEN ENTRY (review V1)
+# With every entry below the minimum count the pass copies each entry, in PASS_COPY_CYCLES. On the RTL a
+# core reset after IDLE core N, counted from the response to UPDATE, found entries 0 to N / 8 - 1 written
+# (rounded down), at both levels. The case resets in the middle of an entry's cycles, so that the same entries
+# are written if the pass starts up to three cycles earlier or four later. The timed pass of copies must fall
+# within PASS_FALL_SLACK cycles after 256 copies, so a change of an entry's cycles fails at its FALL_MARK.
+COPY_MINIMUM_COUNT = 0x3FF
+CUT_MARGIN = PASS_COPY_CYCLES // 2
+PASS_FALL_SLACK = 16
+
+# A REG_WRITE sent after the response to UPDATE moved the reset by 6 cycles on the RTL.
+REG_WRITE_CYCLES = 6
+
+
+def copies_only(script):
+    """UPDATE_CFG whose minimum count no entry of the statistics reaches, so every entry of a pass is copied."""
+    counts = [sum(lane[address][0] for lane in script.model.stats) for address in range(256)]
+    assert max(counts) < COPY_MINIMUM_COUNT, max(counts)
+    script.reg_write(wsc.REG_UPDATE_CFG, update_config(4, 8, COPY_MINIMUM_COUNT))
+
+
+def cut_pass_at(script, entry, setting=None):
+    """A pass of copies and a core reset in the middle of the cycles of `entry`, once entries 0 to entry - 1 are
+    written. The shadow differs from the active table on every entry, so TABLE_READ shows where the reset met
+    the pass. SWAP is then refused. With a setting, SETTING is written while the pass runs, a command with a
+    payload that must not count as the end of a TABLE_WRITE."""
+    model = script.model
+    active, shadow = model.tables[model.active], model.tables[1 - model.active]
+    assert all(active[address] != shadow[address] for address in range(256))
+    copies_only(script)
+    script.command(wsc.OP_UPDATE)
+    cycles = PASS_COPY_CYCLES * entry + CUT_MARGIN
+    if setting is not None:
+        script.reg_write(wsc.REG_SETTING, setting)
+        cycles -= REG_WRITE_CYCLES
+    script.idle("core", cycles)
+    script.reset("core", 10, pass_written=(entry, entry))
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    table = script.table_read(0, 256)
+    assert table == active[:entry] + shadow[entry:]
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+    script.reg_read(wsc.REG_STATUS)
+
+
+def refused_swap(script):
+    script.reg_read(wsc.REG_STATUS)
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+
+
+def case_shadow_incomplete(lanes, **timing):
+    script = Script("shadow_incomplete", lanes,
+                    "Update passes cut by a core reset at their first, a middle and their last entry, and SWAP "
+                    "refused until the shadow is rewritten.", **timing)
+    latency = 14
+
+    def written(side, mark, space):
+        return 0.15 if side else -0.10
+
+    recording = Recording(seed=1212, latency=latency, amplitude=15,
+                          regions=[Region(150, shift=written, jitter=0.05, noise=3.0)])
+    script.words = recording.words
+    in_service = timing_entries(1221, 0x1A00)
+    rewritten = timing_entries(1222, 0x2A00)
+    fillers = [timing_entries(1223 + index, 0x3A00 + 0x1000 * index) for index in range(4)]
+
+    script.say("table in service and statistics of a measurement")
+    load_and_swap(script, in_service)
+    script.wpg_burst(0, 256)
+    script.reg_write(wsc.REG_LATENCY, latency)
+    script.reg_write(wsc.REG_SHIFT, 2)
+    script.clear()
+    measure(script, [(0, 150, 3)])
+
+    script.say("a whole pass of copies, timed, with STATUS and SWAP while it runs")
+    script.table_write(0, fillers[0])
+    copies_only(script)
+    script.command(wsc.OP_UPDATE)
+    script.emit("MARK")
+    script.reg_read(wsc.REG_STATUS)
+    script.command(wsc.OP_SWAP, expect=wsc.BUSY)
+    script.model.settle(wsc.UPDATING)
+    copies = 256 * PASS_COPY_CYCLES
+    script.emit(f"FALL_MARK {wsc.REG_STATUS:02x} {wsc.UPDATING:02x} {copies} {copies + PASS_FALL_SLACK}")
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    assert script.table_read(0, 256) == in_service
+
+    script.say("core reset at the first entry: no entry written, SWAP refused")
+    script.table_write(0, fillers[1])
+    cut_pass_at(script, 0)
+    script.command(wsc.OP_SWAP, payload=[0], expect=wsc.BAD_LENGTH)
+    script.wpg_burst(0, 256)
+
+    script.say("TABLE_READ, a TABLE_WRITE of 255 entries and one of 257 words keep the flag")
+    script.table_read(0x80, 16)
+    refused_swap(script)
+    script.table_write(0x10, rewritten[:255])
+    refused_swap(script)
+    script.table_write(0xC0, rewritten + rewritten[:1], expect=wsc.BAD_LENGTH)
+    script.table_read(0xC0, 2)
+    refused_swap(script)
+
+    script.say("a TABLE_WRITE of 256 entries clears it, and SWAP puts that table into service")
+    script.table_write(0x80, rewritten)
+    script.reg_read(wsc.REG_STATUS)
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    assert script.model.tables[script.model.active] == rewritten[128:] + rewritten[:128]
+
+    script.say("a TABLE_WRITE of 16 entries that begins with the flag clear leaves it clear")
+    script.table_write(0x40, fillers[3][:16])
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("core reset in the middle of a pass, after a SETTING write: entries 0 to 127 written, SWAP refused")
+    cut_pass_at(script, 128, setting=5)
+
+    script.say("a core reset alone and a write-clock reset alone keep the flag")
+    script.reset("core", 10)
+    refused_swap(script)
+    script.idle("wr", 8)
+    script.reset("wr", 6)
+    refused_swap(script)
+    script.idle("wr", 8)
+    script.wpg_burst(0, 256)
+
+    script.say("a complete pass clears it; SWAP is refused while the pass runs, and afterwards puts its table "
+               "into service")
+    script.reg_write(wsc.REG_UPDATE_CFG, update_config(2, 40, 1))
+    script.command(wsc.OP_UPDATE)
+    script.reg_read(wsc.REG_STATUS)
+    script.command(wsc.OP_SWAP, expect=wsc.BUSY)
+    script.poll(wsc.UPDATING, 0, TIMEOUT_UPDATE)
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    stepped = script.table_read(0, 256)
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    before = rewritten[128:] + rewritten[:128]
+    assert sum(stepped[address] != before[address] for address in range(256)) >= 16
+
+    script.say("core and write-clock reset together: no table in service, flag clear")
+    script.idle("wr", 8)
+    script.reset("corewr", 10)
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("core reset at the last entry: entries 0 to 254 written, SWAP refused, no table loaded")
+    script.table_write(0, fillers[2])
+    cut_pass_at(script, 255)
+    script.idle("wr", 8)
+    for address in (0x00, 0x7F, 0xFF):
+        script.wpg(address)
+
+    # The interface asks firmware to rewrite the shadow before the first SWAP after a joint reset. The case
+    # swaps at once, since the shadow's contents are known here, to show that the reset cleared the flag.
+    script.say("the joint reset clears the flag, and SWAP puts the cut table into service")
+    script.idle("wr", 8)
+    script.reset("corewr", 10)
+    script.reg_read(wsc.REG_STATUS)
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.idle("wr", 8)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    script.end()
+
+    served = script.model.tables[script.model.active]
+    assert served[:255] == before[:255] and served[255] == fillers[2][255]
+    return script, {"words": len(script.words), "passes": 5}
+
+
+# On the RTL the write of entry 255 of a pass of copies had reached the table for a reset after IDLE core
+# 2,048, counted from the response to UPDATE, the flag fell from 2,049 on, and the strobe of the pass came
+# before a reset from 2,051 on. The case resets once between the write and the clear of the flag, and once
+# on the first cycle after the clear, where a flag that fell only at the end of the pass would still be set.
+LAST_WRITE_IDLE = 256 * PASS_COPY_CYCLES
+PASS_END_IDLE = LAST_WRITE_IDLE + 1
+
+
+def case_pass_end_reset(lanes, **timing):
+    script = Script("pass_end_reset", lanes,
+                    "Core resets after the write of entry 255 of an update pass: before the shadow-incomplete "
+                    "flag falls one edge later, and in the power part, where the flag is clear.", **timing)
+    in_service = timing_entries(1231, 0x1B00)
+    filler = timing_entries(1232, 0x2B00)
+
+    script.say("table in service, empty statistics, a different shadow")
+    load_and_swap(script, in_service)
+    script.wpg_burst(0, 256)
+    script.clear()
+    script.table_write(0, filler)
+
+    # TABLE_READ shows entry 255 written and PWR_STEP no strobe, so a pass whose timing moves either reset
+    # out of its window fails one of them or the STATUS read.
+    script.say("core reset between the write of entry 255 and the clear of the flag")
+    copies_only(script)
+    script.command(wsc.OP_UPDATE)
+    script.idle("core", LAST_WRITE_IDLE)
+    script.reset("core", 10, pass_written=(256, 256), flag_cleared=False)
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    assert script.table_read(0, 256) == in_service
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+
+    script.say("core reset between the clear of the flag and the end of the pass")
+    script.table_write(0, filler)
+    script.reg_read(wsc.REG_STATUS)
+    copies_only(script)
+    script.command(wsc.OP_UPDATE)
+    script.idle("core", PASS_END_IDLE)
+    script.reset("core", 10, pass_written=(256, 256))
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    assert script.table_read(0, 256) == in_service
+    assert script.model.power_strobes == 0
+
+    script.say("SWAP is accepted and puts the copied table into service")
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    script.end()
+    return script, {"words": 0, "passes": 2}
+
+
+# JOINT RESET IN A PASS (review W9)
+# The pass copies table 0 into table 1, the case of the review. The shadow is loaded first with the pass's
+# own results on every entry at which a reset PASS_RESET_CYCLES after the response may land, as in cut_pass,
+# so that TABLE_READ after the reset is exact.
+
+def joint_reset_in_pass(script, cycles, pass_written):
+    """RESET corewr while an update pass runs. It ends the pass as a core reset alone does, and returns the
+    table handshake and the shadow-incomplete flag to their start."""
+    if not script.model.updating:
+        raise AssertionError(f"{script.name}: no pass runs")
+    if script.stream_traffic or script.port_traffic:
+        raise AssertionError(f"{script.name}: a joint reset with traffic in flight")
+    script.emit(f"RESET corewr {cycles}")
+    script._cut_answers(script.port.reset(0))
+    script.model.reset_core_write(pass_written=pass_written)
+
+
+def case_joint_reset_pass(lanes, **timing):
+    script = Script("joint_reset_pass", lanes,
+                    "A reset of core_clk and wr_clk together in an update pass: STATUS reads 0 over a cut shadow, "
+                    "and the first SWAP follows a TABLE_WRITE of 256 entries.", **timing)
+    model = script.model
+    first = timing_entries(1241, 0x1C00)
+    copied = timing_entries(1242, 0x2C00)
+    filler = timing_entries(1243, 0x3C00)
+    rewritten = timing_entries(1244, 0x4C00)
+
+    script.say("table 0 in service after two swaps, empty statistics")
+    load_and_swap(script, first)
+    load_and_swap(script, copied)
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+    script.idle("wr", 8)
+    script.clear()
+    copies_only(script)
+
+    script.say("UPDATE, and core_clk and wr_clk reset together in its pass")
+    written, unwritten = pass_reach(model, PASS_RESET_CYCLES)
+    assert 16 <= written < unwritten <= 240, (written, unwritten)
+    shadow = [copied[address] if written <= address < unwritten else filler[address] for address in range(256)]
+    script.table_write(0, shadow)
+    script.command(wsc.OP_UPDATE)
+    script.idle("core", PASS_RESET_CYCLES)
+    joint_reset_in_pass(script, 10, (written, unwritten))
+    assert model.active == 0 and model.tables[1][:unwritten] == copied[:unwritten]
+
+    script.say("STATUS reads 0, no address is answered, and the shadow holds the cut pass")
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    script.idle("wr", 8)
+    for address in (0x00, 0x7F, 0xFF):
+        script.wpg(address)
+    script.table_read(0, 256)
+
+    script.say("the shadow rewritten by a TABLE_WRITE of 256 entries, then SWAP puts it into service")
+    script.table_write(0x40, rewritten[0x40:] + rewritten[:0x40])
+    script.reg_read(wsc.REG_STATUS)
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.idle("wr", 8)
+    script.wpg_burst(0, 256)
+    script.table_read(0, 256)
+    script.end()
+
+    assert model.tables[model.active] == rewritten and model.tables[1 - model.active] == copied
+    assert model.power_strobes == 0
+    return script, {"words": 0, "passes": 1}
+
+
+# COMMANDS CUT BY A CORE RESET (reviews W2 and W10)
+# The bench asserts a RESET that follows an open CMD 1 ns after the edge that took the command's last word.
+# The words of a TABLE_WRITE pass the port register, the packet unit and the update unit before the table,
+# and the last three of a cut write were unwritten on the RTL. How many is not fixed at the ports, so a case
+# reads back only the entries at least CUT_WRITE_MARGIN words before the last one.
+CUT_WRITE_MARGIN = 8
+
+# Counted from the edge P that takes UPDATE, the RTL starts the pass and sends the response on P + 3 and
+# reads entry 0 on P + 4. IDLE core 3 puts the reset 0.5 ns after P + 3, after the response, and nothing
+# else places it in that cycle.
+UPDATE_START_IDLE = 3
+
+
+def cut_table_write(script, first, entries):
+    """TABLE_WRITE cut by a core reset right after its last word, which gets no response. Returns the entries
+    that the case may read back."""
+    script.tag = (script.tag + 1) & 0xFF
+    words = [wsc.command_header(wsc.OP_TABLE_WRITE, script.tag, first)] + list(entries)
+    script.model.cut_table_write(first, entries, unsettled=CUT_WRITE_MARGIN)
+    script.emit("CMD " + " ".join(f"{word:08x}" for word in words))
+    script.reset("core", 10)
+    return len(entries) - CUT_WRITE_MARGIN
+
+
+def cut_update_at_start(script):
+    """UPDATE and a core reset in the cycle between the start of its pass and the read of entry 0. The
+    response comes whole before the reset, so its RSP follows the RESET line."""
+    script.tag = (script.tag + 1) & 0xFF
+    words = [wsc.command_header(wsc.OP_UPDATE, script.tag, 0)]
+    response = script.model.command(words)
+    if (response[0] >> 12) & 0xF != wsc.OK:
+        raise AssertionError(f"{script.name}: UPDATE refused")
+    script.emit("CMD " + " ".join(f"{word:08x}" for word in words))
+    script.idle("core", UPDATE_START_IDLE)
+    script.reset("core", 10, pass_written=(0, 0))
+    script.emit("RSP " + script.expect_words(response))
+
+
+def case_cut_commands(lanes, **timing):
+    script = Script("cut_commands", lanes,
+                    "TABLE_WRITEs of 16 and 256 entries and an UPDATE cut by a core reset before their response: "
+                    "the shadow-incomplete flag set and SWAP refused until the shadow is rewritten.", **timing)
+    model = script.model
+    in_service = timing_entries(1251, 0x1D00)
+    edits = [timing_entries(1252 + index, 0x2D00 + 0x1000 * index) for index in range(3)]
+    whole = timing_entries(1255, 0x5D00)
+    cut_whole = timing_entries(1256, 0x6D00)
+    filler = timing_entries(1257, 0x7D00)
+
+    script.say("table in service, a known shadow, empty statistics")
+    load_and_swap(script, in_service)
+    script.wpg_burst(0, 256)
+    script.table_write(0, edits[0])
+    script.clear()
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("a TABLE_WRITE of 16 entries that begins with the flag clear leaves it clear")
+    script.table_write(0x40, edits[0][0x80:0x90])
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("a TABLE_WRITE of 16 entries cut after its last word sets the flag, and SWAP is refused")
+    checked = cut_table_write(script, 0x40, edits[1][:16])
+    script.reg_read(wsc.REG_STATUS)
+    assert script.table_read(0x40, checked) == edits[1][:checked]
+    script.table_read(0x50, 240)
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+
+    script.say("a TABLE_WRITE of 16 entries that begins with the flag set keeps it set")
+    script.table_write(0x40, edits[2][:16])
+    script.reg_read(wsc.REG_STATUS)
+    script.table_read(0x40, 16)
+    refused_swap(script)
+
+    script.say("a TABLE_WRITE of 256 entries clears it")
+    script.table_write(0, whole)
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("a TABLE_WRITE of 256 entries cut after its 256th word leaves the flag set, and SWAP is refused")
+    checked = cut_table_write(script, 0, cut_whole)
+    script.reg_read(wsc.REG_STATUS)
+    assert script.table_read(0, checked) == cut_whole[:checked]
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("a complete pass clears it, and SWAP puts its table into service")
+    copies_only(script)
+    script.update()
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    assert script.table_read(0, 256) == in_service
+    script.swap()
+    script.reg_read(wsc.REG_STATUS)
+    script.wpg_burst(0, 256)
+
+    script.say("UPDATE cut by a core reset between the start of its pass and the read of entry 0")
+    assert all(filler[address] != in_service[address] for address in range(256))
+    script.table_write(0, filler)
+    script.reg_read(wsc.REG_STATUS)
+    cut_update_at_start(script)
+    script.reg_read(wsc.REG_STATUS)
+    script.power_step()
+    assert script.table_read(0, 256) == filler
+    script.command(wsc.OP_SWAP, expect=wsc.INCOMPLETE)
+    script.reg_read(wsc.REG_STATUS)
+    script.end()
+
+    assert model.shadow_incomplete and model.power_strobes == 1
+    return script, {"words": 0, "passes": 2}
 
 
 def case_readout(lanes, **timing):
@@ -2329,8 +2853,318 @@ def case_core_reset_run_queue(lanes, **timing):
     return script, {"words": len(script.words), "passes": 0}
 
 
+# READ-CHANNEL RESET ACROSS THE CORE_CLK CYCLE
+# The bench's clocks in ps (Winnipeg-WSC testbench, section Clocks, resets and drive timing): rd_clk rises
+# first at 5.085 ns, wr_clk 1.6 ns after each rd_clk edge, and core_clk toggles every half period from 0.4 ns,
+# also when it restarts after a stop, so its first edge after a restart is the first tick after the restart.
+# A script line that waits for a clock ends 0.5 ns after its edge, and a stream drives 1.0 ns after one.
+READ_PERIOD_PS = 7570
+READ_FIRST_EDGE_PS = 5085
+WRITE_LAG_PS = 1600
+CORE_FIRST_TICK_PS = 400
+STEP_PS = 500
+LEVEL_PERIOD_PS = {4: 5882, 2: 6450}
+
+# Each fall is placed by what the script waits for after core_clk restarts, an rd_clk or wr_clk edge count. Those
+# of one kind land in one half of the core_clk cycle, which moves with the restart's phase, so four kinds
+# whose halves overlap by more than an eighth cover the cycle. Six segments of each kind have restarts
+# spread across half a core_clk period, so that every eighth of the cycle gets a fall on any start.
+PHASE_KINDS = {4: (("rd", 11), ("rd", 12), ("rd", 13), ("wr", 14)),
+               2: (("rd", 12), ("wr", 13), ("rd", 15), ("wr", 16))}
+PHASE_SEGMENTS_PER_KIND = 6
+PHASE_PARTS = 8
+PHASE_REFILL_WORDS = 24
+PHASE_SETTLE = 16       # rd_clk cycles after the last refill word before core_clk stops
+PHASE_FILL_WORDS = 20
+PHASE_FILL_WAIT = 28
+READ_RESET_CYCLES = 4
+
+
+def read_edge_ps(index):
+    return READ_FIRST_EDGE_PS + READ_PERIOD_PS * index
+
+
+def segment_timing(period, start, idle, kind, count):
+    """For a segment whose script is STEP after rd_clk edge start (or at its drive point): the rd_clk edge
+    index of core_clk's restart, the time of the restart and of the fall, and the rd_clk edge at which the next
+    segment starts."""
+    restart_edge = start + idle + PHASE_FILL_WAIT
+    restart = read_edge_ps(restart_edge) + STEP_PS
+    if kind == "rd":
+        last = restart_edge + count
+        fall = read_edge_ps(last) + STEP_PS
+    else:
+        last = restart_edge + count - 1
+        fall = read_edge_ps(last) + WRITE_LAG_PS + STEP_PS
+    return restart, fall, last + READ_RESET_CYCLES
+
+
+def fall_readings(period, restart, fall):
+    """Each reading of the edge index (1 = first core_clk edge after the restart) of the first edge after the
+    fall, with the phase of the fall in the core_clk cycle. A restart or a fall on a clock edge has two."""
+    half = period // 2
+    ticks = [(restart - CORE_FIRST_TICK_PS) // half + 1]
+    if (restart - CORE_FIRST_TICK_PS) % half == 0:
+        ticks.append(ticks[0] - 1)
+    readings = []
+    for tick in ticks:
+        first = CORE_FIRST_TICK_PS + tick * half
+        after = fall - first
+        readings.append((after // period + 2, (after % period) / period))
+        if after % period == 0:
+            readings.append((after // period + 1, 1.0 - 1e-9))
+    return readings
+
+
+def chain_readings(period, segments, start):
+    """Readings of every fall of a chain that starts at rd_clk edge start, segment by segment."""
+    out = []
+    for idle, kind, count in segments:
+        restart, fall, start = segment_timing(period, start, idle, kind, count)
+        out.append(fall_readings(period, restart, fall))
+    return out
+
+
+def plan_phase_chain(period, kinds):
+    """The settle time of each segment, chosen so that the restarts of each kind's segments lie evenly across half
+    a core_clk period, with the segment list (rd_clk cycles before core_clk stops, kind, count)."""
+    half = period // 2
+    order = [kinds[index % len(kinds)] for index in range(PHASE_SEGMENTS_PER_KIND * len(kinds))]
+    segments = []
+    for index, (kind, count) in enumerate(order):
+        target = (index // len(kinds)) * half // PHASE_SEGMENTS_PER_KIND
+        best = None
+        for extra in range(16):
+            idle = 3 * PHASE_REFILL_WORDS + PHASE_SETTLE + extra
+            trial = segments + [(idle, kind, count)]
+            start, restarts = 0, []
+            for segment in trial:
+                restart, _, start = segment_timing(period, start, *segment)
+                restarts.append(restart)
+            offset = (restarts[0] - restarts[-1]) % half
+            distance = min((offset - target) % half, (target - offset) % half)
+            if best is None or distance < best[0]:
+                best = (distance, idle)
+        segments.append((best[1], kind, count))
+    return segments
+
+
+def phase_coverage(period, segments):
+    """The fewest parts of the core_clk cycle that the falls hit over every start of the chain, and every edge
+    index that a fall can have, segment by segment."""
+    half = period // 2
+    starts = range(2 * half)
+    fewest = PHASE_PARTS
+    indices = [set() for _ in segments]
+    for start in starts:
+        readings = chain_readings(period, segments, start)
+        for index, options in enumerate(readings):
+            indices[index] |= {edge for edge, _ in options}
+        for choice in (0, -1):
+            parts = {int(options[choice][1] * PHASE_PARTS) for options in readings}
+            fewest = min(fewest, len(parts))
+    return fewest, indices
+
+
+def case_read_reset_phase(lanes, **timing):
+    script = Script("read_reset_phase", lanes,
+                    "Read-channel resets whose falls land across the core_clk cycle, with edges in the front end "
+                    "and in the lanes or the queue.", **timing)
+    period = LEVEL_PERIOD_PS[4 if lanes == 4 else 2]
+    latency = 13
+    setting = 4
+    segments = plan_phase_chain(period, PHASE_KINDS[4 if lanes == 4 else 2])
+    fewest, indices = phase_coverage(period, segments)
+    if fewest < PHASE_PARTS:
+        raise AssertionError(f"{script.name}: the falls hit only {fewest} parts of the core_clk cycle on some start")
+
+    # Each segment is random data that refills the delay line after the reset before it, then a FIFO fill:
+    # two random words and the 2T tone, of which the FIFO keeps the first eight. The tone's four edges a
+    # word keep the queue full at two lanes until the reset.
+    def written(side, mark, space):
+        return 0.08 if side else -0.06
+
+    regions = []
+    for _ in segments:
+        regions += [Region(PHASE_REFILL_WORDS + 2, shift=written, jitter=0.05, noise=3.0),
+                    Region(PHASE_FILL_WORDS - 2, pattern=(2, 2), shift=written, jitter=0.05, noise=3.0)]
+    regions.append(Region(PHASE_REFILL_WORDS, shift=written, jitter=0.05, noise=3.0))
+    recording = Recording(seed=707, latency=latency, amplitude=15, regions=regions)
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_write(wsc.REG_LATENCY, latency)
+    script.reg_write(wsc.REG_SHIFT, 2)
+    script.reg_write(wsc.REG_SETTING, setting)
+    script.clear()
+    script.start()
+
+    script.say(f"{len(segments)} read-channel resets, each {READ_RESET_CYCLES} rd_clk cycles, placed after a FIFO fill "
+               "by rd_clk or wr_clk edges from the restart of core_clk")
+    script.idle("rd", 1)
+    first = 0
+    for number, ((idle, kind, count), edges) in enumerate(zip(segments, indices)):
+        script.stream(first, PHASE_REFILL_WORDS, 2, lost_cycles=2 if number else 0)
+        script.stream_idle(idle)
+        script.read_reset_after_phase_fill(first + PHASE_REFILL_WORDS, PHASE_FILL_WORDS, kind, count, edges)
+        first += PHASE_REFILL_WORDS + PHASE_FILL_WORDS
+
+    script.say("the words after the last reset, then counters and statistics")
+    script.stream(first, PHASE_REFILL_WORDS, 2, lost_cycles=2)
+    script.stream_wait()
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(32 * setting, 32)
+    script.end()
+
+    assert script.model.counters[wsc.REG_DISCARDED_WORDS] == (len(segments) + 1) * (latency // 8 + 1)
+    return script, {"words": len(script.words), "passes": 0}
+
+
+# FIFO UNDER A READ-CHANNEL RESET
+# Fills with core_clk stopped, each (pointer at the fill, words before the reset, words after it). The FIFO
+# keeps the first eight words written, so the fills hold 0, 3, 6 and 8 words at the reset, and the last
+# of them is full before it and drops words on both sides. The pointers are those of the write side, which
+# the reset keeps, and the fill of six starts at 13 and wraps.
+FIFO_FILLS = ((5, 3, 10), (9, 0, 4), (13, 6, 5), (0, 12, 6), (6, 8, 3))
+FIFO_FILLER_WORDS = 20
+
+
+def case_read_reset_fifo(lanes, **timing):
+    script = Script("read_reset_fifo", lanes,
+                    "Read-channel resets with the input FIFO at several fills and pointers, and one that empties it.",
+                    **timing)
+    latency = 13
+    setting = 5
+
+    def written(side, mark, space):
+        return 0.07 if side else -0.09
+
+    # Every fill gets data of its own, and the words between the fills move the write pointer to the next
+    # fill's start. Sixteen words or more come between two fills, so that the delay line holds no word of the
+    # fill before.
+    moves = []
+    pointer = 0
+    for start, before, after in FIFO_FILLS:
+        move = (start - pointer) % 16 + 16
+        moves.append(move)
+        kept = min(before, wsc.FIFO_DEPTH)
+        pointer = (start + kept + min(after, wsc.FIFO_DEPTH - kept)) % 16
+    lost = READ_RESET_CYCLES + 2
+    regions = []
+    for move, (start, before, after) in zip(moves, FIFO_FILLS):
+        regions += [Region(move, shift=written, jitter=0.05, noise=3.0),
+                    Region(before + lost + after, shift=written, jitter=0.05, noise=3.0)]
+    regions += [Region(40, shift=written, jitter=0.05, noise=3.0),
+                Region(1 + FIFO_FILLER_WORDS, quiet=True),
+                Region(60, shift=written, jitter=0.05, noise=3.0)]
+    recording = Recording(seed=808, latency=latency, amplitude=15, regions=regions)
+    script.words = recording.words
+
+    script.say("configuration")
+    script.reg_write(wsc.REG_LATENCY, latency)
+    script.reg_write(wsc.REG_SHIFT, 2)
+    script.reg_write(wsc.REG_SETTING, setting)
+    script.clear()
+    script.start()
+
+    first = 0
+    pointers = []
+    for move, (start, before, after) in zip(moves, FIFO_FILLS):
+        script.say(f"FIFO filled from pointer {start} with core_clk stopped, read-channel reset after {before} words, "
+                   f"{after} words after it")
+        script.stream(first, move, 0)
+        script.stream_wait()
+        first += move
+        pointers.append(script.model.fifo_writes % 16)
+        written_before = script.model.fifo_writes
+        script.fill_with_read_reset(first, before, after)
+        first += before + lost + after
+        assert script.model.fifo_writes - written_before == min(before + after, wsc.FIFO_DEPTH)
+        script.reg_read(wsc.REG_WORDS)
+        script.reg_read(wsc.REG_DISCARDED_WORDS)
+    assert pointers == [start for start, _, _ in FIFO_FILLS], pointers
+
+    # The data after the reset refills the delay line at once, so a filler word left in the FIFO would move
+    # every edge after it by a word.
+    script.say("read-channel reset two core_clk edges after a restart, with the FIFO full of filler words")
+    script.stream(first, 40 + 1, 0)
+    script.stream_wait()
+    first += 40 + 1
+    script.read_reset_after_restart(first, FIFO_FILLER_WORDS, 2)
+    first += FIFO_FILLER_WORDS
+    script.stream(first, len(script.words) - first, 0, lost_cycles=2)
+    script.stream_wait()
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(32 * setting, 32)
+    script.end()
+
+    assert script.model.dropped_words >= 4 + 2 + FIFO_FILLER_WORDS - wsc.FIFO_DEPTH
+    return script, {"words": len(script.words), "passes": 0}
+
+
+# The words before the reset leave the FIFO's write pointer at 5 of its 16 values, so that a write side that
+# kept it through the reset would show the read side, which restarts at 0, five old words.
+RD_STOPPED_BEFORE = 37
+RD_STOPPED_AFTER = 160
+
+
+def case_core_reset_rd_stopped(lanes, **timing):
+    script = Script("core_reset_rd_stopped", lanes,
+                    "Core reset alone while rd_clk is stopped, with the input FIFO's write pointer away from zero.",
+                    **timing)
+    latency = 13
+    setting = 5
+
+    def written(side, mark, space):
+        return 0.08 if side else -0.06
+
+    recording = Recording(seed=909, latency=latency, amplitude=15,
+                          regions=[Region(RD_STOPPED_BEFORE, shift=written, jitter=0.05, noise=3.0),
+                                   Region(RD_STOPPED_AFTER, shift=written, jitter=0.05, noise=3.0)])
+    script.words = recording.words
+
+    def configure():
+        script.reg_write(wsc.REG_LATENCY, latency)
+        script.reg_write(wsc.REG_SHIFT, 2)
+        script.reg_write(wsc.REG_SETTING, setting)
+
+    script.say("configuration and a measurement that moves the FIFO's write pointer to 5")
+    configure()
+    script.clear()
+    script.start()
+    script.stream(0, RD_STOPPED_BEFORE)
+    script.stream_wait()
+    script.stop()
+    script.reg_read(wsc.REG_WORDS)
+    assert script.model.fifo_writes % 16 == 5, script.model.fifo_writes
+
+    script.say("core reset with rd_clk stopped, and no word reaches the delay line after it")
+    script.clock_read(False)
+    script.reset("core", 10)
+    script.idle("core", 32)
+    script.reg_read(wsc.REG_WORDS)
+    script.reg_read(wsc.REG_DISCARDED_WORDS)
+    script.reg_read(wsc.REG_STATUS)
+
+    script.say("rd_clk restarted, then a measured stream from an empty FIFO")
+    configure()
+    script.start()
+    script.clock_read(True)
+    script.reg_read(wsc.REG_WORDS)
+    script.stream(RD_STOPPED_BEFORE, RD_STOPPED_AFTER)
+    script.stream_wait()
+    script.stop()
+    script.read_counters()
+    script.read_all_stats(32 * setting, 32)
+    script.end()
+    return script, {"words": len(script.words), "passes": 0}
+
+
 CASES = (case_workload, case_calibration, case_alignment, case_read_reset, case_core_reset,
-         case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit)
+         case_write_reset, case_swap_gap, case_readout, case_errors, case_short_runs, case_power_limit,
+         case_shadow_incomplete)
 
 # The idle run gives idle power only (signoff/wsc_top_idle.toml), and config_change serves the mutants of
 # the lanes' configuration gate (tb/power_mutants.json), so sign-off's bench runs leave both out.
@@ -2341,8 +3175,11 @@ POWER_CASES = (case_idle, case_config_change)
 # A core reset inside a run on one entry, which the interface gives an outcome from release 1.3 on.
 # It rests on the plan's pipeline latencies, which are not fixed at the ports, so sign-off's bench runs
 # leave it out too. Its runs need the dispatch of four lanes, and the two-lane level has a case of its own
-# with the same name, whose runs pass through the edge queue.
-EXTRA_CASES = (case_core_reset_run,)
+# with the same name, whose runs pass through the edge queue. pass_end_reset places core resets in windows
+# of one and two cycles that the RTL's pass gives, and runs with the extra runs at both levels. The design
+# files have no room under sign-off's limit of twelve runs, so the read-channel reset cases of release 1.6
+# run there too.
+EXTRA_CASES = (case_core_reset_run, case_pass_end_reset, case_read_reset_phase, case_read_reset_fifo)
 
 # cases of the two-lane build, checked against twelve arrival timings
 TWO_LANE_CASES = (case_lanes2_8x, case_lanes2_16x)
@@ -2357,13 +3194,27 @@ PACED = 2
 TWO_LANE_LEVEL_CASES = ((case_workload_8x, 0), (case_stream_16x, 0), (case_calibration, PACED),
                         (case_alignment, PACED), (case_read_reset, PACED), (case_core_reset, PACED),
                         (case_write_reset, PACED), (case_swap_gap, PACED), (case_readout, PACED),
-                        (case_errors, PACED), (case_short_runs, PACED), (case_power_limit, 0))
-TWO_LANE_LEVEL_EXTRA = ((case_idle, PACED), (case_config_change, PACED), (case_core_reset_run_queue, PACED))
+                        (case_errors, PACED), (case_short_runs, PACED), (case_power_limit, 0),
+                        (case_shadow_incomplete, PACED))
+TWO_LANE_LEVEL_EXTRA = ((case_idle, PACED), (case_config_change, PACED), (case_core_reset_run_queue, PACED),
+                        (case_pass_end_reset, PACED), (case_read_reset_phase, PACED), (case_read_reset_fifo, PACED))
 
 LEVELS = {
     "wsc_top": os.path.join("tests", "cases"),
     "wsc_top_l2": os.path.join("tests", "cases_l2"),
 }
+
+# The joint reset in a pass (review W9) runs with the extra runs of both levels, beside sign-off's runs.
+EXTRA_CASES += (case_joint_reset_pass,)
+TWO_LANE_LEVEL_EXTRA += ((case_joint_reset_pass, PACED),)
+
+# The commands cut by a core reset (reviews W2 and W10) run there too.
+EXTRA_CASES += (case_cut_commands,)
+TWO_LANE_LEVEL_EXTRA += ((case_cut_commands, PACED),)
+
+# So does the core reset with rd_clk stopped.
+EXTRA_CASES += (case_core_reset_rd_stopped,)
+TWO_LANE_LEVEL_EXTRA += ((case_core_reset_rd_stopped, PACED),)
 
 
 def remove_stale(directory, keep):

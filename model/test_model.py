@@ -116,16 +116,136 @@ class PassCutShort(unittest.TestCase):
         self.assertEqual(shadow[1::2], old[1::2])
         self.assertEqual(shadow[0::2], [None] * 128)
 
-    def test_swap_after_the_reset_is_accepted(self):
+    def test_swap_after_the_reset_is_refused(self):
         model = self.model_in_pass([0] * 256)
         model.reset_core(pass_written=(10, 20))
-        self.assertEqual(model.command([header(wsc.OP_SWAP)])[0] >> 12 & 0xF, wsc.OK)
-        self.assertEqual(model.status() & wsc.SWAP_PENDING, wsc.SWAP_PENDING)
+        self.assertEqual(model.command([header(wsc.OP_SWAP)])[0] >> 12 & 0xF, wsc.INCOMPLETE)
+        self.assertEqual(model.status() & wsc.SWAP_PENDING, 0)
 
     def test_reach_of_a_pass_of_copies(self):
         # 8 cycles an entry, allowed from 5.3 to 12: 66 entries surely written after 800 cycles, none from 154
         model = self.model_in_pass([0] * 256)
         self.assertEqual(gen_cases.pass_reach(model, 800), (66, 154))
+
+
+class ShadowIncomplete(unittest.TestCase):
+    # a pass of copies cut by a core reset once it has written entries 0 to written - 1
+    @staticmethod
+    def model_after_cut(written=100):
+        model = PassCutShort.model_in_pass([0x2000 + address for address in range(256)])
+        model.reset_core(pass_written=(written, written))
+        return model
+
+    @staticmethod
+    def swap(model, payload=()):
+        response = model.command([header(wsc.OP_SWAP)] + list(payload))
+        return response[0] >> 12 & 0xF, len(response)
+
+    def table_write(self, model, first, count):
+        response = model.command([header(wsc.OP_TABLE_WRITE, first)] + [0x3000 + index for index in range(count)])
+        return response[0] >> 12 & 0xF
+
+    def test_flag_set_when_the_pass_starts_and_shown_only_after_it(self):
+        model = PassCutShort.model_in_pass([0] * 256)
+        self.assertEqual(model.status(), wsc.UPDATING)
+        model.reset_core(pass_written=(0, 0))
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        model.command([header(wsc.OP_UPDATE)])
+        self.assertEqual(model.status(), wsc.UPDATING)
+
+    def test_swap_refused_until_a_complete_pass(self):
+        model = self.model_after_cut()
+        self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        model.command([header(wsc.OP_UPDATE)])
+        model.settle(wsc.UPDATING)
+        self.assertEqual(model.status(), 0)
+        self.assertEqual(self.swap(model), (wsc.OK, 1))
+        self.assertEqual(model.status(), wsc.SWAP_PENDING | wsc.TABLE_LOADED)
+
+    def test_flag_falls_with_the_write_of_entry_255(self):
+        self.assertEqual(self.model_after_cut(255).status(), wsc.SHADOW_INCOMPLETE)
+        model = self.model_after_cut(256)
+        self.assertEqual(model.status(), 0)
+        self.assertEqual(self.swap(model), (wsc.OK, 1))
+
+    def test_unknown_write_of_entry_255_leaves_the_flag_unknown(self):
+        model = PassCutShort.model_in_pass([0] * 256)
+        model.reset_core(pass_written=(250, 256))
+        self.assertIsNone(model.status())
+        self.assertEqual(model.status(wsc.SWAP_PENDING), 0)
+        with self.assertRaises(ValueError):
+            model.command([header(wsc.OP_SWAP)])
+
+    def test_only_a_complete_table_write_answered_ok_clears_the_flag(self):
+        for first in (0x00, 0x80):
+            model = self.model_after_cut()
+            model.command([header(wsc.OP_TABLE_READ), 256])
+            self.assertEqual(self.table_write(model, first, 255), wsc.OK)
+            self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+            self.assertEqual(self.table_write(model, first, 257), wsc.BAD_LENGTH)
+            self.assertEqual(model.tables[1][first], 0x3000)
+            self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
+            self.assertEqual(self.table_write(model, first, 256), wsc.OK)
+            self.assertEqual(model.status(), 0)
+            self.assertEqual(self.swap(model), (wsc.OK, 1))
+
+    def test_resets_alone_keep_the_flag_and_both_together_clear_it(self):
+        model = self.model_after_cut()
+        model.reset_core()
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        model.reset_write()
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
+        tables = copy.deepcopy(model.tables)
+        model.reset_core_write()
+        self.assertEqual(model.status(), 0)
+        self.assertEqual(model.tables, tables)
+        self.assertEqual(self.swap(model), (wsc.OK, 1))
+
+    def test_reset_between_the_last_write_and_the_clear_keeps_the_flag(self):
+        model = PassCutShort.model_in_pass([0x2000 + address for address in range(256)])
+        model.reset_core(pass_written=(256, 256), flag_cleared=False)
+        self.assertEqual(model.tables[1], [0x1000 + address for address in range(256)])
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        with self.assertRaises(ValueError):
+            PassCutShort.model_in_pass([0] * 256).reset_core(pass_written=(255, 255), flag_cleared=True)
+
+    def test_table_write_cut_by_a_core_reset_sets_the_flag(self):
+        model = wsc.WscModel(lanes=2)
+        model.tables = [[0x1000 + address for address in range(256)], [0x2000 + address for address in range(256)]]
+        self.assertEqual(self.table_write(model, 0x40, 16), wsc.OK)
+        self.assertEqual(model.status(), 0)
+        model.cut_table_write(0x40, [0x4000 + index for index in range(10)])
+        model.reset_core()
+        self.assertEqual(model.tables[1][0x49:0x4B], [0x4009, 0x300A])
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
+        self.assertEqual(self.table_write(model, 0x40, 16), wsc.OK)
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        self.assertEqual(self.table_write(model, 0x40, 256), wsc.OK)
+        self.assertEqual(self.swap(model), (wsc.OK, 1))
+
+    def test_last_words_of_a_cut_table_write_are_unknown_where_they_change_an_entry(self):
+        model = wsc.WscModel(lanes=4)
+        model.tables = [[0x1000 + address for address in range(256)], [0x2000 + address for address in range(256)]]
+        words = [0x4000 + index for index in range(16)]
+        words[14] = 0x2000 + 0xFE
+        model.cut_table_write(0xF0, words, unsettled=3)
+        model.reset_core()
+        self.assertEqual(model.tables[1][0xF0:0xFD], words[:13])
+        self.assertEqual(model.tables[1][0xFD:], [None, 0x20FE, None])
+        self.assertEqual(model.tables[1][:0xF0], [0x2000 + address for address in range(0xF0)])
+        self.assertEqual(model.status(), wsc.SHADOW_INCOMPLETE)
+        self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
+
+    def test_swap_checks_length_and_busy_first(self):
+        model = self.model_after_cut()
+        self.assertEqual(self.swap(model, [0]), (wsc.BAD_LENGTH, 1))
+        model.command([header(wsc.OP_UPDATE)])
+        self.assertEqual(self.swap(model), (wsc.BUSY, 1))
+        model.reset_core(pass_written=(0, 0))
+        self.assertEqual(self.swap(model), (wsc.INCOMPLETE, 1))
 
 
 class PowerLimit(unittest.TestCase):
@@ -452,6 +572,91 @@ class ReadResetWithQueuedEdges(unittest.TestCase):
             self.reset_after(14)
 
 
+class ReadResetAcrossTheCycle(unittest.TestCase):
+    # random data at latency 13, then a fill whose kept words are the 2T tone
+    @staticmethod
+    def reset_after(lanes, kind, count, indices):
+        script = gen_cases.Script("phase", lanes, "phase")
+        recording = gen_cases.Recording(seed=1, latency=13, amplitude=15, regions=[
+            gen_cases.Region(30), gen_cases.Region(20, pattern=(2, 2))])
+        script.words = recording.words
+        script.reg_write(wsc.REG_LATENCY, 13)
+        script.start()
+        script.stream(0, 30, 2)
+        script.stream_idle(100)
+        script.read_reset_after_phase_fill(30, 20, kind, count, indices)
+        return script
+
+    def test_fall_after_the_last_release_with_edges_in_the_queue(self):
+        script = self.reset_after(2, "rd", 12, {15, 16, 19})
+        self.assertEqual(script.lines[-2:], ["IDLE rd 12", "RESET rd 4"])
+        self.assertEqual(script.model.front.taken, 0)
+
+    def test_fall_before_the_last_release_on_one_latency_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "release meets the reset"):
+            self.reset_after(4, "rd", 11, {14, 15})
+
+    def test_fall_after_the_queue_empties_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "no edge in the lanes or the queue"):
+            self.reset_after(2, "rd", 15, {20})
+
+    def test_fall_after_the_lanes_wrote_every_edge_is_refused(self):
+        with self.assertRaisesRegex(AssertionError, "no edge in the lanes or the queue"):
+            self.reset_after(4, "rd", 20, {26})
+
+    def test_the_fall_follows_the_restart_by_whole_rd_clk_cycles(self):
+        period = 6450
+        restart, fall, _ = gen_cases.segment_timing(period, 0, 100, "rd", 13)
+        self.assertEqual(fall - restart, 13 * gen_cases.READ_PERIOD_PS)
+        restart, fall, _ = gen_cases.segment_timing(period, 0, 100, "wr", 13)
+        self.assertEqual(fall - restart, 12 * gen_cases.READ_PERIOD_PS + gen_cases.WRITE_LAG_PS)
+
+    def test_a_restart_on_a_tick_has_two_readings(self):
+        period = 6450
+        restart = gen_cases.CORE_FIRST_TICK_PS + 40 * (period // 2)
+        readings = gen_cases.fall_readings(period, restart, restart + 3 * period + 100)
+        self.assertEqual(len(readings), 2)
+        self.assertEqual({edge for edge, _ in readings}, {4, 5})
+
+    def test_one_kind_covers_half_the_cycle_only(self):
+        period = 5882
+        segments = gen_cases.plan_phase_chain(period, (("rd", 12),))
+        self.assertLessEqual(gen_cases.phase_coverage(period, segments)[0], 4)
+
+    def test_the_level_kinds_cover_every_eighth(self):
+        for lanes, period in gen_cases.LEVEL_PERIOD_PS.items():
+            segments = gen_cases.plan_phase_chain(period, gen_cases.PHASE_KINDS[lanes])
+            self.assertEqual(gen_cases.phase_coverage(period, segments)[0], gen_cases.PHASE_PARTS)
+
+
+class ReadResetWithTheFifoFilled(unittest.TestCase):
+    words = [wsc.pack_word(0b00110011 if index % 2 else 0b11001100, [index % 100] * 8) for index in range(40)]
+
+    def fill(self, before, after):
+        script = gen_cases.Script("fifo", 4, "fifo")
+        script.words = self.words
+        script.fill_with_read_reset(0, before, after)
+        return script
+
+    def test_the_six_words_around_the_reset_are_dropped(self):
+        script = self.fill(3, 10)
+        self.assertEqual(script.lines[3:9], ["CLOCK core off", "IDLE rd 1", "STREAM fifo.words 0 19 0", "IDLE rd 3",
+                                            "RESET rd 4", "IDLE rd 18"])
+        self.assertEqual([samples[0] for samples in script.model.front.history], [0, 1, 2, 9, 10, 11, 12, 13])
+        self.assertEqual(script.model.counters[wsc.REG_DISCARDED_WORDS], 1)
+
+    def test_a_full_fifo_drops_the_words_after_the_reset(self):
+        script = self.fill(12, 6)
+        self.assertEqual([samples[0] for samples in script.model.front.history], list(range(8)))
+        self.assertEqual(script.model.dropped_words, 4 + 6)
+
+    def test_a_reset_after_the_restart_needs_filler(self):
+        script = gen_cases.Script("fifo", 4, "fifo")
+        script.words = self.words
+        with self.assertRaisesRegex(AssertionError, "filler"):
+            script.read_reset_after_restart(10, 20, 2)
+
+
 class PacedStreams(unittest.TestCase):
     def stream(self, pace):
         script = gen_cases.Script("paced", 2, "paced", pace=pace)
@@ -487,13 +692,85 @@ class InputFifo(unittest.TestCase):
         model.take_words(self.words[15:])
         self.assertEqual([samples[0] for samples in model.front.history], list(range(8)) + list(range(15, 20)))
 
-    def test_read_reset_empties_the_fifo(self):
+    def test_read_reset_with_core_stopped_keeps_the_fifo(self):
+        # From release 1.6 the core side takes the reset on core_clk edges, so with core_clk stopped it never
+        # enters it, and the words kept before the reset are read with those written after it.
         model = wsc.WscModel()
         model.core_clock_running(False)
         model.take_words(self.words[:5])
         model.reset_read()
+        model.take_words(self.words[11:])
         model.core_clock_running(True)
-        self.assertEqual(model.counters[wsc.REG_WORDS], 0)
+        self.assertEqual(model.counters[wsc.REG_WORDS], 8)
+        self.assertEqual([samples[0] for samples in model.front.history], [0, 1, 2, 3, 4, 11, 12, 13])
+        self.assertEqual(model.counters[wsc.REG_DISCARDED_WORDS], 1)
+
+    def test_read_reset_with_core_running_restarts_the_fill(self):
+        model = wsc.WscModel()
+        model.take_words(self.words[:5])
+        model.reset_read()
+        model.take_words(self.words[11:13])
+        self.assertEqual(model.counters[wsc.REG_WORDS], 7)
+        self.assertEqual(model.counters[wsc.REG_DISCARDED_WORDS], 2)
+
+    def test_fifo_writes_count_every_word_written_until_a_core_reset(self):
+        model = wsc.WscModel()
+        model.take_words(self.words[:5])
+        model.core_clock_running(False)
+        model.take_words(self.words)
+        model.reset_read()
+        model.core_clock_running(True)
+        self.assertEqual(model.fifo_writes, 13)
+        model.reset_core()
+        self.assertEqual(model.fifo_writes, 0)
+
+
+class ReadClockStopped(unittest.TestCase):
+    words = [(0, [index] * 8) for index in range(20)]
+
+    def reset_with_read_clock(self, running):
+        model = wsc.WscModel()
+        model.take_words(self.words[:5])
+        model.read_clock_running(running)
+        model.reset_core()
+        model.read_clock_running(True)
+        if not running:
+            model.read_side_settled()
+        model.take_words(self.words[10:14])
+        return model
+
+    def test_core_reset_empties_the_fifo_with_rd_clk_stopped(self):
+        stopped = self.reset_with_read_clock(False)
+        self.assertEqual(stopped.counters[wsc.REG_WORDS], 4)
+        self.assertEqual([samples[0] for samples in stopped.front.history], [10, 11, 12, 13])
+        self.assertEqual(stopped.counters, self.reset_with_read_clock(True).counters)
+
+    def test_no_word_arrives_while_rd_clk_is_stopped(self):
+        model = wsc.WscModel()
+        model.read_clock_running(False)
+        with self.assertRaises(AssertionError):
+            model.take_words(self.words[:1])
+        with self.assertRaises(AssertionError):
+            model.reset_read()
+
+    def test_words_wait_for_the_read_side_after_the_restart(self):
+        model = wsc.WscModel()
+        model.read_clock_running(False)
+        model.reset_core()
+        model.read_clock_running(True)
+        with self.assertRaises(AssertionError):
+            model.take_words(self.words[:1])
+        model.read_side_settled()
+        model.take_words(self.words[:1])
+        self.assertEqual(model.counters[wsc.REG_WORDS], 1)
+
+    def test_script_idles_after_the_restart(self):
+        script = gen_cases.Script("stopped", 4, "rd_clk stopped")
+        script.clock_read(False)
+        script.reset("core", 10)
+        script.clock_read(True)
+        self.assertEqual(script.lines[-4:], ["CLOCK rd off", "RESET core 10", "CLOCK rd on",
+                                             f"IDLE rd {gen_cases.READ_RELEASE_EDGES}"])
 
 
 class CoreResetInRun(unittest.TestCase):
@@ -675,6 +952,51 @@ class DrainTime(unittest.TestCase):
         with self.assertRaises(AssertionError):
             script.stop_and_time_drain()
 
+
+class JointResetInPass(unittest.TestCase):
+    # review W9: core_clk and wr_clk reset together while a pass of copies has written entries 0 to 99
+    @staticmethod
+    def model_in_pass(active):
+        model = wsc.WscModel(lanes=2)
+        model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        model.tables[active] = [0x1000 + address for address in range(256)]
+        model.tables[1 - active] = [0x2000 + address for address in range(256)]
+        model.active = active
+        model.table_loaded = model.port_serving = True
+        model.command([header(wsc.OP_UPDATE)])
+        return model
+
+    def test_flag_clear_over_the_cut_shadow(self):
+        model = self.model_in_pass(0)
+        model.reset_core_write(pass_written=(100, 100))
+        self.assertEqual(model.status(), 0)
+        self.assertEqual(model.tables[0], [0x1000 + address for address in range(256)])
+        self.assertEqual(model.tables[1][:100], [0x1000 + address for address in range(100)])
+        self.assertEqual(model.tables[1][100:], [0x2000 + address for address in range(100, 256)])
+        self.assertEqual(model.table_port(0x10), (0, 0))
+        self.assertEqual(model.power_strobes, 0)
+
+    def test_pass_is_cut_in_the_table_it_was_writing(self):
+        model = self.model_in_pass(1)
+        model.reset_core_write(pass_written=(100, 100))
+        self.assertEqual(model.status(), 0)
+        self.assertEqual(model.tables[1], [0x1000 + address for address in range(256)])
+        self.assertEqual(model.tables[0][:100], [0x1000 + address for address in range(100)])
+        self.assertEqual(model.tables[0][100:], [0x2000 + address for address in range(100, 256)])
+
+    def test_generator_places_the_joint_reset_only_in_a_quiet_pass(self):
+        script = gen_cases.Script("joint", 2, "joint")
+        with self.assertRaises(AssertionError):
+            gen_cases.joint_reset_in_pass(script, 10, (0, 256))
+        script.model.stats = [[(0, 0, 0)] * 256 for _ in range(2)]
+        script.command(wsc.OP_UPDATE)
+        script.port_traffic = True
+        with self.assertRaises(AssertionError):
+            gen_cases.joint_reset_in_pass(script, 10, (0, 256))
+        script.port_traffic = False
+        gen_cases.joint_reset_in_pass(script, 10, (0, 256))
+        self.assertEqual(script.lines[-1], "RESET corewr 10")
+        self.assertEqual(script.model.status(), 0)
 
 if __name__ == "__main__":
     unittest.main()

@@ -66,6 +66,7 @@ BUSY = 1
 BAD_OPCODE = 2
 BAD_LENGTH = 3
 BAD_ARG = 4
+INCOMPLETE = 5
 
 # STATUS REGISTER BITS
 MEASURING = 0x01
@@ -76,6 +77,7 @@ SWAP_PENDING = 0x10
 ACTIVE_TABLE = 0x20
 TABLE_LOADED = 0x40
 POWER_LIMITED = 0x80
+SHADOW_INCOMPLETE = 0x100
 
 QUEUE_DEPTH = 8
 FIFO_DEPTH = 8
@@ -336,8 +338,11 @@ class WscModel:
         self.dispatched_edges = 0
         self.cycle = 0
         self.core_clock = True
+        self.read_clock = True
+        self.read_side_released = True
         self.held_words = []
         self.dropped_words = 0
+        self.fifo_writes = 0
         self.reset_core_write()
 
     # RESETS AND RESTARTS
@@ -347,17 +352,26 @@ class WscModel:
         self.queue = collections.deque()
 
     def reset_read(self, words_lost_unknown=False):
-        """Read-channel reset. With words_lost_unknown, words arrived during the reset and WORDS is not known."""
+        """Read-channel reset. With words_lost_unknown, words arrived during the reset and WORDS is not known.
+        The core side takes the reset on core_clk edges, so a reset that begins and ends while core_clk is
+        stopped leaves it out of reset: the FIFO keeps its words and the front end joins the words before and
+        after the reset. The caller leaves out the words that the read-channel side drops."""
+        if not self.read_clock:
+            raise AssertionError("a read-channel reset needs rd_clk, which is stopped")
+        self.words_uncertain |= words_lost_unknown
+        if not self.core_clock:
+            return
         self._drain_queue()
         self.held_words = []
         self._restart()
-        self.words_uncertain |= words_lost_unknown
 
-    def reset_core(self, words_lost_unknown=False, in_flight_from=None, pass_written=(0, 256)):
+    def reset_core(self, words_lost_unknown=False, in_flight_from=None, pass_written=(0, 256), flag_cleared=None):
         """Core reset alone. With words_lost_unknown, words arrived during the reset and WORDS is not known.
         With in_flight_from, the edges that the lanes took in that cycle of the model's count or later are
         still in flight at the reset. A pass that the reset cuts short had written the shadow entries below
-        pass_written[0] and none from pass_written[1] on."""
+        pass_written[0] and none from pass_written[1] on. flag_cleared tells whether the edge after the write
+        of entry 255, which clears the shadow-incomplete flag, came before the reset; by default it did when
+        entry 255 was written."""
         if in_flight_from is not None:
             self._lose_edges(in_flight_from)
 
@@ -366,6 +380,7 @@ class WscModel:
             self.stats = [[None] * 256 for _ in range(self.lanes)]
         if self.updating:
             self._cut_pass(*pass_written)
+            self._cut_flag(*pass_written, flag_cleared)
         self.registers = dict(RESET_VALUES)
         self.counters = {register: 0 for register in COUNTERS}
         self.span_takes = []
@@ -379,6 +394,11 @@ class WscModel:
         self.power_step = 0
         self.power_limited = False
         self.held_words = []
+        self.fifo_writes = 0
+        # The FIFO is emptied from both sides whether rd_clk runs or not. Its write side then stays in reset
+        # until the second rd_clk edge after the release, which with rd_clk stopped comes after the restart.
+        if not self.read_clock:
+            self.read_side_released = False
         self._restart()
 
     def _lose_edges(self, in_flight_from):
@@ -399,7 +419,7 @@ class WscModel:
     def _cut_pass(self, written, unwritten):
         # The pass writes the shadow in entry order, so the entries that it reached hold their results and
         # the others keep what the shadow held before. Between the two bounds an entry is known only where
-        # both agree. Nothing records the cut, so a later SWAP is accepted.
+        # both agree.
         shadow = self.tables[1 - self.active]
         results = self.pending_update.shadow
         for address in range(256):
@@ -408,20 +428,46 @@ class WscModel:
             elif address < unwritten and shadow[address] != results[address]:
                 shadow[address] = None
 
+    def _cut_flag(self, written, unwritten, cleared):
+        # The shadow-incomplete flag, set when the pass started, falls one edge after the write of entry 255,
+        # and the core reset keeps it. Where that edge may or may not have come before the reset it is
+        # unknown.
+        if cleared is None and written >= 256:
+            cleared = True
+        if cleared is None and unwritten < 256:
+            cleared = False
+        if cleared and written < 256:
+            raise ValueError("the flag cannot be cleared before entry 255 is written")
+        self.shadow_incomplete = None if cleared is None else not cleared
+
     def reset_write(self):
-        # The table select, a pending swap and the service state are kept. The gap count restarts, so a
-        # pending swap waits for four low samples taken after the release.
+        # The table select, a pending swap, the service state and the shadow-incomplete flag are kept. The
+        # gap count restarts, so a pending swap waits for four low samples taken after the release.
         pass
 
-    def reset_core_write(self):
+    def reset_core_write(self, pass_written=(0, 256)):
+        """Core and write-clock reset together. A pass that it cuts short leaves the shadow as a core reset alone
+        does (see reset_core), and the flag is clear whatever the shadow then holds."""
+        # The pass is cut in the shadow of its own start before the table select returns to 0.
+        self.reset_core(pass_written=pass_written)
         self.active = 0
         self.swap_pending = False
         self.table_loaded = False
         self.port_serving = False
+        self.shadow_incomplete = False
         self.write_clock = True
-        self.reset_core()
 
     # READ CHANNEL
+
+    def read_clock_running(self, running):
+        """Stop or restart rd_clk. No word arrives while it is stopped. After a core reset while it was stopped,
+        the read-channel side takes no word until read_side_settled, from the third rd_clk edge after the restart."""
+        self.read_clock = running
+
+    def read_side_settled(self):
+        if not self.read_clock:
+            raise AssertionError("the read-channel side leaves the reset only on rd_clk edges")
+        self.read_side_released = True
 
     def core_clock_running(self, running):
         """Stop or restart core_clk. A restart reads the words that the FIFO kept, one per core cycle."""
@@ -434,19 +480,24 @@ class WscModel:
             self.cycles_per_word, self.arrival = 1.0, None
             self.bursts += 1
             self.burst = self.bursts
-            self.take_words(held)
+            self.take_words(held, kept=True)
             self.burst = None
             self.cycles_per_word, self.arrival = pace, arrival
         self.core_clock = running
 
-    def take_words(self, words):
+    def take_words(self, words, kept=False):
         """Words in arrival order, each as (decisions, samples) or a 72-bit integer. While core_clk runs the core
-        takes each from the FIFO as it comes."""
+        takes each from the FIFO as it comes. Kept words were written into the FIFO while core_clk was stopped."""
+        if words and not kept and not self.read_clock:
+            raise AssertionError("no word can arrive while rd_clk is stopped")
+        if words and not kept and not self.read_side_released:
+            raise AssertionError("the read-channel side is still in the core reset taken while rd_clk was stopped")
         # with core_clk stopped the FIFO keeps the oldest words and drops the rest uncounted
         if not self.core_clock:
             for word in words:
                 if len(self.held_words) < FIFO_DEPTH:
                     self.held_words.append(word)
+                    self.fifo_writes += 1
                 else:
                     self.dropped_words += 1
             return
@@ -457,6 +508,8 @@ class WscModel:
         start = self.cycle + 2
         for word in words:
             self.cycle = start + cycle
+            if not kept:
+                self.fifo_writes += 1
             if isinstance(word, int):
                 word = unpack_word(word)
             decisions, samples = word
@@ -573,6 +626,7 @@ class WscModel:
             return
         result = self.pending_update
         self.tables[1 - self.active] = result.shadow
+        self.shadow_incomplete = False
         self.power_strobes += 1
         self.power_limited = result.limited
         if result.power_step is None:
@@ -596,9 +650,11 @@ class WscModel:
         if mask & SWAP_PENDING:
             self.take_swap()
 
-    def status(self, mask=0xFF):
+    def status(self, mask=0x1FF):
         """STATUS bits of mask, or None when a bit of mask is unknown."""
         if mask & POWER_LIMITED and self.power_limited is None:
+            return None
+        if mask & SHADOW_INCOMPLETE and self.shadow_incomplete is None and not self.updating:
             return None
         value = 0
         value |= MEASURING if self.measuring else 0
@@ -609,6 +665,8 @@ class WscModel:
         value |= ACTIVE_TABLE if self.active else 0
         value |= TABLE_LOADED if self.table_loaded else 0
         value |= POWER_LIMITED if self.power_limited else 0
+        # the flag shows only while no pass runs
+        value |= SHADOW_INCOMPLETE if self.shadow_incomplete and not self.updating else 0
         return value & mask
 
     # REGISTERS
@@ -745,6 +803,7 @@ class WscModel:
         self.pending_update = update_pass(self.stats, self.tables[self.active],
                                           self.registers[REG_UPDATE_CFG], self.registers[REG_POWER_CFG])
         self.updating = True
+        self.shadow_incomplete = True
         return OK, []
 
     def _swap(self, argument, payload):
@@ -752,6 +811,10 @@ class WscModel:
             return BAD_LENGTH, []
         if self.updating or self.swap_pending:
             return BUSY, []
+        if self.shadow_incomplete is None:
+            raise ValueError("SWAP after a pass whose last entry may or may not have been written")
+        if self.shadow_incomplete:
+            return INCOMPLETE, []
         self.swap_pending = True
         self.table_loaded = True
         return OK, []
@@ -797,7 +860,30 @@ class WscModel:
             shadow = self.tables[1 - self.active]
             for index, value in enumerate(payload[:256]):
                 shadow[(first + index) & 0xFF] = value & 0xFFFFFFFF
+            # The flag is set at the first entry and falls after the last word if it was clear before, or if
+            # all 256 entries were written with status OK.
+            if status == OK and len(payload) == 256:
+                self.shadow_incomplete = False
         return status, []
+
+    def cut_table_write(self, argument, payload, unsettled=0):
+        """A TABLE_WRITE of which the words of payload were taken before a core reset cut it short. They are
+        written, and the flag that the first of them set stays set. The caller resets the core next. The
+        last `unsettled` words may still be on their way to the table at the reset, which the ports do not
+        fix, so each of their entries is known only where the word equals what the shadow held."""
+        if self.updating or self.swap_pending:
+            raise ValueError("a TABLE_WRITE refused with BUSY writes nothing")
+        first = argument & 0xFF
+        shadow = self.tables[1 - self.active]
+        words = payload[:256]
+        for index, value in enumerate(words):
+            address = (first + index) & 0xFF
+            if index < len(words) - unsettled or shadow[address] == value & 0xFFFFFFFF:
+                shadow[address] = value & 0xFFFFFFFF
+            else:
+                shadow[address] = None
+        if payload:
+            self.shadow_incomplete = True
 
 
 # PACKET AND WORD ENCODING
