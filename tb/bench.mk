@@ -3,6 +3,12 @@ TB_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
 TB_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 TB_JOBS := 4
 
+# The reset checker reaches inside dut, which sign-off's bench may not do, so the design file leaves it out
+# and every bench build here binds it into the level's top.
+TB_RESET_CHECKER := tb/wsc_reset_checks.sv
+TB_CHECKS := $(TB_RESET_CHECKER) tb/wsc_reset_checks_rtl.sv
+TB_CHECK_DEFINES := -DWSC_TOP=$(TOP)
+
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TB_MODELS := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
              $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -21,20 +27,20 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 define tb_verilate
 	rm -rf $(1)
 	mkdir -p $(1)
-	verilator $(VERILATOR_FLAGS) $(2) --Mdir $(1)/obj $(addprefix -I,$(TB_DESIGN_INCLUDES)) \
-	    $(TB_DESIGN_FILES) $(TB_FILES) $(TB_MODELS) >$(1)/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) $(TB_CHECK_DEFINES) $(2) --Mdir $(1)/obj $(addprefix -I,$(TB_DESIGN_INCLUDES)) \
+	    $(TB_DESIGN_FILES) $(TB_CHECKS) $(TB_FILES) $(TB_MODELS) >$(1)/build.log 2>&1 \
 	    || { grep -m 20 "%Error" $(1)/build.log; exit 1; }
 endef
 
-$(TB_BUILD)/verilator/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+$(TB_BUILD)/verilator/obj/V$(TB_TOP): $(DESIGN_JSON) $(TB_FILES) $(TB_CHECKS) $(TB_DESIGN_FILES)
 	$(call tb_verilate,$(TB_BUILD)/verilator,)
 
 # The elaborated design, which the mutants of chosen lines compare with the unchanged one's
-$(TB_BUILD)/elaborated/V$(TB_TOP).tree.json: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+$(TB_BUILD)/elaborated/V$(TB_TOP).tree.json: $(DESIGN_JSON) $(TB_FILES) $(TB_CHECKS) $(TB_DESIGN_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	verilator $(filter-out --binary -j $(TB_JOBS),$(VERILATOR_FLAGS)) --json-only --Mdir $(@D) \
-	    $(addprefix -I,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(TB_FILES) $(TB_MODELS) >$(@D)/build.log 2>&1 \
+	verilator $(filter-out --binary -j $(TB_JOBS),$(VERILATOR_FLAGS)) $(TB_CHECK_DEFINES) --json-only --Mdir $(@D) \
+	    $(addprefix -I,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(TB_CHECKS) $(TB_FILES) $(TB_MODELS) >$(@D)/build.log 2>&1 \
 	    || { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
 
 sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
@@ -42,9 +48,15 @@ sim: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 	    --logs $(TB_BUILD)/verilator/runs -- $<
 
 # CASES OUTSIDE SIGN-OFF'S RUNS
-# design.json leaves out config_change, which serves the mutants of the lanes' configuration gate. It runs
-# on the RTL at the period of design.json's first clock.
+# design.json leaves out config_change, which serves the mutants of the lanes' configuration gate, and
+# pass_end_reset, whose core resets must land in windows of one and two cycles that the RTL's pass gives.
+# They run on the RTL at the period of design.json's first clock. The design files have no room under
+# sign-off's limit of twelve runs, so the reset cases of release 1.6 run here too (shadow_incomplete,
+# joint_reset_pass, cut_commands, core_reset_rd_stopped and the read-channel ones), the one across the core_clk cycle with the
+# checker's demand that its falls hit every eighth of the cycle.
 .PHONY: sim-extra
+
+TB_PHASE_RUN := +test=read_reset_phase +fall_phases=8
 
 ifeq ($(TOP),wsc_top_l2)
 
@@ -52,23 +64,24 @@ ifeq ($(TOP),wsc_top_l2)
 # build of wsc_top with two lanes ran before this level existed. The level's core_reset_run places its reset
 # by the plan's pipeline latencies, as the four-lane one does, and the design file's twelve runs are
 # sign-off's, so it runs here.
-TB_EXTRA_CASES := config_change idle core_reset_run
+TB_EXTRA_CASES := config_change idle core_reset_run pass_end_reset shadow_incomplete joint_reset_pass \
+                  cut_commands read_reset_fifo core_reset_rd_stopped
 TB_EXTRA_RUNS := +test=lanes2_8x +test=lanes2_16x
 
-sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
-	python3 tb/run_bench.py --design $(DESIGN_JSON) \
-	    $(foreach case,$(TB_EXTRA_CASES),--run '+cases=tests/cases_l2 +test=$(case)') \
-	    $(addprefix --run ,$(TB_EXTRA_RUNS)) --jobs $(TB_JOBS) --logs $(TB_BUILD)/verilator/extra_runs -- $<
+TB_EXTRA_ARGS := $(foreach case,$(TB_EXTRA_CASES),--run '+cases=tests/cases_l2 +test=$(case)') \
+                 --run '+cases=tests/cases_l2 $(TB_PHASE_RUN)' $(addprefix --run ,$(TB_EXTRA_RUNS))
 
 else
 
-TB_EXTRA_RUNS := +test=config_change
-
-sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
-	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run ,$(TB_EXTRA_RUNS)) --jobs $(TB_JOBS) \
-	    --logs $(TB_BUILD)/verilator/extra_runs -- $<
+TB_EXTRA_RUNS := +test=config_change +test=pass_end_reset +test=shadow_incomplete +test=joint_reset_pass \
+                 +test=cut_commands +test=read_reset_fifo +test=core_reset_rd_stopped
+TB_EXTRA_ARGS := $(addprefix --run ,$(TB_EXTRA_RUNS)) --run '$(TB_PHASE_RUN)'
 
 endif
+
+sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) $(TB_EXTRA_ARGS) --jobs $(TB_JOBS) \
+	    --logs $(TB_BUILD)/verilator/extra_runs -- $<
 
 # TWO-LANE LEVEL
 # make sim2 runs the two-lane level's bench runs and its extra runs, from any level.
@@ -80,10 +93,11 @@ sim2:
 # MUTANTS OF CHOSEN LINES
 # Sign-off draws its own mutants. Each list names mutants of given lines, each built in a folder of its
 # own: tb/line_mutants.json those of STATUS bit 7, tb/power_mutants.json those of release 1.3's power
-# changes. The bench must pass unchanged and end every mutant as its list expects. Every list runs and
-# writes its own report, even after one has failed, and the target then fails. A level whose cases are
-# not the bench's default names its folder in LINE_MUTANT_CASES.
-LINE_MUTANTS := tb/line_mutants.json tb/power_mutants.json
+# changes, tb/shadow_mutants.json those of release 1.6's shadow-incomplete flag, tb/reset_mutants.json those
+# of release 1.6's read-channel reset. The bench must pass unchanged and end every mutant as its list
+# expects. Every list runs and writes its own report, even after one has failed, and the target then fails.
+# A level whose cases are not the bench's default names its folder in LINE_MUTANT_CASES.
+LINE_MUTANTS := tb/line_mutants.json tb/power_mutants.json tb/shadow_mutants.json tb/reset_mutants.json
 LINE_MUTANT_CASES ?=
 
 .PHONY: line_mutants
@@ -111,10 +125,10 @@ GATE_DESIGN_FILES = $(filter %/wsc_clock_gate.sv,$(TB_DESIGN_FILES))
 
 .PHONY: sim-clock-gates
 
-$(GATE_BUILD)/bench.f: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES) $(GATE_CHECKS)
+$(GATE_BUILD)/bench.f: $(DESIGN_JSON) $(TB_FILES) $(TB_CHECKS) $(TB_DESIGN_FILES) $(GATE_CHECKS)
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(GATE_CHECKS) \
-	    $(TB_FILES) $(TB_MODELS) >$@
+	printf '%s\n' -DFUNCTIONAL $(TB_CHECK_DEFINES) $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) \
+	    $(GATE_CHECKS) $(TB_CHECKS) $(TB_FILES) $(TB_MODELS) >$@
 
 $(GATE_BUILD)/wrapper.f: $(DESIGN_JSON) $(GATE_DESIGN_FILES) $(GATE_CHECKS) $(GATE_TB_FILES)
 	mkdir -p $(@D)

@@ -27,6 +27,7 @@ module wsc_tb;
     logic scan_clk = 1'b0;
     logic core_clock_on = 1'b1;
     logic wr_clock_on = 1'b1;
+    logic rd_clock_on = 1'b1;
     logic core_rst_n = 1'b1;
     logic rd_rst_n = 1'b1;
     logic wr_rst_n = 1'b1;
@@ -117,8 +118,8 @@ module wsc_tb;
     );
 
     // The three functional clocks start at unrelated phases. Each generator notes its rising edges
-    // itself, so that a process woken by the edge already sees the new time. A stopped core_clk or
-    // wr_clk rests low and restarts on its own grid.
+    // itself, so that a process woken by the edge already sees the new time. A stopped clock rests low
+    // and restarts on its own grid.
     initial begin
         if ($value$plusargs("period_ns=%f", core_period_ns)) begin
             if (core_period_ns <= 2.0 * DRIVE_NS) begin
@@ -144,9 +145,11 @@ module wsc_tb;
         #1.3;
         forever begin
             #(RD_PERIOD_NS / 2.0);
-            rd_clk = ~rd_clk;
-            if (rd_clk)
-                rd_edge_ns = $realtime;
+            if (rd_clk || rd_clock_on) begin
+                rd_clk = ~rd_clk;
+                if (rd_clk)
+                    rd_edge_ns = $realtime;
+            end
         end
     end
 
@@ -782,6 +785,7 @@ module wsc_tb;
     task automatic do_reset();
         string domain;
         int cycles;
+        bit answered;
         if (tokens.size() != 3) begin
             mismatch("RESET takes a domain and a cycle count");
             return;
@@ -790,9 +794,14 @@ module wsc_tb;
         cycles = decimal_token(2);
         if (domain != "rd" && domain != "core" && domain != "wr" && domain != "corewr")
             mismatch($sformatf("unknown reset domain %s", domain));
+        if (command_open && response_partial > 0)
+            mismatch("core reset in the middle of the response to the open CMD");
         if (errors > 0)
             return;
+        answered = response_lengths.size() > 0;
         reset_pulse(domain, cycles);
+        if (!answered)
+            command_open = 1'b0;
     endtask
 
     function automatic int domain_of(input string name);
@@ -821,12 +830,20 @@ module wsc_tb;
     endtask
 
     task automatic do_clock();
-        if (tokens.size() != 3 || (tokens[1] != "wr" && tokens[1] != "core") || (tokens[2] != "on" && tokens[2] != "off")) begin
-            mismatch("CLOCK takes wr or core and on or off");
+        if (tokens.size() != 3 || (tokens[1] != "wr" && tokens[1] != "core" && tokens[1] != "rd")
+            || (tokens[2] != "on" && tokens[2] != "off")) begin
+            mismatch("CLOCK takes wr, core or rd and on or off");
+            return;
+        end
+        // A stream that is still being driven would hang with rd_clk stopped, so it must end first.
+        if (tokens[1] == "rd" && tokens[2] == "off" && stream_busy) begin
+            mismatch("CLOCK rd off while a STREAM is still being driven");
             return;
         end
         if (tokens[1] == "core")
             core_clock_on = (tokens[2] == "on");
+        else if (tokens[1] == "rd")
+            rd_clock_on = (tokens[2] == "on");
         else
             wr_clock_on = (tokens[2] == "on");
     endtask
@@ -835,6 +852,26 @@ module wsc_tb;
     function automatic bit needs_core_clock();
         case (tokens[0])
             "CMD", "POLL", "REG_SUM", "FALL", "FALL_MARK", "FIGURE_THROUGHPUT", "STREAM_WAIT": return 1'b1;
+            "IDLE": return tokens.size() > 1 && tokens[1] == "core";
+            "RESET": return tokens.size() > 1 && (tokens[1] == "core" || tokens[1] == "corewr");
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // The same holds for the operations that wait for rd_clk.
+    function automatic bit needs_rd_clock();
+        case (tokens[0])
+            "STREAM": return 1'b1;
+            "IDLE", "RESET": return tokens.size() > 1 && tokens[1] == "rd";
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // A core reset may cut a command short, so IDLE core and RESET core or corewr may follow an open CMD.
+    // The reset closes a command whose response has not begun. A response that came whole before the
+    // reset still needs its RSP next, and one that the reset cuts is an error.
+    function automatic bit may_cut_command();
+        case (tokens[0])
             "IDLE": return tokens.size() > 1 && tokens[1] == "core";
             "RESET": return tokens.size() > 1 && (tokens[1] == "core" || tokens[1] == "corewr");
             default: return 1'b0;
@@ -1014,10 +1051,14 @@ module wsc_tb;
         string operation;
         split_line(text);
         operation = tokens[0];
-        if (operation != "RSP" && command_open)
+        if (operation != "RSP" && command_open && !may_cut_command())
             mismatch("CMD without its RSP");
         if (!core_clock_on && needs_core_clock()) begin
             mismatch($sformatf("%s needs core_clk, which is stopped", operation));
+            return;
+        end
+        if (!rd_clock_on && needs_rd_clock()) begin
+            mismatch($sformatf("%s needs rd_clk, which is stopped", operation));
             return;
         end
         case (operation)
