@@ -9,10 +9,10 @@ POPPY_FLAGS := --top $(TB_TOP) --seed $(POPPY_SEED) --threads $(POPPY_THREADS) -
 
 .PHONY: sim-four-state
 
-$(TB_BUILD)/poppy/files.f: $(DESIGN_JSON) $(TB_FILES) $(TB_DESIGN_FILES)
+$(TB_BUILD)/poppy/files.f: $(DESIGN_JSON) $(TB_FILES) $(TB_CHECKS) $(TB_DESIGN_FILES)
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) $(TB_FILES) \
-	    $(TB_MODELS) >$@
+	printf '%s\n' -DFUNCTIONAL $(TB_CHECK_DEFINES) $(addprefix +incdir+,$(TB_DESIGN_INCLUDES)) $(TB_DESIGN_FILES) \
+	    $(TB_CHECKS) $(TB_FILES) $(TB_MODELS) >$@
 
 sim-four-state: $(TB_BUILD)/poppy/files.f
 	python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs --jobs $(TB_JOBS) \
