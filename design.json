@@ -6,6 +6,7 @@
     "rtl/wsc_clock_mux.sv",
     "rtl/wsc_sync.sv",
     "rtl/wsc_reset_sync.sv",
+    "rtl/wsc_reset_data_sync.sv",
     "rtl/wsc_event_counter.sv",
     "rtl/wsc_divider.sv",
     "rtl/wsc_sample_fifo.sv",

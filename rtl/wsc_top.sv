@@ -66,11 +66,15 @@ module wsc_top #(
 
     // RESETS
     // The front end restarts on either the core or the read-channel reset. The table handshake
-    // restarts only while the core and write-clock resets are both asserted.
+    // restarts only while the core and write-clock resets are both asserted. The core side of the
+    // front end takes the read-channel reset as data on core_clk (review V7) and applies it as a
+    // synchronous restart, so that the dispatch and the counters, on the core reset alone, see it
+    // only through timed paths (review W1). Only the core reset clears it asynchronously.
     logic front_arst_n;
     logic both_arst_n;
     logic core_rst_sync_n;
     logic front_rd_rst_n;
+    logic front_rd_core_rst_n;
     logic front_core_rst_n;
     logic wr_rst_sync_n;
     logic both_core_rst_n;
@@ -93,9 +97,17 @@ module wsc_top #(
         .rst_n     (front_rd_rst_n)
     );
 
-    wsc_reset_sync u_front_core_reset_sync (
+    wsc_reset_sync u_front_rd_core_reset_sync (
+        .clk       (clk_rd),
+        .arst_n    (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (front_rd_core_rst_n)
+    );
+
+    wsc_reset_data_sync u_front_core_reset_sync (
         .clk       (clk_core),
-        .arst_n    (front_arst_n),
+        .arst_n    (core_rst_n),
+        .data_n    (rd_rst_n),
         .test_mode (test_mode),
         .rst_n     (front_core_rst_n)
     );
@@ -128,6 +140,7 @@ module wsc_top #(
     logic        draining;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        latency_restart;
+    logic        front_restart;
     logic [6:0]  latency;
     logic [7:0]  tap0;
     logic [7:0]  tap1;
@@ -144,23 +157,29 @@ module wsc_top #(
     logic        word_taken;
     logic        word_discarded;
 
+    // The read-channel reset holds the delay line and the classifier in their restart, the state that a
+    // LATENCY write also gives them for one cycle.
+    assign front_restart = latency_restart | ~front_core_rst_n;
+
     wsc_sample_fifo u_fifo (
-        .wr_clk      (clk_rd),
-        .wr_rst_n    (front_rd_rst_n),
-        .wr_valid    (rc_valid),
-        .wr_word     ({rc_bit, rc_sample}),
-        .rd_clk      (clk_core),
-        .rd_rst_n    (front_core_rst_n),
-        .test_enable (scan_en),
-        .rd_valid    (fifo_valid),
-        .rd_word     (fifo_word)
+        .wr_clk        (clk_rd),
+        .wr_core_rst_n (front_rd_core_rst_n),
+        .wr_rst_n      (front_rd_rst_n),
+        .wr_valid      (rc_valid),
+        .wr_word       ({rc_bit, rc_sample}),
+        .rd_clk        (clk_core),
+        .rd_core_rst_n (core_rst_sync_n),
+        .rd_rst_n      (front_core_rst_n),
+        .test_enable   (scan_en),
+        .rd_valid      (fifo_valid),
+        .rd_word       (fifo_word)
     );
 
     wsc_delay_line u_delay (
         .clk            (clk_core),
-        .rst_n          (front_core_rst_n),
+        .rst_n          (core_rst_sync_n),
         .test_enable    (scan_en),
-        .restart        (latency_restart),
+        .restart        (front_restart),
         .latency        (latency),
         .in_valid       (fifo_valid),
         .in_word        (fifo_word),
@@ -178,9 +197,9 @@ module wsc_top #(
 
     wsc_classifier u_classifier (
         .clk             (clk_core),
-        .rst_n           (front_core_rst_n),
+        .rst_n           (core_rst_sync_n),
         .test_enable     (scan_en),
-        .restart         (latency_restart),
+        .restart         (front_restart),
         .measuring       (measuring),
         .setting         (setting),
         .in_valid        (aligned_valid),
