@@ -44,10 +44,14 @@ module wsc_packet #(
     input  logic                   swap_pending,
     input  logic                   active_table,
     input  logic                   table_loaded,
+    input  logic                   shadow_incomplete,
 
     // shadow table through the update unit
     output logic                   table_read,
     output logic                   table_write,
+    output logic                   table_rewrite,   // marks the write of the 256th entry of a complete TABLE_WRITE
+    output logic                   table_write_first,   // marks the write of a TABLE_WRITE's first entry
+    output logic                   table_write_end,     // a TABLE_WRITE that wrote entries took its last word
     output logic [7:0]             table_addr,
     output logic [31:0]            table_wdata,
     input  logic [31:0]            table_rdata,
@@ -91,6 +95,7 @@ module wsc_packet #(
     localparam logic [3:0] STATUS_BAD_OPCODE = 4'd2;
     localparam logic [3:0] STATUS_BAD_LENGTH = 4'd3;
     localparam logic [3:0] STATUS_BAD_ARG    = 4'd4;
+    localparam logic [3:0] STATUS_INCOMPLETE = 4'd5;
 
     localparam logic [7:0] REG_ID          = 8'h00;
     localparam logic [7:0] REG_STATUS      = 8'h01;
@@ -333,6 +338,9 @@ module wsc_packet #(
             status = STATUS_BAD_ARG;
         end else if (busy) begin
             status = STATUS_BUSY;
+        end else if (opcode == OP_SWAP && shadow_incomplete) begin
+            // Review V1: a core reset cut an update pass short, so the shadow is incomplete.
+            status = STATUS_INCOMPLETE;
         end else begin
             status = STATUS_OK;
         end
@@ -643,7 +651,8 @@ module wsc_packet #(
     logic [31:0] status_word;
     logic [31:0] read_value;
 
-    assign status_word = {24'b0, power_limited, table_loaded, active_table, swap_pending, update_running, clearing, draining, measuring};
+    // Bit 8 shows the shadow-incomplete flag while no pass runs: during a pass bit 3 already says so.
+    assign status_word = {23'b0, shadow_incomplete & ~update_running, power_limited, table_loaded, active_table, swap_pending, update_running, clearing, draining, measuring};
 
     always_comb begin
         case (register_index)
@@ -787,15 +796,26 @@ module wsc_packet #(
 
     assign table_word = state == RECEIVE && word_valid && write_allowed && word_count != '0 && word_count <= 9'd256;
 
+    // The shadow-incomplete flag follows a TABLE_WRITE from its first entry to its last word. A
+    // TABLE_WRITE whose 256th entry comes with the packet's last word has rewritten every shadow
+    // entry and is answered OK, so that entry's write is marked too.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            table_read  <= 1'b0;
-            table_write <= 1'b0;
+            table_read        <= 1'b0;
+            table_write       <= 1'b0;
+            table_rewrite     <= 1'b0;
+            table_write_first <= 1'b0;
+            table_write_end   <= 1'b0;
         end else begin
-            table_read  <= 1'b0;
-            table_write <= 1'b0;
+            table_read        <= 1'b0;
+            table_write       <= 1'b0;
+            table_rewrite     <= 1'b0;
+            table_write_first <= 1'b0;
+            table_write_end   <= state == RECEIVE && word_valid && word_last && write_allowed && word_count != '0;
             if (table_word) begin
-                table_write <= 1'b1;
+                table_write       <= 1'b1;
+                table_rewrite     <= (word_count == 9'd256) && word_last;
+                table_write_first <= word_count == 9'd1;
             end else if (fetch_issue && !fetch_stats) begin
                 table_read <= 1'b1;
             end

@@ -336,10 +336,14 @@ module wsc_top #(
     logic        swap_pending;
     logic        active_table;
     logic        table_loaded;
+    logic        shadow_incomplete;
     logic        update_bank_read;
     logic [7:0]  update_bank_addr;
     logic        host_table_read;
     logic        host_table_write;
+    logic        host_table_rewrite;
+    logic        host_table_first;
+    logic        host_table_end;
     logic [7:0]  host_table_addr;
     logic [31:0] host_table_wdata;
     logic [31:0] host_table_rdata;
@@ -369,6 +373,7 @@ module wsc_top #(
         .swap_pending     (swap_pending),
         .active_table     (active_table),
         .table_loaded     (table_loaded),
+        .shadow_incomplete (shadow_incomplete),
         .bank_read        (update_bank_read),
         .bank_addr        (update_bank_addr),
         .bank_rdata       (bank_rdata),
@@ -380,6 +385,9 @@ module wsc_top #(
         .table_rdata      (update_table_rdata),
         .host_read        (host_table_read),
         .host_write       (host_table_write),
+        .host_rewrite     (host_table_rewrite),
+        .host_first       (host_table_first),
+        .host_end         (host_table_end),
         .host_addr        (host_table_addr),
         .host_wdata       (host_table_wdata),
         .host_rdata       (host_table_rdata),
@@ -447,8 +455,12 @@ module wsc_top #(
         .swap_pending      (swap_pending),
         .active_table      (active_table),
         .table_loaded      (table_loaded),
+        .shadow_incomplete (shadow_incomplete),
         .table_read        (host_table_read),
         .table_write       (host_table_write),
+        .table_rewrite     (host_table_rewrite),
+        .table_write_first (host_table_first),
+        .table_write_end   (host_table_end),
         .table_addr        (host_table_addr),
         .table_wdata       (host_table_wdata),
         .table_rdata       (host_table_rdata),

@@ -21,6 +21,7 @@ module wsc_update #(
     output logic                   swap_pending,
     output logic                   active_table,
     output logic                   table_loaded,
+    output logic                   shadow_incomplete,
     output logic                   bank_read,
     output logic [7:0]             bank_addr,
     input  logic [LANES-1:0][63:0] bank_rdata,
@@ -32,6 +33,9 @@ module wsc_update #(
     input  logic [1:0][31:0]       table_rdata,
     input  logic                   host_read,
     input  logic                   host_write,
+    input  logic                   host_rewrite,
+    input  logic                   host_first,
+    input  logic                   host_end,
     input  logic [7:0]             host_addr,
     input  logic [31:0]            host_wdata,
     output logic [31:0]            host_rdata,
@@ -133,6 +137,52 @@ module wsc_update #(
     assign swap_req     = request;
     assign swap_pending = request ^ acknowledge;
     assign active_table = acknowledge;
+
+    // SHADOW COMPLETENESS (review V1)
+    // Set when a pass starts or a TABLE_WRITE writes its first entry. Cleared once the last entry of a
+    // pass or of a complete TABLE_WRITE is written, and once a TABLE_WRITE that began with the flag
+    // clear has taken its last word. Like the swap handshake it sees only the reset of both domains
+    // together, so a core reset that cuts a pass or a write short keeps it.
+    // The clear waits one edge after the macro has taken the last write (review W2): a core reset
+    // that could have cut that write clears the strobes behind it first.
+    logic last_write;
+    logic last_written;
+    logic end_write;
+    logic end_written;
+    logic write_from_clear;
+    logic first_write;
+
+    assign first_write = state == IDLE && host_write && host_first;
+
+    always_ff @(posedge clk or negedge both_rst_n) begin
+        if (!both_rst_n) begin
+            shadow_incomplete <= 1'b0;
+        end else if (state == IDLE && start) begin
+            shadow_incomplete <= 1'b1;
+        end else if (last_written) begin
+            shadow_incomplete <= 1'b0;
+        end else if (first_write) begin
+            shadow_incomplete <= 1'b1;
+        end else if (end_written && write_from_clear) begin
+            shadow_incomplete <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_written     <= 1'b0;
+            end_write        <= 1'b0;
+            end_written      <= 1'b0;
+            write_from_clear <= 1'b0;
+        end else begin
+            last_written <= last_write;
+            end_write    <= host_end;
+            end_written  <= end_write;
+            if (first_write) begin
+                write_from_clear <= ~shadow_incomplete;
+            end
+        end
+    end
 
     // PASS CONTROL
     logic divide_start;
@@ -465,11 +515,13 @@ module wsc_update #(
         if (!rst_n) begin
             table_enable <= '0;
             table_write  <= '0;
+            last_write   <= 1'b0;
             read_issued  <= 1'b0;
             host_issued  <= 1'b0;
         end else begin
             table_enable <= '0;
             table_write  <= '0;
+            last_write   <= 1'b0;
             read_issued  <= 1'b0;
             host_issued  <= 1'b0;
             if (state == READ) begin
@@ -478,9 +530,11 @@ module wsc_update #(
             end else if (state == WRITE) begin
                 table_enable[shadow_table] <= 1'b1;
                 table_write[shadow_table]  <= 1'b1;
+                last_write                 <= last_entry;
             end else if (state == IDLE && host_write) begin
                 table_enable[shadow_table] <= 1'b1;
                 table_write[shadow_table]  <= 1'b1;
+                last_write                 <= host_rewrite;
             end else if (state == IDLE && host_read) begin
                 table_enable[shadow_table] <= 1'b1;
                 read_issued                <= 1'b1;
