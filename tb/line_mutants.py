@@ -11,9 +11,10 @@ failing build or bench is never counted as a kill. A mutant is killed when a run
 one of its runs, and the report gives the list's reason. Each copy is also elaborated on its own: a
 mutant whose elaborated design equals the unchanged one is not built at the level (its lines lie in a
 generate branch that the level leaves out), is not run, and must be marked "not_built". A level other
-than the four-lane one takes its runs from its own case folder and the marks that the mutant gives
-under "levels". A build that fails, an edit whose old text is not found exactly once, a plain mutant
-that passes, a marked one that fails, a wrong "not_built" mark, a run without a case at the level and a
+than the four-lane one takes its runs from its own case folder, and the marks and edits that the mutant
+gives under "levels". The two-lane top is a generated copy of the four-lane one, so an edit of the top
+names the level's own top file there. A build that fails, an edit whose old text is not found exactly
+once, a plain mutant that passes, a marked one that fails, a wrong "not_built" mark, a run without a case at the level and a
 list that the bench judges no mutant of all fail the check.
 """
 import argparse
@@ -231,7 +232,7 @@ def main():
         def judge(mutant):
             begin = time.monotonic()
             try:
-                verdict, summary, _ = build_and_run(mutant["name"], mutant["edits"], files,
+                verdict, summary, _ = build_and_run(mutant["name"], entries[mutant["name"]]["edits"], files,
                                                     own_runs[mutant["name"]], args, unchanged)
             except (MutantError, KeyError, TypeError) as error:
                 verdict, summary = "error", str(error)
