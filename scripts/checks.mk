@@ -16,7 +16,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/netlist_sim.mk
 
-.PHONY: checks scan_sim xprop_sim clock_check hold_check spare_check decap_report layer_diff
+.PHONY: checks scan_sim xprop_sim reset_checks clock_check hold_check spare_check decap_report layer_diff port_hold_count
 
 # LAYOUT NETLIST
 # The routed database once it exists, the placed one before. No check builds the layout or the
@@ -62,6 +62,27 @@ xprop_sim: scripts/xprop_sim.py scripts/xprop_monitor.sv scripts/write_netlist.t
 	    printf '%s\n' -DFUNCTIONAL -DWSC_TOP=$(TOP) $$netlist $(TB_FILES) scripts/xprop_monitor.sv $(CHECK_MODELS) >$$work/files.f; \
 	    python3 scripts/xprop_sim.py --label $$label --netlist $$netlist --design $(DESIGN_JSON) --test $(XPROP_TEST) \
 	        --log $$work/simulation.log -- $(call netlist_sim,$(TB_TOP),$$work/files.f) || status=1; \
+	done; \
+	exit $$status
+
+# RESET CHECKER ON THE NETLISTS
+# Sign-off repeats the design file's bench on the netlists, but its bench may not reach inside dut, so it
+# cannot carry the reset checker. These runs bind the checker into the synthesized netlist and the layout's
+# by the nets that keep the registers' names, and run the design file's runs and the extra runs in four
+# states. Each entry is label:netlist.
+RESET_WORK := $(CHECK_BUILD)/reset_checks
+RESET_NETLISTS ?= synthesis:$(SYNTH_NETLIST) $(CHECK_STAGE):$(RESET_WORK)/$(CHECK_STAGE).v
+
+reset_checks: tb/reset_checks_netlist.py scripts/write_netlist.tcl $(TB_RESET_CHECKER) $(TB_FILES)
+	$(if $(findstring $(RESET_WORK)/$(CHECK_STAGE).v,$(RESET_NETLISTS)),$(call layout_netlist,reset_checks,$(RESET_WORK)/$(CHECK_STAGE).v))
+	status=0; \
+	for run in $(RESET_NETLISTS); do \
+	    label=$${run%%:*}; netlist=$${run#*:}; work=$(RESET_WORK)/$$label; mkdir -p $$work; \
+	    python3 tb/reset_checks_netlist.py --netlist $$netlist --top $(TOP) --out $$work/bind.sv || { status=1; continue; }; \
+	    printf '%s\n' -DFUNCTIONAL $$netlist $(TB_RESET_CHECKER) $$work/bind.sv $(TB_FILES) $(CHECK_MODELS) >$$work/files.f; \
+	    echo "reset checks on the $$label netlist $$netlist"; \
+	    python3 tb/run_bench.py --design $(DESIGN_JSON) --design-runs $(TB_EXTRA_ARGS) --jobs $(CHECK_THREADS) \
+	        --logs $$work/runs -- $(call netlist_sim,$(TB_TOP),$$work/files.f) || status=1; \
 	done; \
 	exit $$status
 
@@ -147,9 +168,16 @@ layer_diff: scripts/gds_layer_diff.py
 	$(KLAYOUT) -zz -r scripts/gds_layer_diff.py -rd base=$(LAYER_DIFF_BASE) -rd new=$(LAYER_DIFF_NEW) \
 	    -rd top=$(TOP) -rd threads=$(CHECK_THREADS) -rd report=$(CHECK_BUILD)/layer_diff.txt
 
+# HOLD BUFFERS AT THE OUTPUTS
+# A figure for the run records: notch outputs behind an inserted hold buffer, in the routed netlist.
+PORT_HOLD_PORTS ?= wpg_.*
+
+port_hold_count: scripts/port_hold_count.py
+	python3 scripts/port_hold_count.py $(BUILD_DIR)/views/$(TOP).v --ports '$(PORT_HOLD_PORTS)'
+
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim clock_check hold_check spare_check decap_report
+CHECK_TARGETS := scan_sim xprop_sim reset_checks clock_check hold_check spare_check decap_report
 
 checks:
 	failed=""; \
