@@ -189,11 +189,12 @@ FLOW_HANDOFF_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_VIEW
 
 $(FLOW_REPORTS)/skew_schedule_routed.txt: $(FLOW_BUILD)/final.odb
 
-# RELEASE 1.3 AS THE FROZEN START
-# Release 1.4 keeps release 1.3's outline, pins, pin order and ports. Release 1.3 is rebuilt from its own
-# commit in a checkout and build folder of its own; sign-off's frozen table and the view comparison read it.
-FROZEN_COMMIT := 6f6949b
-FROZEN_RELEASE := 1.3
+# RELEASE 1.5 AS THE FROZEN START
+# Release 1.6 keeps release 1.5's outline, pins, pin order and ports at both levels. Release 1.5 is rebuilt
+# from its own commit in a checkout and build folder of its own, one level at a time; sign-off's frozen
+# table and the view comparison read it.
+FROZEN_COMMIT := 4cdb51e
+FROZEN_RELEASE := 1.5
 FROZEN_DIR ?= build/release-$(FROZEN_RELEASE)
 FROZEN_BASE ?= $(FROZEN_DIR)/build/$(FLOW_DESIGN)
 FROZEN_FILES := final.def final.gds $(addprefix views/$(FLOW_DESIGN),.lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)
@@ -201,7 +202,7 @@ FROZEN_FILES := final.def final.gds $(addprefix views/$(FLOW_DESIGN),.lef .v _sl
 frozen_base: $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES))
 
 $(addprefix $(FROZEN_BASE)/,$(FROZEN_FILES)) &:
-	scripts/release_build.sh $(FROZEN_COMMIT) $(FROZEN_DIR)/src $(FROZEN_DIR)/build layout
+	scripts/release_build.sh $(FROZEN_COMMIT) $(FROZEN_DIR)/src $(FROZEN_DIR)/build LEVEL=$(LEVEL) layout
 
 # Every difference of the abstract and the views against the frozen release's goes into the hand-off.
 FLOW_VIEWS_REPORT := $(FLOW_REPORTS)/views_against_release_$(FROZEN_RELEASE).txt

@@ -66,7 +66,7 @@ output_ns = [0.0, 3.2]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "input FIFO pointers, Gray-coded so that one bit changes per word, each into a two-flop synchronizer of the other side"
+reason = "input FIFO pointers, Gray-coded so that one bit changes per word, each into a two-flop synchronizer of the other side; the read pointer's jump in the read-channel reset comes while the write side takes no word (Winnipeg-WSC plan, section Reset fixes)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,10 +80,26 @@ to = ["u_fifo.rd_word"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until then"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rd_rst_n"]
+to = ["u_front_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the read-channel reset, taken as data by a two-flop synchronizer on core_clk, so that the core side of the front end enters and leaves it on core_clk edges (review V7)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach"
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach; on rd_clk the FIFO's input register also samples the read-channel reset's synchronizer as data, one register whose valid bit alone drives the write pointer and the word's clock gate, with one rd_clk period to resolve (review W5)"
+
+# BASE LAYERS OF RELEASE 1.6
+# Release 1.6 rebuilds the level from the RTL with the reset fixes (Winnipeg-WSC plan, section Reset fixes)
+# and keeps release 1.5's outline, pins, pin order and ports. The start is release 1.5's routed layout,
+# rebuilt from its commit (make LEVEL=wsc_top_l2 frozen_base), as the DEF written with its final database.
+[frozen]
+start = "build/release-1.5/build/wsc_top_l2/final.def"
+keep = ["pins", "pin_order", "ports", "outline"]
+reason = "release 1.6 rebuilds the cells, the clock tree and the wiring for the reset fixes; the block's boundary is release 1.5's"
 
 # OUTLINE
 # The goal die_area_um2 at most 2,321,924 um2, the L fixed from the level's first synthesis at 62%

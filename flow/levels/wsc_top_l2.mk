@@ -9,4 +9,5 @@ TB_BUILD := build/tb_l2
 LINE_MUTANT_CASES := tests/cases_l2
 CHECK_BUILD := build/checks_l2
 CI_BENCH_EXTRA := line_mutants sim-extra
-SIGNOFF_INPUTS := 
+SIGNOFF_INPUTS := frozen_base
+HANDOFF_AGAINST_FROZEN := 1
