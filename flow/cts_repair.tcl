@@ -15,9 +15,11 @@ detailed_placement
 
 # HOLD
 # Hold is repaired in both corners at once. The SDC leaves scan_en and test_mode free here, so the
-# scan shift paths get their hold buffers in the same pass.
+# scan shift paths get their hold buffers in the same pass. Every hold repair of the flow mends only
+# the ends under its margin: the router's repair otherwise also pads ends that meet it (run G3, global
+# route in shift: one end under the margin and 120 hold buffers, on 29 of the 33 notch outputs among others).
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
+repair_hold_to_margin $hold_margin $hold_buffer_percent_max
 detailed_placement
 
 # In shift the functional crossings between the trees are timed on scan_clk, which the flow SDC does
@@ -25,7 +27,7 @@ detailed_placement
 read_sdc -mode shift [dict get $mode_sdc shift]
 estimate_parasitics -placement
 update_port_hold
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
+repair_hold_to_margin $hold_margin $hold_buffer_percent_max
 detailed_placement
 check_placement
 

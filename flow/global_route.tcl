@@ -33,7 +33,7 @@ write_skew_report $report_dir/skew_schedule_global_route.txt "global routing (es
 # TIMING REPAIR
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
+repair_hold_to_margin $hold_margin $hold_buffer_percent_max
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion.rpt
@@ -47,7 +47,7 @@ read_sdc -mode shift [dict get $mode_sdc shift]
 global_route -start_incremental
 estimate_parasitics -global_routing
 update_port_hold
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent_max
+repair_hold_to_margin $hold_margin $hold_buffer_percent_max
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion.rpt

@@ -51,7 +51,7 @@ set skew_schedule {
 set offsets_sdc flow/offsets.sdc     ;# the same offsets as ideal clock latencies, before the tree
 
 # REPAIR BEHIND THE TREE
-set port_hold_match 0                ;# release 1.4 keeps the router's own reading of output hold
+set port_hold_match 1                ;# output hold read as sign-off reads it (flow/port_hold.tcl), from release 1.6
 set port_hold_corner fast
 set cts_setup_margin 0.05
 set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
@@ -61,8 +61,8 @@ set hold_margin 0.1                  ;# hold into the SRAMs needs this much at t
 # output to the read-data register) and the hold into the table macros short of sign-off's margins, so
 # the ECO stage repairs setup and hold once more on the extracted layout.
 set eco_setup_margin 0.35
-set eco_hold_margin 0.06
-set eco_hold_missed_only 0           ;# release 1.4 also pads ends that meet the margin
+set eco_hold_margin 0.05              ;# the routed flow read hold up to 0.042 ns above sign-off at two lanes (run H2)
+set eco_hold_missed_only 1           ;# only ends under the margin, from release 1.6 (releases 1.4 and 1.5 padded 27 of 33 notch outputs)
 # In run F2 the ECO's setup repair stopped with a routed path into a statistics macro at +0.010 ns, a
 # nor2b_1 and an inv_1 driving 81 and 98 fF, because it judged the sizes not worth their area.
 set eco_area_per_period 20
