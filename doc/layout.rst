@@ -131,10 +131,14 @@ ECO on the routed database
 
 Detailed routing can lengthen a net beyond what the repairs on the global routes allowed for. ``flow/eco.tcl`` therefore extracts the routed database, finds every net within 15% of its slew or capacitance limit by the timer's limit tables (the margin that covers sign-off's 1.12 capacitance factor at the slow corner), and repairs them with the other cells locked in place. The fill and decap go back before only the touched nets are routed again, and the stage writes ``5_3_eco``, from which ``final.tcl`` writes the final database. In run S3 two write-data nets of the table macros reached 313.6 and 309.7 fF at sign-off against a limit of 300 fF. In run S4 the ECO put a buffer on each of three such nets and resized two drivers. In run S8 it found five nets within the margin, at 257 to 286 fF by the flow's extraction, and added, resized or moved six cells (``reports/5_3_eco_nets.txt``). No net is within the margin afterwards. From release 1.3 the stage also repairs setup with a margin of 0.35 ns and hold with a margin of 0.06 ns on the extracted layout. On release 1.3's first routed layout (run L1) the bank read paths from the macro outputs had come out at +0.208 ns at sign-off, with a ``buf_1`` from placement repair driving 94 fF behind a macro output; the repair resized 25 cells and added 164 hold buffers, 385 nets were routed again, and sign-off read +0.303 ns (run record "Run S10: release 1.3", section Timing). From release 1.4 the stage runs three rounds, each legalized and routed again: limits and setup, with the period priced higher against cell area so that weak drivers of long routed wires are sized up; hold on the routes that the first round left, on the extraction scaled by corner as sign-off scales it; and hold in shift mode, whose constraints replace the functional ones. Its report gives the worst hold per mode and corner before and after each round. In release run S11 the flow's worst hold and sign-off's agree within 0.004 ns in each mode (run record "Runs F1 to F4").
 
-Hold at the two-lane level
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hold from release 1.6
+~~~~~~~~~~~~~~~~~~~~~
 
-The two-lane level changes three things in hold repair (Winnipeg-WSC plan, section Two-lane derivative). Behind the tree, every session that times hold raises each output's minimum delay by the difference between the router's reading of the port's reference register (late, less its reconvergence credit) and sign-off's (early), taken from the output's worst path at the fast corner (``flow/port_hold.tcl``, after each parasitics update and mode change). The ECO's hold margin is 0.05 ns, from the flow's largest lead over sign-off on the routed layout (0.042 ns), and its hold rounds repair only the ends under that margin (the router hook ``repair_hold_to_margin``). The four-lane level keeps release 1.4's reading and repair, so that its layout stays byte for byte release 1.4's (``make def_check``).
+The two-lane level changed three things in hold repair (Winnipeg-WSC plan, section Two-lane derivative), and from release 1.6, whose four-lane base layers are rebuilt anyway, the four-lane level takes them too. Behind the tree, every session that times hold raises each output's minimum delay by the difference between the router's reading of the port's reference register (late, less its reconvergence credit) and sign-off's (early), taken from the output's worst path at the fast corner (``flow/port_hold.tcl``, after each parasitics update and mode change). The ECO's hold margin is 0.05 ns, from the flow's largest lead over sign-off on the two-lane routed layout (0.042 ns). Every hold repair, at the tree, at global route and in the ECO, mends only the ends under its margin (the router hook ``repair_hold_to_margin``). Up to release 1.5 only the two-lane ECO did, and in run G3 the global route's shift round, with one end under the margin, still put in 120 hold buffers, on 29 of the 33 notch outputs among others.
+
+In run G4, the first four-lane run with every repair held to the margin, the block had 612 hold buffers against 1,458 in release 1.5. The ECO's shift round found notch outputs under its margin at both corners (``wpg_entry[21]`` at 0.018 ns slow and 0.029 ns fast) and put hold buffers on 11 of them, 5 of which drive the port directly, against 27 outputs driven by one (33 with one on their chain) in release 1.5. The credit is one value per output for both corners, taken at the fast corner, so the slow corner still reads outputs lower than sign-off does, by the growth of the reference register's clock spread, and an output that reads under the margin only there is padded although sign-off's slow corner has room. A credit per corner needs constraints per corner, which the flow's timer does not take in one mode.
+
+The ECO's fourth round (from release 1.6) sizes up each driver that is within 5% of its capacitance limit on the corner-scaled extraction once the hold rounds are done, and routes its nets again. A buffer that the first round adds goes where its locked neighbours leave room, which can be far from where the repair placed it: in runs G1 and G2 one such ``sg13g2_buf_1`` drove 0.30 pF once routed, and sign-off read 336 fF at the slow corner against 300 fF.
 
 Metal-only change on a released layout
 ---------------------------------------

@@ -199,8 +199,57 @@ foreach corner [dict keys $corner_libs] {
     dict set shift_after $corner [worst_hold $corner]
     puts "Worst shift hold at the $corner corner after its repair: [dict get $shift_after $corner]"
 }
-set changed [lsort -unique [concat $changed_design $changed_hold $changed_shift]]
-set touched [lsort -unique [concat $touched_design $touched_hold $touched_shift]]
+# LOADS ON THE NEW ROUTES
+# The first round's buffers go where the locked neighbours leave room, which can be far from where the
+# repair put them, so a new buffer can drive more wire than the repair planned (runs G1 and G2: a
+# sg13g2_buf_1 at 0.30 and 0.296 pF once routed, over its 0.3 pF limit at sign-off's slow corner). Each
+# driver within 5% of its capacitance limit on the corner-scaled extraction gets the next drive strength
+# of its kind, and its nets are routed again.
+proc stronger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${stem}*] {
+        set name [get_name $cell]
+        set size [string range $name [string length $stem] end]
+        if {[string is digit -strict $size] && $size > $drive && ($best eq "" || $size < [lindex $best 0])} {
+            set best [list $size $name]
+        }
+    }
+    lindex $best 1
+}
+
+read_corner_parasitics [dict keys $corner_libs]
+set ::overloaded {}
+foreach row [limit_rows capacitance] {
+    lassign $row pin value limit
+    if {$value > 0.95 * $limit} {
+        set inst [get_cells -of_objects [get_pins $pin]]
+        set master [get_name [get_property $inst liberty_cell]]
+        set stronger [stronger_master $master]
+        if {$stronger eq ""} {
+            error "$pin drives $value pF against $limit pF and $master has no stronger version"
+        }
+        lappend ::overloaded [list [get_full_name $inst] $stronger $value]
+    }
+}
+puts "Drivers within 5% of their capacitance limit after the hold rounds: [llength $::overloaded]"
+set changed_load {}
+set touched_load {}
+if {[llength $::overloaded]} {
+    foreach entry $::overloaded {
+        puts "  [lindex $entry 0] -> [lindex $entry 1] ([lindex $entry 2] pF)"
+    }
+    lassign [eco_round 4 {
+        foreach entry $::overloaded {
+            replace_cell [lindex $entry 0] [lindex $entry 1]
+        }
+    }] changed_load touched_load
+}
+
+set changed [lsort -unique [concat $changed_design $changed_hold $changed_shift $changed_load]]
+set touched [lsort -unique [concat $touched_design $touched_hold $touched_shift $touched_load]]
 check_antennas -report_file $report_dir/${stage}_antennas.txt
 
 write_db $build_dir/$stage.odb
