@@ -6,8 +6,8 @@ SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/offsets.sdc
 TB_BUILD := build/tb
 
-# Routed DEF of release 1.4 (run S11), which main keeps building byte for byte
-RELEASED_DEF_SHA256 := 647d3c9509d5305e854e292f34d2ff37c04dd260237cf6900475a693e7ec4e3d
+# Routed DEF of release 1.6 (run G4, rebuilt by the release run), which main keeps building byte for byte
+RELEASED_DEF_SHA256 := 72aed04395700f3e4b5f135a0368af54e06cefeb004520c5a6f6676883ce7ff2
 CHECK_BUILD := build/checks
 CI_BENCH_EXTRA := line_mutants sim-extra
 SIGNOFF_INPUTS := frozen_base
