@@ -366,3 +366,83 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers at each level; 0 DRC markers at two lanes (main and extra rules); density rules fail without fill
      - 967,084 and 719,288
      - "Run S12: release 1.5"
+   * - V7B
+     - a1a29b2 (release 1.6 RTL) and 5e27e65, of a history not kept (changes in e9c1e33, 549e0bf, 6aa50f9, cde1518, d9f9ee9)
+     - bench only, both levels: make sim and sim-extra with the reset checker, the four-state and clock gate runs, make reset_checks on the synthesized and layout netlists, the reset line mutants; release 1.5's RTL and a scratch FIFO fail the new checker and cases
+     - not timed
+     - not timed
+     - not timed
+     - not routed here
+     - not run
+     - not built here
+     - "Run V7B: bench of the read-channel reset fix"
+   * - G1
+     - 6f4ab78 (release 1.6 RTL of V7 and V1), of a history not kept
+     - whole flow, four lanes, with the two-lane hold handling; sign-off failed electrical on one ECO buffer (336.1 fF against 300 fF)
+     - +0.051 (flow)
+     - 0
+     - +0.081 (flow, fast)
+     - 0
+     - 44 notch-pin markers
+     - not counted
+     - "Runs G1 to G4 and J1 to J3: layouts of release 1.6"
+   * - G2
+     - 834a91e, of a history not kept (its margin taken out again)
+     - as G1 with a 30% capacitance margin in the ECO's design repair; the flow still ended with a buffer at 0.296 pF
+     - +0.074 (flow)
+     - 0
+     - +0.081 (flow, fast)
+     - 0
+     - 44 notch-pin markers
+     - not counted
+     - as G1
+   * - G3
+     - 44ddfb2 (RTL of W1, W2, W10), of a history not kept (changes in b565243)
+     - whole flow with the ECO's fourth round; sign-off passed all but the record; 928 hold buffers, 29 notch outputs padded
+     - +0.115 at sign-off
+     - 0
+     - +0.068 at sign-off
+     - 0
+     - 44 notch-pin markers
+     - not counted
+     - as G1
+   * - G4
+     - fbdd503, of a history not kept (flow and RTL of 792e7de)
+     - whole flow with every hold repair held to its margin; sign-off with --record: SIGNOFF PASS (30 passed); 612 hold buffers
+     - +0.089 at sign-off
+     - 0
+     - +0.056 at sign-off
+     - 0
+     - 44 notch-pin markers
+     - 961,924
+     - as G1
+   * - J1 to J3
+     - 6f4ab78, 44ddfb2, fbdd503 (two lanes), of a history not kept
+     - the same three flows at two lanes; J3 with --record: every layout check passed, the bench checks failed on release 1.5's two-lane core_reset case
+     - +0.374 at sign-off (J3)
+     - 0
+     - +0.065 at sign-off (J3)
+     - 0
+     - 44 notch-pin markers
+     - 711,065 (J3)
+     - as G1
+   * - MS2
+     - e3cca15, of a history not kept
+     - make signoff rehearsal in a clean checkout (scripts/release_build.sh): SIGNOFF PASS wsc_top (31 passed), project checks passed, DEF 72aed043...; stopped in the two-lane layout to start S13
+     - +0.089 at sign-off
+     - 0
+     - +0.056 at sign-off
+     - 0
+     - 44 notch-pin markers
+     - 961,924
+     - "Run S13: release 1.6"
+   * - S13
+     - 792e7de (release 1.6)
+     - make signoff for both levels in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS wsc_top and wsc_top_l2 (31 passed each), lock, frozen against release 1.5, goals and record passed, project checks passed at both; DEFs those of G4 and J3; hand-off of both levels; full DRC and density of both GDS; idle and measuring-window power
+     - +0.089 (wsc_top), +0.374 (wsc_top_l2) at sign-off
+     - 0
+     - +0.056 and +0.065 (fast, shift)
+     - 0
+     - 44 notch-pin markers at each level; 0 DRC markers at both levels (main and extra rules); density rules fail without fill
+     - 961,924 and 711,065
+     - "Run S13: release 1.6"
