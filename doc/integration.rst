@@ -3,7 +3,7 @@ Winnipeg-WSC integration notes
 
 ``wsc_top`` is handed over as one flat hard block. These notes say what the chip needs to place it, feed it, time it and test it. Port functions and timing rules are in the interface note (Winnipeg-WSC interface).
 
-The figures below come from release run S11 of release 1.4 (commit 365dc9a) unless the text names another run. S11 ran ``make signoff`` in a clean checkout of the commit made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`` and passed the project's own checks (run record "Run S11: release 1.4"). Release 1.4 is the 170 MHz grade: core_clk runs at 5.882 ns, where release 1.3 ran it at 6.45 ns, and rd_clk and wr_clk stay at 7.57 ns and scan_clk at 20 ns (Winnipeg-WSC plan, section Speed grade). It starts from release 1.3 (commit 6f6949b, run S10), which is frozen for it: the outline, the pins, the pin order and the ports are release 1.3's, and sign-off's ``frozen`` check compared them with release 1.3's routed layout, rebuilt from its own commit in the same run. The RTL is release 1.3's. The cells, the clock tree and the wiring are new, built by the whole flow with the grade's skew schedule. Release 1.3 had synthesized the RTL with the power changes (Winnipeg-WSC plan, section Power) and run the whole flow from it. Release 1.2 was release 1.1's layout with STATUS bit 7 added in metal and vias only, and release 1.1 was release 1.0 with spare cells and decap. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
+Release 1.6 (commit 792e7de) rebuilds the block from the RTL with the reset fixes (Winnipeg-WSC plan, section Reset fixes), with release 1.5's outline, pins, pin order and ports, which sign-off's ``frozen`` check compared with release 1.5 rebuilt from its own commit. Its release run S13, ``make signoff`` for both levels in a clean checkout made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed`` with the record compared and the project's checks passed (run record "Run S13: release 1.6"). The generated tables below and the figures that name run S13 come from it, and so do most of the figures; the others name the earlier run that they come from. The rest of this paragraph describes release 1.4, whose base layers release 1.6 replaced. The figures of release 1.4 come from its release run S11 (commit 365dc9a) unless the text names another run. S11 ran ``make signoff`` in a clean checkout of the commit made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed; not applicable: rebuilt, levels, faults`` and passed the project's own checks (run record "Run S11: release 1.4"). Release 1.4 is the 170 MHz grade: core_clk runs at 5.882 ns, where release 1.3 ran it at 6.45 ns, and rd_clk and wr_clk stay at 7.57 ns and scan_clk at 20 ns (Winnipeg-WSC plan, section Speed grade). It starts from release 1.3 (commit 6f6949b, run S10), which is frozen for it: the outline, the pins, the pin order and the ports are release 1.3's, and sign-off's ``frozen`` check compared them with release 1.3's routed layout, rebuilt from its own commit in the same run. The RTL is release 1.3's. The cells, the clock tree and the wiring are new, built by the whole flow with the grade's skew schedule. Release 1.3 had synthesized the RTL with the power changes (Winnipeg-WSC plan, section Power) and run the whole flow from it. Release 1.2 was release 1.1's layout with STATUS bit 7 added in metal and vias only, and release 1.1 was release 1.0 with spare cells and decap. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
 
 The tables of the outline, the pins, the supply pins, the clocks, the skew schedule, the table-entry stages and the scan chains are generated from the run's files by ``scripts/integration_tables.py``, and the run is named under each of them. Each sits between the comment lines ``.. generated: NAME`` and ``.. end generated: NAME``, which the script's ``--splice`` option fills in place, so a later run's figures are taken by running it again.
 
@@ -32,7 +32,7 @@ Views
 
 Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Run S11 built the abstract from its routed layout, and the check passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the same counts as release 1.3's in run S10. Sign-off's ``frozen`` check found the pins, pin order, ports and outline of release 1.3 unchanged. ``make handoff`` in run S11's checkout compared every view with release 1.3's (``views_against_release_1.3.txt`` in the hand-off). The abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs only in the antenna figures of 194 pins, each listed there. The GDS, Liberty, netlist, SPEF and SDC views are renewed. The Liberty views differ from release 1.3's in 11,309 table values at the slow corner, 11,166 at the typical and 11,183 at the fast.
 
-``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.4 ``views_against_release_1.3.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree. In release run S12 (release 1.5, commit 4cdb51e, which releases this block unchanged beside the two-lane block) it held the same 16 files with a clean working tree, each with release 1.4's digest except the GDS, whose records differ from release 1.4's only in their time stamps (``scripts/gds_compare.py``).
+``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.4 ``views_against_release_1.3.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree. In release run S12 (release 1.5, commit 4cdb51e, which releases this block unchanged beside the two-lane block) it held the same 16 files with a clean working tree, each with release 1.4's digest except the GDS, whose records differ from release 1.4's only in their time stamps (``scripts/gds_compare.py``). In release run S13 (release 1.6) it held 16 files with ``views_against_release_1.5.txt``, named commit 792e7de with a clean working tree, and its routed DEF is 72aed043...; every view changed with the new layout, and the abstract keeps release 1.5's size, pins and obstructions, with antenna figures changed in 211 sections.
 
 Outline and pins
 ----------------
@@ -73,7 +73,7 @@ The block is an L. Its bounding box is 2830.08 x 1229.34 um (3.479 mm2), and the
      - 2830.08
      - 118
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: outline
 
@@ -114,7 +114,7 @@ West edge, to the read channel (x = 0, pins 1.0 um along x):
      - (0.50, 802.62)
      - 5.04
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: pins-west
 
@@ -151,7 +151,7 @@ Notch, south side, to the write pulse generator (y = 737.52 um, pins from y = 73
      - (2684.64, 737.02)
      - 10.08
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: pins-notch-south
 
@@ -213,7 +213,7 @@ South edge, to the drive fabric and the tester (y = 0, pins 1.0 um along y). ``s
      - (2580.96, 0.50)
      - 6.72
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: pins-south
 
@@ -246,7 +246,7 @@ The supply pins are the block's vertical TopMetal1 straps. VDD and VSS alternate
      - 75.60
      - 23.68 and 2745.28
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: supply
 
@@ -259,12 +259,12 @@ TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's gri
 Decap
 ~~~~~
 
-Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. In run S11 the block holds 38,564 ``sg13g2_decap_8`` and 10,265 ``sg13g2_decap_4``, 1,552 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``). Of the 1,619 cells that drive clock nets (tree buffers, the three clock muxes and the 68 clock gates), all but 10 have decap within 10 um of their edges, with a median of 568 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 1.162 fF per um2 of row area against 0.925 elsewhere (``make decap_report``). Release 1.3 held 1,577 pF (run S10). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
+Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. In release run S13 the block holds 38,780 ``sg13g2_decap_8`` and 10,412 ``sg13g2_decap_4``, 1,562 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``). Of the 1,461 cells that drive clock nets (tree buffers, the three clock muxes and the 68 clock gates), all but 9 have decap within 10 um of their edges, with a median of 568 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 1.177 fF per um2 of row area against 0.931 elsewhere (``make decap_report``). Release 1.4 held 1,552 pF (run S11) and release 1.3 1,577 pF (run S10). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off at the typical corner (1.2 V), over the whole workload run (36.63 mW, release run S11, ``build/signoff/wsc_top/ir``) and over its measuring window, while the 16x stream is measured (86.42 mW, ``make power_measure`` on the same layout, ``build/signoff/wsc_top-measure/ir``). The chip's budget should take the measuring window's figure:
+The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off at the typical corner (1.2 V), over the whole workload run (36.29 mW, release run S13, ``build/signoff/wsc_top/ir``) and over its measuring window, while the 16x stream is measured (85.74 mW, ``make power_measure`` on the same layout, ``build/signoff/wsc_top-measure/ir``). The chip's budget should take the measuring window's figure:
 
 .. list-table::
    :header-rows: 1
@@ -274,20 +274,20 @@ The specification allows 3% static drop per rail, and in a hierarchy the drops o
      - measuring window
      - left to the chip of the 36 mV limit, from the window's figure
    * - VDD
-     - 1.61 mV (0.134%)
-     - 5.93 mV (0.494%)
-     - 30.1 mV (2.506%)
+     - 1.63 mV (0.136%)
+     - 4.90 mV (0.408%)
+     - 31.1 mV (2.592%)
    * - VSS
-     - 1.19 mV (0.099%)
-     - 1.48 mV (0.123%)
-     - 34.5 mV (2.877%)
+     - 2.25 mV (0.188%)
+     - 2.29 mV (0.191%)
+     - 33.7 mV (2.809%)
 
-Over the whole run the largest drop on VDD is at a core_clk leaf buffer at the west edge (x = 18 um, y = 148 um). In the measuring window it is among the front end's cells beside the lane 1 bank (x = 360 um, y = 691 um), where a row is cut short by the macro and the nearest VDD strap with vias down to its rail is some 60 um away. Release 1.3 read 3.44 mV (0.287%) on VDD over its whole run and 5.20 mV (0.433%) in its window (run S10 and the window's run in release 1.3's checkout). The fall of the whole-run figure from release 1.3 was not traced. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within what remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
+Over the whole run the largest drop on both rails is beside the root buffer of the core_clk tree behind its clock mux (``clkbuf_0__00662_`` at x = 1332 um, y = 431 um, and a leaf buffer next to it on VDD). In the measuring window the largest drop on VDD is among the dispatch's lane sample registers beside the lane 1 bank (x = 352 um, y = 661 um), where a row is cut short by the macro and the nearest VDD strap with vias down to its rail is some 60 um away. Release 1.4 read 1.61 mV (0.134%) on VDD and 1.19 mV (0.099%) on VSS over its whole run, and 5.93 mV (0.494%) and 1.48 mV (0.123%) in its window (run S11). Release 1.3 read 3.44 mV (0.287%) on VDD over its whole run and 5.20 mV (0.433%) in its window (run S10 and the window's run in release 1.3's checkout). Neither the fall of the whole-run VDD figure from release 1.3 nor the rise on VSS in release 1.6 was traced. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within what remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
 
 Power
 -----
 
-Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist at the core period of 5.882 ns: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (50.2 us). The readout takes most of the run, so the chip's budget should take the measuring window: the same run counted from 2,038 to 12,227 ns, 200 ns inside the stream's first and last word (``make power_measure``, ``signoff/wsc_top_measure.toml``). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. All three leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit. Figures are of release run S11's layout:
+Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist at the core period of 5.882 ns: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (50.2 us). The readout takes most of the run, so the chip's budget should take the measuring window: the same run counted from 2,038 to 12,227 ns, 200 ns inside the stream's first and last word (``make power_measure``, ``signoff/wsc_top_measure.toml``). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. All three leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit. Figures are of release run S13's layout (release 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -296,30 +296,30 @@ Sign-off's power check gives the block's power at the typical corner (1.20 V, 25
      - workload (mW)
      - measuring (mW)
      - idle (mW)
-   * - register cells (7,513)
-     - 18.82
-     - 44.27
-     - 10.67
-   * - clock network (1,619 cells: tree buffers, skew taps, clock muxes, 68 clock gates)
-     - 10.24
-     - 17.00
-     - 7.90
+   * - register cells (7,524)
+     - 18.88
+     - 44.26
+     - 10.73
+   * - clock network (1,461 cells: tree buffers, skew taps, clock muxes, clock gates)
+     - 9.95
+     - 16.74
+     - 7.60
    * - SRAM macros (ten)
      - 4.36
      - 11.47
      - 0.69
    * - other logic, spares and decap
-     - 3.20
-     - 13.69
+     - 3.10
+     - 13.27
      - 0.04
    * - total
-     - 36.63
-     - 86.42
-     - 19.29
+     - 36.29
+     - 85.74
+     - 19.06
 
-Release 1.3 drew 31.85 mW at the workload, 77.84 mW while measuring and 17.03 mW at idle, at 6.45 ns (run S10, and the window's run in release 1.3's checkout). Release 1.4 has release 1.3's RTL, so the rise is the faster core clock, the bank's extra writes at it and the sizes that the grade needed (Winnipeg-WSC plan, section Speed grade). Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net: at the workload the reads are priced at 0.03 mW where they draw about 1.07 mW, so the workload figure is about 1.0 mW low, and the measuring window, which has no read, is not affected (run record "Statistics SRAM accesses in the workload"). In the workload each bank macro takes 657 writes and 257 reads, 256 of each for CLEAR and the readout. Leakage is 0.048 mW in all.
+Release 1.4 drew 36.63 mW at the workload, 86.42 mW while measuring and 19.29 mW at idle (run S11); release 1.6 has fewer hold buffers and a rebuilt layout. Release 1.3 drew 31.85 mW at the workload, 77.84 mW while measuring and 17.03 mW at idle, at 6.45 ns (run S10, and the window's run in release 1.3's checkout). Release 1.4 has release 1.3's RTL, so the rise is the faster core clock, the bank's extra writes at it and the sizes that the grade needed (Winnipeg-WSC plan, section Speed grade). Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net: at the workload the reads are priced at 0.03 mW where they draw about 1.07 mW, so the workload figure is about 1.0 mW low, and the measuring window, which has no read, is not affected (run record "Statistics SRAM accesses in the workload"). In the workload each bank macro takes 657 writes and 257 reads, 256 of each for CLEAR and the readout. Leakage is 0.048 mW in all.
 
-The supply current is therefore about 31 mA at the workload with the reads counted, 72 mA while measuring and 16.1 mA at idle, at 1.20 V. The static IR drop is given in Static IR drop above.
+The supply current is therefore about 31 mA at the workload with the reads counted, 71 mA while measuring and 15.9 mA at idle, at 1.20 V. The static IR drop is given in Static IR drop above.
 
 Clock network
 ~~~~~~~~~~~~~
@@ -332,20 +332,25 @@ The clock trees are built while the spare groups are placed, not locked, and the
    * - core_clk, slow corner
      - S10 (release 1.3)
      - S11 (release 1.4)
+     - S13 (release 1.6)
    * - mean arrival at the registers, sign-off (ns)
      - 2.035
      - 2.314
+     - 2.791
    * - insertion delay and skew, project clock check (ns)
      - 2.030, 0.204
      - 2.429, 0.284
+     - 2.902, 0.375
    * - clock network cells, all clocks
      - 1,500, 68 of them clock gates
      - 1,619, 68 of them clock gates
+     - 1,461, 68 of them clock gates
    * - clock network power at the workload (mW)
      - 8.66
      - 10.24
+     - 9.95
 
-The later arrival and the 119 more cells were not traced further. The core_clk registers stay 0.57 ns inside the 3.0 ns target at the latest register.
+The later arrival of release 1.4 and its 119 more cells were not traced further. Release 1.6's later arrival comes with a smaller clock mux and port buffers chosen by the tree builder (Clocks). Its latest core_clk register is 0.1 ns inside the 3.0 ns target with the port undriven.
 
 Clocks
 ------
@@ -366,42 +371,42 @@ Each functional clock enters through a clock mux that selects ``scan_clk`` when 
      - skew, slow and fast (ns)
    * - core_clk
      - func
-     - 6,791
-     - 2.314
-     - 2.532
-     - 1.001
-     - 0.315 and 0.196
+     - 6,800
+     - 2.791
+     - 3.017
+     - 1.177
+     - 0.396 and 0.255
    * - rd_clk
      - func
-     - 667
-     - 1.312
-     - 1.322
-     - 0.545
-     - 0.026 and 0.019
+     - 669
+     - 1.237
+     - 1.268
+     - 0.522
+     - 0.049 and 0.016
    * - wr_clk
      - func
      - 55
-     - 1.279
-     - 1.286
-     - 0.526
-     - 0.015 and 0.007
+     - 1.293
+     - 1.305
+     - 0.535
+     - 0.022 and 0.012
    * - scan_clk
      - shift
-     - 7,513
-     - 3.122
-     - 3.344
-     - 1.295
-     - 0.400 and 0.216
+     - 7,524
+     - 3.137
+     - 3.371
+     - 1.310
+     - 0.531 and 0.308
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: clocks
 
-The three functional clocks stay inside the specification's insertion delay targets (3.0 ns for core_clk, 2.7 ns for rd_clk and wr_clk). Even the latest register at the slow corner is clocked at 2.532, 1.322 and 1.286 ns. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S11 is 0.400 ns, that of scan_clk at the slow corner. The largest functional spread is core_clk's 0.315 ns. The scan_clk figures cover all 7,513 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S11, which gives 2.247, 1.295 and 1.267 ns of mean register arrival at the slow corner for the three functional clocks.
+The specification sets insertion delay targets of 3.0 ns for core_clk and 2.7 ns for rd_clk and wr_clk, at the slow corner. With the clock ports undriven, as the views give them, the latest registers of run S13 are clocked at 2.903, 1.226 and 1.229 ns (``views_latency_slow.txt``), and the project's clock check reads 2.902, 1.251 and 1.290 ns. Sign-off drives each clock port with the constraints' driving cell (0.07 ns at the core_clk port) and times on its own extraction, and then clocks the latest core_clk register at 3.017 ns, as the table shows. The core_clk figure is therefore inside the target by about 0.1 ns from the block's pin and 0.017 ns over it with sign-off's port driver. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S13 is 0.531 ns, that of scan_clk at the slow corner. The largest functional spread is core_clk's 0.396 ns. The scan_clk figures cover all 7,524 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S13, which gives 2.700, 1.224 and 1.281 ns of mean register arrival at the slow corner for the three functional clocks.
 
-Against release 1.3 (run S10) the core_clk registers arrive 0.28 ns later at the slow corner (2.314 against 2.035 ns) and 0.12 ns later at the fast corner (1.001 against 0.878 ns). The tree keeps release 1.3's structure with 119 more cells, and the cause of the later arrival was not traced (Power, section Clock network). The rd_clk registers arrive 0.05 ns earlier (1.312 against 1.365 ns) and the wr_clk registers 0.02 ns later (1.279 against 1.255 ns). The chip's clock balancing takes the new figures from the views below.
+Against release 1.5 the core_clk registers arrive about 0.45 ns later at the slow corner (2.683 against 2.234 ns mean with undriven ports, latest 2.903 against 2.448 ns). The tree builder sized the clock mux ``u_core_clock_mux.u_cell`` down to ``sg13g2_mux2_1`` (0.49 ns into 55 fF) and the two buffers between the port and the mux to ``sg13g2_buf_8`` and ``sg13g2_buf_4``, where release 1.5's tree has ``sg13g2_mux2_2`` and two ``sg13g2_buf_16``; why it chose them was not traced. The rd_clk registers arrive 0.09 ns earlier (1.195 against 1.287 ns) and the wr_clk registers 0.02 ns later (1.213 against 1.193 ns). The chip's clock balancing takes the new figures from the views below.
 
-The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For run S11 these give the mean register latency below, with the earliest and latest register in parentheses:
+The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For release run S13 these give the mean register latency below, with the earliest and latest register in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -411,26 +416,26 @@ The Liberty views include the insertion delay, so the chip must not add it again
      - typical (ns)
      - fast (ns)
    * - core_clk
-     - 2.234 (2.134 to 2.448)
-     - 1.432 (1.361 to 1.610)
-     - 0.972 (0.921 to 1.116)
+     - 2.683 (2.512 to 2.903)
+     - 1.704 (1.578 to 1.892)
+     - 1.144 (1.048 to 1.299)
    * - rd_clk
-     - 1.287 (1.270 to 1.296)
-     - 0.808 (0.798 to 0.817)
-     - 0.536 (0.527 to 0.545)
+     - 1.195 (1.174 to 1.226)
+     - 0.755 (0.742 to 0.770)
+     - 0.506 (0.497 to 0.514)
    * - wr_clk
-     - 1.193 (1.183 to 1.202)
-     - 0.752 (0.747 to 0.755)
-     - 0.500 (0.497 to 0.503)
+     - 1.213 (1.201 to 1.229)
+     - 0.768 (0.766 to 0.770)
+     - 0.511 (0.505 to 0.516)
 
-The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of run S11 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 2.49 ns (rising output, 2.52 ns falling) at the smallest slew and load, about 1.19 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason (-0.63 ns at the smallest slews). Release 1.3's arc was 2.13 ns (run S10). Its tree is 0.08 ns later in release 1.4, and the rest is the path to the pin. In run S11 that path runs through three hold buffers and the output buffer, which is now a ``sg13g2_dlygate4sd3_1``, and 27 of the 33 entry outputs (``wpg_entry`` and ``wpg_entry_valid``) are driven by a hold buffer at the pin, where release 1.3 drove all 33 from their output buffers. Sign-off's output hold slack of these pins is +0.424 ns or more at the fast corner in both modes, and why the hold repair padded them was not traced. The entry still leaves the block with +2.827 ns of setup at the slow corner (Table-entry timing at the notch).
+The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of run S13 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 1.79 ns (rising and falling output) at the smallest slew and load, about 1.21 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason (-0.69 ns at the smallest slews). Release 1.4's arc was 2.49 ns (run S11), with three hold buffers and a ``sg13g2_dlygate4sd3_1`` on the path and 27 of the 33 entry outputs (``wpg_entry`` and ``wpg_entry_valid``) driven by a hold buffer at the pin, and release 1.3's 2.13 ns (run S10). From release 1.6 every hold repair mends only the ends under its margin, and 5 of the 33 entry outputs are driven by a hold buffer and 11 have one on their chain (``make port_hold_count``), put in by the ECO's shift round, which read them under its margin at both corners. Sign-off's output hold slack of the entry outputs is +0.186 ns in function and +0.056 ns in shift at the fast corner. The entry leaves the block with +3.762 ns of setup at the slow corner (Table-entry timing at the notch).
 
 Skew schedule
 -------------
 
 The SRAM clock pins sit on their own taps of the trees, ahead of the registers of their clock. An offset is the pin's latency less the mean register latency of its clock, both midway between early and late arrival. The specification allows offsets of at most 1.2 ns, each landing within 0.15 ns of its target at the slow corner after routing. The offsets are internal and need nothing from the chip.
 
-The table holds the figures of run S11 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S11 found the same offsets, within 0.001 ns, on the routed layout with the hand-off SPEF, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
+The table holds the figures of release run S13 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S13 found the same largest landing error, 0.075 ns over 20 pins, on the routed layout with the hand-off SPEF, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
 
 For each pin the report gives the worst setup path at the slow corner, launched from the pin or captured at it, and the worst hold path into the macro inputs that the pin clocks at the fast corner, in both modes. The slack without the offset is that path's slack with the pin's clock arrival moved to the mean register arrival of its clock's tree in the same mode and corner, so a path launched from the pin loses the offset in setup, and a path captured at it gains the offset in setup and loses it in hold. It is a shift of one arrival, not a new timing run. The path that needs the offset most is the one whose slack without the offset is least. The table gives its check, mode and corner, and names its start and end below the hierarchy that they share with the macro.
 
@@ -451,185 +456,185 @@ For each pin the report gives the worst setup path at the slow corner, launched 
    * - ``g_lane[0].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, shift, fast: ``update_x2[20]`` to ``A_DIN[20]``
-     - +0.339
-     - -0.059
-     - -0.878
-     - -0.399
-     - -0.028
+     - hold, func and shift, fast: ``update_addr[3]`` to ``A_ADDR[3]``
+     - +0.428
+     - -0.025
+     - -0.899
+     - -0.453
+     - -0.049
    * - ``g_lane[0].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[11]`` to ``stored_hi[11]``
-     - +0.316
-     - -0.562
-     - -0.878
-     - -0.399
-     - -0.028
+     - setup, func, slow: ``B_DOUT[9]`` to ``stored_hi[9]``
+     - +0.368
+     - -0.531
+     - -0.899
+     - -0.452
+     - -0.049
    * - ``g_lane[0].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func and shift, fast: ``update_x[0]`` to ``A_DIN[0]``
-     - +0.435
-     - +0.132
-     - -0.784
-     - -0.303
-     - +0.066
+     - hold, func and shift, fast: ``update_x[10]`` to ``A_DIN[10]``
+     - +0.610
+     - +0.176
+     - -0.886
+     - -0.435
+     - -0.036
    * - ``g_lane[0].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[15]`` to ``stored_lo[15]``
-     - +0.288
-     - -0.496
-     - -0.784
-     - -0.303
-     - +0.066
+     - setup, func, slow: ``B_DOUT[6]`` to ``stored_lo[6]``
+     - +0.295
+     - -0.591
+     - -0.885
+     - -0.434
+     - -0.035
    * - ``g_lane[1].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func, fast: ``update_addr[3]`` to ``A_ADDR[3]``
-     - +0.304
-     - -0.119
-     - -0.911
-     - -0.423
-     - -0.061
+     - hold, func and shift, fast: ``update_addr[3]`` to ``A_ADDR[3]``
+     - +0.421
+     - -0.005
+     - -0.870
+     - -0.425
+     - -0.020
    * - ``g_lane[1].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[22]`` to ``stored_hi[22]``
-     - +0.405
-     - -0.505
-     - -0.911
-     - -0.422
-     - -0.061
+     - setup, func, slow: ``B_DOUT[26]`` to ``stored_hi[26]``
+     - +0.355
+     - -0.515
+     - -0.870
+     - -0.425
+     - -0.020
    * - ``g_lane[1].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func, fast: ``update_addr[3]`` to ``A_ADDR[3]``
-     - +0.433
-     - +0.082
-     - -0.810
-     - -0.351
-     - +0.040
+     - hold, func and shift, fast: ``update_x[11]`` to ``A_DIN[13]``
+     - +0.592
+     - +0.152
+     - -0.914
+     - -0.441
+     - -0.064
    * - ``g_lane[1].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[30]`` to ``stored_lo[30]``
-     - +0.242
-     - -0.568
-     - -0.810
-     - -0.350
-     - +0.040
+     - setup, func, slow: ``B_DOUT[16]`` to ``stored_lo[16]``
+     - +0.501
+     - -0.412
+     - -0.913
+     - -0.441
+     - -0.063
    * - ``g_lane[2].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func and shift, fast: ``update_addr[1]`` to ``A_ADDR[1]``
-     - +0.361
-     - -0.039
-     - -0.845
-     - -0.400
-     - +0.005
+     - hold, func and shift, fast: ``update_addr[4]`` to ``A_ADDR[4]``
+     - +0.426
+     - +0.042
+     - -0.856
+     - -0.384
+     - -0.006
    * - ``g_lane[2].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[31]`` to ``stored_hi[31]``
-     - +0.258
-     - -0.587
-     - -0.845
-     - -0.400
-     - +0.005
+     - setup, func, slow: ``B_DOUT[30]`` to ``stored_hi[30]``
+     - +0.333
+     - -0.523
+     - -0.856
+     - -0.384
+     - -0.006
    * - ``g_lane[2].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func and shift, fast: ``update_addr[7]`` to ``A_ADDR[7]``
-     - +0.551
-     - +0.143
-     - -0.831
-     - -0.408
-     - +0.019
+     - hold, func, fast: ``older_lo[31]`` to ``A_DIN[30]``
+     - +0.655
+     - +0.217
+     - -0.920
+     - -0.438
+     - -0.070
    * - ``g_lane[2].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[31]`` to ``stored_lo[31]``
-     - +0.332
-     - -0.499
-     - -0.831
-     - -0.408
-     - +0.019
+     - setup, func, slow: ``B_DOUT[14]`` to ``stored_lo[14]``
+     - +0.305
+     - -0.615
+     - -0.920
+     - -0.437
+     - -0.070
    * - ``g_lane[3].u_bank.u_hi.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func and shift, fast: ``update_addr[3]`` to ``A_ADDR[3]``
-     - +0.364
-     - -0.033
-     - -0.841
-     - -0.397
-     - +0.009
+     - hold, func and shift, fast: ``update_addr[1]`` to ``A_ADDR[1]``
+     - +0.437
+     - +0.025
+     - -0.898
+     - -0.412
+     - -0.048
    * - ``g_lane[3].u_bank.u_hi.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[16]`` to ``stored_hi[16]``
-     - +0.522
-     - -0.319
-     - -0.841
-     - -0.397
-     - +0.009
+     - setup, func, slow: ``B_DOUT[5]`` to ``stored_hi[5]``
+     - +0.570
+     - -0.327
+     - -0.897
+     - -0.411
+     - -0.047
    * - ``g_lane[3].u_bank.u_lo.u_macro/A_CLK``
      - core_clk
      - -0.850
-     - hold, func and shift, fast: ``update_x[11]`` to ``A_DIN[21]``
-     - +0.479
-     - +0.068
-     - -0.848
-     - -0.412
-     - +0.002
+     - hold, func and shift, fast: ``update_addr[2]`` to ``A_ADDR[2]``
+     - +0.588
+     - +0.178
+     - -0.869
+     - -0.410
+     - -0.019
    * - ``g_lane[3].u_bank.u_lo.u_macro/B_CLK``
      - core_clk
      - -0.850
-     - setup, func, slow: ``B_DOUT[24]`` to ``stored_lo[24]``
-     - +0.218
-     - -0.629
-     - -0.848
-     - -0.411
-     - +0.002
+     - setup, func, slow: ``B_DOUT[26]`` to ``stored_lo[26]``
+     - +0.436
+     - -0.433
+     - -0.868
+     - -0.410
+     - -0.018
    * - ``g_table[0].u_table.u_macro/A_CLK``
      - core_clk
      - -0.650
-     - setup, func, slow: ``A_DOUT[2]`` to ``u_update.table_data[2]``
-     - +0.410
-     - -0.294
-     - -0.704
-     - -0.304
-     - -0.054
+     - setup, func, slow: ``A_DOUT[28]`` to ``u_update.table_data[28]``
+     - +0.382
+     - -0.278
+     - -0.660
+     - -0.277
+     - -0.010
    * - ``g_table[1].u_table.u_macro/A_CLK``
      - core_clk
      - -0.650
-     - setup, func, slow: ``A_DOUT[15]`` to ``u_update.table_data[47]``
-     - +0.349
-     - -0.336
-     - -0.685
-     - -0.319
-     - -0.035
+     - setup, func, slow: ``A_DOUT[6]`` to ``u_update.table_data[38]``
+     - +0.340
+     - -0.246
+     - -0.586
+     - -0.264
+     - +0.064
    * - ``g_table[0].u_table.u_macro/B_CLK``
      - wr_clk
      - -0.500
-     - hold, func and shift, fast: ``u_table_port.addr[7]`` to ``B_ADDR[7]``
+     - hold, func and shift, fast: ``u_table_port.addr[5]`` to ``B_ADDR[5]``
      - +0.110
-     - -0.105
-     - -0.501
-     - -0.215
-     - -0.001
+     - -0.117
+     - -0.519
+     - -0.226
+     - -0.019
    * - ``g_table[1].u_table.u_macro/B_CLK``
      - wr_clk
      - -0.500
-     - hold, func and shift, fast: ``u_table_port.addr[4]`` to ``B_ADDR[4]``
-     - +0.225
-     - +0.019
-     - -0.560
-     - -0.206
-     - -0.060
+     - hold, func and shift, fast: ``u_table_port.addr[7]`` to ``B_ADDR[7]``
+     - +0.323
+     - +0.108
+     - -0.575
+     - -0.215
+     - -0.075
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: skew-schedule
 
@@ -637,20 +642,20 @@ Generated by scripts/integration_tables.py from run S11.
 
 Every macro clock pin is scheduled, so the schedule decided against no offset.
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: skew-unscheduled
 
-In run S11 the largest landing error is 0.066 ns, at both clock pins of ``g_lane[0].u_bank.u_lo.u_macro``, which leaves 0.084 ns of the 0.15 ns allowed. That macro landed latest, and its read keeps +0.288 ns of setup. The least read slack of the statistics macros is +0.218 ns, at lane 3's lo macro, on the flow's extraction. Without their offsets the read paths of the statistics macros would fail setup by 0.32 to 0.63 ns, the table reads on the core_clk port into the update unit by 0.29 and 0.34 ns, the hold into three of the four table clock pins' inputs by 0.11 to 0.19 ns, and the hold into the four hi macros of the banks by 0.03 to 0.12 ns. The least hold slack of the block, +0.098 ns at the fast corner in sign-off in both modes, is on one of these table paths, ``u_table_port.addr[7]`` into ``B_ADDR[7]`` of table 0. Where even the least slack without the offset stays positive (``A_CLK`` of the four lo macros and ``B_CLK`` of table 1), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
+In run S13 the largest landing error is 0.075 ns, at the wr_clk pin of ``g_table[1].u_table.u_macro``, which leaves 0.075 ns of the 0.15 ns allowed. Among the statistics macros lane 2's lo macro landed latest (0.070 ns), and its read keeps +0.305 ns of setup. The least read slack of the statistics macros is +0.295 ns, at lane 0's lo macro, on the flow's extraction. Without their offsets the read paths of the statistics macros would fail setup by 0.33 to 0.62 ns, the table reads on the core_clk port into the update unit by 0.25 and 0.28 ns, the hold into table 0's wr_clk pin by 0.12 ns, and the hold into two of the four hi macros of the banks by 0.005 and 0.025 ns. The least hold slack of the block in sign-off is +0.056 ns at the fast corner in shift, on the notch output ``wpg_entry[12]``, and +0.081 ns in function, into a scan input of a bank register; neither is a path of the schedule. Release 1.4's figures (run S11) were a largest landing error of 0.066 ns and a least read slack of +0.218 ns. Where even the least slack without the offset stays positive (``A_CLK`` of the lo macros and of lane 2's and lane 3's hi macros, and ``B_CLK`` of table 1), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
 
 The offsets shrink with the tree at the fast corner. The targets and their reasons by group are in the layout note (Winnipeg-WSC clock trees, routing and hand-off, section Clock trees): the read access of the statistics macros and their input hold, the table read on the core_clk port into the update unit and input hold at that port, and input hold at the wr_clk read port of the table macros.
 
-The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 1,458 hold buffers in run S11, 15,293.6 um2 or 1.58% of the standard-cell area, against 907 (0.82%) in release 1.3 (run S10). By the stage databases of the run, 242 went in with the clock-tree repair, 1,088 more by detailed routing and 128 in the ECO stage's three rounds on the extracted layout.
+The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 612 hold buffers in release run S13, 6,878.4 um2 or 0.72% of the standard-cell area, against 1,458 (1.58%) in release 1.4 and 1.5 (run S11) and 907 (0.82%) in release 1.3 (run S10). From release 1.6 every hold repair of the flow mends only the ends under its margin (Winnipeg-WSC clock trees, routing and hand-off, section Hold from release 1.6): 142 went in with the clock-tree repair, 459 more by detailed routing and 11 in the ECO's shift round, on notch outputs under its margin. Five of the 33 notch outputs are driven by a hold buffer and 11 have one on their buffer chain, against 27 and 33 in release 1.5 (``make port_hold_count``).
 
 Resets and the order of release
 -------------------------------
 
-Each domain has its own active-low reset, on the edge of its interface: ``rd_rst_n`` on the west edge, ``wr_rst_n`` on the notch and ``core_rst_n`` on the south edge. A reset is asserted asynchronously and released after two edges of its own clock, so the clock must run for the release to take effect. ``test_mode`` holds every reset inactive. No port accepts a transfer while the logic behind it is in reset. The interface note states what each reset does (Winnipeg-WSC interface, section Resets):
+Each domain has its own active-low reset, on the edge of its interface: ``rd_rst_n`` on the west edge, ``wr_rst_n`` on the notch and ``core_rst_n`` on the south edge. A reset is asserted asynchronously and released after two edges of its own clock, so the clock must run for the release to take effect. From release 1.6 the core side of the front end takes ``rd_rst_n`` through a synchronizer on ``core_clk`` and enters and leaves the read-channel reset on ``core_clk`` edges, so ``core_clk`` must also run while ``rd_rst_n`` is low. ``test_mode`` holds every reset inactive. No port accepts a transfer while the logic behind it is in reset. The interface note states what each reset does (Winnipeg-WSC interface, section Resets):
 
 .. list-table::
    :header-rows: 1
@@ -658,17 +663,19 @@ Each domain has its own active-low reset, on the edge of its interface: ``rd_rst
    * - reset
      - effect
    * - ``rd_rst_n`` alone
-     - Empties the input FIFO from both sides, restarts the delay line fill and clears the classifier's history. Measurement state, statistics and counters are kept. The first word taken after the release is the one on the third ``rd_clk`` edge.
+     - Empties the input FIFO, restarts the delay line fill and clears the classifier's history, on ``core_clk`` edges from the second or third after the fall. Every word is measured whole or not at all, wherever the fall lands in the ``core_clk`` cycle, and the counters agree with the words and edges taken. Measurement state, statistics and counters are kept. ``rd_rst_n`` must stay low for at least six ``core_clk`` cycles while ``core_clk`` runs. The first word taken after the release is the one on the third ``rd_clk`` edge (the fourth if the rise meets the first edge's recovery window).
    * - ``core_rst_n`` alone
      - Stops measurement, clears counters, registers and pending commands, empties the input FIFO and restarts the delay line fill. ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it. Statistics, table contents, the active table and a pending swap are kept.
    * - ``wr_rst_n`` alone
      - ``wpg_entry_valid`` goes low, and addresses sampled during the reset and on the two ``wr_clk`` edges after the release get no answer. The active table and a pending swap are kept.
    * - ``core_rst_n`` and ``wr_rst_n`` together
-     - Also returns the table handshake to its start (table 0 active, no swap pending). ``wpg_entry_valid`` stays low until firmware has loaded a table and swapped.
+     - Also returns the table handshake to its start (table 0 active, no swap pending, shadow-incomplete flag clear). ``wpg_entry_valid`` stays low until firmware has loaded a table and swapped. Both resets must be low together for at least 10 ns.
+
+What firmware must handle changed in release 1.6 (Winnipeg-WSC interface, section Resets). Measurement no longer needs to be stopped before ``rd_rst_n`` for exact statistics. After a core reset that cut an update pass or a TABLE_WRITE short, SWAP is refused with status 5 (INCOMPLETE) and STATUS bit 8 reads 1 until a complete pass or a TABLE_WRITE of 256 entries has rewritten the shadow, so firmware no longer has to remember whether a core reset may have met a pass, but it must handle the new status and run UPDATE or the full TABLE_WRITE before SWAP. After a joint reset the flag is clear whatever the shadow holds, so the first SWAP after a joint reset, as after power-up, must follow a complete pass or a TABLE_WRITE of 256 entries.
 
 After a reset of ``wr_clk`` the first address that can be answered is the one sampled on the third ``wr_clk`` edge after the release, so ``wpg_entry_valid`` rises on the fifth edge at the earliest. The write pulse generator must also hold ``wpg_addr_valid`` low for four ``wr_clk`` cycles before the first address of a write (Winnipeg-WSC interface, section Table port).
 
-The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and is released as soon as either rises. At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period, 5.882 ns from release 1.4 (6.45 ns up to release 1.3), and checks no hold at the reset ports, so the chip drives them as asynchronous inputs. In run S11 the tightest of these paths, ``core_rst_n`` into the front end's synchronizers, has +3.078 ns of slack at the slow corner. The other figures of this section are counted in edges of each domain's own clock and do not depend on the core period.
+The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and is released as soon as either rises. At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period, 5.882 ns from release 1.4 (6.45 ns up to release 1.3), and checks no hold at the reset ports, so the chip drives them as asynchronous inputs. In run S13 the tightest of these paths, ``core_rst_n`` into the front end's rd_clk synchronizer, has +2.916 ns of slack at the slow corner (+3.078 ns in run S11). From release 1.6 ``rd_rst_n`` also reaches the first stage of the core_clk synchronizer as data under the same bound. The other figures of this section are counted in edges of each domain's own clock and do not depend on the core period.
 
 Table-entry timing at the notch
 -------------------------------
@@ -704,27 +711,27 @@ Both sides are budgeted at 2.7 ns on ``wr_clk``, counted from the mean clock arr
      - hold, slow (ns)
      - hold, fast (ns)
    * - input ports to the address registers
-     - +3.903
-     - +4.360
-     - +2.915
-     - +2.754
+     - +3.929
+     - +4.356
+     - +2.849
+     - +2.746
    * - address and table-select registers to the table macros' read port
-     - +3.124
-     - +5.888
-     - +0.313
-     - +0.098
+     - +4.483
+     - +6.259
+     - +0.325
+     - +0.096
    * - table read and read-valid register to the entry registers
-     - +1.239
-     - +5.054
-     - +0.591
-     - +0.210
+     - +1.125
+     - +5.037
+     - +0.572
+     - +0.201
    * - entry registers to the output ports
-     - +2.827
-     - +3.890
-     - +1.224
-     - +0.485
+     - +3.762
+     - +4.286
+     - +0.543
+     - +0.186
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: table-entry
 
@@ -733,7 +740,7 @@ Every stage is launched and captured on ``wr_clk``, so these figures hold at its
 Test
 ----
 
-Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of run S11:
+Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of release run S13:
 
 .. generated: scan-chains
 
@@ -747,11 +754,11 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - core_clk
-     - 522
+     - 523
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - core_clk
-     - 522
+     - 523
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - core_clk
@@ -759,11 +766,11 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - core_clk
-     - 522
+     - 523
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - core_clk
-     - 522
+     - 523
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - core_clk
@@ -771,7 +778,7 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - core_clk
-     - 522
+     - 523
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - core_clk
@@ -779,11 +786,11 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - core_clk
-     - 522
+     - 523
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - core_clk
-     - 522
+     - 523
    * - 10
      - ``scan_in[10]``, ``scan_out[10]``
      - core_clk
@@ -791,29 +798,29 @@ Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to 
    * - 11
      - ``scan_in[11]``, ``scan_out[11]``
      - core_clk
-     - 522
+     - 523
    * - 12
      - ``scan_in[12]``, ``scan_out[12]``
      - core_clk
-     - 523
+     - 524
    * - 13
      - ``scan_in[13]``, ``scan_out[13]``
      - rd_clk
-     - 333
+     - 334
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - rd_clk
-     - 334
+     - 335
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - wr_clk
      - 55
 
-Generated by scripts/integration_tables.py from run S11.
+Generated by scripts/integration_tables.py from run S13.
 
 .. end generated: scan-chains
 
-In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chains, 2, 5, 7, 10 and 12, load in 523 cycles (10.5 us). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In run S11 shift met setup with +11.132 ns at the slow corner and hold with +0.098 ns at the fast corner, and the project's scan shift simulation on the routed netlist passed through all sixteen chains (7,513 flops, every bit at its chain's length). The 90 spare flops are on no chain (Spare cells).
+In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chain, 12, loads in 524 cycles (10.5 us, run S13). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In release run S13 shift met setup with +10.998 ns at the slow corner and hold with +0.056 ns at the fast corner, and the project's scan shift simulation on the routed netlist passed through all sixteen chains (7,524 flops, every bit at its chain's length). The 90 spare flops are on no chain (Spare cells).
 
 Sign-off times two modes, function and shift, as the specification names them. A capture mode was not timed. The SRAMs have no BIST connection, and their BIST inputs are tied off.
 
@@ -856,7 +863,7 @@ The block carries 90 groups of spare cells for a fix in metal only. Every spare'
      - ``sg13g2_tielo``
      - 4
 
-The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. From release 1.3 each release places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in run S11 the largest distance is 144.9 um (the scan flop) and the 99th percentile at most 120 um, and the spares take 1.96% of the standard-cell area (``make spare_check``).
+The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. From release 1.3 each release places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in release run S13 the largest distance is 144.7 um (the scan flop) and the spares take 1.97% of the standard-cell area (``make spare_check``). In run S11 (release 1.4) the largest distance was 144.9 um, the 99th percentile at most 120 um, and the share 1.96%.
 
 Every spare input is held low by a tie-low cell of its own group, and every output is open. The flop's clock, data, scan and reset inputs are all low, so it sits in reset with its output at 0, on no clock tree and on no scan chain. Sign-off judges the spares with the rest of the netlist, and none of its checks needed an entry for them.
 
@@ -870,12 +877,12 @@ A fix takes a spare up in metal as follows:
 
 The base layers stay as they are, and only wiring and vias change.
 
-Every spare is unused in release 1.4, as in release 1.3. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest. In run S11 the spare check finds all 1,620 spares with their inputs tied and their outputs open.
+Every spare is unused in release 1.6, as in releases 1.3 to 1.5. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest. In run S13 the spare check finds all 1,620 spares with their inputs tied and their outputs open.
 
 Metal density
 -------------
 
-The block is handed over without metal fill, and the chip adds it. The kit's density rules ran on release 1.4's GDS in the release checkout of run S11, after the run (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and the block alone fails them as the table gives. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
+The block is handed over without metal fill, and the chip adds it. The kit's density rules ran on release 1.6's GDS in the release checkout of run S13, after the run (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and the block alone fails them as the table gives (global figures and failing windows of run S13, lowest windows of release 1.4's run S11). The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
 
 .. list-table::
    :header-rows: 1
@@ -886,12 +893,12 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - windows failing, of 21
      - lowest window
    * - Activ
-     - 30.61%
+     - 30.60%
      - 35 to 55%
      - 6
      - 13.20%
    * - GatPoly
-     - 16.56%
+     - 16.58%
      - at least 15%
      - passes; no window rule
      -
@@ -901,7 +908,7 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - 6
      - 12.89%
    * - Metal2
-     - 16.00%
+     - 15.99%
      - 35 to 60%
      - 21
      - 10.79%
@@ -911,12 +918,12 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - 15
      - 11.84%
    * - Metal4
-     - 16.83%
+     - 16.89%
      - 35 to 60%
-     - 16
+     - 17
      - 11.71%
    * - Metal5
-     - 12.73%
+     - 12.63%
      - 35 to 60%
      - 21
      - 6.56%
@@ -931,7 +938,7 @@ The block is handed over without metal fill, and the chip adds it. The kit's den
      - no window rule
      -
 
-Run S11, density rules on release 1.4's GDS, 20:10 to 20:29 (the density deck on one core, 16 minutes).
+Run S13, density rules on release 1.6's GDS, 14:07 to 14:16 (the density deck on one core, 7 minutes). Run S11 on release 1.4's GDS gave the same failing rules, with 16 failing Metal4 windows.
 
 The failing rules are AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j to M5.j, M2Fil.h to M5Fil.h, TM1.c and TM2.c. No maximum rule and no slit rule fails. Over the L alone, without the notch, the global figures would be 1.15 times as high, which brings Activ and Metal1 to about 35.2%, just over their limit, and leaves the other layers well under theirs. Release 1.3's GDS gave the same failures with the same window counts (run S10), within 0.13 points of every global figure and 0.25 points of every lowest window. The kit's main rules, which ran in the same pass, found no marker.
 
@@ -942,11 +949,11 @@ Open items
 
 ``signoff/pending`` lists what the last sign-off run did not pass, and the README says whether the block is signed off. Known open points:
 
-- The router's own checker reports 44 markers in run S11, as in runs S8 to S10, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. We keep the pins on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
-- Sign-off run S11 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran apart from it on the same layout, built in the working checkout with the same DEF (``make signoff_full_drc``): all 862 rules, no marker, in 30 minutes (run record "Run S11: release 1.4", section Full DRC and density). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
+- The router's own checker reports 44 markers in release run S13, as in every release since run S8, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. We keep the pins on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
+- Sign-off run S13 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran apart from it on the same layout in the release checkout (``make signoff_full_drc``): all 862 rules, no marker, in 13 minutes (run record "Run S13: release 1.6", section Layout checks apart from sign-off). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
 - The block fails the kit's density rules, since it has no fill (Metal density).
 - The kit has no SRAM Liberty at -40 C. The fast corner (1.32 V, -40 C) reads the SRAM's 1.32 V, -55 C model, in the flow, in sign-off and in ``wsc_top_fast.lib``.
-- The IR drop figures of run S11 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The whole-run VDD drop fell from 3.44 mV in run S10 to 1.61 mV at more power, and the cause was not traced. The measuring window's 5.93 mV comes from a run on the same layout in the working checkout, not from the release run.
-- The power figure of run S11 (36.63 mW at the typical corner, core_clk at 5.882 ns) comes from the workload's activity without cell delays, so glitch power is left out. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, so the workload figure is about 1.0 mW low (Power). The measuring window (86.42 mW) and idle (19.29 mW) figures are from runs on the same layout in the working checkout, at the typical corner only.
-- Three of sign-off's mutants survive in run S11, within the bars: 29 of 30 caught, and 18 of 20 control mutants. Survivor 101, a control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter, survives because the testbench does not reach the saturation of the 32-bit counters. Survivor 10 (``state == POWER_SUM`` stuck at 1 in the logic of ``u_update.power_error``), which writes the power error on every cycle, changes no output. Survivor 105 is on release 1.3's power lines and only undoes a saving: lane 2's configuration gate stays open (``copies_differ`` stuck at 1), which the bench's mutants of those lines list as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). Run S10's fourth survivor, lane 2's bank that never defers a write (``fetch_valid`` stuck at 0), is caught in run S11 by the bench run ``core_reset_run``, which resets the core with edges in flight. The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
-- Sign-off's ``rtl`` check rests 635 of its 25,698 compare points on 20,000 random cycles in run S11 (643 in run S10), as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL, with ``scan_en`` held at 0.
+- The IR drop figures of run S13 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The whole-run VDD drop fell from 3.44 mV in run S10 to 1.61 mV in run S11 at more power, and the VSS drop rose from 1.19 mV in run S11 to 2.25 mV in run S13; neither change was traced. The measuring window's figures come from ``make power_measure`` on the release run's layout, in the release checkout.
+- The power figure of run S13 (36.29 mW at the typical corner, core_clk at 5.882 ns) comes from the workload's activity without cell delays, so glitch power is left out. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, so the workload figure is about 1.1 mW low (Power). The measuring window (85.74 mW) and idle (19.06 mW) figures are from runs on the same layout in the release checkout, at the typical corner only.
+- Four of sign-off's mutants survive in run S13, within the bars: 28 of 30 caught, and 18 of 20 control mutants. Survivor 4, ``u_front_rd_core_reset_sync.stage2`` never reset, differs at the ports only for a core reset while ``rd_clk`` is stopped, which sign-off's bench runs never do; the case ``core_reset_rd_stopped`` of ``make sim-extra`` kills the same fault as a line mutant. Survivor 101, a control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter, survives because the testbench does not reach the saturation of the 32-bit counters. Survivor 10 (``state == POWER_SUM`` stuck at 1 in the logic of ``u_update.power_error``), which writes the power error on every cycle, changes no output. Survivor 105 is on release 1.3's power lines and only undoes a saving: lane 2's configuration gate stays open (``copies_differ`` stuck at 1), which the bench's mutants of those lines list as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
+- Sign-off's ``rtl`` check rests 648 of its 25,731 compare points on 20,000 random cycles in run S13 (635 of 25,698 in run S11), as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL, with ``scan_en`` held at 0.
