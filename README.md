@@ -2,9 +2,46 @@
 
 Winnipeg-WSC is the adaptive write-strategy calibration engine of a recordable Blu-ray drive controller. It takes the equalized samples and bit decisions of the read channel, finds and classifies every edge, measures each edge against the PR(1,2,2,2,1) target in four edge lanes, keeps statistics per edge class and trial setting in SRAM, and steps the write strategy table and the laser power from the means. The write pulse generator reads the table on its own clock. The block is one flat level, `wsc_top`, in IHP SG13G2 at a 170 MHz core clock (155 MHz up to release 1.3), with ten 256x32 two-port SRAM macros, closed with scheduled clock skew on the SRAMs. A second level, `wsc_top_l2`, is the same RTL with two edge lanes for 8x drives, at 155 MHz with six macros (section Two-lane derivative wsc_top_l2).
 
-![Routed layout of wsc_top, release run S11](runs/wsc_top_layout.png)
+![Routed layout of wsc_top, release 1.6 (release run S13, make final_image)](runs/wsc_top_layout.png)
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 is commit 792e7de. It fixes two reset cases that releases 1.4 and 1.5 left to the firmware, in the RTL of both levels, and rebuilds both blocks from the RTL on new base layers, with release 1.5's ports, pin order and outline (Winnipeg-WSC plan, section Reset fixes):
+
+- A read-channel reset alone (review V7) now reaches the core side of the front end through a synchronizer on `core_clk` that takes `rd_rst_n` as data, and the core side applies it as a synchronous restart. Wherever `rd_rst_n` falls in the `core_clk` cycle, every word is measured whole or not at all and WORDS, DISCARDED_WORDS and SHORT_RUN_EDGES agree with the words and edges taken. The input FIFO keeps its write pointer through the read-channel reset and its read side takes the synchronized pointer as its own, so no stale word reaches the delay line. `rd_rst_n` must stay low for at least six `core_clk` cycles while `core_clk` runs. Firmware no longer needs to stop measurement first.
+- Up to release 1.5 a core reset that cut an update pass short left no trace, and a later SWAP put the partly written shadow into service (review V1). From release 1.6, also for a TABLE_WRITE cut short (rows W2 and W10), STATUS bit 8 (shadow incomplete) reads 1 and SWAP is refused with the new status 5 (INCOMPLETE) until a complete pass or a TABLE_WRITE of 256 entries has rewritten the shadow. A joint core and write-clock reset clears the flag; the first SWAP after it, as after power-up, must follow a complete pass or a full TABLE_WRITE. Both resets must be low together for at least 10 ns.
+
+The interface (section Resets) and the integration notes say what firmware must now handle. The sixth review round (W1 to W11, Winnipeg-WSC design review) worked the fixes through concrete cases before the release; W1 turned the first form of the fix, which still cleared the front end asynchronously, into the synchronous restart. Each RTL commit names the finding that calls for it.
+
+Release run S13, `make signoff` for both levels from a clean checkout of the release commit made by `scripts/release_build.sh`, placed where sign-off's lock check finds the lock, ended `SIGNOFF PASS wsc_top: 31 passed` and `SIGNOFF PASS wsc_top_l2: 31 passed`, with `lock`, `frozen` (against release 1.5 rebuilt from 4cdb51e), the goals and the record (renewed beforehand with `--record` on the same layouts) passed at both levels, and the project's checks (scan shift through every chain, the four-state runs, the reset checker on both netlists, clock figures and skew schedule, hold buffers, spares, floorplan) passed at both (run record "Run S13: release 1.6"). The kit's 862 main and extra DRC rules found no marker on either GDS, and the density rules fail on both without fill, as before. Outside sign-off, idle power is 19.06 mW at four lanes and 10.83 mW at two, and the measuring window 85.74 mW (IR 0.408%) and 48.52 mW (IR 0.144%). CI (`.ci/run`, clean clone, empty `HOME`) passed on the release commit in 22.7 minutes (1,363 s), sharing the machine with the release run. `make handoff` at both levels in the release checkout collected 16 files each, with manifests naming the commit and a clean work tree and the views compared with release 1.5's. Both blocks are **signed off** at release 1.6.
+
+| figure, run S13 | wsc_top | wsc_top_l2 |
+|---|---|---|
+| core clock | 5.882 ns (170 MHz) | 6.45 ns (155 MHz) |
+| worst setup, func, slow corner | +0.089 ns (+0.184 in 1.5) | +0.374 ns (+0.345) |
+| worst hold, fast corner | +0.056 ns (shift), +0.081 ns (func) | +0.065 ns (shift), +0.076 ns (func) |
+| hold buffers | 612, 0.72% (1,458, 1.58% in 1.5) | 159, 0.24% (354, 0.57%) |
+| notch outputs behind a hold buffer, driven by one / with one on the chain | 5 / 11 of 33 (27 / 33 in 1.5) | 0 / 0 of 33 (0 / 0) |
+| throughput at the workload | 528.4 edges/us, none skipped | 264.2 edges/us, none skipped |
+| power at the workload, typical corner | 36.29 mW (goal at most 38.0) | 24.69 mW (24.57 in 1.5) |
+| static IR drop on VDD (VSS), workload run | 0.136% (0.188%) | 0.119% (0.072%) |
+| scheduled offsets, largest landing error | 0.075 ns over 20 pins | 0.086 ns over 12 pins |
+| synthesized cells | 44,867 | 31,721 |
+| sign-off mutants, all and control | 28 of 30, 18 of 20 | 28 of 30, 20 of 20 |
+
+The four-lane level takes the two-lane level's hold handling, since its base layers are rebuilt anyway, and every hold repair of the flow now mends only the ends under its margin (Winnipeg-WSC clock trees, routing and hand-off, section Hold from release 1.6). The ECO gained a fourth round that sizes up drivers near their capacitance limit after its reroutes (run record "Runs G1 to G4 and J1 to J3: layouts of release 1.6").
+
+The bench of release 1.5 changed only where the new rules move an outcome or need a new operation, each change listed with its old and new value and reason in the run records "Bench changes of release 1.6 for the shadow-incomplete flag (review V1)" and "Run V7B: bench of the read-channel reset fix": the two-lane `core_reset` case (its SWAP after a cut pass is now refused, six lines and one dropped TABLE line), the three STATUS line mutants that edit the status word, and two additive bench operations (a core reset may follow an open command and close it; `CLOCK rd` stops and restarts rd_clk). New checks are new files: the reset checker (`tb/wsc_reset_checks.sv`, in every make bench build and in `make reset_checks` on the netlists), and the cases `read_reset_phase`, `read_reset_fifo`, `shadow_incomplete`, `pass_end_reset`, `joint_reset_pass`, `cut_commands` and `core_reset_rd_stopped` at both levels in `make sim-extra`, since sign-off's bench holds its twelve runs. Each failed on release 1.5's RTL or on a scratch copy of the RTL with the fault it targets (the testbench notes).
+
+What stays open at release 1.6 (the whole list is under Open items):
+
+- Sign-off's mutants have one new survivor at both levels, `u_front_rd_core_reset_sync.stage2` never reset, which differs at the ports only for a core reset while `rd_clk` is stopped. Sign-off's bench runs never stop `rd_clk`; the case `core_reset_rd_stopped` (`make sim-extra`) does, and kills the same fault as a line mutant at both levels, while sign-off's own mutant stays a survivor.
+- The flow's output-hold credit is one value for both corners, so the slow corner still reads outputs low; at four lanes 5 notch outputs are padded by the ECO's shift round, which found them under its margin at both corners.
+- The four-lane core_clk tree arrives about 0.45 ns later than in release 1.5, its latest register 0.1 ns inside the 3.0 ns insertion target from the block's pin (Open items).
+- The four-lane setup slack, +0.089 ns, is 0.011 ns under the +0.1 ns aimed at for the 170 MHz grade: a tap configuration bit into lane 3's configuration clock gate through two weak repair inverters (Open items).
+- Neither GDS carries metal fill, so both fail the kit's minimum global density rules; the chip's fill must cover the blocks.
+
+### Release 1.5
 
 Release 1.5 is commit 4cdb51e. It holds two blocks: `wsc_top`, the four-lane block as released in 1.4, and `wsc_top_l2`, the two-lane block for 8x drives, released here for the first time (section Two-lane derivative wsc_top_l2). No RTL line and no flow setting that moves either routed DEF changed: the four-lane routed DEF is byte for byte release 1.4's (647d3c95...) and the two-lane one is run D8's (9ce1adeb...). The two-lane limits now hold the outline goal `die_area_um2` at most 2,321,924 um2, so the level's sign-off configuration no longer states it. The two-lane level also gained its own `core_reset_run` (a core reset inside runs on one entry with edges in the edge queue, in `make LEVEL=wsc_top_l2 sim-extra`), and `make line_mutants` runs at both levels, with three mutants of the edge queue's gate (the bench notes).
 
@@ -136,6 +173,8 @@ Each release rebuilds from its own commit in a checkout and build folder of its 
 
 | release | command | what it builds |
 |---|---|---|
+| 1.6, `wsc_top` | `scripts/release_build.sh 792e7de FOLDER BUILD` | the whole flow from the RTL with the reset fixes, and release 1.5 in `build/release-1.5` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
+| 1.6, `wsc_top_l2` | `scripts/release_build.sh 792e7de FOLDER BUILD LEVEL=wsc_top_l2 layout` | the same at two lanes; `LEVEL=wsc_top_l2 frozen_base` builds release 1.5's two-lane layout |
 | 1.5, `wsc_top` | `scripts/release_build.sh 4cdb51e FOLDER BUILD` | release 1.4's layout by the whole flow from the RTL, and release 1.3 in `build/release-1.3` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
 | 1.5, `wsc_top_l2` | `scripts/release_build.sh 4cdb51e FOLDER BUILD LEVEL=wsc_top_l2 layout` | the two-lane level by the whole flow from the RTL |
 | 1.4 | `scripts/release_build.sh 365dc9a FOLDER BUILD` | the whole flow from the RTL, and release 1.3 in `build/release-1.3` of that checkout for the frozen start and the view comparison (only with `signoff` or `frozen_base`) |
@@ -144,17 +183,19 @@ Each release rebuilds from its own commit in a checkout and build folder of its 
 | 1.1 | `scripts/release_build.sh 664c979 FOLDER BUILD` | the whole flow from the RTL, with spares and decap |
 | 1.0 | `scripts/release_build.sh 7aacbf2 FOLDER BUILD` | the whole flow from the RTL |
 
-Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7 to S12 did; from release 1.5 on it signs off both levels. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
+Adding `signoff` after `BUILD` runs the release's own `make signoff` instead, as runs S7 to S13 did; from release 1.5 on it signs off both levels. Release 1.2's metal-only change is no longer in the tree or in CI; it stays buildable from its own commit with `scripts/release_build.sh f2e1034`, which also rebuilds release 1.1 inside that checkout.
 
 What stays open is listed under Open items below.
 
 ## Two-lane derivative wsc_top_l2
 
-`wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level, which stays as released: main rebuilds release 1.4's routed DEF byte for byte, and `make def_check` compares its SHA-256 (647d3c95...).
+`wsc_top_l2` is the block for 8x drives: the same RTL with two edge lanes (`LANES` = 2), as a level of its own with its own top name, at the specification's 155 MHz core clock, with six 256x32 two-port macros and an L outline of its own (Winnipeg-WSC plan, section Two-lane derivative). It keeps the four-lane block's ports, budgets and pin order, and measures every edge of an 8x stream, 264 million edges/s at worst in 310 million lane slots. Above 8x it skips edges and counts them (Winnipeg-WSC interface, section Two-lane level). `make LEVEL=wsc_top_l2` builds it, and `make` alone the four-lane level. Main rebuilds release 1.6's routed DEFs byte for byte at both levels, and `make def_check` compares their SHA-256 (72aed043... and b98fa672...).
 
 Release run S12 (release 1.5), `make signoff` for both levels from a clean checkout of commit 4cdb51e, ended `SIGNOFF PASS wsc_top_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults` with `lock` passed, on a routed DEF byte for byte that of run D8 (9ce1adeb...), on which sign-off runs T4 (`--record`) and T5 had run in the working checkout (run records "Run S12: release 1.5" and "Runs T1 to T5: sign-off of the two-lane level"). The record was compared with the level's rows of `runs/signoff.csv`, which T4 wrote, and the project's checks passed. The hand-off (`make LEVEL=wsc_top_l2 handoff`, 15 files) was collected in the release checkout, and the integration notes for the level (Winnipeg-WSC two-lane integration notes) name the release commit.
 
-![Routed layout of wsc_top_l2, run D8, the layout of release 1.5](runs/wsc_top_l2_layout.png)
+Release 1.6 rebuilt the level from the RTL with the reset fixes, and release run S13 signed it off (section Release 1.6, which gives its figures). The table below is release 1.5's, from run S12.
+
+![Routed layout of wsc_top_l2, release 1.6 (release run S13, make LEVEL=wsc_top_l2 final_image)](runs/wsc_top_l2_layout.png)
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -191,7 +232,7 @@ Open at the two-lane level:
 
 ## Targets and results
 
-Figures are from release run S11 (release 1.4) unless the last column says otherwise; release run S12 (release 1.5) rebuilt the same layout byte for byte and repeated every sign-off figure. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
+The figures of release 1.6 (run S13) are in section Release 1.6 above; the table below is release 1.4's, which release 1.5 kept. Figures are from release run S11 (release 1.4) unless the last column says otherwise; release run S12 (release 1.5) rebuilt the same layout byte for byte and repeated every sign-off figure. Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with extracted parasitics and 5% OCV. Power is at the typical corner (1.20 V, 25 C). The bench runs, and so the power and throughput figures, run at the core period of 5.882 ns.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -221,22 +262,25 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 ## Open items
 
 - `signoff/pending` holds one row of the project's own, `flow_router_markers`. The router's own checker reports 44 markers where the notch-edge pins touch the L's edge, because it models the area outside the die polygon as an obstruction. Sign-off's routing check and DRC find none there, and the pins stay on the edge (run record "Notch pins and the router's markers").
-- Sign-off's power figure under-prices the bank macros' port B reads by about 1.0 mW at the workload, since it takes the wrapper's `B_MEN` and `B_REN`, which are one net, as independent pins. `scripts/power_breakdown.py` gives the figure with the reads counted beside sign-off's, and the goal `power_mw` is met by either (36.63 and about 37.65 mW against 38.0). The power check itself passes, so no row of `signoff/pending` can stand for it.
-- Sign-off mutants: 29 of 30 and 18 of 20 in control logic. One survivor changes only power: a lane's configuration gate held open (`copies_differ` stuck at 1), since every register behind it keeps its own load condition. Two are release 1.2's: the saturation of a 32-bit event counter, which no honest bench run can reach, and the power error written on every cycle (`state == POWER_SUM` stuck at 1), which changes no output (the bench notes, section Known weaknesses). The survivor that never defers a bank write is now killed by `core_reset_run`.
+- Sign-off's power figure under-prices the bank macros' port B reads by about 1.0 mW at the workload, since it takes the wrapper's `B_MEN` and `B_REN`, which are one net, as independent pins. `scripts/power_breakdown.py` gives the figure with the reads counted beside sign-off's, and the goal `power_mw` is met by either (36.29 and about 37.35 mW against 38.0 in release 1.6, run S13; 36.63 and about 37.65 mW in release 1.4). The power check itself passes, so no row of `signoff/pending` can stand for it.
+- Sign-off mutants of release 1.4 and 1.5: 29 of 30 and 18 of 20 in control logic (release 1.6 below). One survivor changes only power: a lane's configuration gate held open (`copies_differ` stuck at 1), since every register behind it keeps its own load condition. Two are release 1.2's: the saturation of a 32-bit event counter, which no honest bench run can reach, and the power error written on every cycle (`state == POWER_SUM` stuck at 1), which changes no output (the bench notes, section Known weaknesses). The survivor that never defers a bank write is now killed by `core_reset_run`.
 - The bench's power checker holds bits 3 and 7 of every STATUS read to the `pwr_step_valid` port, but only as closely as the read's sampling cycle is known, so both bits moved together by one edge, or late by two, still pass.
 - `core_reset_run` places its reset by the lane's and the bank's latencies, which no port fixes, so it fails if either moves by more than about three cycles.
 - The flow's timer counts shift-mode port budgets from a reference register that it picks with both corners loaded, and reads the ports' hold at the fast corner more pessimistically than sign-off does (run record "Runs F1 to F4").
-- The ECO stage's shift round, which reads the ports' hold at the fast corner more pessimistically than sign-off (above), padded 27 of the 33 outputs on the notch with hold buffers, so the arc from `wr_clk` to `wpg_entry[9]` in the slow Liberty view grew from 2.13 to 2.49 ns. The entries still leave with +2.827 ns of setup against their 2.7 ns budget, and sign-off reads their hold at +0.424 ns or more; the padding was not taken out.
-- The hold buffers grew from 907 (0.82%) in release 1.3 to 1,458 (1.58%), under the 2% bound. By the flow's mode reports almost none is needed at sign-off (0.01% of cell area in each mode and corner); the rest are the hold margins of the tree stage and the ECO stage.
-- The density rules fail on the GDS of both levels, as on every release: the blocks are handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density). At release 1.5 they ran on the two-lane GDS of run S12; the four-lane GDS differs from release 1.4's, on which run S11 ran them, only in time stamps.
-- The `[frozen]` start is release 1.3's routed DEF, written from its `final.odb` in the same step, because sign-off does not read the router's database (the machine's notes say to give it a DEF).
-- The rtl check is not a full proof: 635 of 25,698 compare points rest on 20,000 random cycles (run L4).
+- Up to release 1.5 the ECO stage's shift round padded 27 of the 33 notch outputs with hold buffers, and the four-lane block had 1,458 hold buffers (1.58%). Release 1.6 holds every hold repair to its margin: 612 hold buffers (0.72%), 5 notch outputs driven by one (11 with one on their chain), and at most 0.02% of cell area needed in one mode and corner.
+- The density rules fail on the GDS of both levels, as on every release: the blocks are handed over without metal fill, which the chip adds (Winnipeg-WSC integration notes, section Metal density).
+- The `[frozen]` start is release 1.5's routed DEF at each level, written from its `final.odb` in the same step, because sign-off does not read the router's database (the machine's notes say to give it a DEF).
+- The rtl check is not a full proof: 648 of 25,731 compare points rest on 20,000 random cycles (run S13; 635 of 25,698 in run L4).
 - The block's IR figure is fed from every TopMetal1 strap, since no chip bump or pad positions exist yet. IR drop over the whole workload run fell from 0.287% in release 1.3 to 0.134%, which was not traced.
 - The kit's SRAM has fast Liberty at -55 C only, which stands in for the -40 C corner.
 - The power figures come from the workload's activity without cell delays, so glitch power is left out.
 - The design is flat, so there is no hierarchy to time flat.
-- A read-channel reset alone asserts the core side of the front end at once, while the dispatcher and the packet unit's event counters, on the core reset, go on sampling the classifier's outputs; a reset that falls inside the setup or hold window of a core_clk edge at which an edge is handed on can leave a partly cleared edge or count (design review V7). The cure is an RTL change, which the frozen RTL does not take; the interface tells the firmware to stop measurement before such a reset. The bench cannot place a reset inside a setup window, so the undefined case is not simulated.
-- A core reset alone during an update pass leaves a partly written shadow table that SWAP accepts (design review V1); the interface gives the firmware rule (run UPDATE again, or write all 256 entries, before SWAP), and the two-lane `core_reset` case shows it. The four-lane cases are locked and have no such part.
+- Reviews V7 and V1 (the read-channel reset into core_clk logic, and a SWAP after a cut update pass) are fixed in release 1.6 (section Release 1.6). What the bench cannot show of them: the zero-delay simulation places no reset inside a setup or hold window and shows no metastability or Gray jump, which static timing and the plan's arithmetic cover; a core reset inside a TABLE_WRITE is placed only right after its last word; the UPDATE cut of `cut_commands` and the resets of `pass_end_reset` rest on windows of one or two cycles of the RTL's pass and command timing; `read_reset_phase` meets every eighth of the cycle only at its level's period; and the reset checker is not among sign-off's own bench runs, which may not reach inside the block, so it runs in every make bench build and on the netlists through `make reset_checks` (the testbench notes).
+- Sign-off's mutants at release 1.6: 28 of 30 and 18 of 20 at four lanes, 28 of 30 and 20 of 20 at two. The new survivor at both levels, `u_front_rd_core_reset_sync.stage2` never reset, differs at the ports only for a core reset while `rd_clk` is stopped, which sign-off's bench runs never do; `core_reset_rd_stopped` in `make sim-extra` kills it as a line mutant at both levels.
+- The flow's output-hold credit is one value for both corners, taken at the fast corner, so the slow corner still reads outputs lower than sign-off; at four lanes the ECO's shift round put hold buffers on 11 notch outputs, which it read under its margin at both corners.
+- Release 1.6's four-lane setup slack is +0.089 ns, 0.011 ns under the +0.1 ns aimed at for the 170 MHz grade (release 1.4 and 1.5: +0.184 ns); every goal and check passes. The worst path (run S13) runs from the tap configuration bit `u_packet.taps[11]`, behind the packet unit's clock gate, to the enable of lane 3's configuration clock gate, whose clock arrives 1.0 ns earlier; two repair inverters on it drive 443 and 110 fF (1.20 and 1.46 ns). Sizing them up by an ECO on the routed database is the next step; it changes the layout, so it waits for a later release.
+- The four-lane core_clk tree arrives about 0.45 ns later than release 1.5's at the slow corner: its latest register is clocked 2.903 ns after the block's pin (2.448 ns in release 1.5), 0.1 ns inside the 3.0 ns insertion target, and at 3.017 ns in sign-off's timing, which adds the constraints' driving cell at the port. The tree builder sized the clock mux down to `sg13g2_mux2_1` and the two port buffers to `sg13g2_buf_8` and `sg13g2_buf_4`, where release 1.5 has `sg13g2_mux2_2` and two `sg13g2_buf_16`; why was not traced (Winnipeg-WSC integration notes, section Clocks).
+- Over the whole workload run the four-lane IR figure is 0.136% on VDD and 0.188% on VSS in release 1.6, against 0.134% and 0.099% in release 1.4; the rise on VSS was not traced.
 
 The project's own checks (scan shift through all sixteen chains, four-state runs of both netlists, clock figures, hold-buffer share, the abstract of the L, the spare cells and the decap report) are described in `scripts/README.rst`.
 
@@ -264,13 +308,13 @@ The test command, which CI runs through `.ci/run`:
 It first checks that the two-lane level's generated top, bench and constraints match their four-lane sources (`make level_copies`). Then it runs, for the four-lane level and then for the two-lane level (`make LEVEL=... ci_level`):
 
 - the sign-off command's function checks (lock, design, bench, coverage, mutants);
-- the bench on the mutants of chosen RTL lines, those of STATUS bit 7 and those of release 1.3's power changes with the edge queue's gate (`make line_mutants`, at each level on its own cases; a mutant whose lines the level does not build is reported so);
-- the cases outside sign-off's bench runs (`make sim-extra`: `config_change` at four lanes; `config_change`, `idle`, `core_reset_run` and the two `lanes2` cases at two lanes);
+- the bench on the mutants of chosen RTL lines: those of STATUS bit 7, those of release 1.3's power changes with the edge queue's gate, and from release 1.6 those of the shadow-incomplete flag and of the read-channel reset (`make line_mutants`, at each level on its own cases; a mutant whose lines the level does not build is reported so);
+- the cases outside sign-off's bench runs (`make sim-extra`: `config_change` and the reset cases of release 1.6 at four lanes; these and `idle`, `core_reset_run` and the two `lanes2` cases at two lanes), with the reset checker bound;
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`).
 
-`.ci/run` from a clean clone with an empty `HOME` passed on release 1.5's commit 4cdb51e in 24.9 minutes (1,491 s), with the line mutants at both levels: 109 s and 321 s for the two lists at four lanes, 91 s and 319 s at two lanes, and `sim-extra` at two lanes with `core_reset_run` under a second. A first run on the same commit stopped after 934 s with no space left on the machine's disk, in the two-lane power list, whose mutant builds were then kept (about 17 GB for both levels); the script now removes each build once it is judged, and CI passed on commit af97782 with it in 23.3 minutes (1,395 s), the bench folders of both levels, mutants included, taking 0.3 GB. Before that, it passed on commit 5892bfd, with both levels but the line mutants at four lanes only, in 17.4 minutes; a first run on 6c4ea31 had stopped at the two-lane level's floorplan check, on a rounding error of the check's own (Winnipeg-WSC floorplan, section Floorplan check). Before the two-lane level, it passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
+`.ci/run` from a clean clone with an empty `HOME` passed on release 1.6's commit 792e7de in 22.7 minutes (1,363 s), sharing the machine with the release run. It passed on release 1.5's commit 4cdb51e in 24.9 minutes (1,491 s), with the line mutants at both levels: 109 s and 321 s for the two lists at four lanes, 91 s and 319 s at two lanes, and `sim-extra` at two lanes with `core_reset_run` under a second. A first run on the same commit stopped after 934 s with no space left on the machine's disk, in the two-lane power list, whose mutant builds were then kept (about 17 GB for both levels); the script now removes each build once it is judged, and CI passed on commit af97782 with it in 23.3 minutes (1,395 s), the bench folders of both levels, mutants included, taking 0.3 GB. Before that, it passed on commit 5892bfd, with both levels but the line mutants at four lanes only, in 17.4 minutes; a first run on 6c4ea31 had stopped at the two-lane level's floorplan check, on a rounding error of the check's own (Winnipeg-WSC floorplan, section Floorplan check). Before the two-lane level, it passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
-`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with release 1.3's. `make signoff` rebuilds from a clean build folder, rebuilds release 1.3 as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), and `make sim-clock-gates` the clock gate checker. `make LEVEL=wsc_top_l2 TARGET` runs any of these targets at the two-lane level, and `make signoff` and `make ci` run both levels.
+`make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with the frozen release's (release 1.5 from release 1.6). `make signoff` rebuilds from a clean build folder, rebuilds the frozen release (release 1.5 from release 1.6) as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), and `make sim-clock-gates` the clock gate checker. `make LEVEL=wsc_top_l2 TARGET` runs any of these targets at the two-lane level, and `make signoff` and `make ci` run both levels.
 
 `make signoff` needs `HOME` set. The sign-off command's LVS extractor crashes without it (exit -11, twenty minutes into the run), so the target stops at once with that message when `HOME` is unset or empty.
 
