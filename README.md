@@ -278,7 +278,7 @@ The plan's estimate of about 105,000 cells was not reached with every function o
 - Reviews V7 and V1 (the read-channel reset into core_clk logic, and a SWAP after a cut update pass) are fixed in release 1.6 (section Release 1.6). What the bench cannot show of them: the zero-delay simulation places no reset inside a setup or hold window and shows no metastability or Gray jump, which static timing and the plan's arithmetic cover; a core reset inside a TABLE_WRITE is placed only right after its last word; the UPDATE cut of `cut_commands` and the resets of `pass_end_reset` rest on windows of one or two cycles of the RTL's pass and command timing; `read_reset_phase` meets every eighth of the cycle only at its level's period; and the reset checker is not among sign-off's own bench runs, which may not reach inside the block, so it runs in every make bench build and on the netlists through `make reset_checks` (the testbench notes).
 - Sign-off's mutants at release 1.6: 28 of 30 and 18 of 20 at four lanes, 28 of 30 and 20 of 20 at two. The new survivor at both levels, `u_front_rd_core_reset_sync.stage2` never reset, differs at the ports only for a core reset while `rd_clk` is stopped, which sign-off's bench runs never do; `core_reset_rd_stopped` in `make sim-extra` kills it as a line mutant at both levels.
 - The flow's output-hold credit is one value for both corners, taken at the fast corner, so the slow corner still reads outputs lower than sign-off; at four lanes the ECO's shift round put hold buffers on 11 notch outputs, which it read under its margin at both corners.
-- Release 1.6's four-lane setup slack is +0.089 ns, 0.011 ns under the +0.1 ns aimed at for the 170 MHz grade (release 1.4 and 1.5: +0.184 ns); every goal and check passes. The worst path (run S13) runs from the tap configuration bit `u_packet.taps[11]`, behind the packet unit's clock gate, to the enable of lane 3's configuration clock gate, whose clock arrives 1.0 ns earlier; two repair inverters on it drive 443 and 110 fF (1.20 and 1.46 ns). Sizing them up by an ECO on the routed database is the next step; it changes the layout, so it waits for a later release.
+- Release 1.6's four-lane setup slack is +0.089 ns, 0.011 ns under the +0.1 ns aimed at for the 170 MHz grade (release 1.4 and 1.5: +0.184 ns); every goal and check passes. The worst path (run S13) runs from the tap configuration bit `u_packet.taps[11]`, behind the packet unit's clock gate, to the enable of lane 3's configuration clock gate, whose clock arrives 1.0 ns earlier; two repair inverters on it drive 443 and 110 fF (1.20 and 1.46 ns). The ECO's setup repair, with its 0.35 ns margin, ended at +0.295 ns on the ends that it repairs and left this clock-gating check, which the flow's own timing read at +0.062 ns, untouched, so the router's repair does not appear to take clock-gating checks as its ends. Sizing up the path's drivers by an ECO step of its own on the routed database is the next step; it changes the layout, so it waits for a later release.
 - The four-lane core_clk tree arrives about 0.45 ns later than release 1.5's at the slow corner: its latest register is clocked 2.903 ns after the block's pin (2.448 ns in release 1.5), 0.1 ns inside the 3.0 ns insertion target, and at 3.017 ns in sign-off's timing, which adds the constraints' driving cell at the port. The tree builder sized the clock mux down to `sg13g2_mux2_1` and the two port buffers to `sg13g2_buf_8` and `sg13g2_buf_4`, where release 1.5 has `sg13g2_mux2_2` and two `sg13g2_buf_16`; why was not traced (Winnipeg-WSC integration notes, section Clocks).
 - Over the whole workload run the four-lane IR figure is 0.136% on VDD and 0.188% on VSS in release 1.6, against 0.134% and 0.099% in release 1.4; the rise on VSS was not traced.
 
