@@ -312,7 +312,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 - the cases outside sign-off's bench runs (`make sim-extra`: `config_change` and the reset cases of release 1.6 at four lanes; these and `idle`, `core_reset_run` and the two `lanes2` cases at two lanes), with the reset checker bound;
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`).
 
-`.ci/run` from a clean clone with an empty `HOME` passed on release 1.6's commit 792e7de in 22.7 minutes (1,363 s), sharing the machine with the release run. It passed on release 1.5's commit 4cdb51e in 24.9 minutes (1,491 s), with the line mutants at both levels: 109 s and 321 s for the two lists at four lanes, 91 s and 319 s at two lanes, and `sim-extra` at two lanes with `core_reset_run` under a second. A first run on the same commit stopped after 934 s with no space left on the machine's disk, in the two-lane power list, whose mutant builds were then kept (about 17 GB for both levels); the script now removes each build once it is judged, and CI passed on commit af97782 with it in 23.3 minutes (1,395 s), the bench folders of both levels, mutants included, taking 0.3 GB. Before that, it passed on commit 5892bfd, with both levels but the line mutants at four lanes only, in 17.4 minutes; a first run on 6c4ea31 had stopped at the two-lane level's floorplan check, on a rounding error of the check's own (Winnipeg-WSC floorplan, section Floorplan check). Before the two-lane level, it passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
+`.ci/run` from a clean clone with an empty `HOME` passed on release 1.6's commit 792e7de in 22.7 minutes (1,363 s), sharing the machine with the release run, and again on commit 2b9bd95, which adds only the release's records and documents, in 27.4 minutes (1,644 s) with nothing else running. It passed on release 1.5's commit 4cdb51e in 24.9 minutes (1,491 s), with the line mutants at both levels: 109 s and 321 s for the two lists at four lanes, 91 s and 319 s at two lanes, and `sim-extra` at two lanes with `core_reset_run` under a second. A first run on the same commit stopped after 934 s with no space left on the machine's disk, in the two-lane power list, whose mutant builds were then kept (about 17 GB for both levels); the script now removes each build once it is judged, and CI passed on commit af97782 with it in 23.3 minutes (1,395 s), the bench folders of both levels, mutants included, taking 0.3 GB. Before that, it passed on commit 5892bfd, with both levels but the line mutants at four lanes only, in 17.4 minutes; a first run on 6c4ea31 had stopped at the two-lane level's floorplan check, on a rounding error of the check's own (Winnipeg-WSC floorplan, section Floorplan check). Before the two-lane level, it passed on commit feb22b6, which has release 1.4's design files and flow, in 15.6 minutes: the function checks about 3 (the twelve bench runs among them), the line mutants 9 (2.1 for the twelve of STATUS bit 7, about 7 for the 41 of the power changes), `config_change` under a minute, and the synthesis, both equivalence proofs and the layout through detailed routing the rest. The routed netlist's proof search time is not repeatable: on release 1.2's layout it once took 25 minutes on the same inputs (`tools/README.rst`, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
 `make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make handoff` collects the routed database and the views into `build/wsc_top/handoff` with a manifest of sizes, checksums and the commit, and with the views compared with the frozen release's (release 1.5 from release 1.6). `make signoff` rebuilds from a clean build folder, rebuilds the frozen release (release 1.5 from release 1.6) as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks. `make signoff_full_drc` runs the kit's main and extra DRC rules on the same layout, `make signoff_density` the density rules, and `make power_idle`, `make power_measure` and `make power_breakdown` give idle power, the power while a 16x stream is measured and the power by group, SRAM port and unit. `make speed_probe` builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0). `make sim` runs the bench, `make sim2` the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), and `make sim-clock-gates` the clock gate checker. `make LEVEL=wsc_top_l2 TARGET` runs any of these targets at the two-lane level, and `make signoff` and `make ci` run both levels.
 
