@@ -84,7 +84,7 @@ ci_level: ci_function $(CI_BENCH_EXTRA) ci_layout
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)-ci_function
 
-ci_layout: equiv route check_floorplan check_flow ci_early equiv_final
+ci_layout: equiv route check_floorplan check_clock_roots check_flow ci_early equiv_final
 
 ci_early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_EARLY_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)-ci_early

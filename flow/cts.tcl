@@ -22,7 +22,7 @@ proc output_net {inst pin} {
 # the registers. The skew schedule hangs each one on an earlier net of its own tree afterwards.
 set root_nets [dict create]
 dict for {domain root} $clock_roots {
-    dict set root_nets [plain_name [output_net [$block findInst $root] X]] $domain
+    dict set root_nets [plain_name [output_net [$block findInst [clock_tree_root $domain]] X]] $domain
 }
 set record [open $build_dir/macro_clock_pins.txt w]
 foreach inst [$block getInsts] {
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         set iterm [$inst findITerm $pin]
         set net [plain_name [$iterm getNet]]
         if {![dict exists $root_nets $net]} {
-            error "[plain_name $inst]/$pin is on $net, not on the output of a clock mux"
+            error "[plain_name $inst]/$pin is on $net, not on the net that drives a clock's tree"
         }
         puts $record "[plain_name $inst] $pin [dict get $root_nets $net]"
         $iterm disconnect

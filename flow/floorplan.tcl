@@ -386,6 +386,122 @@ if {$south_pins_beside_tables} {
 place_pin_row $south_pins south 0.0 $south_centre $pin_pitch_south
 place_pin_row $notch_pins notch $notch_y [expr {$table_x + $macro_width / 2}] $pin_pitch_notch
 
+# CLOCK ROOTS
+# The test clock mux and (core_clk) the root buffer stand side by side in the row next to the clock's pin,
+# in the order of the data flow, fixed and kept with the nets between them. The tree
+# builder had moved the core_clk mux 1.3 mm from its pin and put sg13g2_mux2_1 in place of the RTL's
+# sg13g2_mux2_2, with a buf_8 and a buf_4 on the port's wire (run record "Release 1.7: causes").
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc plain_net_name {net} {
+    string map {\\ {}} [$net getName]
+}
+
+# The row nearest to a point
+proc row_near {x y} {
+    global block
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set distance [expr {($y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0))
+                            + ($x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0))}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {$best eq ""} {
+        error "no row"
+    }
+    return [lindex $best 1]
+}
+
+# A new cell on a net: the cell's input takes the net, and its output a new net with the net's loads.
+proc insert_root_cell {name master_name net out_name} {
+    global block db
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $out_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    return $inst
+}
+
+set root_record [open $build_dir/clock_roots.txt w]
+puts $root_record "# Clock-root cells as the floorplan placed them: name master x y orient (dbu), then the nets between them"
+dict for {domain port} $clock_ports {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set mux [$block findInst [dict get $clock_roots $domain]]
+    if {$mux eq "NULL"} {
+        error "no clock mux [dict get $clock_roots $domain]"
+    }
+    # The port's only load must be the mux's functional input.
+    set loads [lmap iterm [$port_net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+    if {$loads ne [list "[$mux getName]/A0"]} {
+        error "$port drives $loads, not the mux's A0 alone"
+    }
+    if {[[$mux getMaster] getName] ne $clock_mux_master} {
+        error "[$mux getName] is [[$mux getMaster] getName], not $clock_mux_master"
+    }
+    set cells {}
+    set nets [list $port_net]
+    if {[dict exists $clock_port_buffer_masters $domain]} {
+        lappend cells [insert_root_cell [clock_port_buffer_name $domain] [dict get $clock_port_buffer_masters $domain] \
+                           $port_net "${port}_port_buffered"]
+        lappend nets [[$mux findITerm A0] getNet]
+    }
+    lappend cells $mux
+    if {[dict exists $clock_root_buffer_masters $domain]} {
+        lappend nets [[$mux findITerm X] getNet]
+        lappend cells [insert_root_cell [clock_root_buffer_name $domain] [dict get $clock_root_buffer_masters $domain] \
+                           [[$mux findITerm X] getNet] "${port}_root"]
+    }
+
+    # Beside the pin, in the row nearest to it, in the order of the data flow: along the row away from a
+    # west pin, centred on a pin of a horizontal edge.
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set row [row_near $pin_x $pin_y]
+    set row_box [$row getBBox]
+    set site [expr {round($site_width * $dbu)}]
+    set width 0
+    foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+    if {[$pin_box xMin] <= [$row_box xMin] + $dbu} {
+        set x [$row_box xMin]
+    } else {
+        set x [expr {[$row_box xMin] + $site * round(($pin_x - $width / 2 - [$row_box xMin]) / double($site))}]
+    }
+    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        error "$port: the clock-root cells do not fit in the row at [$row_box yMin]"
+    }
+    foreach cell $cells {
+        $cell setOrient [$row getOrient]
+        $cell setLocation $x [$row_box yMin]
+        $cell setPlacementStatus FIRM
+        $cell setDoNotTouch 1
+        puts $root_record "cell [$cell getName] [[$cell getMaster] getName] $x [$row_box yMin] [$row getOrient]"
+        incr x [[$cell getMaster] getWidth]
+    }
+    foreach net $nets {
+        $net setDoNotTouch 1
+    }
+    foreach net $nets {
+        puts $root_record "net $domain [plain_net_name $net]"
+    }
+}
+close $root_record
+
 # TIE CELLS
 # One tie cell at each load keeps the constant pins of the macros from sharing long wires.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {

@@ -85,6 +85,12 @@ check_floorplan: $(FLOW_BUILD)/3_3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def $(addprefix --settings ,$(FLOW_LEVEL_SETTINGS)) \
 	    --chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_REPORTS)/floorplan.txt
 
+# CLOCK ROOTS
+# The clock muxes and the core_clk root buffer stand as the floorplan placed them, on the routed layout.
+.PHONY: check_clock_roots
+check_clock_roots: $(FLOW_BUILD)/5_2_detail_route.odb
+	python3 scripts/check_clock_roots.py --design $(FLOW_BUILD)/clock_roots.txt --def $(FLOW_BUILD)/5_2_detail_route.def
+
 # CLOCK TREES
 cts: $(FLOW_BUILD)/4_4_cts_repair.odb
 

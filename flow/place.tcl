@@ -24,6 +24,7 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 keep_port_buffers
 buffer_ports
+keep_clock_tree_nets 1
 
 # scan_en is held at 0 by case analysis in function mode, and repair leaves such a net unbuffered.
 # It is set free for repair_design, which then builds its buffer tree for the fanout limit.
@@ -39,6 +40,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+keep_clock_tree_nets 0
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -53,6 +53,16 @@ proc shift_mean {pins} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# The clock muxes are kept cells (flow/settings.tcl, section Clock roots), and the timer's buffering
+# refuses a load pin of a kept cell. A buffer ahead of the scan input changes neither the mux's master
+# nor its place, so the mux is set free for that one step.
+proc insert_at_kept_mux {mux command} {
+    $mux setDoNotTouch 0
+    set status [catch {uplevel 1 $command} result options]
+    $mux setDoNotTouch 1
+    return -options $options $result
+}
+
 # SCAN CLOCK BRANCHES
 # scan_clk enters on the south edge under the front end, and the three clock muxes lie up to 2.7 mm
 # away. Each mux input gets its own branch of repeaters from the pin, so that shift latency does not
@@ -80,9 +90,9 @@ dict for {domain root} $clock_roots {
             set y [expr {$port_y + ($mux_y > $port_y ? 1 : -1) * ($walk - $leg)}]
         }
         set y [expr {max($y, round($row_height * 2 * $dbu))}]
-        set buffer [insert_buffer -buffer_cell $scan_clock_repeater -load_pins [get_pins $load] \
+        set buffer [insert_at_kept_mux $mux {insert_buffer -buffer_cell $scan_clock_repeater -load_pins [get_pins $load] \
                         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                        -buffer_name "scan_clk_${domain}_repeater" -net_name "scan_clk_${domain}_repeater_net"]
+                        -buffer_name "scan_clk_${domain}_repeater" -net_name "scan_clk_${domain}_repeater_net"}]
         set load "[get_full_name $buffer]/A"
     }
     puts [format "scan_clk branch to the %s mux: %.0f um, %d repeaters" $domain $length $count]
@@ -107,8 +117,8 @@ dict for {domain mux} $muxes {
     set mean [dict get $means $domain]
     while {$latest - $mean > $scan_clock_tolerance} {
         set cell [expr {$latest - $mean > $scan_clock_delay_step ? $scan_clock_delay_cell : $scan_clock_repeater}]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins "[plain_name $mux]/A1"] \
-            -buffer_name "scan_clk_${domain}_delay" -net_name "scan_clk_${domain}_delay_net"
+        insert_at_kept_mux $mux {insert_buffer -buffer_cell $cell -load_pins [get_pins "[plain_name $mux]/A1"] \
+            -buffer_name "scan_clk_${domain}_delay" -net_name "scan_clk_${domain}_delay_net"}
         detailed_placement
         estimate_parasitics -placement
         set mean [shift_mean [dict get $samples $domain]]

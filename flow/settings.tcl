@@ -6,6 +6,42 @@ set bank_macro_pattern {^g_lane\[([0-9]+)\]\.u_bank(?:\.u_|_)(lo|hi)\.u_macro$}
 set table_macro_pattern {^g_table\[([0-9]+)\]\..*u_macro$}
 set clock_roots {core u_core_clock_mux.u_cell rd u_rd_clock_mux.u_cell wr u_wr_clock_mux.u_cell}
 
+# CLOCK ROOTS (from release 1.7)
+# Each functional clock's pin drives its test clock mux, which stands beside the pin; core_clk then has a
+# root buffer that drives its tree. The floorplan places these cells at the pin with the masters named
+# here, fixed and kept (dont_touch) with the nets between them, so that no later stage moves, resizes or
+# buffers them. A clock named in clock_port_buffer_masters also gets a port
+# buffer between its pin and the mux; none has one, since the mux's input loads the pin no more than a
+# buffer's would, and a buffer there cost 0.14 ns of insertion at the slow corner (run A1).
+set clock_ports {core core_clk rd rd_clk wr wr_clk}
+set clock_mux_master sg13g2_mux2_2
+set clock_port_buffer_masters {}
+set clock_root_buffer_masters {core sg13g2_buf_16}
+proc clock_port_buffer_name {domain} { return "clock_${domain}_port_buffer" }
+proc clock_root_buffer_name {domain} { return "clock_${domain}_root_buffer" }
+# The cell whose output drives a clock's tree: the root buffer where the clock has one, else the mux.
+proc clock_tree_root {domain} {
+    global clock_roots clock_root_buffer_masters
+    if {[dict exists $clock_root_buffer_masters $domain]} {
+        return [clock_root_buffer_name $domain]
+    }
+    return [dict get $clock_roots $domain]
+}
+# The repairs of the placement took the root buffer's output for a data net and buffered it for the
+# fanout limit. The nets that drive the trees are kept while those repairs run, and freed for the tree
+# builder.
+proc keep_clock_tree_nets {keep} {
+    global clock_roots
+    set block [ord::get_db_block]
+    dict for {domain root} $clock_roots {
+        set inst [$block findInst [clock_tree_root $domain]]
+        if {$inst eq "NULL"} {
+            error "no clock-tree root [clock_tree_root $domain]"
+        }
+        [[$inst findITerm X] getNet] setDoNotTouch $keep
+    }
+}
+
 # FILES
 set build_dir $::env(BUILD_DIR)
 # Steps that need the router's own options come from the tool layer.

@@ -96,7 +96,7 @@ proc root_net {clock} {
     global clock_roots domain_clock block
     dict for {domain root} $clock_roots {
         if {[dict get $domain_clock $domain] eq $clock} {
-            return [[[$block findInst $root] findITerm X] getNet]
+            return [[[$block findInst [clock_tree_root $domain]] findITerm X] getNet]
         }
     }
     error "no clock mux for $clock"
@@ -318,7 +318,9 @@ foreach clock [lsort -unique [lmap key [dict keys $taps] { lindex $key 1 }]] {
         if {$root_buffers >= $skew_root_buffers_max} {
             error "$clock: $root_buffers root delay buffers leave a macro too late"
         }
-        insert_buffer -buffer_cell $skew_root_buffer -net [get_nets [plain_name [root_net $clock]]] \
+        # The buffer takes every load of the root net, whose driver (a kept clock-root cell) stays.
+        set root_loads [get_pins -of_objects [get_nets [plain_name [root_net $clock]]] -filter "direction==input"]
+        insert_buffer -buffer_cell $skew_root_buffer -load_pins $root_loads \
             -buffer_name "${clock}_root_delay" -net_name "${clock}_root_delay_net"
         incr root_buffers
         detailed_placement

@@ -16,7 +16,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist
 
 include tools/netlist_sim.mk
 
-.PHONY: checks scan_sim xprop_sim reset_checks clock_check hold_check spare_check decap_report layer_diff port_hold_count
+.PHONY: checks scan_sim xprop_sim reset_checks clock_check clock_root_check hold_check spare_check decap_report layer_diff port_hold_count
 
 # LAYOUT NETLIST
 # The routed database once it exists, the placed one before. No check builds the layout or the
@@ -168,6 +168,13 @@ layer_diff: scripts/gds_layer_diff.py
 	$(KLAYOUT) -zz -r scripts/gds_layer_diff.py -rd base=$(LAYER_DIFF_BASE) -rd new=$(LAYER_DIFF_NEW) \
 	    -rd top=$(TOP) -rd threads=$(CHECK_THREADS) -rd report=$(CHECK_BUILD)/layer_diff.txt
 
+# CLOCK ROOTS
+# The clock-root cells of the routed layout against the floorplan's record of them.
+CLOCK_ROOT_DEF ?= $(CHECK_DEF)
+
+clock_root_check: scripts/check_clock_roots.py
+	python3 scripts/check_clock_roots.py --design $(BUILD_DIR)/clock_roots.txt --def $(CLOCK_ROOT_DEF)
+
 # HOLD BUFFERS AT THE OUTPUTS
 # A figure for the run records: notch outputs behind an inserted hold buffer, in the routed netlist.
 PORT_HOLD_PORTS ?= wpg_.*
@@ -177,7 +184,7 @@ port_hold_count: scripts/port_hold_count.py
 
 # ALL CHECKS
 # Every check runs, in a make of its own, and the target fails if any of them does.
-CHECK_TARGETS := scan_sim xprop_sim reset_checks clock_check hold_check spare_check decap_report
+CHECK_TARGETS := scan_sim xprop_sim reset_checks clock_check clock_root_check hold_check spare_check decap_report
 
 checks:
 	failed=""; \

@@ -11,7 +11,8 @@ SLOW = "slow"
 FAST = "fast"
 
 # LIMITS (ns)
-INSERTION_LIMITS = {"core_clk": 3.0, "rd_clk": 2.7, "wr_clk": 2.7}
+# core_clk's limit is the specification's 3.0 ns tightened to release 1.7's target of 2.7 ns.
+INSERTION_LIMITS = {"core_clk": 2.7, "rd_clk": 2.7, "wr_clk": 2.7}
 SKEW_LIMIT = 0.6
 OFFSET_TOLERANCE = 0.15
 
