@@ -39,6 +39,36 @@ foreach inst [$block getInsts] {
 }
 close $record
 
+# CLOCK GATES BY THEIR FANOUT
+# The placer weighs a gate's enable and leaves its output, an ideal clock net, out of account, so in runs
+# A3 and A4 each lane's pipeline gate stood 0.6 to 1.0 mm from the centroid of its 383 registers. The tree
+# below such a gate begins with a long trunk that the global route prices apart from the tree's own
+# estimate, and hold repair on the global routes then padded up to 0.46 ns of skew. Each gate is moved to
+# the centroid of the registers and gates that it clocks before the trees are built, and legalized there.
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}
+    }]
+    if {![llength $loads]} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x / [llength $loads] - $width / 2.0)}] [expr {round($y / [llength $loads] - $height / 2.0)}]
+    incr gates_moved
+}
+puts "Clock gates moved to the centroid of their loads: $gates_moved"
+detailed_placement
+check_placement
+
 # TREES
 # The trees are built from the clock sources, so that the builder carries core_clk through the lane
 # clock gates and balances the gated branches with the rest. Built on the mux and gate outputs as
