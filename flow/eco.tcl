@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/drive_sizing.tcl
 read_db $build_dir/5_2_detail_route.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -143,9 +144,23 @@ dict for {net rows} $found {
 
 # LIMITS AND SETUP
 price_period_against_area $eco_area_per_period
+# Weak drivers are sized ahead of the setup repair, which then mends any path that their larger inputs
+# slowed; a driver that has no stronger master of its kind is buffered by the repair of limits under a
+# transition limit of the same value, which the flow sets for itself (sign-off keeps the library's). The
+# clock-gating checks, which the setup repair does not take as ends, come last. The repairs time the
+# corner-scaled extraction, as sign-off does.
+read_corner_parasitics [dict keys $corner_libs]
 lassign [eco_round 1 {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    set ::sized_drivers [size_weak_drivers $eco_slew_max]
+    puts "Weak drivers sized: [llength $::sized_drivers]"
+    set_max_transition [expr {$eco_slew_max / (1.0 - $repair_slew_margin / 100.0)}] [current_design]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
+    set ::gating_repairs [repair_gating_checks $eco_setup_margin [lindex [dict keys $corner_libs] 0]]
+    foreach entry $::gating_repairs {
+        puts [format "Clock-gating check %s: %.3f -> %.3f ns, %d cells resized" {*}[lrange $entry 0 2] [llength [lindex $entry 3]]]
+    }
 }] changed_design touched_design
 
 # Levels with eco_hold_missed_only repair only the ends under the margin, since the routed flow reads hold
@@ -179,6 +194,41 @@ foreach corner [dict keys $corner_libs] {
     puts "Worst hold at the $corner corner after the hold repair: [dict get $hold_after $corner]"
 }
 
+# WEAK DRIVERS AND CLOCK-GATING CHECKS ON THE NEW ROUTES
+# The first round's new buffers go where the locked neighbours leave room and are routed afterwards, so
+# some drive more wire than the repair planned (run A5: an sg13g2_buf_2 of the first round at 0.30 pF and
+# a 0.95 ns edge on the enable of lane 2's configuration gate, +0.051 ns). On the extraction of the new
+# routes the weak drivers are sized again, and the clock gates whose enables are still under the setup
+# margin get a round of their own, in func, before the shift round replaces the constraints.
+read_corner_parasitics [dict keys $corner_libs]
+set ::late_gates {}
+foreach gate [gating_enable_pins] {
+    set path [lindex [find_timing_paths -to $gate -path_delay max -scene [lindex [dict keys $corner_libs] 0]] 0]
+    if {$path ne "" && [get_property $path slack] < $eco_setup_margin} {
+        lappend ::late_gates [list [get_full_name $gate] [get_property $path slack]]
+    }
+}
+puts "Clock-gating checks under the margin after the first rounds: [llength $::late_gates]"
+lassign [eco_round 3 {
+    set ::sized_drivers_late [size_weak_drivers $eco_slew_max]
+    puts "Weak drivers sized on the new routes: [llength $::sized_drivers_late]"
+    set ::gating_repairs_late [repair_gating_checks $eco_setup_margin [lindex [dict keys $corner_libs] 0]]
+    foreach entry $::gating_repairs_late {
+        puts [format "Clock-gating check %s: %.3f -> %.3f ns, %d cells resized" {*}[lrange $entry 0 2] [llength [lindex $entry 3]]]
+    }
+}] changed_gating touched_gating
+set ::sized_drivers [concat $::sized_drivers $::sized_drivers_late]
+set ::gating_repairs [concat $::gating_repairs $::gating_repairs_late]
+# The stronger drivers also speed up other paths that they feed, so hold is read again.
+read_corner_parasitics [dict keys $corner_libs]
+foreach corner [dict keys $corner_libs] {
+    set worst [worst_hold $corner]
+    puts "Worst hold at the $corner corner after the late sizing round: $worst"
+    if {[lindex $worst 0] < $eco_hold_margin} {
+        puts "Warning: func hold at the $corner corner is below the ECO's margin after the late sizing round: $worst"
+    }
+}
+
 # HOLD IN SHIFT MODE
 # Scan inputs and the shift-mode port budgets, which count from scan_clk's mean arrival over every
 # register, have no hold check in func even with scan_en free, so shift mode gets a round of its own. Its
@@ -190,7 +240,7 @@ foreach corner [dict keys $corner_libs] {
     dict set shift_before $corner [worst_hold $corner]
     puts "Worst shift hold at the $corner corner before its repair: [dict get $shift_before $corner]"
 }
-lassign [eco_round 3 {
+lassign [eco_round 4 {
     repair_eco_hold
 }] changed_shift touched_shift
 read_corner_parasitics [dict keys $corner_libs]
@@ -241,15 +291,15 @@ if {[llength $::overloaded]} {
     foreach entry $::overloaded {
         puts "  [lindex $entry 0] -> [lindex $entry 1] ([lindex $entry 2] pF)"
     }
-    lassign [eco_round 4 {
+    lassign [eco_round 5 {
         foreach entry $::overloaded {
             replace_cell [lindex $entry 0] [lindex $entry 1]
         }
     }] changed_load touched_load
 }
 
-set changed [lsort -unique [concat $changed_design $changed_hold $changed_shift $changed_load]]
-set touched [lsort -unique [concat $touched_design $touched_hold $touched_shift $touched_load]]
+set changed [lsort -unique [concat $changed_design $changed_hold $changed_shift $changed_load $changed_gating]]
+set touched [lsort -unique [concat $touched_design $touched_hold $touched_shift $touched_load $touched_gating]]
 check_antennas -report_file $report_dir/${stage}_antennas.txt
 
 write_db $build_dir/$stage.odb
@@ -274,6 +324,17 @@ set report [open $report_dir/${stage}_nets.txt w]
 puts $report "Nets within $repair_cap_margin% of a capacitance or $repair_slew_margin% of a slew limit before the repair:"
 dict for {net rows} $found {
     foreach row $rows { puts $report "  $net: $row" }
+}
+puts $report ""
+puts $report "Weak drivers sized (output edge over $eco_slew_max ns at the slow corner on the extraction): [llength $::sized_drivers]"
+puts $report [format "  %-48s %-18s %-18s %9s %9s" instance before after slew_ns new_slew_ns]
+foreach entry $::sized_drivers {
+    puts $report [format "  %-48s %-18s %-18s %9.3f %9.3f" {*}$entry]
+}
+puts $report ""
+puts $report "Clock-gating checks under the setup margin of $eco_setup_margin ns: [llength $::gating_repairs]"
+foreach entry $::gating_repairs {
+    puts $report [format "  %-56s %8.3f -> %8.3f ns, resized: %s" {*}[lrange $entry 0 2] [join [lindex $entry 3]]]
 }
 puts $report ""
 puts $report "Cells added, resized or moved: [join $changed]"

@@ -214,6 +214,9 @@ set scan_clock_delay_cells_max 20
 # of each slew and capacitance limit in hand (percent).
 set repair_slew_margin 15
 set repair_cap_margin 15
+# A data driver whose output edge is slower than this at the slow corner is taken for a weak driver and
+# given a stronger master of its kind (flow/drive_sizing.tcl), from release 1.7.
+set eco_slew_max 0.6
 set hold_buffer_percent_max 5
 
 # ROUTING
