@@ -2,40 +2,54 @@
 # A port budget counts from the clock's arrival at a reference register. In a hold check at an output
 # the router's timer takes that arrival late, less its reconvergence credit, where sign-off takes it
 # early, as for the data, so the router reads the hold of every output lower by the spread of the
-# reference's clock path. Each output's minimum delay is raised by that difference, from its worst hold
-# path at the given corner, so that hold repair pads only what sign-off needs. A later call, once the
-# parasitics have changed, moves each delay by what is left. Setup at the outputs is
-# left as the router reads it (it reads that lower too), and inputs read alike in both.
-# Levels that leave port_hold_match at 0 keep the router's own reading.
+# reference's clock path. Each output's minimum delay is raised by that difference so that hold repair
+# pads only what sign-off needs. The spread differs by corner and one output delay serves both, so the
+# credit is read at each corner and the smaller one is taken (from release 1.7; up to 1.6 the fast
+# corner's was taken unread at the slow one): the router then reads each corner exactly where its credit
+# is the smaller, and low at the other, never high. A later call, once the parasitics have changed, moves
+# each delay by what is left. Setup at the outputs is left as the router reads it (it reads that lower
+# too), and inputs read alike in both. Levels that leave port_hold_match at 0 keep the router's own
+# reading.
 proc update_port_hold {} {
-    global port_hold_match port_hold_corner
+    global port_hold_match port_hold_corners
     if {$port_hold_match} {
-        match_port_hold $port_hold_corner
+        match_port_hold $port_hold_corners
     }
 }
 
-proc match_port_hold {corner} {
+proc match_port_hold {corners} {
     set credited 0
     set largest 0.0
     foreach port [get_ports -quiet * -filter "direction == output"] {
         set name [get_full_name $port]
-        set paths [find_timing_paths -path_delay min -scenes $corner -to $port -group_path_count 1]
-        if {![llength $paths]} continue
-        set path [lindex $paths 0]
-        set clock [get_property $path endpoint_clock]
-        if {$clock eq "" || $clock eq "NULL"} continue
-        set text [report_path_text $corner $port]
-        lassign [hold_capture_terms $text $name] reference latest uncertainty reconvergence external required
-        if {$reference eq ""} continue
-        set early [early_arrival $corner $reference [get_name $clock]]
-        set credit [expr {$required - ($early + $uncertainty + $external)}]
-        if {abs($credit) < 1e-4} continue
-        set_output_delay -min [expr {-$external + $credit}] -clock $clock -reference_pin [get_pins $reference] $port
+        set credits {}
+        set external ""
+        set reference_clock ""
+        foreach corner $corners {
+            set paths [find_timing_paths -path_delay min -scenes $corner -to $port -group_path_count 1]
+            if {![llength $paths]} continue
+            set path [lindex $paths 0]
+            set clock [get_property $path endpoint_clock]
+            if {$clock eq "" || $clock eq "NULL"} continue
+            set text [report_path_text $corner $port]
+            lassign [hold_capture_terms $text $name] reference latest uncertainty reconvergence corner_external required
+            if {$reference eq ""} continue
+            set early [early_arrival $corner $reference [get_name $clock]]
+            set credit [expr {$required - ($early + $uncertainty + $corner_external)}]
+            lappend credits $credit
+            set external $corner_external
+            set reference_clock [list $clock $reference]
+        }
+        if {![llength $credits]} continue
+        set shift [tcl::mathfunc::min {*}$credits]
+        if {abs($shift) < 1e-4} continue
+        lassign $reference_clock clock reference
+        set_output_delay -min [expr {-$external + $shift}] -clock $clock -reference_pin [get_pins $reference] $port
         incr credited
-        set largest [expr {max($largest, abs($credit))}]
+        set largest [expr {max($largest, abs($shift))}]
     }
-    puts [format "Port hold matched to sign-off's reading at the %s corner: %d outputs, largest credit %.4f ns" \
-              $corner $credited $largest]
+    puts [format "Port hold matched to sign-off's reading with the smaller credit of the %s corners: %d outputs, largest credit %.4f ns" \
+              [join $corners " and "] $credited $largest]
 }
 
 proc report_path_text {corner port} {

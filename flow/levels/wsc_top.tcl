@@ -52,7 +52,7 @@ set offsets_sdc flow/offsets.sdc     ;# the same offsets as ideal clock latencie
 
 # REPAIR BEHIND THE TREE
 set port_hold_match 1                ;# output hold read as sign-off reads it (flow/port_hold.tcl), from release 1.6
-set port_hold_corner fast
+set port_hold_corners {slow fast}   ;# credit read at both corners, the smaller taken (from release 1.7)
 set cts_setup_margin 0.05
 set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
 
