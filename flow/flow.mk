@@ -231,7 +231,12 @@ handoff: $(FLOW_HANDOFF_FILES)
 # Each stage with the flow's constraints, then each mode with its own sign-off SDC alone.
 cts_report: $(FLOW_REPORTS)/4_4_cts_repair_timing.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/4_4_cts_repair_$(mode)_timing.txt)
 route_report: $(foreach stage,5_2_detail_route 5_3_eco,$(FLOW_REPORTS)/$(stage)_timing.txt \
-                  $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(stage)_$(mode)_timing.txt))
+                  $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(stage)_$(mode)_timing.txt)) \
+              $(FLOW_REPORTS)/5_3_eco_slow_stages.txt
+
+# The slowest single stages of the routed layout at the slow corner
+$(FLOW_REPORTS)/5_3_eco_slow_stages.txt: $(call content,flow/slow_stages.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
+	$(FLOW_ENV) STAGE=5_3_eco $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_slow_stages.log flow/slow_stages.tcl
 
 $(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=4_4_cts_repair $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_report.log flow/report.tcl
