@@ -92,20 +92,25 @@ from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach; on rd_clk the FIFO's input register also samples the read-channel reset's synchronizer as data, one register whose valid bit alone drives the write pointer and the word's clock gate, with one rd_clk period to resolve (review W5)"
 
-# BASE LAYERS OF RELEASE 1.6
-# Release 1.6 rebuilds the level from the RTL with the reset fixes (Winnipeg-WSC plan, section Reset fixes)
-# and keeps release 1.5's outline, pins, pin order and ports. The start is release 1.5's routed layout,
+# BASE LAYERS OF RELEASE 1.7
+# Release 1.7 rebuilds the layout with the clock roots of the floorplan (Winnipeg-WSC plan, section Clock
+# roots and closure) and keeps release 1.6's outline, pins, pin order and ports. The start is release 1.6's routed layout,
 # rebuilt from its commit (make frozen_base), as the DEF written with its final database.
 [frozen]
-start = "build/release-1.5/build/wsc_top/final.def"
+start = "build/release-1.6/build/wsc_top/final.def"
 keep = ["pins", "pin_order", "ports", "outline"]
-reason = "release 1.6 rebuilds the cells, the clock tree and the wiring for the reset fixes; the block's boundary is release 1.5's"
+reason = "release 1.7 rebuilds the cells, the clock trees and the wiring from the clock roots on; the block's boundary is release 1.6's"
 
 # SPEED GRADE
 # The core clock of release 1.4, at most 5.882 ns (170 MHz), met with the locked setup uncertainty.
 [[goal]]
 figure = "period_core_clk_ns"
 max = 5.882
+
+# The grade's margin, from release 1.7: +0.1 ns of setup at 5.882 ns with the locked uncertainty.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
 
 # POWER
 # At the workload at 170 MHz, typical corner: release 1.3's 31.85 mW (run S10) scaled to the faster clock
