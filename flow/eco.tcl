@@ -75,7 +75,7 @@ proc worst_hold {corner} {
 # One round of repair: the repairs, then legalization of new and resized cells, a new route of each net
 # that touches a changed cell, fill and detailed routing. Returns the changed cells and touched nets.
 proc eco_round {round repairs} {
-    global signal_min_layer signal_max_layer route_seed report_dir stage filler_prefix fill_cells
+    global signal_min_layer signal_max_layer route_seed report_dir stage filler_prefix fill_cells antenna_diode antenna_ratio_margin
     set block [ord::get_db_block]
     set placed_before [placements]
 
@@ -121,6 +121,44 @@ proc eco_round {round repairs} {
         }
     }
     global_route -end_incremental
+
+    # A net routed again can break an antenna rule that the global route's repair had met (run A6: a
+    # rerouted address net of a statistics macro at a ratio of 217.85 on Metal3, which the router's own
+    # check passed), so the repair runs on the new global routes too. Its diodes are legalized among
+    # locked neighbours, and their nets are routed again.
+    set names_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set names_before [$inst getName] 1
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    set locked {}
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $names_before [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set diode_nets [$net getName] $net
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name net} $diode_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "Round $round: nets given an antenna diode: [dict size $diode_nets]"
 
     # Fill and decap go in ahead of the router, as in the first pass.
     filler_placement -prefix $filler_prefix $fill_cells
