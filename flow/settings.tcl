@@ -215,8 +215,9 @@ set scan_clock_delay_cells_max 20
 set repair_slew_margin 15
 set repair_cap_margin 15
 # A data driver whose output edge is slower than this at the slow corner is taken for a weak driver and
-# given a stronger master of its kind (flow/drive_sizing.tcl), from release 1.7.
-set eco_slew_max 0.6
+# given a stronger master of its kind (flow/drive_sizing.tcl), from release 1.7. At 0.6 ns (run A7) buffers
+# of drive 2 and 4 on 0.2 to 0.36 pF were still among the 20 slowest stages.
+set eco_slew_max 0.45
 set hold_buffer_percent_max 5
 
 # ROUTING
