@@ -438,7 +438,7 @@ In S10 sign-off read +0.015 ns of hold at table 0's ``A_DIN[24]`` at the fast co
 Two-lane derivative
 -------------------
 
-``wsc_top_l2`` is a second level for 8x drives: the same RTL with ``LANES`` = 2 under a top name of its own, so that both blocks can sit in one library, at the specification's 155 MHz core clock with six 256x32 macros (two statistics macros for each lane, two tables). Its ports, budgets and pin order are the four-lane block's, and what differs at the ports is in the interface note (Winnipeg-WSC interface, section Two-lane level). The four-lane level stays as released: main rebuilds release 1.4's routed DEF byte for byte, and ``make def_check`` compares its SHA-256.
+``wsc_top_l2`` is a second level for 8x drives: the same RTL with ``LANES`` = 2 under a top name of its own, so that both blocks can sit in one library, at the specification's 155 MHz core clock with six 256x32 macros (two statistics macros for each lane, two tables). Its ports, budgets and pin order are the four-lane block's, and what differs at the ports is in the interface note (Winnipeg-WSC interface, section Two-lane level). The four-lane level stayed as released while the level was built: main rebuilt release 1.4's routed DEF byte for byte, and ``make def_check`` compared its SHA-256. From release 1.6 both levels are rebuilt together, and ``make def_check`` compares each level's routed DEF with the current release's.
 
 The level's top, its bench and its functional constraints are generated from the four-lane files by ``scripts/level_copy.py``, which changes the module's name and the lane count's default in the top, the module that the bench builds as ``dut``, and the core period in the constraints. Every other line is the four-lane file's, and ``--check`` fails when a copy has drifted. Its design file is ``designs/wsc_top_l2.json`` and its sign-off configuration ``signoff/wsc_top_l2.toml``, which includes the specification's limits for the level.
 
@@ -572,7 +572,7 @@ The margins come from the same comparison on the routed layout (run H2), endpoin
 
 The router's hold repair also pads ends that already meet its margin, to keep slack in hand. On the routed layout of run D7 that put hold buffers on 27 of the 33 notch outputs, as in release 1.4, although sign-off reads their hold far above the margin. The level's ECO stage therefore repairs only the ends under its margin, which the flow reads within 0.042 ns of sign-off (run D8: the ECO added no hold buffer, 2 notch outputs are behind a hold buffer, and the layout has 354 hold buffers, 0.57% of cell area).
 
-Release 1.4's reading of ports and its ECO repair stay as they are in the four-lane level, since changing them would move that layout. Both are listed for a later four-lane release.
+Release 1.4's reading of ports and its ECO repair stayed as they were in the four-lane level, since changing them would have moved that layout. Release 1.6 took both to the four-lane level, and release 1.7 reads the output hold at both corners at both levels (section Clock roots and closure).
 
 Scan and crossings
 ~~~~~~~~~~~~~~~~~~
@@ -618,6 +618,52 @@ Verification and review
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A checker fails a run if the registers that the dispatch and the event counters sample change between core_clk edges, or if the core side enters or leaves the read-channel reset on an edge other than the second or third after rd_rst_n changes. Every bench build of the project's make targets binds it at both levels, and ``make reset_checks`` binds it into the synthesized and the layout netlists; sign-off's own bench runs go without it, since sign-off takes no bench that reaches inside the block. The bench adds cases for the fall of rd_rst_n at points across the core_clk cycle, for the FIFO at several fills and pointer values, and for a core reset at the first, a middle and the last entry of a pass (Winnipeg-WSC testbench). The review rows W1 and on work concrete cases through this section (Winnipeg-WSC design review).
+
+Clock roots and closure (release 1.7)
+-------------------------------------
+
+Release 1.7 changes the layout of both levels and nothing that a port or the bench can see. The RTL, the bench, the outline, the pins and the pin order stay as released in 1.6. The causes below were read on release 1.6 rebuilt from its commit (run record "Release 1.7: causes").
+
+Clock roots
+~~~~~~~~~~~
+
+Each functional clock pin drives its test clock mux (``sg13g2_mux2_2``, as ``wsc_clock_mux`` instantiates it), and the mux stands in the row beside the pin. core_clk's mux drives a root buffer (``sg13g2_buf_16``) beside it, and the tree is built from that buffer's output. rd_clk and wr_clk have no root buffer of their own, since their trees hang from the mux directly, as in release 1.5. The floorplan places these cells, fixed, and marks them and the nets between them as kept, so that no later stage moves, resizes or buffers them. Only the scan clock's repeaters are joined to a mux's scan input after the floorplan, which changes neither its master nor its place.
+
+In release 1.6 the tree builder had taken the core_clk mux 1.3 mm from its pin into the middle of the lanes, sized it down to ``sg13g2_mux2_1``, and driven the pin's wire with its own ``sg13g2_buf_8`` and ``sg13g2_buf_4``. These three stages took 1.05 ns of the latest register's 3.17 ns (late arrival, slow corner). With the mux at the pin the trunk from the pin to the lanes is the tree's own, driven by the root buffer and the tree's repeaters.
+
+The mux stays at the pin also in scan shift: scan_clk reaches each mux by its own branch of repeaters from the south edge, and the shift balance then delays the earlier trees (Winnipeg-WSC clock trees, routing and hand-off, section Scan clock). No port buffer stands between a clock pin and its mux. The mux's input loads the pin as little as a buffer's would, and a buffer there added 0.14 ns of insertion at the slow corner.
+
+The flow checks on the routed layout that every clock-root cell has the master, place and orientation that the floorplan gave it, and that no other cell hangs on the nets between them.
+
+Clock gates
+~~~~~~~~~~~
+
+The tree builder balances a gated branch against the free registers, so a clock gate is clocked ahead of its registers by its own delay and that of the tree below it. For the lanes' configuration gates, which clock about 160 registers each, this is 0.8 to 1.0 ns, and the gate's enable has the rest of the cycle. In release 1.6 the enable of lane 3's gate lost 2.65 ns in two repair inverters (``sg13g2_inv_2`` into 0.44 pF and ``sg13g2_inv_1`` into 0.11 pF) on its way from the packet unit's tap registers, and ended at +0.063 ns.
+
+The placer weighs a gate's enable and leaves its clock output, an ideal net until the trees are built, out of account. In the first runs of release 1.7 each lane's pipeline gate therefore stood 0.6 to 1.0 mm from the centroid of its 383 registers, near the dispatch that drives its enable. The tree below such a gate begins with a long trunk that the global route prices apart from the tree's own estimate, and the hold repair on the global routes then padded up to 0.46 ns of skew between neighbouring lanes with 670 hold buffers. Before the trees are built, every gate is moved to the centroid of the registers and gates that it clocks and legalized there, which took those 670 down to 121. The gate's lead over its registers is then that of a short subtree, and its enable carries the wire to the gate, which has most of the cycle.
+
+The enable paths are kept fast:
+
+- Weak drivers. On the routed layout every data driver whose output edge at the slow corner is slower than 0.45 ns takes the smallest stronger master of its kind that brings it under that value, and a driver without a stronger master is buffered by the repair of limits under a transition limit of the same value. The flow sets that limit for itself, and sign-off keeps the library's.
+- Clock-gating checks. The router's setup repair does not take a gate's enable as an end. After the ECO's first rounds, on the extraction of their new routes, the weak drivers are sized once more, and every gate whose enable has less setup slack than the ECO's margin (0.35 ns) gets the drivers of its worst path strengthened one step at a time, slowest stage first, for at most 12 steps or until no driver on the path has a stronger master. This round comes before the shift round, in func, and hold is read again after it.
+
+Output hold by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow moves each output's minimum delay so that the router reads its hold as sign-off does (Winnipeg-WSC clock trees, routing and hand-off, section Hold repair). That credit is the spread of the reference register's clock path, which is larger at the slow corner, and one output delay serves both corners. Up to release 1.6 the fast corner's credit served both, so the slow corner read every output low, and the ECO's shift round padded notch outputs that sign-off passes. From release 1.7 each output's delay is moved until the lower of its two readings equals the lower of sign-off's two, so a hold repair pads an output only where sign-off's own worse corner is under the margin.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop on VSS over the workload rose from 0.099% in release 1.4 to 0.188% in release 1.6 (run S13). Its peak sat at the core_clk root that the tree builder had made in the middle of the lanes, where a ``sg13g2_buf_16`` with 0.43 pF of load, its leaf buffers and the schedule's taps crowd a few rows below a bank macro. The grid itself is unchanged. With the root at the pin the peak is expected to follow the clock-tree buffers of the lanes instead, and release 1.7's run gives both rails.
+
+Targets of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Four lanes: worst setup at least +0.10 ns at 5.882 ns, hold met in both modes at both corners, power at most 38.0 mW.
+- core_clk's latest register at most 2.7 ns from the pin at the slow corner at both levels, in sign-off's timing with the driving cell and in the flow's views without it. rd_clk and wr_clk as in release 1.6 or earlier, skew within 0.6 ns.
+- Fewer hold buffers than release 1.6 (612 at four lanes, 159 at two), notch outputs behind a hold buffer only where sign-off needs one.
+- Two lanes: setup, hold, insertion, hold buffers and power no worse than release 1.6.
 
 RTL freeze
 ----------
