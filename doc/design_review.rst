@@ -1,7 +1,7 @@
 Winnipeg-WSC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). For the two-lane level ``wsc_top_l2``, a fifth round read the requirements and the plan with its section Two-lane derivative, and worked an 8x stream at the slot limit, a 16x stream that skips, each reset alone and a swap at two lanes, scan shift, the skew schedule at both corners and both ends of its landing, the hold margins and the outline through it at 6.45 ns (V1 to V9). For release 1.6 a sixth round read the requirements and the plan with its section Reset fixes, and worked through it at 5.882 ns (four lanes) and 6.45 ns (two lanes) the fall of rd_rst_n across the core_clk cycle, core and read-channel resets in each order, pulses under and at the minimum width with either clock stopped, the FIFO at each fill and across a wrap, a core reset at each point of an update pass, TABLE_WRITE, the joint reset and wr_rst_n alone, scan shift and the new crossing (W1 to W11). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second round read the plan and the requirements again, without running anything, and found four more cases (S1 to S4). For release 1.3 a third round read the requirements and the plan with its new section Power, and worked the bank's skipped accesses, the new clock gates, the delay line's ring, each reset alone and scan shift through them (T1 to T10). For release 1.4, the 170 MHz grade, a fourth round read the requirements and the plan with its section Speed grade, and worked the scheduled offsets, the port budgets, the crossings, the loops and the power through it at 5.882 ns in both modes and at both corners (U1 to U9). For the two-lane level ``wsc_top_l2``, a fifth round read the requirements and the plan with its section Two-lane derivative, and worked an 8x stream at the slot limit, a 16x stream that skips, each reset alone and a swap at two lanes, scan shift, the skew schedule at both corners and both ends of its landing, the hold margins and the outline through it at 6.45 ns (V1 to V9). For release 1.6 a sixth round read the requirements and the plan with its section Reset fixes, and worked through it at 5.882 ns (four lanes) and 6.45 ns (two lanes) the fall of rd_rst_n across the core_clk cycle, core and read-channel resets in each order, pulses under and at the minimum width with either clock stopped, the FIFO at each fill and across a wrap, a core reset at each point of an update pass, TABLE_WRITE, the joint reset and wr_rst_n alone, scan shift and the new crossing (W1 to W11). For release 1.7 a seventh round read the requirements and the plan with its section Clock roots and closure, and worked scan shift with the muxes at the pins, the insertion target and the skew schedule with the root at the core_clk pin, the clock-gating and weak-driver rules on concrete paths, the output hold credit at both corners, the kept cells through the later steps and an ECO, and the two-lane level (X1 to X13). The table keeps each failing case, its severity, the fix now in the specification, and the test or run that covers it. Runs are the testbench's ``+test=`` names (see the testbench notes).
 
 .. list-table::
    :header-rows: 1
@@ -287,6 +287,72 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - done as proposed: the interface (section Resets) states that a read-channel reset under the least width, or while core_clk is stopped, may leave the core side out of the reset or bring it in late, and that the edges of the W + 1 words after the gap are then measured on wrong samples, with undefined statistics
      - ``read_reset_fifo`` runs resets while core_clk is stopped and checks the joined stream against the model; the wrong windows after a short pulse lie outside the interface's rules and are not run
+
+   * - X1
+     - The plan sets core_clk's latest register at 2.7 ns from the pin without a budget. In release 1.6 the stages from the pin to the mux took 1.05 ns of 3.17 ns (late arrival), so the mux, the root buffer and the trunk from the pin to the lanes must fit in about 0.58 ns if the tree below stays as it was, and sign-off adds the driving cell at the port, which the flow's views leave out
+     - medium
+     - done: the plan gives the pins (core_clk at x = 2256 um on the south edge at four lanes, 2335 um at two), says that 2.7 ns is release 1.7's goal under the specification's 3.0 ns, and gives both figures for each run, from the pin in the flow's views and with the driving cell in sign-off's timing. The mux and root buffer take 0.36 ns at the pin (run A8)
+     - the project's clock check (limit 2.7 ns) and sign-off's clock figures in runs A4, A8 and S14
+   * - X2
+     - With the root at the pin the plan does not say where the skew schedule's taps hang or how an offset is built; delay on the register side would count against the insertion target, and at +0.10 ns of setup a statistics macro may land only about 0.12 ns late
+     - medium
+     - done as built: the taps hang on nets of the tree below the root buffer (the mux's output at rd_clk and wr_clk), chosen by the schedule's trials as before, and only where even the root net is too late for a macro is the register tree delayed by root delay buffers, which take the root net's loads. The routed landing of every scheduled pin is reported with each run
+     - the project's clock check (every landing within 0.15 ns of its target) and the statistics read's routed slack in the flow's path classes, runs A8 and S14
+   * - X3
+     - With the muxes kept at the pins, the shift balance of the three trees can only add delay on the scan_clk branches, and the plan names neither the paths that need the balance, nor its corner, nor the scan ports' budgets
+     - low
+     - no change: the balance serves the functional crossings between the trees, which shift times on scan_clk (FIFO words and pointers, the swap handshake), and is made at the slow corner. The scan ports have budgets in the shift constraints (5.0 ns late, 0 early). The balance and its delay cells are in the layout notes (section Scan clock)
+     - sign-off's hold and setup in shift at both corners, and the project's scan shift simulation through all chains, in runs A8 and S14
+   * - X4
+     - Strengthening an enable path's drivers cannot remove a long wire's own delay, the launch register's late skew or the depth of the comparison logic, and the plan gives no stop rule or fallback; the gates' enables are no repair ends before the ECO
+     - medium
+     - partly done: the weak-driver rule and the repair of limits under the flow's transition limit buffer long wires before the gating step, which stops after 12 steps or when no driver on the path has a stronger master; the gates now stand at the centroid of their registers. The enables are still no ends of the setup repair before the ECO, which is left open
+     - the ECO's net report lists each gating check under the margin and what was resized; sign-off's setup in runs A8 and S14
+   * - X5
+     - The clock-gating round runs after the hold repair with no hold check after it, and the drivers that it strengthens also feed other ends
+     - medium
+     - done: the round comes after the func hold round and before the shift round, and hold is read again at both corners after it, with a warning under the ECO's margin; the shift round and the load round follow, and the mode reports time hold in both modes at both corners on the result
+     - the flow's mode reports and sign-off's hold in both modes at both corners, runs A8 and S14
+   * - X6
+     - The plan does not give the weak-driver rule's place in the ECO's order, and does not exempt the hold buffers
+     - low
+     - done: the rule runs in the ECO's first round, before the hold rounds, and again on the new routes before the shift round; hold buffers are left out of it
+     - as X5
+   * - X7
+     - The plan does not define the drivers that the weak-driver rule covers (macro outputs, ports, tie cells, synchronizer stages) or what happens when even the largest master falls short
+     - low
+     - done: the rule sizes standard cells only, which leaves out macro pins and ports, and never a kept, fixed, clock or hold cell. A synchronizer's flop may take a stronger master, which adds no stage. A driver that its largest master leaves over the limit is buffered by the repair of limits or shows in the slow-stage report
+     - the slow-stage report of each routed layout (``runs/r0_slow_stages.txt`` and the run record of release 1.7's layouts)
+   * - X8
+     - The weak-driver rule upsizes drivers on paths with slack, which costs power with about 0.35 mW left under the 38.0 mW goal at the plan's last figure
+     - low
+     - measured: at the final limit of 0.45 ns the rule resized 1,326 cells at four lanes and 730 at two in the ECO's first round (run A8); sign-off's power at the workload is in the run record of release 1.7's layouts and in run S14
+     - sign-off's power figure and goal, runs A8 and S14
+   * - X9
+     - One output delay per port serves both corners. With the lower of the two readings matched to sign-off's lower, a port whose uncredited reading is lowest at the slow corner while sign-off's worse corner is the fast one is padded for the slow corner and can be left failing at the fast one
+     - medium
+     - done as proposed for the single value: the credit is read at both corners and the smaller taken, so the router never reads an output above sign-off at either corner, exactly at the fast corner where outputs bind, and low at the slow one. A session per corner, which would read both exactly, is left open
+     - sign-off's hold at both corners, and the notch outputs behind a hold buffer (none at either level in run A8)
+   * - X10
+     - The plan does not list the kept nets; the trees and the taps need the root nets free, an antenna diode on a kept net would trip the check, and the plan does not say on which databases the check runs
+     - low
+     - done: the floorplan writes the kept cells and nets (the port's net, and at core_clk the net from the mux to the root buffer); the trees' root nets are kept only while the placement's repairs run. The kept nets are a few microns long and need no diode. The check runs on the detailed route (make ci) and on the final layout (sign-off's project checks)
+     - ``make check_clock_roots`` and ``clock_root_check``, which fail on release 1.6's layout (nine differences) and on a routed layout edited to put an sg13g2_mux2_1 at the core_clk root
+   * - X11
+     - An ECO that must move or strengthen a root cell has no way past the check
+     - low
+     - open: such an ECO would write its own record of the root cells beside its script; release 1.7 has none
+     - none
+   * - X12
+     - At two lanes the table macros scheduled earliest stand at the east end, far from a root at the pin, and the offsets' fast-to-slow ratio was measured on an earlier tree
+     - medium
+     - measured: the two-lane core_clk pin is at x = 2335 um, east of the middle, and the routed landings of all twelve scheduled pins at the slow and fast corners are reported with each run; the offsets were not derived again
+     - the project's clock check at two lanes (landing within 0.15 ns), runs B5 and S14
+   * - X13
+     - Earlier sections of the plan still say that the four-lane level stays as released and that main rebuilds release 1.4's DEF byte for byte
+     - low
+     - done: those sections now say what held up to release 1.6, and ``make def_check`` compares each level with release 1.7's DEF
+     - ``make def_check`` at both levels
 
 Checked by the reviewers and found to hold: the forwarding depth of the read-modify-write, the overflow-free field widths, the four-cycle table read, the lane slot counts at 1x, 8x and 16x, the pin counts against the edge lengths, hold at the statistics macro inputs at the slow corner, the hold-buffer estimate, and static IR drop on the Metal1 rails between TopMetal1 straps.
 
