@@ -104,3 +104,13 @@ reason = "release 1.7 rebuilds the cells, the clock trees and the wiring from th
 # OUTLINE
 # The goal die_area_um2 at most 2,321,924 um2, the L fixed from the level's first synthesis at 62%
 # utilization (Winnipeg-WSC floorplan, section Two-lane outline), comes from the level's limits.
+
+# RELEASE 1.7
+# No worse than release 1.6 (run S13): setup +0.374 ns at 6.45 ns, 24.69 mW at the workload.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.374
+
+[[goal]]
+figure = "power_mw"
+max = 24.69

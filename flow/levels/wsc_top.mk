@@ -6,8 +6,8 @@ SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/offsets.sdc
 TB_BUILD := build/tb
 
-# Routed DEF of release 1.6 (run G4, rebuilt by the release run), which main keeps building byte for byte
-RELEASED_DEF_SHA256 := 72aed04395700f3e4b5f135a0368af54e06cefeb004520c5a6f6676883ce7ff2
+# Routed DEF of release 1.7 (run A8, rebuilt by the release run), which main keeps building byte for byte
+RELEASED_DEF_SHA256 := b10d739d8ed90b56aa31e96dfd238ce9b3d05321d425ccdf4e7e22e8e0d558c0
 CHECK_BUILD := build/checks
 CI_BENCH_EXTRA := line_mutants sim-extra
 SIGNOFF_INPUTS := frozen_base

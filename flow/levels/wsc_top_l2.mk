@@ -9,8 +9,8 @@ TB_BUILD := build/tb_l2
 LINE_MUTANT_CASES := tests/cases_l2
 CHECK_BUILD := build/checks_l2
 
-# Routed DEF of release 1.6 (run J3, rebuilt by the release run), which main keeps building byte for byte
-RELEASED_DEF_SHA256 := b98fa672e254c173be460740b0a79798a65e7e277f682bec2ab8c8f0a62c0360
+# Routed DEF of release 1.7 (run B5, rebuilt by the release run), which main keeps building byte for byte
+RELEASED_DEF_SHA256 := a89aa30e77e546f873bdc80bf8f00e1bb8257d7c8751babadb51823eb8074116
 CI_BENCH_EXTRA := line_mutants sim-extra
 SIGNOFF_INPUTS := frozen_base
 HANDOFF_AGAINST_FROZEN := 1
