@@ -79,7 +79,7 @@ Clock offsets cannot move the slack of a register that feeds itself, so the one-
 Clock trees
 -----------
 
-The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``). The clock gates are sinks of their clock's tree, and their branches are balanced with the rest of it: from release 1.3 there are 68, 59 on core_clk, 8 on rd_clk (the FIFO words) and 1 on wr_clk (the table port's entry), each with a tree of its own below it. The spare groups stay locked from their placement on, but are set to placed while the trees are built, because the tree builder treats locked cells as obstructions: with them locked it moved the core_clk port buffer off the pin and sized the root chain down, and core_clk arrived 0.31 ns later (run record "Run C1: the later core_clk tree of release 1.1"). They are put back where they stood and locked again before the tree cells are legalized. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
+The macro clock pins are taken off their nets before the trees are built, so that the tree builder balances registers only. The three trees start at the test clock muxes (``u_core_clock_mux.u_cell``, ``u_rd_clock_mux.u_cell``, ``u_wr_clock_mux.u_cell``), and from release 1.7 core_clk's at the root buffer behind its mux (section Clock roots and gates from release 1.7). The clock gates are sinks of their clock's tree, and their branches are balanced with the rest of it: from release 1.3 there are 68, 59 on core_clk, 8 on rd_clk (the FIFO words) and 1 on wr_clk (the table port's entry), each with a tree of its own below it. The spare groups stay locked from their placement on, but are set to placed while the trees are built, because the tree builder treats locked cells as obstructions: with them locked it moved the core_clk port buffer off the pin and sized the root chain down, and core_clk arrived 0.31 ns later (run record "Run C1: the later core_clk tree of release 1.1"). They are put back where they stood and locked again before the tree cells are legalized. Leaf clusters hold 8 sinks at most, the library's fanout limit, and gate copies are barred so that each clock keeps its mux as its only root.
 
 The skew schedule then hangs each macro on its own tree. Each macro gets a short chain of buffers whose input goes to an earlier net of the tree. The last buffer stands beyond the keep-out on the macro's pin side and drives both clock pins. Where the tapped net is more than 200 um away, a wire driver stands at that net's driver, so that the tree sees one more input, and the chain that sets the delay follows it at the macro. The wire driver is the smallest buffer whose slew at the far end of the wire stays within 0.12 ns at the slow corner, because the estimate can misprice a long clock wire by 30% and a weak buffer turns that into delay. The script tries the nearest and latest candidate nets and chains of rising delay on the timer, keeps the one that lands nearest the target, and measures every macro again once all are placed. Where even the root net is too late, the whole register tree of that clock is delayed by buffers at its root. wr_clk needed four in run S5, three in run S7 and two in run S8, with the wire drivers: its 55 registers sit close to the mux, and without them no net of its tree is early enough for the table read ports to be clocked 0.5 ns before the registers.
 
@@ -139,6 +139,15 @@ The two-lane level changed three things in hold repair (Winnipeg-WSC plan, secti
 In run G4, the first four-lane run with every repair held to the margin, the block had 612 hold buffers against 1,458 in release 1.5. The ECO's shift round found notch outputs under its margin at both corners (``wpg_entry[21]`` at 0.018 ns slow and 0.029 ns fast) and put hold buffers on 11 of them, 5 of which drive the port directly, against 27 outputs driven by one (33 with one on their chain) in release 1.5. The credit is one value per output for both corners, taken at the fast corner, so the slow corner still reads outputs lower than sign-off does, by the growth of the reference register's clock spread, and an output that reads under the margin only there is padded although sign-off's slow corner has room. A credit per corner needs constraints per corner, which the flow's timer does not take in one mode.
 
 The ECO's fourth round (from release 1.6) sizes up each driver that is within 5% of its capacitance limit on the corner-scaled extraction once the hold rounds are done, and routes its nets again. A buffer that the first round adds goes where its locked neighbours leave room, which can be far from where the repair placed it: in runs G1 and G2 one such ``sg13g2_buf_1`` drove 0.30 pF once routed, and sign-off read 336 fF at the slow corner against 300 fF.
+
+Clock roots and gates from release 1.7
+--------------------------------------
+
+Up to release 1.6 the tree builder treated each clock mux as a cell of its tree. It moved the core_clk mux up to 1.3 mm from its pin, sized it down to ``sg13g2_mux2_1`` and drove the pin's wire with buffers of its own choice (run record "Release 1.7: causes"). From release 1.7 the floorplan places each mux in the row beside its pin, with core_clk's ``sg13g2_buf_16`` root buffer beside it, fixed and kept (dont_touch) with the nets between them. The floorplan writes ``clock_roots.txt``, and ``scripts/check_clock_roots.py`` compares every routed layout with it. The placement's repairs would buffer the root buffer's output for the fanout limit, so the nets that drive the trees are kept while they run and freed for the tree builder. The skew schedule's root delay buffers take the root net's loads, and the scan clock's repeaters are joined to a kept mux's scan input with the mux freed for that step alone.
+
+Before the trees are built, every clock gate is moved to the centroid of the registers and gates that it clocks. The placer had left each lane's pipeline gate 0.6 to 1.0 mm from its 383 registers, near the dispatch that drives its enable, and the global route's hold repair then padded the skew that the long trunk below the gate showed on the global routes (run record "Runs A1 to A8 and B1 to B5: layouts of release 1.7").
+
+The ECO's first round sizes every data driver whose output edge is slower than 0.45 ns at the slow corner to the smallest stronger master of its kind that brings it under, and the repair of limits buffers the rest under a transition limit of that value, which only the flow sets. After the func hold round, a round of its own sizes the weak drivers once more on the new routes and strengthens the drivers on the worst path of every clock gate whose enable is under the 0.35 ns setup margin, since the router's setup repair does not take those checks as ends. Each round repairs antennas on its new global routes. The ECO's net report lists the sized drivers and the gating checks, and ``reports/5_3_eco_slow_stages.txt`` the 20 slowest single stages of the result.
 
 Metal-only change on a released layout
 ---------------------------------------

@@ -446,3 +446,53 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers at each level; 0 DRC markers at both levels (main and extra rules); density rules fail without fill
      - 961,924 and 711,065
      - "Run S13: release 1.6"
+   * - R0
+     - 792e7de (release 1.6), rebuilt at both levels in a checkout of its own
+     - the whole flow, DEFs byte for byte those of release 1.6; probes of the clock roots, the worst path, the slow stages and the IR peaks on its stage databases
+     - +0.062 in the flow (+0.089 at sign-off, run S13)
+     - 0
+     - +0.054 (fast, shift)
+     - 0
+     - 44 notch-pin markers
+     - 961,924
+     - "Release 1.7: causes"
+   * - A4
+     - flow of 3054511 to e182a6a before commit (clock roots, ECO sizing at 0.6 ns), RTL of 792e7de
+     - detailed route and ECO, whole sign-off
+     - +0.272 at sign-off
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 964,920
+     - "Runs A1 to A8 and B1 to B5: layouts of release 1.7"
+   * - A6
+     - as A4, with the clock gates at their registers' centroid and the late ECO round in func
+     - detailed route and ECO, whole sign-off (antenna failed on one net)
+     - +0.300 at sign-off
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 957,810
+     - "Runs A1 to A8 and B1 to B5: layouts of release 1.7"
+   * - A8
+     - flow of db165f6 (release 1.7), four lanes
+     - detailed route and ECO, SIGNOFF PASS with --record
+     - +0.292 at sign-off
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 962,579
+     - "Runs A1 to A8 and B1 to B5: layouts of release 1.7"
+   * - B5
+     - flow of db165f6 (release 1.7), two lanes
+     - detailed route and ECO, SIGNOFF PASS with --record
+     - +0.486 at sign-off
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 719,021
+     - "Runs A1 to A8 and B1 to B5: layouts of release 1.7"
