@@ -496,3 +496,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers
      - 719,021
      - "Runs A1 to A8 and B1 to B5: layouts of release 1.7"
+   * - S14
+     - c9f3804 (release 1.7)
+     - make signoff for both levels in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS wsc_top and wsc_top_l2 (31 passed each), lock, frozen against release 1.6, goals and record passed, project checks passed at both; DEFs those of A8 and B5; hand-off of both levels; full DRC of both GDS and density of the four-lane GDS; idle and measuring-window power
+     - +0.292 (wsc_top), +0.486 (wsc_top_l2) at sign-off
+     - 0
+     - +0.048 and +0.086 (fast)
+     - 0
+     - 44 notch-pin markers at each level; 0 DRC markers at both levels (main and extra rules); density rules fail without fill
+     - 962,579 and 719,021
+     - "Run S14: release 1.7"
