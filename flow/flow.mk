@@ -234,6 +234,30 @@ route_report: $(foreach stage,5_2_detail_route 5_3_eco,$(FLOW_REPORTS)/$(stage)_
                   $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/$(stage)_$(mode)_timing.txt)) \
               $(FLOW_REPORTS)/5_3_eco_slow_stages.txt
 
+# HOLD TRACE
+# Where the tree stage's hold repair spent its buffers: every hold buffer of its database with the pin
+# that its chain pads, in insertion order, and for the pins of the first HOLD_TRACE_COUNT buffers (one
+# round's count, read from the stage's log) the worst hold path at the fast corner and the clocks of its
+# registers on the database before the repair. Reads the stage databases as they stand; builds nothing.
+HOLD_TRACE_COUNT ?=
+.PHONY: hold_trace
+hold_trace:
+	@test -n "$(HOLD_TRACE_COUNT)" || { echo "hold_trace: give HOLD_TRACE_COUNT, the buffers of the round to trace"; exit 1; }
+	@test -f $(FLOW_BUILD)/4_4_cts_repair.odb -a -f $(FLOW_BUILD)/4_3_scan_clock.odb || { echo "hold_trace: no tree stage databases in $(FLOW_BUILD)"; exit 1; }
+	$(FLOW_ENV) TRACE_DB=$(FLOW_BUILD)/4_4_cts_repair.odb TRACE_OUT=$(FLOW_REPORTS)/hold_trace_ends.txt \
+	    $(PNR_RUN) -log $(FLOW_LOGS)/hold_trace_ends.log flow/hold_trace_ends.tcl
+	grep -v '^#' $(FLOW_REPORTS)/hold_trace_ends.txt | head -n $(HOLD_TRACE_COUNT) | cut -d' ' -f3 | cut -d, -f1 \
+	    | sed 's/\\//g' > $(FLOW_REPORTS)/hold_trace_pins.txt
+	$(FLOW_ENV) TRACE_DB=$(FLOW_BUILD)/4_3_scan_clock.odb TRACE_ENDS=$(FLOW_REPORTS)/hold_trace_pins.txt \
+	    TRACE_OUT=$(FLOW_REPORTS)/hold_trace_clocks.txt $(PNR_RUN) -log $(FLOW_LOGS)/hold_trace_clocks.log flow/hold_trace_clocks.tcl
+
+# The same clocks for a list of pins from elsewhere (another release's round), on this build's database
+.PHONY: hold_trace_given
+hold_trace_given:
+	@test -f "$(HOLD_TRACE_PINS)" || { echo "hold_trace_given: give HOLD_TRACE_PINS, a file of pins"; exit 1; }
+	$(FLOW_ENV) TRACE_DB=$(FLOW_BUILD)/4_3_scan_clock.odb TRACE_ENDS=$(HOLD_TRACE_PINS) \
+	    TRACE_OUT=$(FLOW_REPORTS)/hold_trace_clocks_given.txt $(PNR_RUN) -log $(FLOW_LOGS)/hold_trace_given.log flow/hold_trace_clocks.tcl
+
 # The slowest single stages of the routed layout at the slow corner
 $(FLOW_REPORTS)/5_3_eco_slow_stages.txt: $(call content,flow/slow_stages.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_3_eco $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_slow_stages.log flow/slow_stages.tcl
