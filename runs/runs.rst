@@ -506,3 +506,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers at each level; 0 DRC markers at both levels (main and extra rules); density rules fail without fill
      - 962,579 and 719,021
      - "Run S14: release 1.7"
+   * - S15
+     - c9f3804 (release 1.7)
+     - run S14 repeated on a new build machine: SIGNOFF PASS wsc_top and wsc_top_l2 (31 passed each), the project's checks passed, the same check lines and figures as S14
+     - +0.292 (wsc_top), +0.486 (wsc_top_l2) at sign-off
+     - 0
+     - +0.048 and +0.086 (fast)
+     - 0
+     - 44 notch-pin markers at each level
+     - 962,579 and 719,021
+     - "Run S15: release run S14 repeated"
+   * - R1
+     - flow of this commit on run S15's builds of c9f3804 and 792e7de
+     - tree stage databases of both releases at two lanes read for their hold buffers
+     - not timed
+     - not timed
+     - fast corner before the tree stage's hold repair: 54 of 56 padded register inputs under 0.1 ns in release 1.7, none in release 1.6
+     - not routed
+     - not routed
+     - not changed
+     - "Run R1: the two-lane hold buffers of release 1.7"
