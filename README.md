@@ -37,6 +37,8 @@ Timing is at the slow corner (1.08 V, 125 C) and hold at the fast corner (1.32 V
 
 The plan's estimate of about 105,000 cells was not reached with every function of the plan built. The design was neither padded nor cut, and the ceiling at freeze is twice the built figure of release 1.0 (Winnipeg-WSC plan, section Size). The integration notes (Winnipeg-WSC integration notes, and Winnipeg-WSC two-lane integration notes) give the pins by edge, the grid and its share of the IR-drop limit, the clocks and the skew schedule with the path behind each offset, and the power by group and unit.
 
+Run S15 repeated release run S14 on a new build machine at the same commit and thread count: the same sign-off verdicts and figures, the same routed DEFs byte for byte, and every hand-off file with S14's digest but the GDS (run record "Run S15: release run S14 repeated").
+
 ## Open items
 
 Both levels:
@@ -71,7 +73,7 @@ Four lanes:
 
 Two lanes:
 
-- The level has 165 hold buffers against release 1.6's 159 (0.27% against 0.24% of cell area), so release 1.7's aim of fewer is missed at two lanes. 54 of the ends behind a hold buffer are bank registers (3 in release 1.6), and the tree stage's func round inserts 65 (30 in release 1.6). This was not traced further, and only one flow was built against it.
+- The level has 165 hold buffers against release 1.6's 159 (0.27% against 0.24% of cell area, 2% allowed), so release 1.7's aim of fewer is missed at two lanes. The reason (run R1): the tree stage's function round puts in 65 (30 in release 1.6), since release 1.7's core_clk tree clocks the bank registers 0.044 to 0.073 ns after the registers that feed them at the fast corner, and 54 of the 56 register inputs that the round pads stood under its 0.1 ns margin, against none of the same inputs on release 1.6's database; global routing then needs 20 (48). Which of release 1.7's changes, the clock gates at their registers' centroid or the root at the pin, set the bank registers later was not separated, and no flow was built against it.
 - The per-lane values of the 16x stream and of the no-gap streams of `read_reset` and `core_reset` are checked only as sums over the lanes, since the lane of each edge there follows the FIFO's crossing timing, which the ports do not fix.
 - The two-lane `core_reset_run` places its reset on core_clk edge 18 after the restart, at the early end of the window of edges 17 to 26 on which the RTL passes. A lane or bank pipeline two edges longer fails it, and a queue that drains earlier would leave nothing queued at the reset without failing it (Two-lane testbench cases, section Core reset inside runs).
 
