@@ -8,6 +8,19 @@ ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL=$(LEVEL) is none of $(LEVELS))
 endif
 include flow/levels/$(LEVEL).mk
+
+# THE KIT
+# The kit's root and the OpenROAD flow's folder come from the environment. Without it every kit path would start at the root folder
+# and the first stage that reads one would fail far from the cause, so make stops here instead.
+ifeq ($(strip $(PDK_ROOT)),)
+$(error PDK_ROOT is not set: it names the folder that holds the kit's ihp-sg13g2 folder)
+endif
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref),)
+$(error PDK_ROOT=$(PDK_ROOT) holds no ihp-sg13g2/libs.ref)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2),)
+$(error FLOW_HOME=$(FLOW_HOME) holds no platforms/ihp-sg13g2, the OpenROAD flow's platform files)
+endif
 BUILD_DIR := build/$(TOP)
 SYNTH_DIR := $(BUILD_DIR)/synth
 EQUIV_DIR := $(BUILD_DIR)/equiv

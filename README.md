@@ -116,7 +116,7 @@ A release is rebuilt from its own commit, in a checkout and a build folder of it
 
 This clones the repository at `COMMIT` into `FOLDER`, points `FOLDER/build` at `BUILD` when it is given, and runs `make layout` there (or the targets named), which ends with `build/wsc_top/final.odb`, `final.def`, the GDS and the views. A folder that already holds another commit, or local changes, is refused. `scripts/release_build.sh COMMIT FOLDER BUILD signoff` is the release run itself. The release notes give each release's command.
 
-Tools needed: the installed sign-off command `signoff` (the project's sign-off, in which only SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
+Tools needed: the installed sign-off command `signoff` (the project's sign-off, in which only SIGNOFF PASS counts as signed off), the synthesis, place-and-route, simulation and equivalence tools, OpenROAD and KLayout for pictures and the GDS, Verilator, Python 3.11, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`. `make` stops at once when either is unset or does not hold them.
 
 ## Tools and release history
 
