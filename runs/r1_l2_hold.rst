@@ -1,7 +1,7 @@
 Run R1: the two-lane hold buffers of release 1.7
 ================================================
 
-Release 1.7 aimed at fewer hold buffers than release 1.6 at both levels. At four lanes it has 357 against 612. At two lanes it has 165 against 159 (run S14), and this run traces where the six more came from. It read the stage databases of two builds made in run S15: release 1.7 (commit c9f3804) and release 1.6, rebuilt from 792e7de in the same run as the ``[frozen]`` start, whose routed DEF is release 1.6's byte for byte. The probes are ``make LEVEL=wsc_top_l2 hold_trace`` and ``hold_trace_given`` (``flow/hold_trace_ends.tcl``, ``flow/hold_trace_clocks.tcl``), run from the flow of this commit with ``FLOW_BUILD`` at each build; their output is ``runs/r1_hold_trace.txt``.
+Release 1.7 aimed at fewer hold buffers than release 1.6 at both levels. At four lanes it has 357 against 612. At two lanes it has 165 against 159 (run S14), and this run traces where the six more came from; run R2, below, separates the two changes of the clock tree. It read the stage databases of two builds made in run S15: release 1.7 (commit c9f3804) and release 1.6, rebuilt from 792e7de in the same run as the ``[frozen]`` start, whose routed DEF is release 1.6's byte for byte. The probes are ``make LEVEL=wsc_top_l2 hold_trace`` and ``hold_trace_given`` (``flow/hold_trace_ends.tcl``, ``flow/hold_trace_clocks.tcl``), run from the flow of this commit with ``FLOW_BUILD`` at each build; their output is ``runs/r1_hold_trace.txt``.
 
 Hold buffers by round
 ---------------------
@@ -46,7 +46,45 @@ The trace follows each buffer of the round to the pin that its chain pads, and t
 
 So release 1.7's core_clk tree clocks the bank registers 0.04 to 0.07 ns later, at the fast corner, than the registers that feed them, and the round pads those short paths to its margin. At global routing release 1.6's function round then put in 41 buffers and release 1.7's 11; the ends of those rounds were not traced.
 
+Run R2: the gates left in place
+-------------------------------
+
+To separate the two changes, run R2 built the two-lane level with release 1.7's flow from a scratch checkout of cec6449 whose ``flow/cts.tcl`` skipped the move of the clock gates to their registers' centroid, the clock roots staying at the pins, through the ECO on 4 threads. Its tree, routing and hold were read as above (``runs/r2_hold_trace.txt``) and from its stage reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7 (gates moved, run S15's build)
+     - run R2 (gates in place)
+   * - hold buffers after the trees, function and shift
+     - 65 and 80
+     - 40 and 110
+   * - hold buffers at global routing and in the ECO
+     - 20 and 0
+     - 8 and 0
+   * - hold buffers in all
+     - 165
+     - 158
+   * - the 56 register inputs of release 1.7's round: capture less launch latency, fast corner
+     - 0.044 to 0.073 ns, 54 under the margin
+     - -0.010 to +0.035 ns, none under the margin
+   * - core_clk at global routing, slow corner: mean, latest, skew (ns)
+     - 1.691, 1.799, 0.193
+     - 1.760, 1.824, 0.127
+   * - core_clk skew at global routing, fast corner (ns)
+     - 0.146
+     - 0.074
+   * - worst setup after the ECO, core_clk, flow's timing (ns)
+     - +0.370
+     - +0.339
+   * - worst hold after the ECO, fast corner, flow's timing (ns)
+     - +0.091
+     - +0.094
+
+So at two lanes the move of the gates is what clocks the lanes' gated registers earlier than the bank registers that they feed, and with the gates in place the level has one hold buffer fewer than release 1.6, with less skew, for 0.031 ns of setup in the flow's timing and a latest core_clk register 0.025 ns later. At four lanes the same move took the global route's function round from 670 hold buffers to 121 (run A5), which is why release 1.7 makes it at both levels. Run R2 was not routed to sign-off, and its setup and hold in sign-off's timing were not read.
+
 What was not done
 -----------------
 
-Which of release 1.7's changes set the bank registers later (the clock gates moved to their registers' centroid, or the core_clk root at the pin with its kept root nets) was not separated: that needs a layout with one change alone. The skew at the fast corner between the lane registers and the bank registers was not read after routing. The count stays open against the aim (fewer than 159); the block's hold buffers are 0.27% of the standard-cell area against the 2% allowed.
+The skew at the fast corner between the lane registers and the bank registers was not read after routing. The count stays open against the aim (fewer than 159); the block's hold buffers are 0.27% of the standard-cell area against the 2% allowed.

@@ -526,3 +526,13 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - not routed
      - not changed
      - "Run R1: the two-lane hold buffers of release 1.7"
+   * - R2
+     - cec6449 with the clock gates' move to their centroid skipped (scratch checkout), two lanes
+     - detailed route and ECO, flow's timing only
+     - +0.339 (flow's timing; release 1.7 +0.370)
+     - 0
+     - +0.094 (fast, flow's timing)
+     - 0
+     - 44 notch-pin markers
+     - 716,497
+     - "Run R1: the two-lane hold buffers of release 1.7", section Run R2
