@@ -76,7 +76,7 @@ CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed on the release
 Open at release 1.7
 ~~~~~~~~~~~~~~~~~~~
 
-- At two lanes the level has 165 hold buffers against release 1.6's 159, so the aim of fewer is missed there. Run R1 traced it to the tree stage's function round (65 buffers against 30): release 1.7's core_clk tree clocks the bank registers 0.044 to 0.073 ns after the registers that feed them at the fast corner, where release 1.6's clocked the same pairs within 0.025 ns of each other; which change of release 1.7 did so was not separated.
+- At two lanes the level has 165 hold buffers against release 1.6's 159, so the aim of fewer is missed there. Run R1 traced it to the tree stage's function round (65 buffers against 30): release 1.7's core_clk tree clocks the bank registers 0.044 to 0.073 ns after the registers that feed them at the fast corner, where release 1.6's clocked the same pairs within 0.025 ns of each other; run R2 (the gates left in place, not taken to sign-off) showed the gates' move to their registers' centroid as the cause, with 158 hold buffers without it.
 - The rd_clk tree's latest register is 0.003 ns later than in release 1.6 in the four-lane views (clock ports undriven), and earlier by the clock check and in sign-off's timing.
 - The output hold credit is one value for both corners (design review X9), the clock gates' enables are no repair ends before the ECO (X4), and an ECO that must move a clock-root cell has no record of its own (X11).
 - Neither GDS carries metal fill, so both fail the kit's minimum global density rules. The chip's fill must cover the blocks.

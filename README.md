@@ -73,7 +73,7 @@ Four lanes:
 
 Two lanes:
 
-- The level has 165 hold buffers against release 1.6's 159 (0.27% against 0.24% of cell area, 2% allowed), so release 1.7's aim of fewer is missed at two lanes. The reason (run R1): the tree stage's function round puts in 65 (30 in release 1.6), since release 1.7's core_clk tree clocks the bank registers 0.044 to 0.073 ns after the registers that feed them at the fast corner, and 54 of the 56 register inputs that the round pads stood under its 0.1 ns margin, against none of the same inputs on release 1.6's database; global routing then needs 20 (48). Which of release 1.7's changes, the clock gates at their registers' centroid or the root at the pin, set the bank registers later was not separated, and no flow was built against it.
+- The level has 165 hold buffers against release 1.6's 159 (0.27% against 0.24% of cell area, 2% allowed), so release 1.7's aim of fewer is missed at two lanes. The reason (run R1): the tree stage's function round puts in 65 (30 in release 1.6), since release 1.7's core_clk tree clocks the bank registers 0.044 to 0.073 ns after the registers that feed them at the fast corner, and 54 of the 56 register inputs that the round pads stood under its 0.1 ns margin, against none of the same inputs on release 1.6's database; global routing then needs 20 (48). Run R2, the same flow with the clock gates left where the placer put them, separated the cause: without the gates' move to their registers' centroid the level has 158 hold buffers and less core_clk skew, for 0.031 ns less setup in the flow's timing (not taken to sign-off). The move stays at both levels in release 1.7, since at four lanes it took the global route's hold buffers from 670 to 121; making it for the four-lane level alone is left to a later release.
 - The per-lane values of the 16x stream and of the no-gap streams of `read_reset` and `core_reset` are checked only as sums over the lanes, since the lane of each edge there follows the FIFO's crossing timing, which the ports do not fix.
 - The two-lane `core_reset_run` places its reset on core_clk edge 18 after the restart, at the early end of the window of edges 17 to 26 on which the RTL passes. A lane or bank pipeline two edges longer fails it, and a queue that drains earlier would leave nothing queued at the reset without failing it (Two-lane testbench cases, section Core reset inside runs).
 
