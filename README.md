@@ -90,7 +90,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 - the cases outside sign-off's bench runs, with the reset checker bound (`make sim-extra`, which runs `config_change` and the reset cases of release 1.6 at four lanes, and these with `idle`, `core_reset_run` and the two `lanes2` cases at two lanes)
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan, clock-root and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`)
 
-`.ci/run` from a clean clone with an empty `HOME` passed on release 1.7's commit c9f3804 in 33.5 minutes (2,009 s), sharing the machine with the release run. It passed again on 0801f1b (the integration notes, run records S15 and R1 and the hold trace, which leave the layout and the bench as released) in 43.9 minutes (2,634 s), alone on a new build machine; where the extra ten minutes went was not traced. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
+`.ci/run` from a clean clone with an empty `HOME` passed on release 1.7's commit c9f3804 in 33.5 minutes (2,009 s), sharing the machine with the release run. It passed again on 0801f1b (the integration notes, run records S15 and R1 and the hold trace, which leave the layout and the bench as released) in 43.9 minutes (2,634 s), alone on a new build machine; where the extra ten minutes went was not traced. On cec6449 (the Makefile's check of `PDK_ROOT` and `FLOW_HOME`) it passed in 51.2 minutes (3,069 s), sharing the machine with run R2 for part of the time; the commits after it change records and documents only. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
 `make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make LEVEL=wsc_top_l2` builds the two-lane level, and `make LEVEL=wsc_top_l2 TARGET` runs any of the targets below at that level. `make signoff` and `make ci` run both levels.
 
