@@ -4,6 +4,7 @@ module wsc_packet #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   both_rst_n,
     input  logic                   test_enable,
 
     // command and response streams
@@ -431,11 +432,9 @@ module wsc_packet #(
             clear_addr     <= '0;
             counters_clear <= 1'b0;
             update_start   <= 1'b0;
-            swap_request   <= 1'b0;
         end else begin
             counters_clear <= 1'b0;
             update_start   <= 1'b0;
-            swap_request   <= 1'b0;
 
             if (draining) begin
                 if (drain_left == '0) begin
@@ -472,13 +471,24 @@ module wsc_packet #(
                     OP_UPDATE: begin
                         update_start <= 1'b1;
                     end
-                    OP_SWAP: begin
-                        swap_request <= 1'b1;
-                    end
                     default: begin
                     end
                 endcase
             end
+        end
+    end
+
+    // SWAP STROBE
+    // The update unit's swap request and table-loaded flag are kept through a core reset alone and load
+    // on this strobe, so it is kept through that reset too and changes only on core_clk edges. It is
+    // the one register that samples the command logic, which the core reset clears at once: a reset
+    // that falls in the cycle before the strobe's edge can leave it either way, or metastable for up to
+    // a cycle, and both registers then take the one value that it settled to.
+    always_ff @(posedge clk or negedge both_rst_n) begin
+        if (!both_rst_n) begin
+            swap_request <= 1'b0;
+        end else begin
+            swap_request <= accepted && (opcode == OP_SWAP);
         end
     end
 

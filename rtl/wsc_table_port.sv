@@ -54,12 +54,40 @@ module wsc_table_port (
 
     assign in_gap = sampled && !addr_valid && (quiet_count == 2'd3);
 
+    // GAP DECISION
+    // The table select and the record of a taken swap are kept through a reset of this side, so they
+    // must not load on in_gap, which that reset changes at once. They load on swap_gap instead, which
+    // equals in_gap on every edge but changes only on wr_clk edges: gap_ready is the gap less its
+    // latest sample, taken one edge ahead from the counter, and last_valid is that latest sample,
+    // taken from the port. Neither is cleared by this side's reset. gap_ready is the one register that
+    // samples the counter, which the reset clears at once: a reset that falls in the cycle before an
+    // edge can leave it either way, or metastable for up to a cycle, and both registers then take the
+    // one value that it settled to. While the reset is held the counter reads no gap, so gap_ready
+    // falls on the first edge, and a swap can be taken on that edge only if the gap had been reached
+    // and the request arrived on the last edge before the reset fell.
+    logic gap_ready;
+    logic last_valid;
+    logic swap_gap;
+
+    always_ff @(posedge clk or negedge both_rst_n) begin
+        if (!both_rst_n) begin
+            gap_ready  <= 1'b0;
+            last_valid <= 1'b0;
+        end else begin
+            gap_ready  <= sampled && !addr_valid && quiet_count[1];
+            last_valid <= wpg_addr_valid;
+        end
+    end
+
+    assign swap_gap = gap_ready && !last_valid;
+
     // SWAP HANDSHAKE
     // The acknowledgement is the table select. It and the record of a taken swap see only the reset
     // of both domains together, so an active table stays in service through a reset of this side.
     logic request;
     logic table_select;
     logic swap_taken;
+    logic swap_take;
 
     wsc_sync u_req_sync (
         .clk      (clk),
@@ -68,11 +96,13 @@ module wsc_table_port (
         .sync_out (request)
     );
 
+    assign swap_take = swap_gap && (request != table_select);
+
     always_ff @(posedge clk or negedge both_rst_n) begin
         if (!both_rst_n) begin
             table_select <= 1'b0;
             swap_taken   <= 1'b0;
-        end else if (in_gap && (request != table_select)) begin
+        end else if (swap_take) begin
             table_select <= request;
             swap_taken   <= 1'b1;
         end

@@ -421,6 +421,7 @@ module wsc_top #(
     ) u_packet (
         .clk               (clk_core),
         .rst_n             (core_rst_sync_n),
+        .both_rst_n        (both_core_rst_n),
         .test_enable       (scan_en),
         .pkt_in_valid      (pkt_in_valid),
         .pkt_in_ready      (pkt_in_ready),

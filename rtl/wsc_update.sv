@@ -113,7 +113,9 @@ module wsc_update #(
 
     // SWAP HANDSHAKE
     // These registers see only the reset of both domains together, so a reset of either side alone
-    // neither creates nor loses a swap.
+    // neither creates nor loses a swap. Their load enable is the packet unit's swap strobe, which that
+    // reset alone does not clear either, so a core reset cannot change it between core_clk edges and
+    // the two registers always take a swap together.
     logic request;
     logic acknowledge;
 
@@ -142,7 +144,10 @@ module wsc_update #(
     // Set when a pass starts or a TABLE_WRITE writes its first entry. Cleared once the last entry of a
     // pass or of a complete TABLE_WRITE is written, and once a TABLE_WRITE that began with the flag
     // clear has taken its last word. Like the swap handshake it sees only the reset of both domains
-    // together, so a core reset that cuts a pass or a write short keeps it.
+    // together, so a core reset that cuts a pass or a write short keeps it. Its set and clear conditions
+    // come from registers that the core reset clears at once, so a reset that falls just before an edge
+    // on which one of them holds can leave it either way, or metastable; every register that reads it is
+    // then in the core reset itself until two edges after the reset ends, by when it has settled.
     // The clear waits one edge after the macro has taken the last write (review W2): a core reset
     // that could have cut that write clears the strobes behind it first.
     logic last_write;
