@@ -670,7 +670,7 @@ Each domain has its own active-low reset, on the edge of its interface: ``rd_rst
    * - ``rd_rst_n`` alone
      - Empties the input FIFO, restarts the delay line fill and clears the classifier's history, on ``core_clk`` edges from the second or third after the fall. Every word is measured whole or not at all, wherever the fall lands in the ``core_clk`` cycle, and the counters agree with the words and edges taken. Measurement state, statistics and counters are kept. ``rd_rst_n`` must stay low for at least six ``core_clk`` cycles while ``core_clk`` runs. The first word taken after the release is the one on the third ``rd_clk`` edge (the fourth if the rise meets the first edge's recovery window).
    * - ``core_rst_n`` alone
-     - Stops measurement, clears counters, registers and pending commands, empties the input FIFO and restarts the delay line fill. ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it. Statistics, table contents, the active table and a pending swap are kept.
+     - Stops measurement, clears counters, registers and pending commands, empties the input FIFO and restarts the delay line fill. ``pkt_in_ready`` is low during the reset and on the first three ``core_clk`` edges after it, so a waiting command word is taken on the fourth. Statistics, table contents, the active table and a pending swap are kept. A SWAP or UPDATE taken in the last cycles before the reset may be lost or take effect, and STATUS shows which.
    * - ``wr_rst_n`` alone
      - ``wpg_entry_valid`` goes low, and addresses sampled during the reset and on the two ``wr_clk`` edges after the release get no answer. The active table and a pending swap are kept.
    * - ``core_rst_n`` and ``wr_rst_n`` together

@@ -202,7 +202,7 @@ bits       field
 11:0       number of data words that follow
 =========  ==========
 
-Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG, 5 INCOMPLETE (from release 1.6: a SWAP refused because the shadow table is incomplete, see Resets). A command with a status other than OK has no effect and its response has no data words. The words of a refused packet are still taken up to its last word. Checks are made in this order: opcode, length, argument, busy, incomplete.
+Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG, 5 INCOMPLETE (from release 1.6: a SWAP refused because the shadow table is incomplete, see Resets). A command with a status other than OK has no effect, with one exception (an overlong TABLE_WRITE, see below), and its response has no data words. The words of a refused packet are still taken up to its last word. Checks are made in this order: opcode, length, argument, busy, incomplete.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -274,12 +274,12 @@ Status codes: 0 OK, 1 BUSY, 2 BAD_OPCODE, 3 BAD_LENGTH, 4 BAD_ARG, 5 INCOMPLETE 
      - none
      - writes shadow table entries first to first + n - 1, modulo 256
 
-BAD_LENGTH is given when the number of payload words differs from the table, and for TABLE_WRITE when it has no payload or more than 256 words (only the first 256 are then written, and the status is still BAD_LENGTH). BAD_ARG is given for an unknown register, a write to a read-only register, an entry count n of 0 or above 256, and a lane at or above ``LANES``. Unused argument and payload bits are ignored.
+BAD_LENGTH is given when the number of payload words differs from the table, and for TABLE_WRITE when it has no payload or more than 256 words (only the first 256 are then written, or none when the command is busy; the status is BAD_LENGTH either way). BAD_ARG is given for an unknown register, a write to a read-only register, an entry count n of 0 or above 256, and a lane at or above ``LANES``. Unused argument and payload bits are ignored.
 
 Busy rules
 ~~~~~~~~~~
 
-A command is refused with BUSY when it meets work that uses the same memory port or state. The STATUS register shows each condition.
+A command is refused with BUSY when it meets work that uses the same memory port or state. The STATUS register shows each condition. TABLE_WRITE is judged at its header and every other command after its last word, so a condition that ends in between may still refuse it.
 
 .. list-table::
    :header-rows: 1
@@ -466,13 +466,13 @@ Each domain has its own active-low reset, asserted asynchronously and released a
    * - ``rd_rst_n`` alone
      - the read-channel side takes no word while ``rd_rst_n`` is low; the core side of the front end (the input FIFO's read side, the delay line and the classifier) enters the reset on the second or third ``core_clk`` edge after ``rd_rst_n`` falls and leaves it on the second or third edge after it rises; while in reset the FIFO's read side takes every word written so far as read and hands none on, so the FIFO is empty when the reset ends; the delay line's fill restarts and the classifier's history is cleared; edges resume once the delay line has filled again (the dropped words are counted in DISCARDED_WORDS); measurement state, statistics and counters are kept
    * - ``core_rst_n`` alone
-     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides (both pointers return to zero) and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and for two ``core_clk`` edges after it; statistics and table contents, the active table, a pending swap, the table-loaded state and the shadow-incomplete flag (STATUS bit 8) are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
+     - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides (both pointers return to zero) and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and on the first three ``core_clk`` edges after it, so a waiting command word is taken on the fourth; a SWAP or UPDATE taken in the last cycles before the reset may be lost or take effect, and STATUS shows which; statistics and table contents, the active table, a pending swap, the table-loaded state and the shadow-incomplete flag (STATUS bit 8) are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
    * - ``wr_rst_n`` alone
      - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap, whether a table was ever put into service and the shadow-incomplete flag are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A write that goes on across the reset is answered from the table that it started with.
    * - ``core_rst_n`` and ``wr_rst_n`` together
      - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, shadow-incomplete flag clear, ``wpg_entry_valid`` low until the first swap; both tables keep their contents, so the shadow holds whatever a pass or a TABLE_WRITE that the reset cut left in it (undefined after power-up), bit 8 reads 0 whatever it holds, and the first SWAP must follow a TABLE_WRITE of 256 entries or a complete pass; both resets must be low together for at least 10 ns
 
-The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise (the fourth, when the rise falls within the recovery window of the first of those edges).
+The first access after a reset ends: a command word presented in the first cycle after ``core_rst_n`` rises waits for ``pkt_in_ready`` and is then taken normally; a table address in the first cycle after ``wr_rst_n`` rises gets no answer; a read-channel word in the first cycle after ``rd_rst_n`` rises is ignored, and the first word taken is the one on the third ``rd_clk`` edge after the rise (the fourth, when the rise falls within the recovery window of the first of those edges). After ``core_rst_n`` rises, the first read-channel word taken is also the one on the third ``rd_clk`` edge.
 
 Read-channel reset and the core side (from release 1.6). Every register of the front end's core side changes only on a ``core_clk`` edge, also when it enters or leaves the read-channel reset, and the dispatch, the edge queue at two lanes, the lanes and the counters (which follow ``core_rst_n`` alone) sample it on those same edges. A word whose edges the classifier releases before the front end enters the reset is taken whole: each edge goes to a lane (or, at two lanes, to the queue, or is skipped and counted there) with its entry address and window. Words still in the FIFO, the delay line or the classifier when the front end enters the reset are dropped whole and none of their edges is released. WORDS counts a word when the delay line takes it from the FIFO and DISCARDED_WORDS when it drops it while filling, SHORT_RUN_EDGES counts the edges that the classifier skips as it releases a word, so the counters agree with the words and edges taken, wherever in the ``core_clk`` cycle ``rd_rst_n`` falls. The FIFO's write pointer is kept through the read-channel reset and only a core reset returns it to zero; the read side, while in reset, takes the synchronized write pointer as its own. No word that was never written, or was already read, reaches the delay line. Which words around the fall are the last ones taken depends on the phase of ``rd_clk`` against ``core_clk``, which the ports do not fix; the words that the read-channel side takes from the third ``rd_clk`` edge after the rise are all taken, since the core side has left the reset by then at any ``rd_clk`` up to 132 MHz. The core side enters the reset only while ``core_clk`` runs: ``rd_rst_n`` must stay low for at least six ``core_clk`` cycles while ``core_clk`` runs, so that the core side sees it and the FIFO's write side has settled its copy of the read pointer before it takes a word again. A shorter pulse, or one while ``core_clk`` is stopped, may leave the core side out of reset, or bring it into the reset late, on the first edges after ``core_clk`` restarts, which then restarts the fill as a normal reset does. When the core side stays out of the reset, the read-channel side still drops the words sampled while ``rd_rst_n`` was low, the classifier joins the words before and after the gap, and the delay line pairs the decisions of the W + 1 words after the gap with samples of the wrong words, so the statistics of their edges are not defined.
 
