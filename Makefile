@@ -79,10 +79,12 @@ CI_EARLY_DEF = $(FLOW_BUILD)/3_3_place.def
 
 .PHONY: ci ci_function ci_layout ci_early check_flow
 
-# The routed flow's slack and router markers at its last stage, less what signoff/pending lists.
-check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt
-	python3 scripts/check_flow.py --timing $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
-	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --pending signoff/pending
+# The routed flow's slack in both modes and its router markers at its last stage, less what
+# signoff/pending lists. The function mode is read from the flow's own table, shift from its mode report.
+check_flow: $(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt $(FLOW_BUILD)/reports/$(FINAL_STAGE)_shift_timing.txt
+	python3 scripts/check_flow.py --timing func=$(FLOW_BUILD)/reports/$(FINAL_STAGE)_timing.txt \
+	    --timing shift=$(FLOW_BUILD)/reports/$(FINAL_STAGE)_shift_timing.txt \
+	    --drc $(FLOW_BUILD)/reports/$(FINAL_STAGE)_drc.rpt --level $(TOP) --pending signoff/pending
 
 .PHONY: ci_level level_copies
 ci: level_copies

@@ -70,10 +70,10 @@ $(FLOW_BUILD)/3_2_scan_stitch.odb: $(call content,flow/scan_stitch.tcl) $(FLOW_B
 $(FLOW_BUILD)/3_3_place.odb: $(call content,flow/place.tcl) $(FLOW_BUILD)/3_2_scan_stitch.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place.log flow/place.tcl
 
-$(FLOW_REPORTS)/3_3_place_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
+$(FLOW_REPORTS)/3_3_place_timing.txt: $(call content,flow/report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=3_3_place $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/3_3_place_routed_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
+$(FLOW_REPORTS)/3_3_place_routed_timing.txt: $(call content,flow/report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/3_3_place.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=3_3_place ROUTE_ESTIMATE=1 $(PNR_RUN) -log $(FLOW_LOGS)/3_3_place_route_estimate.log flow/report.tcl
 
 # PICTURES AND CHECKS
@@ -262,22 +262,22 @@ hold_trace_given:
 $(FLOW_REPORTS)/5_3_eco_slow_stages.txt: $(call content,flow/slow_stages.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_3_eco $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_slow_stages.log flow/slow_stages.tcl
 
-$(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON))
+$(FLOW_REPORTS)/4_4_cts_repair_timing.txt: $(call content,flow/report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=4_4_cts_repair $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/5_2_detail_route_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON))
+$(FLOW_REPORTS)/5_2_detail_route_timing.txt: $(call content,flow/report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_2_detail_route $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/5_3_eco_timing.txt: $(call content,flow/report.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
+$(FLOW_REPORTS)/5_3_eco_timing.txt: $(call content,flow/report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON))
 	$(FLOW_ENV) STAGE=5_3_eco $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_report.log flow/report.tcl
 
-$(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+$(FLOW_REPORTS)/4_4_cts_repair_%_timing.txt: $(call content,flow/mode_report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/4_4_cts_repair.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=4_4_cts_repair MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/4_4_cts_repair_$*_report.log flow/mode_report.tcl
 
-$(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+$(FLOW_REPORTS)/5_2_detail_route_%_timing.txt: $(call content,flow/mode_report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/5_2_detail_route.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=5_2_detail_route MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_2_detail_route_$*_report.log flow/mode_report.tcl
 
-$(FLOW_REPORTS)/5_3_eco_%_timing.txt: $(call content,flow/mode_report.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
+$(FLOW_REPORTS)/5_3_eco_%_timing.txt: $(call content,flow/mode_report.tcl flow/slack_table.tcl) $(FLOW_BUILD)/5_3_eco.odb $(call content,$(FLOW_COMMON)) $(call content,$(FLOW_CLOCKS))
 	$(FLOW_ENV) STAGE=5_3_eco MODE=$* $(PNR_RUN) -log $(FLOW_LOGS)/5_3_eco_$*_report.log flow/mode_report.tcl
 
 final_image: $(FLOW_REPORTS)/final.png

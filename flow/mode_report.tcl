@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/timing_summary.tcl
+source flow/slack_table.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db $build_dir/$stage.odb
@@ -82,6 +83,11 @@ puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "hold_buffers %d" [llength $hold_buffers]]
 puts $report [format "hold_buffer_area_um2 %.1f" $total_area]
 puts $report [format "hold_buffer_area_pct %.2f" [expr {100.0 * $total_area / $cell_area}]]
+
+puts $report ""
+puts $report "Slack by path group, setup over both corners"
+puts $report [slack_header]
+write_group_rows $report [dict keys $corner_libs]
 close $report
 
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 \

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
+source flow/slack_table.tcl
 set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
 # Stages from the clock tree on are timed with propagated clocks.
@@ -37,45 +38,10 @@ proc cells_or_ports {pattern} {
     }
 }
 
-# Worst slack, failing endpoints and their total for one set of paths
-proc slack_summary {arguments} {
-    if {"-path_delay" ni $arguments} {
-        lappend arguments -path_delay max
-    }
-    set paths [find_timing_paths {*}$arguments -group_path_count 1000000 \
-                   -endpoint_path_count 1 -slack_max 1e9]
-    set worst ""
-    set failing 0
-    set total 0.0
-    foreach path $paths {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-        if {$slack < 0} {
-            incr failing
-            set total [expr {$total + $slack}]
-        }
-    }
-    return [list $worst $failing $total [llength $paths]]
-}
-
+# PATH GROUPS AND HOLD
 set summary [open $report_dir/${stage}_timing.txt w]
-puts $summary [format "%-18s %10s %10s %8s %8s" group wns_ns tns_ns failing ends]
-
-# CLOCKS
-foreach clock {core_clk rd_clk wr_clk} {
-    lassign [slack_summary [list -path_group $clock]] worst failing total count
-    if {$worst eq ""} {
-        puts $summary [format "%-18s %10s" $clock none]
-        continue
-    }
-    puts $summary [format "%-18s %10.3f %10.3f %8d %8d" $clock $worst $total $failing $count]
-}
-
-# HOLD
-foreach corner [dict keys $corner_libs] {
-    lassign [slack_summary [list -path_delay min -scenes $corner]] worst failing total count
-    puts $summary [format "%-18s %10.3f %10.3f %8d %8d" hold_$corner $worst $total $failing $count]
-}
+puts $summary [slack_header]
+write_group_rows $summary [dict keys $corner_libs]
 
 # GROUPS BY FUNCTION
 foreach {name from to} $report_groups {
@@ -90,12 +56,7 @@ foreach {name from to} $report_groups {
         if {[llength $to_objects] == 0} { error "report group $name: $to matches nothing" }
         lappend arguments -to $to_objects
     }
-    lassign [slack_summary $arguments] worst failing total count
-    if {$worst eq ""} {
-        puts $summary [format "%-18s %10s" $name none]
-    } else {
-        puts $summary [format "%-18s %10.3f %10.3f %8d %8d" $name $worst $total $failing $count]
-    }
+    puts $summary [slack_row $name [slack_summary $arguments]]
     report_checks {*}$arguments -path_delay max -group_path_count $report_path_count \
         -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 3 > $report_dir/${stage}_paths_$name.txt
 }

@@ -43,7 +43,7 @@ Run S15 repeated release run S14 on a new build machine at the same commit and t
 
 Both levels:
 
-- `signoff/pending` holds one row of the project's own, `flow_router_markers`. The router's own checker reports 44 markers where the notch-edge pins touch the L's edge, because it models the area outside the die polygon as an obstruction. Sign-off's routing check and DRC find none there, and the pins stay on the edge (run record "Notch pins and the router's markers").
+- `signoff/pending` holds one row of the project's own, `flow_router_markers`. The router's own checker reports 44 markers where the notch-edge pins touch the L's edge, because it models the area outside the die polygon as an obstruction. Sign-off's routing check and DRC find none there, and the pins stay on the edge (run record "Notch pins and the router's markers"). The row names each marker's kind, layer and place, and CI's flow check fails on any marker that does not match it.
 - Sign-off's power figure under-prices the bank macros' port B reads, by about 1.0 mW at the workload at four lanes and about 0.7 mW at two, because it takes the wrapper's `B_MEN` and `B_REN`, which are one net, as independent pins. `scripts/power_breakdown.py` gives the figure with the reads counted beside sign-off's. The goal `power_mw` is met by either (35.94 and about 36.96 mW against 38.0 in run S14, 36.29 and about 37.35 mW in release 1.6). The power check itself passes, so no row of `signoff/pending` can stand for it.
 - Sign-off's mutants at releases 1.6 and 1.7 are 28 of 30 and 18 of 20 at four lanes, and 28 of 30 and 20 of 20 at two. The new survivor at both levels, `u_front_rd_core_reset_sync.stage2` never reset, differs at the ports only for a core reset while `rd_clk` is stopped, which sign-off's bench runs never do. `core_reset_rd_stopped` in `make sim-extra` kills it as a line mutant at both levels.
 - The older survivors, from releases 1.4 and 1.5 (29 of 30 and 18 of 20), are these. A lane's configuration gate held open (`copies_differ` stuck at 1) changes only power, since every register behind it keeps its own load condition. Two are release 1.2's: the saturation of a 32-bit event counter, which no honest bench run can reach, and the power error written on every cycle (`state == POWER_SUM` stuck at 1), which changes no output (Winnipeg-WSC testbench, section Known weaknesses). The survivor that never defers a bank write is killed by `core_reset_run`.
@@ -88,7 +88,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 - the sign-off command's function checks (lock, design, bench, coverage, mutants)
 - the bench on the mutants of chosen RTL lines (`make line_mutants`, at each level on its own cases), namely those of STATUS bit 7, those of release 1.3's power changes with the edge queue's gate, and from release 1.6 those of the shadow-incomplete flag and of the read-channel reset, where a mutant whose lines the level does not build is reported so
 - the cases outside sign-off's bench runs, with the reset checker bound (`make sim-extra`, which runs `config_change` and the reset cases of release 1.6 at four lanes, and these with `idle`, `core_reset_run` and the two `lanes2` cases at two lanes)
-- the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan, clock-root and flow checks, the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`)
+- the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and clock-root checks, the flow check (setup in every path group and hold at both corners, in function and shift mode, and every router marker, each against `signoff/pending`), the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`)
 
 `.ci/run` from a clean clone with an empty `HOME` passed on release 1.7's commit c9f3804 in 33.5 minutes (2,009 s), sharing the machine with the release run. It passed again on 0801f1b (the integration notes, run records S15 and R1 and the hold trace, which leave the layout and the bench as released) in 43.9 minutes (2,634 s), alone on a new build machine; where the extra ten minutes went was not traced. On cec6449 (the Makefile's check of `PDK_ROOT` and `FLOW_HOME`) it passed in 51.2 minutes (3,069 s), sharing the machine with run R2 for part of the time; the commits after it change records and documents only. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
