@@ -186,7 +186,9 @@ price_period_against_area $eco_area_per_period
 # slowed; a driver that has no stronger master of its kind is buffered by the repair of limits under a
 # transition limit of the same value, which the flow sets for itself (sign-off keeps the library's). The
 # clock-gating checks, which the setup repair does not take as ends, come last. The repairs time the
-# corner-scaled extraction, as sign-off does.
+# corner-scaled extraction, as sign-off does. The setup repair only sizes: buffers that it adds are priced
+# on estimated wires, and the routes that they need go round the ones in place (at four lanes, 2,803 of
+# them left a reroute overflow of 1,688 and the worst path 0.5 ns later than the repair had estimated).
 read_corner_parasitics [dict keys $corner_libs]
 lassign [eco_round 1 {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -194,7 +196,7 @@ lassign [eco_round 1 {
     puts "Weak drivers sized: [llength $::sized_drivers]"
     set_max_transition [expr {$eco_slew_max / (1.0 - $repair_slew_margin / 100.0)}] [current_design]
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
     set ::gating_repairs [repair_gating_checks $eco_setup_margin [lindex [dict keys $corner_libs] 0]]
     foreach entry $::gating_repairs {
         puts [format "Clock-gating check %s: %.3f -> %.3f ns, %d cells resized" {*}[lrange $entry 0 2] [llength [lindex $entry 3]]]
