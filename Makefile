@@ -68,9 +68,9 @@ include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # For each level: the function checks, the level's extra bench checks (the four-lane level's line
-# mutants, the cases outside sign-off's bench runs), then the whole flow from the RTL as far as detailed
-# routing, with the early constraint check on its placed design and the equivalence of its routed
-# netlist. Each step stops the run on a failure.
+# mutants, the cases outside sign-off's bench runs, the swap reset test), then the whole flow from the
+# RTL as far as detailed routing, with the early constraint check on its placed design and the
+# equivalence of its routed netlist. Each step stops the run on a failure.
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS := 8

@@ -3,10 +3,12 @@ TB_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
 TB_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 TB_JOBS := 4
 
-# The reset checker reaches inside dut, which sign-off's bench may not do, so the design file leaves it out
-# and every bench build here binds it into the level's top.
+# The reset and swap checkers reach inside dut, which sign-off's bench may not do, so the design file leaves
+# them out and every bench build here binds them into the level's top. The swap checker names RTL signals
+# and is not bound into the netlists.
 TB_RESET_CHECKER := tb/wsc_reset_checks.sv
-TB_CHECKS := $(TB_RESET_CHECKER) tb/wsc_reset_checks_rtl.sv
+TB_SWAP_CHECKER := tb/wsc_swap_checks.sv
+TB_CHECKS := $(TB_RESET_CHECKER) tb/wsc_reset_checks_rtl.sv $(TB_SWAP_CHECKER) tb/wsc_swap_checks_rtl.sv
 TB_CHECK_DEFINES := -DWSC_TOP=$(TOP)
 
 TB_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -82,6 +84,30 @@ endif
 sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 	python3 tb/run_bench.py --design $(DESIGN_JSON) $(TB_EXTRA_ARGS) --jobs $(TB_JOBS) \
 	    --logs $(TB_BUILD)/verilator/extra_runs -- $<
+
+# SWAP UNDER A RESET OF ONE SIDE
+# A testbench of its own drives the level's top and places a write-clock or core reset 1 ns before or
+# after the edges that cross and take a swap, which it finds inside dut. Every run ends with the swap
+# taken whole or not at all, as STATUS and the table port show it, and the checkers are bound.
+SWAP_TB_TOP := wsc_swap_reset_tb
+SWAP_TB_FILES := tb/wsc_swap_reset_tb.sv
+SWAP_BUILD := $(TB_BUILD)/swap_reset
+SWAP_RUNS := write_reset_after_request write_reset_before_request write_reset_before_take \
+             core_reset_after_strobe core_reset_before_strobe core_reset_before_load
+SWAP_VERILATOR_FLAGS := $(filter-out --top-module $(TB_TOP),$(VERILATOR_FLAGS)) --top-module $(SWAP_TB_TOP)
+
+.PHONY: sim-swap-reset
+
+$(SWAP_BUILD)/obj/V$(SWAP_TB_TOP): $(DESIGN_JSON) $(SWAP_TB_FILES) $(TB_CHECKS) $(TB_DESIGN_FILES)
+	rm -rf $(SWAP_BUILD)
+	mkdir -p $(SWAP_BUILD)
+	verilator $(SWAP_VERILATOR_FLAGS) $(TB_CHECK_DEFINES) --Mdir $(SWAP_BUILD)/obj $(addprefix -I,$(TB_DESIGN_INCLUDES)) \
+	    $(TB_DESIGN_FILES) $(TB_CHECKS) $(SWAP_TB_FILES) $(TB_MODELS) >$(SWAP_BUILD)/build.log 2>&1 \
+	    || { grep -m 20 "%Error" $(SWAP_BUILD)/build.log; exit 1; }
+
+sim-swap-reset: $(SWAP_BUILD)/obj/V$(SWAP_TB_TOP)
+	python3 tb/run_bench.py --design $(DESIGN_JSON) $(addprefix --run +test=,$(SWAP_RUNS)) --jobs $(TB_JOBS) \
+	    --logs $(SWAP_BUILD)/runs -- $<
 
 # TWO-LANE LEVEL
 # make sim2 runs the two-lane level's bench runs and its extra runs, from any level.

@@ -9,6 +9,6 @@ TB_BUILD := build/tb
 # Routed DEF of release 1.7 (run A8, rebuilt by the release run), which main keeps building byte for byte
 RELEASED_DEF_SHA256 := b10d739d8ed90b56aa31e96dfd238ce9b3d05321d425ccdf4e7e22e8e0d558c0
 CHECK_BUILD := build/checks
-CI_BENCH_EXTRA := line_mutants sim-extra
+CI_BENCH_EXTRA := line_mutants sim-extra sim-swap-reset
 SIGNOFF_INPUTS := frozen_base
 HANDOFF_AGAINST_FROZEN := 1

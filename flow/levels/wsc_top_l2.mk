@@ -11,6 +11,6 @@ CHECK_BUILD := build/checks_l2
 
 # Routed DEF of release 1.7 (run B5, rebuilt by the release run), which main keeps building byte for byte
 RELEASED_DEF_SHA256 := a89aa30e77e546f873bdc80bf8f00e1bb8257d7c8751babadb51823eb8074116
-CI_BENCH_EXTRA := line_mutants sim-extra
+CI_BENCH_EXTRA := line_mutants sim-extra sim-swap-reset
 SIGNOFF_INPUTS := frozen_base
 HANDOFF_AGAINST_FROZEN := 1

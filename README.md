@@ -88,6 +88,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 - the sign-off command's function checks (lock, design, bench, coverage, mutants)
 - the bench on the mutants of chosen RTL lines (`make line_mutants`, at each level on its own cases), namely those of STATUS bit 7, those of release 1.3's power changes with the edge queue's gate, and from release 1.6 those of the shadow-incomplete flag and of the read-channel reset, where a mutant whose lines the level does not build is reported so
 - the cases outside sign-off's bench runs, with the reset checker bound (`make sim-extra`, which runs `config_change` and the reset cases of release 1.6 at four lanes, and these with `idle`, `core_reset_run` and the two `lanes2` cases at two lanes)
+- the table swap under a reset of one side (`make sim-swap-reset`), a testbench of its own that places a write-clock or core reset 1 ns before or after the edges that cross and take a swap, with the swap checker bound
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and clock-root checks, the flow check (setup in every path group and hold at both corners, in function and shift mode, and every router marker, each against `signoff/pending`), the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`)
 
 `.ci/run` from a clean clone with an empty `HOME` passed on release 1.7's commit c9f3804 in 33.5 minutes (2,009 s), sharing the machine with the release run. It passed again on 0801f1b (the integration notes, run records S15 and R1 and the hold trace, which leave the layout and the bench as released) in 43.9 minutes (2,634 s), alone on a new build machine; where the extra ten minutes went was not traced. On cec6449 (the Makefile's check of `PDK_ROOT` and `FLOW_HOME`) it passed in 51.2 minutes (3,069 s), sharing the machine with run R2 for part of the time; the commits after it change records and documents only. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
@@ -102,7 +103,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 | `make signoff_full_drc`, `make signoff_density` | the kit's main and extra DRC rules, and the density rules, on the same layout |
 | `make power_idle`, `make power_measure`, `make power_breakdown` | idle power, the power while a 16x stream is measured, and the power by group, SRAM port and unit |
 | `make speed_probe` | builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0) |
-| `make sim`, `make sim2`, `make sim-clock-gates` | the bench, the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), and the clock gate checker |
+| `make sim`, `make sim2`, `make sim-clock-gates`, `make sim-swap-reset` | the bench, the two-lane level's runs (`make LEVEL=wsc_top_l2 sim sim-extra`), the clock gate checker, and the swap reset test |
 | `make reset_checks`, `make decap_report` | the reset checker on the synthesized and layout netlists, and the decap report |
 | `make final_image` | the layout picture from the routed DEF |
 
