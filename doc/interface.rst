@@ -468,7 +468,7 @@ Each domain has its own active-low reset, asserted asynchronously and released a
    * - ``core_rst_n`` alone
      - stops measurement, clears counters, registers and pending commands; also empties the input FIFO from both sides (both pointers return to zero) and restarts the delay line fill; ``pkt_in_ready`` is low during the reset and on the first three ``core_clk`` edges after it, so a waiting command word is taken on the fourth; a SWAP or UPDATE taken in the last cycles before the reset may be lost or take effect, and STATUS shows which; statistics and table contents, the active table, a pending swap, the table-loaded state and the shadow-incomplete flag (STATUS bit 8) are kept; edges in flight in the lanes and banks are lost, and from release 1.3 so are the earlier edges of a run of consecutive cycles on one entry that the reset cuts short, whose entry keeps its value from before the run
    * - ``wr_rst_n`` alone
-     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap, whether a table was ever put into service and the shadow-incomplete flag are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A write that goes on across the reset is answered from the table that it started with.
+     - ``wpg_entry_valid`` goes low; addresses sampled while the reset is asserted and on the two ``wr_clk`` edges after ``wr_rst_n`` rises get no answer; the active table, a pending swap, whether a table was ever put into service and the shadow-incomplete flag are kept. No sample of ``wpg_addr_valid`` from before the release counts toward a gap, so a pending swap waits for four low samples taken from the third ``wr_clk`` edge after ``wr_rst_n`` rises, and is taken on the seventh edge at the earliest. A swap that was due on the first ``wr_clk`` edge after ``wr_rst_n`` falls, because its gap and its request were complete on the edge before, is still taken on it. The active table and whether a table was put into service always change together. A write that goes on across the reset is answered from the table that it started with.
    * - ``core_rst_n`` and ``wr_rst_n`` together
      - also returns the table handshake to its start: table 0 active, no swap pending, no table loaded, shadow-incomplete flag clear, ``wpg_entry_valid`` low until the first swap; both tables keep their contents, so the shadow holds whatever a pass or a TABLE_WRITE that the reset cut left in it (undefined after power-up), bit 8 reads 0 whatever it holds, and the first SWAP must follow a TABLE_WRITE of 256 entries or a complete pass; both resets must be low together for at least 10 ns
 

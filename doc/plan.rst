@@ -168,6 +168,13 @@ The swap is a two-phase handshake. The core side toggles a request register on S
 
 The request, the acknowledgement, their synchronizers, the core's table-loaded flag and the wr_clk side's record that a swap was taken are reset only when core_clk and wr_clk are reset together. A reset of either domain alone therefore neither creates nor loses a swap, and a table that was put into service stays in service through a wr_clk reset. ``wpg_entry_valid`` answers an address only after the wr_clk side has taken a swap.
 
+The registers kept through a reset of one domain load in pairs (the table select with the record of a taken swap, the request with the table-loaded flag), so their load enable must not change between clock edges when that reset asserts, or the pair can split. Each pair therefore loads on registers that the reset does not clear either:
+
+- On wr_clk, ``gap_ready`` holds the gap less its latest sample, taken one edge ahead from the gap counter, and ``last_valid`` holds the latest sample of ``wpg_addr_valid``. Together they equal the gap on every edge outside the cycle in which ``wr_rst_n`` falls, so a swap due on the first edge after the fall is still taken on it.
+- On core_clk, the packet unit's one-cycle swap strobe is reset only by the joint reset, so a SWAP accepted on the edge before a core reset still takes effect.
+
+In each domain one register (``gap_ready``, the swap strobe) samples logic that the reset clears at once. A reset that falls just before its edge leaves it either way, or metastable for up to a cycle, and both registers of the pair then take the one value that it settled to. The shadow-incomplete flag is a single register with set and clear conditions that a core reset clears at once. Every register that reads it is itself in the core reset until two edges after the release, so it has settled by then. A checker in every bench build fails a run when either pair's load enable changes between its clock's edges (Winnipeg-WSC testbench, section Swap check).
+
 The update unit writes the shadow table only while no swap is pending, and SWAP is refused while a pass runs. A core reset alone can still cut a pass short, and it keeps the handshake, so up to release 1.5 the shadow then held the entries that the pass wrote and, above them, what it held before, and SWAP was accepted (design review V1). From release 1.6 a shadow-incomplete flag beside the handshake refuses that SWAP (Reset fixes, below).
 
 Pipeline and latencies
@@ -668,7 +675,7 @@ Targets of release 1.7
 RTL freeze
 ----------
 
-The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout. It was opened a second time, for release 1.3, for power changes only: each RTL commit from 94ce0b6 to 8b85b93 names the line of run P0 that calls for it, and function at the ports is unchanged but for what a core reset alone loses (Winnipeg-WSC interface, section Resets). It was opened a third time, for release 1.6, for the two reset fixes of section Reset fixes only; each RTL commit names the review finding (V7, V1, W1, W2 or W10) that calls for it.
+The RTL is frozen at commit 983c06f. The first full pass through routing and sign-off, the coverage report and the bench called for no further change. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The freeze was opened once, for release 1.2, to add STATUS bit 7 (power limited): the firmware reads the block over the packet interface only and could not tell whether the power loop ran into its limit. Commit 6d6ae45 names that reason and shows the diff, and the change was made in metal on release 1.1's layout. It was opened a second time, for release 1.3, for power changes only: each RTL commit from 94ce0b6 to 8b85b93 names the line of run P0 that calls for it, and function at the ports is unchanged but for what a core reset alone loses (Winnipeg-WSC interface, section Resets). It was opened a third time, for release 1.6, for the two reset fixes of section Reset fixes only; each RTL commit names the review finding (V7, V1, W1, W2 or W10) that calls for it. It was opened a fourth time, for release 1.8, for the load enables of the table handshake (section Swap and table handshake), in commit 67e29fd, which names the fault.
 
 The outline is fixed with it. It comes from 62% utilization of the L by the synthesized cells with their scan flops and the ten macros (Winnipeg-WSC floorplan, section Outline):
 
