@@ -195,12 +195,12 @@ FLOW_HANDOFF_FILES = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_VIEW
 
 $(FLOW_REPORTS)/skew_schedule_routed.txt: $(FLOW_BUILD)/final.odb
 
-# RELEASE 1.6 AS THE FROZEN START
-# Release 1.7 keeps release 1.6's outline, pins, pin order and ports at both levels. Release 1.6 is rebuilt
+# RELEASE 1.7 AS THE FROZEN START
+# Release 1.8 keeps release 1.7's outline, pins, pin order and ports at both levels. Release 1.7 is rebuilt
 # from its own commit in a checkout and build folder of its own, one level at a time; sign-off's frozen
 # table and the view comparison read it.
-FROZEN_COMMIT := 792e7de
-FROZEN_RELEASE := 1.6
+FROZEN_COMMIT := c9f3804
+FROZEN_RELEASE := 1.7
 FROZEN_DIR ?= build/release-$(FROZEN_RELEASE)
 FROZEN_BASE ?= $(FROZEN_DIR)/build/$(FLOW_DESIGN)
 FROZEN_FILES := final.def final.gds $(addprefix views/$(FLOW_DESIGN),.lef .v _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc)

@@ -90,16 +90,17 @@ reason = "the read-channel reset, taken as data by a two-flop synchronizer on co
 scheme = "reset"
 from = ["core_rst_n", "rd_rst_n", "wr_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach; on rd_clk the FIFO's input register also samples the read-channel reset's synchronizer as data, one register whose valid bit alone drives the write pointer and the word's clock gate, with one rd_clk period to resolve (review W5)"
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each domain they reach; on rd_clk the FIFO's input register also samples the read-channel reset's synchronizer as data, one register whose valid bit alone drives the write pointer and the word's clock gate, with one rd_clk period to resolve (review W5); the table handshake's register pairs, kept through a reset of one domain, load only on registers that this reset does not clear, of which one in each domain (the table port's gap_ready on wr_clk, the packet unit's swap strobe on core_clk) samples logic that it clears, with one period to resolve"
 
-# BASE LAYERS OF RELEASE 1.7
-# Release 1.7 rebuilds the layout with the clock roots of the floorplan (Winnipeg-WSC plan, section Clock
-# roots and closure) and keeps release 1.6's outline, pins, pin order and ports. The start is release 1.6's routed layout,
-# rebuilt from its commit (make frozen_base), as the DEF written with its final database.
+# BASE LAYERS OF RELEASE 1.8
+# Release 1.8 rebuilds the layout from the RTL with the table handshake's load enables mended (Winnipeg-WSC
+# plan, section Swap and table handshake) and keeps release 1.7's outline, pins, pin order and ports. The
+# start is release 1.7's routed layout, rebuilt from its commit (make frozen_base), as the DEF written with its
+# final database.
 [frozen]
-start = "build/release-1.6/build/wsc_top/final.def"
+start = "build/release-1.7/build/wsc_top/final.def"
 keep = ["pins", "pin_order", "ports", "outline"]
-reason = "release 1.7 rebuilds the cells, the clock trees and the wiring from the clock roots on; the block's boundary is release 1.6's"
+reason = "release 1.8 rebuilds the cells and the wiring from a changed RTL; the block's boundary is release 1.7's"
 
 # SPEED GRADE
 # The core clock of release 1.4, at most 5.882 ns (170 MHz), met with the locked setup uncertainty.
