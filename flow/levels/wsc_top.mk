@@ -6,8 +6,8 @@ SDC_SHIFT := constraints/shift.sdc
 LEVEL_OFFSETS := flow/offsets.sdc
 TB_BUILD := build/tb
 
-# Routed DEF of release 1.7 (run A8, rebuilt by the release run), which main keeps building byte for byte
-RELEASED_DEF_SHA256 := b10d739d8ed90b56aa31e96dfd238ce9b3d05321d425ccdf4e7e22e8e0d558c0
+# Routed DEF of release 1.8 (run E2, rebuilt by the release run), which main keeps building byte for byte
+RELEASED_DEF_SHA256 := 62afeac120e60b54b9037c96660ba3282824a69bacfc467f02b680de28dcec48
 CHECK_BUILD := build/checks
 CI_BENCH_EXTRA := line_mutants sim-extra sim-swap-reset
 SIGNOFF_INPUTS := frozen_base
