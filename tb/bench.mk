@@ -88,12 +88,13 @@ sim-extra: $(TB_BUILD)/verilator/obj/V$(TB_TOP)
 # SWAP UNDER A RESET OF ONE SIDE
 # A testbench of its own drives the level's top and places a write-clock or core reset 1 ns before or
 # after the edges that cross and take a swap, which it finds inside dut. Every run ends with the swap
-# taken whole or not at all, as STATUS and the table port show it, and the checkers are bound.
+# taken whole or not at all, as STATUS and the table port show it, and the checkers are bound. short_gaps
+# places no reset and holds a swap pending through a write whose gaps are one to three cycles long.
 SWAP_TB_TOP := wsc_swap_reset_tb
 SWAP_TB_FILES := tb/wsc_swap_reset_tb.sv
 SWAP_BUILD := $(TB_BUILD)/swap_reset
 SWAP_RUNS := write_reset_after_request write_reset_before_request write_reset_before_take \
-             core_reset_after_strobe core_reset_before_strobe core_reset_before_load
+             core_reset_after_strobe core_reset_before_strobe core_reset_before_load short_gaps
 SWAP_VERILATOR_FLAGS := $(filter-out --top-module $(TB_TOP),$(VERILATOR_FLAGS)) --top-module $(SWAP_TB_TOP)
 
 .PHONY: sim-swap-reset

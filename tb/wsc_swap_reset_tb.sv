@@ -16,6 +16,11 @@ module wsc_swap_reset_tb;
     localparam int WAIT_EDGES = 64;
     localparam int STATUS_POLLS = 40;
     localparam int BURST_WORDS = 24;
+    localparam int GAP_PERIODS = 16;               // periods of the write with short gaps
+    localparam int GAP_PERIOD_CYCLES = 12;
+    localparam int SWAP_AFTER_PERIODS = 2;
+    localparam int PERIODS_AFTER_CROSSING = 8;
+    localparam int CLOSING_WORDS = 8;
 
     localparam logic [7:0] OP_REG_READ = 8'h02;
     localparam logic [7:0] OP_SWAP = 8'h14;
@@ -25,6 +30,9 @@ module wsc_swap_reset_tb;
     localparam logic [7:0] TABLE_A = 8'hA1;        // first table written, into table 1
     localparam logic [7:0] TABLE_C = 8'hC3;        // into table 0 after the first swap
     localparam logic [7:0] TABLE_B = 8'hB2;        // into table 1 before the swap under test
+
+    // Bursts of 2, 3 and 1 addresses, each followed by a gap of 1, 2 and 3 low cycles (bit 0 first)
+    localparam logic [GAP_PERIOD_CYCLES-1:0] GAP_PATTERN = 12'b000_1_00_111_0_11;
 
     real core_period_ns = 6.45;
     string test_name = "";
@@ -329,6 +337,9 @@ module wsc_swap_reset_tb;
     bit          sampled_valid[longint];
     logic [7:0]  sampled_address[longint];
     logic [31:0] answers[longint];
+    logic [31:0] expected_entries[longint];        // by the edge that sampled the address
+    string       expected_writes[longint];
+    int          checked_answers = 0;
 
     always @(posedge wr_clk) begin
         sampled_valid[wr_edges] = (wpg_addr_valid === 1'b1);
@@ -346,6 +357,17 @@ module wsc_swap_reset_tb;
             fail("wpg_entry_valid is unknown");
         end else if (wpg_entry !== 32'h0) begin
             fail($sformatf("wpg_entry is %08h while wpg_entry_valid is low", wpg_entry));
+        end
+
+        if (expected_entries.exists(source)) begin
+            if (wpg_entry_valid !== 1'b1)
+                fail($sformatf("%s: address %02h sampled on wr_clk edge %0d got no answer on edge %0d",
+                               expected_writes[source], sampled_address[source], source, source + 2));
+            else if (wpg_entry !== expected_entries[source])
+                fail($sformatf("%s: address %02h sampled on wr_clk edge %0d answered %08h on edge %0d, expected %08h",
+                               expected_writes[source], sampled_address[source], source, wpg_entry, source + 2,
+                               expected_entries[source]));
+            checked_answers = checked_answers + 1;
         end
     end
 
@@ -476,9 +498,8 @@ module wsc_swap_reset_tb;
     longint strobe_delay;                 // core_clk edges from the SWAP's last word to the strobe
     longint crossing_edges;               // wr_clk edges from the core's toggle to the crossed request
 
-    // A joint reset, a clean swap that measures the pipeline and the crossing, table 0 written, and a
-    // second joint reset, after which table 1 is written again for the swap under test.
-    task automatic prepare();
+    // A joint reset, a clean swap that measures the pipeline and the crossing, and table 0 written.
+    task automatic first_swap();
         logic [31:0] words[$];
         logic [31:0] status;
         logic [31:0] header;
@@ -526,7 +547,14 @@ module wsc_swap_reset_tb;
             fail("the first SWAP was not taken");
         address_burst("after the first SWAP", 0, 1'b1, TABLE_A);
         table_write(TABLE_C);
+    endtask
 
+    // The first swap, then a second joint reset, after which table 1 is written again for the swap
+    // under test.
+    task automatic prepare();
+        logic [31:0] status;
+
+        first_swap();
         joint_reset(1'b0);
         read_status(status);
         if (status !== 32'h0)
@@ -700,8 +728,103 @@ module wsc_swap_reset_tb;
         end
     endtask
 
+    // SWAP PENDING THROUGH SHORT GAPS
+    // Gaps of one to three low cycles do not end a write, so a swap requested in the middle of one must
+    // wait, and every answer comes from the table that was active when the write began. The pattern's
+    // last gap of three is followed by one more low cycle, which ends the write, and the next write
+    // must then be answered from the new table.
+    bit in_short_gaps = 1'b0;
+    bit gap_write_done = 1'b0;
+
+    task automatic drive_write_cycle(input bit valid, inout int index, input string write,
+                                     input logic [7:0] table_mark);
+        wpg_addr_valid = valid;
+        wpg_addr = valid ? burst_address(index) : 8'h00;
+        @(posedge wr_clk);
+        if (valid) begin
+            expected_entries[wr_edges] = table_entry(table_mark, int'(wpg_addr));
+            expected_writes[wr_edges] = write;
+            index = index + 1;
+        end
+        #(DRIVE_NS);
+    endtask
+
+    task automatic gap_write();
+        int index = 0;
+        @(posedge wr_clk);
+        #(DRIVE_NS);
+
+        in_short_gaps = 1'b1;
+        for (int cycle = 0; cycle < GAP_PERIODS * GAP_PERIOD_CYCLES; cycle++)
+            drive_write_cycle(GAP_PATTERN[cycle % GAP_PERIOD_CYCLES], index, "write with short gaps", TABLE_A);
+        in_short_gaps = 1'b0;
+
+        drive_write_cycle(1'b0, index, "", TABLE_A);
+        for (int i = 0; i < CLOSING_WORDS; i++)
+            drive_write_cycle(1'b1, index, "write after a gap of four", TABLE_C);
+        repeat (3)
+            drive_write_cycle(1'b0, index, "", TABLE_C);
+        gap_write_done = 1'b1;
+    endtask
+
+    task automatic short_gaps_case();
+        logic [31:0] status;
+        logic [31:0] header;
+        logic [31:0] value;
+        logic [7:0]  swap_tag;
+        longint write_edge;
+        longint last_edge;
+        longint request_edge;
+        realtime request_ns;
+        int length;
+        int resets_before;
+        bit got;
+
+        first_swap();
+        read_status(status);
+        if (status[6:4] !== 3'b110 || status[8] !== 1'b0)
+            fail($sformatf("STATUS %08h before the write, expected table 1 in service and no swap pending", status));
+
+        fork
+            gap_write();
+        join_none
+        wait (in_short_gaps);
+        write_edge = wr_edges;
+        repeat (SWAP_AFTER_PERIODS * GAP_PERIOD_CYCLES)
+            @(posedge wr_clk);
+
+        send_swap(swap_tag, resets_before, last_edge);
+        wait_wr_request_change("after the SWAP in the write", request_ns, request_edge);
+        take_response(resets_before, got, header, value, length);
+        if (!got)
+            fail("the SWAP in the write got no response");
+        check_ok("SWAP in the write", OP_SWAP, swap_tag, header, length, 0);
+        $display("the request crossed on wr_clk edge %0d, %0d edges into the write", request_edge,
+                 request_edge - write_edge);
+
+        // Every gap length has passed several times since the request crossed.
+        while (wr_edges < request_edge + PERIODS_AFTER_CROSSING * GAP_PERIOD_CYCLES)
+            @(posedge wr_clk);
+        read_status(status);
+        $display("STATUS %08h in the write, wr_clk edge %0d", status, wr_edges);
+        if (!in_short_gaps)
+            fail("the short gaps ended before STATUS was read in the write");
+        if (status[6:4] !== 3'b111)
+            fail($sformatf("STATUS %08h in the write: expected table 1 active and the swap pending", status));
+
+        wait (gap_write_done);
+        read_status(status);
+        $display("STATUS %08h after the write", status);
+        if (status[6:4] !== 3'b100 || status[8] !== 1'b0)
+            fail($sformatf("STATUS %08h after the write: expected table 0 active and no swap pending", status));
+        if (checked_answers != expected_entries.size())
+            fail($sformatf("%0d answers checked for %0d addresses", checked_answers, expected_entries.size()));
+        $display("table port: %0d addresses of the two writes answered as expected", checked_answers);
+    endtask
+
     // RUN
     bit write_side = 1'b0;
+    bit short_gaps = 1'b0;
     int placement = -1;
 
     initial begin
@@ -714,13 +837,18 @@ module wsc_swap_reset_tb;
             "core_reset_after_strobe":    placement = 0;
             "core_reset_before_strobe":   placement = 1;
             "core_reset_before_load":     placement = 2;
+            "short_gaps":                 short_gaps = 1'b1;
             default: fail("unknown test");
         endcase
-        prepare();
-        if (write_side)
-            write_reset_case(placement);
-        else
-            core_reset_case(placement);
+        if (short_gaps) begin
+            short_gaps_case();
+        end else begin
+            prepare();
+            if (write_side)
+                write_reset_case(placement);
+            else
+                core_reset_case(placement);
+        end
         if (!finished) begin
             finished = 1'b1;
             $display("BENCH PASS");
