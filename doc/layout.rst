@@ -145,7 +145,7 @@ Clock roots and gates from release 1.7
 
 Up to release 1.6 the tree builder treated each clock mux as a cell of its tree. It moved the core_clk mux up to 1.3 mm from its pin, sized it down to ``sg13g2_mux2_1`` and drove the pin's wire with buffers of its own choice (run record "Release 1.7: causes"). From release 1.7 the floorplan places each mux in the row beside its pin, with core_clk's ``sg13g2_buf_16`` root buffer beside it, fixed and kept (dont_touch) with the nets between them. The floorplan writes ``clock_roots.txt``, and ``scripts/check_clock_roots.py`` compares every routed layout with it. The placement's repairs would buffer the root buffer's output for the fanout limit, so the nets that drive the trees are kept while they run and freed for the tree builder. The skew schedule's root delay buffers take the root net's loads, and the scan clock's repeaters are joined to a kept mux's scan input with the mux freed for that step alone.
 
-Before the trees are built, every clock gate is moved to the centroid of the registers and gates that it clocks. The placer had left each lane's pipeline gate 0.6 to 1.0 mm from its 383 registers, near the dispatch that drives its enable, and the global route's hold repair then padded the skew that the long trunk below the gate showed on the global routes (run record "Runs A1 to A8 and B1 to B5: layouts of release 1.7").
+Before the trees are built at four lanes, every clock gate is moved to the centroid of the registers and gates that it clocks. The placer had left each lane's pipeline gate 0.6 to 1.0 mm from its 383 registers, near the dispatch that drives its enable, and the global route's hold repair then padded the skew that the long trunk below the gate showed on the global routes (run record "Runs A1 to A8 and B1 to B5: layouts of release 1.7"). At two lanes the gates stay where the placer puts them from release 1.8. With the move, the two-lane core_clk tree of the swap fix came out with 1,059 buffers (952 in release 1.7) and missed the level's power goal by 0.13 mW, and without it the level meets the goal with more hold buffers, 273 against 117 (run record "Runs E1 to E5: layouts of the swap fix").
 
 The ECO's first round sizes every data driver whose output edge is slower than 0.45 ns at the slow corner to the smallest stronger master of its kind that brings it under, and the repair of limits buffers the rest under a transition limit of that value, which only the flow sets. After the func hold round, a round of its own sizes the weak drivers once more on the new routes and strengthens the drivers on the worst path of every clock gate whose enable is under the 0.35 ns setup margin, since the router's setup repair does not take those checks as ends. Each round repairs antennas on its new global routes. The ECO's net report lists the sized drivers and the gating checks, and ``reports/5_3_eco_slow_stages.txt`` the 20 slowest single stages of the result.
 

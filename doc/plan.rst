@@ -647,7 +647,7 @@ Clock gates
 
 The tree builder balances a gated branch against the free registers, so a clock gate is clocked ahead of its registers by its own delay and that of the tree below it. For the lanes' configuration gates, which clock about 160 registers each, this is 0.8 to 1.0 ns, and the gate's enable has the rest of the cycle. In release 1.6 the enable of lane 3's gate lost 2.65 ns in two repair inverters (``sg13g2_inv_2`` into 0.44 pF and ``sg13g2_inv_1`` into 0.11 pF) on its way from the packet unit's tap registers, and ended at +0.063 ns.
 
-The placer weighs a gate's enable and leaves its clock output, an ideal net until the trees are built, out of account. In the first runs of release 1.7 each lane's pipeline gate therefore stood 0.6 to 1.0 mm from the centroid of its 383 registers, near the dispatch that drives its enable. The tree below such a gate begins with a long trunk that the global route prices apart from the tree's own estimate, and the hold repair on the global routes then padded up to 0.46 ns of skew between neighbouring lanes with 670 hold buffers. Before the trees are built, every gate is moved to the centroid of the registers and gates that it clocks and legalized there, which took those 670 down to 121. The gate's lead over its registers is then that of a short subtree, and its enable carries the wire to the gate, which has most of the cycle.
+The placer weighs a gate's enable and leaves its clock output, an ideal net until the trees are built, out of account. In the first runs of release 1.7 each lane's pipeline gate therefore stood 0.6 to 1.0 mm from the centroid of its 383 registers, near the dispatch that drives its enable. The tree below such a gate begins with a long trunk that the global route prices apart from the tree's own estimate, and the hold repair on the global routes then padded up to 0.46 ns of skew between neighbouring lanes with 670 hold buffers. Before the trees are built, every gate is moved to the centroid of the registers and gates that it clocks and legalized there, which took those 670 down to 121. From release 1.8 the move is made at four lanes only, since at two lanes it cost the power goal (Winnipeg-WSC clock trees, routing and hand-off). The gate's lead over its registers is then that of a short subtree, and its enable carries the wire to the gate, which has most of the cycle.
 
 The enable paths are kept fast:
 

@@ -43,11 +43,12 @@ close $record
 # The placer weighs a gate's enable and leaves its output, an ideal clock net, out of account, so in runs
 # A3 and A4 each lane's pipeline gate stood 0.6 to 1.0 mm from the centroid of its 383 registers. The tree
 # below such a gate begins with a long trunk that the global route prices apart from the tree's own
-# estimate, and hold repair on the global routes then padded up to 0.46 ns of skew. Each gate is moved to
-# the centroid of the registers and gates that it clocks before the trees are built, and legalized there.
+# estimate, and hold repair on the global routes then padded up to 0.46 ns of skew. Where the level asks
+# for it, each gate is moved to the centroid of the registers and gates that it clocks before the trees are
+# built, and legalized there.
 set dbu [$block getDbUnitsPerMicron]
 set gates_moved 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$cts_gates_at_centroid ? [$block getInsts] : {}}] {
     if {![string match *lgcp* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}

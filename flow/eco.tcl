@@ -186,9 +186,8 @@ price_period_against_area $eco_area_per_period
 # slowed; a driver that has no stronger master of its kind is buffered by the repair of limits under a
 # transition limit of the same value, which the flow sets for itself (sign-off keeps the library's). The
 # clock-gating checks, which the setup repair does not take as ends, come last. The repairs time the
-# corner-scaled extraction, as sign-off does. The setup repair only sizes: buffers that it adds are priced
-# on estimated wires, and the routes that they need go round the ones in place (at four lanes, 2,803 of
-# them left a reroute overflow of 1,688 and the worst path 0.5 ns later than the repair had estimated).
+# corner-scaled extraction, as sign-off does. The setup repair only sizes, because buffers that it adds
+# are priced on estimated wires and their routes must go round the ones in place.
 read_corner_parasitics [dict keys $corner_libs]
 lassign [eco_round 1 {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

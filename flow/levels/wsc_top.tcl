@@ -54,6 +54,7 @@ set offsets_sdc flow/offsets.sdc     ;# the same offsets as ideal clock latencie
 set port_hold_match 1                ;# output hold read as sign-off reads it (flow/port_hold.tcl), from release 1.6
 set port_hold_corners {slow fast}   ;# credit read at both corners, the smaller taken (from release 1.7)
 set cts_setup_margin 0.05
+set cts_gates_at_centroid 1           ;# clock gates moved to their registers before the trees (Clock roots and closure)
 set hold_margin 0.1                  ;# hold into the SRAMs needs this much at the slow corner
 
 # ECO ON THE ROUTED LAYOUT

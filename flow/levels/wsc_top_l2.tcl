@@ -58,6 +58,7 @@ set offsets_sdc flow/levels/wsc_top_l2_offsets.sdc     ;# the same offsets as id
 set port_hold_match 1                ;# output hold read as sign-off reads it (flow/port_hold.tcl)
 set port_hold_corners {slow fast}   ;# credit read at both corners, the smaller taken (from release 1.7)
 set cts_setup_margin 0.05
+set cts_gates_at_centroid 0           ;# gates left where the placer puts them: the move cost the power goal here (run E5)
 set hold_margin 0.1                  ;# the ECO's margin and the 99th percentile of hold lost from the tree to routing (0.053 ns)
 
 # ECO ON THE ROUTED LAYOUT
