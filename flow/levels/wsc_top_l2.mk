@@ -9,8 +9,8 @@ TB_BUILD := build/tb_l2
 LINE_MUTANT_CASES := tests/cases_l2
 CHECK_BUILD := build/checks_l2
 
-# Routed DEF of release 1.8 (run E4, rebuilt by the release run), which main keeps building byte for byte
-RELEASED_DEF_SHA256 := d0f399a83b68f815776e8a2f2ea656fc49b0568b6f40116ea1fab53f9d466eb1
+# Routed DEF of release 1.8 (run E5, rebuilt by the release run), which main keeps building byte for byte
+RELEASED_DEF_SHA256 := 670466313b4a74cf0090e267d483e624271aeb270588caa5ad7430a2ed220338
 CI_BENCH_EXTRA := line_mutants sim-extra sim-swap-reset
 SIGNOFF_INPUTS := frozen_base
 HANDOFF_AGAINST_FROZEN := 1

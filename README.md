@@ -99,7 +99,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 |---|---|
 | `make handoff` | collects the routed database and the views into `build/wsc_top/handoff`, with a manifest of sizes, checksums and the commit, and with the views compared with the frozen release's (release 1.6 from release 1.7) |
 | `make signoff` | rebuilds from a clean build folder, rebuilds the frozen release (release 1.6 from release 1.7) as the frozen start (`make frozen_base`), and runs the whole sign-off and the project's own checks |
-| `make def_check` | compares the routed DEF's SHA-256 with release 1.8's (62afeac1... at four lanes, d0f399a8... at two), which the main branch rebuilds byte for byte at both levels |
+| `make def_check` | compares the routed DEF's SHA-256 with release 1.8's (62afeac1... at four lanes, 67046631... at two), which the main branch rebuilds byte for byte at both levels |
 | `make signoff_full_drc`, `make signoff_density` | the kit's main and extra DRC rules, and the density rules, on the same layout |
 | `make power_idle`, `make power_measure`, `make power_breakdown` | idle power, the power while a 16x stream is measured, and the power by group, SRAM port and unit |
 | `make speed_probe` | builds release 1.3 at the grade's period through the clock trees and files its paths by class (run F0) |
