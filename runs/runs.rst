@@ -536,3 +536,43 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers
      - 716,497
      - "Run R1: the two-lane hold buffers of release 1.7", section Run R2
+   * - E1
+     - 67e29fd with the flow of d7a6be0, four lanes
+     - detailed route and ECO, flow's timing only
+     - -0.327 against the loop budget, -0.003 in function mode (release 1.7 +0.133 and +0.294)
+     - -6.141 (flow's table)
+     - +0.058 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 997,027 (flow's count)
+     - "Runs E1 to E5: layouts of the swap fix"
+   * - E2
+     - flow of c25541d (ECO setup repair sizes only), four lanes
+     - detailed route and ECO, SIGNOFF PASS with --record
+     - +0.252 at sign-off
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 973,202
+     - "Runs E1 to E5: layouts of the swap fix"
+   * - E4
+     - flow of c25541d, two lanes
+     - detailed route and ECO, sign-off with --record failed the power goal (24.817 mW, at most 24.69)
+     - +0.460 at sign-off
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 715,940
+     - "Runs E1 to E5: layouts of the swap fix"
+   * - E5
+     - flow of edca439 (two-lane gates left in place), two lanes
+     - detailed route and ECO, SIGNOFF PASS with --record, 24.528 mW
+     - +0.431 at sign-off
+     - 0
+     - +0.079 (fast)
+     - 0
+     - 44 notch-pin markers
+     - 717,893
+     - "Runs E1 to E5: layouts of the swap fix"
