@@ -152,7 +152,7 @@ Macros
      - R0
      - update unit
 
-Each bank is its lo and hi macro side by side. The macros block Metal1 to Metal4, so every bus leaves a channel at its west or east end. Both ports of a table have their pins on one edge. Both tables first faced up. The update unit then read table 1 through the gap between the tables and around their west end, and on the first complete netlist the table read path missed by 0.21 ns at placement. With the tables back to back, each port crosses round the west end once, and the path met timing (+0.04 ns on that netlist).
+Each bank is its lo and hi macro side by side. The macros block Metal1 to Metal4, so every bus leaves a channel at its west or east end. Both ports of a table have their pins on one edge. We first faced both tables up. The update unit then read table 1 through the gap between the tables and around their west end, and on the first complete netlist the table read path missed by 0.21 ns at placement. With the tables back to back, each port crosses round the west end once, and the path met timing (+0.04 ns on that netlist).
 
 Rows are cut 10 um round every macro, and a 40 um placement blockage covers the pin side of each macro for the pin wiring.
 
@@ -227,7 +227,7 @@ Placement
 
 The stages are timing-driven global placement, stitching, incremental timing-driven placement, port buffers, ``repair_design``, ``repair_timing`` and detailed placement. Legalizing moved cells on repaired paths: on the first complete netlist one run ended at -0.51 ns after it. A second repair on the legal placement followed by a second legalization took that run to +0.04 ns. The first stage's wirelength-driven improvement pass was dropped for the same reason.
 
-The plan gives the statistics macros a clock 0.7 ns early and the table macros 0.5 ns early, built after the tree. With ideal clocks the flow sets these as clock latencies on the macro clock pins (``flow/offsets.sdc``). Placement then repairs the macro paths as they will be timed behind the tree. The file is read only while ``clock_tree_built`` is unset.
+The plan gives the statistics macros a clock 0.7 ns early and the table macros 0.5 ns early, built after the tree. With ideal clocks we set these as clock latencies on the macro clock pins (``flow/offsets.sdc``). Placement then repairs the macro paths as they will be timed behind the tree. The file is read only while ``clock_tree_built`` is unset.
 
 Results of run P1 at the slow corner (1.08 V, 125 C), with ideal clocks, the scheduled offsets, 5% derates and the setup uncertainty of the specification. The second column uses wires from a global route of the placed design, which go round the macros:
 

@@ -59,7 +59,7 @@ Wrappers keep technology cells out of the functional RTL: ``wsc_sram_2p`` (the S
 Size
 ----
 
-The first synthesis of the complete RTL (commit daf2197, slow corner) gave these figures at each lane count. The block is built with four lanes, the planned value, since it is the only count that takes every edge of a 16x stream.
+The first synthesis of the complete RTL (commit daf2197, slow corner) gave these figures at each lane count. We build four lanes, the planned value, since it is the only count that takes every edge of a 16x stream.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The first synthesis of the complete RTL (commit daf2197, slow corner) gave these
      - 7,528
      - 755,484
 
-The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so the design is neither padded nor reduced in lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
+The plan estimated about 105,000 cells at four lanes and 68,000 at two. The design is under half of that with every unit of the plan built, mainly because the edge lane needs no squarer for each error sample: an inverted decision moves five targets by known tap values, so De and Dl follow from six products of folded errors and taps (6,700 cells a lane with its bank, against 18,500 planned). Two lanes would move the count further from the estimate and would skip edges above 8x, so we neither pad the design nor reduce the lane count. The outline is derived from these figures (Winnipeg-WSC floorplan, section Outline).
 
 The size is therefore stated from the built design, not from the estimate. At RTL freeze the four-lane design synthesizes to 48,994 cells (47,155 of them logic cells), as sign-off counted them in runs S4 and S7, and the sign-off limits set the ceiling at 100,000 cells, twice that figure, in place of the earlier ceiling of twice the estimate. Release 1.3's RTL, with the clock gates of section Power, synthesizes to 44,932 cells (43,722 logic cells, 7,513 registers) by sign-off's count in run S10, under the same ceiling. The outline fixed at freeze becomes a goal of its own: a bounding box of at most 3,479,131 um2 (2830.08 x 1229.34 um), which the specification's 7 mm2 bound contains.
 
@@ -486,7 +486,7 @@ The first two-lane synthesis (run D1, ``make LEVEL=wsc_top_l2 synth`` at commit 
      - 6,054
      - 542,011
 
-The requirements estimated about 68,000 cells at two lanes. As at four lanes, the lane is far smaller than planned (about 6,870 cells with its bank against 18,500), and the two-lane design is 47% of the estimate. The dispatcher grows from its direct form to an edge queue of eight entries (2,976 cells), which is what lets two lanes measure an 8x stream. The design is neither padded nor cut. The specification's ceiling of 64,000 cells is twice about 32,000, the four-lane design's 48,994 cells scaled by 68,000 to 105,000, which is the count built.
+The requirements estimated about 68,000 cells at two lanes. As at four lanes, the lane is far smaller than planned (about 6,870 cells with its bank against 18,500), and the two-lane design is 47% of the estimate. The dispatcher grows from its direct form to an edge queue of eight entries (2,976 cells), which is what lets two lanes measure an 8x stream. We neither pad the design nor cut it. The specification's ceiling of 64,000 cells is twice about 32,000, the four-lane design's 48,994 cells scaled by 68,000 to 105,000, which is the count built.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +509,7 @@ The outline is an L with the write pulse generator's notch at the northeast corn
 
 The floorplan follows the four-lane data flow. The front end is a column along the west edge, and the two banks are bars of two macros on the south and north edges, facing one channel that holds both lanes. The tables stand on the east edge below the notch, with the table port in the strip between them and the notch's south edge. The update unit and the packet interface take the band west of the tables and the channel's east end, and their pins sit on the south edge west of the tables. The bars are as wide as the four-lane block's, so the outline is long and flat.
 
-The lower table is the one part of the four-lane floorplan that could not be kept. Back to back with the upper one, it faced the south edge with 48 um to spare, and its readers sat round the table's west end. Three arrangements went through the whole flow (runs D2 to D4):
+The lower table is the one part of the four-lane floorplan that could not be kept. Back to back with the upper one, it faced the south edge with 48 um to spare, and its readers sat round the table's west end. We tried three arrangements through the whole flow (runs D2 to D4):
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Run C1: the later core_clk tree of release 1.1
 ==============================================
 
-Release 1.1's core_clk registers arrive 0.49 ns later at sign-off than release 1.0's (2.542 against 2.049 ns mean, slow corner). Release 1.1 is release 1.0 with the 90 spare groups and decap. Release 1.0 was rebuilt with ``scripts/release_build.sh 7aacbf2`` (its routed maximum of 2.052 ns and skew of 0.244 ns are run S7's), took release 1.1's layout from its own rebuild (routed DEF 59bc76bc..., as run S8), and compared the two trees stage by stage. Figures are at the slow corner, at the flow's own extraction unless marked.
+Release 1.1's core_clk registers arrive 0.49 ns later at sign-off than release 1.0's (2.542 against 2.049 ns mean, slow corner). Release 1.1 is release 1.0 with the 90 spare groups and decap. We rebuilt release 1.0 with ``scripts/release_build.sh 7aacbf2`` (its routed maximum of 2.052 ns and skew of 0.244 ns are run S7's), took release 1.1's layout from its own rebuild (routed DEF 59bc76bc..., as run S8), and compared the two trees stage by stage. Figures are at the slow corner, at the flow's own extraction unless marked.
 
 Cause
 -----
@@ -62,7 +62,7 @@ Fix
      - 16.37 of 75.54
      - not run
 
-Every spare cell and tie net came back exactly as release 1.1 had it. The trial's setup slack at global route came out lower (+0.206 against +0.285 ns routed), after its repair added 890 buffers that release 1.1's did not; that was not traced, so release 1.3's full run is judged on its own timing and buffer count.
+Every spare cell and tie net came back exactly as release 1.1 had it. The trial's setup slack at global route came out lower (+0.206 against +0.285 ns routed), after its repair added 890 buffers that release 1.1's did not; we did not trace that, so release 1.3's full run is judged on its own timing and buffer count.
 
 What was not checked
 --------------------

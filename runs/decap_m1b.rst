@@ -1,7 +1,7 @@
 Decap cells and the Metal1 rule M1.b
 ====================================
 
-The flow fills the rows with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, and the comment at the fill step of the routing stage says that the kit's decap cells break the Metal1 spacing rule M1.b. No run record showed those markers, so the decap cells were placed on the routed layout of release run S7 (commit 7aacbf2) and the sign-off DRC was run on it. The flow itself was not changed for the probe, called run M1.
+The flow fills the rows with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, and the comment at the fill step of the routing stage says that the kit's decap cells break the Metal1 spacing rule M1.b. No run record showed those markers, so we placed the decap cells on the routed layout of release run S7 (commit 7aacbf2) and ran the sign-off DRC on it. The flow itself was not changed for the probe, which we call run M1.
 
 Probe
 -----
@@ -61,13 +61,13 @@ The lines are in ``decap_probe_signoff.txt``. The first DRC run ended after 483 
 Cause
 -----
 
-With no marker, there was no marker box to trace. Instead the probe measured how close the decap cells' Metal1 comes to any other Metal1 on the probe's GDS, outside the rail bands where every cell joins the same rails (``scripts/decap_metal1_gaps.py``). Each of the suspected causes was tested as follows.
+With no marker, there was no marker box to trace. Instead we measured how close the decap cells' Metal1 comes to any other Metal1 on the probe's GDS, outside the rail bands where every cell joins the same rails (``scripts/decap_metal1_gaps.py``). Each of the suspected causes was tested as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - suspected cause
-     - what was looked at
+     - what we looked at
      - closest gap
      - verdict
    * - a routed Metal1 wire that the router placed without knowing the decap
@@ -87,7 +87,7 @@ With no marker, there was no marker box to trace. Instead the probe measured how
      - no new gap
      - not the cause
 
-The closest gap is 0.055 um wider than M1.b, and 0.015 um wider than the 0.22 um that M1.e asks beside wide Metal1. Two decap cells side by side stand at least 0.26 um apart by the same margins, and the DRC found no marker there either. The comment's claim therefore does not hold for the kit's decap cells on this layout, even with the decap cells placed after detailed routing. The run that the comment came from was not found.
+The closest gap is 0.055 um wider than M1.b, and 0.015 um wider than the 0.22 um that M1.e asks beside wide Metal1. Two decap cells side by side stand at least 0.26 um apart by the same margins, and the DRC found no marker there either. The comment's claim therefore does not hold for the kit's decap cells on this layout, even with the decap cells placed after detailed routing. We did not find the run that the comment came from.
 
 .. figure:: decap_m1b_cell_gap.png
    :width: 60%

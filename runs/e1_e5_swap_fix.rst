@@ -5,7 +5,7 @@ Release 1.8 rebuilds both levels from the RTL of commit 67e29fd, in which the ta
 pairs load only on registers that a reset of one side does not clear (Winnipeg-WSC plan, section Swap and
 table handshake). The change adds two flops to the table port and moves the swap strobe's reset, so the
 netlists differ from release 1.7's by a few cells, and every stage from the global placement on lays the
-design out anew. Each run is the whole flow at 8 threads in the working checkout. They were judged on the
+design out anew. Each run is the whole flow at 8 threads in the working checkout. We judged them on the
 flow's own reports, then on sign-off's slack and electrical checks alone (``signoff run --only
 slack,electrical``, an output folder of its own).
 
@@ -116,7 +116,7 @@ the figures are these:
 E5's whole sign-off passed with ``--record`` (SIGNOFF PASS, 30 passed). The cost is in hold: the global
 route's hold repair put in 150 hold buffers at the long trunks below the gates, as the four-lane runs A3
 and A4 of release 1.7 had shown, against 7 in E4. 273 hold buffers are 0.46% of the cell area, within the
-2% allowed but above release 1.6's 159. E5 is taken, since the power goal is one of sign-off's and the hold
+2% allowed but above release 1.6's 159. We take E5, since the power goal is one of sign-off's and the hold
 buffers are well inside their limit. E4's figure shows how near the two-lane power sits to its goal: the
 difference between E4 and E5 is the tree builder's outcome on two placements, not a gain that a later
 layout can count on.

@@ -6,7 +6,7 @@ Runs F1 to F4 are whole flows of the 170 MHz grade in the working checkout, rele
 Why the flow and sign-off disagreed on hold
 -------------------------------------------
 
-S10's layouts were timed in four set-ups with the project's own probes: as the ECO stage does, with the fast corner alone, with sign-off's SPEF read into the flow's timer, and with sign-off's set-up rebuilt (one corner, its SPEF, its Liberty, 5% OCV), which matched sign-off on all 1,380 fast-corner hold endpoints under 0.15 ns.
+We timed S10's layouts in four set-ups with probes of our own: as the ECO stage does, with the fast corner alone, with sign-off's SPEF read into the flow's timer, and with sign-off's set-up rebuilt (one corner, its SPEF, its Liberty, 5% OCV), which matched sign-off on all 1,380 fast-corner hold endpoints under 0.15 ns.
 
 The ECO stage timed hold on wires that it then threw away. ``repair_design`` found ``net7409`` on that path at 0.2555 of its 0.3 pF limit and sized its driver ``rebuffer7409`` from ``inv_1`` to ``inv_2``. Setup and hold repair followed in the same session, and only then did the stage reroute every net of a changed cell. The old route was a detour of 1.82 mm, the new one 0.82 mm, and the load fell from 0.247 to 0.122 pF. The hold repair saw +0.157 ns and added nothing there, the new route took 0.14 ns off the path, and nothing timed the layout afterwards:
 

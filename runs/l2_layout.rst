@@ -6,7 +6,7 @@ These runs took the two-lane level ``wsc_top_l2`` from its first synthesis to a 
 Synthesis and outline (D1)
 --------------------------
 
-``make LEVEL=wsc_top_l2 synth`` at 87094a7 gave 31,813 cells (30,561 logic cells, 6,054 registers, 542,011 um2) and six macros. The floorplan stage counted 630,059 um2 of cells with scan flops and 577,600 um2 of macros. A trial outline of 3321.12 x 695.52 um came to 62.3% of its L, and 3338.40 x 695.52 um to 62.0%, which was kept (Winnipeg-WSC floorplan, section Two-lane outline).
+``make LEVEL=wsc_top_l2 synth`` at 87094a7 gave 31,813 cells (30,561 logic cells, 6,054 registers, 542,011 um2) and six macros. The floorplan stage counted 630,059 um2 of cells with scan flops and 577,600 um2 of macros. A trial outline of 3321.12 x 695.52 um came to 62.3% of its L, and 3338.40 x 695.52 um to 62.0%, which we kept (Winnipeg-WSC floorplan, section Two-lane outline).
 
 The first spare sites left a sample 469.6 um from any group: two rows under the lower table, cut off by its pin-side halo. A strip too thin for a group beyond a pin-side halo is now blocked to the core edge (``pin_side_strip_min``), and 62 groups reach every row within 134.9 um of a group centre.
 

@@ -204,7 +204,7 @@ In the window the largest VDD drop is at the input buffer of ``rc_sample[36]`` o
 Which run gives the sign-off figures
 ------------------------------------
 
-The figures below were read from ``build/signoff/l2_full1/report.json`` and the bench and activity logs beside it. They come from the workload run, the sustained 8x stream:
+We read ``build/signoff/l2_full1/report.json`` and the bench and activity logs beside it. The figures come from the workload run, the sustained 8x stream:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Notch pins and the router's markers
 ===================================
 
-The router's own checker has reported 44 markers since the first routed run (S1), one at each pin on the notch edge, while sign-off's routing check and the kit's DRC find none. The geometry was read in database units (1000 per um) on the routed database of run S5 (``5_3_eco.odb``, commit 0e72d39) to decide whether the floorplan places these pins wrongly.
+The router's own checker has reported 44 markers since the first routed run (S1), one at each pin on the notch edge, while sign-off's routing check and the kit's DRC find none. We looked at the geometry in database units (1000 per um) on the routed database of run S5 (``5_3_eco.odb``, commit 0e72d39) to decide whether the floorplan places these pins wrongly.
 
 Geometry
 --------
@@ -40,6 +40,6 @@ The router treats the area outside the die polygon as a Metal2 obstruction. A pi
 Decision
 --------
 
-The floorplan's geometry is right: a block pin must reach its edge so that the chip can join it there. Moving the pins 0.25 um into the die would clear the markers and leave the chip to route into the block's outline, so the pins stay on the edge. The markers are the router's model of the notch, not a fault of the layout. They stay listed in ``signoff/pending`` as ``flow_router_markers`` with this geometry, for the CI flow check, which accepts only markers of that kind, layer and place.
+The floorplan's geometry is right: a block pin must reach its edge so that the chip can join it there. Moving the pins 0.25 um into the die would clear the markers and leave the chip to route into the block's outline, so we keep the pins on the edge. The markers are the router's model of the notch, not a fault of the layout. They stay listed in ``signoff/pending`` as ``flow_router_markers`` with this geometry, for the CI flow check, which accepts only markers of that kind, layer and place.
 
 Not checked: the probe ran the router's checker only, on S5's database; the chip-level connection in the notch was not routed.

@@ -1,7 +1,7 @@
 Spare cells and decap against release 1.0
 =========================================
 
-Release 1.1 adds 90 groups of spare cells and fills the free row space with decap cells. Neither may cost the closure of release 1.0, so the layout is compared with run S7 figure by figure. The RTL, the outline, the pins and the limits are those of release 1.0.
+Release 1.1 adds 90 groups of spare cells and fills the free row space with decap cells. Neither may cost the closure of release 1.0, so we compare the layout with run S7 figure by figure. The RTL, the outline, the pins and the limits are those of release 1.0.
 
 Run D1 built the layout from the working tree that became the release commit and ran the whole sign-off on it (``signoff run signoff/wsc_top.toml``) and the project's checks. Every sign-off check passed but ``record``, which holds the figures to run S4's within 2%:
 
@@ -85,8 +85,8 @@ Sign-off figures are from ``report.json`` of each run (report lines of run D1 in
 What moved and why
 ------------------
 
-- The worst setup path is now the read of table 0 into ``u_update.table_data[21]``, at +0.355 ns against +0.486 ns on the same path group in run S7. Its macro clock landed 0.053 ns late against 0.019 ns before (``reports/skew_schedule_routed.txt``), and by the routed skew report the data path lost 0.05 ns without the offset (-0.079 ns against -0.030 ns). The update unit's placement changed with the spare groups in the east band. Which cells moved was not traced.
-- The core_clk tree came out 0.35 ns later at the tree stage (2.23 to 2.32 ns against 1.88 to 1.99 ns), with 1,203 buffers against 1,159 and more ``buf_8`` and ``buf_16``. The placement under it changed with the spare groups. The builder's choices were not traced further. The mean arrival of 2.54 ns stays under the 3.0 ns target, and the skew schedule follows the mean, so the offsets still landed within 0.060 ns.
+- The worst setup path is now the read of table 0 into ``u_update.table_data[21]``, at +0.355 ns against +0.486 ns on the same path group in run S7. Its macro clock landed 0.053 ns late against 0.019 ns before (``reports/skew_schedule_routed.txt``), and by the routed skew report the data path lost 0.05 ns without the offset (-0.079 ns against -0.030 ns). The update unit's placement changed with the spare groups in the east band. We did not trace which cells moved.
+- The core_clk tree came out 0.35 ns later at the tree stage (2.23 to 2.32 ns against 1.88 to 1.99 ns), with 1,203 buffers against 1,159 and more ``buf_8`` and ``buf_16``. The placement under it changed with the spare groups. We did not trace the builder's choices further. The mean arrival of 2.54 ns stays under the 3.0 ns target, and the skew schedule follows the mean, so the offsets still landed within 0.060 ns.
 - The largest IR drop moved to VDD at the east end of a front-end row beside the lane 2 bank (349, 692 um). A ``buf_16`` leaf buffer of a clock tree now sits there, where the cut row's rail ends about 60 um from the nearest VDD strap. The drop there was 0.8 mV in run S7 and is 2.3 mV (0.191%) now.
 - Leakage rose by 0.034 mW with the decap cells and spares. The decap cells add no other power.
 - The area outside the spares grew by 3,927 um2. Of that, 375 um2 are 57 more hold buffers, and the rest is more and larger clock and repair buffers (6,569 buffers in the flow's routed report against 6,314).

@@ -1,7 +1,7 @@
 Statistics SRAM accesses in the workload
 ========================================
 
-Each lane's statistics bank keeps its entries in two macros, ``u_lo`` and ``u_hi``, which take the same accesses. Port B reads the entry of an edge or of a host read, and port A writes the new entry of an edge or CLEAR's zero. Since release 1.3 the bank skips the read of the edge of cycle c when the edge of cycle c - 1 or c - 2 had the same address, and its write when the edge of cycle c + 1 has it (Winnipeg-WSC plan, section Function). The S10 record gives each bank macro 499 writes and 257 reads in the workload. Read as 256 readout reads and a single edge read for 1,394 edges, beside 243 edge writes, the figures looked too low for those rules, so the accesses were counted by cause in a simulation.
+Each lane's statistics bank keeps its entries in two macros, ``u_lo`` and ``u_hi``, which take the same accesses. Port B reads the entry of an edge or of a host read, and port A writes the new entry of an edge or CLEAR's zero. Since release 1.3 the bank skips the read of the edge of cycle c when the edge of cycle c - 1 or c - 2 had the same address, and its write when the edge of cycle c + 1 has it (Winnipeg-WSC plan, section Function). The S10 record gives each bank macro 499 writes and 257 reads in the workload. Read as 256 readout reads and a single edge read for 1,394 edges, beside 243 edge writes, the figures looked too low for those rules, so we counted the accesses by cause in a simulation.
 
 The run
 -------
@@ -97,7 +97,7 @@ What the S10 record got wrong
 -----------------------------
 
 - The counts of 499 writes and 257 reads are right. Its 0.36 and 0.18 per edge include CLEAR's 256 writes and the readout's 256 reads, however. Counting edge accesses alone, a bank macro takes 0.174 writes and 0.0007 reads per edge.
-- The macro power in the record (0.41 mW a bank macro, against 1.45 mW in run P0) is sign-off's figure, which prices port B reads at the square of the enable's probability. With the counted reads a bank macro draws about 0.53 mW in S10, and by the same arithmetic on P0's 2,418 reads about 2.27 mW in P0. Sign-off's 31.85 mW is then about 0.95 mW low and P0's 75.55 mW about 6.5 mW low. These corrected figures are estimates from the typical Liberty of the macro, not sign-off figures, and the goal ``power_mw`` at most 68.0 is met either way.
+- The macro power in the record (0.41 mW a bank macro, against 1.45 mW in run P0) is sign-off's figure, which prices port B reads at the square of the enable's probability. With the counted reads a bank macro draws about 0.53 mW in S10, and by the same arithmetic on P0's 2,418 reads about 2.27 mW in P0. Sign-off's 31.85 mW is then about 0.95 mW low and P0's 75.55 mW about 6.5 mW low. These corrected figures are our estimates from the typical Liberty of the macro, not sign-off figures, and the goal ``power_mw`` at most 68.0 is met either way.
 
 Checks seen to fail, and what was not checked
 ---------------------------------------------
