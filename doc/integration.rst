@@ -3,7 +3,9 @@ Winnipeg-WSC integration notes
 
 ``wsc_top`` is handed over as one flat hard block. These notes say what the chip needs to place it, feed it, time it and test it. Port functions and timing rules are in the interface note (Winnipeg-WSC interface).
 
-Release 1.7 (commit c9f3804) rebuilds the block's layout from release 1.6's RTL with the clock roots at the pins, the clock gates at their registers, the ECO's weak-driver and clock-gating rounds and each output's hold credit read at both corners (Winnipeg-WSC plan, section Clock roots and closure), with release 1.6's outline, pins, pin order and ports, which sign-off's ``frozen`` check compared with release 1.6 rebuilt from its own commit, 792e7de. Its release run S14, ``make signoff`` for both levels in a clean checkout made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed`` with the bench locked, the goals and the record passed, and the project's checks passed (run record "Run S14: release 1.7"). Run S15 repeated run S14 on a new build machine, with the same script, commit and thread count: its routed DEF is S14's byte for byte and its sign-off verdicts and figures are S14's (run record "Run S15: release run S14 repeated"). The generated tables below and the figures that name run S14 come from S14; figures that S14's records do not hold (decap, IR hot spots, hold buffers by stage, path names and the views' contents) were read from run S15's files and name it. The hand-off files of run S15 carry the digests that run S14's manifest lists, where the text says so. The other figures name the earlier run that they come from. Release 1.6 (run S13) had rebuilt the block from the RTL with the reset fixes (Winnipeg-WSC plan, section Reset fixes). Release 1.4 (commit 365dc9a, run S11) is the 170 MHz grade: core_clk runs at 5.882 ns, where release 1.3 ran it at 6.45 ns, and rd_clk and wr_clk stay at 7.57 ns and scan_clk at 20 ns (Winnipeg-WSC plan, section Speed grade). Release 1.3 (commit 6f6949b, run S10) had synthesized the RTL with the power changes (Winnipeg-WSC plan, section Power) and run the whole flow from it. Release 1.2 was release 1.1's layout with STATUS bit 7 added in metal and vias only, and release 1.1 was release 1.0 with spare cells and decap. Every release since 1.3 keeps release 1.3's outline, pins, pin order and ports, each checked by ``frozen`` against the release before it. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
+Release 1.8 (commit 0454b20) lays the block out anew from the RTL of commit 67e29fd, which changes the table handshake (Winnipeg-WSC plan, section Swap and table handshake), and keeps release 1.7's outline, pins, pin order and ports, which sign-off's ``frozen`` check compared with release 1.7 rebuilt from its own commit, c9f3804. The clock gates stand at the centroid of their registers, as in release 1.7, and the ECO's setup repair on the routed layout sizes cells and inserts no buffers (run record "Runs E1 to E5: layouts of the swap fix"). Its release run S16, ``make signoff`` for both levels in a clean checkout made by ``scripts/release_build.sh``, ended ``SIGNOFF PASS wsc_top: 31 passed`` with the bench locked, the goals and the record passed, and the project's checks passed. S16's build folder was lost with its build machine, so run S17 repeated S16 on the new machine with the same command, commit and thread count: its verdicts are S16's and its routed DEF is S16's byte for byte, 62afeac1... (run record "Runs S16 and S17: release 1.8"). The generated tables below and every figure that names run S17 were read from S17's files, and figures that name S16 are those that S16's sign-off already gave and S17 repeated. The other figures name the earlier run that they come from.
+
+Release 1.7 (commit c9f3804, runs S14 and S15) had rebuilt the layout with the clock roots at the pins and the clock gates at their registers (Winnipeg-WSC plan, section Clock roots and closure), and release 1.6 (run S13) had rebuilt it from the RTL with the reset fixes (Winnipeg-WSC plan, section Reset fixes). Release 1.4 (commit 365dc9a, run S11) is the 170 MHz grade: core_clk runs at 5.882 ns, where release 1.3 ran it at 6.45 ns, and rd_clk and wr_clk stay at 7.57 ns and scan_clk at 20 ns (Winnipeg-WSC plan, section Speed grade). Release 1.3 (commit 6f6949b, run S10) synthesized the RTL with the power changes (Winnipeg-WSC plan, section Power), release 1.2 added STATUS bit 7 to release 1.1 in metal and vias only, and release 1.1 added spare cells and decap to release 1.0. Every release since 1.3 keeps release 1.3's outline, pins, pin order and ports, each checked by ``frozen`` against the release before it. The routed design is in ``build/wsc_top`` of the release checkout and the sign-off results are in ``build/signoff/wsc_top``.
 
 The tables of the outline, the pins, the supply pins, the clocks, the skew schedule, the table-entry stages and the scan chains are generated from the run's files by ``scripts/integration_tables.py``, and the run is named under each of them. Each sits between the comment lines ``.. generated: NAME`` and ``.. end generated: NAME``, which the script's ``--splice`` option fills in place, so a later run's figures are taken by running it again.
 
@@ -30,9 +32,9 @@ Views
    * - ``wsc_top_func.sdc``, ``wsc_top_shift.sdc``
      - the constraints of each mode as read on the routed design
 
-Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). Release run S14 built the abstract from its routed layout, and the check of the same abstract in run S15 (with S14's digest) passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the counts of every release since 1.3. Sign-off's ``frozen`` check found the pins, pin order, ports and outline of release 1.6 unchanged. ``make handoff`` compared every view with release 1.6's (``views_against_release_1.6.txt`` in the hand-off, run S15, with the digest that run S14's manifest lists). The abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs only in the antenna figures of 189 sections, each listed there. The GDS, Liberty, netlist, SPEF and SDC views are renewed. The Liberty views differ from release 1.6's in 10,940 table values at the slow corner, 10,856 at the typical and 10,981 at the fast.
+Since commit 9888d63 the LEF abstract has the bounding box as its SIZE, and an OVERLAP layer gives the L. Its obstructions cover only the L on the layers up to TopMetal1, each pin cut out by its layer's spacing, so nothing of the block is in the notch on any layer and TopMetal2 is free for the chip. ``scripts/check_abstract.py`` holds the built LEF to this (the flow removes a LEF that fails). In run S17 the check of the abstract passed with 434 obstructions on 10 layers, none in the notch, and the 44 notch pins on its edge, the counts of every release since 1.3. Sign-off's ``frozen`` check found the pins, pin order, ports and outline of release 1.7 unchanged. ``make handoff`` compared every view with release 1.7's (``views_against_release_1.7.txt`` in the hand-off, run S17). The abstract keeps its size, every pin's shape, direction and use, and its obstructions, and differs only in the antenna figures of 182 sections, each listed there (189 in release 1.7's comparison with release 1.6). The GDS, Liberty, netlist, SPEF and SDC views are renewed. The Liberty views keep release 1.7's pins and 411 timing arcs at each corner, with new values on new table indices, so the comparison gives their sizes only.
 
-``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the previous release's views, in release 1.7 ``views_against_release_1.6.txt``. In run S11 it held 16 files and named commit 365dc9a with a clean working tree. In release run S12 (release 1.5, commit 4cdb51e, which releases this block unchanged beside the two-lane block) it held the same 16 files with a clean working tree, each with release 1.4's digest except the GDS, whose records differ from release 1.4's only in their time stamps (``scripts/gds_compare.py``). In release run S13 (release 1.6) it held 16 files with ``views_against_release_1.5.txt``, named commit 792e7de with a clean working tree, and its routed DEF is 72aed043...; every view changed with the new layout, and the abstract keeps release 1.5's size, pins and obstructions, with antenna figures changed in 211 sections. In release run S14 (release 1.7) it held 16 files with ``views_against_release_1.6.txt``, named commit c9f3804 with a clean working tree, and its routed DEF is b10d739d... (``runs/s14_handoff_manifests.txt``). Run S15's hand-off of the same commit holds every file with the digest of S14's except the GDS; S14's GDS is no longer on the build machine, so the two GDS files were not compared record by record.
+``make handoff`` collects the hand-off afresh into ``build/wsc_top/handoff``: the routed database (``final.odb``, ``final.def``), every view above, the clock latency at the registers for each corner (``views_latency_slow.txt``, ``views_latency_typ.txt``, ``views_latency_fast.txt``) and the routed skew schedule (``skew_schedule_routed.txt``). Its ``manifest.txt`` lists every file with its size in bytes and its SHA-256, and names the commit that the folder was collected from, with any uncommitted changes of the working tree. It also holds the comparison with the frozen release's views, in release 1.8 ``views_against_release_1.7.txt``. In run S17 it held 16 files, named commit 0454b20 with a clean working tree, and its routed DEF is 62afeac1..., S16's. S16's build folder was lost, so only the routed DEF's digest ties S17's hand-off to S16. In release runs S11, S13 and S14 it held 16 files and named the release commit with a clean working tree (routed DEF 72aed043... in S13 and b10d739d... in S14). In release run S12 (release 1.5, which releases this block unchanged beside the two-lane block) it held release 1.4's files, except a GDS whose records differ from release 1.4's only in their time stamps (``scripts/gds_compare.py``).
 
 Outline and pins
 ----------------
@@ -259,12 +261,12 @@ TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's gri
 Decap
 ~~~~~
 
-Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. Release 1.7's layout holds 38,777 ``sg13g2_decap_8`` and 10,432 ``sg13g2_decap_4``, 1,562 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``; ``make decap_report`` in run S15). Of the 1,608 cells that drive clock nets (tree buffers, skew taps and root delay buffers, the three clock muxes and the 68 clock gates), all but 6 have decap within 10 um of their edges, with a median of 569 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 0.971 fF per um2 of row area against 0.933 elsewhere. Release 1.6 held 1,562 pF (run S13), release 1.4 1,552 pF (run S11) and release 1.3 1,577 pF (run S10). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
+Every free row site holds a decap or fill cell. The fill takes ``sg13g2_decap_8`` first, then ``sg13g2_decap_4``, and only the gaps narrower than that get ``sg13g2_fill_2`` and ``sg13g2_fill_1``. It goes in before detailed routing. Release 1.8's layout holds 37,848 ``sg13g2_decap_8`` and 10,403 ``sg13g2_decap_4``, 1,529 pF between VDD and VSS at the typical corner by the small-signal capacitance of each cell (35.47 and 17.92 fF, from the kit's cell netlists, ``flow/decap_capacitance.txt``; ``make decap_report`` in run S17). Of the 1,628 cells that drive clock nets (tree buffers, skew taps and root delay buffers, the three clock muxes and the 68 clock gates), all but 7 have decap within 10 um of their edges, with a median of 568 fF each. The rows within 20 um of a macro edge, only 15,494 um2 because of the 10 um row cut and the 40 um pin-side blockages, carry 1.060 fF per um2 of row area against 0.912 elsewhere. Release 1.7 held 1,562 pF (run S15), as did release 1.6 (run S13), release 1.4 1,552 pF (run S11) and release 1.3 1,577 pF (run S10). The decap cells are in the netlist view, without signal pins, so that LVS of the chip finds their devices.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off at the typical corner (1.2 V), over the whole workload run (35.94 mW, release run S14, ``build/signoff/wsc_top/ir``) and over its measuring window, while the 16x stream is measured (84.86 mW, ``make power_measure`` on the same layout in run S14's checkout, ``build/signoff/wsc_top-measure/ir``). The chip's budget should take the measuring window's figure:
+The specification allows 3% static drop per rail, and in a hierarchy the drops of the levels add. The block's share, from the IR analysis of sign-off at the typical corner (1.2 V), over the whole workload run (36.87 mW, run S17, ``build/signoff/wsc_top/ir``) and over its measuring window, while the 16x stream is measured (86.83 mW, ``make power_measure`` on the same layout in run S17's checkout, ``build/signoff/wsc_top-measure/ir``). The chip's budget should take the measuring window's figure:
 
 .. list-table::
    :header-rows: 1
@@ -274,20 +276,20 @@ The specification allows 3% static drop per rail, and in a hierarchy the drops o
      - measuring window
      - left to the chip of the 36 mV limit, from the window's figure
    * - VDD
-     - 1.22 mV (0.101%)
-     - 2.24 mV (0.187%)
-     - 33.8 mV (2.813%)
-   * - VSS
-     - 1.08 mV (0.090%)
      - 1.44 mV (0.120%)
-     - 34.6 mV (2.880%)
+     - 4.66 mV (0.388%)
+     - 31.3 mV (2.612%)
+   * - VSS
+     - 1.20 mV (0.100%)
+     - 1.54 mV (0.128%)
+     - 34.5 mV (2.872%)
 
-Over the whole run the largest drop on VDD is on the west edge, among the read channel's input buffers and the sample FIFO's input word registers (x = 11 to 34 um, y = 699 um, ``scripts/ir_hotspots.py`` on run S15's voltage table), and on VSS at the skew schedule's taps of lane 1's statistics macros, under lane 1's hi bank macro, beside a branch buffer of the core_clk tree (``skew_tap_1_0`` at x = 1114 um, y = 431 um). In the measuring window the largest drop on VDD is among the dispatch's lane sample registers (``u_dispatch.lane_bits[3]`` at x = 351 um, y = 526 um) and on VSS at lane 1's hi bank macro (x = 1123 um, y = 431 um; run S14). Release 1.6 read 1.63 mV (0.136%) on VDD and 2.25 mV (0.188%) on VSS over its whole run, and 4.90 mV (0.408%) and 2.29 mV (0.191%) in its window (run S13). Both of its whole-run peaks lay at the spot where the tree builder had put the core_clk root buffer, an ``sg13g2_buf_16`` with 0.43 pF of load, among seven skew taps in the rows under lane 1's statistics macro; the grid, its vias at the macros and rows, and the decap were release 1.4's (run record "Release 1.7: causes"). Release 1.7 puts that buffer at the pin (Clocks) and leaves the grid as it was, and the VSS drop fell back to 1.08 mV: it follows where the clock cells that switch most current stand, not a grid or via defect. Release 1.4 read 1.61 mV (0.134%) on VDD and 1.19 mV (0.099%) on VSS over its whole run, and 5.93 mV (0.494%) and 1.48 mV (0.123%) in its window (run S11). Release 1.3 read 3.44 mV (0.287%) on VDD over its whole run and 5.20 mV (0.433%) in its window (run S10 and the window's run in release 1.3's checkout). The fall of the whole-run VDD figure from release 1.3 to 1.4 was not traced. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within what remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
+Over the whole run the largest drop on VDD is at the first buffer of table 0's core_clk skew tap, beside a branch buffer of the core_clk tree east of lane 2's hi bank macro (``skew_tap_8_0`` at x = 1886 um, y = 654 um), and on VSS at the skew schedule's taps of lane 0's and lane 1's statistics macros, under lane 1's hi bank macro, beside another branch buffer of the core_clk tree (``skew_tap_1_0`` at x = 1330 um, y = 431 um; ``scripts/ir_hotspots.py`` on run S17's voltage tables). In the measuring window the largest drop on VDD is among the dispatch's lane sample registers, at the first tree buffer below the dispatch's clock gate of lane 1 (x = 354 um, y = 525 um), where release 1.7's window peak stood as well, and on VSS at the first tree buffer below the classifier's slot clock gate (x = 354 um, y = 628 um). Release 1.7 read 1.22 mV (0.101%) on VDD and 1.08 mV (0.090%) on VSS over its whole run, and 2.24 mV (0.187%) and 1.44 mV (0.120%) in its window (run S14). Release 1.8 keeps release 1.7's grid, and why its window's VDD drop at the same spot is twice release 1.7's was not traced. Release 1.6 read 1.63 mV (0.136%) on VDD and 2.25 mV (0.188%) on VSS over its whole run, and 4.90 mV (0.408%) and 2.29 mV (0.191%) in its window (run S13). Both of its whole-run peaks lay at the spot where the tree builder had put the core_clk root buffer, an ``sg13g2_buf_16`` with 0.43 pF of load, and with that buffer at the pin release 1.7's VSS drop fell back to 1.08 mV (run record "Release 1.7: causes"): the peaks follow where the clock cells that switch most current stand, not a grid or via defect. Release 1.4 read 1.61 mV (0.134%) on VDD and 1.19 mV (0.099%) on VSS over its whole run, and 5.93 mV (0.494%) and 1.48 mV (0.123%) in its window (run S11). Release 1.3 read 3.44 mV (0.287%) on VDD over its whole run and 5.20 mV (0.433%) in its window (run S10 and the window's run in release 1.3's checkout). The fall of the whole-run VDD figure from release 1.3 to 1.4 was not traced. The block figure rests on one assumption about the source: every TopMetal1 pin shape of each net (37 per net) is taken as an ideal supply over its whole length. The chip's analysis must therefore reach down to these straps, including the drop along each strap between the chip's vias, and keep its own drop within what remains. The chip's bump positions were not available, so no analysis from the bumps through both levels has been made.
 
 Power
 -----
 
-Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist at the core period of 5.882 ns: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (50.2 us). The readout takes most of the run, so the chip's budget should take the measuring window: the same run counted from 2,038 to 12,227 ns, 200 ns inside the stream's first and last word (``make power_measure``, ``signoff/wsc_top_measure.toml``). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. All three leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit. Figures are of release run S14's layout (release 1.7, ``runs/s14_power_breakdown.txt``):
+Sign-off's power check gives the block's power at the typical corner (1.20 V, 25 C) with extracted parasitics, from the activity of the locked ``workload`` run of the testbench on the routed netlist at the core period of 5.882 ns: a sustained 16x 2T tone of 1,400 words at four edges a word, with the configuration before it and the readout of every counter and all statistics after it (50.2 us). The readout takes most of the run, so the chip's budget should take the measuring window: the same run counted from 2,038 to 12,227 ns, 200 ns inside the stream's first and last word (``make power_measure``, ``signoff/wsc_top_measure.toml``). Idle is the run ``idle`` on the same layout (``make power_idle``): the block configured as for the workload and measuring, every clock running, no stream, from 5 to 25 us of the run. All three leave glitches out. ``make power_breakdown`` groups the power check's instance table by cell group, SRAM port and unit. Figures are of run S17's layout (release 1.8, ``power_workload.txt``, ``power_measure.txt`` and ``power_idle.txt`` in ``build/wsc_top/reports``):
 
 .. list-table::
    :header-rows: 1
@@ -296,30 +298,30 @@ Sign-off's power check gives the block's power at the typical corner (1.20 V, 25
      - workload (mW)
      - measuring (mW)
      - idle (mW)
-   * - register cells (7,524)
-     - 18.84
-     - 44.13
-     - 10.72
-   * - clock network (1,608 cells: tree buffers, skew taps, root delay buffers, clock muxes, clock gates)
-     - 9.62
-     - 16.01
-     - 7.39
+   * - register cells (7,526)
+     - 18.88
+     - 44.15
+     - 10.76
+   * - clock network (1,628 cells: tree buffers, skew taps, root delay buffers, clock muxes, clock gates)
+     - 10.45
+     - 17.65
+     - 8.05
    * - SRAM macros (ten)
      - 4.36
      - 11.47
      - 0.69
    * - other logic, spares and decap
-     - 3.13
-     - 13.26
+     - 3.19
+     - 13.57
      - 0.04
    * - total
-     - 35.94
-     - 84.86
-     - 18.84
+     - 36.87
+     - 86.83
+     - 19.54
 
-Release 1.6 drew 36.29 mW at the workload, 85.74 mW while measuring and 19.06 mW at idle (run S13). Release 1.7's clock network draws 0.33 mW less at the workload with 147 more cells (9.62 against 9.95 mW), and the other groups stand within 0.05 mW of release 1.6's. Release 1.4 drew 36.63 mW at the workload, 86.42 mW while measuring and 19.29 mW at idle (run S11). Release 1.3 drew 31.85 mW at the workload, 77.84 mW while measuring and 17.03 mW at idle, at 6.45 ns (run S10, and the window's run in release 1.3's checkout). Release 1.4 has release 1.3's RTL, so the rise is the faster core clock, the bank's extra writes at it and the sizes that the grade needed (Winnipeg-WSC plan, section Speed grade). Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net: with the reads counted the workload draws 36.96 mW (run S14), so the workload figure is about 1.0 mW low, and the measuring window, which has no read, is not affected (run record "Statistics SRAM accesses in the workload"). In the workload each bank macro takes 657 writes and 257 reads, 256 of each for CLEAR and the readout. Leakage is 0.049 mW in all.
+Release 1.7 drew 35.94 mW at the workload, 84.86 mW while measuring and 18.84 mW at idle (run S14). Release 1.8 draws 0.93, 1.97 and 0.70 mW more, most of it in the clock network (0.83, 1.64 and 0.66 mW more, with 20 more cells), and the workload is within sign-off's goal of at most 38.0 mW. Release 1.6 drew 36.29 mW at the workload, 85.74 mW while measuring and 19.06 mW at idle (run S13). Release 1.4 drew 36.63 mW at the workload, 86.42 mW while measuring and 19.29 mW at idle (run S11). Release 1.3 drew 31.85 mW at the workload, 77.84 mW while measuring and 17.03 mW at idle, at 6.45 ns (run S10, and the window's run in release 1.3's checkout). Release 1.4 has release 1.3's RTL, so the rise is the faster core clock, the bank's extra writes at it and the sizes that the grade needed (Winnipeg-WSC plan, section Speed grade). Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net: with the reads counted the workload draws 37.89 mW (run S17), so the workload figure is about 1.0 mW low, and the measuring window, which has no read, is not affected (run record "Statistics SRAM accesses in the workload"). In the workload each bank macro takes 657 writes and 257 reads, 256 of each for CLEAR and the readout. Leakage is 0.048 mW in all.
 
-The supply current is therefore about 30.8 mA at the workload with the reads counted, 70.7 mA while measuring and 15.7 mA at idle, at 1.20 V. The static IR drop is given in Static IR drop above.
+The supply current is therefore about 31.6 mA at the workload with the reads counted, 72.4 mA while measuring and 16.3 mA at idle, at 1.20 V. The static IR drop is given in Static IR drop above.
 
 Clock network
 ~~~~~~~~~~~~~
@@ -330,32 +332,32 @@ The clock trees are built while the spare groups are placed, not locked, and the
    :header-rows: 1
 
    * - core_clk, slow corner
-     - S10 (release 1.3)
      - S11 (release 1.4)
      - S13 (release 1.6)
      - S14 (release 1.7)
+     - S17 (release 1.8)
    * - mean arrival at the registers, sign-off (ns)
-     - 2.035
      - 2.314
      - 2.791
      - 2.297
+     - 2.192
    * - insertion delay and skew, project clock check (ns)
-     - 2.030, 0.204
      - 2.429, 0.284
      - 2.902, 0.375
      - 2.331, 0.215
+     - 2.439, 0.399
    * - clock network cells, all clocks
-     - 1,500, 68 of them clock gates
      - 1,619, 68 of them clock gates
      - 1,461, 68 of them clock gates
      - 1,608, 68 of them clock gates
+     - 1,628, 68 of them clock gates
    * - clock network power at the workload (mW)
-     - 8.66
      - 10.24
      - 9.95
      - 9.62
+     - 10.45
 
-The later arrival of release 1.4 and its 119 more cells were not traced further. Release 1.6's later arrival came with a clock mux and port buffers that the tree builder had moved and sized down (Clocks). Release 1.7 keeps the clock roots as designed and moves each clock gate to the centroid of its registers before the trees are built (Winnipeg-WSC clock trees, routing and hand-off, section Clock roots and gates from release 1.7); its latest core_clk register is 0.37 ns inside release 1.7's 2.7 ns target by the clock check. Where its 147 more clock cells than release 1.6 stand was not traced.
+Release 1.6's later arrival came with a clock mux and port buffers that the tree builder had moved and sized down (Clocks). From release 1.7 the clock roots stay as designed and each clock gate moves to the centroid of its registers before the trees are built (Winnipeg-WSC clock trees, routing and hand-off, section Clock roots and gates from release 1.7). Release 1.8's core_clk tree arrives earlier on average than release 1.7's but spreads wider, and its latest register is 0.26 ns inside the 2.7 ns target by the clock check (0.37 ns in release 1.7). Its clock network has 20 more cells than release 1.7's and draws 0.83 mW more at the workload. Why the tree came out wider was not traced.
 
 Clocks
 ------
@@ -407,11 +409,11 @@ Generated by scripts/integration_tables.py from run S17.
 
 .. end generated: clocks
 
-The specification sets insertion delay targets of 3.0 ns for core_clk and 2.7 ns for rd_clk and wr_clk, at the slow corner, and release 1.7 holds core_clk to 2.7 ns as well (Winnipeg-WSC plan, section Clock roots and closure). With the clock ports undriven, as the views give them, the latest registers are clocked at 2.388, 1.229 and 1.204 ns (``views_latency_slow.txt`` of run S15, with the digest of run S14's), and the project's clock check of run S14 reads 2.331, 1.237 and 1.206 ns. Sign-off drives each clock port with the constraints' driving cell and times on its own extraction, and then clocks the latest core_clk register at 2.409 ns, as the table shows. The core_clk figure is therefore inside 2.7 ns by 0.29 ns with sign-off's port driver and by 0.31 to 0.37 ns from the block's pin, and inside the specification's 3.0 ns by 0.59 ns or more. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S14 is 0.239 ns, that of core_clk and of scan_clk at the slow corner (0.531 ns, scan_clk's, in release 1.6). The scan_clk figures cover all 7,524 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S14, which gives 2.230, 1.224 and 1.196 ns of mean register arrival at the slow corner for the three functional clocks.
+The specification sets insertion delay targets of 3.0 ns for core_clk and 2.7 ns for rd_clk and wr_clk, at the slow corner, and from release 1.7 core_clk is held to 2.7 ns as well (Winnipeg-WSC plan, section Clock roots and closure). With the clock ports undriven, as the views give them, the latest registers are clocked at 2.526, 1.224 and 1.197 ns (``views_latency_slow.txt`` of run S17), and the project's clock check of run S17 reads 2.439, 1.226 and 1.200 ns. Sign-off drives each clock port with the constraints' driving cell and times on its own extraction, and then clocks the latest core_clk register at 2.548 ns, as the table shows. The core_clk figure is therefore inside 2.7 ns by 0.15 ns with sign-off's port driver and by 0.17 to 0.26 ns from the block's pin, and inside the specification's 3.0 ns by 0.45 ns or more. The specification allows 0.6 ns of skew within a domain, apart from the scheduled offsets, and the largest spread in run S17 is 0.531 ns, that of scan_clk at the slow corner, with core_clk's at 0.455 ns (0.239 ns for both in release 1.7, run S14). The scan_clk figures cover all 7,526 registers in shift, which hang on the three functional trees behind their clock muxes. The skew schedule below is measured on the flow's own extraction of run S17, which gives 2.135, 1.211 and 1.199 ns of mean register arrival at the slow corner for the three functional clocks.
 
-Against release 1.6 the core_clk registers arrive 0.41 ns earlier at the slow corner with undriven ports (2.277 against 2.683 ns mean, latest 2.388 against 2.903 ns). In release 1.6 the tree builder had moved the core_clk mux 1.3 mm into the lanes, sized it down to ``sg13g2_mux2_1`` and put an ``sg13g2_buf_8`` and an ``sg13g2_buf_4`` of its own on the pin's wire, 1.05 ns before the mux's output (run record "Release 1.7: causes"). From release 1.7 the floorplan places each clock mux, the ``sg13g2_mux2_2`` that the RTL instantiates, beside its pin, and core_clk's ``sg13g2_buf_16`` root buffer beside its mux, fixed and kept with the nets between them through every later stage; ``make check_clock_roots`` and the project's sign-off check ``clock_root_check`` compare the routed layout's root cells with the floorplan's record (run S14: 4 cells at their masters and places, 4 nets between them with no other cell). The rd_clk registers arrive 0.02 ns later with undriven ports (1.213 against 1.195 ns mean), and the latest of them 0.003 ns later (1.229 against 1.226 ns), while the clock check reads the latest 0.014 ns earlier (1.237 against 1.251 ns). The wr_clk registers arrive 0.02 ns earlier (1.193 against 1.213 ns mean). The chip's clock balancing takes the new figures from the views below.
+Against release 1.7 the core_clk registers arrive 0.10 ns earlier on average at the slow corner with undriven ports (2.173 against 2.277 ns mean), and the latest of them 0.14 ns later (2.526 against 2.388 ns). The rd_clk registers arrive 0.01 ns earlier (1.204 against 1.213 ns mean, latest 1.224 against 1.229 ns), and the wr_clk registers within 0.01 ns of release 1.7's (1.192 against 1.193 ns mean, latest 1.197 against 1.204 ns). The floorplan places each clock mux, the ``sg13g2_mux2_2`` that the RTL instantiates, beside its pin, and core_clk's ``sg13g2_buf_16`` root buffer beside its mux, fixed and kept with the nets between them through every later stage, since in release 1.6 the tree builder had moved the core_clk mux 1.3 mm into the lanes and sized it down (run record "Release 1.7: causes"). ``make check_clock_roots`` and the project's sign-off check ``clock_root_check`` compare the routed layout's root cells with the floorplan's record (run S17: 4 cells at their masters and places, 4 nets between them with no other cell). The chip's clock balancing takes the new figures from the views below.
 
-The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them, one corner a session, also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For release 1.7 (run S15's files, each with the digest that run S14's manifest lists) these give the mean register latency below, with the earliest and latest register in parentheses:
+The Liberty views include the insertion delay, so the chip must not add it again. The chip balances its clocks against the views, and the step that writes them, one corner a run, also reports the latency that they contain (``views_latency_slow.txt``, ``views_latency_typ.txt`` and ``views_latency_fast.txt`` in the hand-off). For release 1.8 (run S17's hand-off) these give the mean register latency below, with the earliest and latest register in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -421,26 +423,26 @@ The Liberty views include the insertion delay, so the chip must not add it again
      - typical (ns)
      - fast (ns)
    * - core_clk
-     - 2.277 (2.153 to 2.388)
-     - 1.460 (1.371 to 1.549)
-     - 0.996 (0.924 to 1.076)
+     - 2.173 (2.072 to 2.526)
+     - 1.384 (1.317 to 1.711)
+     - 0.936 (0.887 to 1.231)
    * - rd_clk
-     - 1.213 (1.198 to 1.229)
-     - 0.772 (0.759 to 0.782)
-     - 0.524 (0.512 to 0.533)
+     - 1.204 (1.186 to 1.224)
+     - 0.761 (0.751 to 0.771)
+     - 0.511 (0.500 to 0.518)
    * - wr_clk
-     - 1.193 (1.183 to 1.204)
-     - 0.743 (0.737 to 0.749)
-     - 0.491 (0.488 to 0.494)
+     - 1.192 (1.186 to 1.197)
+     - 0.748 (0.746 to 0.751)
+     - 0.496 (0.491 to 0.501)
 
-The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of release 1.7 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 1.73 ns (rising and falling output) at the smallest slew and load, about 1.19 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason (-0.64 ns at the smallest slews). Release 1.6's arc was 1.79 ns (run S13), release 1.4's 2.49 ns (run S11), with three hold buffers and a ``sg13g2_dlygate4sd3_1`` on the path and 27 of the 33 entry outputs (``wpg_entry`` and ``wpg_entry_valid``) driven by a hold buffer at the pin, and release 1.3's 2.13 ns (run S10). From release 1.7 each output's hold credit is read at the slow and the fast corner and the smaller one taken, so that a hold repair pads a notch output only where it is under its margin at the corner where sign-off reads it (Winnipeg-WSC plan, section Clock roots and closure): none of the 33 entry outputs is driven by a hold buffer or has one on its chain (``make port_hold_count`` in run S15), where release 1.6 had 5 and 11. Sign-off's output hold slack of the entry outputs is +0.159 ns in function and +0.082 ns in shift at the fast corner (run S14; +0.186 and +0.056 ns in run S13). The entry leaves the block with +3.930 ns of setup at the slow corner (Table-entry timing at the notch).
+The views' latency is lower than sign-off's mean arrival because the views are timed with the clock ports undriven and on the flow's extraction, while sign-off drives every input port with the constraints' driving cell (``sg13g2_buf_2``) and extracts its own parasitics for each corner. In ``wsc_top_slow.lib`` of release 1.8 the arc from ``wr_clk`` to ``wpg_entry[9]`` is 1.78 ns for a rising and 1.77 ns for a falling output at the smallest slew and load, about 1.19 ns of which is the tree, and the setup arcs of ``wpg_addr_valid`` are negative for the same reason (-0.58 ns at the smallest slews, run S17). Release 1.7's arc was 1.73 ns (run S15), release 1.6's 1.79 ns (run S13), release 1.4's 2.49 ns (run S11), with three hold buffers and a ``sg13g2_dlygate4sd3_1`` on the path and 27 of the 33 entry outputs (``wpg_entry`` and ``wpg_entry_valid``) driven by a hold buffer at the pin, and release 1.3's 2.13 ns (run S10). From release 1.7 each output's hold credit is read at the slow and the fast corner and the smaller one taken, so that a hold repair pads a notch output only where it is under its margin at the corner where sign-off reads it (Winnipeg-WSC plan, section Clock roots and closure): none of the 33 entry outputs is driven by a hold buffer or has one on its chain (``make port_hold_count`` in run S17), as in release 1.7, where release 1.6 had 5 and 11. Sign-off's output hold slack of the entry outputs is +0.158 ns in function and +0.079 ns in shift at the fast corner (run S17; +0.159 and +0.082 ns in release 1.7, run S14). The entry leaves the block with +3.920 ns of setup at the slow corner (Table-entry timing at the notch).
 
 Skew schedule
 -------------
 
 The SRAM clock pins sit on their own taps of the trees, ahead of the registers of their clock. An offset is the pin's latency less the mean register latency of its clock, both midway between early and late arrival. The specification allows offsets of at most 1.2 ns, each landing within 0.15 ns of its target at the slow corner after routing. The offsets are internal and need nothing from the chip.
 
-The table holds the figures of release run S14 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S14 found the same largest landing error, 0.065 ns over 20 pins, on the routed layout with the hand-off SPEF, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
+The table holds the figures of run S17 from its routed skew report (``reports/skew_schedule_routed.txt``, extracted routed wires, flow extraction). The project's clock check of run S17 found the same largest landing error, 0.076 ns over 20 pins, on the routed layout with the hand-off SPEF, and sign-off timed that layout, offsets included, and passed setup and hold in both modes.
 
 For each pin the report gives the worst setup path at the slow corner, launched from the pin or captured at it, and the worst hold path into the macro inputs that the pin clocks at the fast corner, in both modes. The slack without the offset is that path's slack with the pin's clock arrival moved to the mean register arrival of its clock's tree in the same mode and corner, so a path launched from the pin loses the offset in setup, and a path captured at it gains the offset in setup and loses it in hold. It is a shift of one arrival, not a new timing run. The path that needs the offset most is the one whose slack without the offset is least. The table gives its check, mode and corner, and names its start and end below the hierarchy that they share with the macro.
 
@@ -651,11 +653,11 @@ Generated by scripts/integration_tables.py from run S17.
 
 .. end generated: skew-unscheduled
 
-In run S14 the largest landing error is 0.065 ns, at both clock pins of lane 3's lo statistics macro, which land early (-0.915 against -0.850 ns) and leave 0.085 ns of the 0.15 ns allowed; that macro's read keeps +0.292 ns of setup. The least read slack of the statistics macros is +0.289 ns, at lane 0's hi macro, on the flow's extraction, and the same read is the block's worst setup path in sign-off, at +0.292 ns. Without their offsets the read paths of the statistics macros would fail setup by 0.53 to 0.62 ns, the table reads on the core_clk port into the update unit by 0.30 and 0.36 ns, the hold into the wr_clk pins of table 0 and table 1 by 0.097 and 0.007 ns, and the hold into three of the four hi macros of the banks by 0.008 to 0.033 ns. The least hold slack of the block in sign-off is +0.048 ns at the fast corner in both modes, into ``A_DIN[29]`` of table 1 from the update unit's ``table_wdata[29]``: a hold path that table 1's early core_clk pin creates, one of the schedule's costs. The next least are +0.056 ns in function, into a scan input of lane 2's window samples, and +0.055 ns in shift, into the first stage of the sample FIFO's read-pointer synchronizer (run S15's sign-off timing). Release 1.6's figures (run S13) were a largest landing error of 0.075 ns and a least read slack of +0.295 ns, and release 1.4's (run S11) 0.066 ns and +0.218 ns. Where even the least slack without the offset stays positive (``A_CLK`` of the four lo macros and of lane 2's hi macro), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
+In run S17 the largest landing error is 0.076 ns, at the clock pins of lane 2's lo statistics macro, which land early (-0.926 and -0.925 against -0.850 ns) and leave 0.074 ns of the 0.15 ns allowed. That macro's read keeps +0.268 ns of setup. The least read slack of the statistics macros is +0.239 ns, at lane 1's hi macro, whose pins land 0.066 ns late, on the flow's extraction, and the same read is the block's worst setup path in sign-off, at +0.252 ns. Without their offsets the read paths of the statistics macros would fail setup by 0.53 to 0.66 ns, the table reads on the core_clk port into the update unit by 0.31 and 0.34 ns, the hold into the wr_clk pin of table 0 by 0.106 ns, and the hold into the four hi macros of the banks by 0.059 to 0.114 ns. The least hold slack of the block in sign-off is +0.056 ns at the fast corner in shift, from ``scan_in[14]`` into a scan input of the sample FIFO's storage, and +0.057 ns in both modes into ``A_DIN[23]`` of table 1 from the update unit's ``table_wdata[23]``, a hold path that table 1's early core_clk pin creates and one of the schedule's costs. The next least are +0.058 ns in both modes, into scan inputs in the lanes from lane 1's bank registers (run S17's sign-off timing). Release 1.7's figures (run S14) were a largest landing error of 0.065 ns, a least read slack of +0.289 ns and a least hold slack of +0.048 ns, release 1.6's (run S13) 0.075 ns and +0.295 ns, and release 1.4's (run S11) 0.066 ns and +0.218 ns. Where even the least slack without the offset stays positive (``A_CLK`` of the four lo macros and ``B_CLK`` of table 1), the pin needs no offset of its own. The two clock pins of a statistics macro hang on one tap, so ``A_CLK`` takes the offset that the read path of ``B_CLK`` needs, and the two table read pins share the target of their group.
 
 The offsets shrink with the tree at the fast corner. The targets and their reasons by group are in the layout note (Winnipeg-WSC clock trees, routing and hand-off, section Clock trees): the read access of the statistics macros and their input hold, the table read on the core_clk port into the update unit and input hold at that port, and input hold at the wr_clk read port of the table macros.
 
-The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 357 hold buffers in release run S14, 4,147.7 um2 or 0.43% of the standard-cell area, against 612 (0.72%) in release 1.6 (run S13), 1,458 (1.58%) in releases 1.4 and 1.5 (run S11) and 907 (0.82%) in release 1.3 (run S10). Every hold repair of the flow mends only the ends under its margin (Winnipeg-WSC clock trees, routing and hand-off, section Hold from release 1.6), and from release 1.7 the clock gates stand at the centroid of their registers, which took the global route's function round from 670 hold buffers to 121 (run record "Runs A1 to A8 and B1 to B5: layouts of release 1.7", run A5). By run S15's stage logs, 227 went in with the clock-tree repair (137 in function, 90 in shift), 129 at global routing (127 and 2) and one in the ECO's function round, and the ECO's shift round inserted none. None of the 33 notch outputs is driven by a hold buffer or has one on its buffer chain (Clocks), against 5 and 11 in release 1.6 and 27 and 33 in release 1.5.
+The specification allows hold buffers up to 2% of the cell area, and they must also absorb the hold paths that the early macro clocks create. The project's hold check counts 384 hold buffers in run S17, as in S16, 3,928.2 um2 or 0.40% of the standard-cell area, against 357 (0.43%) in release 1.7 (run S14), 612 (0.72%) in release 1.6 (run S13), 1,458 (1.58%) in releases 1.4 and 1.5 (run S11) and 907 (0.82%) in release 1.3 (run S10). Every hold repair of the flow mends only the ends under its margin (Winnipeg-WSC clock trees, routing and hand-off, section Hold from release 1.6), and from release 1.7 the clock gates stand at the centroid of their registers, which took the global route's function round from 670 hold buffers to 121 (run record "Runs A1 to A8 and B1 to B5: layouts of release 1.7", run A5). By run S17's stage logs, 249 went in with the clock-tree repair (168 in function, 81 in shift), 128 at global routing (125 and 3) and 7 in the ECO (2 and 5). None of the 33 notch outputs is driven by a hold buffer or has one on its buffer chain (Clocks), as in release 1.7, against 5 and 11 in release 1.6 and 27 and 33 in release 1.5.
 
 Resets and the order of release
 -------------------------------
@@ -670,17 +672,17 @@ Each domain has its own active-low reset, on the edge of its interface: ``rd_rst
    * - ``rd_rst_n`` alone
      - Empties the input FIFO, restarts the delay line fill and clears the classifier's history, on ``core_clk`` edges from the second or third after the fall. Every word is measured whole or not at all, wherever the fall lands in the ``core_clk`` cycle, and the counters agree with the words and edges taken. Measurement state, statistics and counters are kept. ``rd_rst_n`` must stay low for at least six ``core_clk`` cycles while ``core_clk`` runs. The first word taken after the release is the one on the third ``rd_clk`` edge (the fourth if the rise meets the first edge's recovery window).
    * - ``core_rst_n`` alone
-     - Stops measurement, clears counters, registers and pending commands, empties the input FIFO and restarts the delay line fill. ``pkt_in_ready`` is low during the reset and on the first three ``core_clk`` edges after it, so a waiting command word is taken on the fourth. Statistics, table contents, the active table and a pending swap are kept. A SWAP or UPDATE taken in the last cycles before the reset may be lost or take effect, and STATUS shows which.
+     - Stops measurement, clears counters, registers and pending commands, empties the input FIFO and restarts the delay line fill. ``pkt_in_ready`` is low during the reset and on the first three ``core_clk`` edges after it, so a waiting command word is taken on the fourth. Statistics, table contents, the active table, a pending swap, the table-loaded state and the shadow-incomplete flag are kept. A SWAP or UPDATE taken in the last cycles before the reset may be lost or take effect, and STATUS shows which. The first read-channel word taken after the release is the one on the third ``rd_clk`` edge.
    * - ``wr_rst_n`` alone
-     - ``wpg_entry_valid`` goes low, and addresses sampled during the reset and on the two ``wr_clk`` edges after the release get no answer. The active table and a pending swap are kept.
+     - ``wpg_entry_valid`` goes low, and addresses sampled during the reset and on the two ``wr_clk`` edges after the release get no answer. The active table, a pending swap, the record that a table was put into service and the shadow-incomplete flag are kept, and the active table and that record always change together. A swap that was due on the first ``wr_clk`` edge after the fall is still taken on it. Otherwise a pending swap waits for four low samples of ``wpg_addr_valid`` from the third ``wr_clk`` edge after the release, and is taken on the seventh edge at the earliest.
    * - ``core_rst_n`` and ``wr_rst_n`` together
-     - Also returns the table handshake to its start (table 0 active, no swap pending, shadow-incomplete flag clear). ``wpg_entry_valid`` stays low until firmware has loaded a table and swapped. Both resets must be low together for at least 10 ns.
+     - Also returns the table handshake to its start (table 0 active, no swap pending, no table loaded, shadow-incomplete flag clear). Both tables keep their contents. ``wpg_entry_valid`` stays low until firmware has loaded a table and swapped. Both resets must be low together for at least 10 ns.
 
 What firmware must handle changed in release 1.6 (Winnipeg-WSC interface, section Resets). Measurement no longer needs to be stopped before ``rd_rst_n`` for exact statistics. After a core reset that cut an update pass or a TABLE_WRITE short, SWAP is refused with status 5 (INCOMPLETE) and STATUS bit 8 reads 1 until a complete pass or a TABLE_WRITE of 256 entries has rewritten the shadow, so firmware no longer has to remember whether a core reset may have met a pass, but it must handle the new status and run UPDATE or the full TABLE_WRITE before SWAP. After a joint reset the flag is clear whatever the shadow holds, so the first SWAP after a joint reset, as after power-up, must follow a complete pass or a TABLE_WRITE of 256 entries.
 
 After a reset of ``wr_clk`` the first address that can be answered is the one sampled on the third ``wr_clk`` edge after the release, so ``wpg_entry_valid`` rises on the fifth edge at the earliest. The write pulse generator must also hold ``wpg_addr_valid`` low for four ``wr_clk`` cycles before the first address of a write (Winnipeg-WSC interface, section Table port).
 
-The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and is released as soon as either rises. At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period, 5.882 ns from release 1.4 (6.45 ns up to release 1.3), and checks no hold at the reset ports, so the chip drives them as asynchronous inputs. In release 1.7 the tightest of these paths, ``core_rst_n`` into the front end's rd_clk synchronizer, has +3.693 ns of slack at the slow corner (run S15's sign-off timing; +2.916 ns in run S13 and +3.078 ns in run S11). From release 1.6 ``rd_rst_n`` also reaches the first stage of the core_clk synchronizer as data under the same bound. The other figures of this section are counted in edges of each domain's own clock and do not depend on the core period.
+The interface note puts no condition on the order in which the resets are released, and the chip may release them in any order. In the RTL the table handshake is held in reset while ``core_rst_n`` and ``wr_rst_n`` are both low, and each domain releases it two edges of its own clock after either rises. The registers kept through a reset of one side load in pairs, the table select with the record of a taken swap on ``wr_clk`` and the swap request with the table-loaded flag on ``core_clk``. From release 1.8 each pair loads on registers that only the joint reset clears, ``gap_ready`` and ``last_valid`` on ``wr_clk`` and the packet unit's swap strobe on ``core_clk``, so a reset of one side alone cannot split a pair (Winnipeg-WSC plan, section Swap and table handshake). At power-on the chip must assert all three at once, since only ``core_rst_n`` and ``wr_rst_n`` together set the table handshake to its start. Sign-off bounds each reset's flight to its synchronizers to one core period, 5.882 ns from release 1.4 (6.45 ns up to release 1.3), and checks no hold at the reset ports, so the chip drives them as asynchronous inputs. In release 1.8 the tightest of these paths, ``core_rst_n`` into the front end's rd_clk synchronizer, has +1.851 ns of slack at the slow corner (run S17's sign-off timing), against +3.693 ns in release 1.7 (run S15), +2.916 ns in run S13 and +3.078 ns in run S11. The path from the south edge passes 21 buffers, and why it came out 1.84 ns later than release 1.7's was not traced. Behind the synchronizers the released core reset is timed as a core_clk path, and its least recovery slack is +0.256 ns at the slow corner, from ``u_core_reset_sync`` into lane 0's bank registers (run S17). From release 1.6 ``rd_rst_n`` also reaches the first stage of the core_clk synchronizer as data under the same bound. The other figures of this section are counted in edges of each domain's own clock and do not depend on the core period.
 
 Table-entry timing at the notch
 -------------------------------
@@ -740,12 +742,12 @@ Generated by scripts/integration_tables.py from run S17.
 
 .. end generated: table-entry
 
-Every stage is launched and captured on ``wr_clk``, so these figures hold at its period of 7.57 ns and do not depend on the core period. The tightest stage is the SRAM read at the slow corner (``g_table[1]`` ``B_DOUT[22]`` to the register of ``wpg_entry[22]``). The constraints give the inputs one delay of 2.7 ns for both minimum and maximum, so the input hold slack assumes that the generator's outputs do not change before 2.7 ns after the clock. With a minimum input delay of 0 the fast-corner hold slack would be +0.032 ns (+0.054 ns in release 1.6). The output hold is checked against a minimum output delay of 0.
+Every stage is launched and captured on ``wr_clk``, so these figures hold at its period of 7.57 ns and do not depend on the core period. The tightest stage is the SRAM read at the slow corner (``g_table[1]`` ``B_DOUT[24]`` to the register of ``wpg_entry[24]``, run S17). The constraints give the inputs one delay of 2.7 ns for both minimum and maximum, so the input hold slack assumes that the generator's outputs do not change before 2.7 ns after the clock. With a minimum input delay of 0 the fast-corner hold slack would be +0.064 ns (+0.032 ns in release 1.7, +0.054 ns in release 1.6). The output hold is checked against a minimum output delay of 0.
 
 Test
 ----
 
-Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of release run S14:
+Every flop is a mux-D scan flop on one of sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. A chain stays within one clock tree, so it needs no lockup latch. The chains, from ``build/wsc_top/scan_chains.txt`` of run S17:
 
 .. generated: scan-chains
 
@@ -825,7 +827,7 @@ Generated by scripts/integration_tables.py from run S17.
 
 .. end generated: scan-chains
 
-In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chain, 12, loads in 524 cycles (10.5 us, run S14). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In release run S14 shift met setup with +11.803 ns at the slow corner and hold with +0.048 ns at the fast corner, and the project's scan shift simulation on the routed netlist passed through all sixteen chains (7,524 flops, every bit at its chain's length). The 90 spare flops are on no chain (Spare cells).
+In shift every chain runs on ``scan_clk`` at up to 50 MHz through the three clock muxes, so the longest chain, 12, loads in 524 cycles (10.5 us, run S17). The scan pins are on the south edge under the front end (Outline and pins). ``test_mode`` is static. At 1 it selects ``scan_clk`` at every clock root, holds every reset inactive and lets ``scan_out`` follow the chains. While it is 0, ``scan_out`` is held low. ``scan_en`` at 1 makes every flop take its scan input. The shift mode budgets ``scan_in`` and ``scan_out`` at 5.0 ns on ``scan_clk``, and the functional ports keep their budgets counted from ``scan_clk``. In run S17 shift met setup with +12.020 ns at the slow corner and hold with +0.056 ns at the fast corner (+11.803 and +0.048 ns in release 1.7, run S14), and the project's scan shift simulation on the routed netlist passed through all sixteen chains (7,526 flops, every bit at its chain's length). The 90 spare flops are on no chain (Spare cells).
 
 Sign-off times two modes, function and shift, as the specification names them. A capture mode was not timed. The SRAMs have no BIST connection, and their BIST inputs are tied off.
 
@@ -868,7 +870,7 @@ The block carries 90 groups of spare cells for a fix in metal only. Every spare'
      - ``sg13g2_tielo``
      - 4
 
-The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. From release 1.3 each release places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in release run S14 the largest distance is 144.2 um (the scan flop) and the spares take 1.97% of the standard-cell area (``make spare_check``). In run S13 (release 1.6) the largest distance was 144.7 um. In run S11 (release 1.4) the largest distance was 144.9 um, the 99th percentile at most 120 um, and the share 1.96%.
+The make-up and the choice of sites are derived in the floorplan note (Winnipeg-WSC floorplan and placement, section Spare cells). The groups cover the L's standard-cell area, the channels between the macro bars and the east band included, and ``build/wsc_top/reports/spare_groups.txt`` gives each group's lower-left corner. From release 1.3 each release places the 90 groups anew with the rest of its layout. Every design cell has a spare of each function within 150 um Manhattan: in run S17 the largest distance is 144.9 um (the scan flop), the 99th percentile at most 120.2 um, and the spares take 1.95% of the standard-cell area (``make spare_check``). The largest distance was 144.2 um in release 1.7 (run S14), 144.7 um in release 1.6 (run S13) and 144.9 um in release 1.4 (run S11).
 
 Every spare input is held low by a tie-low cell of its own group, and every output is open. The flop's clock, data, scan and reset inputs are all low, so it sits in reset with its output at 0, on no clock tree and on no scan chain. Sign-off judges the spares with the rest of the netlist, and none of its checks needed an entry for them.
 
@@ -882,12 +884,12 @@ A fix takes a spare up in metal as follows:
 
 The base layers stay as they are, and only wiring and vias change.
 
-Every spare is unused in release 1.7, as in releases 1.3 to 1.6. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest. In run S14 the spare check finds all 1,620 spares with their inputs tied and their outputs open.
+Every spare is unused in release 1.8, as in releases 1.3 to 1.7. Release 1.2 made STATUS bit 7 in metal from six spares on release 1.1's layout (run record "Run S9: release 1.2"). From release 1.3 the bit is ordinary logic of the update and packet units, synthesized and placed with the rest. In run S17 the spare check finds all 1,620 spares with their inputs tied and their outputs open.
 
 Metal density
 -------------
 
-The block is handed over without metal fill, and the chip adds it. The kit's density rules ran on release 1.7's GDS in the release checkout of run S14, after the run (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules, ``runs/s14_density.txt``), and the block alone fails them as the table gives. The failing windows are run S14's, the same counts layer by layer as run S13's. The global figures and the lowest windows are run S13's, on release 1.6's GDS: run S14's record keeps the failing rules and their counts only, and they were not measured again. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
+The block is handed over without metal fill, and the chip adds it. The kit's density rules were not run on release 1.8's GDS, which carries no fill either, so the figures below are release 1.7's and older and were not measured again on release 1.8. They ran on release 1.7's GDS in the release checkout of run S14, after the run (``make signoff_density``, from ``signoff/wsc_top_density.toml``: the kit's main and density rules), and release 1.7's block alone failed them as the table gives. The failing windows are run S14's, the same counts layer by layer as run S13's. The global figures and the lowest windows are run S13's, on release 1.6's GDS: run S14's record keeps the failing rules and their counts only. The deck measures each layer against the bounding box, 3,479,131 um2, of which the empty notch is 13%, and in windows of 800 x 800 um at a 400 um step, 21 windows over the block. A window fails below 25% on Activ and on Metal1 to Metal5 (AFil.g2 and the MnFil.h rules).
 
 .. list-table::
    :header-rows: 1
@@ -954,12 +956,13 @@ Open items
 
 ``signoff/pending`` lists what the last sign-off run did not pass, and the README says whether the block is signed off. Known open points:
 
-- The router's own checker reports 44 markers in release 1.7's layout (run S15's routing reports), as in every release since run S8, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. The pins stay on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
-- Sign-off run S14 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran apart from it on the same layout in the release checkout (``make signoff_full_drc``): all 862 rules, no marker, in 17 minutes (``runs/s14_full_drc.txt``). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
-- The block fails the kit's density rules, since it has no fill (Metal density).
+- The router's own checker reports 44 markers in release 1.8's layout (run S17's routing reports), as in every release since run S8, one where each notch pin meets the L's edge on Metal2, because it treats the area outside the die as an obstruction. Sign-off's routing check and DRC find none. The pins stay on the edge so that the chip can join them there, and ``signoff/pending`` lists the markers for the flow check in CI (run record Notch pins and the router's markers).
+- Sign-off run S17 ran the kit's main DRC rules only (590 rules, no marker). The main and extra rules ran apart from it on the same layout in the release checkout (``make signoff_full_drc``): all 862 rules, no marker (run S17, as in release 1.7's run S14). DRC and LVS do not look inside the SRAM macros, which are the kit's black boxes, and sign-off's crossing check does not see the crossing of the table contents inside the table macros.
+- Release 1.7's block failed the kit's density rules, since it has no fill, and release 1.8's GDS, also without fill, was not checked against them (Metal density).
 - The kit has no SRAM Liberty at -40 C. The fast corner (1.32 V, -40 C) reads the SRAM's 1.32 V, -55 C model, in the flow, in sign-off and in ``wsc_top_fast.lib``.
-- The IR drop figures of run S14 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). The whole-run VDD drop fell from 3.44 mV in run S10 to 1.61 mV in run S11 at more power, which was not traced. The VSS drop's rise in release 1.6 (2.25 mV) followed the core_clk root buffer's spot and fell to 1.08 mV with the root at the pin in release 1.7. The measuring window's figures come from ``make power_measure`` on the release run's layout, in the release checkout.
-- The power figure of run S14 (35.94 mW at the typical corner, core_clk at 5.882 ns) comes from the workload's activity without cell delays, so glitch power is left out. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, so the workload figure is about 1.0 mW low (Power). The measuring window (84.86 mW) and idle (18.84 mW) figures are from runs on the same layout in the release checkout, at the typical corner only.
-- Four of sign-off's mutants survive in run S14, the same four as in run S13, within the bars: 28 of 30 caught, and 18 of 20 control mutants. Survivor 4, ``u_front_rd_core_reset_sync.stage2`` never reset, differs at the ports only for a core reset while ``rd_clk`` is stopped, which sign-off's bench runs never do; the case ``core_reset_rd_stopped`` of ``make sim-extra`` kills the same fault as a line mutant. Survivor 101, a control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter, survives because the testbench does not reach the saturation of the 32-bit counters. Survivor 10 (``state == POWER_SUM`` stuck at 1 in the logic of ``u_update.power_error``), which writes the power error on every cycle, changes no output. Survivor 105 is on release 1.3's power lines and only undoes a saving: lane 2's configuration gate stays open (``copies_differ`` stuck at 1), which the bench's mutants of those lines list as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
-- Sign-off's ``rtl`` check rests 645 of its 25,731 compare points on 20,000 random cycles in run S14 (648 in run S13, 635 of 25,698 in run S11), as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL, with ``scan_en`` held at 0.
-- Open from release 1.7 (Winnipeg-WSC design review, rows X4, X9 and X11): the enables of the clock gates are not ends of the placement's and the global route's setup repair, only of the ECO's clock-gating round on the routed layout; each output's hold credit is one value, the smaller of the two corners', where a session per corner would read each exactly; and no ECO step may move or resize a clock-root cell, so a root cell's fix needs a new layout.
+- The IR drop figures of run S17 rest on ideal supplies at every TopMetal1 pin shape, with no chip bump positions (Static IR drop). Release 1.8's whole-run peaks stand beside core_clk branch buffers and skew taps, and its window's VDD drop is twice release 1.7's, which was not traced. The whole-run VDD drop fell from 3.44 mV in run S10 to 1.61 mV in run S11 at more power, which was not traced. The measuring window's figures come from ``make power_measure`` on the release run's layout, in the release checkout.
+- The power figure of run S17 (36.87 mW at the typical corner, core_clk at 5.882 ns) comes from the workload's activity without cell delays, so glitch power is left out. Sign-off prices each bank macro's port B reads as if ``B_MEN`` and ``B_REN`` were independent, although they are one net, so the workload figure is about 1.0 mW low (Power). The measuring window (86.83 mW) and idle (19.54 mW) figures of run S17 are from runs on the same layout in the release checkout, at the typical corner only.
+- Five of sign-off's mutants survive in run S17, within the bars: 28 of 30 caught, and 17 of 20 control mutants (18 of 20 in release 1.7, run S14). Survivor 4, ``u_front_rd_core_reset_sync.stage2`` never reset, differs at the ports only for a core reset while ``rd_clk`` is stopped, which sign-off's bench runs never do; the case ``core_reset_rd_stopped`` of ``make sim-extra`` kills the same fault as a line mutant. Survivor 101, a control mutant that inverts ``carry[3]`` in the overflow logic of lane 2's edge counter, survives because the testbench does not reach the saturation of the 32-bit counters. Survivor 10 (``state == POWER_SUM`` stuck at 1 in the logic of ``u_update.power_error``), which writes the power error on every cycle, changes no output. Survivor 105 is on release 1.3's power lines and only undoes a saving: lane 2's configuration gate stays open (``copies_differ`` stuck at 1), which the bench's mutants of those lines list as equivalent (Winnipeg-WSC testbench, section Power changes of release 1.3). Survivor 102, the one new in release 1.8, is a control mutant of the table port's gap counter (``u_table_port.quiet_count[0]`` stuck at 1), with which a pending swap is taken after three low samples of ``wpg_addr_valid`` instead of four. None of sign-off's twelve bench runs presents so short a gap while a swap is pending, and the run ``short_gaps`` of ``make sim-swap-reset`` kills it. The bench also bounds the 32-cycle drain after STOP only to 27 to 36 cycles (Winnipeg-WSC testbench, section Known weaknesses).
+- Sign-off's ``rtl`` check rests 648 of its 25,737 compare points on 20,000 random cycles in run S17 (645 of 25,731 in run S14, 648 in run S13, 635 of 25,698 in run S11), as in every release. The project's equivalence job in the same run proved the routed netlist equal to the RTL, with ``scan_en`` held at 0.
+- In each domain one register of the table swap samples logic that a reset of that side clears at once: ``gap_ready`` on ``wr_clk`` and the packet unit's swap strobe on ``core_clk`` (Winnipeg-WSC plan, section Swap and table handshake). Both registers of the pair behind it take the value that it settles to, so each rests on settling within a cycle when a reset falls just before its edge. A zero-delay simulation cannot show this, and the swap checker is bound on the RTL only, not on the netlists.
+- Open from release 1.7 and still open in release 1.8 (Winnipeg-WSC design review, rows X4, X9 and X11): the enables of the clock gates are not ends of the placement's and the global route's setup repair, only of the ECO's clock-gating round on the routed layout; each output's hold credit is one value, the smaller of the two corners', where a timing run per corner would read each exactly; and no ECO step may move or resize a clock-root cell, so a root cell's fix needs a new layout.
