@@ -576,3 +576,23 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
      - 44 notch-pin markers
      - 717,893
      - "Runs E1 to E5: layouts of the swap fix"
+   * - S16
+     - 0454b20 (release 1.8)
+     - make signoff for both levels in a clean checkout made by scripts/release_build.sh: SIGNOFF PASS wsc_top and wsc_top_l2 (31 passed each), lock, frozen against release 1.7, goals and record passed, project checks passed at both; DEFs those of E2 and E5
+     - +0.252 (wsc_top), +0.431 (wsc_top_l2) at sign-off
+     - 0
+     - +0.056 and +0.079 (fast)
+     - 0
+     - 44 notch-pin markers at each level
+     - 973,202 and 717,893
+     - "Runs S16 and S17: release 1.8"
+   * - S17
+     - 0454b20 (release 1.8)
+     - S16 repeated on a replaced build machine: the same verdicts, figures and DEFs; hand-off of both levels; full DRC of both GDS; idle and measuring-window power; layout pictures
+     - +0.252 (wsc_top), +0.431 (wsc_top_l2) at sign-off
+     - 0
+     - +0.056 and +0.079 (fast)
+     - 0
+     - 44 notch-pin markers at each level; 0 DRC markers at both levels (main and extra rules); density not run
+     - 973,202 and 717,893
+     - "Runs S16 and S17: release 1.8"
