@@ -3,6 +3,100 @@ Winnipeg-WSC release notes
 
 Winnipeg-WSC is released as the four-lane block ``wsc_top`` and, from release 1.5, the two-lane block ``wsc_top_l2``, both built from the same RTL in IHP SG13G2. Each release is one commit, signed off by a release run, which is ``make signoff`` from a clean checkout of that commit in a folder of its own, followed by the hand-off in the same checkout. Each release stays buildable from its own commit, in a checkout and a build folder of its own, with the command given under the release. Adding ``signoff`` after ``BUILD`` runs the release's own ``make signoff`` instead, as runs S7 to S13 did, and from release 1.5 on it signs off both levels.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 0454b20. It mends the table handshake, so that a reset of one side alone can no longer split the swap that it meets, and lays both levels out anew from the changed RTL (Winnipeg-WSC plan, section Swap and table handshake). The outline, the pins, the pin order and the ports are release 1.7's, and so is every function at the ports outside a reset.
+
+- RTL (commit 67e29fd). The table select and the record of a taken swap on wr_clk, and the swap request and the table-loaded flag on core_clk, are kept through a reset of their own side alone. They now load on registers that this reset does not clear: on wr_clk on ``gap_ready`` and ``last_valid``, which together equal the old gap on every edge outside the cycle in which ``wr_rst_n`` falls, and on core_clk on the packet unit's swap strobe, which only the joint reset now clears. Before, a reset falling in the setup window of the edge that took a swap could leave table 0 answering as if in service, or the swap never taken again. The twelve bench runs pass unchanged at both levels.
+- Bench. The swap checker (``tb/wsc_swap_checks.sv``), bound in every bench build, fails a run when either pair's load enable changes between its clock's edges. ``make sim-swap-reset`` places a write-clock or core reset 1 ns before or after the edges that cross and take a swap, with the checker bound; on release 1.7's RTL four of its six directed runs fail on the checker at both levels, and on release 1.8's all seven pass. Its run ``short_gaps`` holds the port to four low samples, and kills at both levels the gap-count mutant that sign-off's bench leaves alive (Open at release 1.8).
+- CI's flow check holds the router's markers to the kind, layer and place that ``signoff/pending`` lists for each, takes setup from every path group, the asynchronous group's recovery checks included, and judges the shift mode's report as well as the function mode's (``scripts/check_flow.py``).
+- Flow. The ECO's setup repair on the routed layout sizes cells and inserts no buffers, since the buffers that it priced on estimated wires came out 0.5 ns later once routed (run record "Runs E1 to E5: layouts of the swap fix"). The clock gates move to their registers' centroid at four lanes only; at two lanes they stay where the placer put them, which keeps the level within its power goal (``cts_gates_at_centroid`` in the level settings).
+- Interface (Winnipeg-WSC interface, section Resets and section Busy rules) and integration notes: ``pkt_in_ready`` after a core reset, the cycle in which a command meets the busy rules, an overlong TABLE_WRITE that is busy, a SWAP or UPDATE that a core reset meets before its answer, and the first read-channel word after a core reset alone.
+
+The release is a new layout at both levels; no ECO or metal change was made on release 1.7's layouts for the fix, so no such script stands in the tree. The frozen start of both levels is release 1.7, rebuilt from its commit c9f3804.
+
+Release run S16
+~~~~~~~~~~~~~~~
+
+Release run S16 was ``scripts/release_build.sh 0454b20 FOLDER BUILD signoff``, ``make signoff`` for both levels from a clean checkout of the release commit on 8 threads and ``-j 8``, 52.7 minutes while CI ran on the same commit beside it. It ended ``SIGNOFF PASS wsc_top: 31 passed`` and ``SIGNOFF PASS wsc_top_l2: 31 passed``. At both levels ``lock``, ``frozen`` (against release 1.7, rebuilt from c9f3804), the goals and the record passed, and so did the project's checks (``runs/s16_signoff.txt``). The routed DEFs are byte for byte those of runs E2 (62afeac1...) and E5 (67046631...), on which the record was written. Both blocks are signed off at release 1.8.
+
+The build machine was replaced before the checks that follow a release run. Run S17 repeated S16 on the new machine, with the same script, commit and thread count, and the same verdicts and routed DEFs (run record "Runs S16 and S17: release 1.8"). In S17's checkout the kit's 862 main and extra DRC rules found no marker on either GDS, ``make handoff`` at both levels collected 16 files each, with manifests naming the commit and a clean work tree and with the views compared with release 1.7's, and the power runs outside sign-off gave the idle and measuring-window figures below. The density rules were not run on release 1.8.
+
+.. list-table:: Release 1.8, runs S16 and S17 (release 1.7, run S14, in parentheses)
+   :header-rows: 1
+
+   * - figure
+     - wsc_top
+     - wsc_top_l2
+   * - worst setup, func, slow corner
+     - +0.252 ns (+0.292)
+     - +0.431 ns (+0.486)
+   * - worst hold, fast corner
+     - +0.057 ns (func), +0.056 ns (shift); +0.048 in both
+     - +0.087 ns (func), +0.079 ns (shift); +0.091 and +0.086
+   * - hold buffers
+     - 384, 0.40% (357, 0.43%)
+     - 273, 0.46% (165, 0.27%)
+   * - notch outputs behind a hold buffer, driven by one / with one on the chain
+     - 0 / 0 of 33 (0 / 0)
+     - 0 / 0 of 33 (0 / 0)
+   * - core_clk latest register, clock check and sign-off's timing
+     - 2.439 and 2.548 ns (2.331 and 2.409)
+     - 1.892 and 1.961 ns (1.719 and 1.767)
+   * - core_clk skew, clock check
+     - 0.399 ns (0.215)
+     - 0.198 ns (0.146)
+   * - rd_clk and wr_clk latest register, clock check
+     - 1.226 and 1.200 ns (1.237 and 1.206)
+     - 1.094 and 1.205 ns (1.028 and 1.263)
+   * - throughput at the workload
+     - 528.4 edges/us, none skipped
+     - 264.2 edges/us, none skipped
+   * - power at the workload, typical corner
+     - 36.87 mW (35.94; goal at most 38.0)
+     - 24.53 mW (24.65; goal at most 24.69)
+   * - power at idle, outside sign-off (run S17)
+     - 19.54 mW (18.84)
+     - 10.74 mW (10.77)
+   * - power in the measuring window, outside sign-off (run S17)
+     - 86.83 mW, IR 0.388% on VDD and 0.128% on VSS (84.86 mW, 0.187% and 0.120%)
+     - 48.32 mW, IR 0.133% on VDD and 0.118% on VSS (48.72 mW, 0.144% and 0.160%)
+   * - static IR drop on VDD (VSS), workload run
+     - 0.120% (0.100%), against 0.101% (0.090%)
+     - 0.081% (0.068%), against 0.096% (0.059%)
+   * - scheduled offsets, largest landing error
+     - 0.076 ns over 20 pins (0.065)
+     - 0.048 ns over 12 pins (0.065)
+   * - synthesized cells
+     - 45,035 (44,867)
+     - 31,715 (31,721)
+   * - sign-off mutants, all and control
+     - 28 of 30, 17 of 20 (28 of 30, 18 of 20)
+     - 28 of 30, 19 of 20 (28 of 30, 20 of 20)
+
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed on the release commit in 38.9 minutes (2,331 s), beside release run S16.
+
+Open at release 1.8
+~~~~~~~~~~~~~~~~~~~
+
+- At two lanes the level has 273 hold buffers against release 1.6's 159 and release 1.7's 165 (0.46% of the cell area, 2% allowed). With the clock gates moved to their registers, as in release 1.7, run E4 had 117, but its workload drew 24.817 mW against the level's goal of at most 24.69 mW; with the gates where the placer put them (E5, released) the global route's hold repair put in 150 buffers at the long trunks below the gates. The power goal is sign-off's, and the two-lane figure of 24.53 mW sits within the tree builder's variation from one placement to the next.
+- At four lanes the workload draws 0.93 mW more than release 1.7 (36.87 against 35.94 mW, within the goal of 38.0 mW), 0.83 mW of it in the clock network, and the core_clk tree is later and wider (latest register 2.439 ns and skew 0.399 ns, within 2.7 and 0.6 ns).
+- Sign-off's mutant check lists a new control survivor at both levels, ``quiet_count[0]`` stuck at 1 in the table port's gap counter, with which a pending swap is taken after three low samples in the middle of a write. None of sign-off's twelve bench runs presents gaps of one to three samples while a swap is pending; ``short_gaps`` in ``make sim-swap-reset`` kills it at both levels.
+- In each domain one register (``gap_ready``, the swap strobe) samples logic that a reset of that side clears at once, and the shadow-incomplete flag has set and clear conditions that a core reset clears at once; each rests on metastability settling within a cycle. The zero-delay simulation cannot show this, and the swap checker runs on the RTL only, not on the netlists.
+- The output hold credit is one value for both corners (design review X9), the clock gates' enables are no repair ends before the ECO (X4), and an ECO that must move a clock-root cell has no record of its own (X11).
+- Neither GDS carries metal fill, so both fail the kit's minimum global density rules. The chip's fill must cover the blocks.
+
+Rebuilding release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    scripts/release_build.sh 0454b20 FOLDER BUILD
+    scripts/release_build.sh 0454b20 FOLDER BUILD LEVEL=wsc_top_l2 layout
+
+The first command runs the whole flow at four lanes and the second at two. With ``signoff`` or ``frozen_base`` the checkout also builds release 1.7 in ``build/release-1.7`` for the frozen start and the view comparison. ``make def_check`` compares each level's routed DEF with release 1.8's SHA-256 (62afeac1... at four lanes, 67046631... at two).
+
 Release 1.7
 -----------
 
