@@ -75,7 +75,7 @@ The build machine was replaced before the checks that follow a release run. Run 
      - 28 of 30, 17 of 20 (28 of 30, 18 of 20)
      - 28 of 30, 19 of 20 (28 of 30, 20 of 20)
 
-CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed on the release commit in 38.9 minutes (2,331 s), beside release run S16.
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed on the release commit in 38.9 minutes (2,331 s), beside release run S16. On the replaced build machine it passed on 72d5fa1, which adds records and documents only, in 81.7 minutes (4,899 s), beside run S17's two-lane full DRC and power runs.
 
 Open at release 1.8
 ~~~~~~~~~~~~~~~~~~~

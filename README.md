@@ -93,7 +93,7 @@ It first checks that the two-lane level's generated top, bench and constraints m
 - the table swap under a reset of one side (`make sim-swap-reset`), a testbench of its own that places a write-clock or core reset 1 ns before or after the edges that cross and take a swap, with the swap checker bound
 - the whole flow from the RTL at full size, through detailed routing, with synthesis and equivalence of the RTL, the floorplan and clock-root checks, the flow check (setup in every path group and hold at both corners, in function and shift mode, and every router marker, each against `signoff/pending`), the early constraint check on the placed design and the equivalence of the routed netlist with the RTL (`make ci_layout`)
 
-`.ci/run` from a clean clone with an empty `HOME` passed on release 1.8's commit 0454b20 in 38.9 minutes (2,331 s), sharing the machine with release run S16, and on 9d1f39f, with the same RTL, bench and flow check, in 46.1 minutes (2,764 s) beside another layout run. CI stays over its aim of 30 minutes: the whole flow through detailed routing at full size takes most of it. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
+`.ci/run` from a clean clone with an empty `HOME` passed on release 1.8's commit 0454b20 in 38.9 minutes (2,331 s), sharing the machine with release run S16, and on 9d1f39f, with the same RTL, bench and flow check, in 46.1 minutes (2,764 s) beside another layout run. On the replaced build machine it passed on 72d5fa1, which adds records and documents only, in 81.7 minutes (4,899 s), beside run S17's two-lane full DRC and power runs; that machine also took twice S16's time for the release run itself (run S17), and where CI's time went was not traced. CI stays over its aim of 30 minutes: the whole flow through detailed routing at full size takes most of it. The routed netlist's proof search time is not repeatable. On release 1.2's layout it once took 25 minutes on the same inputs (Tools, section Equivalence of the routed netlist), and its budget of one hour bounds CI at about 80 minutes.
 
 `make` builds every result from committed files, through the hand-off views, by the whole flow from the RTL. Stages redo when their inputs' content changes, not their dates. `make LEVEL=wsc_top_l2` builds the two-lane level, and `make LEVEL=wsc_top_l2 TARGET` runs any of the targets below at that level. `make signoff` and `make ci` run both levels.
 
